@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working
+concrete failing cases through it. A second review of the plan added cases S1 to S5. Each row gives the failing
+case, its severity, the fix that the design carries, and the test or run that covers it. Bench runs are named as
+in the verification note, and ``make`` targets as in the README.
+
+======= ======== ====================================================== ===================================================== ================================================
+Id      Severity Failing case                                           Fix                                                   Covered by
+======= ======== ====================================================== ===================================================== ================================================
+R1      serious  A 3,240-point symbol followed by a 12-point symbol:    Each buffer has a busy flag, set when a result is     bench runs ``interleave``, ``backpressure``,
+                 pass 1 of the short symbol overwrites results that the handed to the output stage and cleared by its last   ``workload`` (latency in sustained traffic)
+                 output stage has not read yet.                         read. No pass writes a busy buffer. ``in_ready`` for
+                                                                        the next symbol rises when the previous output
+                                                                        starts.
+R2      serious  A fixed downshift of ceil(log2 R) overflows 16 bits:   Headroom is ceil(log2 g) with g the worst gain of one ``make model`` (headroom and SQNR over 53
+                 full-scale QPSK clipped and fell to 37.6 dB SQNR.      component, twiddle included. Saturation is counted.   lengths and three inputs), bench run ``special``
+                                                                                                                              (worst-gain tone symbols)
+R3      serious  ``rst_n`` falls between edges and the registered       Superseded by S2: ports and logic reset synchronously bench run ``core_reset``; the four-state run
+                 ``in_ready`` takes one more beat into a stage in       from one signal, and every clock-gate enable is ORed  (not built yet)
+                 reset; gated stages at reset get no edge.              with the reset.
+R4      serious  After a core reset alone the core returns to default   Settings and sideband are copied at the first beat    bench runs ``core_reset``, ``ring_reset``,
+                 settings while the ring keeps its registers; two       and travel with the symbol. After either reset the    ``registers`` (rounding change between
+                 symbols in flight share one copy of settings.          ring slave sends its image again, and ``in_ready``    overlapping symbols), ``make test-ring``
+                                                                        stays low after a core reset until it lands.
+R5      serious  The platform's fakeram_256x64 model ORs each write     The project's own model overwrites and is named as    every bench run, ``make test-sram-model``
+                 into the old word, so every pass that rewrites a word  the macro's model for RTL and netlist simulation.
+                 fails.
+R6      serious  LANES taken from the first cell count could be 5 or 6  LANES stays 4, and the specification derives why     synthesis record (cell count at LANES = 4)
+                 and miss the scaled period, or 3 and miss latency.     other values miss.
+R7      serious  An abstract that obstructs the reserved M7 tracks      The abstract obstructs M7 except the reserved         ``make check-floorplan`` (reserved tracks free
+                 leaves none to the top router; power vias cover        tracks, and power cuts on M7 use only the free        in the DEF); the abstract check is not built yet
+                 reserved tracks.                                       tracks.
+R8      minor    An all-zero symbol shifts by 15 every pass and the     A largest output of zero gives a read shift of 0;     bench run ``special`` (all-zero symbols)
+                 exponent wraps.                                        ``out_exp`` saturates.
+R9      minor    With R0 and MY only, the south row's read pins face    ``buf_a`` uses MX and R180, ``buf_b`` R0 and MY.      ``make check-floorplan`` (orientation per row)
+                 the core edge and the longest read wire is 108 um.
+R10     minor    Adding 2 mW per macro on top of the Liberty power      IR counts each SRAM at its Liberty power from the     not built yet (IR run and macro power check)
+                 counts 4.8 mW a macro.                                 workload, which covers 2 mW.
+S1      serious  A core reset shorter than one ring clock period is     The core reset sets ``image_needed``, a core flop     ``make test-ring`` (short core reset), bench run
+                 never seen by a ring slave that synchronizes the reset that stays set until the image lands, and the ring  ``core_reset`` (short reset)
+                 level, so no image is sent and ``in_ready`` stays low. slave sends the image while it is set.
+S2      serious  ``in_ready`` and ``out_valid`` fall asynchronously     The reset synchronizer output passes two more flops,  structure of ``dft_precoder`` and ``in_stage``;
+                 through the reset AND, into neighbours that still run. and ports and logic reset synchronously from that     bench run ``core_reset``
+                                                                        signal, with no asynchronous gate on a port.
+S3      serious  The rest of a symbol cut by a core reset is taken as a After a core reset, and whenever no symbol is open,   bench run ``core_reset`` (source not reset)
+                 new symbol.                                            the input stage drops beats until one has
+                                                                        ``in_first``. The interface note states that the
+                                                                        IFFT must drop a partial symbol on a new
+                                                                        ``out_first``.
+S4      serious  Extraction leaves out the RF bus on the reserved M7    Close timing with the reserved tracks filled in a     not built yet; listed as pending
+                 tracks beside every M7 wire of the block, so timing    copy of the routed database and build the timing
+                 and the timing model are optimistic.                   model from it.
+S5      serious  A ring reset during a settings transfer changes the    The crossing is driven from a holding register        ``make test-ring`` (ring reset in mid-transfer)
+                 data while the core copies it, and mixes old and       without reset, loaded only while the handshake is
+                 default bits.                                          idle, after a ring reset only once the synchronized
+                                                                        acknowledge shows it idle.
+======= ======== ====================================================== ===================================================== ================================================
+
+Notes that bind the design:
+
+- The word order of a layout decides whether passes conflict. The design uses residue-class reads in twin or chain
+  order and sequential writes, whose steps are never a multiple of seven words. ``make model`` checks every access
+  of every length.
+- The memory organisation of the specification (twin and chain read orders, the output layout with words k and
+  k + M/2) refines the plan's. Its bank-conflict and ordering properties rest on the model's exhaustive check.

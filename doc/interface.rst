@@ -1,0 +1,140 @@
+Interface of dft_precoder
+=========================
+
+The block takes symbols of M = 12 x ``in_rb`` complex points on a 128-bit input stream, computes their DFT and
+sends the result, with one block exponent a symbol, on a 128-bit output stream. Both streams run on ``clk``.
+Settings and status sit behind a register ring slave on ``ring_clk``. This note gives what is seen at the ports
+and registers. The algorithm, the pass plan and the cycle budget are in the specification (DFT transform
+precoder specification).
+
+Ports
+-----
+
+============== ===== ===== ========== ==========================================================
+Port           Dir   Width Clock      Function
+============== ===== ===== ========== ==========================================================
+clk            in    1     --         core clock, 1.0 GHz
+rst_n          in    1     --         core reset, active low, asserted asynchronously
+in_valid       in    1     clk        input beat valid
+in_ready       out   1     clk        input beat accepted when in_valid and in_ready are high
+in_data        in    128   clk        four points, point p in bits 32p+31:32p, I in the upper 16 bits
+in_first       in    1     clk        first beat of a symbol
+in_last        in    1     clk        last beat of a symbol
+in_rb          in    9     clk        resource blocks, M = 12 x in_rb, sampled with in_first
+in_tag         in    2     clk        carrier tag, sampled with in_first
+out_valid      out   1     clk        output beat valid
+out_ready      in    1     clk        output beat taken when out_valid and out_ready are high
+out_data       out   128   clk        four points, same packing as in_data
+out_first      out   1     clk        first beat of a symbol
+out_last       out   1     clk        last beat of a symbol
+out_exp        out   6     clk        signed block exponent of the symbol, on every beat
+out_rb         out   9     clk        in_rb of the symbol, on every beat
+out_tag        out   2     clk        in_tag of the symbol, on every beat
+ring_clk       in    1     --         register ring clock, 200 MHz, asynchronous to clk
+ring_rst_n     in    1     --         ring reset, active low, asserted asynchronously
+ring_in_*      in    51    ring_clk   ring message in (valid, write, ack, addr[15:0], data[31:0])
+ring_out_*     out   51    ring_clk   ring message out, same fields
+scan_en        in    1     --         scan shift enable, 0 in functional mode
+test_mode      in    1     --         test mode, 0 in functional mode
+scan_in        in    8     --         scan chain inputs
+scan_out       out   8     --         scan chain outputs
+============== ===== ===== ========== ==========================================================
+
+Every stream output is driven by a flop, and every stream input goes straight into a flop, so the port budgets
+hold for any placement. Points are two's complement, I and Q 16 bits each.
+
+Input stream
+------------
+
+A beat is transferred on a rising edge of ``clk`` with ``in_valid`` and ``in_ready`` high. A symbol is M/4
+beats: point n of the symbol is point n mod 4 of beat n div 4. The first beat carries ``in_first``, and
+``in_rb`` and ``in_tag`` are read on that beat only. ``in_valid`` may drop between beats at any time.
+
+``in_ready`` is high while the block waits for a symbol or is taking one, and low otherwise. It falls in the cycle
+after the last beat of a symbol and rises again when the output of the previous symbol starts, so the input of
+symbol n+1 runs beside the output of symbol n. It is low while both buffers are busy and during and after a core
+reset until the register image has reached the core. The wait is not a stall of the block.
+
+The valid lengths are the 53 values M = 12 x 2^a 3^b 5^c up to 3,240, that is ``in_rb`` in
+{1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36, 40, 45, 48, 50, 54, 60, 64, 72, 75, 80,
+81, 90, 96, 100, 108, 120, 125, 128, 135, 144, 150, 160, 162, 180, 192, 200, 216, 225, 240, 243, 250, 256, 270}.
+
+The input stage handles the following cases exactly as stated:
+
+========================================== ===================================================================
+Case                                       Outcome
+========================================== ===================================================================
+beat without ``in_first`` while no symbol  accepted and dropped (this includes the rest of a symbol that a core
+is open                                    reset cut, since the mapper is not reset with the block)
+``in_first`` while ``in_ready`` is low     no transfer, nothing happens
+``in_first`` with an ``in_rb`` outside     the beat and the rest of the symbol up to the next ``in_first`` are
+the list                                   accepted and dropped; the length error count rises by one
+``in_first`` while a symbol is open        the open symbol is dropped, the length error count rises by one,
+                                           and the beat starts a new symbol
+``in_last`` before beat M/4                the symbol is dropped with this beat, the length error count rises
+                                           by one, and beats are dropped up to the next ``in_first``
+``in_last`` low on beat M/4                the symbol is complete and is processed, the length error count
+                                           rises by one, and beats are dropped up to the next ``in_first``
+========================================== ===================================================================
+
+A dropped symbol produces no output and leaves ``in_ready`` high.
+
+Output stream
+-------------
+
+A symbol leaves as M/4 beats in natural order: output point k is point k mod 4 of beat k div 4. The first beat
+carries ``out_first`` and the last ``out_last``. ``out_exp``, ``out_rb`` and ``out_tag`` hold on every beat of the
+symbol. With X the DFT of the input points x (X[k] is the sum of x[n] exp(-2 pi j n k / M)), out_data
+approximates X[k] / 2^out_exp. ``out_exp`` is a signed 6-bit value and saturates at -32 and +31.
+
+``out_data`` and the sideband are held while ``out_valid`` is high and ``out_ready`` is low, including on the
+last beat. The block inserts no idle cycle inside a symbol while ``out_ready`` stays high. After ``out_ready``
+has been low, idle cycles may occur. Back-pressure delays the first pass of the next symbol (its buffer is
+still being read) but never loses or reorders points.
+
+Symbols leave in the order they arrived, each with the settings (rounding, renormalization) that held in the
+core when its first beat was accepted, and with its own ``in_rb`` and ``in_tag``.
+
+Timing of a symbol
+------------------
+
+Latency is counted from the edge that transfers the last input beat of a symbol to the edge that transfers
+its first output beat, with ``out_ready`` high. It is at most 3,400 cycles for every length, 3,362 for 3,240
+points. In sustained traffic of 3,240-point symbols with ``out_ready`` high, a symbol enters every 4,164 cycles
+(at most 4,250). A bank conflict would need a stall cycle, and the design has no stall path, so the stall count
+is zero by construction. The bank-conflict counter in the status registers counts any such event.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are independent. Each domain enters reset asynchronously through its reset
+synchronizer, followed by two more flops, and all other flops of the domain, port flops included, reset
+synchronously from that signal. The ports of a domain therefore enter reset on the same edge as the logic
+behind them.
+
+Core reset alone (``rst_n`` low, ring running):
+
+- Up to three more transfers can complete on each stream in the first three ``clk`` edges after ``rst_n``
+  falls. They belong to symbols that the reset aborts. From the third edge on, ``in_ready`` and
+  ``out_valid`` are low until after release.
+- Every symbol in flight is dropped. The ring registers keep their values.
+- After ``rst_n`` rises, the core leaves reset four ``clk`` edges later. ``in_ready`` then stays low until the
+  ring slave has sent its whole register image again and it has landed in the core, which takes at most 10
+  ``ring_clk`` cycles. The core reset is seen by the ring side however short it is, because it sets a flag in
+  the core that stays set until the image lands.
+- The input stage then drops beats until one has ``in_first``.
+- The IFFT side must drop a partial symbol when a new ``out_first`` arrives. The block never sends one after a
+  reset, but the partner may have taken part of an aborted symbol.
+
+Ring reset alone (``ring_rst_n`` low, core running):
+
+- The ring registers return to their reset values, ``ring_out_valid`` is low, and ring messages that arrive
+  are dropped while the ring domain is in reset.
+- Symbols already started finish with the settings they took. After release the ring slave sends its default
+  image to the core, and symbols whose first beat is accepted after it has landed take the defaults.
+- The core's status counters are not reset. The ring side's copies of them are refreshed after release.
+
+Register ring
+-------------
+
+.. include:: interface_ring.rst
