@@ -1,0 +1,44 @@
+// Simulation model of the fakeram_256x64 macro, in which a write replaces the word.
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter BITS = 64;
+  parameter WORD_DEPTH = 256;
+  parameter ADDR_WIDTH = 8;
+
+  output reg [BITS-1:0]   rd_out;
+  input  [ADDR_WIDTH-1:0] addr_in;
+  input                   we_in;
+  input  [BITS-1:0]       wd_in;
+  input                   clk;
+  input                   ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  integer j;
+
+  // An unknown enable or address spoils the whole array, as in the platform model.
+  // A write cycle returns the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (j = 0; j < WORD_DEPTH; j = j + 1)
+          mem[j] <= {BITS{1'bx}};
+      end
+      else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= {BITS{1'bx}};
+    end
+  end
+
+endmodule
