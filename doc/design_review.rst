@@ -65,3 +65,38 @@ Notes that bind the design:
   of every length.
 - The memory organisation of the specification (twin and chain read orders, the output layout with words k and
   k + M/2) refines the plan's. Its bank-conflict and ordering properties rest on the model's exhaustive check.
+
+Review of the specification
+---------------------------
+
+The memory organisation of the specification changed the plan's, so the specification and the interface note
+were reviewed again by a reviewer with no part in them, who had the requirements and those documents and could run
+the model. No fault was found in the access orders, the headroom bounds or the crossings.
+
+======= ======== ====================================================== ===================================================== ================================================
+Id      Severity Failing case                                           Fix                                                   Covered by
+======= ======== ====================================================== ===================================================== ================================================
+V1      serious  The LANES derivation said LANES = 5 fails on full-word The specification gives period and latency for       specification, section Lanes
+                 writes, which a held point would solve, and did not    LANES 3 to 6 against the scaled bounds; 3 misses
+                 show LANES = 3.                                        latency, 5 and 6 miss the period.
+V2      serious  The interface said stream inputs go straight into      The interface states the gates between the stream     sign-off port budgets (timing), bench runs
+                 flops, yet ``in_ready`` must fall in the cycle after   inputs and their flops, which the port budgets time.  ``workload`` and ``backpressure``
+                 the last beat and ``out_ready`` must advance the
+                 output register in the same cycle.
+V3      minor    The third transfer after ``rst_n`` falls reached       ``in_ready`` and ``out_valid`` reset from the first   bench run ``core_reset``
+                 logic already in reset.                                flop after the synchronizer, one edge ahead of the
+                                                                        logic, so at most two transfers complete.
+V4      minor    Busy-flag events and the sustained-traffic latency     The cycle budget states the events and gives the      bench run ``workload`` (latency and period in
+                 were not stated as bounds; back-to-back output and     measured bounds, mixed lengths included.              sustained traffic), ``interleave``
+                 pass 1 overlap adds up to 8 cycles.
+V5      minor    The stated exponent range was wrong for a zero symbol  Stated: sum of headroom, 4 to 16.                    bench run ``special`` (zero symbols)
+                 (out_exp equals the sum of headroom, up to 16).
+V6      minor    60 dB SQNR is not a floor: a structured QPSK sequence  Listed as an open weakness of the 16-bit format in   ``make model`` prints it as a listed miss
+                 gives 54.6 dB at 1,728 points and 22 lengths fall      the specification and the README.
+                 below 60 dB.
+V7      minor    Saturation, the ``out_exp`` clamp and the              Kept as watchdogs with the proof in the interface     coverage exclusions with that reason
+                 bank-conflict counter can never fire.                  note.
+V8      minor    Flops without reset were not listed.                   Listed in the interface note.                        four-state run (not built yet)
+V9      minor    Counter widths, overflow, the event of each counter    Table of counter events in the interface note.       bench run ``registers``
+                 and same-edge outcomes were missing.
+======= ======== ====================================================== ===================================================== ================================================

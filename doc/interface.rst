@@ -40,8 +40,11 @@ scan_in        in    8     --         scan chain inputs
 scan_out       out   8     --         scan chain outputs
 ============== ===== ===== ========== ==========================================================
 
-Every stream output is driven by a flop, and every stream input goes straight into a flop, so the port budgets
-hold for any placement. Points are two's complement, I and Q 16 bits each.
+Every stream output is driven by a flop. The stream inputs reach flops through a few gates only: ``in_valid``,
+``in_first``, ``in_last`` and ``in_rb`` also drive the port-side beat count that decides ``in_ready``, and
+``out_ready`` enables the output register and the beat FIFO. These gates sit at the edge of the block, and the
+port budgets (400 ps for the input stream, 520 ps for the output stream, both ways) are timed with them. Points
+are two's complement, I and Q 16 bits each.
 
 Input stream
 ------------
@@ -114,9 +117,11 @@ behind them.
 
 Core reset alone (``rst_n`` low, ring running):
 
-- Up to three more transfers can complete on each stream in the first three ``clk`` edges after ``rst_n``
-  falls. They belong to symbols that the reset aborts. From the third edge on, ``in_ready`` and
-  ``out_valid`` are low until after release.
+- Up to two more transfers can complete on each stream, at the first two ``clk`` edges after ``rst_n``
+  falls. ``in_ready`` and ``out_valid`` are reset by the first of the two flops after the reset synchronizer,
+  one edge before the rest of the logic, so both transfers reach logic that is still running. They belong to
+  symbols that the reset aborts. From the second edge on, ``in_ready`` and ``out_valid`` are low until after
+  release.
 - Every symbol in flight is dropped. The ring registers keep their values.
 - After ``rst_n`` rises, the core leaves reset four ``clk`` edges later. ``in_ready`` then stays low until the
   ring slave has sent its whole register image again and it has landed in the core, which takes at most 10
@@ -133,6 +138,46 @@ Ring reset alone (``ring_rst_n`` low, core running):
 - Symbols already started finish with the settings they took. After release the ring slave sends its default
   image to the core, and symbols whose first beat is accepted after it has landed take the defaults.
 - The core's status counters are not reset. The ring side's copies of them are refreshed after release.
+
+Flops without reset
+-------------------
+
+Every flop resets synchronously from its domain's reset except the following, which need no reset because a
+reset value would never be read:
+
+- the data flops of the streams, the memories' address and data registers, the assembly registers, the modules'
+  pipeline data and the beat FIFO, whose contents are read only under a valid flag that is reset;
+- the flops of ``sync_2ff`` and ``reset_sync``, and the acknowledge flops of the core side of the crossings, which
+  follow the synchronized request;
+- the ring side's holding register of the CONTROL image (case S5 of the design review), loaded only while the
+  handshake is idle;
+- the core's copy of CONTROL, which is loaded by the first image after reset. ``image_needed`` keeps
+  ``in_ready`` low until then, so no symbol reads it before.
+
+Status counters
+---------------
+
+=============================== ================================================ ============================
+Counter                         Event                                            Width and overflow
+=============================== ================================================ ============================
+symbols sent (SYMBOLS[15:0])    transfer of a beat with ``out_last``             16 bits, wraps
+length errors (SYMBOLS[31:16])  each case of the input table that names it       16 bits, saturates
+saturated points (EVENTS[15:0]) a pass output point with either component        16 bits, saturates
+                                clipped
+bank conflicts (EVENTS[31:16])  a cycle with two accesses to one bank at         16 bits, saturates
+                                different rows
+last exponent (EXPONENT[5:0])   ``out_exp`` of the beat with ``out_last``        6 bits
+symbols in flight               symbols handed from the input stage to the       8 bits
+(EXPONENT[15:8])                passes whose last beat has not been sent
+=============================== ================================================ ============================
+
+The counters live in the core and are not reset by a ring reset. An illegal ``in_rb`` does not open a symbol, so
+the beats that follow it up to the next ``in_first`` are dropped without a further error. A first beat accepted on
+the edge on which a new CONTROL image lands in the core, or later, takes the new settings.
+
+Saturation and bank conflicts cannot occur in the design: every pass's gain stays below its headroom bound or, in
+the one untwiddled radix-4 pass whose bound is exact, reaches exactly 32,767, and the access orders are free of
+conflicts by construction. Both counters are kept as watchdogs.
 
 Register ring
 -------------
