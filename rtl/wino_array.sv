@@ -1,0 +1,439 @@
+// Winograd module array of the pass datapath with one fixed latency for every mode.
+module wino_array #(
+  parameter int TAG_WIDTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 core_reset,
+  input  logic                 test_mode,
+  input  logic                 in_valid,
+  input  logic [2:0]           in_mode,
+  input  logic [14:0][15:0]    in_real,
+  input  logic [14:0][15:0]    in_imag,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  output logic                 out_valid,
+  output logic [2:0]           out_mode,
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic [14:0][23:0]    out_real,
+  output logic [14:0][23:0]    out_imag
+);
+
+  localparam int WINO_LATENCY = 6;
+
+  localparam logic [2:0] MODE_PAIR_DFT2  = 3'd0;
+  localparam logic [2:0] MODE_PAIR_DFT3  = 3'd1;
+  localparam logic [2:0] MODE_DFT4       = 3'd2;
+  localparam logic [2:0] MODE_DFT5       = 3'd3;
+  localparam logic [2:0] MODE_DFT8       = 3'd4;
+  localparam logic [2:0] MODE_DFT9       = 3'd5;
+  localparam logic [2:0] MODE_FUSED_2X3  = 3'd6;
+  localparam logic [2:0] MODE_FUSED_5X3  = 3'd7;
+
+  // DFT9 twiddles W9[1], W9[2], W9[4] (cos, -sin in Q14)
+  localparam int W1_COS = 12551;
+  localparam int W1_SIN = -10531;
+  localparam int W2_COS = 2845;
+  localparam int W2_SIN = -16135;
+  localparam int W4_COS = -15396;
+  localparam int W4_SIN = -5604;
+
+  // Mode usage sets, one bit per mode
+  localparam logic [7:0] USE_ROW0   = 8'b1110_1011;
+  localparam logic [7:0] USE_ROW1   = 8'b1110_0011;
+  localparam logic [7:0] USE_ROW2   = 8'b1110_0000;
+  localparam logic [7:0] USE_RADIX2 = 8'b0001_0100;
+  localparam logic [7:0] USE_DELAY  = 8'b0001_0011;
+
+  // CONTROL PIPELINE
+  logic [WINO_LATENCY:1]      valid;
+  logic [2:0]                 mode [WINO_LATENCY:1];
+  logic [TAG_WIDTH-1:0]       tag [WINO_LATENCY:1];
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      valid <= '0;
+    else
+      valid <= {valid[WINO_LATENCY-1:1], in_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    mode[1] <= in_mode;
+    tag[1]  <= in_tag;
+    for (int s = 2; s <= WINO_LATENCY; s++) begin
+      mode[s] <= mode[s - 1];
+      tag[s]  <= tag[s - 1];
+    end
+  end
+
+  assign out_valid = valid[WINO_LATENCY];
+  assign out_mode  = mode[WINO_LATENCY];
+  assign out_tag   = tag[WINO_LATENCY];
+
+  // CLOCK GATES
+  // A unit runs while any group in its stages uses it, so its internal mode bits move with the data.
+  function automatic logic busy(input logic [7:0] use_set, input logic [2:0] stage_valid,
+                                input logic [2:0] mode0, input logic [2:0] mode1, input logic [2:0] mode2);
+    return (stage_valid[0] && use_set[mode0]) || (stage_valid[1] && use_set[mode1])
+           || (stage_valid[2] && use_set[mode2]);
+  endfunction
+
+  logic [2:0] early_valid;
+  logic       row0_enable;
+  logic       row1_enable;
+  logic       row2_enable;
+  logic       radix2_enable;
+  logic       rotate_enable;
+  logic       column_enable;
+  logic       delay_enable;
+  logic       output_enable;
+
+  assign early_valid   = {valid[2], valid[1], in_valid};
+  assign row0_enable   = core_reset || busy(USE_ROW0, early_valid, in_mode, mode[1], mode[2]);
+  assign row1_enable   = core_reset || busy(USE_ROW1, early_valid, in_mode, mode[1], mode[2]);
+  assign row2_enable   = core_reset || busy(USE_ROW2, early_valid, in_mode, mode[1], mode[2]);
+  assign radix2_enable = core_reset || busy(USE_RADIX2, early_valid, in_mode, mode[1], mode[2]);
+  assign rotate_enable = core_reset || (valid[2] && mode[2] == MODE_DFT9);
+  assign column_enable = core_reset || valid[3] || valid[4];
+  assign delay_enable  = core_reset || (valid[3] && USE_DELAY[mode[3]]) || (valid[4] && USE_DELAY[mode[4]]);
+  assign output_enable = core_reset || valid[5];
+
+  logic row0_clk;
+  logic row1_clk;
+  logic row2_clk;
+  logic radix2_clk;
+  logic rotate_clk;
+  logic column_clk;
+  logic delay_clk;
+  logic output_clk;
+
+  clock_gate u_row0_gate   (.clk(clk), .enable(row0_enable),   .test_enable(test_mode), .gated_clk(row0_clk));
+  clock_gate u_row1_gate   (.clk(clk), .enable(row1_enable),   .test_enable(test_mode), .gated_clk(row1_clk));
+  clock_gate u_row2_gate   (.clk(clk), .enable(row2_enable),   .test_enable(test_mode), .gated_clk(row2_clk));
+  clock_gate u_radix2_gate (.clk(clk), .enable(radix2_enable), .test_enable(test_mode), .gated_clk(radix2_clk));
+  clock_gate u_rotate_gate (.clk(clk), .enable(rotate_enable), .test_enable(test_mode), .gated_clk(rotate_clk));
+  clock_gate u_column_gate (.clk(clk), .enable(column_enable), .test_enable(test_mode), .gated_clk(column_clk));
+  clock_gate u_delay_gate  (.clk(clk), .enable(delay_enable),  .test_enable(test_mode), .gated_clk(delay_clk));
+  clock_gate u_output_gate (.clk(clk), .enable(output_enable), .test_enable(test_mode), .gated_clk(output_clk));
+
+  // INPUT ROUTING
+  // DFT3 rows take x0, x1 = x2 and x3 = x4, and DFT2 rows take x1 and x2.
+  logic [2:0][4:0][15:0] row_real;
+  logic [2:0][4:0][15:0] row_imag;
+  logic [2:0]            row_dft3;
+  logic [2:0]            row_dft2;
+  logic [7:0][15:0]      radix2_real;
+  logic [7:0][15:0]      radix2_imag;
+
+  always_comb begin
+    row_real    = '0;
+    row_imag    = '0;
+    row_dft3    = '0;
+    row_dft2    = '0;
+    radix2_real = '0;
+    radix2_imag = '0;
+    case (in_mode)
+      MODE_PAIR_DFT2, MODE_FUSED_2X3: begin
+        row_dft2 = 3'b111;
+        for (int m = 0; m < 3; m++) begin
+          row_real[m][1] = in_real[2 * m];
+          row_imag[m][1] = in_imag[2 * m];
+          row_real[m][2] = in_real[2 * m + 1];
+          row_imag[m][2] = in_imag[2 * m + 1];
+        end
+      end
+      MODE_PAIR_DFT3: begin
+        row_dft3 = 3'b111;
+        for (int m = 0; m < 2; m++) begin
+          row_real[m][0] = in_real[3 * m];
+          row_imag[m][0] = in_imag[3 * m];
+          row_real[m][1] = in_real[3 * m + 1];
+          row_imag[m][1] = in_imag[3 * m + 1];
+          row_real[m][2] = in_real[3 * m + 1];
+          row_imag[m][2] = in_imag[3 * m + 1];
+          row_real[m][3] = in_real[3 * m + 2];
+          row_imag[m][3] = in_imag[3 * m + 2];
+          row_real[m][4] = in_real[3 * m + 2];
+          row_imag[m][4] = in_imag[3 * m + 2];
+        end
+      end
+      MODE_DFT9: begin
+        row_dft3 = 3'b111;
+        for (int m = 0; m < 3; m++) begin
+          row_real[m][0] = in_real[m];
+          row_imag[m][0] = in_imag[m];
+          row_real[m][1] = in_real[3 + m];
+          row_imag[m][1] = in_imag[3 + m];
+          row_real[m][2] = in_real[3 + m];
+          row_imag[m][2] = in_imag[3 + m];
+          row_real[m][3] = in_real[6 + m];
+          row_imag[m][3] = in_imag[6 + m];
+          row_real[m][4] = in_real[6 + m];
+          row_imag[m][4] = in_imag[6 + m];
+        end
+      end
+      MODE_DFT5, MODE_FUSED_5X3: begin
+        for (int m = 0; m < 3; m++) begin
+          for (int k = 0; k < 5; k++) begin
+            row_real[m][k] = in_real[5 * m + k];
+            row_imag[m][k] = in_imag[5 * m + k];
+          end
+        end
+      end
+      MODE_DFT4: begin
+        for (int k = 0; k < 4; k++) begin
+          radix2_real[2 * k] = in_real[k];
+          radix2_imag[2 * k] = in_imag[k];
+        end
+      end
+      default: begin
+        radix2_real = in_real[7:0];
+        radix2_imag = in_imag[7:0];
+      end
+    endcase
+  end
+
+  // ROWS AND RADIX-2 UNIT (stages 1 to 3)
+  logic [2:0][4:0][20:0] row_out_real;
+  logic [2:0][4:0][20:0] row_out_imag;
+  logic [2:0][19:0]      q_real;
+  logic [2:0][19:0]      q_imag;
+  logic [2:0][19:0]      r_real;
+  logic [2:0][19:0]      r_imag;
+  logic [2:0]            row_clk;
+
+  assign row_clk = {row2_clk, row1_clk, row0_clk};
+
+  for (genvar m = 0; m < 3; m++) begin : g_row
+    wino_row u_row (
+      .clk       (row_clk[m]),
+      .dft3_mode (row_dft3[m]),
+      .dft2_mode (row_dft2[m]),
+      .in_real   (row_real[m]),
+      .in_imag   (row_imag[m]),
+      .out_real  (row_out_real[m]),
+      .out_imag  (row_out_imag[m]),
+      .q_real    (q_real[m]),
+      .q_imag    (q_imag[m]),
+      .r_real    (r_real[m]),
+      .r_imag    (r_imag[m])
+    );
+  end
+
+  logic [7:0][21:0] radix2_out_real;
+  logic [7:0][21:0] radix2_out_imag;
+
+  wino_dft8 u_dft8 (
+    .clk      (radix2_clk),
+    .in_real  (radix2_real),
+    .in_imag  (radix2_imag),
+    .out_real (radix2_out_real),
+    .out_imag (radix2_out_imag)
+  );
+
+  // DFT9 TWIDDLES (stage 3)
+  // Row outputs 1 and 2 are -j q and j r, and the factors -j and j are folded into the constants.
+  logic [3:0][19:0] twiddle_first_real;
+  logic [3:0][19:0] twiddle_first_imag;
+  logic [3:0][19:0] twiddle_second_real;
+  logic [3:0][19:0] twiddle_second_imag;
+
+  wino_rotate #(.FIRST_REAL(W1_COS), .FIRST_IMAG(W1_SIN), .SECOND_REAL(W1_SIN), .SECOND_IMAG(-W1_COS)) u_rotate_11 (
+    .clk          (rotate_clk),
+    .first_value  (q_imag[1]),
+    .second_value (q_real[1]),
+    .first_real   (twiddle_first_real[0]),
+    .first_imag   (twiddle_first_imag[0]),
+    .second_real  (twiddle_second_real[0]),
+    .second_imag  (twiddle_second_imag[0])
+  );
+
+  wino_rotate #(.FIRST_REAL(W2_COS), .FIRST_IMAG(W2_SIN), .SECOND_REAL(W2_SIN), .SECOND_IMAG(-W2_COS)) u_rotate_21 (
+    .clk          (rotate_clk),
+    .first_value  (q_imag[2]),
+    .second_value (q_real[2]),
+    .first_real   (twiddle_first_real[1]),
+    .first_imag   (twiddle_first_imag[1]),
+    .second_real  (twiddle_second_real[1]),
+    .second_imag  (twiddle_second_imag[1])
+  );
+
+  wino_rotate #(.FIRST_REAL(-W2_COS), .FIRST_IMAG(-W2_SIN), .SECOND_REAL(-W2_SIN), .SECOND_IMAG(W2_COS)) u_rotate_12 (
+    .clk          (rotate_clk),
+    .first_value  (r_imag[1]),
+    .second_value (r_real[1]),
+    .first_real   (twiddle_first_real[2]),
+    .first_imag   (twiddle_first_imag[2]),
+    .second_real  (twiddle_second_real[2]),
+    .second_imag  (twiddle_second_imag[2])
+  );
+
+  wino_rotate #(.FIRST_REAL(-W4_COS), .FIRST_IMAG(-W4_SIN), .SECOND_REAL(-W4_SIN), .SECOND_IMAG(W4_COS)) u_rotate_22 (
+    .clk          (rotate_clk),
+    .first_value  (r_imag[2]),
+    .second_value (r_real[2]),
+    .first_real   (twiddle_first_real[3]),
+    .first_imag   (twiddle_first_imag[3]),
+    .second_real  (twiddle_second_real[3]),
+    .second_imag  (twiddle_second_imag[3])
+  );
+
+  // COLUMN INPUTS (stage 4)
+  // Single-stage modes pass one value per column as DFT3(v, 0, 0), so inputs 1 and 2 are
+  // cleared unless the column is fed by the rows in this mode.
+  logic radix2_3;
+  logic dft9_3;
+  logic [4:0] rows_feed;
+
+  assign radix2_3 = USE_RADIX2[mode[3]];
+  assign dft9_3   = mode[3] == MODE_DFT9;
+
+  always_comb begin
+    rows_feed[0] = mode[3] inside {MODE_DFT9, MODE_FUSED_2X3, MODE_FUSED_5X3};
+    rows_feed[1] = mode[3] inside {MODE_FUSED_2X3, MODE_FUSED_5X3};
+    rows_feed[2] = mode[3] == MODE_FUSED_5X3;
+    rows_feed[3] = mode[3] == MODE_FUSED_5X3;
+    rows_feed[4] = mode[3] == MODE_FUSED_5X3;
+  end
+
+  logic [4:0][2:0][21:0] column_in_real;
+  logic [4:0][2:0][21:0] column_in_imag;
+  logic [4:0][1:0][19:0] column_extra_real;
+  logic [4:0][1:0][19:0] column_extra_imag;
+
+  always_comb begin
+    column_extra_real = '0;
+    column_extra_imag = '0;
+    for (int c = 0; c < 5; c++) begin
+      column_in_real[c][0] = radix2_3 ? radix2_out_real[c] : 22'($signed(row_out_real[0][c]));
+      column_in_imag[c][0] = radix2_3 ? radix2_out_imag[c] : 22'($signed(row_out_imag[0][c]));
+      for (int m = 1; m < 3; m++) begin
+        column_in_real[c][m] = rows_feed[c] ? 22'($signed(row_out_real[m][c])) : '0;
+        column_in_imag[c][m] = rows_feed[c] ? 22'($signed(row_out_imag[m][c])) : '0;
+      end
+    end
+    if (dft9_3) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int m = 0; m < 2; m++) begin
+          column_in_real[k + 1][m + 1]    = 22'($signed(twiddle_first_real[2 * k + m]));
+          column_in_imag[k + 1][m + 1]    = 22'($signed(twiddle_first_imag[2 * k + m]));
+          column_extra_real[k + 1][m]     = twiddle_second_real[2 * k + m];
+          column_extra_imag[k + 1][m]     = twiddle_second_imag[2 * k + m];
+        end
+      end
+    end
+  end
+
+  // COLUMNS (stages 4 to 6)
+  logic [4:0][2:0][22:0] column_out_real;
+  logic [4:0][2:0][22:0] column_out_imag;
+
+  for (genvar c = 0; c < 5; c++) begin : g_column
+    wino_column u_column (
+      .clk        (column_clk),
+      .in_real    (column_in_real[c]),
+      .in_imag    (column_in_imag[c]),
+      .extra_real (column_extra_real[c]),
+      .extra_imag (column_extra_imag[c]),
+      .out_real   (column_out_real[c]),
+      .out_imag   (column_out_imag[c])
+    );
+  end
+
+  // BYPASS DELAY (stages 4 and 5)
+  // Outputs that no column can pass: the second group of modes 0 and 1 and DFT8 outputs 5 to 7.
+  logic [2:0][21:0] bypass_real_4;
+  logic [2:0][21:0] bypass_imag_4;
+  logic [2:0][21:0] bypass_real_5;
+  logic [2:0][21:0] bypass_imag_5;
+  logic             dft8_3;
+
+  assign dft8_3 = mode[3] == MODE_DFT8;
+
+  always_ff @(posedge delay_clk) begin
+    bypass_real_4[0] <= dft8_3 ? radix2_out_real[5] : 22'($signed(row_out_real[1][2]));
+    bypass_imag_4[0] <= dft8_3 ? radix2_out_imag[5] : 22'($signed(row_out_imag[1][2]));
+    bypass_real_4[1] <= dft8_3 ? radix2_out_real[6] : 22'($signed(row_out_real[1][0]));
+    bypass_imag_4[1] <= dft8_3 ? radix2_out_imag[6] : 22'($signed(row_out_imag[1][0]));
+    bypass_real_4[2] <= dft8_3 ? radix2_out_real[7] : 22'($signed(row_out_real[1][1]));
+    bypass_imag_4[2] <= dft8_3 ? radix2_out_imag[7] : 22'($signed(row_out_imag[1][1]));
+    bypass_real_5    <= bypass_real_4;
+    bypass_imag_5    <= bypass_imag_4;
+  end
+
+  // OUTPUT ORDER (stage 6)
+  // Column c output t lands at c + rA t, with rA = 5 by default, 3 for DFT9 and 2 for the fused 2x3.
+  logic signed [23:0] column_real [5][3];
+  logic signed [23:0] column_imag [5][3];
+  logic signed [23:0] bypass_real [3];
+  logic signed [23:0] bypass_imag [3];
+  logic [14:0][23:0]  ordered_real;
+  logic [14:0][23:0]  ordered_imag;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      for (int t = 0; t < 3; t++) begin
+        column_real[c][t] = 24'($signed(column_out_real[c][t]));
+        column_imag[c][t] = 24'($signed(column_out_imag[c][t]));
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      bypass_real[k] = 24'($signed(bypass_real_5[k]));
+      bypass_imag[k] = 24'($signed(bypass_imag_5[k]));
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      for (int t = 0; t < 3; t++) begin
+        ordered_real[c + 5 * t] = column_real[c][t];
+        ordered_imag[c + 5 * t] = column_imag[c][t];
+      end
+    end
+    case (mode[5])
+      MODE_PAIR_DFT2: begin
+        ordered_real[2] = bypass_real[1];
+        ordered_imag[2] = bypass_imag[1];
+        ordered_real[3] = bypass_real[2];
+        ordered_imag[3] = bypass_imag[2];
+      end
+      MODE_PAIR_DFT3: begin
+        ordered_real[3] = bypass_real[1];
+        ordered_imag[3] = bypass_imag[1];
+        ordered_real[4] = bypass_real[2];
+        ordered_imag[4] = bypass_imag[2];
+        ordered_real[5] = bypass_real[0];
+        ordered_imag[5] = bypass_imag[0];
+      end
+      MODE_DFT8: begin
+        ordered_real[5] = bypass_real[0];
+        ordered_imag[5] = bypass_imag[0];
+        ordered_real[6] = bypass_real[1];
+        ordered_imag[6] = bypass_imag[1];
+        ordered_real[7] = bypass_real[2];
+        ordered_imag[7] = bypass_imag[2];
+      end
+      MODE_DFT9: begin
+        for (int c = 0; c < 3; c++) begin
+          for (int t = 1; t < 3; t++) begin
+            ordered_real[c + 3 * t] = column_real[c][t];
+            ordered_imag[c + 3 * t] = column_imag[c][t];
+          end
+        end
+      end
+      MODE_FUSED_2X3: begin
+        for (int c = 0; c < 2; c++) begin
+          for (int t = 1; t < 3; t++) begin
+            ordered_real[c + 2 * t] = column_real[c][t];
+            ordered_imag[c + 2 * t] = column_imag[c][t];
+          end
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge output_clk) begin
+    out_real <= ordered_real;
+    out_imag <= ordered_imag;
+  end
+
+endmodule
