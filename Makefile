@@ -48,6 +48,27 @@ NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 check-macros:
 	scripts/check_macros.sh $(NETLIST)
 
+# The floorplan check reads the flow's own settings, as ORFS resolves them.
+CHECK_DESIGN ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_FLOORPLAN ?= $(FLOW_RESULTS)/2_1_floorplan.odb
+CHECK_STAGE ?= placed
+check-floorplan: platform
+	$(ORFS) print-CORE_UTILIZATION print-CORE_ASPECT_RATIO print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+		> $(FLOW_WORK)/settings.txt
+	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_STAGE=$(CHECK_STAGE) \
+		CHECK_SETTINGS=$(FLOW_WORK)/settings.txt PLATFORM_DIR=$(PLATFORM_COPY) \
+		openroad -threads $(NUM_CORES) -no_splash -exit scripts/check_floorplan.tcl
+
+# CI runs the flow to the placed database, judges its reports and the
+# floorplan, and then hands the database to sign-off's early checks.
+ci-flow: place
+	CI_DESIGN=$(FLOW_RESULTS)/3_place.odb CONSTRAINTS_DIR=$(CURDIR)/constraints PLATFORM_DIR=$(PLATFORM_COPY) \
+		openroad -threads $(NUM_CORES) -no_splash -exit scripts/ci_checks.tcl > $(FLOW_REPORTS)/ci_checks.log 2>&1
+	$(PYTHON_EXE) scripts/ci_report.py $(FLOW_REPORTS)/ci_checks.log
+	$(MAKE) --no-print-directory check-macros NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory check-floorplan
+	signoff run signoff/dft_precoder.toml --early $(FLOW_WORK)/placed.odb
+
 # RTL UNIT TESTS
 UNIT_BUILD ?= build/rtl_tests
 SRAM_MODEL ?= rtl/models/fakeram_256x64.v
@@ -97,3 +118,89 @@ check-vectors:
 	$(PYTHON) model/gen_rb_table.py build/vectors/rb_table.sv
 	diff -r tests/cases build/vectors/cases
 	diff rtl/rb_table.sv build/vectors/rb_table.sv
+
+# TESTBENCH
+BENCH_BUILD ?= build/bench
+BENCH_PERIOD_NS ?= 1.0
+BENCH_FILES = tb/dft_precoder_tb.sv rtl/*.sv rtl/models/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v
+BENCH_RUNS = test=workload test=lengths,group=0 test=lengths,group=1 test=lengths,group=2 test=lengths,group=3 \
+	test=interleave test=backpressure test=core_reset test=ring_reset test=registers test=special
+
+.PHONY: bench
+
+# A run passes when its last line before the simulator's own report is BENCH PASS and no line says BENCH FAIL
+bench:
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --Mdir $(BENCH_BUILD)/obj \
+		--top-module dft_precoder_tb -o dft_precoder_tb $(BENCH_FILES)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_BUILD)/$$run.log; \
+		start=$$(date +%s.%N); \
+		timeout 120 $(BENCH_BUILD)/obj/dft_precoder_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "PASS $$run ($$seconds s)"; \
+		else \
+			echo "FAIL $$run ($$seconds s), see $$log"; grep 'BENCH FAIL' $$log | head -n 5; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# PASS ENGINE
+PASS_BUILD ?= build/unit/passes
+PASS_RTL = rtl/word_add.sv rtl/group_counter.sv rtl/read_sequencer.sv rtl/write_sequencer.sv rtl/plan_rom.sv \
+	rtl/addr_gen.sv rtl/group_assembly.sv rtl/group_serializer.sv rtl/bank_xbar.sv rtl/clock_gate.sv \
+	rtl/sram_bank.sv rtl/models/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v
+PASS_DATAPATH ?= $(wildcard rtl/wino_*.sv rtl/twiddle_*.sv)
+
+.PHONY: tables check-tables test-passes
+
+tables:
+	$(PYTHON) model/gen_plan_rom.py rtl/plan_rom.sv
+
+# the committed plan table must equal a fresh one
+check-tables:
+	mkdir -p $(PASS_BUILD)
+	$(PYTHON) model/gen_plan_rom.py $(PASS_BUILD)/plan_rom.sv
+	diff rtl/plan_rom.sv $(PASS_BUILD)/plan_rom.sv
+
+test-passes:
+	mkdir -p $(PASS_BUILD)
+	$(PYTHON) tests/pass_vectors.py $(PASS_BUILD)
+	$(UNIT_VERILATOR) --assert --timescale 1ns/1ps --Mdir $(PASS_BUILD)/obj \
+		--top-module pass_tb -o pass_tb tests/pass_tb.sv $(PASS_RTL) $(PASS_DATAPATH)
+	timeout 600 $(PASS_BUILD)/obj/pass_tb +vectors=$(PASS_BUILD)/pass_vectors.hex > $(PASS_BUILD)/pass_tb.log 2>&1 || true
+	cat $(PASS_BUILD)/pass_tb.log
+	$(call unit_pass,$(PASS_BUILD)/pass_tb.log,PASSES TB PASS)
+
+# DATAPATH UNITS
+DATAPATH_BUILD ?= build/unit
+WINO_RTL = rtl/wino_array.sv rtl/wino_row.sv rtl/wino_column.sv rtl/wino_rotate.sv rtl/wino_dft8.sv \
+	rtl/wino_scale.sv rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.v
+TWIDDLE_RTL = rtl/twiddle_rot.sv rtl/twiddle_lane.sv rtl/twiddle_table.sv rtl/clock_gate.sv \
+	tb/cells/ICGx1_ASAP7_75t_R.v
+
+.PHONY: test-wino test-twiddle
+
+test-wino:
+	mkdir -p $(DATAPATH_BUILD)/wino
+	$(PYTHON) tests/unit_vectors.py wino --output $(DATAPATH_BUILD)/wino/vectors.hex
+	$(UNIT_VERILATOR) --Mdir $(DATAPATH_BUILD)/wino/obj --top-module wino_tb -o wino_tb tests/wino_tb.sv $(WINO_RTL)
+	timeout 60 $(DATAPATH_BUILD)/wino/obj/wino_tb +vectors=$(DATAPATH_BUILD)/wino/vectors.hex \
+		> $(DATAPATH_BUILD)/wino/wino_tb.log 2>&1 || true
+	cat $(DATAPATH_BUILD)/wino/wino_tb.log
+	$(call unit_pass,$(DATAPATH_BUILD)/wino/wino_tb.log,WINO TB PASS)
+
+# the committed twiddle table must equal a fresh one
+test-twiddle:
+	mkdir -p $(DATAPATH_BUILD)/twiddle
+	$(PYTHON) tools/gen_twiddle_table.py --output $(DATAPATH_BUILD)/twiddle/twiddle_table.sv
+	diff rtl/twiddle_table.sv $(DATAPATH_BUILD)/twiddle/twiddle_table.sv
+	$(PYTHON) tests/unit_vectors.py twiddle --output $(DATAPATH_BUILD)/twiddle/vectors.hex
+	$(UNIT_VERILATOR) --Mdir $(DATAPATH_BUILD)/twiddle/obj --top-module twiddle_tb -o twiddle_tb tests/twiddle_tb.sv \
+		$(TWIDDLE_RTL)
+	timeout 60 $(DATAPATH_BUILD)/twiddle/obj/twiddle_tb +vectors=$(DATAPATH_BUILD)/twiddle/vectors.hex \
+		> $(DATAPATH_BUILD)/twiddle/twiddle_tb.log 2>&1 || true
+	cat $(DATAPATH_BUILD)/twiddle/twiddle_tb.log
+	$(call unit_pass,$(DATAPATH_BUILD)/twiddle/twiddle_tb.log,TWIDDLE TB PASS)

@@ -104,7 +104,11 @@ module in_stage (
   logic       open_renorm_off;
   logic       end_error;
 
-  assign symbol_start = beat_valid & beat_first & rb_legal;
+  logic       first_dropped;    // a legal first beat that carries in_last: M/4 is at least 3, so it is early
+  logic [1:0] error_events;
+
+  assign symbol_start = beat_valid & beat_first & rb_legal & ~beat_last;
+  assign first_dropped = beat_valid & beat_first & (~rb_legal | beat_last);
   assign write_beat = beat_valid & (symbol_start | (open & ~beat_first));
   assign symbol_end = write_beat & ~symbol_start & (beat_count == beat_total - 10'd1);
   assign symbol_abort = beat_valid & open & ~symbol_end & (beat_first | beat_last);
@@ -150,12 +154,21 @@ module in_stage (
 
   // PORT-SIDE COUNT
   // ready must fall in the cycle after the last beat, before that beat reaches the symbol logic, so the port
-  // keeps its own count of the open symbol. An illegal length only costs a one-cycle dip of ready.
+  // keeps its own count of the open symbol. A symbol that is dropped (illegal in_rb, in_last early) never
+  // reaches its count, so ready stays high.
   logic       port_open;
   logic [9:0] port_remaining;
   logic       port_transfer;
   logic       port_last;
   logic       ready_next;
+  logic       port_rb_legal;
+
+  // the port's own lookup, so that a symbol that will be dropped does not arm the count
+  rb_table u_port_rb_table (
+    .rb           (in_rb),
+    .legal        (port_rb_legal),
+    .length_index ()
+  );
 
   assign port_transfer = in_valid & in_ready;
   assign port_last = port_transfer & ~in_first & port_open & (port_remaining == 10'd1);
@@ -167,7 +180,7 @@ module in_stage (
       port_remaining <= 10'd0;
     end else if (port_transfer) begin
       if (in_first) begin
-        port_open <= 1'b1;
+        port_open <= port_rb_legal & ~in_last;
         port_remaining <= {in_rb, 1'b0} + {1'b0, in_rb} - 10'd1;
       end else if (port_open) begin
         port_open <= ~in_last & (port_remaining != 10'd1);
@@ -186,12 +199,17 @@ module in_stage (
   end
 
   // LENGTH ERRORS
+  assign error_events = 2'(first_dropped) + 2'(symbol_abort | end_error);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       length_errors <= 16'd0;
-    end else if ((beat_valid & beat_first & ~rb_legal) | symbol_abort | end_error) begin
-      if (length_errors != 16'hffff) begin
-        length_errors <= length_errors + 16'd1;
+    end else if (error_events != 2'd0) begin
+      // an open symbol and the first beat that cuts it may both be in error
+      if (length_errors >= 16'hfffe) begin
+        length_errors <= 16'hffff;
+      end else begin
+        length_errors <= length_errors + 16'(error_events);
       end
     end
   end

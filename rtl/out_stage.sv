@@ -287,12 +287,13 @@ module out_stage #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [31:0] value;
+      // a held lane takes point M/2 unless the lane below it took that one
       if (!arrive_held[lane]) begin
         value = read_data[lane];
-      end else if (lane == 0 || (lane == 2 && arrive_held[1])) begin
-        value = held_point[0];
-      end else begin
+      end else if (lane != 0 && arrive_held[lane - 1]) begin
         value = held_point[1];
+      end else begin
+        value = held_point[0];
       end
       beat_data[32 * lane + 16 +: 16] = value[31:16] << symbol_shift;
       beat_data[32 * lane +: 16] = value[15:0] << symbol_shift;
