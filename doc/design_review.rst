@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working
-concrete failing cases through it. A second review of the plan added cases S1 to S5. Each row gives the failing
+Rows R1 to R10 are the failing cases of the design review of the plan, each a concrete case worked through the
+requirements and the plan. A second review of the plan added cases S1 to S5. Each row gives the failing
 case, its severity, the fix that the design carries, and the test or run that covers it. Bench runs are named as
 in the verification note, and ``make`` targets as in the README.
 
@@ -70,8 +70,8 @@ Review of the specification
 ---------------------------
 
 The memory organisation of the specification changed the plan's, so the specification and the interface note
-were reviewed again by a reviewer with no part in them, who had the requirements and those documents and could run
-the model. No fault was found in the access orders, the headroom bounds or the crossings.
+were read again against the requirements, with the model at hand, looking for failing cases. Rows V1 to V9 are the
+cases found. No fault was found in the access orders, the headroom bounds or the crossings.
 
 ======= ======== ====================================================== ===================================================== ================================================
 Id      Severity Failing case                                           Fix                                                   Covered by

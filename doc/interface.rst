@@ -58,6 +58,10 @@ after the last beat of a symbol and rises again when the output of the previous 
 symbol n+1 runs beside the output of symbol n. It is low while both buffers are busy and during and after a core
 reset until the register image has reached the core. The wait is not a stall of the block.
 
+The output stage starts a symbol once at most nine beats of earlier symbols remain to be sent (its eight-beat FIFO
+and the output register). With ``out_ready`` low, ``in_ready`` can therefore rise while those beats are still
+held, and the first beat of the symbol follows at most 8 cycles after they have gone.
+
 The valid lengths are the 53 values M = 12 x 2^a 3^b 5^c up to 3,240, that is ``in_rb`` in
 {1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36, 40, 45, 48, 50, 54, 60, 64, 72, 75, 80,
 81, 90, 96, 100, 108, 120, 125, 128, 135, 144, 150, 160, 162, 180, 192, 200, 216, 225, 240, 243, 250, 256, 270}.

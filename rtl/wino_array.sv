@@ -287,8 +287,8 @@ module wino_array #(
   assign dft9_3   = mode[3] == MODE_DFT9;
 
   always_comb begin
-    rows_feed[0] = mode[3] inside {MODE_DFT9, MODE_FUSED_2X3, MODE_FUSED_5X3};
-    rows_feed[1] = mode[3] inside {MODE_FUSED_2X3, MODE_FUSED_5X3};
+    rows_feed[0] = mode[3] == MODE_DFT9 || mode[3] == MODE_FUSED_2X3 || mode[3] == MODE_FUSED_5X3;
+    rows_feed[1] = mode[3] == MODE_FUSED_2X3 || mode[3] == MODE_FUSED_5X3;
     rows_feed[2] = mode[3] == MODE_FUSED_5X3;
     rows_feed[3] = mode[3] == MODE_FUSED_5X3;
     rows_feed[4] = mode[3] == MODE_FUSED_5X3;

@@ -18,7 +18,14 @@ module wino_scale #(
   localparam int SUM_WIDTH = OUT_WIDTH + SHIFT;
   localparam int TERMS     = 8;
 
-  typedef int digit_list_t [TERMS];
+  localparam int DIGIT_BITS = 8;
+
+  // packed, so that every simulator takes the list as a parameter value
+  typedef logic [TERMS*DIGIT_BITS-1:0] digit_list_t;
+
+  function automatic int digit(input digit_list_t digits, input int index);
+    return int'($signed(digits[index*DIGIT_BITS +: DIGIT_BITS]));
+  endfunction
 
   // CANONICAL SIGNED DIGITS
   // Each entry is the digit position plus one, negated for a minus digit, highest position first.
@@ -27,27 +34,28 @@ module wino_scale #(
     digit_list_t digits;
     int rest;
     int count;
+    int entry;
     rest = constant < 0 ? -constant : constant;
     count = 0;
-    for (int i = 0; i < TERMS; i++) begin
-      ascending[i] = 0;
-      digits[i] = 0;
-    end
+    ascending = '0;
+    digits = '0;
     for (int position = 0; position < 31; position++) begin
       if (rest % 2 == 1) begin
         if (rest % 4 == 1) begin
-          ascending[count] = position + 1;
+          ascending[count*DIGIT_BITS +: DIGIT_BITS] = DIGIT_BITS'(position + 1);
           rest = rest - 1;
         end else begin
-          ascending[count] = -(position + 1);
+          ascending[count*DIGIT_BITS +: DIGIT_BITS] = DIGIT_BITS'(-(position + 1));
           rest = rest + 1;
         end
         count++;
       end
       rest = rest / 2;
     end
-    for (int i = 0; i < count; i++)
-      digits[i] = constant < 0 ? -ascending[count - 1 - i] : ascending[count - 1 - i];
+    for (int i = 0; i < count; i++) begin
+      entry = digit(ascending, count - 1 - i);
+      digits[i*DIGIT_BITS +: DIGIT_BITS] = DIGIT_BITS'(constant < 0 ? -entry : entry);
+    end
     return digits;
   endfunction
 
@@ -55,7 +63,7 @@ module wino_scale #(
     int count;
     count = 0;
     for (int i = 0; i < TERMS; i++)
-      if (digits[i] < 0)
+      if (digit(digits, i) < 0)
         count++;
     return count;
   endfunction
@@ -98,7 +106,7 @@ module wino_scale #(
   // TERMS
   always_comb begin
     for (int i = 0; i < TERMS; i++)
-      operand[i] = alternate ? term(extended, SECONDARY[i]) : term(extended, PRIMARY[i]);
+      operand[i] = alternate ? term(extended, digit(SECONDARY, i)) : term(extended, digit(PRIMARY, i));
   end
 
   assign correction = alternate ? SECONDARY_CORRECTION : PRIMARY_CORRECTION;
