@@ -227,14 +227,15 @@ module dft_precoder #(
   );
 
   // SYMBOLS IN FLIGHT
+  // The last beat is registered first, so that out_ready reaches only the output stage's FIFO and register.
   logic symbol_sent;
-
-  assign symbol_sent = out_valid & out_ready & out_last;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      symbol_sent <= 1'b0;
       symbols_in_flight <= 8'd0;
     end else begin
+      symbol_sent <= out_valid & out_ready & out_last;
       symbols_in_flight <= symbols_in_flight + 8'(in_done) - 8'(symbol_sent);
     end
   end

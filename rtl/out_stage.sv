@@ -364,13 +364,31 @@ module out_stage #(
   end
 
   // STATUS
+  // The count follows the last beat by one edge, so that out_ready drives only the FIFO and the output register.
+  logic last_sent;
+  logic [5:0] sent_exponent;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      last_sent <= 1'b0;
+    end else begin
+      last_sent <= out_valid & out_ready & out_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid & out_last) begin
+      sent_exponent <= out_exp;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       symbols_sent <= 16'd0;
       last_exponent <= 6'd0;
-    end else if (out_valid & out_ready & out_last) begin
+    end else if (last_sent) begin
       symbols_sent <= symbols_sent + 16'd1;
-      last_exponent <= out_exp;
+      last_exponent <= sent_exponent;
     end
   end
 
