@@ -1,7 +1,7 @@
 # FLOW
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_WORK ?= $(CURDIR)/build/flow
 PLATFORM_COPY ?= $(CURDIR)/build/platform/asap7
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dft_precoder/base
@@ -122,14 +122,17 @@ check-vectors:
 # TESTBENCH
 BENCH_BUILD ?= build/bench
 BENCH_PERIOD_NS ?= 1.0
+BENCH_SEED ?= 1
 BENCH_FILES = tb/dft_precoder_tb.sv rtl/*.sv rtl/models/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v
-BENCH_RUNS = test=workload test=lengths,group=0 test=lengths,group=1 test=lengths,group=2 test=lengths,group=3 \
-	test=interleave test=backpressure test=core_reset test=ring_reset test=registers test=special
+# The runs are those of design.json, named as sign-off names them ("+test=lengths +group=0" is test=lengths,group=0)
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") \
+	for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 .PHONY: bench
 
 # A run passes when its last line before the simulator's own report is BENCH PASS and no line says BENCH FAIL
 bench:
+	@test -n "$(BENCH_RUNS)" || { echo "FAIL: no bench runs read from design.json"; exit 1; }
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --Mdir $(BENCH_BUILD)/obj \
 		--top-module dft_precoder_tb -o dft_precoder_tb $(BENCH_FILES)
@@ -137,7 +140,8 @@ bench:
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_BUILD)/$$run.log; \
 		start=$$(date +%s.%N); \
-		timeout 120 $(BENCH_BUILD)/obj/dft_precoder_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		timeout 120 $(BENCH_BUILD)/obj/dft_precoder_tb +verilator+seed+$(BENCH_SEED) +$$(echo $$run | sed 's/,/ +/g') \
+			+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
 		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "PASS $$run ($$seconds s)"; \
@@ -204,3 +208,16 @@ test-twiddle:
 		> $(DATAPATH_BUILD)/twiddle/twiddle_tb.log 2>&1 || true
 	cat $(DATAPATH_BUILD)/twiddle/twiddle_tb.log
 	$(call unit_pass,$(DATAPATH_BUILD)/twiddle/twiddle_tb.log,TWIDDLE TB PASS)
+
+# CI
+# The README's test command. Each step fails on its own, so the first failure stops the run.
+SIGNOFF_CONFIG = signoff/dft_precoder.toml
+
+.PHONY: ci ci-units ci-function
+
+ci-units: model check-vectors check-tables test-sram-model test-ring test-wino test-twiddle test-passes
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci: ci-units ci-function ci-flow

@@ -67,7 +67,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lengths +group=0",
+      "+test=lengths +group=1",
+      "+test=lengths +group=2",
+      "+test=lengths +group=3",
+      "+test=interleave",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=special"
     ]
   },
   "spec": "doc/spec.rst",

@@ -48,6 +48,8 @@ def main(folder):
         write_case(folder, "trunc_%04d" % points, rng.integers(-32768, 32768, size=(points, 2)), ROUND_TRUNCATE)
     write_case(folder, "small_0060", rng.integers(-300, 300, size=(60, 2)))
     write_case(folder, "raw_0060", rng.integers(-300, 300, size=(60, 2)), renorm_off=True)
+    # largest magnitude from a negative component between 8,192 and 16,383
+    write_case(folder, "negative_0060", rng.integers(-12000, 8000, size=(60, 2)))
 
 
 if __name__ == "__main__":

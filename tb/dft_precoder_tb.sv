@@ -23,8 +23,11 @@ module dft_precoder_tb;
   localparam logic [31:0] ID_VALUE = 32'h4446_5431;
   localparam int FALL_SERVED_EDGES = 2;       // rising ring edges after ring_rst_n falls that still serve
   localparam int RISE_DROPPED_EDGES = 4;      // rising ring edges after ring_rst_n rises that still drop
+  localparam int TEST_RISE_DROPPED_EDGES = 2; // the same in test mode, where the synchronizer is bypassed
   localparam int IMAGE_RING_CYCLES = 10;      // a CONTROL write or a reset image reaches the core by then
   localparam int STATUS_RING_CYCLES = 10;     // a core counter change is readable on the ring by then
+  localparam int START_CYCLES = 9;            // output stage start to its first beat, plus one
+  localparam int HELD_BEATS = 9;              // beats of earlier symbols that the output stage may still hold
 
   localparam int RB_COUNT = 53;
   localparam int RB_LIST [RB_COUNT] = '{1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36, 40,
@@ -210,6 +213,14 @@ module dft_precoder_tb;
             input_point(id, 4 * beat)};
   endfunction
 
+  // Every component shifted left by scale bits, which must not overflow
+  function automatic logic [127:0] scaled_beat(input logic [127:0] beat, input int scale);
+    logic [127:0] result;
+    for (int c = 0; c < 8; c++)
+      result[16 * c +: 16] = beat[16 * c +: 16] << scale;
+    return result;
+  endfunction
+
   function automatic logic [127:0] output_beat(input int id, input int beat);
     return {output_point(id, 4 * beat + 3), output_point(id, 4 * beat + 2), output_point(id, 4 * beat + 1),
             output_point(id, 4 * beat)};
@@ -223,8 +234,10 @@ module dft_precoder_tb;
     int     rb;
     int     control;
     bit     sqnr;
+    int     scale;
     longint first_in;
     longint last_in;
+    int     latency;
   } symbol_t;
 
   symbol_t expected [$];        // complete symbols whose output has not started
@@ -288,6 +301,8 @@ module dft_precoder_tb;
   logic [18:0]  held_side;
   bit      completed_last_sample = 1'b0;
   longint  early_ready_since = -1;
+  longint  ahead_clear_since = -1;
+  bit      output_pressed = 1'b0;
   longint  ready_due = -1;
 
   real     received_re [MAX_POINTS];
@@ -305,8 +320,9 @@ module dft_precoder_tb;
       hold_pending = 1'b0;
       completed_last_sample = 1'b0;
       early_ready_since = -1;
+      output_pressed = 1'b0;
       ready_due = -1;
-      if (fall_edges <= 3) begin
+      if (fall_edges <= 2) begin
         skip = 1'b1;
       end
       else begin
@@ -391,12 +407,13 @@ module dft_precoder_tb;
                      out_last));
       out_bad_symbol = 1'b1;
     end
-    if (out_exp !== 6'(cases[current.case_id].exponent) || out_rb !== 9'(current.rb) || out_tag !== 2'(current.tag))
+    if (out_exp !== 6'(cases[current.case_id].exponent + current.scale) || out_rb !== 9'(current.rb)
+        || out_tag !== 2'(current.tag))
     begin
       if (out_reported < 2)
         fail($sformatf("symbol %0d (%s) beat %0d: out_exp %0d out_rb %0d out_tag %0d, expected %0d %0d %0d", current.id,
                        cases[current.case_id].name, out_index, $signed(out_exp), out_rb, out_tag,
-                       cases[current.case_id].exponent, current.rb, current.tag));
+                       cases[current.case_id].exponent + current.scale, current.rb, current.tag));
       out_reported++;
       out_bad_symbol = 1'b1;
     end
@@ -416,6 +433,7 @@ module dft_precoder_tb;
     if (out_index == 0) begin
       out_ready_unbroken = 1'b1;
       latency = int'(cycle - current.last_in);
+      current.latency = latency;
       if (track_latency) begin
         if (latency > worst_latency)
           worst_latency = latency;
@@ -433,25 +451,48 @@ module dft_precoder_tb;
       out_active = 1'b0;
       symbols_out++;
       saturations += cases[current.case_id].saturated;
-      last_exponent = cases[current.case_id].exponent;
+      last_exponent = cases[current.case_id].exponent + current.scale;
       if (current.sqnr)
         record_sqnr(current.case_id, int'($signed(out_exp)));
-      $display("symbol %0d %s tag %0d out at cycle %0d%s", current.id, cases[current.case_id].name, current.tag, cycle,
-               out_bad_symbol ? " WITH ERRORS" : "");
+      $display("symbol %0d %s tag %0d out at cycle %0d, latency %0d%s", current.id, cases[current.case_id].name,
+               current.tag, cycle, current.latency, out_bad_symbol ? " WITH ERRORS" : "");
     end
   endtask
 
-  // in_ready falls in the cycle after a last beat and rises when the previous symbol's output starts. The
-  // output stage starts up to 8 cycles before its first beat, so in_ready may lead out_valid by that much.
+  // in_ready falls in the cycle after a last beat and rises when the output stage starts the previous symbol,
+  // which sends its first beat up to 8 cycles later. Under back-pressure the output stage can start it while
+  // earlier beats still wait in its FIFO and output register, so the first beat can come much later. The rule
+  // is then that no more than HELD_BEATS beats of earlier symbols are left, and that the first beat follows
+  // within START_CYCLES once they have gone.
+  function automatic int beats_ahead();
+    int count;
+    count = out_active ? cases[current.case_id].points / 4 - out_index : 0;
+    for (int i = 0; i + 1 < expected.size(); i++)
+      count += cases[expected[i].case_id].points / 4;
+    return count;
+  endfunction
+
   task automatic ready_rules();
+    int     ahead;
+    longint since;
     if (completed_last_sample && in_ready !== 1'b0)
       fail("in_ready still high in the cycle after a symbol's last beat");
     if (expected.size() > 0) begin
       ready_due = -1;
       if (in_ready === 1'b1) begin
-        if (early_ready_since < 0)
+        if (early_ready_since < 0) begin
           early_ready_since = cycle;
-        else if (cycle - early_ready_since > 9)
+          ahead_clear_since = -1;
+        end
+        ahead = beats_ahead();
+        if (ahead == 0 && ahead_clear_since < 0)
+          ahead_clear_since = cycle;
+        since = early_ready_since;
+        if (output_pressed)
+          since = ahead_clear_since < 0 ? cycle : ahead_clear_since > since ? ahead_clear_since : since;
+        if (ahead > HELD_BEATS)
+          fail($sformatf("in_ready high while %0d beats of earlier symbols wait for the output", ahead));
+        else if (cycle - since > START_CYCLES)
           fail("in_ready high while a complete symbol waits for its output to start");
       end
       else
@@ -464,6 +505,12 @@ module dft_precoder_tb;
       if (cycle >= ready_due && in_ready !== 1'b1)
         fail("in_ready low although the block waits for a symbol");
     end
+
+    // the output stage holds no beat once no symbol is left for the output
+    if (out_valid === 1'b1 && out_ready !== 1'b1)
+      output_pressed = 1'b1;
+    else if (!out_active && expected.size() == 0)
+      output_pressed = 1'b0;
   endtask
 
   task automatic input_side();
@@ -494,6 +541,7 @@ module dft_precoder_tb;
       open_symbol.rb = int'(in_rb);
       open_symbol.control = core_control;
       open_symbol.sqnr = sqnr_wanted;
+      open_symbol.scale = source_scale;
       open_symbol.first_in = cycle;
       if (trace)
         $display("trace %0d: first beat of %s tag %0d", cycle, cases[in_case].name, in_tag);
@@ -587,6 +635,7 @@ module dft_precoder_tb;
 
   // INPUT SOURCE
   int gap_percent = 0;
+  int source_scale = 0;         // left shift of the symbol being sent
 
   task automatic idle_inputs();
     in_valid = 1'b0;
@@ -632,9 +681,10 @@ module dft_precoder_tb;
   // Sends beats 0 .. stop-1 of a case with in_last on beat last_at (none for -2). in_rb and in_tag are random
   // on every beat but the first, where the block must ignore them.
   task automatic send_symbol(input int id, input int tag, input int rb = -1, input int last_at = -1,
-                             input int stop = -1);
+                             input int stop = -1, input int scale = 0);
     int beats;
     beats = cases[id].points / 4;
+    source_scale = scale;
     if (rb < 0)
       rb = cases[id].points / 12;
     if (last_at == -1)
@@ -642,16 +692,16 @@ module dft_precoder_tb;
     if (stop < 0)
       stop = beats;
     for (int beat = 0; beat < stop; beat++)
-      offer_beat(input_beat(id, beat), beat == 0, beat == last_at, beat == 0 ? 9'(rb) : 9'($urandom),
-                 beat == 0 ? 2'(tag) : 2'($urandom), id, beat);
+      offer_beat(scaled_beat(input_beat(id, beat), scale), beat == 0, beat == last_at,
+                 beat == 0 ? 9'(rb) : 9'($urandom), beat == 0 ? 2'(tag) : 2'($urandom), id, beat);
   endtask
 
-  task automatic send_case(input string name, input int tag);
+  task automatic send_case(input string name, input int tag, input int scale = 0);
     int id;
     id = load_case(name);
     if (core_control != cases[id].control)
       set_control(cases[id].control);
-    send_symbol(id, tag);
+    send_symbol(id, tag, -1, -1, -1, scale);
   endtask
 
   // Beats with no symbol behind them, first beat included when first is set, of the given in_rb.
@@ -721,6 +771,7 @@ module dft_precoder_tb;
 
   bit          ring_reset_sequence = 1'b0;
   bit          ring_released = 1'b0;
+  int          rise_dropped_edges = RISE_DROPPED_EDGES;
   int          ring_fall_edges = 0;
   int          ring_rise_edges = 0;
 
@@ -824,18 +875,21 @@ module dft_precoder_tb;
     if (ring_reset_sequence) begin
       if (!ring_released && ring_fall_edges + 1 > FALL_SERVED_EDGES)
         ring_sent_must_drop = 1'b1;
-      else if (ring_released && ring_rise_edges + 1 <= RISE_DROPPED_EDGES)
+      else if (ring_released && ring_rise_edges + 1 <= rise_dropped_edges)
         ring_sent_must_drop = 1'b1;
       else if (ring_released)
         ring_reset_sequence = 1'b0;
     end
   end
 
-  function automatic int ring_post(input message_t message);
+  function automatic int ring_post(input message_t message, input bit urgent = 1'b0);
     request_t request;
     request.message = message;
     request.serial = ring_serial++;
-    ring_requests.push_back(request);
+    if (urgent)
+      ring_requests.push_front(request);
+    else
+      ring_requests.push_back(request);
     return request.serial;
   endfunction
 
@@ -894,9 +948,9 @@ module dft_precoder_tb;
   task automatic check_counters(input string when);
     logic [31:0] reply;
     ring_read(REG_SYMBOLS, reply);
-    if (reply[15:0] !== 16'(symbols_out) || reply[31:16] !== 16'(length_errors))
+    if (reply[15:0] !== 16'(symbols_out) || reply[31:16] !== saturate16(length_errors))
       fail($sformatf("%s: SYMBOLS reads %0d symbols and %0d length errors, expected %0d and %0d", when, reply[15:0],
-                     reply[31:16], symbols_out, length_errors));
+                     reply[31:16], symbols_out, saturate16(length_errors)));
     ring_read(REG_EVENTS, reply);
     if (reply !== {16'd0, 16'(saturations)})
       fail($sformatf("%s: EVENTS reads %0d bank conflicts and %0d saturated points, expected 0 and %0d", when,
@@ -907,6 +961,10 @@ module dft_precoder_tb;
                      symbols_out > 0 ? last_exponent : 0));
   endtask
 
+  function automatic logic [15:0] saturate16(input int value);
+    return value > 32'hFFFF ? 16'hFFFF : 16'(value);
+  endfunction
+
   task automatic read_conflicts(output int conflicts);
     logic [31:0] reply;
     ring_read(REG_EVENTS, reply);
@@ -914,10 +972,9 @@ module dft_precoder_tb;
   endtask
 
   // RESET PULSES
-  task automatic core_reset_pulse(input real low_ns);
+  task automatic core_reset_fall();
     if (trace)
-      $display("trace %0d: core reset for %0.1f ns, %0d symbols dropped", cycle, low_ns,
-               expected.size() + out_active + open);
+      $display("trace %0d: core reset, %0d symbols dropped", cycle, expected.size() + out_active + open);
     rst_n = 1'b0;
     core_reset_sequence = 1'b1;
     core_released = 1'b0;
@@ -927,9 +984,17 @@ module dft_precoder_tb;
     symbols_out = 0;
     length_errors = 0;
     saturations = 0;
-    #(low_ns);
+  endtask
+
+  task automatic core_reset_rise();
     rst_n = 1'b1;
     core_released = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input real low_ns);
+    core_reset_fall();
+    #(low_ns);
+    core_reset_rise();
   endtask
 
   // Both edges of ring_rst_n come between ring clock edges, so the edge counts above are exact
@@ -1103,7 +1168,10 @@ module dft_precoder_tb;
   endtask
 
   task automatic run_core_reset();
-    int id;
+    int          id;
+    int          serial;
+    logic [31:0] reply;
+    bit          dropped;
     watchdog_cycles = 25000;
     start_up();
     ring_write(REG_SCRATCH, 32'h5EED_C0DE);
@@ -1122,8 +1190,18 @@ module dft_precoder_tb;
         wait (symbols_out == 0 && out_active && out_index >= 300);
         @(posedge clk);
         #0.3;
-        core_reset_pulse(20.0);
+        core_reset_fall();
+        #20.0;
+
+        // release just after a rising ring edge, so that this read meets the first ring edge after it
+        @(posedge ring_clk);
+        #0.4;
+        core_reset_rise();
+        serial = ring_post({1'b1, 1'b0, 1'b0, PAGE, REG_SCRATCH, 32'($urandom)}, 1'b1);
         background_ring = 1'b0;
+        ring_collect(serial, reply, dropped);
+        if (dropped || reply !== 32'h5EED_C0DE)
+          fail($sformatf("SCRATCH reads %h (dropped %b) in the first ring cycle after a core reset", reply, dropped));
       end
     join
     ring_expect(REG_SCRATCH, 32'h5EED_C0DE, "SCRATCH after a core reset");
@@ -1157,13 +1235,25 @@ module dft_precoder_tb;
     wait_idle();
     settle_status();
     check_counters("after the core resets");
+
+    // reset while the passes of a symbol run, with nothing on the streams
+    send_case("rand_1080", 0);
+    wait (!open && expected.size() == 1 && !out_active);
+    repeat (300)
+      @(posedge clk);
+    #0.3;
+    core_reset_pulse(20.0);
+    send_case("rand_0060", 2);
+    wait_idle();
+    settle_status();
+    check_counters("after a core reset during the passes");
     finish();
   endtask
 
   task automatic run_ring_reset();
-    int          serial [5];
-    logic [31:0] reply [5];
-    bit          dropped [5];
+    int          serial [6];
+    logic [31:0] reply [6];
+    bit          dropped [6];
     watchdog_cycles = 25000;
     start_up();
     ring_write(REG_SCRATCH, 32'h1234_5678);
@@ -1186,18 +1276,19 @@ module dft_precoder_tb;
         while (background_busy)
           @(negedge ring_clk);
         core_control = -1;
-        ring_reset_rise();
 
-        // five messages from the first ring cycle after release: four dropped, then served
-        for (int i = 0; i < 5; i++)
-          serial[i] = ring_post({1'b1, 1'b0, 1'b0, PAGE, i < 4 ? REG_SYMBOLS : REG_ID, 32'($urandom)});
-        for (int i = 0; i < 5; i++)
+        // six messages from the first ring edge after release: four dropped, then served
+        #0.5;
+        for (int i = 0; i < 6; i++)
+          serial[i] = ring_post({1'b1, 1'b0, 1'b0, PAGE, i < 5 ? REG_SYMBOLS : REG_ID, 32'($urandom)});
+        ring_reset_rise();
+        for (int i = 0; i < 6; i++)
           ring_collect(serial[i], reply[i], dropped[i]);
-        if (!dropped[0] || !dropped[2] || dropped[3] || dropped[4])
-          fail($sformatf("messages after a ring reset release dropped as %b%b%b%b%b, expected 11100", dropped[0],
-                         dropped[1], dropped[2], dropped[3], dropped[4]));
-        if (reply[3] !== 32'd0)
-          fail($sformatf("SYMBOLS reads %h before the first snapshot after a ring reset", reply[3]));
+        if ({dropped[0], dropped[1], dropped[2], dropped[3], dropped[4], dropped[5]} !== 6'b111100)
+          fail($sformatf("messages after a ring reset release dropped as %b%b%b%b%b%b, expected 111100", dropped[0],
+                         dropped[1], dropped[2], dropped[3], dropped[4], dropped[5]));
+        if (reply[4] !== 32'd0)
+          fail($sformatf("SYMBOLS reads %h before the first snapshot after a ring reset", reply[4]));
       end
     join
     ring_idle(2 * IMAGE_RING_CYCLES + 2);
@@ -1225,6 +1316,29 @@ module dft_precoder_tb;
     wait_idle();
     settle_status();
     check_counters("after a second ring reset");
+
+    // in test mode the reset synchronizer is bypassed, and the third ring edge after release serves
+    test_mode = 1'b1;
+    rise_dropped_edges = TEST_RISE_DROPPED_EDGES;
+    ring_write(REG_SCRATCH, 32'h0BAD_F00D);
+    ring_reset_fall();
+    ring_idle(4);
+    #0.5;
+    for (int i = 0; i < 4; i++)
+      serial[i] = ring_post({1'b1, 1'b0, 1'b0, PAGE, REG_SCRATCH, 32'($urandom)});
+    ring_reset_rise();
+    for (int i = 0; i < 4; i++)
+      ring_collect(serial[i], reply[i], dropped[i]);
+    if (!dropped[0] || !dropped[1] || dropped[2] || dropped[3])
+      fail($sformatf("messages after a test-mode ring reset release dropped as %b%b%b%b, expected 1100", dropped[0],
+                     dropped[1], dropped[2], dropped[3]));
+    ring_idle(2 * IMAGE_RING_CYCLES + 2);
+    test_mode = 1'b0;
+    rise_dropped_edges = RISE_DROPPED_EDGES;
+    send_case("trunc_0012", 3);
+    wait_idle();
+    settle_status();
+    check_counters("after a test-mode ring reset");
     finish();
   endtask
 
@@ -1234,7 +1348,7 @@ module dft_precoder_tb;
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h0123_4567};
     int          serial [6];
     int          id;
-    watchdog_cycles = 25000;
+    watchdog_cycles = 90000;
     start_up();
 
     // reset values
@@ -1305,6 +1419,16 @@ module dft_precoder_tb;
     settle_status();
     check_counters("after five symbols");
 
+    // The first read shift takes up an exact left shift of the input, so the output stays the same and out_exp
+    // rises by the shift. Both small cases stay below 300, which leaves room for six bits.
+    for (int scale = 1; scale <= 6; scale++)
+      send_case("small_0060", scale % 4, scale);
+    for (int scale = 1; scale <= 6; scale++)
+      send_case("raw_0060", scale % 4, scale);
+    wait_idle();
+    settle_status();
+    check_counters("after the scaled symbols");
+
     // length errors from an illegal in_rb and an early in_last
     set_control(0);
     send_junk(21, 1'b1, 7, 20);
@@ -1314,6 +1438,15 @@ module dft_precoder_tb;
     wait_idle();
     settle_status();
     check_counters("after two length errors");
+
+    // length errors saturate, also when an open symbol and the first beat that cuts it both count
+    while (length_errors < 16'hFFFE)
+      offer_beat({$urandom, $urandom, $urandom, $urandom}, 1'b1, 1'b0, 9'd7, 2'($urandom), -1, 0);
+    send_symbol(id, 0, -1, -1, 5);
+    send_junk(1, 1'b1, 0);
+    send_junk(2, 1'b1, 271);
+    settle_status();
+    check_counters("after saturating the length errors");
     finish();
   endtask
 
@@ -1329,6 +1462,7 @@ module dft_precoder_tb;
     send_case("tone_3240", 3);
     send_case("zero_0012", 1);
     send_case("zero_3240", 2);
+    send_case("negative_0060", 3);
     wait_idle();
     settle_status();
     check_counters("after tones and zeros");
