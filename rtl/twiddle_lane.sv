@@ -24,6 +24,9 @@ module twiddle_lane #(
   localparam int TWIDDLE_LATENCY = 5;
   localparam int MIN_SHIFT       = 17;
   localparam int DIM_TWO         = 1;
+  localparam int DIGITS          = 8;                       // radix-4 digits of a 16-bit factor
+  localparam int SUM_WIDTH       = 40;
+  localparam int HIGH_WIDTH      = SUM_WIDTH - MIN_SHIFT;
 
   // VALID PIPELINE
   logic [TWIDDLE_LATENCY:1] valid;
@@ -59,148 +62,239 @@ module twiddle_lane #(
 
   assign out_tag = tag[TWIDDLE_LATENCY];
 
-  // STAGE 1: TABLE AND QUADRANT
-  // (-j)^quadrant is applied to the point, which is exact and keeps the table to one quadrant.
-  logic [9:0]         table_index;
+  // STAGE 1: TABLE, QUADRANT AND FACTORS
+  // The point a + jb is rotated by c + jd with three products, k1 = c (a + b), k2 = a (d - c) and
+  // k3 = b (c + d), so that real = k1 - k3 and imag = k1 + k2. The quadrant (-j)^q of dimension 2 swaps
+  // c with d and d - c with c + d when q is odd, and negates factors, which stage 2 does exactly by flipping
+  // the sign of every Booth digit.
   logic [15:0]        table_real;
   logic [15:0]        table_imag;
   logic [1:0]         quadrant;
-  logic signed [24:0] point_r;
-  logic signed [24:0] point_i;
-  logic signed [24:0] turned_r;
-  logic signed [24:0] turned_i;
+  logic signed [15:0] difference;
+  logic signed [15:0] sum;
 
   twiddle_table u_table (
     .dim    (in_dim),
-    .index  (table_index),
+    .index  (in_index),
     .w_real (table_real),
     .w_imag (table_imag)
   );
 
-  assign table_index = in_dim == 2'(DIM_TWO) ? {2'd0, in_index[7:0]} : in_index;
-  assign quadrant    = in_dim == 2'(DIM_TWO) ? in_index[9:8] : 2'd0;
-  assign point_r  = 25'($signed(in_real));
-  assign point_i  = 25'($signed(in_imag));
+  assign quadrant   = in_dim == 2'(DIM_TWO) ? in_index[9:8] : 2'd0;
+  assign difference = $signed(table_imag) - $signed(table_real);
+  assign sum        = $signed(table_real) + $signed(table_imag);
 
-  always_comb begin
-    case (quadrant)
-      2'd1: begin
-        turned_r = point_i;
-        turned_i = -point_r;
-      end
-      2'd2: begin
-        turned_r = -point_r;
-        turned_i = -point_i;
-      end
-      2'd3: begin
-        turned_r = -point_i;
-        turned_i = point_r;
-      end
-      default: begin
-        turned_r = point_r;
-        turned_i = point_i;
-      end
-    endcase
-  end
-
-  logic signed [24:0] point_real_1;
-  logic signed [24:0] point_imag_1;
-  logic signed [15:0] w_real_1;
-  logic signed [15:0] w_imag_1;
+  logic signed [23:0] point_real_1;
+  logic signed [23:0] point_imag_1;
+  logic signed [24:0] point_sum_1;
+  logic signed [15:0] factor_c_1;
+  logic signed [15:0] factor_u_1;                          // d - c of the turned twiddle
+  logic signed [15:0] factor_v_1;                          // c + d of the turned twiddle
+  logic               negate_cv_1;
+  logic               negate_u_1;
 
   always_ff @(posedge data_clk) begin
-    point_real_1 <= turned_r;
-    point_imag_1 <= turned_i;
-    w_real_1     <= $signed(table_real);
-    w_imag_1     <= $signed(table_imag);
+    point_real_1 <= $signed(in_real);
+    point_imag_1 <= $signed(in_imag);
+    point_sum_1  <= 25'($signed(in_real)) + 25'($signed(in_imag));
+    factor_c_1   <= quadrant[0] ? $signed(table_imag) : $signed(table_real);
+    factor_u_1   <= quadrant[0] ? sum : difference;
+    factor_v_1   <= quadrant[0] ? difference : sum;
+    negate_cv_1  <= quadrant[1];
+    negate_u_1   <= quadrant[1] ^ quadrant[0];
   end
 
-  // STAGE 2: PARTIAL PRODUCTS
-  // The twiddle is cut into four 4-bit slices so that each product stays shallow. The rounding
-  // constant 2^(S-1) enters with the top slice, which is exact because S - 1 is at least 12.
-  localparam int PARTS         = 4;
-  localparam int PART_BITS     = 4;
-  localparam int PRODUCT_WIDTH = 31;
+  // STAGE 2: PARTIAL PRODUCTS AND CARRY-SAVE SUMS
+  typedef logic [SUM_WIDTH-1:0] row_t;
 
-  logic signed [4:0]               w_part_real [PARTS];
-  logic signed [4:0]               w_part_imag [PARTS];
-  logic signed [PRODUCT_WIDTH-1:0] rounding;
+  // {negate, two, one}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits, input logic negate);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] ^ bits[1]) & !one;
+    return {bits[2] ^ negate, two, one};
+  endfunction
 
-  always_comb begin
-    for (int p = 0; p < PARTS - 1; p++) begin
-      w_part_real[p] = $signed({1'b0, w_real_1[PART_BITS * p +: PART_BITS]});
-      w_part_imag[p] = $signed({1'b0, w_imag_1[PART_BITS * p +: PART_BITS]});
-    end
-    w_part_real[PARTS - 1] = 5'($signed(w_real_1[15:12]));
-    w_part_imag[PARTS - 1] = 5'($signed(w_imag_1[15:12]));
-  end
+  function automatic logic [25:0] booth_multiple(input logic signed [24:0] value, input logic [2:0] digit);
+    logic [25:0] multiple;
+    multiple = digit[0] ? 26'(value) : digit[1] ? 26'(value) << 1 : 26'd0;
+    return multiple ^ {26{digit[2]}};
+  endfunction
 
-  assign rounding = round_mode ? '0 : PRODUCT_WIDTH'(1) << (pass_shift - 5'd13);
-
-  logic signed [PRODUCT_WIDTH-1:0] part_real_2 [PARTS];
-  logic signed [PRODUCT_WIDTH-1:0] part_imag_2 [PARTS];
-
-  always_ff @(posedge data_clk) begin
-    for (int p = 0; p < PARTS - 1; p++) begin
-      part_real_2[p] <= PRODUCT_WIDTH'(point_real_1 * w_part_real[p]) - PRODUCT_WIDTH'(point_imag_1 * w_part_imag[p]);
-      part_imag_2[p] <= PRODUCT_WIDTH'(point_real_1 * w_part_imag[p]) + PRODUCT_WIDTH'(point_imag_1 * w_part_real[p]);
-    end
-    part_real_2[PARTS - 1] <= PRODUCT_WIDTH'(point_real_1 * w_part_real[PARTS - 1])
-                              - PRODUCT_WIDTH'(point_imag_1 * w_part_imag[PARTS - 1]) + rounding;
-    part_imag_2[PARTS - 1] <= PRODUCT_WIDTH'(point_real_1 * w_part_imag[PARTS - 1])
-                              + PRODUCT_WIDTH'(point_imag_1 * w_part_real[PARTS - 1]) + rounding;
-  end
-
-  // STAGE 3: SLICE SUM ABOVE BIT 17
-  // Bits below MIN_SHIFT only matter through their carry, which is summed apart and added in stage 4.
-  function automatic logic signed [23:0] high_sum(input logic signed [PRODUCT_WIDTH-1:0] part [PARTS]);
-    logic signed [23:0] total;
+  // A row with sign bit p is added as {~p, rest}, and the 2^p that this leaves over is taken back by one
+  // constant for all rows. For k1 (sign at 25) with k2 or k3 (sign at 24) the constant is 2^24 alone.
+  function automatic row_t sign_constant(input int sign_bit);
+    row_t total;
     total = '0;
-    for (int p = 0; p < PARTS; p++)
-      total = total + 24'(part[p] >>> (MIN_SHIFT - PART_BITS * p));
+    for (int i = 0; i < DIGITS; i++)
+      total = total - (row_t'(1) << (sign_bit + 2 * i));
     return total;
   endfunction
 
-  function automatic logic [1:0] low_carry(input logic signed [PRODUCT_WIDTH-1:0] part [PARTS]);
-    logic [MIN_SHIFT+1:0] total;
-    logic [MIN_SHIFT+1:0] below;
-    total = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      below = (MIN_SHIFT + 2)'(part[p]) & (((MIN_SHIFT + 2)'(1) << (MIN_SHIFT - PART_BITS * p)) - 1'b1);
-      total = total + (below << (PART_BITS * p));
-    end
-    return total[MIN_SHIFT+1:MIN_SHIFT];
+  localparam row_t SIGN_CONSTANT = sign_constant(25) + sign_constant(24);
+
+  // The carry is written as a select on x ^ y, which maps to fewer cells than the majority form.
+  function automatic void compress(input row_t x, input row_t y, input row_t z, output row_t sum_bits,
+                                   output row_t carry_bits);
+    row_t half;
+    half       = x ^ y;
+    sum_bits   = half ^ z;
+    carry_bits = ((half & z) | (~half & x)) << 1;
   endfunction
 
-  logic signed [23:0] high_real_3;
-  logic signed [23:0] high_imag_3;
-  logic [1:0]         carry_real_3;
-  logic [1:0]         carry_imag_3;
+  // The row groupings of the two trees below were searched for the fewest half adders.
+  function automatic void reduce_eight(input row_t rows [8], output row_t first, output row_t second);
+    row_t six [6];
+    row_t four [4];
+    row_t three [3];
+    compress(rows[5], rows[6], rows[7], six[0], six[1]);
+    compress(rows[0], rows[3], rows[1], six[2], six[3]);
+    six[4] = rows[4];
+    six[5] = rows[2];
+    compress(six[5], six[3], six[0], four[0], four[1]);
+    compress(six[2], six[1], six[4], four[2], four[3]);
+    compress(four[3], four[1], four[0], three[0], three[1]);
+    three[2] = four[2];
+    compress(three[0], three[1], three[2], first, second);
+  endfunction
 
-  always_ff @(posedge data_clk) begin
-    high_real_3  <= high_sum(part_real_2);
-    high_imag_3  <= high_sum(part_imag_2);
-    carry_real_3 <= low_carry(part_real_2);
-    carry_imag_3 <= low_carry(part_imag_2);
+  function automatic void reduce_nine(input row_t rows [9], output row_t first, output row_t second);
+    row_t six [6];
+    row_t four [4];
+    row_t three [3];
+    compress(rows[1], rows[3], rows[2], six[0], six[1]);
+    compress(rows[7], rows[8], rows[0], six[2], six[3]);
+    compress(rows[4], rows[6], rows[5], six[4], six[5]);
+    compress(six[1], six[0], six[3], four[0], four[1]);
+    compress(six[5], six[2], six[4], four[2], four[3]);
+    compress(four[3], four[1], four[0], three[0], three[1]);
+    three[2] = four[2];
+    compress(three[2], three[0], three[1], first, second);
+  endfunction
+
+  // Booth rows
+  // Each row's negation bit goes into the free low bits of the next row. The last ones of k1 and of k2 or
+  // k3 are added at bit 14, below the rounding bit and the sign constant, so that all three share the
+  // ninth row of k2 and of k3. k3 enters the real part negated.
+  logic [2:0] digit_c [DIGITS];
+  logic [2:0] digit_u [DIGITS];
+  logic [2:0] digit_v [DIGITS];
+  row_t       rows_k1 [DIGITS];
+  row_t       rows_k2 [DIGITS+1];
+  row_t       rows_k3 [DIGITS+1];
+  logic [2:0] extra_shift;                                 // pass_shift - MIN_SHIFT
+  row_t       rounding;
+
+  assign extra_shift = 3'(pass_shift - 5'(MIN_SHIFT));
+  assign rounding    = round_mode ? '0 : row_t'(1) << (MIN_SHIFT - 1 + int'(extra_shift));
+
+  always_comb begin
+    for (int i = 0; i < DIGITS; i++) begin
+      logic [2:0]  bits_c;
+      logic [2:0]  bits_u;
+      logic [2:0]  bits_v;
+      logic [25:0] multiple;
+      bits_c = {factor_c_1[2 * i + 1], factor_c_1[2 * i], i == 0 ? 1'b0 : factor_c_1[2 * i - 1]};
+      bits_u = {factor_u_1[2 * i + 1], factor_u_1[2 * i], i == 0 ? 1'b0 : factor_u_1[2 * i - 1]};
+      bits_v = {factor_v_1[2 * i + 1], factor_v_1[2 * i], i == 0 ? 1'b0 : factor_v_1[2 * i - 1]};
+      digit_c[i] = booth_digit(bits_c, negate_cv_1);
+      digit_u[i] = booth_digit(bits_u, negate_u_1);
+      digit_v[i] = booth_digit(bits_v, !negate_cv_1);
+
+      multiple   = booth_multiple(point_sum_1, digit_c[i]);
+      rows_k1[i] = row_t'({~multiple[25], multiple[24:0]}) << (2 * i);
+      multiple   = booth_multiple(25'(point_real_1), digit_u[i]);
+      rows_k2[i] = row_t'({~multiple[24], multiple[23:0]}) << (2 * i);
+      multiple   = booth_multiple(25'(point_imag_1), digit_v[i]);
+      rows_k3[i] = row_t'({~multiple[24], multiple[23:0]}) << (2 * i);
+      if (i > 0) begin
+        rows_k1[i][2 * i - 2] = digit_c[i - 1][2];
+        rows_k2[i][2 * i - 2] = digit_u[i - 1][2];
+        rows_k3[i][2 * i - 2] = digit_v[i - 1][2];
+      end
+    end
+
+    rows_k2[DIGITS]        = SIGN_CONSTANT | rounding;
+    rows_k3[DIGITS]        = SIGN_CONSTANT | rounding;
+    rows_k2[DIGITS][15:14] = 2'(digit_c[DIGITS - 1][2]) + 2'(digit_u[DIGITS - 1][2]);
+    rows_k3[DIGITS][15:14] = 2'(digit_c[DIGITS - 1][2]) + 2'(digit_v[DIGITS - 1][2]);
   end
 
-  // STAGE 4: DOWNSHIFT AND SATURATION
-  logic [2:0]         extra_shift;
-  logic signed [23:0] coarse_real;
-  logic signed [23:0] coarse_imag;
-  logic signed [23:0] shifted_real;
-  logic signed [23:0] shifted_imag;
+  // Trees
+  // k1 is reduced once and then added to both parts.
+  row_t k1_first, k1_second;
+  row_t k2_first, k2_second;
+  row_t k3_first, k3_second;
+  row_t real_first, real_second;
+  row_t imag_first, imag_second;
 
-  assign extra_shift  = 3'(pass_shift - 5'(MIN_SHIFT));
-  assign coarse_real  = high_real_3 + 24'(carry_real_3);
-  assign coarse_imag  = high_imag_3 + 24'(carry_imag_3);
-  assign shifted_real = coarse_real >>> extra_shift;
-  assign shifted_imag = coarse_imag >>> extra_shift;
+  always_comb begin
+    row_t partial_sum;
+    row_t partial_carry;
+    reduce_eight(rows_k1, k1_first, k1_second);
+    reduce_nine(rows_k2, k2_first, k2_second);
+    reduce_nine(rows_k3, k3_first, k3_second);
+    compress(k1_first, k1_second, k3_first, partial_sum, partial_carry);
+    compress(partial_sum, partial_carry, k3_second, real_first, real_second);
+    compress(k1_first, k1_second, k2_first, partial_sum, partial_carry);
+    compress(partial_sum, partial_carry, k2_second, imag_first, imag_second);
+  end
 
-  function automatic logic [16:0] saturate(input logic signed [23:0] value);
-    if (value > 24'sd32767)
+  // Low carry
+  // Bits below MIN_SHIFT only pass on their carry. It is resolved in two halves here and the halves are
+  // combined in stage 3, which keeps a 17-bit carry chain out of this stage.
+  localparam int LOW_SPLIT = 9;
+
+  // {upper generate, upper propagate, lower generate}
+  function automatic logic [2:0] low_carry(input logic [MIN_SHIFT-1:0] first, input logic [MIN_SHIFT-1:0] second);
+    logic [LOW_SPLIT:0]           lower;
+    logic [MIN_SHIFT-LOW_SPLIT:0] upper;
+    lower = (LOW_SPLIT + 1)'(first[LOW_SPLIT-1:0]) + (LOW_SPLIT + 1)'(second[LOW_SPLIT-1:0]);
+    upper = (MIN_SHIFT - LOW_SPLIT + 1)'(first[MIN_SHIFT-1:LOW_SPLIT])
+            + (MIN_SHIFT - LOW_SPLIT + 1)'(second[MIN_SHIFT-1:LOW_SPLIT]);
+    return {upper[MIN_SHIFT-LOW_SPLIT], &(first[MIN_SHIFT-1:LOW_SPLIT] ^ second[MIN_SHIFT-1:LOW_SPLIT]),
+            lower[LOW_SPLIT]};
+  endfunction
+
+  logic [HIGH_WIDTH-1:0] real_first_2;
+  logic [HIGH_WIDTH-1:0] real_second_2;
+  logic [HIGH_WIDTH-1:0] imag_first_2;
+  logic [HIGH_WIDTH-1:0] imag_second_2;
+  logic [2:0]            real_low_2;
+  logic [2:0]            imag_low_2;
+
+  always_ff @(posedge data_clk) begin
+    real_first_2  <= real_first[SUM_WIDTH-1:MIN_SHIFT];
+    real_second_2 <= real_second[SUM_WIDTH-1:MIN_SHIFT];
+    imag_first_2  <= imag_first[SUM_WIDTH-1:MIN_SHIFT];
+    imag_second_2 <= imag_second[SUM_WIDTH-1:MIN_SHIFT];
+    real_low_2    <= low_carry(real_first[MIN_SHIFT-1:0], real_second[MIN_SHIFT-1:0]);
+    imag_low_2    <= low_carry(imag_first[MIN_SHIFT-1:0], imag_second[MIN_SHIFT-1:0]);
+  end
+
+  // STAGE 3: CARRY PROPAGATION, DOWNSHIFT AND SATURATION
+  logic                         real_carry;
+  logic                         imag_carry;
+  logic signed [HIGH_WIDTH-1:0] high_real;
+  logic signed [HIGH_WIDTH-1:0] high_imag;
+  logic signed [HIGH_WIDTH-1:0] shifted_real;
+  logic signed [HIGH_WIDTH-1:0] shifted_imag;
+
+  assign real_carry   = real_low_2[2] || (real_low_2[1] && real_low_2[0]);
+  assign imag_carry   = imag_low_2[2] || (imag_low_2[1] && imag_low_2[0]);
+  assign high_real    = real_first_2 + real_second_2 + HIGH_WIDTH'(real_carry);
+  assign high_imag    = imag_first_2 + imag_second_2 + HIGH_WIDTH'(imag_carry);
+  assign shifted_real = high_real >>> extra_shift;
+  assign shifted_imag = high_imag >>> extra_shift;
+
+  localparam logic signed [HIGH_WIDTH-1:0] LARGEST  = 32767;
+  localparam logic signed [HIGH_WIDTH-1:0] SMALLEST = -32768;
+
+  function automatic logic [16:0] saturate(input logic signed [HIGH_WIDTH-1:0] value);
+    if (value > LARGEST)
       return {1'b1, 16'h7fff};
-    if (value < -24'sd32768)
+    if (value < SMALLEST)
       return {1'b1, 16'h8000};
     return {1'b0, value[15:0]};
   endfunction
@@ -211,28 +305,47 @@ module twiddle_lane #(
   assign clip_real = saturate(shifted_real);
   assign clip_imag = saturate(shifted_imag);
 
+  logic signed [15:0] result_real_3;
+  logic signed [15:0] result_imag_3;
+  logic               saturated_3;
+
+  always_ff @(posedge data_clk) begin
+    result_real_3 <= clip_real[15:0];
+    result_imag_3 <= clip_imag[15:0];
+    saturated_3   <= clip_real[16] || clip_imag[16];
+  end
+
+  // STAGE 4: LARGER PART
+  // With ones' complement magnitudes r = x ^ sign, the order of {r, sign} matches the order of |x| except
+  // between equal magnitudes, where either part gives the same result.
+  logic [16:0] order_real;
+  logic [16:0] order_imag;
+
+  assign order_real = {result_real_3 ^ {16{result_real_3[15]}}, result_real_3[15]};
+  assign order_imag = {result_imag_3 ^ {16{result_imag_3[15]}}, result_imag_3[15]};
+
   logic signed [15:0] result_real_4;
   logic signed [15:0] result_imag_4;
   logic               saturated_4;
+  logic               real_larger_4;
 
   always_ff @(posedge data_clk) begin
-    result_real_4 <= clip_real[15:0];
-    result_imag_4 <= clip_imag[15:0];
-    saturated_4   <= clip_real[16] || clip_imag[16];
+    result_real_4 <= result_real_3;
+    result_imag_4 <= result_imag_3;
+    saturated_4   <= saturated_3;
+    real_larger_4 <= order_real > order_imag;
   end
 
   // STAGE 5: MAGNITUDE
-  logic [15:0] magnitude_real;
-  logic [15:0] magnitude_imag;
+  logic signed [15:0] larger;
 
-  assign magnitude_real = result_real_4 < 0 ? 16'(-result_real_4) : 16'(result_real_4);
-  assign magnitude_imag = result_imag_4 < 0 ? 16'(-result_imag_4) : 16'(result_imag_4);
+  assign larger = real_larger_4 ? result_real_4 : result_imag_4;
 
   always_ff @(posedge data_clk) begin
     out_real      <= result_real_4;
     out_imag      <= result_imag_4;
     out_saturated <= saturated_4;
-    out_magnitude <= magnitude_real > magnitude_imag ? magnitude_real : magnitude_imag;
+    out_magnitude <= larger < 0 ? 16'(-larger) : 16'(larger);
   end
 
 endmodule

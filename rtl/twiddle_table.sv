@@ -6,1122 +6,416 @@ module twiddle_table (
   output logic [15:0] w_imag
 );
 
+  // Only the entries that some legal length uses are filled, and every other entry reads zero.
+
+  // dimension 2, 256 entries used
+  localparam logic [31:0] TWIDDLE_2 [256] = '{
+    32'h40000000, 32'h4000ff9b, 32'h3fffff37, 32'h3ffdfed2, 32'h3ffbfe6e, 32'h3ff8fe09,
+    32'h3ff5fda5, 32'h3ff1fd40, 32'h3fecfcdc, 32'h3fe7fc78, 32'h3fe1fc13, 32'h3fdbfbaf,
+    32'h3fd4fb4b, 32'h3fccfae6, 32'h3fc4fa82, 32'h3fbbfa1e, 32'h3fb1f9ba, 32'h3fa7f956,
+    32'h3f9cf8f2, 32'h3f91f88e, 32'h3f85f82a, 32'h3f78f7c7, 32'h3f6bf763, 32'h3f5df6ff,
+    32'h3f4ff69c, 32'h3f40f639, 32'h3f30f5d5, 32'h3f20f572, 32'h3f0ff50f, 32'h3efdf4ac,
+    32'h3eebf449, 32'h3ed8f3e6, 32'h3ec5f384, 32'h3eb1f321, 32'h3e9df2bf, 32'h3e87f25c,
+    32'h3e72f1fb, 32'h3e5bf198, 32'h3e45f137, 32'h3e2df0d4, 32'h3e15f073, 32'h3dfcf012,
+    32'h3de3efb0, 32'h3dc9ef4f, 32'h3dafeeef, 32'h3d93ee8d, 32'h3d78ee2d, 32'h3d5cedcc,
+    32'h3d3eed6c, 32'h3d21ed0c, 32'h3d03ecac, 32'h3ce4ec4c, 32'h3cc5ebed, 32'h3ca5eb8e,
+    32'h3c85eb2e, 32'h3c64eacf, 32'h3c42ea71, 32'h3c20ea13, 32'h3bfde9b4, 32'h3bdae956,
+    32'h3bb6e8f8, 32'h3b91e89a, 32'h3b6ce83d, 32'h3b46e7df, 32'h3b21e782, 32'h3afae725,
+    32'h3ad3e6c9, 32'h3aabe66c, 32'h3a83e611, 32'h3a59e5b4, 32'h3a30e559, 32'h3a06e4fd,
+    32'h39dbe4a3, 32'h39b0e448, 32'h3984e3ed, 32'h3958e393, 32'h392be33a, 32'h38fde2df,
+    32'h38d0e286, 32'h38a1e22d, 32'h3871e1d4, 32'h3842e17c, 32'h3811e124, 32'h37e1e0cc,
+    32'h37b0e074, 32'h377ee01d, 32'h374cdfc6, 32'h3718df6f, 32'h36e5df19, 32'h36b2dec3,
+    32'h367dde6d, 32'h3648de17, 32'h3612ddc2, 32'h35dcdd6e, 32'h35a5dd19, 32'h356edcc5,
+    32'h3537dc72, 32'h34ffdc1e, 32'h34c7dbcb, 32'h348ddb79, 32'h3454db27, 32'h3419dad4,
+    32'h33dfda83, 32'h33a3da31, 32'h3368d9e1, 32'h332cd990, 32'h32efd940, 32'h32b2d8f0,
+    32'h3275d8a1, 32'h3236d851, 32'h31f8d802, 32'h31b9d7b4, 32'h3179d767, 32'h3139d719,
+    32'h30f9d6cc, 32'h30b8d67f, 32'h3076d632, 32'h3035d5e7, 32'h2ff2d59b, 32'h2fafd550,
+    32'h2f6cd505, 32'h2f29d4bb, 32'h2ee4d471, 32'h2ea0d428, 32'h2e5bd3df, 32'h2e15d397,
+    32'h2dcfd34e, 32'h2d88d307, 32'h2d41d2bf, 32'h2cfad278, 32'h2cb2d232, 32'h2c69d1ec,
+    32'h2c21d1a6, 32'h2bd8d161, 32'h2b8fd11c, 32'h2b45d0d8, 32'h2afad095, 32'h2ab0d051,
+    32'h2a64d00e, 32'h2a1acfcc, 32'h29cecf8a, 32'h2981cf48, 32'h2934cf07, 32'h28e7cec7,
+    32'h289ace87, 32'h284cce48, 32'h27fdce09, 32'h27afcdca, 32'h2760cd8c, 32'h2710cd4f,
+    32'h26c1cd11, 32'h2670ccd4, 32'h2620cc98, 32'h25cfcc5d, 32'h257dcc22, 32'h252ccbe7,
+    32'h24dacbad, 32'h2487cb74, 32'h2435cb3a, 32'h23e1cb02, 32'h238ecac9, 32'h233aca91,
+    32'h22e6ca5a, 32'h2291ca24, 32'h223dc9ee, 32'h21e7c9b8, 32'h2193c983, 32'h213cc94e,
+    32'h20e6c91b, 32'h2090c8e8, 32'h2039c8b4, 32'h1fe3c882, 32'h1f8cc850, 32'h1f33c81f,
+    32'h1edcc7ee, 32'h1e83c7be, 32'h1e2bc78e, 32'h1dd2c75f, 32'h1d79c731, 32'h1d20c702,
+    32'h1cc6c6d5, 32'h1c6cc6a9, 32'h1c12c67c, 32'h1bb7c650, 32'h1b5dc625, 32'h1b02c5fa,
+    32'h1aa6c5d0, 32'h1a4bc5a6, 32'h19efc57d, 32'h1993c555, 32'h1937c52d, 32'h18dac506,
+    32'h187ec4df, 32'h1821c4b8, 32'h17c4c493, 32'h1766c46e, 32'h1709c44a, 32'h16aac426,
+    32'h164dc402, 32'h15eec3df, 32'h1590c3be, 32'h1531c39c, 32'h14d2c37b, 32'h1473c35a,
+    32'h1414c33b, 32'h13b4c31b, 32'h1354c2fc, 32'h12f4c2de, 32'h1294c2c1, 32'h1234c2a4,
+    32'h11d3c288, 32'h1173c26c, 32'h1112c251, 32'h10b1c237, 32'h1050c21d, 32'h0feec203,
+    32'h0f8dc1eb, 32'h0f2cc1d3, 32'h0ecac1bb, 32'h0e68c1a4, 32'h0e06c18e, 32'h0da4c178,
+    32'h0d41c163, 32'h0cdfc14f, 32'h0c7cc13b, 32'h0c19c127, 32'h0bb7c115, 32'h0b53c103,
+    32'h0af1c0f1, 32'h0a8dc0e1, 32'h0a2ac0d0, 32'h09c7c0c0, 32'h0964c0b2, 32'h0901c0a3,
+    32'h089cc095, 32'h0839c088, 32'h07d6c07b, 32'h0771c06f, 32'h070dc064, 32'h06a9c059,
+    32'h0645c04f, 32'h05e1c046, 32'h057dc03d, 32'h0519c034, 32'h04b5c02c, 32'h0451c026,
+    32'h03ecc01f, 32'h0388c019, 32'h0324c014, 32'h02c0c00f, 32'h025ac00b, 32'h01f6c008,
+    32'h0192c005, 32'h012dc003, 32'h00c9c002, 32'h0064c001
+  };
+
+  // dimension 3, 337 entries used
+  localparam logic [31:0] TWIDDLE_3 [1024] = '{
+    32'h40000000, 32'h3fffff73, 32'h3ffefee6, 32'h3ffbfe58, 32'h3ff6fdcb, 32'h3ff1fd3e,
+    32'h3feafcb1, 32'h3fe2fc24, 32'h3fd9fb97, 32'h3fcffb0a, 32'h3fc3fa7e, 32'h3fb6f9f1,
+    32'h3fa8f964, 32'h3f99f8d8, 32'h3f89f84c, 32'h3f77f7c0, 32'h3f64f734, 32'h3f50f6a8,
+    32'h3f3bf61c, 32'h3f25f591, 32'h3f0df506, 32'h3ef4f47b, 32'h3edaf3f0, 32'h3ebff365,
+    32'h3ea3f2db, 32'h3e85f251, 32'h3e66f1c7, 32'h3e46f13e, 32'h3e25f0b5, 32'h3e03f02c,
+    32'h3ddfefa3, 32'h3dbaef1b, 32'h3d95ee93, 32'h3d6dee0b, 32'h3d45ed84, 32'h3d1cecfc,
+    32'h3cf1ec76, 32'h3cc6ebf0, 32'h3c98eb6a, 32'h3c6aeae4, 32'h3c3bea5f, 32'h3c0be9db,
+    32'h3bdae957, 32'h3ba7e8d3, 32'h3b73e84f, 32'h3b3ee7cc, 32'h3b09e74a, 32'h3ad2e6c8,
+    32'h3a99e646, 32'h3a60e5c5, 32'h3a26e544, 32'h39eae4c4, 32'h39ade445, 32'h396fe3c6,
+    32'h3931e347, 32'h38f1e2c9, 32'h38b1e24c, 32'h386ee1ce, 32'h382ae153, 32'h37e7e0d7,
+    32'h37a1e05c, 32'h375bdfe2, 32'h3713df68, 32'h36cbdeee, 32'h3682de76, 32'h3637ddfe,
+    32'h35ebdd86, 32'h359fdd10, 32'h3552dc9a, 32'h3503dc25, 32'h34b3dbb1, 32'h3462db3c,
+    32'h3411dac9, 32'h33bfda56, 32'h336bd9e5, 32'h3316d974, 32'h32c0d903, 32'h326ad893,
+    32'h3213d825, 32'h31bad7b7, 32'h3161d749, 32'h3107d6dd, 32'h30acd672, 32'h0,
+    32'h2ff3d59b, 32'h2f94d533, 32'h2f36d4ca, 32'h2ed6d462, 32'h2e75d3fb, 32'h0,
+    32'h2db1d330, 32'h2d4ed2cc, 32'h2ce9d268, 32'h2c84d205, 32'h2c1fd1a4, 32'h2bb8d143,
+    32'h2b51d0e3, 32'h0, 32'h2a7fd026, 32'h2a15cfc8, 32'h29aacf6c, 32'h0,
+    32'h28d2ceb6, 32'h0, 32'h27f7ce03, 32'h2789cdac, 32'h2719cd55, 32'h0,
+    32'h2638ccaa, 32'h0, 32'h2555cc03, 32'h24e1cbb1, 32'h246dcb61, 32'h0,
+    32'h2383cac2, 32'h230eca74, 32'h2297ca27, 32'h2220c9db, 32'h21a9c991, 32'h2130c947,
+    32'h20b6c8fe, 32'h0, 32'h1fc3c870, 32'h1f48c82b, 32'h1eccc7e6, 32'h1e50c7a3,
+    32'h1dd3c760, 32'h0, 32'h1cd9c6df, 32'h1c5ac6a0, 32'h1bdbc662, 32'h0,
+    32'h1adcc5e8, 32'h1a5cc5ae, 32'h19dbc575, 32'h1959c53c, 32'h18d7c505, 32'h0,
+    32'h17d2c499, 32'h0, 32'h16cbc432, 32'h1647c401, 32'h15c2c3d0, 32'h0,
+    32'h14b7c372, 32'h1432c346, 32'h13acc31a, 32'h1325c2ef, 32'h129ec2c5, 32'h0,
+    32'h118fc275, 32'h0, 32'h107fc22a, 32'h0ff6c206, 32'h0f6ec1e3, 32'h0ee5c1c2,
+    32'h0e5bc1a2, 32'h0, 32'h0d47c165, 32'h0cbdc148, 32'h0c32c12d, 32'h0ba7c112,
+    32'h0b1dc0f9, 32'h0, 32'h0a07c0ca, 32'h097bc0b4, 32'h0, 32'h0,
+    32'h07d7c07c, 32'h0, 32'h06bec05b, 32'h0632c04d, 32'h05a6c040, 32'h0,
+    32'h048bc02a, 32'h03ffc020, 32'h0372c018, 32'h02e5c011, 32'h0, 32'h0,
+    32'h013dc003, 32'h0, 32'h0024c000, 32'hff96c001, 32'hff09c002, 32'hfe7bc005,
+    32'hfdefc008, 32'h0, 32'hfcd4c015, 32'hfc47c01c, 32'hfbbac025, 32'h0,
+    32'hfaa0c03a, 32'h0, 32'h0, 32'hf8fbc063, 32'hf86ec073, 32'h0,
+    32'hf756c097, 32'h0, 32'hf63fc0c0, 32'hf5b3c0d6, 32'h0, 32'hf49dc106,
+    32'hf413c120, 32'hf388c13b, 32'h0, 32'hf273c174, 32'hf1e9c192, 32'h0,
+    32'hf0d7c1d3, 32'h0, 32'hefc4c218, 32'hef3cc23c, 32'h0, 32'hee2cc289,
+    32'heda5c2b0, 32'hed1ec2d9, 32'h0, 32'hec10c32e, 32'heb8bc35c, 32'h0,
+    32'hea80c3b8, 32'h0, 32'he977c419, 32'he8f2c44b, 32'h0, 32'h0,
+    32'he769c4ea, 32'h0, 32'he666c558, 32'he5e5c591, 32'he564c5cb, 32'h0,
+    32'he464c643, 32'he3e5c680, 32'he367c6bf, 32'he2e9c6ff, 32'he26bc73f, 32'h0,
+    32'he171c7c3, 32'h0, 32'h0, 32'h0, 32'hdf86c8da, 32'hdf0dc922,
+    32'hde93c96b, 32'h0, 32'hdda4ca01, 32'h0, 32'hdcb7ca9b, 32'h0,
+    32'hdbcdcb38, 32'h0, 32'h0, 32'hda73cc2d, 32'hda01cc80, 32'h0,
+    32'hd91fcd2a, 32'hd8b0cd80, 32'hd840cdd7, 32'h0, 32'h0, 32'h0,
+    32'hd68ccf3e, 32'hd621cf9a, 32'hd5b6cff6, 32'h0, 32'hd4e4d0b3, 32'h0,
+    32'hd415d173, 32'h0, 32'hd349d236, 32'hd2e4d29a, 32'h0, 32'hd21ed362,
+    32'hd1bcd3c8, 32'h0, 32'h0, 32'h0, 32'hd03dd567, 32'h0,
+    32'hcf83d63c, 32'h0, 32'hceccd713, 32'hce73d780, 32'h0, 32'hcdc2d85c,
+    32'hcd6bd8cc, 32'h0, 32'hccc0d9ac, 32'h0, 32'hcc19da90, 32'h0,
+    32'hcb75db76, 32'hcb25dbea, 32'hcad6dc60, 32'h0, 32'h0, 32'h0,
+    32'hc9a2de3a, 32'hc959deb3, 32'h0, 32'h0, 32'hc881e01f, 32'hc83be09a,
+    32'hc7f6e115, 32'h0, 32'hc771e20e, 32'h0, 32'hc6eee308, 32'h0,
+    32'hc671e405, 32'h0, 32'h0, 32'hc5bce585, 32'hc582e605, 32'h0,
+    32'hc512e708, 32'h0, 32'hc4a6e80e, 32'h0, 32'hc43fe914, 32'h0,
+    32'hc3dcea1c, 32'hc3adeaa1, 32'h0, 32'h0, 32'hc324ec32, 32'hc2f9ecb9,
+    32'hc2cfed3f, 32'h0, 32'h0, 32'h0, 32'h0, 32'hc20fefe7,
+    32'hc1ecf070, 32'h0, 32'h0, 32'h0, 32'hc16cf296, 32'h0,
+    32'hc133f3ab, 32'hc118f435, 32'hc0fff4c0, 32'hc0e7f54b, 32'h0, 32'h0,
+    32'hc0a5f6ed, 32'h0, 32'hc080f806, 32'h0, 32'hc060f91e, 32'h0,
+    32'hc043fa38, 32'hc037fac4, 32'h0, 32'hc023fbde, 32'h0, 32'h0,
+    32'hc00cfd85, 32'h0, 32'h0, 32'h0, 32'hc001ffba, 32'hc0000046,
+    32'hc00200d4, 32'h0, 32'hc00801ee, 32'h0, 32'hc0120308, 32'hc01a0395,
+    32'hc0230422, 32'h0, 32'h0, 32'hc04305c9, 32'hc0510655, 32'h0,
+    32'hc06f076e, 32'h0, 32'hc0920886, 32'h0, 32'h0, 32'h0,
+    32'hc0e70ab5, 32'hc0ff0b40, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'hc18b0df4, 32'h0, 32'hc1ca0f07, 32'h0, 32'h0, 32'hc23310a1,
+    32'hc259112a, 32'h0, 32'h0, 32'hc2d012c0, 32'hc2f91347, 32'h0,
+    32'hc3501454, 32'h0, 32'h0, 32'h0, 32'hc40d1668, 32'h0,
+    32'hc4721771, 32'h0, 32'h0, 32'h0, 32'h0, 32'hc58319fc,
+    32'hc5bc1a7d, 32'h0, 32'hc6341b7c, 32'h0, 32'h0, 32'h0,
+    32'hc72f1d76, 32'h0, 32'h0, 32'h0, 32'hc83b1f67, 32'h0,
+    32'hc8c9205c, 32'hc91020d5, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'hca87232b, 32'h0, 32'hcb242416, 32'h0, 32'h0, 32'h0,
+    32'hcc6b25e3, 32'h0, 32'hcd1426c5, 32'hcd6a2735, 32'h0, 32'h0,
+    32'hce722880, 32'h0, 32'h0, 32'h0, 32'hcfdf2a2f, 32'h0,
+    32'hd09b2b02, 32'h0, 32'h0, 32'h0, 32'h0, 32'hd2802d03,
+    32'hd2e42d67, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'hd54d2fac, 32'h0, 32'hd6213067, 32'h0, 32'h0, 32'h0,
+    32'hd7d231d1, 32'hd8403228, 32'h0, 32'h0, 32'hd990332b, 32'h0,
+    32'hda7333d3, 32'h0, 32'hdb5a3476, 32'h0, 32'h0, 32'h0,
+    32'hdd2e35b2, 32'h0, 32'h0, 32'hde943694, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'he0f537f8, 32'h0, 32'he1ee387f, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'he4e439f9, 32'he5643a34,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'he8f33bb4, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'hec973cfc, 32'hed1e3d26, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'hf04e3e0c, 32'h0, 32'hf1603e4f, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'hf4133ee1, 32'h0, 32'h0,
+    32'hf5b43f2a, 32'h0, 32'h0, 32'h0, 32'hf7e33f7c, 32'h0,
+    32'h0, 32'h0, 32'hfa153fba, 32'h0, 32'h0, 32'hfbbb3fdb,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'hfe7c3ffb, 32'h0,
+    32'hff963fff, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h02e53fef, 32'h03723fe8, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h074a3f95, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0ba83eee, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0ff73dfa, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h14323cba, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h18553b31, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h1c5a3960, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h203d374a, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h23f834ef, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h27893255, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h2ae82f7c, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h2e142c6b, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0
+  };
+
+  // dimension 5, 59 entries used
+  localparam logic [31:0] TWIDDLE_5 [1024] = '{
+    32'h40000000, 32'h3febfcc9, 32'h3fadf994, 32'h3f46f663, 32'h3eb6f338, 32'h3dfdf015,
+    32'h3d1cecfd, 32'h3c14e9f1, 32'h3ae5e6f4, 32'h3990e406, 32'h3815e12b, 32'h3676de64,
+    32'h34b4dbb2, 32'h32d0d918, 32'h30ccd697, 32'h2ea7d430, 32'h2c64d1e6, 32'h2a05cfba,
+    32'h278bcdad, 32'h24f7cbc1, 32'h224bc9f7, 32'h1f89c850, 32'h1cb2c6cc, 32'h19cac56d,
+    32'h16d0c434, 32'h0, 32'h10b2c238, 32'h0d92c175, 32'h0a69c0da, 32'h0,
+    32'h0405c020, 32'h0, 32'hfd97c00c, 32'hfa61c03f, 32'hf72fc09c, 32'h0,
+    32'hf0dec1d1, 32'h0, 32'heab3c3a6, 32'he7b2c4cb, 32'he4c0c617, 32'h0,
+    32'hdf14c91e, 32'h0, 32'hd9bcccb3, 32'hd734ceb0, 32'hd4c7d0cd, 32'h0,
+    32'hd042d560, 32'h0, 32'h0, 32'hca66dd08, 32'hc8b6dfc5, 32'h0,
+    32'hc5c1e57b, 32'h0, 32'hc364eb76, 32'hc26fee88, 32'h0, 32'h0,
+    32'hc081f7fb, 32'h0, 32'h0, 32'hc005019c, 32'hc02e04d3, 32'h0,
+    32'hc0fd0b33, 32'h0, 32'hc26e1177, 32'hc362148a, 32'h0, 32'h0,
+    32'hc7291d69, 32'h0, 32'h0, 32'h0, 32'hce2e282b, 32'h0,
+    32'h0, 32'h0, 32'hd7343150, 32'h0, 32'h0, 32'h0,
+    32'he1df3877, 32'h0, 32'h0, 32'h0, 32'hedc23d59, 32'h0,
+    32'h0, 32'h0, 32'hfa603fc1, 32'h0, 32'h0, 32'h0,
+    32'h07393f97, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0
+  };
+
+  logic [31:0] entry;
+
   always_comb begin
-    w_real = 16'h4000;
-    w_imag = 16'h0000;
-    case ({dim, index})
-      {2'd1, 10'd0}: begin w_real = 16'h4000; w_imag = 16'h0000; end
-      {2'd1, 10'd1}: begin w_real = 16'h4000; w_imag = 16'hff9b; end
-      {2'd1, 10'd2}: begin w_real = 16'h3fff; w_imag = 16'hff37; end
-      {2'd1, 10'd3}: begin w_real = 16'h3ffd; w_imag = 16'hfed2; end
-      {2'd1, 10'd4}: begin w_real = 16'h3ffb; w_imag = 16'hfe6e; end
-      {2'd1, 10'd5}: begin w_real = 16'h3ff8; w_imag = 16'hfe09; end
-      {2'd1, 10'd6}: begin w_real = 16'h3ff5; w_imag = 16'hfda5; end
-      {2'd1, 10'd7}: begin w_real = 16'h3ff1; w_imag = 16'hfd40; end
-      {2'd1, 10'd8}: begin w_real = 16'h3fec; w_imag = 16'hfcdc; end
-      {2'd1, 10'd9}: begin w_real = 16'h3fe7; w_imag = 16'hfc78; end
-      {2'd1, 10'd10}: begin w_real = 16'h3fe1; w_imag = 16'hfc13; end
-      {2'd1, 10'd11}: begin w_real = 16'h3fdb; w_imag = 16'hfbaf; end
-      {2'd1, 10'd12}: begin w_real = 16'h3fd4; w_imag = 16'hfb4b; end
-      {2'd1, 10'd13}: begin w_real = 16'h3fcc; w_imag = 16'hfae6; end
-      {2'd1, 10'd14}: begin w_real = 16'h3fc4; w_imag = 16'hfa82; end
-      {2'd1, 10'd15}: begin w_real = 16'h3fbb; w_imag = 16'hfa1e; end
-      {2'd1, 10'd16}: begin w_real = 16'h3fb1; w_imag = 16'hf9ba; end
-      {2'd1, 10'd17}: begin w_real = 16'h3fa7; w_imag = 16'hf956; end
-      {2'd1, 10'd18}: begin w_real = 16'h3f9c; w_imag = 16'hf8f2; end
-      {2'd1, 10'd19}: begin w_real = 16'h3f91; w_imag = 16'hf88e; end
-      {2'd1, 10'd20}: begin w_real = 16'h3f85; w_imag = 16'hf82a; end
-      {2'd1, 10'd21}: begin w_real = 16'h3f78; w_imag = 16'hf7c7; end
-      {2'd1, 10'd22}: begin w_real = 16'h3f6b; w_imag = 16'hf763; end
-      {2'd1, 10'd23}: begin w_real = 16'h3f5d; w_imag = 16'hf6ff; end
-      {2'd1, 10'd24}: begin w_real = 16'h3f4f; w_imag = 16'hf69c; end
-      {2'd1, 10'd25}: begin w_real = 16'h3f40; w_imag = 16'hf639; end
-      {2'd1, 10'd26}: begin w_real = 16'h3f30; w_imag = 16'hf5d5; end
-      {2'd1, 10'd27}: begin w_real = 16'h3f20; w_imag = 16'hf572; end
-      {2'd1, 10'd28}: begin w_real = 16'h3f0f; w_imag = 16'hf50f; end
-      {2'd1, 10'd29}: begin w_real = 16'h3efd; w_imag = 16'hf4ac; end
-      {2'd1, 10'd30}: begin w_real = 16'h3eeb; w_imag = 16'hf449; end
-      {2'd1, 10'd31}: begin w_real = 16'h3ed8; w_imag = 16'hf3e6; end
-      {2'd1, 10'd32}: begin w_real = 16'h3ec5; w_imag = 16'hf384; end
-      {2'd1, 10'd33}: begin w_real = 16'h3eb1; w_imag = 16'hf321; end
-      {2'd1, 10'd34}: begin w_real = 16'h3e9d; w_imag = 16'hf2bf; end
-      {2'd1, 10'd35}: begin w_real = 16'h3e87; w_imag = 16'hf25c; end
-      {2'd1, 10'd36}: begin w_real = 16'h3e72; w_imag = 16'hf1fb; end
-      {2'd1, 10'd37}: begin w_real = 16'h3e5b; w_imag = 16'hf198; end
-      {2'd1, 10'd38}: begin w_real = 16'h3e45; w_imag = 16'hf137; end
-      {2'd1, 10'd39}: begin w_real = 16'h3e2d; w_imag = 16'hf0d4; end
-      {2'd1, 10'd40}: begin w_real = 16'h3e15; w_imag = 16'hf073; end
-      {2'd1, 10'd41}: begin w_real = 16'h3dfc; w_imag = 16'hf012; end
-      {2'd1, 10'd42}: begin w_real = 16'h3de3; w_imag = 16'hefb0; end
-      {2'd1, 10'd43}: begin w_real = 16'h3dc9; w_imag = 16'hef4f; end
-      {2'd1, 10'd44}: begin w_real = 16'h3daf; w_imag = 16'heeef; end
-      {2'd1, 10'd45}: begin w_real = 16'h3d93; w_imag = 16'hee8d; end
-      {2'd1, 10'd46}: begin w_real = 16'h3d78; w_imag = 16'hee2d; end
-      {2'd1, 10'd47}: begin w_real = 16'h3d5c; w_imag = 16'hedcc; end
-      {2'd1, 10'd48}: begin w_real = 16'h3d3e; w_imag = 16'hed6c; end
-      {2'd1, 10'd49}: begin w_real = 16'h3d21; w_imag = 16'hed0c; end
-      {2'd1, 10'd50}: begin w_real = 16'h3d03; w_imag = 16'hecac; end
-      {2'd1, 10'd51}: begin w_real = 16'h3ce4; w_imag = 16'hec4c; end
-      {2'd1, 10'd52}: begin w_real = 16'h3cc5; w_imag = 16'hebed; end
-      {2'd1, 10'd53}: begin w_real = 16'h3ca5; w_imag = 16'heb8e; end
-      {2'd1, 10'd54}: begin w_real = 16'h3c85; w_imag = 16'heb2e; end
-      {2'd1, 10'd55}: begin w_real = 16'h3c64; w_imag = 16'heacf; end
-      {2'd1, 10'd56}: begin w_real = 16'h3c42; w_imag = 16'hea71; end
-      {2'd1, 10'd57}: begin w_real = 16'h3c20; w_imag = 16'hea13; end
-      {2'd1, 10'd58}: begin w_real = 16'h3bfd; w_imag = 16'he9b4; end
-      {2'd1, 10'd59}: begin w_real = 16'h3bda; w_imag = 16'he956; end
-      {2'd1, 10'd60}: begin w_real = 16'h3bb6; w_imag = 16'he8f8; end
-      {2'd1, 10'd61}: begin w_real = 16'h3b91; w_imag = 16'he89a; end
-      {2'd1, 10'd62}: begin w_real = 16'h3b6c; w_imag = 16'he83d; end
-      {2'd1, 10'd63}: begin w_real = 16'h3b46; w_imag = 16'he7df; end
-      {2'd1, 10'd64}: begin w_real = 16'h3b21; w_imag = 16'he782; end
-      {2'd1, 10'd65}: begin w_real = 16'h3afa; w_imag = 16'he725; end
-      {2'd1, 10'd66}: begin w_real = 16'h3ad3; w_imag = 16'he6c9; end
-      {2'd1, 10'd67}: begin w_real = 16'h3aab; w_imag = 16'he66c; end
-      {2'd1, 10'd68}: begin w_real = 16'h3a83; w_imag = 16'he611; end
-      {2'd1, 10'd69}: begin w_real = 16'h3a59; w_imag = 16'he5b4; end
-      {2'd1, 10'd70}: begin w_real = 16'h3a30; w_imag = 16'he559; end
-      {2'd1, 10'd71}: begin w_real = 16'h3a06; w_imag = 16'he4fd; end
-      {2'd1, 10'd72}: begin w_real = 16'h39db; w_imag = 16'he4a3; end
-      {2'd1, 10'd73}: begin w_real = 16'h39b0; w_imag = 16'he448; end
-      {2'd1, 10'd74}: begin w_real = 16'h3984; w_imag = 16'he3ed; end
-      {2'd1, 10'd75}: begin w_real = 16'h3958; w_imag = 16'he393; end
-      {2'd1, 10'd76}: begin w_real = 16'h392b; w_imag = 16'he33a; end
-      {2'd1, 10'd77}: begin w_real = 16'h38fd; w_imag = 16'he2df; end
-      {2'd1, 10'd78}: begin w_real = 16'h38d0; w_imag = 16'he286; end
-      {2'd1, 10'd79}: begin w_real = 16'h38a1; w_imag = 16'he22d; end
-      {2'd1, 10'd80}: begin w_real = 16'h3871; w_imag = 16'he1d4; end
-      {2'd1, 10'd81}: begin w_real = 16'h3842; w_imag = 16'he17c; end
-      {2'd1, 10'd82}: begin w_real = 16'h3811; w_imag = 16'he124; end
-      {2'd1, 10'd83}: begin w_real = 16'h37e1; w_imag = 16'he0cc; end
-      {2'd1, 10'd84}: begin w_real = 16'h37b0; w_imag = 16'he074; end
-      {2'd1, 10'd85}: begin w_real = 16'h377e; w_imag = 16'he01d; end
-      {2'd1, 10'd86}: begin w_real = 16'h374c; w_imag = 16'hdfc6; end
-      {2'd1, 10'd87}: begin w_real = 16'h3718; w_imag = 16'hdf6f; end
-      {2'd1, 10'd88}: begin w_real = 16'h36e5; w_imag = 16'hdf19; end
-      {2'd1, 10'd89}: begin w_real = 16'h36b2; w_imag = 16'hdec3; end
-      {2'd1, 10'd90}: begin w_real = 16'h367d; w_imag = 16'hde6d; end
-      {2'd1, 10'd91}: begin w_real = 16'h3648; w_imag = 16'hde17; end
-      {2'd1, 10'd92}: begin w_real = 16'h3612; w_imag = 16'hddc2; end
-      {2'd1, 10'd93}: begin w_real = 16'h35dc; w_imag = 16'hdd6e; end
-      {2'd1, 10'd94}: begin w_real = 16'h35a5; w_imag = 16'hdd19; end
-      {2'd1, 10'd95}: begin w_real = 16'h356e; w_imag = 16'hdcc5; end
-      {2'd1, 10'd96}: begin w_real = 16'h3537; w_imag = 16'hdc72; end
-      {2'd1, 10'd97}: begin w_real = 16'h34ff; w_imag = 16'hdc1e; end
-      {2'd1, 10'd98}: begin w_real = 16'h34c7; w_imag = 16'hdbcb; end
-      {2'd1, 10'd99}: begin w_real = 16'h348d; w_imag = 16'hdb79; end
-      {2'd1, 10'd100}: begin w_real = 16'h3454; w_imag = 16'hdb27; end
-      {2'd1, 10'd101}: begin w_real = 16'h3419; w_imag = 16'hdad4; end
-      {2'd1, 10'd102}: begin w_real = 16'h33df; w_imag = 16'hda83; end
-      {2'd1, 10'd103}: begin w_real = 16'h33a3; w_imag = 16'hda31; end
-      {2'd1, 10'd104}: begin w_real = 16'h3368; w_imag = 16'hd9e1; end
-      {2'd1, 10'd105}: begin w_real = 16'h332c; w_imag = 16'hd990; end
-      {2'd1, 10'd106}: begin w_real = 16'h32ef; w_imag = 16'hd940; end
-      {2'd1, 10'd107}: begin w_real = 16'h32b2; w_imag = 16'hd8f0; end
-      {2'd1, 10'd108}: begin w_real = 16'h3275; w_imag = 16'hd8a1; end
-      {2'd1, 10'd109}: begin w_real = 16'h3236; w_imag = 16'hd851; end
-      {2'd1, 10'd110}: begin w_real = 16'h31f8; w_imag = 16'hd802; end
-      {2'd1, 10'd111}: begin w_real = 16'h31b9; w_imag = 16'hd7b4; end
-      {2'd1, 10'd112}: begin w_real = 16'h3179; w_imag = 16'hd767; end
-      {2'd1, 10'd113}: begin w_real = 16'h3139; w_imag = 16'hd719; end
-      {2'd1, 10'd114}: begin w_real = 16'h30f9; w_imag = 16'hd6cc; end
-      {2'd1, 10'd115}: begin w_real = 16'h30b8; w_imag = 16'hd67f; end
-      {2'd1, 10'd116}: begin w_real = 16'h3076; w_imag = 16'hd632; end
-      {2'd1, 10'd117}: begin w_real = 16'h3035; w_imag = 16'hd5e7; end
-      {2'd1, 10'd118}: begin w_real = 16'h2ff2; w_imag = 16'hd59b; end
-      {2'd1, 10'd119}: begin w_real = 16'h2faf; w_imag = 16'hd550; end
-      {2'd1, 10'd120}: begin w_real = 16'h2f6c; w_imag = 16'hd505; end
-      {2'd1, 10'd121}: begin w_real = 16'h2f29; w_imag = 16'hd4bb; end
-      {2'd1, 10'd122}: begin w_real = 16'h2ee4; w_imag = 16'hd471; end
-      {2'd1, 10'd123}: begin w_real = 16'h2ea0; w_imag = 16'hd428; end
-      {2'd1, 10'd124}: begin w_real = 16'h2e5b; w_imag = 16'hd3df; end
-      {2'd1, 10'd125}: begin w_real = 16'h2e15; w_imag = 16'hd397; end
-      {2'd1, 10'd126}: begin w_real = 16'h2dcf; w_imag = 16'hd34e; end
-      {2'd1, 10'd127}: begin w_real = 16'h2d88; w_imag = 16'hd307; end
-      {2'd1, 10'd128}: begin w_real = 16'h2d41; w_imag = 16'hd2bf; end
-      {2'd1, 10'd129}: begin w_real = 16'h2cfa; w_imag = 16'hd278; end
-      {2'd1, 10'd130}: begin w_real = 16'h2cb2; w_imag = 16'hd232; end
-      {2'd1, 10'd131}: begin w_real = 16'h2c69; w_imag = 16'hd1ec; end
-      {2'd1, 10'd132}: begin w_real = 16'h2c21; w_imag = 16'hd1a6; end
-      {2'd1, 10'd133}: begin w_real = 16'h2bd8; w_imag = 16'hd161; end
-      {2'd1, 10'd134}: begin w_real = 16'h2b8f; w_imag = 16'hd11c; end
-      {2'd1, 10'd135}: begin w_real = 16'h2b45; w_imag = 16'hd0d8; end
-      {2'd1, 10'd136}: begin w_real = 16'h2afa; w_imag = 16'hd095; end
-      {2'd1, 10'd137}: begin w_real = 16'h2ab0; w_imag = 16'hd051; end
-      {2'd1, 10'd138}: begin w_real = 16'h2a64; w_imag = 16'hd00e; end
-      {2'd1, 10'd139}: begin w_real = 16'h2a1a; w_imag = 16'hcfcc; end
-      {2'd1, 10'd140}: begin w_real = 16'h29ce; w_imag = 16'hcf8a; end
-      {2'd1, 10'd141}: begin w_real = 16'h2981; w_imag = 16'hcf48; end
-      {2'd1, 10'd142}: begin w_real = 16'h2934; w_imag = 16'hcf07; end
-      {2'd1, 10'd143}: begin w_real = 16'h28e7; w_imag = 16'hcec7; end
-      {2'd1, 10'd144}: begin w_real = 16'h289a; w_imag = 16'hce87; end
-      {2'd1, 10'd145}: begin w_real = 16'h284c; w_imag = 16'hce48; end
-      {2'd1, 10'd146}: begin w_real = 16'h27fd; w_imag = 16'hce09; end
-      {2'd1, 10'd147}: begin w_real = 16'h27af; w_imag = 16'hcdca; end
-      {2'd1, 10'd148}: begin w_real = 16'h2760; w_imag = 16'hcd8c; end
-      {2'd1, 10'd149}: begin w_real = 16'h2710; w_imag = 16'hcd4f; end
-      {2'd1, 10'd150}: begin w_real = 16'h26c1; w_imag = 16'hcd11; end
-      {2'd1, 10'd151}: begin w_real = 16'h2670; w_imag = 16'hccd4; end
-      {2'd1, 10'd152}: begin w_real = 16'h2620; w_imag = 16'hcc98; end
-      {2'd1, 10'd153}: begin w_real = 16'h25cf; w_imag = 16'hcc5d; end
-      {2'd1, 10'd154}: begin w_real = 16'h257d; w_imag = 16'hcc22; end
-      {2'd1, 10'd155}: begin w_real = 16'h252c; w_imag = 16'hcbe7; end
-      {2'd1, 10'd156}: begin w_real = 16'h24da; w_imag = 16'hcbad; end
-      {2'd1, 10'd157}: begin w_real = 16'h2487; w_imag = 16'hcb74; end
-      {2'd1, 10'd158}: begin w_real = 16'h2435; w_imag = 16'hcb3a; end
-      {2'd1, 10'd159}: begin w_real = 16'h23e1; w_imag = 16'hcb02; end
-      {2'd1, 10'd160}: begin w_real = 16'h238e; w_imag = 16'hcac9; end
-      {2'd1, 10'd161}: begin w_real = 16'h233a; w_imag = 16'hca91; end
-      {2'd1, 10'd162}: begin w_real = 16'h22e6; w_imag = 16'hca5a; end
-      {2'd1, 10'd163}: begin w_real = 16'h2291; w_imag = 16'hca24; end
-      {2'd1, 10'd164}: begin w_real = 16'h223d; w_imag = 16'hc9ee; end
-      {2'd1, 10'd165}: begin w_real = 16'h21e7; w_imag = 16'hc9b8; end
-      {2'd1, 10'd166}: begin w_real = 16'h2193; w_imag = 16'hc983; end
-      {2'd1, 10'd167}: begin w_real = 16'h213c; w_imag = 16'hc94e; end
-      {2'd1, 10'd168}: begin w_real = 16'h20e6; w_imag = 16'hc91b; end
-      {2'd1, 10'd169}: begin w_real = 16'h2090; w_imag = 16'hc8e8; end
-      {2'd1, 10'd170}: begin w_real = 16'h2039; w_imag = 16'hc8b4; end
-      {2'd1, 10'd171}: begin w_real = 16'h1fe3; w_imag = 16'hc882; end
-      {2'd1, 10'd172}: begin w_real = 16'h1f8c; w_imag = 16'hc850; end
-      {2'd1, 10'd173}: begin w_real = 16'h1f33; w_imag = 16'hc81f; end
-      {2'd1, 10'd174}: begin w_real = 16'h1edc; w_imag = 16'hc7ee; end
-      {2'd1, 10'd175}: begin w_real = 16'h1e83; w_imag = 16'hc7be; end
-      {2'd1, 10'd176}: begin w_real = 16'h1e2b; w_imag = 16'hc78e; end
-      {2'd1, 10'd177}: begin w_real = 16'h1dd2; w_imag = 16'hc75f; end
-      {2'd1, 10'd178}: begin w_real = 16'h1d79; w_imag = 16'hc731; end
-      {2'd1, 10'd179}: begin w_real = 16'h1d20; w_imag = 16'hc702; end
-      {2'd1, 10'd180}: begin w_real = 16'h1cc6; w_imag = 16'hc6d5; end
-      {2'd1, 10'd181}: begin w_real = 16'h1c6c; w_imag = 16'hc6a9; end
-      {2'd1, 10'd182}: begin w_real = 16'h1c12; w_imag = 16'hc67c; end
-      {2'd1, 10'd183}: begin w_real = 16'h1bb7; w_imag = 16'hc650; end
-      {2'd1, 10'd184}: begin w_real = 16'h1b5d; w_imag = 16'hc625; end
-      {2'd1, 10'd185}: begin w_real = 16'h1b02; w_imag = 16'hc5fa; end
-      {2'd1, 10'd186}: begin w_real = 16'h1aa6; w_imag = 16'hc5d0; end
-      {2'd1, 10'd187}: begin w_real = 16'h1a4b; w_imag = 16'hc5a6; end
-      {2'd1, 10'd188}: begin w_real = 16'h19ef; w_imag = 16'hc57d; end
-      {2'd1, 10'd189}: begin w_real = 16'h1993; w_imag = 16'hc555; end
-      {2'd1, 10'd190}: begin w_real = 16'h1937; w_imag = 16'hc52d; end
-      {2'd1, 10'd191}: begin w_real = 16'h18da; w_imag = 16'hc506; end
-      {2'd1, 10'd192}: begin w_real = 16'h187e; w_imag = 16'hc4df; end
-      {2'd1, 10'd193}: begin w_real = 16'h1821; w_imag = 16'hc4b8; end
-      {2'd1, 10'd194}: begin w_real = 16'h17c4; w_imag = 16'hc493; end
-      {2'd1, 10'd195}: begin w_real = 16'h1766; w_imag = 16'hc46e; end
-      {2'd1, 10'd196}: begin w_real = 16'h1709; w_imag = 16'hc44a; end
-      {2'd1, 10'd197}: begin w_real = 16'h16aa; w_imag = 16'hc426; end
-      {2'd1, 10'd198}: begin w_real = 16'h164d; w_imag = 16'hc402; end
-      {2'd1, 10'd199}: begin w_real = 16'h15ee; w_imag = 16'hc3df; end
-      {2'd1, 10'd200}: begin w_real = 16'h1590; w_imag = 16'hc3be; end
-      {2'd1, 10'd201}: begin w_real = 16'h1531; w_imag = 16'hc39c; end
-      {2'd1, 10'd202}: begin w_real = 16'h14d2; w_imag = 16'hc37b; end
-      {2'd1, 10'd203}: begin w_real = 16'h1473; w_imag = 16'hc35a; end
-      {2'd1, 10'd204}: begin w_real = 16'h1414; w_imag = 16'hc33b; end
-      {2'd1, 10'd205}: begin w_real = 16'h13b4; w_imag = 16'hc31b; end
-      {2'd1, 10'd206}: begin w_real = 16'h1354; w_imag = 16'hc2fc; end
-      {2'd1, 10'd207}: begin w_real = 16'h12f4; w_imag = 16'hc2de; end
-      {2'd1, 10'd208}: begin w_real = 16'h1294; w_imag = 16'hc2c1; end
-      {2'd1, 10'd209}: begin w_real = 16'h1234; w_imag = 16'hc2a4; end
-      {2'd1, 10'd210}: begin w_real = 16'h11d3; w_imag = 16'hc288; end
-      {2'd1, 10'd211}: begin w_real = 16'h1173; w_imag = 16'hc26c; end
-      {2'd1, 10'd212}: begin w_real = 16'h1112; w_imag = 16'hc251; end
-      {2'd1, 10'd213}: begin w_real = 16'h10b1; w_imag = 16'hc237; end
-      {2'd1, 10'd214}: begin w_real = 16'h1050; w_imag = 16'hc21d; end
-      {2'd1, 10'd215}: begin w_real = 16'h0fee; w_imag = 16'hc203; end
-      {2'd1, 10'd216}: begin w_real = 16'h0f8d; w_imag = 16'hc1eb; end
-      {2'd1, 10'd217}: begin w_real = 16'h0f2c; w_imag = 16'hc1d3; end
-      {2'd1, 10'd218}: begin w_real = 16'h0eca; w_imag = 16'hc1bb; end
-      {2'd1, 10'd219}: begin w_real = 16'h0e68; w_imag = 16'hc1a4; end
-      {2'd1, 10'd220}: begin w_real = 16'h0e06; w_imag = 16'hc18e; end
-      {2'd1, 10'd221}: begin w_real = 16'h0da4; w_imag = 16'hc178; end
-      {2'd1, 10'd222}: begin w_real = 16'h0d41; w_imag = 16'hc163; end
-      {2'd1, 10'd223}: begin w_real = 16'h0cdf; w_imag = 16'hc14f; end
-      {2'd1, 10'd224}: begin w_real = 16'h0c7c; w_imag = 16'hc13b; end
-      {2'd1, 10'd225}: begin w_real = 16'h0c19; w_imag = 16'hc127; end
-      {2'd1, 10'd226}: begin w_real = 16'h0bb7; w_imag = 16'hc115; end
-      {2'd1, 10'd227}: begin w_real = 16'h0b53; w_imag = 16'hc103; end
-      {2'd1, 10'd228}: begin w_real = 16'h0af1; w_imag = 16'hc0f1; end
-      {2'd1, 10'd229}: begin w_real = 16'h0a8d; w_imag = 16'hc0e1; end
-      {2'd1, 10'd230}: begin w_real = 16'h0a2a; w_imag = 16'hc0d0; end
-      {2'd1, 10'd231}: begin w_real = 16'h09c7; w_imag = 16'hc0c0; end
-      {2'd1, 10'd232}: begin w_real = 16'h0964; w_imag = 16'hc0b2; end
-      {2'd1, 10'd233}: begin w_real = 16'h0901; w_imag = 16'hc0a3; end
-      {2'd1, 10'd234}: begin w_real = 16'h089c; w_imag = 16'hc095; end
-      {2'd1, 10'd235}: begin w_real = 16'h0839; w_imag = 16'hc088; end
-      {2'd1, 10'd236}: begin w_real = 16'h07d6; w_imag = 16'hc07b; end
-      {2'd1, 10'd237}: begin w_real = 16'h0771; w_imag = 16'hc06f; end
-      {2'd1, 10'd238}: begin w_real = 16'h070d; w_imag = 16'hc064; end
-      {2'd1, 10'd239}: begin w_real = 16'h06a9; w_imag = 16'hc059; end
-      {2'd1, 10'd240}: begin w_real = 16'h0645; w_imag = 16'hc04f; end
-      {2'd1, 10'd241}: begin w_real = 16'h05e1; w_imag = 16'hc046; end
-      {2'd1, 10'd242}: begin w_real = 16'h057d; w_imag = 16'hc03d; end
-      {2'd1, 10'd243}: begin w_real = 16'h0519; w_imag = 16'hc034; end
-      {2'd1, 10'd244}: begin w_real = 16'h04b5; w_imag = 16'hc02c; end
-      {2'd1, 10'd245}: begin w_real = 16'h0451; w_imag = 16'hc026; end
-      {2'd1, 10'd246}: begin w_real = 16'h03ec; w_imag = 16'hc01f; end
-      {2'd1, 10'd247}: begin w_real = 16'h0388; w_imag = 16'hc019; end
-      {2'd1, 10'd248}: begin w_real = 16'h0324; w_imag = 16'hc014; end
-      {2'd1, 10'd249}: begin w_real = 16'h02c0; w_imag = 16'hc00f; end
-      {2'd1, 10'd250}: begin w_real = 16'h025a; w_imag = 16'hc00b; end
-      {2'd1, 10'd251}: begin w_real = 16'h01f6; w_imag = 16'hc008; end
-      {2'd1, 10'd252}: begin w_real = 16'h0192; w_imag = 16'hc005; end
-      {2'd1, 10'd253}: begin w_real = 16'h012d; w_imag = 16'hc003; end
-      {2'd1, 10'd254}: begin w_real = 16'h00c9; w_imag = 16'hc002; end
-      {2'd1, 10'd255}: begin w_real = 16'h0064; w_imag = 16'hc001; end
-      {2'd2, 10'd0}: begin w_real = 16'h4000; w_imag = 16'h0000; end
-      {2'd2, 10'd1}: begin w_real = 16'h3fff; w_imag = 16'hff73; end
-      {2'd2, 10'd2}: begin w_real = 16'h3ffe; w_imag = 16'hfee6; end
-      {2'd2, 10'd3}: begin w_real = 16'h3ffb; w_imag = 16'hfe58; end
-      {2'd2, 10'd4}: begin w_real = 16'h3ff6; w_imag = 16'hfdcb; end
-      {2'd2, 10'd5}: begin w_real = 16'h3ff1; w_imag = 16'hfd3e; end
-      {2'd2, 10'd6}: begin w_real = 16'h3fea; w_imag = 16'hfcb1; end
-      {2'd2, 10'd7}: begin w_real = 16'h3fe2; w_imag = 16'hfc24; end
-      {2'd2, 10'd8}: begin w_real = 16'h3fd9; w_imag = 16'hfb97; end
-      {2'd2, 10'd9}: begin w_real = 16'h3fcf; w_imag = 16'hfb0a; end
-      {2'd2, 10'd10}: begin w_real = 16'h3fc3; w_imag = 16'hfa7e; end
-      {2'd2, 10'd11}: begin w_real = 16'h3fb6; w_imag = 16'hf9f1; end
-      {2'd2, 10'd12}: begin w_real = 16'h3fa8; w_imag = 16'hf964; end
-      {2'd2, 10'd13}: begin w_real = 16'h3f99; w_imag = 16'hf8d8; end
-      {2'd2, 10'd14}: begin w_real = 16'h3f89; w_imag = 16'hf84c; end
-      {2'd2, 10'd15}: begin w_real = 16'h3f77; w_imag = 16'hf7c0; end
-      {2'd2, 10'd16}: begin w_real = 16'h3f64; w_imag = 16'hf734; end
-      {2'd2, 10'd17}: begin w_real = 16'h3f50; w_imag = 16'hf6a8; end
-      {2'd2, 10'd18}: begin w_real = 16'h3f3b; w_imag = 16'hf61c; end
-      {2'd2, 10'd19}: begin w_real = 16'h3f25; w_imag = 16'hf591; end
-      {2'd2, 10'd20}: begin w_real = 16'h3f0d; w_imag = 16'hf506; end
-      {2'd2, 10'd21}: begin w_real = 16'h3ef4; w_imag = 16'hf47b; end
-      {2'd2, 10'd22}: begin w_real = 16'h3eda; w_imag = 16'hf3f0; end
-      {2'd2, 10'd23}: begin w_real = 16'h3ebf; w_imag = 16'hf365; end
-      {2'd2, 10'd24}: begin w_real = 16'h3ea3; w_imag = 16'hf2db; end
-      {2'd2, 10'd25}: begin w_real = 16'h3e85; w_imag = 16'hf251; end
-      {2'd2, 10'd26}: begin w_real = 16'h3e66; w_imag = 16'hf1c7; end
-      {2'd2, 10'd27}: begin w_real = 16'h3e46; w_imag = 16'hf13e; end
-      {2'd2, 10'd28}: begin w_real = 16'h3e25; w_imag = 16'hf0b5; end
-      {2'd2, 10'd29}: begin w_real = 16'h3e03; w_imag = 16'hf02c; end
-      {2'd2, 10'd30}: begin w_real = 16'h3ddf; w_imag = 16'hefa3; end
-      {2'd2, 10'd31}: begin w_real = 16'h3dba; w_imag = 16'hef1b; end
-      {2'd2, 10'd32}: begin w_real = 16'h3d95; w_imag = 16'hee93; end
-      {2'd2, 10'd33}: begin w_real = 16'h3d6d; w_imag = 16'hee0b; end
-      {2'd2, 10'd34}: begin w_real = 16'h3d45; w_imag = 16'hed84; end
-      {2'd2, 10'd35}: begin w_real = 16'h3d1c; w_imag = 16'hecfc; end
-      {2'd2, 10'd36}: begin w_real = 16'h3cf1; w_imag = 16'hec76; end
-      {2'd2, 10'd37}: begin w_real = 16'h3cc6; w_imag = 16'hebf0; end
-      {2'd2, 10'd38}: begin w_real = 16'h3c98; w_imag = 16'heb6a; end
-      {2'd2, 10'd39}: begin w_real = 16'h3c6a; w_imag = 16'heae4; end
-      {2'd2, 10'd40}: begin w_real = 16'h3c3b; w_imag = 16'hea5f; end
-      {2'd2, 10'd41}: begin w_real = 16'h3c0b; w_imag = 16'he9db; end
-      {2'd2, 10'd42}: begin w_real = 16'h3bda; w_imag = 16'he957; end
-      {2'd2, 10'd43}: begin w_real = 16'h3ba7; w_imag = 16'he8d3; end
-      {2'd2, 10'd44}: begin w_real = 16'h3b73; w_imag = 16'he84f; end
-      {2'd2, 10'd45}: begin w_real = 16'h3b3e; w_imag = 16'he7cc; end
-      {2'd2, 10'd46}: begin w_real = 16'h3b09; w_imag = 16'he74a; end
-      {2'd2, 10'd47}: begin w_real = 16'h3ad2; w_imag = 16'he6c8; end
-      {2'd2, 10'd48}: begin w_real = 16'h3a99; w_imag = 16'he646; end
-      {2'd2, 10'd49}: begin w_real = 16'h3a60; w_imag = 16'he5c5; end
-      {2'd2, 10'd50}: begin w_real = 16'h3a26; w_imag = 16'he544; end
-      {2'd2, 10'd51}: begin w_real = 16'h39ea; w_imag = 16'he4c4; end
-      {2'd2, 10'd52}: begin w_real = 16'h39ad; w_imag = 16'he445; end
-      {2'd2, 10'd53}: begin w_real = 16'h396f; w_imag = 16'he3c6; end
-      {2'd2, 10'd54}: begin w_real = 16'h3931; w_imag = 16'he347; end
-      {2'd2, 10'd55}: begin w_real = 16'h38f1; w_imag = 16'he2c9; end
-      {2'd2, 10'd56}: begin w_real = 16'h38b1; w_imag = 16'he24c; end
-      {2'd2, 10'd57}: begin w_real = 16'h386e; w_imag = 16'he1ce; end
-      {2'd2, 10'd58}: begin w_real = 16'h382a; w_imag = 16'he153; end
-      {2'd2, 10'd59}: begin w_real = 16'h37e7; w_imag = 16'he0d7; end
-      {2'd2, 10'd60}: begin w_real = 16'h37a1; w_imag = 16'he05c; end
-      {2'd2, 10'd61}: begin w_real = 16'h375b; w_imag = 16'hdfe2; end
-      {2'd2, 10'd62}: begin w_real = 16'h3713; w_imag = 16'hdf68; end
-      {2'd2, 10'd63}: begin w_real = 16'h36cb; w_imag = 16'hdeee; end
-      {2'd2, 10'd64}: begin w_real = 16'h3682; w_imag = 16'hde76; end
-      {2'd2, 10'd65}: begin w_real = 16'h3637; w_imag = 16'hddfe; end
-      {2'd2, 10'd66}: begin w_real = 16'h35eb; w_imag = 16'hdd86; end
-      {2'd2, 10'd67}: begin w_real = 16'h359f; w_imag = 16'hdd10; end
-      {2'd2, 10'd68}: begin w_real = 16'h3552; w_imag = 16'hdc9a; end
-      {2'd2, 10'd69}: begin w_real = 16'h3503; w_imag = 16'hdc25; end
-      {2'd2, 10'd70}: begin w_real = 16'h34b3; w_imag = 16'hdbb1; end
-      {2'd2, 10'd71}: begin w_real = 16'h3462; w_imag = 16'hdb3c; end
-      {2'd2, 10'd72}: begin w_real = 16'h3411; w_imag = 16'hdac9; end
-      {2'd2, 10'd73}: begin w_real = 16'h33bf; w_imag = 16'hda56; end
-      {2'd2, 10'd74}: begin w_real = 16'h336b; w_imag = 16'hd9e5; end
-      {2'd2, 10'd75}: begin w_real = 16'h3316; w_imag = 16'hd974; end
-      {2'd2, 10'd76}: begin w_real = 16'h32c0; w_imag = 16'hd903; end
-      {2'd2, 10'd77}: begin w_real = 16'h326a; w_imag = 16'hd893; end
-      {2'd2, 10'd78}: begin w_real = 16'h3213; w_imag = 16'hd825; end
-      {2'd2, 10'd79}: begin w_real = 16'h31ba; w_imag = 16'hd7b7; end
-      {2'd2, 10'd80}: begin w_real = 16'h3161; w_imag = 16'hd749; end
-      {2'd2, 10'd81}: begin w_real = 16'h3107; w_imag = 16'hd6dd; end
-      {2'd2, 10'd82}: begin w_real = 16'h30ac; w_imag = 16'hd672; end
-      {2'd2, 10'd83}: begin w_real = 16'h3050; w_imag = 16'hd606; end
-      {2'd2, 10'd84}: begin w_real = 16'h2ff3; w_imag = 16'hd59b; end
-      {2'd2, 10'd85}: begin w_real = 16'h2f94; w_imag = 16'hd533; end
-      {2'd2, 10'd86}: begin w_real = 16'h2f36; w_imag = 16'hd4ca; end
-      {2'd2, 10'd87}: begin w_real = 16'h2ed6; w_imag = 16'hd462; end
-      {2'd2, 10'd88}: begin w_real = 16'h2e75; w_imag = 16'hd3fb; end
-      {2'd2, 10'd89}: begin w_real = 16'h2e13; w_imag = 16'hd395; end
-      {2'd2, 10'd90}: begin w_real = 16'h2db1; w_imag = 16'hd330; end
-      {2'd2, 10'd91}: begin w_real = 16'h2d4e; w_imag = 16'hd2cc; end
-      {2'd2, 10'd92}: begin w_real = 16'h2ce9; w_imag = 16'hd268; end
-      {2'd2, 10'd93}: begin w_real = 16'h2c84; w_imag = 16'hd205; end
-      {2'd2, 10'd94}: begin w_real = 16'h2c1f; w_imag = 16'hd1a4; end
-      {2'd2, 10'd95}: begin w_real = 16'h2bb8; w_imag = 16'hd143; end
-      {2'd2, 10'd96}: begin w_real = 16'h2b51; w_imag = 16'hd0e3; end
-      {2'd2, 10'd97}: begin w_real = 16'h2ae8; w_imag = 16'hd084; end
-      {2'd2, 10'd98}: begin w_real = 16'h2a7f; w_imag = 16'hd026; end
-      {2'd2, 10'd99}: begin w_real = 16'h2a15; w_imag = 16'hcfc8; end
-      {2'd2, 10'd100}: begin w_real = 16'h29aa; w_imag = 16'hcf6c; end
-      {2'd2, 10'd101}: begin w_real = 16'h293f; w_imag = 16'hcf11; end
-      {2'd2, 10'd102}: begin w_real = 16'h28d2; w_imag = 16'hceb6; end
-      {2'd2, 10'd103}: begin w_real = 16'h2865; w_imag = 16'hce5c; end
-      {2'd2, 10'd104}: begin w_real = 16'h27f7; w_imag = 16'hce03; end
-      {2'd2, 10'd105}: begin w_real = 16'h2789; w_imag = 16'hcdac; end
-      {2'd2, 10'd106}: begin w_real = 16'h2719; w_imag = 16'hcd55; end
-      {2'd2, 10'd107}: begin w_real = 16'h26a9; w_imag = 16'hccff; end
-      {2'd2, 10'd108}: begin w_real = 16'h2638; w_imag = 16'hccaa; end
-      {2'd2, 10'd109}: begin w_real = 16'h25c6; w_imag = 16'hcc57; end
-      {2'd2, 10'd110}: begin w_real = 16'h2555; w_imag = 16'hcc03; end
-      {2'd2, 10'd111}: begin w_real = 16'h24e1; w_imag = 16'hcbb1; end
-      {2'd2, 10'd112}: begin w_real = 16'h246d; w_imag = 16'hcb61; end
-      {2'd2, 10'd113}: begin w_real = 16'h23f9; w_imag = 16'hcb10; end
-      {2'd2, 10'd114}: begin w_real = 16'h2383; w_imag = 16'hcac2; end
-      {2'd2, 10'd115}: begin w_real = 16'h230e; w_imag = 16'hca74; end
-      {2'd2, 10'd116}: begin w_real = 16'h2297; w_imag = 16'hca27; end
-      {2'd2, 10'd117}: begin w_real = 16'h2220; w_imag = 16'hc9db; end
-      {2'd2, 10'd118}: begin w_real = 16'h21a9; w_imag = 16'hc991; end
-      {2'd2, 10'd119}: begin w_real = 16'h2130; w_imag = 16'hc947; end
-      {2'd2, 10'd120}: begin w_real = 16'h20b6; w_imag = 16'hc8fe; end
-      {2'd2, 10'd121}: begin w_real = 16'h203d; w_imag = 16'hc8b7; end
-      {2'd2, 10'd122}: begin w_real = 16'h1fc3; w_imag = 16'hc870; end
-      {2'd2, 10'd123}: begin w_real = 16'h1f48; w_imag = 16'hc82b; end
-      {2'd2, 10'd124}: begin w_real = 16'h1ecc; w_imag = 16'hc7e6; end
-      {2'd2, 10'd125}: begin w_real = 16'h1e50; w_imag = 16'hc7a3; end
-      {2'd2, 10'd126}: begin w_real = 16'h1dd3; w_imag = 16'hc760; end
-      {2'd2, 10'd127}: begin w_real = 16'h1d57; w_imag = 16'hc71f; end
-      {2'd2, 10'd128}: begin w_real = 16'h1cd9; w_imag = 16'hc6df; end
-      {2'd2, 10'd129}: begin w_real = 16'h1c5a; w_imag = 16'hc6a0; end
-      {2'd2, 10'd130}: begin w_real = 16'h1bdb; w_imag = 16'hc662; end
-      {2'd2, 10'd131}: begin w_real = 16'h1b5c; w_imag = 16'hc624; end
-      {2'd2, 10'd132}: begin w_real = 16'h1adc; w_imag = 16'hc5e8; end
-      {2'd2, 10'd133}: begin w_real = 16'h1a5c; w_imag = 16'hc5ae; end
-      {2'd2, 10'd134}: begin w_real = 16'h19db; w_imag = 16'hc575; end
-      {2'd2, 10'd135}: begin w_real = 16'h1959; w_imag = 16'hc53c; end
-      {2'd2, 10'd136}: begin w_real = 16'h18d7; w_imag = 16'hc505; end
-      {2'd2, 10'd137}: begin w_real = 16'h1855; w_imag = 16'hc4ce; end
-      {2'd2, 10'd138}: begin w_real = 16'h17d2; w_imag = 16'hc499; end
-      {2'd2, 10'd139}: begin w_real = 16'h174e; w_imag = 16'hc465; end
-      {2'd2, 10'd140}: begin w_real = 16'h16cb; w_imag = 16'hc432; end
-      {2'd2, 10'd141}: begin w_real = 16'h1647; w_imag = 16'hc401; end
-      {2'd2, 10'd142}: begin w_real = 16'h15c2; w_imag = 16'hc3d0; end
-      {2'd2, 10'd143}: begin w_real = 16'h153d; w_imag = 16'hc3a1; end
-      {2'd2, 10'd144}: begin w_real = 16'h14b7; w_imag = 16'hc372; end
-      {2'd2, 10'd145}: begin w_real = 16'h1432; w_imag = 16'hc346; end
-      {2'd2, 10'd146}: begin w_real = 16'h13ac; w_imag = 16'hc31a; end
-      {2'd2, 10'd147}: begin w_real = 16'h1325; w_imag = 16'hc2ef; end
-      {2'd2, 10'd148}: begin w_real = 16'h129e; w_imag = 16'hc2c5; end
-      {2'd2, 10'd149}: begin w_real = 16'h1217; w_imag = 16'hc29c; end
-      {2'd2, 10'd150}: begin w_real = 16'h118f; w_imag = 16'hc275; end
-      {2'd2, 10'd151}: begin w_real = 16'h1107; w_imag = 16'hc24f; end
-      {2'd2, 10'd152}: begin w_real = 16'h107f; w_imag = 16'hc22a; end
-      {2'd2, 10'd153}: begin w_real = 16'h0ff6; w_imag = 16'hc206; end
-      {2'd2, 10'd154}: begin w_real = 16'h0f6e; w_imag = 16'hc1e3; end
-      {2'd2, 10'd155}: begin w_real = 16'h0ee5; w_imag = 16'hc1c2; end
-      {2'd2, 10'd156}: begin w_real = 16'h0e5b; w_imag = 16'hc1a2; end
-      {2'd2, 10'd157}: begin w_real = 16'h0dd1; w_imag = 16'hc183; end
-      {2'd2, 10'd158}: begin w_real = 16'h0d47; w_imag = 16'hc165; end
-      {2'd2, 10'd159}: begin w_real = 16'h0cbd; w_imag = 16'hc148; end
-      {2'd2, 10'd160}: begin w_real = 16'h0c32; w_imag = 16'hc12d; end
-      {2'd2, 10'd161}: begin w_real = 16'h0ba7; w_imag = 16'hc112; end
-      {2'd2, 10'd162}: begin w_real = 16'h0b1d; w_imag = 16'hc0f9; end
-      {2'd2, 10'd163}: begin w_real = 16'h0a92; w_imag = 16'hc0e2; end
-      {2'd2, 10'd164}: begin w_real = 16'h0a07; w_imag = 16'hc0ca; end
-      {2'd2, 10'd165}: begin w_real = 16'h097b; w_imag = 16'hc0b4; end
-      {2'd2, 10'd166}: begin w_real = 16'h08ef; w_imag = 16'hc0a1; end
-      {2'd2, 10'd167}: begin w_real = 16'h0863; w_imag = 16'hc08d; end
-      {2'd2, 10'd168}: begin w_real = 16'h07d7; w_imag = 16'hc07c; end
-      {2'd2, 10'd169}: begin w_real = 16'h074b; w_imag = 16'hc06b; end
-      {2'd2, 10'd170}: begin w_real = 16'h06be; w_imag = 16'hc05b; end
-      {2'd2, 10'd171}: begin w_real = 16'h0632; w_imag = 16'hc04d; end
-      {2'd2, 10'd172}: begin w_real = 16'h05a6; w_imag = 16'hc040; end
-      {2'd2, 10'd173}: begin w_real = 16'h0519; w_imag = 16'hc035; end
-      {2'd2, 10'd174}: begin w_real = 16'h048b; w_imag = 16'hc02a; end
-      {2'd2, 10'd175}: begin w_real = 16'h03ff; w_imag = 16'hc020; end
-      {2'd2, 10'd176}: begin w_real = 16'h0372; w_imag = 16'hc018; end
-      {2'd2, 10'd177}: begin w_real = 16'h02e5; w_imag = 16'hc011; end
-      {2'd2, 10'd178}: begin w_real = 16'h0258; w_imag = 16'hc00c; end
-      {2'd2, 10'd179}: begin w_real = 16'h01cb; w_imag = 16'hc007; end
-      {2'd2, 10'd180}: begin w_real = 16'h013d; w_imag = 16'hc003; end
-      {2'd2, 10'd181}: begin w_real = 16'h00b1; w_imag = 16'hc001; end
-      {2'd2, 10'd182}: begin w_real = 16'h0024; w_imag = 16'hc000; end
-      {2'd2, 10'd183}: begin w_real = 16'hff96; w_imag = 16'hc001; end
-      {2'd2, 10'd184}: begin w_real = 16'hff09; w_imag = 16'hc002; end
-      {2'd2, 10'd185}: begin w_real = 16'hfe7b; w_imag = 16'hc005; end
-      {2'd2, 10'd186}: begin w_real = 16'hfdef; w_imag = 16'hc008; end
-      {2'd2, 10'd187}: begin w_real = 16'hfd61; w_imag = 16'hc00e; end
-      {2'd2, 10'd188}: begin w_real = 16'hfcd4; w_imag = 16'hc015; end
-      {2'd2, 10'd189}: begin w_real = 16'hfc47; w_imag = 16'hc01c; end
-      {2'd2, 10'd190}: begin w_real = 16'hfbba; w_imag = 16'hc025; end
-      {2'd2, 10'd191}: begin w_real = 16'hfb2e; w_imag = 16'hc02e; end
-      {2'd2, 10'd192}: begin w_real = 16'hfaa0; w_imag = 16'hc03a; end
-      {2'd2, 10'd193}: begin w_real = 16'hfa14; w_imag = 16'hc047; end
-      {2'd2, 10'd194}: begin w_real = 16'hf987; w_imag = 16'hc054; end
-      {2'd2, 10'd195}: begin w_real = 16'hf8fb; w_imag = 16'hc063; end
-      {2'd2, 10'd196}: begin w_real = 16'hf86e; w_imag = 16'hc073; end
-      {2'd2, 10'd197}: begin w_real = 16'hf7e2; w_imag = 16'hc085; end
-      {2'd2, 10'd198}: begin w_real = 16'hf756; w_imag = 16'hc097; end
-      {2'd2, 10'd199}: begin w_real = 16'hf6cb; w_imag = 16'hc0ab; end
-      {2'd2, 10'd200}: begin w_real = 16'hf63f; w_imag = 16'hc0c0; end
-      {2'd2, 10'd201}: begin w_real = 16'hf5b3; w_imag = 16'hc0d6; end
-      {2'd2, 10'd202}: begin w_real = 16'hf528; w_imag = 16'hc0ed; end
-      {2'd2, 10'd203}: begin w_real = 16'hf49d; w_imag = 16'hc106; end
-      {2'd2, 10'd204}: begin w_real = 16'hf413; w_imag = 16'hc120; end
-      {2'd2, 10'd205}: begin w_real = 16'hf388; w_imag = 16'hc13b; end
-      {2'd2, 10'd206}: begin w_real = 16'hf2fd; w_imag = 16'hc157; end
-      {2'd2, 10'd207}: begin w_real = 16'hf273; w_imag = 16'hc174; end
-      {2'd2, 10'd208}: begin w_real = 16'hf1e9; w_imag = 16'hc192; end
-      {2'd2, 10'd209}: begin w_real = 16'hf160; w_imag = 16'hc1b2; end
-      {2'd2, 10'd210}: begin w_real = 16'hf0d7; w_imag = 16'hc1d3; end
-      {2'd2, 10'd211}: begin w_real = 16'hf04d; w_imag = 16'hc1f5; end
-      {2'd2, 10'd212}: begin w_real = 16'hefc4; w_imag = 16'hc218; end
-      {2'd2, 10'd213}: begin w_real = 16'hef3c; w_imag = 16'hc23c; end
-      {2'd2, 10'd214}: begin w_real = 16'heeb4; w_imag = 16'hc262; end
-      {2'd2, 10'd215}: begin w_real = 16'hee2c; w_imag = 16'hc289; end
-      {2'd2, 10'd216}: begin w_real = 16'heda5; w_imag = 16'hc2b0; end
-      {2'd2, 10'd217}: begin w_real = 16'hed1e; w_imag = 16'hc2d9; end
-      {2'd2, 10'd218}: begin w_real = 16'hec97; w_imag = 16'hc303; end
-      {2'd2, 10'd219}: begin w_real = 16'hec10; w_imag = 16'hc32e; end
-      {2'd2, 10'd220}: begin w_real = 16'heb8b; w_imag = 16'hc35c; end
-      {2'd2, 10'd221}: begin w_real = 16'heb05; w_imag = 16'hc389; end
-      {2'd2, 10'd222}: begin w_real = 16'hea80; w_imag = 16'hc3b8; end
-      {2'd2, 10'd223}: begin w_real = 16'he9fb; w_imag = 16'hc3e8; end
-      {2'd2, 10'd224}: begin w_real = 16'he977; w_imag = 16'hc419; end
-      {2'd2, 10'd225}: begin w_real = 16'he8f2; w_imag = 16'hc44b; end
-      {2'd2, 10'd226}: begin w_real = 16'he870; w_imag = 16'hc47f; end
-      {2'd2, 10'd227}: begin w_real = 16'he7ec; w_imag = 16'hc4b4; end
-      {2'd2, 10'd228}: begin w_real = 16'he769; w_imag = 16'hc4ea; end
-      {2'd2, 10'd229}: begin w_real = 16'he6e7; w_imag = 16'hc520; end
-      {2'd2, 10'd230}: begin w_real = 16'he666; w_imag = 16'hc558; end
-      {2'd2, 10'd231}: begin w_real = 16'he5e5; w_imag = 16'hc591; end
-      {2'd2, 10'd232}: begin w_real = 16'he564; w_imag = 16'hc5cb; end
-      {2'd2, 10'd233}: begin w_real = 16'he4e4; w_imag = 16'hc607; end
-      {2'd2, 10'd234}: begin w_real = 16'he464; w_imag = 16'hc643; end
-      {2'd2, 10'd235}: begin w_real = 16'he3e5; w_imag = 16'hc680; end
-      {2'd2, 10'd236}: begin w_real = 16'he367; w_imag = 16'hc6bf; end
-      {2'd2, 10'd237}: begin w_real = 16'he2e9; w_imag = 16'hc6ff; end
-      {2'd2, 10'd238}: begin w_real = 16'he26b; w_imag = 16'hc73f; end
-      {2'd2, 10'd239}: begin w_real = 16'he1ee; w_imag = 16'hc781; end
-      {2'd2, 10'd240}: begin w_real = 16'he171; w_imag = 16'hc7c3; end
-      {2'd2, 10'd241}: begin w_real = 16'he0f6; w_imag = 16'hc808; end
-      {2'd2, 10'd242}: begin w_real = 16'he07a; w_imag = 16'hc84d; end
-      {2'd2, 10'd243}: begin w_real = 16'he000; w_imag = 16'hc893; end
-      {2'd2, 10'd244}: begin w_real = 16'hdf86; w_imag = 16'hc8da; end
-      {2'd2, 10'd245}: begin w_real = 16'hdf0d; w_imag = 16'hc922; end
-      {2'd2, 10'd246}: begin w_real = 16'hde93; w_imag = 16'hc96b; end
-      {2'd2, 10'd247}: begin w_real = 16'hde1c; w_imag = 16'hc9b6; end
-      {2'd2, 10'd248}: begin w_real = 16'hdda4; w_imag = 16'hca01; end
-      {2'd2, 10'd249}: begin w_real = 16'hdd2d; w_imag = 16'hca4e; end
-      {2'd2, 10'd250}: begin w_real = 16'hdcb7; w_imag = 16'hca9b; end
-      {2'd2, 10'd251}: begin w_real = 16'hdc42; w_imag = 16'hcae9; end
-      {2'd2, 10'd252}: begin w_real = 16'hdbcd; w_imag = 16'hcb38; end
-      {2'd2, 10'd253}: begin w_real = 16'hdb59; w_imag = 16'hcb89; end
-      {2'd2, 10'd254}: begin w_real = 16'hdae6; w_imag = 16'hcbdb; end
-      {2'd2, 10'd255}: begin w_real = 16'hda73; w_imag = 16'hcc2d; end
-      {2'd2, 10'd256}: begin w_real = 16'hda01; w_imag = 16'hcc80; end
-      {2'd2, 10'd257}: begin w_real = 16'hd990; w_imag = 16'hccd4; end
-      {2'd2, 10'd258}: begin w_real = 16'hd91f; w_imag = 16'hcd2a; end
-      {2'd2, 10'd259}: begin w_real = 16'hd8b0; w_imag = 16'hcd80; end
-      {2'd2, 10'd260}: begin w_real = 16'hd840; w_imag = 16'hcdd7; end
-      {2'd2, 10'd261}: begin w_real = 16'hd7d2; w_imag = 16'hce30; end
-      {2'd2, 10'd262}: begin w_real = 16'hd764; w_imag = 16'hce88; end
-      {2'd2, 10'd263}: begin w_real = 16'hd6f8; w_imag = 16'hcee2; end
-      {2'd2, 10'd264}: begin w_real = 16'hd68c; w_imag = 16'hcf3e; end
-      {2'd2, 10'd265}: begin w_real = 16'hd621; w_imag = 16'hcf9a; end
-      {2'd2, 10'd266}: begin w_real = 16'hd5b6; w_imag = 16'hcff6; end
-      {2'd2, 10'd267}: begin w_real = 16'hd54c; w_imag = 16'hd054; end
-      {2'd2, 10'd268}: begin w_real = 16'hd4e4; w_imag = 16'hd0b3; end
-      {2'd2, 10'd269}: begin w_real = 16'hd47c; w_imag = 16'hd113; end
-      {2'd2, 10'd270}: begin w_real = 16'hd415; w_imag = 16'hd173; end
-      {2'd2, 10'd271}: begin w_real = 16'hd3af; w_imag = 16'hd1d4; end
-      {2'd2, 10'd272}: begin w_real = 16'hd349; w_imag = 16'hd236; end
-      {2'd2, 10'd273}: begin w_real = 16'hd2e4; w_imag = 16'hd29a; end
-      {2'd2, 10'd274}: begin w_real = 16'hd281; w_imag = 16'hd2fe; end
-      {2'd2, 10'd275}: begin w_real = 16'hd21e; w_imag = 16'hd362; end
-      {2'd2, 10'd276}: begin w_real = 16'hd1bc; w_imag = 16'hd3c8; end
-      {2'd2, 10'd277}: begin w_real = 16'hd15b; w_imag = 16'hd42f; end
-      {2'd2, 10'd278}: begin w_real = 16'hd0fb; w_imag = 16'hd496; end
-      {2'd2, 10'd279}: begin w_real = 16'hd09b; w_imag = 16'hd4fe; end
-      {2'd2, 10'd280}: begin w_real = 16'hd03d; w_imag = 16'hd567; end
-      {2'd2, 10'd281}: begin w_real = 16'hcfe0; w_imag = 16'hd5d1; end
-      {2'd2, 10'd282}: begin w_real = 16'hcf83; w_imag = 16'hd63c; end
-      {2'd2, 10'd283}: begin w_real = 16'hcf27; w_imag = 16'hd6a7; end
-      {2'd2, 10'd284}: begin w_real = 16'hcecc; w_imag = 16'hd713; end
-      {2'd2, 10'd285}: begin w_real = 16'hce73; w_imag = 16'hd780; end
-      {2'd2, 10'd286}: begin w_real = 16'hce1a; w_imag = 16'hd7ee; end
-      {2'd2, 10'd287}: begin w_real = 16'hcdc2; w_imag = 16'hd85c; end
-      {2'd2, 10'd288}: begin w_real = 16'hcd6b; w_imag = 16'hd8cc; end
-      {2'd2, 10'd289}: begin w_real = 16'hcd15; w_imag = 16'hd93b; end
-      {2'd2, 10'd290}: begin w_real = 16'hccc0; w_imag = 16'hd9ac; end
-      {2'd2, 10'd291}: begin w_real = 16'hcc6c; w_imag = 16'hda1e; end
-      {2'd2, 10'd292}: begin w_real = 16'hcc19; w_imag = 16'hda90; end
-      {2'd2, 10'd293}: begin w_real = 16'hcbc6; w_imag = 16'hdb03; end
-      {2'd2, 10'd294}: begin w_real = 16'hcb75; w_imag = 16'hdb76; end
-      {2'd2, 10'd295}: begin w_real = 16'hcb25; w_imag = 16'hdbea; end
-      {2'd2, 10'd296}: begin w_real = 16'hcad6; w_imag = 16'hdc60; end
-      {2'd2, 10'd297}: begin w_real = 16'hca87; w_imag = 16'hdcd5; end
-      {2'd2, 10'd298}: begin w_real = 16'hca3a; w_imag = 16'hdd4b; end
-      {2'd2, 10'd299}: begin w_real = 16'hc9ee; w_imag = 16'hddc2; end
-      {2'd2, 10'd300}: begin w_real = 16'hc9a2; w_imag = 16'hde3a; end
-      {2'd2, 10'd301}: begin w_real = 16'hc959; w_imag = 16'hdeb3; end
-      {2'd2, 10'd302}: begin w_real = 16'hc910; w_imag = 16'hdf2b; end
-      {2'd2, 10'd303}: begin w_real = 16'hc8c8; w_imag = 16'hdfa5; end
-      {2'd2, 10'd304}: begin w_real = 16'hc881; w_imag = 16'he01f; end
-      {2'd2, 10'd305}: begin w_real = 16'hc83b; w_imag = 16'he09a; end
-      {2'd2, 10'd306}: begin w_real = 16'hc7f6; w_imag = 16'he115; end
-      {2'd2, 10'd307}: begin w_real = 16'hc7b3; w_imag = 16'he191; end
-      {2'd2, 10'd308}: begin w_real = 16'hc771; w_imag = 16'he20e; end
-      {2'd2, 10'd309}: begin w_real = 16'hc72f; w_imag = 16'he28b; end
-      {2'd2, 10'd310}: begin w_real = 16'hc6ee; w_imag = 16'he308; end
-      {2'd2, 10'd311}: begin w_real = 16'hc6af; w_imag = 16'he386; end
-      {2'd2, 10'd312}: begin w_real = 16'hc671; w_imag = 16'he405; end
-      {2'd2, 10'd313}: begin w_real = 16'hc634; w_imag = 16'he484; end
-      {2'd2, 10'd314}: begin w_real = 16'hc5f8; w_imag = 16'he504; end
-      {2'd2, 10'd315}: begin w_real = 16'hc5bc; w_imag = 16'he585; end
-      {2'd2, 10'd316}: begin w_real = 16'hc582; w_imag = 16'he605; end
-      {2'd2, 10'd317}: begin w_real = 16'hc54a; w_imag = 16'he686; end
-      {2'd2, 10'd318}: begin w_real = 16'hc512; w_imag = 16'he708; end
-      {2'd2, 10'd319}: begin w_real = 16'hc4dc; w_imag = 16'he78b; end
-      {2'd2, 10'd320}: begin w_real = 16'hc4a6; w_imag = 16'he80e; end
-      {2'd2, 10'd321}: begin w_real = 16'hc472; w_imag = 16'he890; end
-      {2'd2, 10'd322}: begin w_real = 16'hc43f; w_imag = 16'he914; end
-      {2'd2, 10'd323}: begin w_real = 16'hc40d; w_imag = 16'he998; end
-      {2'd2, 10'd324}: begin w_real = 16'hc3dc; w_imag = 16'hea1c; end
-      {2'd2, 10'd325}: begin w_real = 16'hc3ad; w_imag = 16'heaa1; end
-      {2'd2, 10'd326}: begin w_real = 16'hc37d; w_imag = 16'heb26; end
-      {2'd2, 10'd327}: begin w_real = 16'hc350; w_imag = 16'hebac; end
-      {2'd2, 10'd328}: begin w_real = 16'hc324; w_imag = 16'hec32; end
-      {2'd2, 10'd329}: begin w_real = 16'hc2f9; w_imag = 16'hecb9; end
-      {2'd2, 10'd330}: begin w_real = 16'hc2cf; w_imag = 16'hed3f; end
-      {2'd2, 10'd331}: begin w_real = 16'hc2a6; w_imag = 16'hedc7; end
-      {2'd2, 10'd332}: begin w_real = 16'hc27e; w_imag = 16'hee4e; end
-      {2'd2, 10'd333}: begin w_real = 16'hc258; w_imag = 16'heed6; end
-      {2'd2, 10'd334}: begin w_real = 16'hc233; w_imag = 16'hef5e; end
-      {2'd2, 10'd335}: begin w_real = 16'hc20f; w_imag = 16'hefe7; end
-      {2'd2, 10'd336}: begin w_real = 16'hc1ec; w_imag = 16'hf070; end
-      {2'd2, 10'd337}: begin w_real = 16'hc1ca; w_imag = 16'hf0f9; end
-      {2'd2, 10'd338}: begin w_real = 16'hc1a9; w_imag = 16'hf182; end
-      {2'd2, 10'd339}: begin w_real = 16'hc18a; w_imag = 16'hf20c; end
-      {2'd2, 10'd340}: begin w_real = 16'hc16c; w_imag = 16'hf296; end
-      {2'd2, 10'd341}: begin w_real = 16'hc14f; w_imag = 16'hf320; end
-      {2'd2, 10'd342}: begin w_real = 16'hc133; w_imag = 16'hf3ab; end
-      {2'd2, 10'd343}: begin w_real = 16'hc118; w_imag = 16'hf435; end
-      {2'd2, 10'd344}: begin w_real = 16'hc0ff; w_imag = 16'hf4c0; end
-      {2'd2, 10'd345}: begin w_real = 16'hc0e7; w_imag = 16'hf54b; end
-      {2'd2, 10'd346}: begin w_real = 16'hc0d0; w_imag = 16'hf5d6; end
-      {2'd2, 10'd347}: begin w_real = 16'hc0ba; w_imag = 16'hf662; end
-      {2'd2, 10'd348}: begin w_real = 16'hc0a5; w_imag = 16'hf6ed; end
-      {2'd2, 10'd349}: begin w_real = 16'hc092; w_imag = 16'hf779; end
-      {2'd2, 10'd350}: begin w_real = 16'hc080; w_imag = 16'hf806; end
-      {2'd2, 10'd351}: begin w_real = 16'hc06f; w_imag = 16'hf892; end
-      {2'd2, 10'd352}: begin w_real = 16'hc060; w_imag = 16'hf91e; end
-      {2'd2, 10'd353}: begin w_real = 16'hc050; w_imag = 16'hf9aa; end
-      {2'd2, 10'd354}: begin w_real = 16'hc043; w_imag = 16'hfa38; end
-      {2'd2, 10'd355}: begin w_real = 16'hc037; w_imag = 16'hfac4; end
-      {2'd2, 10'd356}: begin w_real = 16'hc02c; w_imag = 16'hfb51; end
-      {2'd2, 10'd357}: begin w_real = 16'hc023; w_imag = 16'hfbde; end
-      {2'd2, 10'd358}: begin w_real = 16'hc01a; w_imag = 16'hfc6b; end
-      {2'd2, 10'd359}: begin w_real = 16'hc013; w_imag = 16'hfcf8; end
-      {2'd2, 10'd360}: begin w_real = 16'hc00c; w_imag = 16'hfd85; end
-      {2'd2, 10'd361}: begin w_real = 16'hc008; w_imag = 16'hfe12; end
-      {2'd2, 10'd362}: begin w_real = 16'hc004; w_imag = 16'hfe9f; end
-      {2'd2, 10'd363}: begin w_real = 16'hc002; w_imag = 16'hff2d; end
-      {2'd2, 10'd364}: begin w_real = 16'hc001; w_imag = 16'hffba; end
-      {2'd2, 10'd365}: begin w_real = 16'hc000; w_imag = 16'h0046; end
-      {2'd2, 10'd366}: begin w_real = 16'hc002; w_imag = 16'h00d4; end
-      {2'd2, 10'd367}: begin w_real = 16'hc005; w_imag = 16'h0161; end
-      {2'd2, 10'd368}: begin w_real = 16'hc008; w_imag = 16'h01ee; end
-      {2'd2, 10'd369}: begin w_real = 16'hc00d; w_imag = 16'h027c; end
-      {2'd2, 10'd370}: begin w_real = 16'hc012; w_imag = 16'h0308; end
-      {2'd2, 10'd371}: begin w_real = 16'hc01a; w_imag = 16'h0395; end
-      {2'd2, 10'd372}: begin w_real = 16'hc023; w_imag = 16'h0422; end
-      {2'd2, 10'd373}: begin w_real = 16'hc02d; w_imag = 16'h04af; end
-      {2'd2, 10'd374}: begin w_real = 16'hc037; w_imag = 16'h053c; end
-      {2'd2, 10'd375}: begin w_real = 16'hc043; w_imag = 16'h05c9; end
-      {2'd2, 10'd376}: begin w_real = 16'hc051; w_imag = 16'h0655; end
-      {2'd2, 10'd377}: begin w_real = 16'hc060; w_imag = 16'h06e2; end
-      {2'd2, 10'd378}: begin w_real = 16'hc06f; w_imag = 16'h076e; end
-      {2'd2, 10'd379}: begin w_real = 16'hc080; w_imag = 16'h07fa; end
-      {2'd2, 10'd380}: begin w_real = 16'hc092; w_imag = 16'h0886; end
-      {2'd2, 10'd381}: begin w_real = 16'hc0a5; w_imag = 16'h0913; end
-      {2'd2, 10'd382}: begin w_real = 16'hc0bb; w_imag = 16'h099e; end
-      {2'd2, 10'd383}: begin w_real = 16'hc0d0; w_imag = 16'h0a29; end
-      {2'd2, 10'd384}: begin w_real = 16'hc0e7; w_imag = 16'h0ab5; end
-      {2'd2, 10'd385}: begin w_real = 16'hc0ff; w_imag = 16'h0b40; end
-      {2'd2, 10'd386}: begin w_real = 16'hc119; w_imag = 16'h0bcb; end
-      {2'd2, 10'd387}: begin w_real = 16'hc133; w_imag = 16'h0c56; end
-      {2'd2, 10'd388}: begin w_real = 16'hc14f; w_imag = 16'h0cdf; end
-      {2'd2, 10'd389}: begin w_real = 16'hc16d; w_imag = 16'h0d6a; end
-      {2'd2, 10'd390}: begin w_real = 16'hc18b; w_imag = 16'h0df4; end
-      {2'd2, 10'd391}: begin w_real = 16'hc1aa; w_imag = 16'h0e7e; end
-      {2'd2, 10'd392}: begin w_real = 16'hc1ca; w_imag = 16'h0f07; end
-      {2'd2, 10'd393}: begin w_real = 16'hc1ec; w_imag = 16'h0f90; end
-      {2'd2, 10'd394}: begin w_real = 16'hc20f; w_imag = 16'h1019; end
-      {2'd2, 10'd395}: begin w_real = 16'hc233; w_imag = 16'h10a1; end
-      {2'd2, 10'd396}: begin w_real = 16'hc259; w_imag = 16'h112a; end
-      {2'd2, 10'd397}: begin w_real = 16'hc27f; w_imag = 16'h11b1; end
-      {2'd2, 10'd398}: begin w_real = 16'hc2a7; w_imag = 16'h1239; end
-      {2'd2, 10'd399}: begin w_real = 16'hc2d0; w_imag = 16'h12c0; end
-      {2'd2, 10'd400}: begin w_real = 16'hc2f9; w_imag = 16'h1347; end
-      {2'd2, 10'd401}: begin w_real = 16'hc324; w_imag = 16'h13ce; end
-      {2'd2, 10'd402}: begin w_real = 16'hc350; w_imag = 16'h1454; end
-      {2'd2, 10'd403}: begin w_real = 16'hc37e; w_imag = 16'h14d9; end
-      {2'd2, 10'd404}: begin w_real = 16'hc3ad; w_imag = 16'h155f; end
-      {2'd2, 10'd405}: begin w_real = 16'hc3dc; w_imag = 16'h15e4; end
-      {2'd2, 10'd406}: begin w_real = 16'hc40d; w_imag = 16'h1668; end
-      {2'd2, 10'd407}: begin w_real = 16'hc43e; w_imag = 16'h16ec; end
-      {2'd2, 10'd408}: begin w_real = 16'hc472; w_imag = 16'h1771; end
-      {2'd2, 10'd409}: begin w_real = 16'hc4a7; w_imag = 16'h17f4; end
-      {2'd2, 10'd410}: begin w_real = 16'hc4dc; w_imag = 16'h1876; end
-      {2'd2, 10'd411}: begin w_real = 16'hc512; w_imag = 16'h18f8; end
-      {2'd2, 10'd412}: begin w_real = 16'hc54a; w_imag = 16'h197a; end
-      {2'd2, 10'd413}: begin w_real = 16'hc583; w_imag = 16'h19fc; end
-      {2'd2, 10'd414}: begin w_real = 16'hc5bc; w_imag = 16'h1a7d; end
-      {2'd2, 10'd415}: begin w_real = 16'hc5f8; w_imag = 16'h1afc; end
-      {2'd2, 10'd416}: begin w_real = 16'hc634; w_imag = 16'h1b7c; end
-      {2'd2, 10'd417}: begin w_real = 16'hc671; w_imag = 16'h1bfc; end
-      {2'd2, 10'd418}: begin w_real = 16'hc6af; w_imag = 16'h1c7a; end
-      {2'd2, 10'd419}: begin w_real = 16'hc6ee; w_imag = 16'h1cf8; end
-      {2'd2, 10'd420}: begin w_real = 16'hc72f; w_imag = 16'h1d76; end
-      {2'd2, 10'd421}: begin w_real = 16'hc771; w_imag = 16'h1df3; end
-      {2'd2, 10'd422}: begin w_real = 16'hc7b4; w_imag = 16'h1e70; end
-      {2'd2, 10'd423}: begin w_real = 16'hc7f7; w_imag = 16'h1eec; end
-      {2'd2, 10'd424}: begin w_real = 16'hc83b; w_imag = 16'h1f67; end
-      {2'd2, 10'd425}: begin w_real = 16'hc881; w_imag = 16'h1fe1; end
-      {2'd2, 10'd426}: begin w_real = 16'hc8c9; w_imag = 16'h205c; end
-      {2'd2, 10'd427}: begin w_real = 16'hc910; w_imag = 16'h20d5; end
-      {2'd2, 10'd428}: begin w_real = 16'hc959; w_imag = 16'h214f; end
-      {2'd2, 10'd429}: begin w_real = 16'hc9a3; w_imag = 16'h21c7; end
-      {2'd2, 10'd430}: begin w_real = 16'hc9ee; w_imag = 16'h223e; end
-      {2'd2, 10'd431}: begin w_real = 16'hca3b; w_imag = 16'h22b5; end
-      {2'd2, 10'd432}: begin w_real = 16'hca87; w_imag = 16'h232b; end
-      {2'd2, 10'd433}: begin w_real = 16'hcad5; w_imag = 16'h23a0; end
-      {2'd2, 10'd434}: begin w_real = 16'hcb24; w_imag = 16'h2416; end
-      {2'd2, 10'd435}: begin w_real = 16'hcb74; w_imag = 16'h248b; end
-      {2'd2, 10'd436}: begin w_real = 16'hcbc6; w_imag = 16'h24fe; end
-      {2'd2, 10'd437}: begin w_real = 16'hcc17; w_imag = 16'h2571; end
-      {2'd2, 10'd438}: begin w_real = 16'hcc6b; w_imag = 16'h25e3; end
-      {2'd2, 10'd439}: begin w_real = 16'hccbf; w_imag = 16'h2654; end
-      {2'd2, 10'd440}: begin w_real = 16'hcd14; w_imag = 16'h26c5; end
-      {2'd2, 10'd441}: begin w_real = 16'hcd6a; w_imag = 16'h2735; end
-      {2'd2, 10'd442}: begin w_real = 16'hcdc1; w_imag = 16'h27a4; end
-      {2'd2, 10'd443}: begin w_real = 16'hce19; w_imag = 16'h2812; end
-      {2'd2, 10'd444}: begin w_real = 16'hce72; w_imag = 16'h2880; end
-      {2'd2, 10'd445}: begin w_real = 16'hcecc; w_imag = 16'h28ed; end
-      {2'd2, 10'd446}: begin w_real = 16'hcf26; w_imag = 16'h2959; end
-      {2'd2, 10'd447}: begin w_real = 16'hcf82; w_imag = 16'h29c4; end
-      {2'd2, 10'd448}: begin w_real = 16'hcfdf; w_imag = 16'h2a2f; end
-      {2'd2, 10'd449}: begin w_real = 16'hd03c; w_imag = 16'h2a99; end
-      {2'd2, 10'd450}: begin w_real = 16'hd09b; w_imag = 16'h2b02; end
-      {2'd2, 10'd451}: begin w_real = 16'hd0fa; w_imag = 16'h2b6a; end
-      {2'd2, 10'd452}: begin w_real = 16'hd15a; w_imag = 16'h2bd1; end
-      {2'd2, 10'd453}: begin w_real = 16'hd1bb; w_imag = 16'h2c38; end
-      {2'd2, 10'd454}: begin w_real = 16'hd21d; w_imag = 16'h2c9e; end
-      {2'd2, 10'd455}: begin w_real = 16'hd280; w_imag = 16'h2d03; end
-      {2'd2, 10'd456}: begin w_real = 16'hd2e4; w_imag = 16'h2d67; end
-      {2'd2, 10'd457}: begin w_real = 16'hd349; w_imag = 16'h2dca; end
-      {2'd2, 10'd458}: begin w_real = 16'hd3ae; w_imag = 16'h2e2c; end
-      {2'd2, 10'd459}: begin w_real = 16'hd415; w_imag = 16'h2e8d; end
-      {2'd2, 10'd460}: begin w_real = 16'hd47c; w_imag = 16'h2eed; end
-      {2'd2, 10'd461}: begin w_real = 16'hd4e3; w_imag = 16'h2f4d; end
-      {2'd2, 10'd462}: begin w_real = 16'hd54d; w_imag = 16'h2fac; end
-      {2'd2, 10'd463}: begin w_real = 16'hd5b7; w_imag = 16'h3009; end
-      {2'd2, 10'd464}: begin w_real = 16'hd621; w_imag = 16'h3067; end
-      {2'd2, 10'd465}: begin w_real = 16'hd68c; w_imag = 16'h30c2; end
-      {2'd2, 10'd466}: begin w_real = 16'hd6f8; w_imag = 16'h311d; end
-      {2'd2, 10'd467}: begin w_real = 16'hd765; w_imag = 16'h3177; end
-      {2'd2, 10'd468}: begin w_real = 16'hd7d2; w_imag = 16'h31d1; end
-      {2'd2, 10'd469}: begin w_real = 16'hd840; w_imag = 16'h3228; end
-      {2'd2, 10'd470}: begin w_real = 16'hd8b0; w_imag = 16'h3280; end
-      {2'd2, 10'd471}: begin w_real = 16'hd920; w_imag = 16'h32d6; end
-      {2'd2, 10'd472}: begin w_real = 16'hd990; w_imag = 16'h332b; end
-      {2'd2, 10'd473}: begin w_real = 16'hda01; w_imag = 16'h3380; end
-      {2'd2, 10'd474}: begin w_real = 16'hda73; w_imag = 16'h33d3; end
-      {2'd2, 10'd475}: begin w_real = 16'hdae6; w_imag = 16'h3425; end
-      {2'd2, 10'd476}: begin w_real = 16'hdb5a; w_imag = 16'h3476; end
-      {2'd2, 10'd477}: begin w_real = 16'hdbce; w_imag = 16'h34c7; end
-      {2'd2, 10'd478}: begin w_real = 16'hdc42; w_imag = 16'h3517; end
-      {2'd2, 10'd479}: begin w_real = 16'hdcb8; w_imag = 16'h3565; end
-      {2'd2, 10'd480}: begin w_real = 16'hdd2e; w_imag = 16'h35b2; end
-      {2'd2, 10'd481}: begin w_real = 16'hdda5; w_imag = 16'h35fe; end
-      {2'd2, 10'd482}: begin w_real = 16'hde1c; w_imag = 16'h364a; end
-      {2'd2, 10'd483}: begin w_real = 16'hde94; w_imag = 16'h3694; end
-      {2'd2, 10'd484}: begin w_real = 16'hdf0d; w_imag = 16'h36dd; end
-      {2'd2, 10'd485}: begin w_real = 16'hdf87; w_imag = 16'h3725; end
-      {2'd2, 10'd486}: begin w_real = 16'he000; w_imag = 16'h376d; end
-      {2'd2, 10'd487}: begin w_real = 16'he07b; w_imag = 16'h37b3; end
-      {2'd2, 10'd488}: begin w_real = 16'he0f5; w_imag = 16'h37f8; end
-      {2'd2, 10'd489}: begin w_real = 16'he172; w_imag = 16'h383d; end
-      {2'd2, 10'd490}: begin w_real = 16'he1ee; w_imag = 16'h387f; end
-      {2'd2, 10'd491}: begin w_real = 16'he26b; w_imag = 16'h38c1; end
-      {2'd2, 10'd492}: begin w_real = 16'he2e9; w_imag = 16'h3901; end
-      {2'd2, 10'd493}: begin w_real = 16'he367; w_imag = 16'h3941; end
-      {2'd2, 10'd494}: begin w_real = 16'he3e5; w_imag = 16'h3980; end
-      {2'd2, 10'd495}: begin w_real = 16'he464; w_imag = 16'h39be; end
-      {2'd2, 10'd496}: begin w_real = 16'he4e4; w_imag = 16'h39f9; end
-      {2'd2, 10'd497}: begin w_real = 16'he564; w_imag = 16'h3a34; end
-      {2'd2, 10'd498}: begin w_real = 16'he5e5; w_imag = 16'h3a6f; end
-      {2'd2, 10'd499}: begin w_real = 16'he666; w_imag = 16'h3aa8; end
-      {2'd2, 10'd500}: begin w_real = 16'he6e7; w_imag = 16'h3ae0; end
-      {2'd2, 10'd501}: begin w_real = 16'he76a; w_imag = 16'h3b16; end
-      {2'd2, 10'd502}: begin w_real = 16'he7ec; w_imag = 16'h3b4c; end
-      {2'd2, 10'd503}: begin w_real = 16'he870; w_imag = 16'h3b81; end
-      {2'd2, 10'd504}: begin w_real = 16'he8f3; w_imag = 16'h3bb4; end
-      {2'd2, 10'd505}: begin w_real = 16'he977; w_imag = 16'h3be7; end
-      {2'd2, 10'd506}: begin w_real = 16'he9fb; w_imag = 16'h3c18; end
-      {2'd2, 10'd507}: begin w_real = 16'hea80; w_imag = 16'h3c47; end
-      {2'd2, 10'd508}: begin w_real = 16'heb05; w_imag = 16'h3c76; end
-      {2'd2, 10'd509}: begin w_real = 16'heb8b; w_imag = 16'h3ca5; end
-      {2'd2, 10'd510}: begin w_real = 16'hec11; w_imag = 16'h3cd1; end
-      {2'd2, 10'd511}: begin w_real = 16'hec97; w_imag = 16'h3cfc; end
-      {2'd2, 10'd512}: begin w_real = 16'hed1e; w_imag = 16'h3d26; end
-      {2'd2, 10'd513}: begin w_real = 16'heda5; w_imag = 16'h3d50; end
-      {2'd2, 10'd514}: begin w_real = 16'hee2c; w_imag = 16'h3d77; end
-      {2'd2, 10'd515}: begin w_real = 16'heeb4; w_imag = 16'h3d9f; end
-      {2'd2, 10'd516}: begin w_real = 16'hef3d; w_imag = 16'h3dc5; end
-      {2'd2, 10'd517}: begin w_real = 16'hefc5; w_imag = 16'h3de8; end
-      {2'd2, 10'd518}: begin w_real = 16'hf04e; w_imag = 16'h3e0c; end
-      {2'd2, 10'd519}: begin w_real = 16'hf0d7; w_imag = 16'h3e2e; end
-      {2'd2, 10'd520}: begin w_real = 16'hf160; w_imag = 16'h3e4f; end
-      {2'd2, 10'd521}: begin w_real = 16'hf1ea; w_imag = 16'h3e6e; end
-      {2'd2, 10'd522}: begin w_real = 16'hf274; w_imag = 16'h3e8d; end
-      {2'd2, 10'd523}: begin w_real = 16'hf2fd; w_imag = 16'h3eaa; end
-      {2'd2, 10'd524}: begin w_real = 16'hf388; w_imag = 16'h3ec6; end
-      {2'd2, 10'd525}: begin w_real = 16'hf413; w_imag = 16'h3ee1; end
-      {2'd2, 10'd526}: begin w_real = 16'hf49e; w_imag = 16'h3efb; end
-      {2'd2, 10'd527}: begin w_real = 16'hf528; w_imag = 16'h3f14; end
-      {2'd2, 10'd528}: begin w_real = 16'hf5b4; w_imag = 16'h3f2a; end
-      {2'd2, 10'd529}: begin w_real = 16'hf63f; w_imag = 16'h3f40; end
-      {2'd2, 10'd530}: begin w_real = 16'hf6cb; w_imag = 16'h3f55; end
-      {2'd2, 10'd531}: begin w_real = 16'hf757; w_imag = 16'h3f69; end
-      {2'd2, 10'd532}: begin w_real = 16'hf7e3; w_imag = 16'h3f7c; end
-      {2'd2, 10'd533}: begin w_real = 16'hf86f; w_imag = 16'h3f8d; end
-      {2'd2, 10'd534}: begin w_real = 16'hf8fb; w_imag = 16'h3f9d; end
-      {2'd2, 10'd535}: begin w_real = 16'hf988; w_imag = 16'h3fac; end
-      {2'd2, 10'd536}: begin w_real = 16'hfa15; w_imag = 16'h3fba; end
-      {2'd2, 10'd537}: begin w_real = 16'hfaa1; w_imag = 16'h3fc7; end
-      {2'd2, 10'd538}: begin w_real = 16'hfb2e; w_imag = 16'h3fd2; end
-      {2'd2, 10'd539}: begin w_real = 16'hfbbb; w_imag = 16'h3fdb; end
-      {2'd2, 10'd540}: begin w_real = 16'hfc47; w_imag = 16'h3fe4; end
-      {2'd2, 10'd541}: begin w_real = 16'hfcd4; w_imag = 16'h3feb; end
-      {2'd2, 10'd542}: begin w_real = 16'hfd61; w_imag = 16'h3ff2; end
-      {2'd2, 10'd543}: begin w_real = 16'hfdef; w_imag = 16'h3ff8; end
-      {2'd2, 10'd544}: begin w_real = 16'hfe7c; w_imag = 16'h3ffb; end
-      {2'd2, 10'd545}: begin w_real = 16'hff09; w_imag = 16'h3ffe; end
-      {2'd2, 10'd546}: begin w_real = 16'hff96; w_imag = 16'h3fff; end
-      {2'd2, 10'd547}: begin w_real = 16'h0023; w_imag = 16'h4000; end
-      {2'd2, 10'd548}: begin w_real = 16'h00b0; w_imag = 16'h3fff; end
-      {2'd2, 10'd549}: begin w_real = 16'h013e; w_imag = 16'h3ffd; end
-      {2'd2, 10'd550}: begin w_real = 16'h01ca; w_imag = 16'h3ff9; end
-      {2'd2, 10'd551}: begin w_real = 16'h0258; w_imag = 16'h3ff4; end
-      {2'd2, 10'd552}: begin w_real = 16'h02e5; w_imag = 16'h3fef; end
-      {2'd2, 10'd553}: begin w_real = 16'h0372; w_imag = 16'h3fe8; end
-      {2'd2, 10'd554}: begin w_real = 16'h03ff; w_imag = 16'h3fe0; end
-      {2'd2, 10'd555}: begin w_real = 16'h048b; w_imag = 16'h3fd6; end
-      {2'd2, 10'd556}: begin w_real = 16'h0518; w_imag = 16'h3fcb; end
-      {2'd2, 10'd557}: begin w_real = 16'h05a5; w_imag = 16'h3fbf; end
-      {2'd2, 10'd558}: begin w_real = 16'h0632; w_imag = 16'h3fb3; end
-      {2'd2, 10'd559}: begin w_real = 16'h06be; w_imag = 16'h3fa5; end
-      {2'd2, 10'd560}: begin w_real = 16'h074a; w_imag = 16'h3f95; end
-      {2'd2, 10'd561}: begin w_real = 16'h07d7; w_imag = 16'h3f84; end
-      {2'd2, 10'd562}: begin w_real = 16'h0863; w_imag = 16'h3f72; end
-      {2'd2, 10'd563}: begin w_real = 16'h08ef; w_imag = 16'h3f5f; end
-      {2'd2, 10'd564}: begin w_real = 16'h097b; w_imag = 16'h3f4b; end
-      {2'd2, 10'd565}: begin w_real = 16'h0a06; w_imag = 16'h3f35; end
-      {2'd2, 10'd566}: begin w_real = 16'h0a92; w_imag = 16'h3f1e; end
-      {2'd2, 10'd567}: begin w_real = 16'h0b1d; w_imag = 16'h3f07; end
-      {2'd2, 10'd568}: begin w_real = 16'h0ba8; w_imag = 16'h3eee; end
-      {2'd2, 10'd569}: begin w_real = 16'h0c32; w_imag = 16'h3ed4; end
-      {2'd2, 10'd570}: begin w_real = 16'h0cbe; w_imag = 16'h3eb8; end
-      {2'd2, 10'd571}: begin w_real = 16'h0d48; w_imag = 16'h3e9b; end
-      {2'd2, 10'd572}: begin w_real = 16'h0dd2; w_imag = 16'h3e7e; end
-      {2'd2, 10'd573}: begin w_real = 16'h0e5b; w_imag = 16'h3e5e; end
-      {2'd2, 10'd574}: begin w_real = 16'h0ee5; w_imag = 16'h3e3e; end
-      {2'd2, 10'd575}: begin w_real = 16'h0f6e; w_imag = 16'h3e1d; end
-      {2'd2, 10'd576}: begin w_real = 16'h0ff7; w_imag = 16'h3dfa; end
-      {2'd2, 10'd577}: begin w_real = 16'h107f; w_imag = 16'h3dd6; end
-      {2'd2, 10'd578}: begin w_real = 16'h1108; w_imag = 16'h3db1; end
-      {2'd2, 10'd579}: begin w_real = 16'h1190; w_imag = 16'h3d8b; end
-      {2'd2, 10'd580}: begin w_real = 16'h1217; w_imag = 16'h3d63; end
-      {2'd2, 10'd581}: begin w_real = 16'h129e; w_imag = 16'h3d3b; end
-      {2'd2, 10'd582}: begin w_real = 16'h1325; w_imag = 16'h3d11; end
-      {2'd2, 10'd583}: begin w_real = 16'h13ac; w_imag = 16'h3ce6; end
-      {2'd2, 10'd584}: begin w_real = 16'h1432; w_imag = 16'h3cba; end
-      {2'd2, 10'd585}: begin w_real = 16'h14b8; w_imag = 16'h3c8d; end
-      {2'd2, 10'd586}: begin w_real = 16'h153d; w_imag = 16'h3c60; end
-      {2'd2, 10'd587}: begin w_real = 16'h15c2; w_imag = 16'h3c30; end
-      {2'd2, 10'd588}: begin w_real = 16'h1647; w_imag = 16'h3bff; end
-      {2'd2, 10'd589}: begin w_real = 16'h16cb; w_imag = 16'h3bcd; end
-      {2'd2, 10'd590}: begin w_real = 16'h174f; w_imag = 16'h3b9b; end
-      {2'd2, 10'd591}: begin w_real = 16'h17d2; w_imag = 16'h3b67; end
-      {2'd2, 10'd592}: begin w_real = 16'h1855; w_imag = 16'h3b31; end
-      {2'd2, 10'd593}: begin w_real = 16'h18d7; w_imag = 16'h3afb; end
-      {2'd2, 10'd594}: begin w_real = 16'h1959; w_imag = 16'h3ac4; end
-      {2'd2, 10'd595}: begin w_real = 16'h19da; w_imag = 16'h3a8b; end
-      {2'd2, 10'd596}: begin w_real = 16'h1a5b; w_imag = 16'h3a52; end
-      {2'd2, 10'd597}: begin w_real = 16'h1adc; w_imag = 16'h3a17; end
-      {2'd2, 10'd598}: begin w_real = 16'h1b5c; w_imag = 16'h39db; end
-      {2'd2, 10'd599}: begin w_real = 16'h1bdb; w_imag = 16'h399f; end
-      {2'd2, 10'd600}: begin w_real = 16'h1c5a; w_imag = 16'h3960; end
-      {2'd2, 10'd601}: begin w_real = 16'h1cd8; w_imag = 16'h3921; end
-      {2'd2, 10'd602}: begin w_real = 16'h1d56; w_imag = 16'h38e1; end
-      {2'd2, 10'd603}: begin w_real = 16'h1dd4; w_imag = 16'h38a0; end
-      {2'd2, 10'd604}: begin w_real = 16'h1e50; w_imag = 16'h385e; end
-      {2'd2, 10'd605}: begin w_real = 16'h1ecc; w_imag = 16'h381a; end
-      {2'd2, 10'd606}: begin w_real = 16'h1f48; w_imag = 16'h37d5; end
-      {2'd2, 10'd607}: begin w_real = 16'h1fc2; w_imag = 16'h3790; end
-      {2'd2, 10'd608}: begin w_real = 16'h203d; w_imag = 16'h374a; end
-      {2'd2, 10'd609}: begin w_real = 16'h20b6; w_imag = 16'h3702; end
-      {2'd2, 10'd610}: begin w_real = 16'h212f; w_imag = 16'h36b9; end
-      {2'd2, 10'd611}: begin w_real = 16'h21a8; w_imag = 16'h366f; end
-      {2'd2, 10'd612}: begin w_real = 16'h2220; w_imag = 16'h3624; end
-      {2'd2, 10'd613}: begin w_real = 16'h2297; w_imag = 16'h35d9; end
-      {2'd2, 10'd614}: begin w_real = 16'h230d; w_imag = 16'h358c; end
-      {2'd2, 10'd615}: begin w_real = 16'h2383; w_imag = 16'h353e; end
-      {2'd2, 10'd616}: begin w_real = 16'h23f8; w_imag = 16'h34ef; end
-      {2'd2, 10'd617}: begin w_real = 16'h246d; w_imag = 16'h349f; end
-      {2'd2, 10'd618}: begin w_real = 16'h24e1; w_imag = 16'h344f; end
-      {2'd2, 10'd619}: begin w_real = 16'h2553; w_imag = 16'h33fd; end
-      {2'd2, 10'd620}: begin w_real = 16'h25c6; w_imag = 16'h33a9; end
-      {2'd2, 10'd621}: begin w_real = 16'h2638; w_imag = 16'h3356; end
-      {2'd2, 10'd622}: begin w_real = 16'h26a9; w_imag = 16'h3301; end
-      {2'd2, 10'd623}: begin w_real = 16'h2719; w_imag = 16'h32ac; end
-      {2'd2, 10'd624}: begin w_real = 16'h2789; w_imag = 16'h3255; end
-      {2'd2, 10'd625}: begin w_real = 16'h27f7; w_imag = 16'h31fd; end
-      {2'd2, 10'd626}: begin w_real = 16'h2865; w_imag = 16'h31a4; end
-      {2'd2, 10'd627}: begin w_real = 16'h28d2; w_imag = 16'h314b; end
-      {2'd2, 10'd628}: begin w_real = 16'h293f; w_imag = 16'h30f0; end
-      {2'd2, 10'd629}: begin w_real = 16'h29aa; w_imag = 16'h3095; end
-      {2'd2, 10'd630}: begin w_real = 16'h2a15; w_imag = 16'h3038; end
-      {2'd2, 10'd631}: begin w_real = 16'h2a7f; w_imag = 16'h2fdb; end
-      {2'd2, 10'd632}: begin w_real = 16'h2ae8; w_imag = 16'h2f7c; end
-      {2'd2, 10'd633}: begin w_real = 16'h2b51; w_imag = 16'h2f1d; end
-      {2'd2, 10'd634}: begin w_real = 16'h2bb8; w_imag = 16'h2ebd; end
-      {2'd2, 10'd635}: begin w_real = 16'h2c1f; w_imag = 16'h2e5d; end
-      {2'd2, 10'd636}: begin w_real = 16'h2c84; w_imag = 16'h2dfb; end
-      {2'd2, 10'd637}: begin w_real = 16'h2ce9; w_imag = 16'h2d98; end
-      {2'd2, 10'd638}: begin w_real = 16'h2d4e; w_imag = 16'h2d34; end
-      {2'd2, 10'd639}: begin w_real = 16'h2db1; w_imag = 16'h2cd0; end
-      {2'd2, 10'd640}: begin w_real = 16'h2e14; w_imag = 16'h2c6b; end
-      {2'd2, 10'd641}: begin w_real = 16'h2e75; w_imag = 16'h2c05; end
-      {2'd2, 10'd642}: begin w_real = 16'h2ed5; w_imag = 16'h2b9e; end
-      {2'd2, 10'd643}: begin w_real = 16'h2f35; w_imag = 16'h2b36; end
-      {2'd2, 10'd644}: begin w_real = 16'h2f95; w_imag = 16'h2acd; end
-      {2'd2, 10'd645}: begin w_real = 16'h2ff3; w_imag = 16'h2a65; end
-      {2'd2, 10'd646}: begin w_real = 16'h3050; w_imag = 16'h29fa; end
-      {2'd2, 10'd647}: begin w_real = 16'h30ac; w_imag = 16'h298f; end
-      {2'd2, 10'd648}: begin w_real = 16'h3107; w_imag = 16'h2923; end
-      {2'd2, 10'd649}: begin w_real = 16'h3161; w_imag = 16'h28b6; end
-      {2'd2, 10'd650}: begin w_real = 16'h31bb; w_imag = 16'h284a; end
-      {2'd2, 10'd651}: begin w_real = 16'h3214; w_imag = 16'h27db; end
-      {2'd2, 10'd652}: begin w_real = 16'h326a; w_imag = 16'h276c; end
-      {2'd2, 10'd653}: begin w_real = 16'h32c1; w_imag = 16'h26fd; end
-      {2'd2, 10'd654}: begin w_real = 16'h3317; w_imag = 16'h268c; end
-      {2'd2, 10'd655}: begin w_real = 16'h336b; w_imag = 16'h261b; end
-      {2'd2, 10'd656}: begin w_real = 16'h33bf; w_imag = 16'h25a9; end
-      {2'd2, 10'd657}: begin w_real = 16'h3412; w_imag = 16'h2537; end
-      {2'd2, 10'd658}: begin w_real = 16'h3463; w_imag = 16'h24c4; end
-      {2'd2, 10'd659}: begin w_real = 16'h34b3; w_imag = 16'h244f; end
-      {2'd2, 10'd660}: begin w_real = 16'h3503; w_imag = 16'h23da; end
-      {2'd2, 10'd661}: begin w_real = 16'h3552; w_imag = 16'h2365; end
-      {2'd2, 10'd662}: begin w_real = 16'h359f; w_imag = 16'h22f0; end
-      {2'd2, 10'd663}: begin w_real = 16'h35ec; w_imag = 16'h2279; end
-      {2'd2, 10'd664}: begin w_real = 16'h3637; w_imag = 16'h2202; end
-      {2'd2, 10'd665}: begin w_real = 16'h3682; w_imag = 16'h2189; end
-      {2'd2, 10'd666}: begin w_real = 16'h36cc; w_imag = 16'h2111; end
-      {2'd2, 10'd667}: begin w_real = 16'h3714; w_imag = 16'h2098; end
-      {2'd2, 10'd668}: begin w_real = 16'h375b; w_imag = 16'h201e; end
-      {2'd2, 10'd669}: begin w_real = 16'h37a1; w_imag = 16'h1fa4; end
-      {2'd2, 10'd670}: begin w_real = 16'h37e7; w_imag = 16'h1f28; end
-      {2'd2, 10'd671}: begin w_real = 16'h382b; w_imag = 16'h1ead; end
-      {2'd2, 10'd672}: begin w_real = 16'h386f; w_imag = 16'h1e31; end
-      {2'd2, 10'd673}: begin w_real = 16'h38b0; w_imag = 16'h1db4; end
-      {2'd2, 10'd674}: begin w_real = 16'h38f1; w_imag = 16'h1d36; end
-      {2'd2, 10'd675}: begin w_real = 16'h3931; w_imag = 16'h1cb9; end
-      {2'd2, 10'd676}: begin w_real = 16'h396f; w_imag = 16'h1c3b; end
-      {2'd2, 10'd677}: begin w_real = 16'h39ae; w_imag = 16'h1bbc; end
-      {2'd2, 10'd678}: begin w_real = 16'h39eb; w_imag = 16'h1b3c; end
-      {2'd2, 10'd679}: begin w_real = 16'h3a26; w_imag = 16'h1abc; end
-      {2'd2, 10'd680}: begin w_real = 16'h3a60; w_imag = 16'h1a3b; end
-      {2'd2, 10'd681}: begin w_real = 16'h3a99; w_imag = 16'h19ba; end
-      {2'd2, 10'd682}: begin w_real = 16'h3ad2; w_imag = 16'h1939; end
-      {2'd2, 10'd683}: begin w_real = 16'h3b09; w_imag = 16'h18b7; end
-      {2'd2, 10'd684}: begin w_real = 16'h3b3f; w_imag = 16'h1834; end
-      {2'd2, 10'd685}: begin w_real = 16'h3b73; w_imag = 16'h17b2; end
-      {2'd2, 10'd686}: begin w_real = 16'h3ba7; w_imag = 16'h172e; end
-      {2'd2, 10'd687}: begin w_real = 16'h3bda; w_imag = 16'h16aa; end
-      {2'd2, 10'd688}: begin w_real = 16'h3c0b; w_imag = 16'h1626; end
-      {2'd2, 10'd689}: begin w_real = 16'h3c3c; w_imag = 16'h15a1; end
-      {2'd2, 10'd690}: begin w_real = 16'h3c6a; w_imag = 16'h151c; end
-      {2'd2, 10'd691}: begin w_real = 16'h3c98; w_imag = 16'h1497; end
-      {2'd2, 10'd692}: begin w_real = 16'h3cc5; w_imag = 16'h1410; end
-      {2'd2, 10'd693}: begin w_real = 16'h3cf1; w_imag = 16'h138a; end
-      {2'd2, 10'd694}: begin w_real = 16'h3d1c; w_imag = 16'h1304; end
-      {2'd2, 10'd695}: begin w_real = 16'h3d45; w_imag = 16'h127d; end
-      {2'd2, 10'd696}: begin w_real = 16'h3d6d; w_imag = 16'h11f5; end
-      {2'd2, 10'd697}: begin w_real = 16'h3d94; w_imag = 16'h116e; end
-      {2'd2, 10'd698}: begin w_real = 16'h3dba; w_imag = 16'h10e5; end
-      {2'd2, 10'd699}: begin w_real = 16'h3ddf; w_imag = 16'h105d; end
-      {2'd2, 10'd700}: begin w_real = 16'h3e02; w_imag = 16'h0fd5; end
-      {2'd2, 10'd701}: begin w_real = 16'h3e25; w_imag = 16'h0f4b; end
-      {2'd2, 10'd702}: begin w_real = 16'h3e46; w_imag = 16'h0ec2; end
-      {2'd2, 10'd703}: begin w_real = 16'h3e66; w_imag = 16'h0e39; end
-      {2'd2, 10'd704}: begin w_real = 16'h3e85; w_imag = 16'h0daf; end
-      {2'd2, 10'd705}: begin w_real = 16'h3ea3; w_imag = 16'h0d24; end
-      {2'd2, 10'd706}: begin w_real = 16'h3ebf; w_imag = 16'h0c9a; end
-      {2'd2, 10'd707}: begin w_real = 16'h3eda; w_imag = 16'h0c10; end
-      {2'd2, 10'd708}: begin w_real = 16'h3ef4; w_imag = 16'h0b85; end
-      {2'd2, 10'd709}: begin w_real = 16'h3f0d; w_imag = 16'h0afa; end
-      {2'd2, 10'd710}: begin w_real = 16'h3f24; w_imag = 16'h0a6e; end
-      {2'd2, 10'd711}: begin w_real = 16'h3f3b; w_imag = 16'h09e3; end
-      {2'd2, 10'd712}: begin w_real = 16'h3f50; w_imag = 16'h0958; end
-      {2'd2, 10'd713}: begin w_real = 16'h3f64; w_imag = 16'h08cc; end
-      {2'd2, 10'd714}: begin w_real = 16'h3f77; w_imag = 16'h083f; end
-      {2'd2, 10'd715}: begin w_real = 16'h3f88; w_imag = 16'h07b4; end
-      {2'd2, 10'd716}: begin w_real = 16'h3f99; w_imag = 16'h0728; end
-      {2'd2, 10'd717}: begin w_real = 16'h3fa8; w_imag = 16'h069b; end
-      {2'd2, 10'd718}: begin w_real = 16'h3fb5; w_imag = 16'h060f; end
-      {2'd2, 10'd719}: begin w_real = 16'h3fc2; w_imag = 16'h0582; end
-      {2'd2, 10'd720}: begin w_real = 16'h3fce; w_imag = 16'h04f5; end
-      {2'd2, 10'd721}: begin w_real = 16'h3fd9; w_imag = 16'h0469; end
-      {2'd2, 10'd722}: begin w_real = 16'h3fe2; w_imag = 16'h03dc; end
-      {2'd2, 10'd723}: begin w_real = 16'h3fe9; w_imag = 16'h034f; end
-      {2'd2, 10'd724}: begin w_real = 16'h3ff0; w_imag = 16'h02c2; end
-      {2'd2, 10'd725}: begin w_real = 16'h3ff6; w_imag = 16'h0234; end
-      {2'd2, 10'd726}: begin w_real = 16'h3ffa; w_imag = 16'h01a7; end
-      {2'd2, 10'd727}: begin w_real = 16'h3ffd; w_imag = 16'h011a; end
-      {2'd2, 10'd728}: begin w_real = 16'h3fff; w_imag = 16'h008d; end
-      {2'd3, 10'd0}: begin w_real = 16'h4000; w_imag = 16'h0000; end
-      {2'd3, 10'd1}: begin w_real = 16'h3feb; w_imag = 16'hfcc9; end
-      {2'd3, 10'd2}: begin w_real = 16'h3fad; w_imag = 16'hf994; end
-      {2'd3, 10'd3}: begin w_real = 16'h3f46; w_imag = 16'hf663; end
-      {2'd3, 10'd4}: begin w_real = 16'h3eb6; w_imag = 16'hf338; end
-      {2'd3, 10'd5}: begin w_real = 16'h3dfd; w_imag = 16'hf015; end
-      {2'd3, 10'd6}: begin w_real = 16'h3d1c; w_imag = 16'hecfd; end
-      {2'd3, 10'd7}: begin w_real = 16'h3c14; w_imag = 16'he9f1; end
-      {2'd3, 10'd8}: begin w_real = 16'h3ae5; w_imag = 16'he6f4; end
-      {2'd3, 10'd9}: begin w_real = 16'h3990; w_imag = 16'he406; end
-      {2'd3, 10'd10}: begin w_real = 16'h3815; w_imag = 16'he12b; end
-      {2'd3, 10'd11}: begin w_real = 16'h3676; w_imag = 16'hde64; end
-      {2'd3, 10'd12}: begin w_real = 16'h34b4; w_imag = 16'hdbb2; end
-      {2'd3, 10'd13}: begin w_real = 16'h32d0; w_imag = 16'hd918; end
-      {2'd3, 10'd14}: begin w_real = 16'h30cc; w_imag = 16'hd697; end
-      {2'd3, 10'd15}: begin w_real = 16'h2ea7; w_imag = 16'hd430; end
-      {2'd3, 10'd16}: begin w_real = 16'h2c64; w_imag = 16'hd1e6; end
-      {2'd3, 10'd17}: begin w_real = 16'h2a05; w_imag = 16'hcfba; end
-      {2'd3, 10'd18}: begin w_real = 16'h278b; w_imag = 16'hcdad; end
-      {2'd3, 10'd19}: begin w_real = 16'h24f7; w_imag = 16'hcbc1; end
-      {2'd3, 10'd20}: begin w_real = 16'h224b; w_imag = 16'hc9f7; end
-      {2'd3, 10'd21}: begin w_real = 16'h1f89; w_imag = 16'hc850; end
-      {2'd3, 10'd22}: begin w_real = 16'h1cb2; w_imag = 16'hc6cc; end
-      {2'd3, 10'd23}: begin w_real = 16'h19ca; w_imag = 16'hc56d; end
-      {2'd3, 10'd24}: begin w_real = 16'h16d0; w_imag = 16'hc434; end
-      {2'd3, 10'd25}: begin w_real = 16'h13c7; w_imag = 16'hc322; end
-      {2'd3, 10'd26}: begin w_real = 16'h10b2; w_imag = 16'hc238; end
-      {2'd3, 10'd27}: begin w_real = 16'h0d92; w_imag = 16'hc175; end
-      {2'd3, 10'd28}: begin w_real = 16'h0a69; w_imag = 16'hc0da; end
-      {2'd3, 10'd29}: begin w_real = 16'h0739; w_imag = 16'hc069; end
-      {2'd3, 10'd30}: begin w_real = 16'h0405; w_imag = 16'hc020; end
-      {2'd3, 10'd31}: begin w_real = 16'h00ce; w_imag = 16'hc001; end
-      {2'd3, 10'd32}: begin w_real = 16'hfd97; w_imag = 16'hc00c; end
-      {2'd3, 10'd33}: begin w_real = 16'hfa61; w_imag = 16'hc03f; end
-      {2'd3, 10'd34}: begin w_real = 16'hf72f; w_imag = 16'hc09c; end
-      {2'd3, 10'd35}: begin w_real = 16'hf402; w_imag = 16'hc122; end
-      {2'd3, 10'd36}: begin w_real = 16'hf0de; w_imag = 16'hc1d1; end
-      {2'd3, 10'd37}: begin w_real = 16'hedc3; w_imag = 16'hc2a8; end
-      {2'd3, 10'd38}: begin w_real = 16'heab3; w_imag = 16'hc3a6; end
-      {2'd3, 10'd39}: begin w_real = 16'he7b2; w_imag = 16'hc4cb; end
-      {2'd3, 10'd40}: begin w_real = 16'he4c0; w_imag = 16'hc617; end
-      {2'd3, 10'd41}: begin w_real = 16'he1e0; w_imag = 16'hc788; end
-      {2'd3, 10'd42}: begin w_real = 16'hdf14; w_imag = 16'hc91e; end
-      {2'd3, 10'd43}: begin w_real = 16'hdc5c; w_imag = 16'hcad7; end
-      {2'd3, 10'd44}: begin w_real = 16'hd9bc; w_imag = 16'hccb3; end
-      {2'd3, 10'd45}: begin w_real = 16'hd734; w_imag = 16'hceb0; end
-      {2'd3, 10'd46}: begin w_real = 16'hd4c7; w_imag = 16'hd0cd; end
-      {2'd3, 10'd47}: begin w_real = 16'hd276; w_imag = 16'hd308; end
-      {2'd3, 10'd48}: begin w_real = 16'hd042; w_imag = 16'hd560; end
-      {2'd3, 10'd49}: begin w_real = 16'hce2d; w_imag = 16'hd7d4; end
-      {2'd3, 10'd50}: begin w_real = 16'hcc39; w_imag = 16'hda62; end
-      {2'd3, 10'd51}: begin w_real = 16'hca66; w_imag = 16'hdd08; end
-      {2'd3, 10'd52}: begin w_real = 16'hc8b6; w_imag = 16'hdfc5; end
-      {2'd3, 10'd53}: begin w_real = 16'hc729; w_imag = 16'he296; end
-      {2'd3, 10'd54}: begin w_real = 16'hc5c1; w_imag = 16'he57b; end
-      {2'd3, 10'd55}: begin w_real = 16'hc47f; w_imag = 16'he871; end
-      {2'd3, 10'd56}: begin w_real = 16'hc364; w_imag = 16'heb76; end
-      {2'd3, 10'd57}: begin w_real = 16'hc26f; w_imag = 16'hee88; end
-      {2'd3, 10'd58}: begin w_real = 16'hc1a2; w_imag = 16'hf1a6; end
-      {2'd3, 10'd59}: begin w_real = 16'hc0fd; w_imag = 16'hf4cd; end
-      {2'd3, 10'd60}: begin w_real = 16'hc081; w_imag = 16'hf7fb; end
-      {2'd3, 10'd61}: begin w_real = 16'hc02f; w_imag = 16'hfb2e; end
-      {2'd3, 10'd62}: begin w_real = 16'hc005; w_imag = 16'hfe64; end
-      {2'd3, 10'd63}: begin w_real = 16'hc005; w_imag = 16'h019c; end
-      {2'd3, 10'd64}: begin w_real = 16'hc02e; w_imag = 16'h04d3; end
-      {2'd3, 10'd65}: begin w_real = 16'hc081; w_imag = 16'h0805; end
-      {2'd3, 10'd66}: begin w_real = 16'hc0fd; w_imag = 16'h0b33; end
-      {2'd3, 10'd67}: begin w_real = 16'hc1a1; w_imag = 16'h0e5a; end
-      {2'd3, 10'd68}: begin w_real = 16'hc26e; w_imag = 16'h1177; end
-      {2'd3, 10'd69}: begin w_real = 16'hc362; w_imag = 16'h148a; end
-      {2'd3, 10'd70}: begin w_real = 16'hc47f; w_imag = 16'h178f; end
-      {2'd3, 10'd71}: begin w_real = 16'hc5c1; w_imag = 16'h1a84; end
-      {2'd3, 10'd72}: begin w_real = 16'hc729; w_imag = 16'h1d69; end
-      {2'd3, 10'd73}: begin w_real = 16'hc8b6; w_imag = 16'h203b; end
-      {2'd3, 10'd74}: begin w_real = 16'hca66; w_imag = 16'h22f8; end
-      {2'd3, 10'd75}: begin w_real = 16'hcc39; w_imag = 16'h259e; end
-      {2'd3, 10'd76}: begin w_real = 16'hce2e; w_imag = 16'h282b; end
-      {2'd3, 10'd77}: begin w_real = 16'hd042; w_imag = 16'h2a9f; end
-      {2'd3, 10'd78}: begin w_real = 16'hd276; w_imag = 16'h2cf8; end
-      {2'd3, 10'd79}: begin w_real = 16'hd4c7; w_imag = 16'h2f33; end
-      {2'd3, 10'd80}: begin w_real = 16'hd734; w_imag = 16'h3150; end
-      {2'd3, 10'd81}: begin w_real = 16'hd9bc; w_imag = 16'h334c; end
-      {2'd3, 10'd82}: begin w_real = 16'hdc5c; w_imag = 16'h3528; end
-      {2'd3, 10'd83}: begin w_real = 16'hdf13; w_imag = 16'h36e1; end
-      {2'd3, 10'd84}: begin w_real = 16'he1df; w_imag = 16'h3877; end
-      {2'd3, 10'd85}: begin w_real = 16'he4c0; w_imag = 16'h39e9; end
-      {2'd3, 10'd86}: begin w_real = 16'he7b2; w_imag = 16'h3b34; end
-      {2'd3, 10'd87}: begin w_real = 16'heab3; w_imag = 16'h3c5a; end
-      {2'd3, 10'd88}: begin w_real = 16'hedc2; w_imag = 16'h3d59; end
-      {2'd3, 10'd89}: begin w_real = 16'hf0dd; w_imag = 16'h3e30; end
-      {2'd3, 10'd90}: begin w_real = 16'hf402; w_imag = 16'h3ede; end
-      {2'd3, 10'd91}: begin w_real = 16'hf72e; w_imag = 16'h3f64; end
-      {2'd3, 10'd92}: begin w_real = 16'hfa60; w_imag = 16'h3fc1; end
-      {2'd3, 10'd93}: begin w_real = 16'hfd96; w_imag = 16'h3ff4; end
-      {2'd3, 10'd94}: begin w_real = 16'h00ce; w_imag = 16'h3fff; end
-      {2'd3, 10'd95}: begin w_real = 16'h0405; w_imag = 16'h3fe0; end
-      {2'd3, 10'd96}: begin w_real = 16'h0739; w_imag = 16'h3f97; end
-      {2'd3, 10'd97}: begin w_real = 16'h0a69; w_imag = 16'h3f26; end
-      {2'd3, 10'd98}: begin w_real = 16'h0d92; w_imag = 16'h3e8c; end
-      {2'd3, 10'd99}: begin w_real = 16'h10b2; w_imag = 16'h3dc9; end
-      {2'd3, 10'd100}: begin w_real = 16'h13c7; w_imag = 16'h3cde; end
-      {2'd3, 10'd101}: begin w_real = 16'h16cf; w_imag = 16'h3bcc; end
-      {2'd3, 10'd102}: begin w_real = 16'h19c9; w_imag = 16'h3a93; end
-      {2'd3, 10'd103}: begin w_real = 16'h1cb2; w_imag = 16'h3935; end
-      {2'd3, 10'd104}: begin w_real = 16'h1f89; w_imag = 16'h37b1; end
-      {2'd3, 10'd105}: begin w_real = 16'h224b; w_imag = 16'h3609; end
-      {2'd3, 10'd106}: begin w_real = 16'h24f7; w_imag = 16'h343e; end
-      {2'd3, 10'd107}: begin w_real = 16'h278b; w_imag = 16'h3252; end
-      {2'd3, 10'd108}: begin w_real = 16'h2a05; w_imag = 16'h3045; end
-      {2'd3, 10'd109}: begin w_real = 16'h2c65; w_imag = 16'h2e19; end
-      {2'd3, 10'd110}: begin w_real = 16'h2ea7; w_imag = 16'h2bd0; end
-      {2'd3, 10'd111}: begin w_real = 16'h30cb; w_imag = 16'h296a; end
-      {2'd3, 10'd112}: begin w_real = 16'h32d0; w_imag = 16'h26e9; end
-      {2'd3, 10'd113}: begin w_real = 16'h34b4; w_imag = 16'h244f; end
-      {2'd3, 10'd114}: begin w_real = 16'h3676; w_imag = 16'h219d; end
-      {2'd3, 10'd115}: begin w_real = 16'h3815; w_imag = 16'h1ed5; end
-      {2'd3, 10'd116}: begin w_real = 16'h398f; w_imag = 16'h1bfa; end
-      {2'd3, 10'd117}: begin w_real = 16'h3ae4; w_imag = 16'h190c; end
-      {2'd3, 10'd118}: begin w_real = 16'h3c14; w_imag = 16'h160f; end
-      {2'd3, 10'd119}: begin w_real = 16'h3d1c; w_imag = 16'h1303; end
-      {2'd3, 10'd120}: begin w_real = 16'h3dfd; w_imag = 16'h0feb; end
-      {2'd3, 10'd121}: begin w_real = 16'h3eb5; w_imag = 16'h0cc9; end
-      {2'd3, 10'd122}: begin w_real = 16'h3f46; w_imag = 16'h099e; end
-      {2'd3, 10'd123}: begin w_real = 16'h3fad; w_imag = 16'h066d; end
-      {2'd3, 10'd124}: begin w_real = 16'h3feb; w_imag = 16'h0338; end
-      default: ;
+    case (dim)
+      2'd1:    entry = TWIDDLE_2[index[7:0]];
+      2'd2:    entry = TWIDDLE_3[index];
+      2'd3:    entry = TWIDDLE_5[index];
+      default: entry = {16'h4000, 16'h0000};
     endcase
   end
+
+  assign {w_real, w_imag} = entry;
 
 endmodule

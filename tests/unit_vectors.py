@@ -8,8 +8,10 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
 
 import precoder  # noqa: E402
+from gen_twiddle_table import used_entries  # noqa: E402
 from precoder import FRACTION, ROUND_NEAREST, TABLE_DENOMINATOR  # noqa: E402
 
 SLOTS = 15
@@ -112,9 +114,14 @@ def write_wino(path, vectors):
 
 
 # TWIDDLE ROTATION
-def rotate(point, dim, index, shift, round_mode):
-    """Expected lane result: real, imag, saturated, magnitude."""
-    constant = precoder.twiddle(dim, index) if dim else (16384, 0)
+def rotate(point, dim, index, shift, round_mode, present=True):
+    """Expected lane result: real, imag, saturated, magnitude. An index missing from the table reads zero."""
+    if not present:
+        constant = (0, 0)
+    elif dim:
+        constant = precoder.twiddle(dim, index)
+    else:
+        constant = (16384, 0)
     product = (point[0] * constant[0] - point[1] * constant[1],
                point[0] * constant[1] + point[1] * constant[0])
     values = [precoder.downshift(p, shift, round_mode) for p in product]
@@ -124,13 +131,22 @@ def rotate(point, dim, index, shift, round_mode):
     return clipped[0], clipped[1], saturated, magnitude
 
 
+TIES = [(x, y) for a in (1, 5, 1000, LIMIT - 2) for x, y in ((a, -a), (-a, a), (-a, a - 1), (a - 1, -a),
+                                                              (-a - 1, a), (a, -a - 1), (-a, -a), (a, a + 1))]
+TIES += [(-LIMIT, LIMIT - 1), (LIMIT - 1, -LIMIT), (-LIMIT, -LIMIT), (0, -1), (-1, 0)]
+
+
 def twiddle_vectors(seed):
     rng = random.Random(seed)
     wide = 1 << 23
     edges = (-wide, wide - 1, 0, -1, 1, 1 << 21, -(1 << 21))
     jobs = []
-    indices = [(dim, index) for dim in (2, 3, 5) for index in range(TABLE_DENOMINATOR[dim])]
+    used = used_entries()
+    indices = [(2, index) for index in range(TABLE_DENOMINATOR[2])]
+    indices += [(dim, index) for dim in (3, 5) for index in used[dim]]
     indices += [(0, rng.randrange(1024)) for _ in range(64)]
+    missing = [(dim, index) for dim in (3, 5) for index in range(1024) if index not in used[dim]]
+    indices += rng.sample(missing, 32)
     for dim, index in indices:
         jobs.append((dim, index, (rng.randrange(-wide, wide), rng.randrange(-wide, wide))))
         jobs.append((dim, index, (rng.choice(edges), rng.choice(edges))))
@@ -141,15 +157,19 @@ def twiddle_vectors(seed):
     for shift in range(17, 22):
         for round_mode in (ROUND_NEAREST, precoder.ROUND_TRUNCATE):
             selected = list(jobs)
-            selected += [(dim, index, (re, im)) for dim, index in ((2, 0), (2, 300), (3, 400), (5, 77), (0, 0))
+            selected += [(dim, index, (re, im)) for dim, index in ((2, 0), (2, 300), (3, 400), (5, 76), (0, 0))
                          for re in edges for im in edges]
+            # untwiddled points that come out as parts of equal or nearly equal magnitude
+            scale = 1 << (shift - 14)
+            selected += [(0, 0, (re * scale, im * scale)) for re, im in TIES]
             rng.shuffle(selected)
             blocks.append((shift, round_mode, selected))
     rng.shuffle(blocks)
     vectors = []
     for shift, round_mode, selected in blocks:
         for dim, index, point in selected:
-            expected = rotate(point, dim, index, shift, round_mode)
+            present = dim == 0 or (index % 256 if dim == 2 else index) in used[dim]
+            expected = rotate(point, dim, index, shift, round_mode, present)
             vectors.append((shift, round_mode, DIM_CODES[dim], index, point, expected))
     return vectors
 
