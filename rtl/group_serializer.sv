@@ -46,42 +46,50 @@ module group_serializer #(
   end
 
   // CAPTURE
-  logic [1:0]              full;
-  logic                    write_select;
-  logic                    current;
-  logic [3:0]              pointer;
-  logic [1:0][14:0][23:0]  held_real;
-  logic [1:0][14:0][23:0]  held_imag;
-  logic [1:0][9:0]         held_low;
-  logic [1:0][9:0]         held_high;
-  logic [1:0]              held_clock;
+  // The module array holds its newest call at its outputs until the next one leaves it, so
+  // only the call before it is copied here, in the cycle before the next one arrives.
+  logic [1:0]        full;
+  logic              write_select;
+  logic              current;
+  logic [3:0]        pointer;
+  logic [14:0][22:0] held_real;
+  logic [14:0][22:0] held_imag;
+  logic [9:0]        held_low;
+  logic [9:0]        held_high;
+  logic [9:0]        newest_low;
+  logic [9:0]        newest_high;
+  logic              held_clock;
+  logic              newest_clock;
+  logic              arriving;
 
   assign capture = wino_valid;
 
-  for (genvar x = 0; x < 2; x++) begin : g_held
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      ((capture && write_select == 1'(x)) | core_reset),
-      .test_enable (test_mode),
-      .gated_clk   (held_clock[x])
-    );
+  clock_gate u_held_clock_gate (
+    .clk         (clk),
+    .enable      (arriving | core_reset),
+    .test_enable (test_mode),
+    .gated_clk   (held_clock)
+  );
 
-    logic [14:0][23:0] stored_real;
-    logic [14:0][23:0] stored_imag;
-    logic [9:0]        stored_low;
-    logic [9:0]        stored_high;
-
-    always_ff @(posedge held_clock[x]) begin
-      stored_real <= wino_real;
-      stored_imag <= wino_imag;
-      stored_low <= capture_twiddle_low;
-      stored_high <= capture_twiddle_high;
+  always_ff @(posedge held_clock) begin
+    for (int k = 0; k < 15; k++) begin
+      held_real[k] <= wino_real[k][22:0];
+      held_imag[k] <= wino_imag[k][22:0];
     end
+    held_low <= capture ? capture_twiddle_low : newest_low;
+    held_high <= capture ? capture_twiddle_high : newest_high;
+  end
 
-    assign held_real[x] = stored_real;
-    assign held_imag[x] = stored_imag;
-    assign held_low[x] = stored_low;
-    assign held_high[x] = stored_high;
+  clock_gate u_newest_clock_gate (
+    .clk         (clk),
+    .enable      (capture | core_reset),
+    .test_enable (test_mode),
+    .gated_clk   (newest_clock)
+  );
+
+  always_ff @(posedge newest_clock) begin
+    newest_low <= capture_twiddle_low;
+    newest_high <= capture_twiddle_high;
   end
 
   // EMISSION DECISION
@@ -89,7 +97,6 @@ module group_serializer #(
   // cycle counts as present, and so does a call that leaves the module array in the next
   // cycle: its points are then taken from the array outputs directly.
   logic [WINO_LATENCY-1:1] issue_delay;
-  logic                    arriving;
   logic                    arrived;
   logic [1:0]              spent;       // call emitted in full before it was captured
   logic                    next_select;
@@ -152,11 +159,28 @@ module group_serializer #(
     end
   end
 
-  // A call must never land on one that still waits for emission
+  // A call must never land on one that still waits for emission. Points of a landing call are
+  // taken from the module outputs by buffer, and only the two newest calls are kept, so the
+  // call in a buffer must also have been released a cycle before the next one lands there.
   no_capture_overrun: assert property (@(posedge clk) disable iff (core_reset) !(capture && full[write_select]));
+  no_landing_on_full: assert property (@(posedge clk) disable iff (core_reset) !(|(landing & full)));
   arrival_on_time: assert property (@(posedge clk) disable iff (core_reset) arrived == wino_valid);
 
   // LANE SELECTION
+  // The module array leaves column c output t at c + 5 t, and the outputs of the second
+  // group of a pair and DFT8 outputs 5 to 7 at 10 and above.
+  function automatic logic [3:0] place(input logic [3:0] element);
+    logic [3:0] first_bypass;
+    first_bypass = pair_call ? radix : 4'd5;
+    if (fused && radix_a == 4'd2)
+      return {element[2:1], 2'b00} + {2'b00, element[2:1]} + {3'd0, element[0]};
+    if (radix == 4'd9)
+      return element >= 4'd6 ? element + 4'd4 : element >= 4'd3 ? element + 4'd2 : element;
+    if (!fused && element >= first_bypass)
+      return element - first_bypass + 4'd10;
+    return element;
+  endfunction
+
   logic [3:0][3:0] element;
   logic [3:0]      owner;
   logic [3:0]      incoming;
@@ -196,7 +220,7 @@ module group_serializer #(
   end
 
   logic            pick_valid;
-  logic [3:0][3:0] pick_element;
+  logic [3:0][3:0] pick_place;
   logic [3:0]      pick_owner;
   logic [3:0]      pick_incoming;
   logic [3:0]      pick_high;
@@ -213,7 +237,8 @@ module group_serializer #(
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      pick_element <= element;
+      for (int l = 0; l < 4; l++)
+        pick_place[l] <= place(element[l]);
       pick_owner <= owner;
       pick_incoming <= incoming;
       pick_high <= high_group;
@@ -224,28 +249,38 @@ module group_serializer #(
   end
 
   // LANES
-  // The twiddle base of a call leaving the array now is still on the capture port
-  logic [3:0][47:0] picked;
+  // A call is read from the module outputs while it is the newest one, and from the held copy
+  // once a newer call has arrived. The twiddle base of a call leaving the array now is still on
+  // the capture port.
+  logic [3:0]       from_outputs;
+  logic [3:0][45:0] picked;
   logic [3:0][9:0]  base;
   logic             lane_clock;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
+      from_outputs[l] = pick_incoming[l] || (!capture && pick_owner[l] != write_select);
       picked[l] = '0;
       for (int k = 0; k < 15; k++) begin
-        if (pick_incoming[l] && pick_element[l] == 4'(k))
-          picked[l] = picked[l] | {wino_real[k], wino_imag[k]};
-        for (int x = 0; x < 2; x++) begin
-          if (!pick_incoming[l] && pick_owner[l] == 1'(x) && pick_element[l] == 4'(k))
-            picked[l] = picked[l] | {held_real[x][k], held_imag[x][k]};
+        if (pick_place[l] == 4'(k)) begin
+          if (from_outputs[l])
+            picked[l] = picked[l] | {wino_real[k][22:0], wino_imag[k][22:0]};
+          else
+            picked[l] = picked[l] | {held_real[k], held_imag[k]};
         end
       end
       if (pick_incoming[l])
         base[l] = pick_high[l] ? capture_twiddle_high : capture_twiddle_low;
+      else if (from_outputs[l])
+        base[l] = pick_high[l] ? newest_high : newest_low;
       else
-        base[l] = pick_high[l] ? held_high[pick_owner[l]] : held_low[pick_owner[l]];
+        base[l] = pick_high[l] ? held_high : held_low;
     end
   end
+
+  // Every point read from the held copy belongs to the call before the newest
+  held_call_read: assert property (@(posedge clk) disable iff (core_reset)
+    !(pick_valid && |(~pick_incoming & {4{capture}} & ~(pick_owner ^ {4{write_select}}))));
 
   clock_gate u_lane_clock_gate (
     .clk         (clk),
@@ -263,8 +298,8 @@ module group_serializer #(
 
   always_ff @(posedge lane_clock) begin
     for (int l = 0; l < 4; l++) begin
-      lane_real[l] <= picked[l][47:24];
-      lane_imag[l] <= picked[l][23:0];
+      lane_real[l] <= 24'($signed(picked[l][45:23]));
+      lane_imag[l] <= 24'($signed(picked[l][22:0]));
       lane_index[l] <= 10'(base[l] * pick_digit[l]);
       lane_dim[l] <= twiddle_dim;
     end

@@ -13,7 +13,7 @@ module wino_array #(
   output logic                 out_valid,
   output logic [2:0]           out_mode,
   output logic [TAG_WIDTH-1:0] out_tag,
-  output logic [14:0][23:0]    out_real,
+  output logic [14:0][23:0]    out_real,  // column c output t at c + 5 t
   output logic [14:0][23:0]    out_imag
 );
 
@@ -349,91 +349,51 @@ module wino_array #(
   assign dft8_3 = mode[3] == MODE_DFT8;
 
   always_ff @(posedge delay_clk) begin
-    bypass_real_4[0] <= dft8_3 ? radix2_out_real[5] : 22'($signed(row_out_real[1][2]));
-    bypass_imag_4[0] <= dft8_3 ? radix2_out_imag[5] : 22'($signed(row_out_imag[1][2]));
-    bypass_real_4[1] <= dft8_3 ? radix2_out_real[6] : 22'($signed(row_out_real[1][0]));
-    bypass_imag_4[1] <= dft8_3 ? radix2_out_imag[6] : 22'($signed(row_out_imag[1][0]));
-    bypass_real_4[2] <= dft8_3 ? radix2_out_real[7] : 22'($signed(row_out_real[1][1]));
-    bypass_imag_4[2] <= dft8_3 ? radix2_out_imag[7] : 22'($signed(row_out_imag[1][1]));
-    bypass_real_5    <= bypass_real_4;
-    bypass_imag_5    <= bypass_imag_4;
+    for (int k = 0; k < 3; k++) begin
+      bypass_real_4[k] <= dft8_3 ? radix2_out_real[5 + k] : 22'($signed(row_out_real[1][k]));
+      bypass_imag_4[k] <= dft8_3 ? radix2_out_imag[5 + k] : 22'($signed(row_out_imag[1][k]));
+    end
+    bypass_real_5 <= bypass_real_4;
+    bypass_imag_5 <= bypass_imag_4;
   end
 
-  // OUTPUT ORDER (stage 6)
-  // Column c output t lands at c + rA t, with rA = 5 by default, 3 for DFT9 and 2 for the fused 2x3.
-  logic signed [23:0] column_real [5][3];
-  logic signed [23:0] column_imag [5][3];
-  logic signed [23:0] bypass_real [3];
-  logic signed [23:0] bypass_imag [3];
-  logic [14:0][23:0]  ordered_real;
-  logic [14:0][23:0]  ordered_imag;
+  // OUTPUTS (stage 6)
+  // Column c output t leaves at c + 5 t. Modes without a second stage have every column
+  // output equal to its input, so the bypass takes the places of column outputs 0 to 2 at t = 2.
+  // No output needs more than 23 bits, so the top bit is a copy of the sign.
+  logic [14:0][22:0] column_real;
+  logic [14:0][22:0] column_imag;
+  logic [14:0][22:0] result_real;
+  logic [14:0][22:0] result_imag;
+  logic              single_5;
+
+  assign single_5 = mode[5] < MODE_DFT9;
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       for (int t = 0; t < 3; t++) begin
-        column_real[c][t] = 24'($signed(column_out_real[c][t]));
-        column_imag[c][t] = 24'($signed(column_out_imag[c][t]));
+        column_real[c + 5 * t] = column_out_real[c][t];
+        column_imag[c + 5 * t] = column_out_imag[c][t];
       end
     end
     for (int k = 0; k < 3; k++) begin
-      bypass_real[k] = 24'($signed(bypass_real_5[k]));
-      bypass_imag[k] = 24'($signed(bypass_imag_5[k]));
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < 5; c++) begin
-      for (int t = 0; t < 3; t++) begin
-        ordered_real[c + 5 * t] = column_real[c][t];
-        ordered_imag[c + 5 * t] = column_imag[c][t];
+      if (single_5) begin
+        column_real[10 + k] = 23'($signed(bypass_real_5[k]));
+        column_imag[10 + k] = 23'($signed(bypass_imag_5[k]));
       end
     end
-    case (mode[5])
-      MODE_PAIR_DFT2: begin
-        ordered_real[2] = bypass_real[1];
-        ordered_imag[2] = bypass_imag[1];
-        ordered_real[3] = bypass_real[2];
-        ordered_imag[3] = bypass_imag[2];
-      end
-      MODE_PAIR_DFT3: begin
-        ordered_real[3] = bypass_real[1];
-        ordered_imag[3] = bypass_imag[1];
-        ordered_real[4] = bypass_real[2];
-        ordered_imag[4] = bypass_imag[2];
-        ordered_real[5] = bypass_real[0];
-        ordered_imag[5] = bypass_imag[0];
-      end
-      MODE_DFT8: begin
-        ordered_real[5] = bypass_real[0];
-        ordered_imag[5] = bypass_imag[0];
-        ordered_real[6] = bypass_real[1];
-        ordered_imag[6] = bypass_imag[1];
-        ordered_real[7] = bypass_real[2];
-        ordered_imag[7] = bypass_imag[2];
-      end
-      MODE_DFT9: begin
-        for (int c = 0; c < 3; c++) begin
-          for (int t = 1; t < 3; t++) begin
-            ordered_real[c + 3 * t] = column_real[c][t];
-            ordered_imag[c + 3 * t] = column_imag[c][t];
-          end
-        end
-      end
-      MODE_FUSED_2X3: begin
-        for (int c = 0; c < 2; c++) begin
-          for (int t = 1; t < 3; t++) begin
-            ordered_real[c + 2 * t] = column_real[c][t];
-            ordered_imag[c + 2 * t] = column_imag[c][t];
-          end
-        end
-      end
-      default: ;
-    endcase
   end
 
   always_ff @(posedge output_clk) begin
-    out_real <= ordered_real;
-    out_imag <= ordered_imag;
+    result_real <= column_real;
+    result_imag <= column_imag;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 15; k++) begin
+      out_real[k] = 24'($signed(result_real[k]));
+      out_imag[k] = 24'($signed(result_imag[k]));
+    end
   end
 
 endmodule

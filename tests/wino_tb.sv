@@ -8,6 +8,19 @@ module wino_tb;
 
   localparam int SIZE [8] = '{4, 6, 4, 5, 8, 9, 6, 15};
 
+  // Output k of a mode leaves at column c output t, place c + 5 t; the second group of a pair
+  // and DFT8 outputs 5 to 7 take places 10 and above.
+  function automatic int place(input logic [2:0] mode, input int k);
+    case (mode)
+      3'd0: return k < 2 ? k : k + 8;
+      3'd1: return k < 3 ? k : k + 7;
+      3'd4: return k < 5 ? k : k + 5;
+      3'd5: return k + 2 * (k / 3);
+      3'd6: return k % 2 + 5 * (k / 2);
+      default: return k;
+    endcase
+  endfunction
+
   logic                   clk = 1'b0;
   logic                   core_reset;
   logic                   test_mode;
@@ -100,11 +113,13 @@ module wino_tb;
                      cycle - issue.cycle, out_mode, out_tag, expected.mode, issue.tag);
         end
         for (int k = 0; k < SIZE[expected.mode]; k++) begin
-          if (out_real[k] !== expected.out_real[k] || out_imag[k] !== expected.out_imag[k]) begin
+          int at;
+          at = place(expected.mode, k);
+          if (out_real[at] !== expected.out_real[k] || out_imag[at] !== expected.out_imag[k]) begin
             errors++;
             if (errors <= MAX_REPORTS)
               $display("vector %0d mode %0d output %0d: got %h %h expected %h %h", issue.index, expected.mode, k,
-                       out_real[k], out_imag[k], expected.out_real[k], expected.out_imag[k]);
+                       out_real[at], out_imag[at], expected.out_real[k], expected.out_imag[k]);
           end
         end
       end
