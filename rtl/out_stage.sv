@@ -359,8 +359,23 @@ module out_stage #(
     end
   end
 
+  logic [146:0] head;
+
+  assign head = fifo_entry[read_pointer];
+
   always_ff @(posedge out_clock) begin
-    {out_exp, out_rb, out_tag, out_first, out_last, out_data} <= fifo_entry[read_pointer];
+    {out_exp, out_rb, out_tag} <= head[146:130];
+    out_data <= head[127:0];
+  end
+
+  // the flags are reset, so that no control output is unknown after reset
+  always_ff @(posedge out_clock) begin
+    if (core_reset) begin
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else begin
+      {out_first, out_last} <= head[129:128];
+    end
   end
 
   // STATUS
