@@ -1,0 +1,196 @@
+Project checks of dft_precoder
+==============================
+
+Sign-off judges function, timing, layout and power of the block. A few targets of the specification are outside
+what it measures, and the project checks them with short scripts of its own: a four-state simulation after reset,
+a scan shift through every chain, the threshold-voltage mix, the utilization and outline of the placed design,
+clock skew and insertion after clock tree synthesis, and the power of every SRAM. Each script reads one netlist or
+database, prints one line that starts with PASS or FAIL and carries its figure, and exits with a non-zero status
+on FAIL. A missing file, a line that cannot be read, a tool that stops and a result line that does not appear all
+count as FAIL.
+
+============================ ========================================== =================================================
+Target                       Script                                     Passes when
+============================ ========================================== =================================================
+``make fourstate``           ``scripts/fourstate.sh``,                  no control output is unknown after both resets,
+                             ``tests/fourstate_tb.sv``                  and a 12-point symbol leaves exactly as the model
+                                                                        gives it
+``make scan-shift``          ``scripts/scan_shift.sh``,                 every scan flop is on one of the 8 chains, each
+                             ``scripts/scan_chains.py``,                chain is on its clock, and a pattern shifted
+                             ``tests/scan_shift_tb.sv``                 through each chain leaves scan_out unchanged
+``make check-vt``            ``scripts/check_vt.py``                    SLVT cells are at most 28% of the standard cells
+``make check-utilization``   ``scripts/check_utilization.tcl``          every instance is placed and the outline is
+                                                                        1.3:1 within 1.5%
+``make clock-skew``          ``scripts/clock_skew.tcl``                 the database has a clock tree and every register
+                                                                        clock pin has an arrival
+``make check-sram-power``    ``scripts/check_sram_power.tcl``           every fakeram_256x64 draws at least 2 mW
+============================ ========================================== =================================================
+
+The targets take their input from the latest flow stage that exists (``CHECK_NETLIST``, ``SCAN_DESIGN``,
+``UTILIZATION_DESIGN``, ``SKEW_DESIGN``, ``POWER_DESIGN`` override it), and every script prints the name of the
+file it read. Work files go to ``build/checks`` (``CHECKS_BUILD``).
+
+Four-state simulation
+---------------------
+
+Icarus Verilog 13 cannot read the RTL (unpacked subroutine ports in ``twiddle_lane``, a variable index in a
+constant expression in ``in_stage``), so the subject is the synthesized netlist. It is simulated with the ASAP7
+cell models of the kit and the project's model of the SRAM. The kit ships RVT models only, so the script writes
+LVT and SLVT copies into the work folder at run time. In these copies every flop and latch output is delayed by 10 ps,
+because a flop behind a clock gate receives its edge some delta cycles after its neighbours in a zero-delay run and
+would otherwise take their new values.
+
+The testbench holds both resets for 20 ring clock cycles with both clocks running, releases them between clock
+edges, and starts checking five ``clk`` edges later, once the core has left reset. From then on ``in_ready``,
+``out_valid``, ``out_first``, ``out_last`` and ``scan_out`` are sampled on every falling edge of ``clk``, and all
+five ``ring_out_*`` fields on every falling edge of ``ring_clk``. ``out_exp``, ``out_rb`` and ``out_tag`` are
+sampled while ``out_valid`` is high. Flops without reset (interface note, Flops without reset) start unknown, as
+Icarus starts every flop. One symbol of ``tests/cases/rand_0012.hex`` is then sent, and its three output beats
+must match the file bit for bit. Note that Icarus 13 returns 1 for ``$isunknown`` of any concatenation, so the
+bench tests each port on its own.
+
+Scan shift
+----------
+
+The flow stitches the chains after global placement. ``scan_shift.sh`` takes the stitched netlist, or a database
+from which it writes one with OpenROAD. ``scan_chains.py`` then traces each chain backwards from ``scan_out[k]``
+through buffers, inverters and the QN to SI links of the scan flops, until it reaches ``scan_in[k]``. It fails on a
+chain that ends anywhere else, on a loop, on a scan flop that is on no chain or on two, and on a chain whose flops
+are not all clocked from ``clk`` (chains 0 to 6) or ``ring_clk`` (chain 7), through buffers and clock gates. The
+length and the inversion of each chain go to the testbench.
+
+The testbench sets ``test_mode`` and ``scan_en`` high, holds both resets released and all functional inputs low,
+and pulses both clocks together at 100 MHz for twice the longest chain plus 16 edges. Each chain gets its own
+random sequence in blocks of 32 equal bits, and after each edge past its length every chain's ``scan_out`` must
+equal the bit that entered it that many edges before, inverted when the chain inverts. Long blocks keep the logic
+behind the flops quiet: with a new random bit on every edge Icarus needs about half a second an edge.
+
+Vt mix
+------
+
+``check_vt.py`` reads the netlist and counts the standard cells by their ``_R``, ``_L`` and ``_SL`` suffix. Taps,
+fillers and decaps are left out, so after placement the share is not diluted by cells without logic, and macros
+do not count. On the synthesized netlist it gives the same counts as ``scripts/synth_report.py`` gives from the
+Yosys statistics. A cell without a known suffix fails the check.
+
+Utilization and outline
+-----------------------
+
+``check_utilization.tcl`` counts cells, taps and macros over the core area, as sign-off does, and leaves out
+fillers and decaps. It prints the outline (the die), the core and the areas in um and um2. The starting
+utilization of 47% is a floorplan setting and is checked by the floorplan check, so this script only reports the
+figure of the placed or final database. It fails on an unplaced instance and on an outline that is not 1.3:1.
+
+Clock skew and insertion
+------------------------
+
+``clock_skew.tcl`` reads the slow-corner (SS) libraries, ``constraints/func.sdc`` with propagated clocks and
+parasitics estimated from placement (``SKEW_SPEF`` takes extracted ones instead). For each clock it reports the
+latest and the earliest arrival of the rising clock edge at any register clock pin, SRAM clock pins included, and
+their difference as the skew. The OCV derates are set to 1 for these figures, since insertion and skew are
+properties of the tree. A database before clock tree synthesis has no buffer on a clock net, and the script then
+prints its figures and fails. It needs the database of the clock tree stage or later.
+
+Note that the first Liberty file read sets the units of the SDC, which is written in ps. Both OpenROAD scripts
+therefore read the SRAM's Liberty (in ns) last, and stop if the time unit is not 1 ps. With the SRAM's file first,
+the 1,000 ps clock period read as 1,000 ns and the SRAM power came out a thousand times too low.
+
+SRAM power
+----------
+
+``check_sram_power.tcl`` reads the typical-corner (TT) libraries, the functional constraints and estimated
+parasitics, and reports each fakeram_256x64 instance with ``report_power``. No activity file of the workload exists
+yet (the sign-off power step simulates the workload on the final netlist), so the check uses the default activity:
+0.1 toggles a cycle on inputs, and the clocks of the SDC. ``POWER_ACTIVITY`` and ``POWER_SCOPE`` name a VCD or SAIF
+file of the workload when one is written. The SRAM's clock pin is on the ungated ``clk``, and its Liberty energy of
+1.345 pJ a clock edge gives 2.69 mW at 1 GHz, so the figure depends little on the activity of the other pins.
+
+Failures on bad inputs
+----------------------
+
+Each check was run once on an input made wrong on purpose, in a copy under ``build/``.
+
+================== ========================================================= ==============================================
+Check              Bad input                                                 Result
+================== ========================================================= ==============================================
+four-state         first synthesis with the inverter that drives             FOURSTATE FAIL: bit 5 of lane 0 wrong in all
+                   ``out_data[5]`` replaced by a buffer                      three beats
+scan shift         stitched netlist with the SI connections of flops 100     SCAN SHIFT FAIL: chain 2 has 1,459 flops, and
+                   and 900 of chain 2 exchanged                              800 scan flops are on no chain
+scan shift         stitched netlist with ``SE`` of flop 500 of chain 5 tied  SCAN SHIFT FAIL: 1,050 of 2,276 bits of chain 5
+                   low                                                       wrong, the other chains right
+Vt mix             synthesized netlist with every RVT AO and OA cell made    VT FAIL: SLVT 42.3% of 194,828 standard cells
+                   SLVT
+Vt mix             netlist cut off in an instance                             VT FAIL: cannot read the netlist
+utilization        floorplan database (cells not placed)                     UTILIZATION FAIL: 177,253 instances are not
+                                                                             placed
+clock skew         placed database (no clock tree)                           CLOCK SKEW FAIL: no clock tree
+SRAM power         database with the clock pin of ``g_buf_a[3]``'s SRAM      SRAM POWER FAIL: 1 of 14 below 2.0 mW
+                   disconnected                                              (0.268 mW)
+================== ========================================================= ==============================================
+
+The exchanged SI connections are found by the chain trace before any simulation, because the flops between them
+form a loop that no scan input reaches. The tied scan enable is found only by the simulation.
+
+Results
+-------
+
+The figures below come from the flow's synthesis that follows commit da34937 (``1_2_yosys.v``, 194,828 standard
+cells and 14 macros) and from its placement (``3_place.odb``, 223,961 cells). The four-state run was also made on
+the first synthesis, from the RTL before commit f11cc3e.
+
+============== ======================================= ===========================================================
+Check          Subject                                 Result
+============== ======================================= ===========================================================
+four-state     synthesis after da34937                 FOURSTATE FAIL: ``out_first`` and ``out_last`` unknown for
+                                                       92 cycles after reset, until the first output beat, and
+                                                       every data lane and ``out_exp`` of the symbol unknown
+four-state     first synthesis                         FOURSTATE FAIL: ``out_first`` and ``out_last`` unknown for
+                                                       92 cycles after reset. The symbol is exact (3 beats, 0
+                                                       errors), and every other control output is known
+scan shift     placed database                         the written netlist does not compile (see Open items).
+                                                       With the 521 clashing instances renamed in a copy: SCAN
+                                                       SHIFT PASS, 8 chains, 15,996 flops, longest 2,260, 20,300
+                                                       bits shifted out as shifted in
+scan shift     own stitch of the first floorplan       SCAN SHIFT PASS, 8 chains, 15,989 flops, longest 2,259,
+                                                       20,291 bits
+Vt mix         synthesis after da34937                 VT PASS: SLVT 18.6% of 194,828 standard cells (36,183)
+utilization    placed database                         UTILIZATION PASS: 52.79%, outline 309.150 x 236.520 um
+                                                       (73,120.2 um2, 1.307:1), core 304.830 x 234.360 um
+                                                       (71,440.0 um2)
+clock skew     placed database                         CLOCK SKEW FAIL: no clock tree on either clock. Unbuffered,
+                                                       core_clk reaches its sinks between 627 ps and 18,234 ps
+SRAM power     placed database                         SRAM POWER PASS: lowest 2.830 mW (2.701 mW internal,
+                                                       0.129 mW leakage), default activity
+============== ======================================= ===========================================================
+
+The clock skew script was also run on a database of our own, made from the placed one by a plain
+``clock_tree_synthesis`` with default settings, only to see it pass: core_clk 633.5 ps to 1,297.8 ps (skew
+664.3 ps), ring_clk 198.2 ps to 229.8 ps (skew 31.6 ps). These are not the block's figures, which come from the
+flow's clock tree.
+
+The data lanes of the four-state run after da34937 are unknown because of X pessimism in the netlist, not because
+of a wrong value. The flops of ``u_wino_array.g_row[2]`` are pipeline data without reset, and they are never loaded in
+this run, so they stay unknown. The bit of column 0 that the trace reaches does not depend on that row in this
+mode, but the synthesized netlist computes it as NOR2 of b and not b (``_288722_`` with ``_288720_`` and
+``_288721_``), which is 0 for either value of b and unknown in a four-state simulation. The unknown then reaches
+the column's pipeline, the twiddle lane, the SRAMs and every output point. The first synthesis did not have this
+structure.
+
+Open items
+----------
+
+- ``out_first`` and ``out_last`` are loaded with the rest of the output register from the beat FIFO
+  (``out_stage``), whose entries have no reset, so they are unknown from reset until the first beat. Either both
+  flops get a reset or the interface note lists them among the flops without reset. Until then the four-state
+  check fails.
+- The unknown data of the four-state run comes from the never-used row 2 of the module array (above). Clearing
+  the rows' pipeline while they are idle, or during reset, would remove it. The check stays failing until the
+  netlist gives known points.
+- ``flow/scan_swap.tcl`` gives each scan-enable buffer the same name as the net it drives
+  (``scan_enable_branch_N``, ``scan_enable_leaf_N``, 521 names). OpenROAD writes both, and a module with an
+  instance and a net of one name is not legal Verilog, so Icarus stops on the placed netlist. Any netlist
+  simulation of the final netlist will meet the same names.
+- No database after clock tree synthesis exists yet, so the skew and insertion figures are open. The
+  specification gives no skew or insertion limit, so the check measures and does not judge a value.
+- The SRAM power uses the default activity until an activity file of the workload on the netlist exists.
