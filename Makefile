@@ -24,7 +24,7 @@ ifdef RTL_FILES
 ORFS += VERILOG_FILES="$(RTL_FILES)"
 endif
 
-.PHONY: platform synth floorplan place ci-flow check-macros check-floorplan flow-clean
+.PHONY: platform synth floorplan place place-report layout-image ci-flow check-macros check-floorplan flow-clean
 
 platform: $(PLATFORM_COPY)/config.mk
 
@@ -41,7 +41,28 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" place
-	ln -sf $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" place_repair_timing
+	ln -sf $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_WORK)/placed.odb
+
+# Slow-corner setup, hold at both corners, the worst paths by unit, and a
+# global route for congestion, all with the functional constraints
+PLACE_REPORT ?= $(FLOW_REPORTS)/place_timing
+place-report:
+	PLACED_DB=$(FLOW_WORK)/placed.odb REPORT_DIR=$(PLACE_REPORT) PLATFORM_DIR=$(PLATFORM_COPY) \
+		CONSTRAINTS_DIR=$(CURDIR)/constraints GLOBAL_ROUTE=1 \
+		openroad -threads $(NUM_CORES) -no_splash -exit scripts/place_timing.tcl > $(PLACE_REPORT).log 2>&1
+	grep '^place_timing:' $(PLACE_REPORT).log
+
+# The picture of the placed design in runs/. The GUI leaves out cells that
+# are smaller than a pixel, so the image is drawn large and then reduced.
+IMAGE ?= runs/placement.png
+layout-image:
+	IMAGE_DB=$(FLOW_WORK)/placed.odb IMAGE=$(FLOW_REPORTS)/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(NUM_CORES) -no_splash -gui scripts/layout_image.tcl
+	convert $(FLOW_REPORTS)/layout.png -resize 1000x -colors 32 $(IMAGE)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
 
 # CHECKS
 NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
@@ -221,3 +242,38 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci: ci-units ci-function ci-flow
+
+# CHECKS2
+# Each target prints one PASS or FAIL line and fails when its input is
+# missing or cannot be read. The databases default to the latest stage that
+# exists, and every script names the file it read.
+CHECKS_BUILD ?= build/checks
+CHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+SCAN_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/placed.odb))
+UTILIZATION_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
+SKEW_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb))
+POWER_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
+
+.PHONY: fourstate scan-shift check-vt check-utilization clock-skew check-sram-power
+
+fourstate:
+	scripts/fourstate.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/fourstate
+
+scan-shift:
+	NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh $(SCAN_DESIGN) $(CHECKS_BUILD)/scan_shift
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(CHECK_NETLIST)
+
+check-utilization:
+	UTILIZATION_DESIGN=$(UTILIZATION_DESIGN) openroad -threads $(NUM_CORES) -no_splash -exit scripts/check_utilization.tcl
+
+# Needs a database after clock tree synthesis. Any other one prints its
+# figures and fails.
+clock-skew: platform
+	SKEW_DESIGN=$(SKEW_DESIGN) PLATFORM_DIR=$(PLATFORM_COPY) \
+		openroad -threads $(NUM_CORES) -no_splash -exit scripts/clock_skew.tcl
+
+check-sram-power: platform
+	POWER_DESIGN=$(POWER_DESIGN) PLATFORM_DIR=$(PLATFORM_COPY) \
+		openroad -threads $(NUM_CORES) -no_splash -exit scripts/check_sram_power.tcl

@@ -1,0 +1,18 @@
+Runs
+====
+
+Each run of the flow on the full design that decided something has a record here, and ``runs.csv`` holds its
+figures in one table. Names start with the stage that the run was about: ``s`` synthesis, ``f`` floorplan,
+``p`` placement.
+
+Timing figures are at the slow corner (SS, 0.63 V, 100 C) with ``constraints/func.sdc`` and placement
+parasitics, as ``make place-report`` gives them, and hold is taken at both corners with ideal clocks. Before
+placement a figure is marked "no wires". Overflow is that of a global route of the placed design. A figure that
+was not taken says so. Cell counts are standard cells without taps and endcaps.
+
+The records:
+
+- ``s1-first-synthesis.rst``: cell count, area and Vt mix of the first synthesis against the estimate, by unit
+- ``f1-floorplan-repair.rst``: the stock repair in the floorplan step, replaced by removing the synthesis buffers
+- ``p1-scan-enable-fanout.rst``: global placement stalled on a 16,000-pin scan enable, now a tree of inverters
+- ``p2-first-placement.rst``: the first placement, its timing by unit, congestion and the repair after it
