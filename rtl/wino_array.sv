@@ -281,17 +281,20 @@ module wino_array #(
   // cleared unless the column is fed by the rows in this mode.
   logic radix2_3;
   logic dft9_3;
+  logic dft8_3;
   logic [4:0] rows_feed;
 
-  assign radix2_3 = USE_RADIX2[mode[3]];
-  assign dft9_3   = mode[3] == MODE_DFT9;
-
-  always_comb begin
-    rows_feed[0] = mode[3] == MODE_DFT9 || mode[3] == MODE_FUSED_2X3 || mode[3] == MODE_FUSED_5X3;
-    rows_feed[1] = mode[3] == MODE_FUSED_2X3 || mode[3] == MODE_FUSED_5X3;
-    rows_feed[2] = mode[3] == MODE_FUSED_5X3;
-    rows_feed[3] = mode[3] == MODE_FUSED_5X3;
-    rows_feed[4] = mode[3] == MODE_FUSED_5X3;
+  // The selects are decoded from mode[2] and registered beside mode[3], so that no decoder sits in front of
+  // their fan-out into the column sums.
+  always_ff @(posedge clk) begin
+    radix2_3     <= USE_RADIX2[mode[2]];
+    dft9_3       <= mode[2] == MODE_DFT9;
+    dft8_3       <= mode[2] == MODE_DFT8;
+    rows_feed[0] <= mode[2] == MODE_DFT9 || mode[2] == MODE_FUSED_2X3 || mode[2] == MODE_FUSED_5X3;
+    rows_feed[1] <= mode[2] == MODE_FUSED_2X3 || mode[2] == MODE_FUSED_5X3;
+    rows_feed[2] <= mode[2] == MODE_FUSED_5X3;
+    rows_feed[3] <= mode[2] == MODE_FUSED_5X3;
+    rows_feed[4] <= mode[2] == MODE_FUSED_5X3;
   end
 
   logic [4:0][2:0][21:0] column_in_real;
@@ -344,9 +347,6 @@ module wino_array #(
   logic [2:0][21:0] bypass_imag_4;
   logic [2:0][21:0] bypass_real_5;
   logic [2:0][21:0] bypass_imag_5;
-  logic             dft8_3;
-
-  assign dft8_3 = mode[3] == MODE_DFT8;
 
   always_ff @(posedge delay_clk) begin
     for (int k = 0; k < 3; k++) begin
