@@ -18,10 +18,10 @@ module group_counter (
 );
 
   typedef struct packed {
-    logic [9:0] low_index;   // group modulo prior
-    logic [9:0] twiddle;     // twiddle base already scaled to the table
-    logic [3:0] offset_a;
-    logic [1:0] offset_3;
+    logic [10:0] low_back;   // group modulo prior, less the wrap point
+    logic [9:0]  twiddle;    // twiddle base already scaled to the table
+    logic [3:0]  offset_a;
+    logic [1:0]  offset_3;
   } digits_t;
 
   digits_t even;
@@ -59,13 +59,13 @@ module group_counter (
       odd_first.offset_3 = fused ? 2'd1 : 2'd0;
     end
     else
-      odd_first.low_index = 10'd1;
+      odd_first.low_back = 11'd3 - {1'b0, prior};
   end
 
-  // Alternatives are formed in parallel and picked by the carry out of the group index
+  // Alternatives are formed in parallel and picked by the carry out of the group index. The group index
+  // is kept less the wrap point, so that its wrap is the sign bit of a register and not of a subtraction.
   function automatic digits_t step_two_groups(input digits_t now);
     digits_t     next;
-    logic [10:0] low_back;
     logic        low_wrap;
     logic [1:0]  increment;
     logic [10:0] twiddle_one;
@@ -75,15 +75,14 @@ module group_counter (
     logic [1:0]  carry;
     logic [4:0]  offset_two;
 
-    low_back = {1'b0, now.low_index} - prior_back;
-    low_wrap = !low_back[10];
+    low_wrap = !now.low_back[10];
     if (prior_one) begin
       increment = 2'd2;
-      next.low_index = '0;
+      next.low_back = '0;
     end
     else begin
       increment = {1'b0, low_wrap};
-      next.low_index = low_wrap ? low_back[9:0] : now.low_index + 10'd2;
+      next.low_back = low_wrap ? {1'b0, now.low_back[9:0]} - prior_back : now.low_back + 11'd2;
     end
 
     twiddle_one = {1'b0, now.twiddle} + {1'b0, twiddle_step};
@@ -131,7 +130,7 @@ module group_counter (
 
   always_ff @(posedge clk) begin
     if (init) begin
-      even <= '0;
+      even <= '{low_back: 11'd2 - {1'b0, prior}, default: '0};
       odd <= odd_first;
     end
     else if (advance) begin

@@ -264,34 +264,60 @@ module in_stage (
 
   // LARGEST MAGNITUDE
   logic [15:0] magnitude [8];
+  logic [16:0] order [8];
   logic [15:0] pair_max [4];
-  logic [15:0] beat_max;
   logic        max_valid;
   logic        max_first;
   logic        max_end;
   logic        max_drop;
   logic [15:0] running_max;
 
+  // The pairs are compared on ones' complement magnitudes {x ^ sign, sign}, whose order matches that of
+  // |x| except between equal magnitudes, so the comparison runs beside the negation instead of after it.
   always_comb begin
     for (int component = 0; component < 8; component++) begin
       logic signed [15:0] value;
       value = write_data[component / 4][16 * (component % 4) +: 16];
       magnitude[component] = value[15] ? 16'(-value) : value;
+      order[component] = {value ^ {16{value[15]}}, value[15]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      pair_max[pair] <= (magnitude[2 * pair] > magnitude[2 * pair + 1]) ? magnitude[2 * pair] : magnitude[2 * pair + 1];
+      pair_max[pair] <= (order[2 * pair] > order[2 * pair + 1]) ? magnitude[2 * pair] : magnitude[2 * pair + 1];
     end
   end
 
+  // Largest of the four pair maxima and the running maximum
+  // All ten comparisons are made side by side and the winner is picked one-hot, rather than chaining
+  // three compare-selects, to keep this stage short. Among equal values the lowest index wins.
+  logic [15:0] candidate [5];
+  logic [4:0]  winner;
+  logic [15:0] closing_max;
+
   always_comb begin
-    logic [15:0] upper;
-    logic [15:0] lower;
-    upper = (pair_max[0] > pair_max[1]) ? pair_max[0] : pair_max[1];
-    lower = (pair_max[2] > pair_max[3]) ? pair_max[2] : pair_max[3];
-    beat_max = (upper > lower) ? upper : lower;
+    logic not_smaller [5][5];                              // candidate i >= candidate j
+    for (int i = 0; i < 4; i++)
+      candidate[i] = pair_max[i];
+    candidate[4] = running_max;
+
+    for (int i = 0; i < 5; i++)
+      for (int j = i + 1; j < 5; j++)
+        not_smaller[i][j] = candidate[i] >= candidate[j];
+
+    for (int i = 0; i < 5; i++) begin
+      winner[i] = 1'b1;
+      for (int j = 0; j < i; j++)
+        winner[i] = winner[i] & ~not_smaller[j][i];
+      for (int j = i + 1; j < 5; j++)
+        winner[i] = winner[i] & (not_smaller[i][j] | (j == 4 && max_first));
+    end
+    winner[4] = winner[4] & ~max_first;
+
+    closing_max = '0;
+    for (int i = 0; i < 5; i++)
+      closing_max = closing_max | (candidate[i] & {16{winner[i]}});
   end
 
   // write-stage flags follow the data by one cycle into the max tree
@@ -320,20 +346,11 @@ module in_stage (
   end
 
   always_ff @(posedge clk) begin
-    if (max_valid) begin
-      if (max_first) begin
-        running_max <= beat_max;
-      end else if (beat_max > running_max) begin
-        running_max <= beat_max;
-      end
-    end
+    if (max_valid)
+      running_max <= closing_max;
   end
 
   // HAND-OVER
-  logic [15:0] closing_max;
-
-  assign closing_max = (max_first | beat_max > running_max) ? beat_max : running_max;
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       done <= 1'b0;

@@ -62,16 +62,11 @@ module twiddle_lane #(
 
   assign out_tag = tag[TWIDDLE_LATENCY];
 
-  // STAGE 1: TABLE, QUADRANT AND FACTORS
-  // The point a + jb is rotated by c + jd with three products, k1 = c (a + b), k2 = a (d - c) and
-  // k3 = b (c + d), so that real = k1 - k3 and imag = k1 + k2. The quadrant (-j)^q of dimension 2 swaps
-  // c with d and d - c with c + d when q is odd, and negates factors, which stage 2 does exactly by flipping
-  // the sign of every Booth digit.
-  logic [15:0]        table_real;
-  logic [15:0]        table_imag;
-  logic [1:0]         quadrant;
-  logic signed [15:0] difference;
-  logic signed [15:0] sum;
+  // STAGE 0: TABLE
+  // The table lookup and the factor sums together are too deep for one cycle after the wire from the
+  // serializer, so the table output is registered and the point is held beside it for a cycle.
+  logic [15:0] table_real;
+  logic [15:0] table_imag;
 
   twiddle_table u_table (
     .dim    (in_dim),
@@ -80,9 +75,30 @@ module twiddle_lane #(
     .w_imag (table_imag)
   );
 
-  assign quadrant   = in_dim == 2'(DIM_TWO) ? in_index[9:8] : 2'd0;
-  assign difference = $signed(table_imag) - $signed(table_real);
-  assign sum        = $signed(table_real) + $signed(table_imag);
+  logic signed [15:0] table_real_0;
+  logic signed [15:0] table_imag_0;
+  logic [1:0]         quadrant_0;
+  logic signed [23:0] point_real_0;
+  logic signed [23:0] point_imag_0;
+
+  always_ff @(posedge data_clk) begin
+    table_real_0 <= $signed(table_real);
+    table_imag_0 <= $signed(table_imag);
+    quadrant_0   <= in_dim == 2'(DIM_TWO) ? in_index[9:8] : 2'd0;
+    point_real_0 <= $signed(in_real);
+    point_imag_0 <= $signed(in_imag);
+  end
+
+  // STAGE 1: QUADRANT AND FACTORS
+  // The point a + jb is rotated by c + jd with three products, k1 = c (a + b), k2 = a (d - c) and
+  // k3 = b (c + d), so that real = k1 - k3 and imag = k1 + k2. The quadrant (-j)^q of dimension 2 swaps
+  // c with d and d - c with c + d when q is odd, and negates factors, which stage 2 does exactly by flipping
+  // the sign of every Booth digit.
+  logic signed [15:0] difference;
+  logic signed [15:0] sum;
+
+  assign difference = table_imag_0 - table_real_0;
+  assign sum        = table_real_0 + table_imag_0;
 
   logic signed [23:0] point_real_1;
   logic signed [23:0] point_imag_1;
@@ -92,16 +108,22 @@ module twiddle_lane #(
   logic signed [15:0] factor_v_1;                          // c + d of the turned twiddle
   logic               negate_cv_1;
   logic               negate_u_1;
+  logic [7:0]         rounding_1;                          // bits 23:16 of the rounding row
+  logic [2:0]         extra_shift_1;
 
+  // Pass shift and rounding mode come from far across the core, so they are registered here with the
+  // data rather than decoded in front of the trees. Both are held for the whole pass.
   always_ff @(posedge data_clk) begin
-    point_real_1 <= $signed(in_real);
-    point_imag_1 <= $signed(in_imag);
-    point_sum_1  <= 25'($signed(in_real)) + 25'($signed(in_imag));
-    factor_c_1   <= quadrant[0] ? $signed(table_imag) : $signed(table_real);
-    factor_u_1   <= quadrant[0] ? sum : difference;
-    factor_v_1   <= quadrant[0] ? difference : sum;
-    negate_cv_1  <= quadrant[1];
-    negate_u_1   <= quadrant[1] ^ quadrant[0];
+    point_real_1 <= point_real_0;
+    point_imag_1 <= point_imag_0;
+    point_sum_1  <= 25'(point_real_0) + 25'(point_imag_0);
+    factor_c_1   <= quadrant_0[0] ? table_imag_0 : table_real_0;
+    factor_u_1   <= quadrant_0[0] ? sum : difference;
+    factor_v_1   <= quadrant_0[0] ? difference : sum;
+    negate_cv_1  <= quadrant_0[1];
+    negate_u_1   <= quadrant_0[1] ^ quadrant_0[0];
+    rounding_1   <= round_mode ? 8'd0 : 8'd1 << 3'(pass_shift - 5'(MIN_SHIFT));
+    extra_shift_1 <= 3'(pass_shift - 5'(MIN_SHIFT));
   end
 
   // STAGE 2: PARTIAL PRODUCTS AND CARRY-SAVE SUMS
@@ -183,11 +205,9 @@ module twiddle_lane #(
   row_t       rows_k1 [DIGITS];
   row_t       rows_k2 [DIGITS+1];
   row_t       rows_k3 [DIGITS+1];
-  logic [2:0] extra_shift;                                 // pass_shift - MIN_SHIFT
   row_t       rounding;
 
-  assign extra_shift = 3'(pass_shift - 5'(MIN_SHIFT));
-  assign rounding    = round_mode ? '0 : row_t'(1) << (MIN_SHIFT - 1 + int'(extra_shift));
+  assign rounding = row_t'(rounding_1) << (MIN_SHIFT - 1);
 
   always_comb begin
     for (int i = 0; i < DIGITS; i++) begin
@@ -263,6 +283,7 @@ module twiddle_lane #(
   logic [HIGH_WIDTH-1:0] imag_second_2;
   logic [2:0]            real_low_2;
   logic [2:0]            imag_low_2;
+  logic [2:0]            extra_shift_2;                    // pass_shift - MIN_SHIFT
 
   always_ff @(posedge data_clk) begin
     real_first_2  <= real_first[SUM_WIDTH-1:MIN_SHIFT];
@@ -271,6 +292,7 @@ module twiddle_lane #(
     imag_second_2 <= imag_second[SUM_WIDTH-1:MIN_SHIFT];
     real_low_2    <= low_carry(real_first[MIN_SHIFT-1:0], real_second[MIN_SHIFT-1:0]);
     imag_low_2    <= low_carry(imag_first[MIN_SHIFT-1:0], imag_second[MIN_SHIFT-1:0]);
+    extra_shift_2 <= extra_shift_1;
   end
 
   // STAGE 3: CARRY PROPAGATION, DOWNSHIFT AND SATURATION
@@ -285,8 +307,8 @@ module twiddle_lane #(
   assign imag_carry   = imag_low_2[2] || (imag_low_2[1] && imag_low_2[0]);
   assign high_real    = real_first_2 + real_second_2 + HIGH_WIDTH'(real_carry);
   assign high_imag    = imag_first_2 + imag_second_2 + HIGH_WIDTH'(imag_carry);
-  assign shifted_real = high_real >>> extra_shift;
-  assign shifted_imag = high_imag >>> extra_shift;
+  assign shifted_real = high_real >>> extra_shift_2;
+  assign shifted_imag = high_imag >>> extra_shift_2;
 
   localparam logic signed [HIGH_WIDTH-1:0] LARGEST  = 32767;
   localparam logic signed [HIGH_WIDTH-1:0] SMALLEST = -32768;
@@ -315,37 +337,25 @@ module twiddle_lane #(
     saturated_3   <= clip_real[16] || clip_imag[16];
   end
 
-  // STAGE 4: LARGER PART
+  // STAGE 4: LARGER PART AND MAGNITUDE
   // With ones' complement magnitudes r = x ^ sign, the order of {r, sign} matches the order of |x| except
-  // between equal magnitudes, where either part gives the same result.
+  // between equal magnitudes, where either part gives the same result. Both magnitudes are formed beside
+  // the comparison, so that only a select follows it.
   logic [16:0] order_real;
   logic [16:0] order_imag;
+  logic [15:0] magnitude_real;
+  logic [15:0] magnitude_imag;
 
-  assign order_real = {result_real_3 ^ {16{result_real_3[15]}}, result_real_3[15]};
-  assign order_imag = {result_imag_3 ^ {16{result_imag_3[15]}}, result_imag_3[15]};
-
-  logic signed [15:0] result_real_4;
-  logic signed [15:0] result_imag_4;
-  logic               saturated_4;
-  logic               real_larger_4;
-
-  always_ff @(posedge data_clk) begin
-    result_real_4 <= result_real_3;
-    result_imag_4 <= result_imag_3;
-    saturated_4   <= saturated_3;
-    real_larger_4 <= order_real > order_imag;
-  end
-
-  // STAGE 5: MAGNITUDE
-  logic signed [15:0] larger;
-
-  assign larger = real_larger_4 ? result_real_4 : result_imag_4;
+  assign order_real     = {result_real_3 ^ {16{result_real_3[15]}}, result_real_3[15]};
+  assign order_imag     = {result_imag_3 ^ {16{result_imag_3[15]}}, result_imag_3[15]};
+  assign magnitude_real = result_real_3 < 0 ? 16'(-result_real_3) : 16'(result_real_3);
+  assign magnitude_imag = result_imag_3 < 0 ? 16'(-result_imag_3) : 16'(result_imag_3);
 
   always_ff @(posedge data_clk) begin
-    out_real      <= result_real_4;
-    out_imag      <= result_imag_4;
-    out_saturated <= saturated_4;
-    out_magnitude <= larger < 0 ? 16'(-larger) : 16'(larger);
+    out_real      <= result_real_3;
+    out_imag      <= result_imag_3;
+    out_saturated <= saturated_3;
+    out_magnitude <= order_real > order_imag ? magnitude_real : magnitude_imag;
   end
 
 endmodule
