@@ -10,15 +10,15 @@ in the verification note, and ``make`` targets as in the README.
 Id      Severity Failing case                                           Fix                                                   Covered by
 ======= ======== ====================================================== ===================================================== ================================================
 R1      serious  A 3,240-point symbol followed by a 12-point symbol:    Each buffer has a busy flag, set when a result is     bench runs ``interleave``, ``backpressure``,
-                 pass 1 of the short symbol overwrites results that the handed to the output stage and cleared by its last   ``workload`` (latency in sustained traffic)
+                 pass 1 of the short symbol overwrites results that the handed to the output stage and cleared by its last    ``workload`` (latency in sustained traffic)
                  output stage has not read yet.                         read. No pass writes a busy buffer. ``in_ready`` for
                                                                         the next symbol rises when the previous output
                                                                         starts.
 R2      serious  A fixed downshift of ceil(log2 R) overflows 16 bits:   Headroom is ceil(log2 g) with g the worst gain of one ``make model`` (headroom and SQNR over 53
                  full-scale QPSK clipped and fell to 37.6 dB SQNR.      component, twiddle included. Saturation is counted.   lengths and three inputs), bench run ``special``
                                                                                                                               (worst-gain tone symbols)
-R3      serious  ``rst_n`` falls between edges and the registered       Superseded by S2: ports and logic reset synchronously bench run ``core_reset``; the four-state run
-                 ``in_ready`` takes one more beat into a stage in       from one signal, and every clock-gate enable is ORed  (not built yet)
+R3      serious  ``rst_n`` falls between edges and the registered       Superseded by S2: ports and logic reset synchronously bench run ``core_reset``; ``make fourstate``
+                 ``in_ready`` takes one more beat into a stage in       from one signal, and every clock-gate enable is ORed  (netlist, control outputs after reset)
                  reset; gated stages at reset get no edge.              with the reset.
 R4      serious  After a core reset alone the core returns to default   Settings and sideband are copied at the first beat    bench runs ``core_reset``, ``ring_reset``,
                  settings while the ring keeps its registers; two       and travel with the symbol. After either reset the    ``registers`` (rounding change between
@@ -27,7 +27,7 @@ R4      serious  After a core reset alone the core returns to default   Settings
 R5      serious  The platform's fakeram_256x64 model ORs each write     The project's own model overwrites and is named as    every bench run, ``make test-sram-model``
                  into the old word, so every pass that rewrites a word  the macro's model for RTL and netlist simulation.
                  fails.
-R6      serious  LANES taken from the first cell count could be 5 or 6  LANES stays 4, and the specification derives why     synthesis record (cell count at LANES = 4)
+R6      serious  LANES taken from the first cell count could be 5 or 6  LANES stays 4, and the specification derives why      synthesis record (cell count at LANES = 4)
                  and miss the scaled period, or 3 and miss latency.     other values miss.
 R7      serious  An abstract that obstructs the reserved M7 tracks      The abstract obstructs M7 except the reserved         ``make check-floorplan`` (reserved tracks free
                  leaves none to the top router; power vias cover        tracks, and power cuts on M7 use only the free        in the DEF); the abstract check is not built yet
@@ -39,7 +39,7 @@ R9      minor    With R0 and MY only, the south row's read pins face    ``buf_a`
 R10     minor    Adding 2 mW per macro on top of the Liberty power      IR counts each SRAM at its Liberty power from the     not built yet (IR run and macro power check)
                  counts 4.8 mW a macro.                                 workload, which covers 2 mW.
 S1      serious  A core reset shorter than one ring clock period is     The core reset sets ``image_needed``, a core flop     ``make test-ring`` (short core reset), bench run
-                 never seen by a ring slave that synchronizes the reset that stays set until the image lands, and the ring  ``core_reset`` (short reset)
+                 never seen by a ring slave that synchronizes the reset that stays set until the image lands, and the ring  ` `core_reset`` (short reset)
                  level, so no image is sent and ``in_ready`` stays low. slave sends the image while it is set.
 S2      serious  ``in_ready`` and ``out_valid`` fall asynchronously     The reset synchronizer output passes two more flops,  structure of ``dft_precoder`` and ``in_stage``;
                  through the reset AND, into neighbours that still run. and ports and logic reset synchronously from that     bench run ``core_reset``
@@ -76,7 +76,7 @@ cases found. No fault was found in the access orders, the headroom bounds or the
 ======= ======== ====================================================== ===================================================== ================================================
 Id      Severity Failing case                                           Fix                                                   Covered by
 ======= ======== ====================================================== ===================================================== ================================================
-V1      serious  The LANES derivation said LANES = 5 fails on full-word The specification gives period and latency for       specification, section Lanes
+V1      serious  The LANES derivation said LANES = 5 fails on full-word The specification gives period and latency for        specification, section Lanes
                  writes, which a held point would solve, and did not    LANES 3 to 6 against the scaled bounds; 3 misses
                  show LANES = 3.                                        latency, 5 and 6 miss the period.
 V2      serious  The interface said stream inputs go straight into      The interface states the gates between the stream     sign-off port budgets (timing), bench runs
@@ -89,14 +89,14 @@ V3      minor    The third transfer after ``rst_n`` falls reached       ``in_rea
 V4      minor    Busy-flag events and the sustained-traffic latency     The cycle budget states the events and gives the      bench run ``workload`` (latency and period in
                  were not stated as bounds; back-to-back output and     measured bounds, mixed lengths included.              sustained traffic), ``interleave``
                  pass 1 overlap adds up to 8 cycles.
-V5      minor    The stated exponent range was wrong for a zero symbol  Stated: sum of headroom, 4 to 16.                    bench run ``special`` (zero symbols)
+V5      minor    The stated exponent range was wrong for a zero symbol  Stated: sum of headroom, 4 to 16.                     bench run ``special`` (zero symbols)
                  (out_exp equals the sum of headroom, up to 16).
-V6      minor    60 dB SQNR is not a floor: a structured QPSK sequence  Listed as an open weakness of the 16-bit format in   ``make model`` prints it as a listed miss
+V6      minor    60 dB SQNR is not a floor: a structured QPSK sequence  Listed as an open weakness of the 16-bit format in    ``make model`` prints it as a listed miss
                  gives 54.6 dB at 1,728 points and 22 lengths fall      the specification and the README.
                  below 60 dB.
 V7      minor    Saturation, the ``out_exp`` clamp and the              Kept as watchdogs with the proof in the interface     coverage exclusions with that reason
                  bank-conflict counter can never fire.                  note.
-V8      minor    Flops without reset were not listed.                   Listed in the interface note.                        four-state run (not built yet)
-V9      minor    Counter widths, overflow, the event of each counter    Table of counter events in the interface note.       bench run ``registers``
+V8      minor    Flops without reset were not listed.                   Listed in the interface note.                         ``make fourstate``
+V9      minor    Counter widths, overflow, the event of each counter    Table of counter events in the interface note.        bench run ``registers``
                  and same-edge outcomes were missing.
 ======= ======== ====================================================== ===================================================== ================================================
