@@ -24,7 +24,8 @@ ifdef RTL_FILES
 ORFS += VERILOG_FILES="$(RTL_FILES)"
 endif
 
-.PHONY: platform synth floorplan place place-report layout-image ci-flow check-macros check-floorplan flow-clean
+.PHONY: platform synth floorplan place place-repair place-report layout-image ci-place ci-flow ci-reports ci-floorplan ci-early \
+	check-macros check-floorplan flow-clean
 
 platform: $(PLATFORM_COPY)/config.mk
 
@@ -41,6 +42,12 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" place
+	ln -sf $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
+
+# Timing repair on the placed design. At 220,000 cells and 2,300 failing
+# endpoints it gave no progress row in 20 minutes (runs/p2-first-placement.rst),
+# so it stays out of the placement target until the RTL meets timing closer.
+place-repair: place
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" place_repair_timing
 	ln -sf $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_WORK)/placed.odb
 
@@ -80,15 +87,36 @@ check-floorplan: platform
 		CHECK_SETTINGS=$(FLOW_WORK)/settings.txt PLATFORM_DIR=$(PLATFORM_COPY) \
 		openroad -threads $(NUM_CORES) -no_splash -exit scripts/check_floorplan.tcl
 
-# CI runs the flow to the placed database, judges its reports and the
-# floorplan, and then hands the database to sign-off's early checks.
-ci-flow: place
-	CI_DESIGN=$(FLOW_RESULTS)/3_place.odb CONSTRAINTS_DIR=$(CURDIR)/constraints PLATFORM_DIR=$(PLATFORM_COPY) \
-		openroad -threads $(NUM_CORES) -no_splash -exit scripts/ci_checks.tcl > $(FLOW_REPORTS)/ci_checks.log 2>&1
-	$(PYTHON_EXE) scripts/ci_report.py $(FLOW_REPORTS)/ci_checks.log
-	$(MAKE) --no-print-directory check-macros NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
-	$(MAKE) --no-print-directory check-floorplan
-	signoff run signoff/dft_precoder.toml --early $(FLOW_WORK)/placed.odb
+# CI
+# CI places in a work folder of its own, without the timing-driven and
+# routability modes of the global placer: its checks are on constraints,
+# macros, supplies, floorplan and scan, and those modes took 27 of the 32
+# minutes of global placement (runs/c1-ci-flow.rst). The checks of the placed
+# database then run side by side.
+CI_WORK ?= $(CURDIR)/build/ci
+CI_RESULTS = $(CI_WORK)/results/asap7/dft_precoder/base
+CI_REPORTS = $(CI_WORK)/reports/asap7/dft_precoder/base
+
+ci-place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 place
+	ln -sf $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-place FLOW_WORK=$(CI_WORK)
+	$(MAKE) --no-print-directory -j 3 ci-reports ci-floorplan ci-early FLOW_WORK=$(CI_WORK)
+
+ci-reports:
+	CI_DESIGN=$(CI_RESULTS)/3_place.odb CONSTRAINTS_DIR=$(CURDIR)/constraints PLATFORM_DIR=$(PLATFORM_COPY) \
+		openroad -threads 2 -no_splash -exit scripts/ci_checks.tcl > $(CI_REPORTS)/ci_checks.log 2>&1
+	$(PYTHON_EXE) scripts/ci_report.py $(CI_REPORTS)/ci_checks.log
+	scripts/check_macros.sh $(CI_RESULTS)/1_2_yosys.v
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan NUM_CORES=2 CHECK_DESIGN=$(CI_RESULTS)/3_place.odb \
+		CHECK_FLOORPLAN=$(CI_RESULTS)/2_1_floorplan.odb CHECK_STAGE=placed
+
+ci-early:
+	signoff run signoff/dft_precoder.toml --early $(CI_RESULTS)/3_place.odb --out build/signoff/early
 
 # RTL UNIT TESTS
 UNIT_BUILD ?= build/rtl_tests
