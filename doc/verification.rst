@@ -179,28 +179,27 @@ stimulus rather than excluded.
 Mutants
 -------
 
-``signoff run ... --only mutants`` catches 14 of the 20 control mutants (the bar is 14) and 23 of the 30 mutants
-drawn over all modules (the bar is 26), so the check fails and is listed in ``tb/pending``. No port test can catch
-the survivors below but one, for the reason given with each:
+``signoff run ... --only mutants`` (run ``lead_function`` at commit 2c4f286) catches 14 of the 20 control
+mutants (the bar is 14) and 23 of the 30 mutants drawn over all modules (the bar is 26), so the check is open
+and listed in ``tb/pending``. The draw follows the text of each expression, so the RTL changes for area and
+timing drew a partly new set. The survivors, and what each would need:
 
+- bit 7 of the real part inverted in the ones' complement that orders the magnitudes in ``twiddle_lane``. It
+  changes which part is taken as larger only for some near-equal pairs, and the largest output of a pass only
+  when that pair is the largest of the symbol. Open: a directed vector with such a peak is not written yet.
 - the mode code match for row 2's inputs in ``wino_array``. It goes wrong only in 4-point mode, which does not use
   row 2.
-- bit 13 of the negated input in ``in_stage``. This one is open: it needs a symbol whose largest magnitude is a
-  negative component between 8,192 and 16,383, with every positive component below 8,192. No vector has one. With
-  a 60-point vector of that kind added to ``model/vectors.py``, the ``special`` run catches it.
+- bit 13 of the negated input in ``in_stage``, in the magnitude of the new parallel maximum. Open: the
+  ``negative_0060`` vector was added for the earlier form of this mutant and does not catch this one.
+- the lost core reset of ``current`` in ``group_serializer``. Every pass starts with a restart that clears it.
 - the EVENTS read decode in ``ring_slave``. EVENTS reads 0 for every input, since nothing saturates or conflicts.
 - a clock gate test pin held at 0, which shows only in scan shift.
 - the ``image_needed`` synchronizer stuck at 1, and ``config_dirty`` never cleared. The ring side then sends its
   image again after every transfer, and a CONTROL write still lands within the 10 ring cycles of the register ring
   note.
-- bit 0 of a module output picked from the arriving group in ``group_serializer``. Forcing bit 0 of each of the
-  60 lane and element picks one at a time changes the output for six of them, and the ``lengths`` runs catch
-  those six. The others carry twiddle 1 or never take the arriving path, and bit 0 lies below the rounding point.
-- the lost core reset of ``current`` in ``group_serializer``. Every pass starts with a restart that clears it.
 - the capture counter loading ``prior_back`` in every cycle. ``prior`` holds its value through a pass.
 - an assembly slot's clock gate without the reset. The slot register has no reset and is read only under a valid
   flag that has one.
-- twiddle entry 388 of the power-of-3 table, which no legal length uses (it is one of the coverage exclusions).
 - the radix-2 clock gate always on, which costs only power.
 - the bank-conflict flag stuck at 0. The access orders have no conflict for any length.
 
