@@ -228,3 +228,13 @@ What is not checked
 - Scan shift (``scan_en`` stays low).
 - The exact cycle on which a CONTROL write lands in the core, within the 10 ring cycles that the register ring note
   allows.
+- Scan shift in the bench. It is checked on the stitched netlist by ``make scan-shift`` (the project checks note).
+
+Planned timing check
+--------------------
+
+The reserved M7 tracks are empty when the block is extracted but carry the modem's RF interface bus, one pitch
+from every M7 wire of the block (specification, Floorplan). The planned check fills every reserved track with a
+wire in a copy of the routed database, extracts that copy, and closes setup and hold with the coupling to those
+wires, with the neighbours switching against the victim. The timing model is then built from that extraction.
+The check needs a routed database and is not built yet. It is listed as open in the README.
