@@ -225,10 +225,9 @@ What is not checked
 
 - The value of the symbols-in-flight field while symbols are in flight (only 0 at rest).
 - Saturation, since no vector saturates in the model, and the wrap of the 16-bit symbol count.
-- Scan shift (``scan_en`` stays low).
 - The exact cycle on which a CONTROL write lands in the core, within the 10 ring cycles that the register ring note
   allows.
-- Scan shift in the bench. It is checked on the stitched netlist by ``make scan-shift`` (the project checks note).
+- Scan shift in the bench (``scan_en`` stays low). It is checked on the stitched netlist by ``make scan-shift`` (the project checks note).
 
 Planned timing check
 --------------------

@@ -50,7 +50,7 @@ if {$swapped == 0} {
 }
 
 # SCAN ENABLE TREE
-# On one net of 16,000 pins the resizer spent over 20 minutes in the first
+# On one net of 16,000 pins the resizer spent over 15 minutes in the first
 # timing-driven step of global placement without finishing, so scan_en gets a
 # tree of inverter pairs now. The timing-driven placer removes every buffer
 # before it starts, but keeps inverters. Flops are grouped in name order, so

@@ -27,7 +27,7 @@ Result on s3: every item passed.
 
 ::
 
-    PASS sdc / check_setup / unconstrained / timing / placement / macros / power_grid
+    PASS sdc / check_setup / unconstrained / timing / placement / macros / power_grid (one line each)
     ci_report: all sections clean in .../ci_checks.log
     PASS: .../1_2_yosys.v has 14 fakeram_256x64 and no fakeram_256x128
     PASS scan_chains          8 chains of 2260 2260 2260 2260 2260 2260 2260 176 flops
@@ -54,6 +54,14 @@ repository). Each damage was made in a scratch OpenROAD session or with sed:
       FAIL macros         illegal macro: g_buf_a\[0\].u_bank.u_ram at 78055 1080 MX overlaps g_buf_a\[1\].u_bank.u_ram
       FAIL power_grid     unconnected supply pin: _185711_/VDD
       ci_report: 4 section(s) failed
+
+  and on a database with one NAND2 cell moved onto another:
+
+  ::
+
+      [WARNING DPL-0005] Overlap check failed (1).
+       _185827_ (NAND2x1_ASAP7_75t_R) overlaps _185711_ (NAND2x1_ASAP7_75t_R)
+      FAIL placement      command failed: DPL-0033
 
 - ``check_floorplan.tcl`` on a database with bank ``g_buf_a[0]`` turned to R0, ``in_valid`` moved to the north
   edge and an M7 wire on a reserved track, with a settings file that gives 50% utilization:
@@ -82,6 +90,11 @@ repository). Each damage was made in a scratch OpenROAD session or with sed:
       FAIL aspect               core 304.830 x 234.360 um, 1.301:1, setting 1.000:1, wanted 1.3:1 within 1.5%
       FAIL macros               13 fakeram_256x64, other blocks: none
       FAIL routing_layers       above M7: net out_valid
+
+The report then also held a section ``unconstrained`` (``report_checks -unconstrained``). It passed on the
+damaged constraints although two endpoints were unconstrained, so it could never fail and was removed;
+``check_setup`` is what catches them. The ``timing`` section is a report and fails only when the timer gives no
+worst slack.
 
 The unconstrained-endpoint check also failed once on a real input. A first version of ``constraints/flow.sdc`` cut
 all paths from ``test_mode`` with a false path, and ``check_setup`` on the p2 database reported

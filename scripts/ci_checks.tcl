@@ -30,11 +30,6 @@ section check_setup {
   check_setup -verbose
 }
 
-section unconstrained {
-  report_checks -unconstrained -path_delay min_max -group_path_count 3 -format end
-  report_checks -unconstrained -path_delay max -format full
-}
-
 section timing {
   report_worst_slack -max
   report_worst_slack -min

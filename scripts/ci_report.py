@@ -15,10 +15,6 @@ def check_setup(lines):
     return [line for line in lines if STRICT.search(line)]
 
 
-def unconstrained(lines):
-    return [line for line in lines if "unconstrained" in line.lower() or STRICT.search(line)]
-
-
 def timing(lines):
     if not any(line.startswith("worst slack") for line in lines):
         return ["no worst slack reported"]
@@ -50,7 +46,7 @@ def power_grid(lines):
     return problems
 
 
-JUDGES = {"sdc": sdc, "check_setup": check_setup, "unconstrained": unconstrained, "timing": timing,
+JUDGES = {"sdc": sdc, "check_setup": check_setup, "timing": timing,
           "placement": placement, "macros": macros, "power_grid": power_grid}
 
 

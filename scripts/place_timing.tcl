@@ -1,8 +1,3 @@
-# Timing of a placed database with the functional constraints, setup at the
-# slow corner and hold at both, then a global route for congestion:
-#   PLACED_DB=3_place.odb REPORT_DIR=... PLATFORM_DIR=... CONSTRAINTS_DIR=... [GLOBAL_ROUTE=1]
-#   openroad -threads 8 -exit scripts/place_timing.tcl
-
 set platform $::env(PLATFORM_DIR)
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
@@ -126,6 +121,9 @@ foreach path_end $violators {
     if {![$pin is_top_level_port]} {
       dict set instances [get_full_name [$pin instance]] 1
     }
+    if {$pin eq $start} {
+      break
+    }
   }
   set start_box [location $start]
   set end_box [location $end]
@@ -143,6 +141,6 @@ if {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -clock M4-M7 -signal M2-M7
   global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
-  figure global_route "done, overflow in the log above"
+  figure global_route "done, congestion table in the log"
 }
 close $summary
