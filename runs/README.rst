@@ -16,3 +16,5 @@ The records:
 - ``f1-floorplan-repair.rst``: the stock repair in the floorplan step, replaced by removing the synthesis buffers
 - ``p1-scan-enable-fanout.rst``: global placement stalled on a 16,000-pin scan enable, now a tree of inverters
 - ``p2-first-placement.rst``: the first placement, its timing by unit, congestion and the repair after it
+- ``c1-ci-flow.rst``: the CI flow at full size, its time by stage and its checks seen failing
+- ``p3-area-and-pipelining.rst``: synthesis s4 and placement p3 after the area and pipelining changes

@@ -5,3 +5,5 @@ f1,s2,floorplan (stock repair stopped),-177 (no wires),-173.8 (no wires),not tak
 p1,s2,global placement (stopped),not taken,not taken,not taken,not taken,not routed,not taken,not taken,p1-scan-enable-fanout.rst
 s3,RTL of 19:11,synthesis,not taken,not taken,not taken,not routed,not routed,194828,23812,s1-first-synthesis.rst
 p2,s3,detailed placement,-357,-248.8,-9.6,0,not routed,223961,27645,p2-first-placement.rst
+s4,commit 2c4f286,synthesis,not taken,not taken,not taken,not routed,not routed,169315,20850,p3-area-and-pipelining.rst
+p3,s4,detailed placement,-288,-61.2,0.1,0,not routed,179400,23023,p3-area-and-pipelining.rst
