@@ -142,6 +142,8 @@ the first synthesis, from the RTL before commit f11cc3e.
 ============== ======================================= ===========================================================
 Check          Subject                                 Result
 ============== ======================================= ===========================================================
+four-state     synthesis s4 (commit 2c4f286)           FOURSTATE PASS: no unknown control output in 115 cycles
+                                                       after reset, 12-point symbol exact (3 beats)
 four-state     synthesis after da34937                 FOURSTATE FAIL: ``out_first`` and ``out_last`` unknown for
                                                        92 cycles after reset, until the first output beat, and
                                                        every data lane and ``out_exp`` of the symbol unknown
@@ -180,13 +182,11 @@ structure.
 Open items
 ----------
 
-- ``out_first`` and ``out_last`` are loaded with the rest of the output register from the beat FIFO
-  (``out_stage``), whose entries have no reset, so they are unknown from reset until the first beat. Either both
-  flops get a reset or the interface note lists them among the flops without reset. Until then the four-state
-  check fails.
-- The unknown data of the four-state run comes from the never-used row 2 of the module array (above). Clearing
-  the rows' pipeline while they are idle, or during reset, would remove it. The check stays failing until the
-  netlist gives known points.
+- ``out_first`` and ``out_last`` were loaded with the rest of the output register from the beat FIFO, whose
+  entries have no reset. They now reset (commit 2238c98), and the run on synthesis s4 passes.
+- The unknown data of the run after da34937 came from X pessimism in one mapped gate behind the never-used row 2
+  of the module array. Synthesis s4 does not have that structure and gives known points. The design still relies
+  on the mapper for this, since the rows' pipeline has no reset, so a later synthesis can bring it back.
 - ``flow/scan_swap.tcl`` gives each scan-enable buffer the same name as the net it drives
   (``scan_enable_branch_N``, ``scan_enable_leaf_N``, 521 names). OpenROAD writes both, and a module with an
   instance and a net of one name is not legal Verilog, so Icarus stops on the placed netlist. Any netlist

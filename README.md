@@ -6,7 +6,7 @@ small Winograd modules between two ping-pong buffers, and sends the DFT four poi
 one block exponent. It runs at 1.0 GHz on ASAP7 with 14 fakeram_256x64 SRAMs, seven per buffer, and has a
 register ring slave on its own 200 MHz clock.
 
-![placed design, run p2](runs/p2-first-placement.png)
+![placed design, run p3](runs/p3-placement.png)
 
 The documents are in `doc/`:
 
@@ -43,8 +43,8 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-At the present size the whole run takes about RUNTIME on 8 threads, well over the 20 minutes aimed at, because
-synthesis alone takes 17 minutes (runs/c1-ci-flow.rst).
+On a clean checkout of commit ca3f31b the whole run took 44 min 33 s, well over the 20 minutes aimed at, because
+synthesis alone takes 16 to 17 minutes at the present size (runs/c1-ci-flow.rst).
 
 Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make place-report`,
 `make place-repair`, `make layout-image`, `make check-floorplan`, `make fourstate`, `make scan-shift`,
@@ -52,10 +52,56 @@ Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `m
 
 ## Targets and results
 
-The block is one flat level, so its flat timing is the sign-off timing.
+The block is one flat level, so its flat timing is the sign-off timing. Figures come from the runs named, all on
+the RTL of commit 2c4f286 unless the row says otherwise. Bench figures are from `signoff run ... --only
+lock,design,bench,coverage,mutants` (run `lead_function`), and the same figures came out of the CI run on commit
+ca3f31b. Layout figures are from runs s4 and p3 (`runs/p3-area-and-pipelining.rst`).
 
-TABLE
+| Target | Measured | Run | Status |
+|---|---|---|---|
+| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` | met |
+| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` | met |
+| bank-conflict stalls: none | 0 | bench `lengths` | met |
+| bit-exact with the model, SQNR at least 60 dB (uniform, QPSK, worst gain) | bit-exact in every run; lowest 60.2 dB (3,240-point tone) | bench, `make model` | met |
+| coverage, 90% of lines and branches | 100% after 6 listed exclusions (84.0% and 76.1% before them) | `lead_function` | met |
+| mutants: 26 of 30 overall, 14 of 20 in control | 23 of 30, 14 of 20 | `lead_function` | open |
+| cells, at most 1.5 x 100,000 at synthesis | 153,630 without buffers and ties (169,315 in all); first synthesis 195,276 | s4 | open |
+| SLVT at most 28% of cells | 16.7% | s4 | met |
+| outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p3 | met |
+| setup at SS after placement, worst slack -50 ps or better on core_clk | -288 ps, TNS -61.2 ns, 1,065 endpoints | p3 | open |
+| hold after placement (SS and FF, ideal clocks) | +0.1 ps | p3 | met |
+| global route overflow | none (26.6% of resources) | p3 | met |
+| no fakeram_256x128 in any netlist | none | `check-macros` in CI | met |
+| floorplan and scan check (utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains) | every item passed | CI (`check-floorplan`) | met |
+| `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure (lock, placement taps, sdc, constrained, exceptions) | CI | met |
+| SRAM power at least 2 mW each | lowest 2.83 mW, default activity | `make check-sram-power` on p2 | met |
+| four-state run: no control output unknown after reset | none unknown in 115 cycles, 12-point symbol exact | `make fourstate` on s4 | met |
 
 ## Closed and open
 
-OPEN
+Closed: the specification, interface and review documents; the bit-exact model with its exhaustive bank-conflict
+and ordering proof over all 53 lengths; the full RTL with `LANES` = 4 and 14 `sram_bank` instances, all used; the
+testbench with its eleven runs (under 8 s together); the functional and shift constraints; the flow through
+placement with its checks; CI.
+
+Open, with what limits each:
+
+- Setup at SS after placement is -288 ps against -50 ps. The misses are logic depth in the Winograd array: the
+  column selects and the five-operand sums of the columns' first stage, the rows' first stage, and the paths from
+  the group assembly into the rows. Each needs a further pipeline stage, which moves the array's latency and the
+  serializer's landing timing. The RTL changes tried so far (twiddle lanes, twiddle settings and index, input
+  maximum, group wrap, registered column selects) and their effect are in `runs/p3-area-and-pipelining.rst`.
+- The size is 2.4% over sign-off's bar (153,630 cells against 150,000), and 1.5 times the specification's
+  100,000. The first synthesis was 3.9 times the plan's estimate; the specification corrects the planned size to
+  170,000 cells.
+- Mutants: 23 of 30 against 26. Each survivor and what it needs is listed in `doc/verification.rst`.
+- A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
+  weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
+- The four-state run passes on synthesis s4, but an earlier netlist had unknown data from X pessimism in one
+  mapped gate behind an unused Winograd row, whose pipeline has no reset; a later synthesis can bring it back
+  (doc/checks.rst).
+- Scan shift, clock tree, routing, GDS, the whole sign-off in both modes, the hand-off views, the RF-bus coupling
+  extraction and the RTL freeze are not done yet. The project's scripts for scan shift, clock skew and insertion,
+  utilization, Vt mix and SRAM power exist and were seen to fail on bad inputs (doc/checks.rst).
+
+The open sign-off items stand in `signoff/pending`.
