@@ -149,8 +149,9 @@ Flops without reset
 Every flop resets synchronously from its domain's reset except the following, which need no reset because a
 reset value would never be read:
 
-- the data flops of the streams, the memories' address and data registers, the assembly registers, the modules'
-  pipeline data and the beat FIFO, whose contents are read only under a valid flag that is reset;
+- the data flops of the streams (the input beat register and ``out_data``, ``out_exp``, ``out_rb``, ``out_tag``;
+  ``out_first`` and ``out_last`` do reset), the memories' address and data registers, the assembly registers, the
+  modules' pipeline data and the beat FIFO, whose contents are read only under a valid flag that is reset;
 - the flops of ``sync_2ff`` and ``reset_sync``, and the acknowledge flops of the core side of the crossings, which
   follow the synchronized request;
 - the ring side's holding register of the CONTROL image (case S5 of the design review), loaded only while the
