@@ -43,8 +43,9 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On a clean checkout of commit ca3f31b the whole run took 44 min 33 s, well over the 20 minutes aimed at, because
-synthesis alone takes 16 to 17 minutes at the present size (runs/c1-ci-flow.rst).
+On clean checkouts the whole run passed in 44 min 33 s (commit ca3f31b) and in 53 min 5 s (commit 99ceb74, with
+the machine shared), well over the 20 minutes aimed at, because synthesis alone takes 14 to 17 minutes at the
+present size (runs/c1-ci-flow.rst).
 
 Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make place-report`,
 `make place-repair`, `make layout-image`, `make check-floorplan`, `make fourstate`, `make scan-shift`,
