@@ -341,15 +341,9 @@ module out_stage #(
   end
 
   // OUTPUT REGISTER
-  logic out_clock;
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (pop | core_reset),
-    .test_enable (test_mode),
-    .gated_clk   (out_clock)
-  );
-
+  // The register loads on pop under an enable, not behind a clock gate: pop follows out_ready in the same cycle,
+  // and a gate is clocked ahead of the registers it drives: the gate's enable missed setup by 194 ps at the slow
+  // corner (run r1, worst endpoint after global route).
   // valid falls one edge before the logic enters reset
   always_ff @(posedge clk) begin
     if (port_reset | core_reset) begin
@@ -363,17 +357,19 @@ module out_stage #(
 
   assign head = fifo_entry[read_pointer];
 
-  always_ff @(posedge out_clock) begin
-    {out_exp, out_rb, out_tag} <= head[146:130];
-    out_data <= head[127:0];
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      {out_exp, out_rb, out_tag} <= head[146:130];
+      out_data <= head[127:0];
+    end
   end
 
   // the flags are reset, so that no control output is unknown after reset
-  always_ff @(posedge out_clock) begin
+  always_ff @(posedge clk) begin
     if (core_reset) begin
       out_first <= 1'b0;
       out_last <= 1'b0;
-    end else begin
+    end else if (pop) begin
       {out_first, out_last} <= head[129:128];
     end
   end
