@@ -1,8 +1,13 @@
 # FLOORPLAN
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# ORFS sizes a first core from these; flow/floorplan.tcl then sets the
+# outline of the RTL freeze (doc/spec.rst, RTL freeze): the core is 5,403
+# sites by 828 rows, sized from 47% of the synthesis of run s4 at 1.3:1.
 export CORE_UTILIZATION = 47
 export CORE_ASPECT_RATIO = 0.7692
+export FROZEN_CORE_SITES = 5403
+export FROZEN_CORE_ROWS = 828
 export CORE_MARGIN = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1

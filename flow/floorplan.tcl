@@ -6,13 +6,12 @@ set site_width 0.054
 set row_height 0.270
 
 # CORE OUTLINE
-# ORFS has sized the core before the scan swap, so it is sized again here from
-# the same settings (47% of cell and macro area, 1.3 wide for 1 high; ORFS
-# gives the aspect as height over width). Its lower edge sits 4 rows above the
-# die, and the row count is 4 more than a multiple of 8. Both keep the SRAM
-# pins of the north (R0, MY) and the south (MX, R180) row on M4 tracks.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
+# The outline is the one of the RTL freeze (doc/spec.rst, RTL freeze), given
+# in sites and rows: 47% of the cell and macro area of the frozen synthesis
+# at 1.3 wide for 1 high. Its lower edge sits 4 rows above the die, and the
+# row count is 4 more than a multiple of 8. Both keep the SRAM pins of the
+# north (R0, MY) and the south (MX, R180) row on M4 tracks. The utilization
+# that this netlist gives on it is printed.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -26,11 +25,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-set rows [expr {8 * int(round(($rows - 4) / 8.0)) + 4}]
+set rows $::env(FROZEN_CORE_ROWS)
+if {$rows % 8 != 4} {
+  error "floorplan: FROZEN_CORE_ROWS = $rows is not 4 more than a multiple of 8"
+}
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width [expr {$::env(FROZEN_CORE_SITES) * $site_width}]
 set core_x0 [expr {40 * $site_width}]
 set core_y0 [expr {4 * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -43,7 +43,7 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO FROZEN_CORE_SITES FROZEN_CORE_ROWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $key] || [dict get $settings $key] eq ""} {
     verdict settings 0 "$key is missing from $::env(CHECK_SETTINGS)"
     finish
@@ -96,6 +96,20 @@ set aspect_setting [expr {1.0 / [dict get $settings CORE_ASPECT_RATIO]}]
 verdict aspect [expr {abs($aspect_setting - 1.3) <= 0.002 && abs($aspect / 1.3 - 1) <= 0.015}] \
   [format "core %s x %s um, %.3f:1, setting %.3f:1, wanted 1.3:1 within 1.5%%" \
     [um [$core dx]] [um [$core dy]] $aspect $aspect_setting]
+
+# FROZEN OUTLINE
+# The core is the one of the RTL freeze (doc/spec.rst, RTL freeze): 5,403
+# sites of 0.054 um by 828 rows of 0.27 um, 2.16 um and 1.08 um in from the
+# die's lower left corner, with the same margins to the die's upper right.
+set dbu_um [$block getDbUnitsPerMicron]
+set want_core [list 2160 1080 [expr {2160 + 5403 * 54}] [expr {1080 + 828 * 270}]]
+set want_die [list 0 0 [expr {[lindex $want_core 2] + 2160}] [expr {[lindex $want_core 3] + 1080}]]
+set have_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set have_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set settings_ok [expr {[dict get $settings FROZEN_CORE_SITES] == 5403 && [dict get $settings FROZEN_CORE_ROWS] == 828}]
+verdict outline [expr {$dbu_um == 1000 && $settings_ok && $have_core eq $want_core && $have_die eq $want_die}] \
+  [format "core %s x %s um at %s,%s, die %s x %s um; frozen core 291.762 x 223.560 um at 2.160,1.080, die 296.082 x 225.720 um" \
+    [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] [um [$die dx]] [um [$die dy]]]
 
 # MACROS
 set macros {}
