@@ -2,6 +2,7 @@
 # The stock repair after global routing includes the setup repair that
 # stalled after the tree, so the project's own hook repairs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # FINAL REPORT
