@@ -24,7 +24,7 @@ ifdef RTL_FILES
 ORFS += VERILOG_FILES="$(RTL_FILES)"
 endif
 
-.PHONY: platform synth floorplan place cts route final place-report layout-image ci-place ci-flow ci-reports ci-floorplan ci-early \
+.PHONY: platform synth floorplan place cts grt route final place-report layout-image ci-place ci-flow ci-reports ci-floorplan ci-early \
 	check-macros check-floorplan flow-clean
 
 platform: $(PLATFORM_COPY)/config.mk
@@ -51,6 +51,10 @@ LATE_CORNERS = CORNERS="slow fast" SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDI
 
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) cts
+
+# Global route and its repair alone, to judge a run before detailed routing
+grt: cts
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) grt
 
 route: cts
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) route
