@@ -26,3 +26,6 @@ The records:
 - ``p4-clean-placement.rst``: a clean ``make place`` with the final placement scripts
 - ``r1-first-route.rst``: the first clock tree, hold repair, global route and detailed route of the frozen RTL
 - ``s7-winograd-paths.rst``: the first RTL change after the freeze, shorter paths in the Winograd array
+- ``r1-signoff.rst``: the first whole sign-off run, on the routed r1, its failing checks and what each needs
+- ``r2-output-stage-and-layers.rst``: the output stage without its clock gate, the frozen outline and the
+  global-route layers, through global route

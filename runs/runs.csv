@@ -14,3 +14,5 @@ p4,s4 (synthesized again),detailed placement with repair,-84,-20.9,-8.9,0,not ro
 c1,s4 (synthesized again),CI placement (timing-driven and routability off),not taken,not taken,not taken,not taken,not routed,161957,not taken,c1-ci-flow.rst
 r1,s4 (p4 placement),global route; detailed route in its second iteration,-205.7,-116.2,+10.0,0,58668 after the first iteration,187498 (taps included),not taken,r1-first-route.rst
 s7,RTL after the freeze (Winograd paths),synthesis,no failing endpoint (no wires),0 (no wires),not taken,not routed,not routed,169437,20913,s7-winograd-paths.rst
+r1s,s4 (routed r1),sign-off run on the route of two iterations (no verdict printed),-188.9 (sign-off),-97.3 (sign-off),-7.3 at FF (sign-off),0,758 shorts in lvs; 11 rules outside the stock markers,not taken,not taken,r1-signoff.rst
+r2,s8 (RTL of commit 9865303),global route (its repair not collected),-94.2 after the tree,-28.7 after the tree,+8.9 after the tree,0,not routed,169070 (synthesis),20867.7 (synthesis),r2-output-stage-and-layers.rst

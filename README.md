@@ -48,11 +48,11 @@ On clean checkouts with an empty HOME the whole run passed in 60 min 39 s (commi
 was also running a detailed route, and earlier in 44 min 33 s (commit ca3f31b). That is well over the 20 minutes
 aimed at, because synthesis alone takes 14 to 17 minutes at the present size (runs/c1-ci-flow.rst).
 
-Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final` (fill, final report and GDS), `make views` and `make check-views` (hand-off views),
-`make place-report`, `make layout-image`, `make check-floorplan`, `make fourstate`, `make scan-shift`,
-`make check-vt`, `make check-utilization`, `make clock-skew`, `make check-sram-power`, and `make own-checks`,
-which runs each of the project's own checks to its end.
+Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`
+(global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views` and
+`make check-views` (hand-off views), `make place-report`, `make layout-image`, `make check-floorplan`, `make
+fourstate`, `make scan-shift`, `make check-vt`, `make check-utilization`, `make clock-skew`, `make check-sram-
+power`, and `make own-checks`, which runs each of the project's own checks to its end.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views, runs
 `signoff run signoff/dft_precoder.toml --record` in both modes and then the project's own checks. It takes
@@ -61,11 +61,13 @@ several hours and runs outside CI.
 ## Targets and results
 
 The block is one flat level, so its flat timing is the sign-off timing. The RTL is frozen at the RTL of commit
-2c4f286 (doc/spec.rst, RTL freeze), and the layout figures below come from that RTL: synthesis s4, placement p4
-and the first clock tree and route r1 (`runs/p4-clean-placement.rst`, `runs/r1-first-route.rst`). The first RTL
-change after the freeze (run s7, `runs/s7-winograd-paths.rst`) has been synthesized but not yet placed. Bench
-figures are from `signoff run ... --only lock,design,bench,coverage,mutants` on the frozen RTL (run `mut2`); the
-same figures came out on the RTL of s7 (run `pipe_fn`) and in the CI runs.
+2c4f286 (doc/spec.rst, RTL freeze), and the layout figures marked s4, p4 and r1 come from that RTL: synthesis s4,
+placement p4, the first clock tree and route r1 and the first whole sign-off run on it
+(`runs/p4-clean-placement.rst`, `runs/r1-first-route.rst`, `runs/r1-signoff.rst`). Run r2 took the RTL of commit
+9865303 (the Winograd paths of s7 and the output stage without its clock gate) through global route
+(`runs/r2-output-stage-and-layers.rst`). Bench figures are from `signoff run ... --only
+lock,design,bench,coverage,mutants` on the frozen RTL (run `mut2`); the same figures came out on the later RTL
+(runs `pipe_fn` and `r2_function`) and in the CI runs.
 
 | Target | Measured | Run | Status |
 |---|---|---|---|
@@ -82,13 +84,20 @@ same figures came out on the RTL of s7 (run `pipe_fn`) and in the CI runs.
 | setup at SS, 0 ps or better | -182.9 ps after the tree, -205.7 ps (TNS -116.2 ns) at global route | r1 | open |
 | hold at SS and FF | +10.0 ps at global route, after 5,598 hold buffers | r1 | met before detailed route |
 | global route overflow | none (27.2% of resources) | r1 | met |
-| detailed route with no violation | 58,668 after the first iteration; later iterations still running | r1 | open |
-| GDS, sign-off in both modes, hand-off views of the routed block | not yet made | r1 | open |
+| setup at SS after the tree | -94.2 ps, TNS -28.7 ns (flow's report) | r2 | open |
+| hold at SS and FF | +8.9 ps after the tree, after 5,429 hold buffers (flow's report) | r2 | met before detailed route |
+| global route overflow | none (27.4% of resources; M2 45.6%, M5 and M6 18.1%) | r2 | met |
+| detailed route with no violation | 58,668 after the first iteration; the route stopped after two iterations | r1 | open |
+| GDS of the routed block | made from the route of two iterations (not a clean route) | r1 | made, not clean |
+| `signoff run` in both modes | no verdict: the machine stopped in the last checks; failed rtl, electrical, slack, clocks, lvs and drc; 19 checks passed | r1 (`runs/r1-signoff.rst`) | open |
+| IR drop at most 3% of VDD | 4.29 mV, 0.61% | `signoff` ir on r1 | met |
+| power (no limit set) | 87.9 mW at TT over the workload run | `signoff` power on r1 | measured |
+| hand-off views of the routed block | not made on a routed layout | | open |
 | clock skew and insertion (no limit set) | core_clk 396.5 to 636.3 ps, ring_clk 241.2 to 307.2 ps | `make clock-skew` on r1 after the tree | measured |
 | scan shift through all 8 chains | 15,092 flops, longest chain 2,131, every bit | `make scan-shift` on r1 after the tree | met |
 | clock-domain crossings listed and of the listed structure | 7 of 7 items | `signoff --only crossings` on r1 after the tree | met |
 | no fakeram_256x128 in any netlist | none | `check-macros` in CI | met |
-| floorplan and scan check (utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains) | every item passed | CI (`check-floorplan`) | met |
+| floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains) | every item passed | CI (`check-floorplan`) | met |
 | `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure (lock, placement taps, sdc, constrained, exceptions) | CI | met |
 | LEF abstract open on the reserved M7 tracks | 1,542 reserved tracks open, 3,084 own tracks obstructed | `make check-views` on p4 and r1 after the tree | met so far |
 | SRAM power at least 2 mW each | lowest 2.83 mW, default activity | `make check-sram-power` on p2 | met |
@@ -104,14 +113,16 @@ scan with 8 chains; the hand-off view scripts and their check; the RTL freeze wi
 
 Open, with what limits each:
 
-- Setup misses by logic depth in the Winograd array and at the clock gates' enables. After placement p4 it is
-  -84.1 ps against -50 ps, and after the tree of r1 -182.9 ps: the clock gates are clocked 150 to 250 ps before
-  their registers, and `out_ready` drives the output stage's gate directly. Run s7 shortens the array's paths in
-  the RTL (no failing endpoint without wires, against 4) and waits for its placement. What the tree and the gate
-  enables need is in `runs/r1-first-route.rst`.
-- Detailed routing of r1 is not finished: one iteration takes about 80 minutes and 47 GB here, and the first left
-  58,668 violations. So the GDS, the final report, `make views`, `make own-checks` and the whole `signoff run` in
-  both modes have not been run on a routed layout, and `runs/signoff.csv` does not exist yet.
+- Setup misses by logic depth in the Winograd array and at the clock gates' enables. After the tree it was
+  -182.9 ps in r1 and is -94.2 ps in r2, which has the array's shorter paths (s7) and the output stage without
+  its clock gate; sign-off read -188.9 ps on the routed r1. The clock gates are still clocked 150 to 250 ps
+  before their registers (`runs/r1-first-route.rst`, `runs/r2-output-stage-and-layers.rst`).
+- Detailed routing is not finished: one iteration takes about 80 minutes and 47 GB here, the first left 58,668
+  violations, and the route of r1 stopped after two. The first whole `signoff run` on that layout
+  (`runs/r1-signoff.rst`) failed rtl, electrical, slack, clocks, lvs and drc, each with its row in
+  `signoff/pending`; the machine stopped before it printed routing, levels, goals, faults and its verdict, and
+  its `runs/signoff.csv` was lost, so that file does not exist yet. `make views` and `make own-checks` have not
+  been run on a routed layout.
 - The size is 2.4% over sign-off's bar (153,630 cells against 150,000 on the frozen RTL), and 1.5 times the
   specification's 100,000. The specification corrects the planned size to 170,000 cells.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
