@@ -195,7 +195,9 @@ Mutants
 and vectors described here) catches 28 of the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20
 control mutants (the bar is 14), so the check passes. The draw follows the text of each expression, and s7
 rewrote parts of the Winograd array, the group assembly and serializer and the twiddle lane, so part of the set
-is new.
+is new. The same run on the RTL of r2 (``r2_function``, output stage without its clock gate) and of r3
+(``r3_function``, the odd-term registers of ``wino_dft8`` as plain vectors) caught 28 of 30 and 17 of 20; the
+survivors of r3 are the five listed below.
 
 On the frozen RTL of commit 2c4f286, run ``mut2`` caught 27 and 16, and the run before it (``lead_function``) 23
 and 15. Three additions to the bench catch four of the survivors of ``lead_function``, and each addition was seen
@@ -213,7 +215,7 @@ to fail on the mutant that it answers:
   it can land about six ring cycles after the write instead of within two.
 
 The clock gate test pin held at 0 is set aside by the tool's rule for clock gate test pins, because the sign-off
-configuration holds ``test_mode`` at 0 as an input for inserted scan. The survivors of ``pipe_fn``, with the
+configuration holds ``test_mode`` at 0 as an input for inserted scan. The survivors of ``r3_function``, with the
 reason that no port test reaches them:
 
 - the lost core reset of ``current`` in ``group_serializer``. Every pass starts with a restart that clears it,

@@ -3,7 +3,7 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Every array that Yosys infers as a memory is a constant table (twiddle,
 # plan and length ROMs) or a short register array; none has a write port

@@ -57,8 +57,10 @@ module wino_dft8 (
 
   logic signed [17:0] even_real_2 [4];
   logic signed [17:0] even_imag_2 [4];
-  logic signed [17:0] odd_real_2 [2];
-  logic signed [17:0] odd_imag_2 [2];
+  logic signed [17:0] odd0_real_2;
+  logic signed [17:0] odd0_imag_2;
+  logic signed [17:0] odd1_real_2;
+  logic signed [17:0] odd1_imag_2;
   logic signed [19:0] lower1_real_2;
   logic signed [19:0] lower1_imag_2;
   logic signed [19:0] lower3_real_2;
@@ -74,10 +76,10 @@ module wino_dft8 (
     even_imag_2[2] <= 18'(upper_imag_1[1]) + 18'(upper_imag_1[3]);
     even_real_2[3] <= 18'(upper_real_1[1]) - 18'(upper_real_1[3]);
     even_imag_2[3] <= 18'(upper_imag_1[1]) - 18'(upper_imag_1[3]);
-    odd_real_2[0]  <= 18'(lower0_real_1) + 18'(lower2_imag_1);
-    odd_imag_2[0]  <= 18'(lower0_imag_1) - 18'(lower2_real_1);
-    odd_real_2[1]  <= 18'(lower0_real_1) - 18'(lower2_imag_1);
-    odd_imag_2[1]  <= 18'(lower0_imag_1) + 18'(lower2_real_1);
+    odd0_real_2  <= 18'(lower0_real_1) + 18'(lower2_imag_1);
+    odd0_imag_2  <= 18'(lower0_imag_1) - 18'(lower2_real_1);
+    odd1_real_2  <= 18'(lower0_real_1) - 18'(lower2_imag_1);
+    odd1_imag_2  <= 18'(lower0_imag_1) + 18'(lower2_real_1);
     lower1_real_2  <= $signed(twiddled[0]);
     lower1_imag_2  <= $signed(twiddled[1]);
     lower3_real_2  <= $signed(twiddled[2]);
@@ -111,10 +113,10 @@ module wino_dft8 (
     t2_i = 22'(even_imag_2[2]) <<< 2;
     t3_r = 22'(even_real_2[3]) <<< 2;
     t3_i = 22'(even_imag_2[3]) <<< 2;
-    s0_r = 22'(odd_real_2[0]) <<< 2;
-    s0_i = 22'(odd_imag_2[0]) <<< 2;
-    s1_r = 22'(odd_real_2[1]) <<< 2;
-    s1_i = 22'(odd_imag_2[1]) <<< 2;
+    s0_r = 22'(odd0_real_2) <<< 2;
+    s0_i = 22'(odd0_imag_2) <<< 2;
+    s1_r = 22'(odd1_real_2) <<< 2;
+    s1_i = 22'(odd1_imag_2) <<< 2;
     l1_r = 22'(lower1_real_2);
     l1_i = 22'(lower1_imag_2);
     l3_r = 22'(lower3_real_2);

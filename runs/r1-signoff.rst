@@ -35,8 +35,8 @@ Failed, with what each needs
   ``move[3]`` exist only in the netlist. The other 2,956 are unmatched registers in the Winograd array: the
   unpacked arrays ``odd_real_2`` and ``odd_imag_2`` of ``wino_dft8`` are renamed in the netlist
   (``odd_real_2[0][0..35]``), and every register whose next state reads them follows. Needs: synthesis without
-  FSM recoding (``-nofsm``) and the two arrays as plain vectors. Both are in synthesis r3
-  (``runs/r3-rtl-check.rst``).
+  FSM recoding (``-nofsm``) and the two arrays as plain vectors. Both are in synthesis r3, which removed these
+  two causes and showed a third (``runs/r3-layout.rst``).
 
 ``electrical`` (slew)
   67, 60 and 90 pins over the 0.32 ns transition limit at SS, TT and FF, in both modes; the worst is
