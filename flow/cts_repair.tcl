@@ -70,6 +70,38 @@ foreach entry $::sram_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# CLOCK GATE DRIVE
+# Where the tree builder puts no buffer below a clock gate, the gate drives its
+# registers itself. In the sign-off run of r1, ICGx1 driving the 32-bit scratch
+# register of the ring slave (35 pins) gave 158 ps of clock slew at TT against
+# the limit of 60 ps. A gate smaller than ICGx4 that drives more than 8 pins
+# directly becomes an ICGx4 of its own Vt.
+set icg_resized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^ICGx([0-9]+)(p[0-9]+)?(DC)?_ASAP7_75t_(.+)$} $master_name -> drive frac dc vt]} {
+    continue
+  }
+  if {$drive >= 4} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set sinks [expr {[llength [$gclk getITerms]] - 1}]
+  if {$sinks <= 8} {
+    continue
+  }
+  set bigger [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
+  if {$bigger eq "NULL"} {
+    utl::error FLW 911 "no ICGx4_ASAP7_75t_$vt for [$inst getName]"
+  }
+  $inst swapMaster $bigger
+  incr icg_resized
+}
+puts "cts: $icg_resized clock gates driving more than 8 pins made ICGx4"
+
 # CONSTRAINTS
 # The port budgets of the constraints follow the tree, so they are read again.
 set ::clock_tree_built 1
@@ -80,9 +112,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Only hold is repaired here. The hold buffers of the platform's list are
-# freed for it.
+# Setup is repaired at SS on the worst path only, for a bounded number of
+# passes: in r1 a repair of a fifth of the failing endpoints took over 20
+# minutes for 4 ps. Hold is then repaired in full, with the platform's hold
+# buffers freed for it.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+report_worst_slack -max
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
