@@ -32,6 +32,7 @@ $(flow_results)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floorpla
 $(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place.mk $(FLOW_DIR)/scan_stitch.tcl
 $(flow_results)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
-$(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_repair.tcl
+$(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_repair.tcl \
+  $(FLOW_DIR)/chain_end_clock.tcl
 $(flow_results)/5_1_grt.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/grt_repair.tcl
 $(WORK_HOME)/logs/asap7/dft_precoder/base/6_report.log: $(FLOW_DIR)/final_layers.tcl

@@ -70,43 +70,12 @@ foreach entry $::sram_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# CLOCK GATE DRIVE
-# Where the tree builder puts no buffer below a clock gate, the gate drives its
-# registers itself. In the sign-off run of r1, ICGx1 driving the 32-bit scratch
-# register of the ring slave (35 pins) gave 158 ps of clock slew at TT against
-# the limit of 60 ps. A gate smaller than ICGx4 that drives more than 8 pins
-# directly becomes an ICGx4 of its own Vt.
-set icg_resized 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^ICGx([0-9]+)(p[0-9]+)?(DC)?_ASAP7_75t_(.+)$} $master_name -> drive frac dc vt]} {
-    continue
-  }
-  if {$drive >= 4} {
-    continue
-  }
-  set gclk [[$inst findITerm GCLK] getNet]
-  if {$gclk eq "NULL"} {
-    continue
-  }
-  set sinks [expr {[llength [$gclk getITerms]] - 1}]
-  if {$sinks <= 8} {
-    continue
-  }
-  set bigger [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
-  if {$bigger eq "NULL"} {
-    utl::error FLW 911 "no ICGx4_ASAP7_75t_$vt for [$inst getName]"
-  }
-  $inst swapMaster $bigger
-  incr icg_resized
-}
-puts "cts: $icg_resized clock gates driving more than 8 pins made ICGx4"
-
 # CONSTRAINTS
 # The port budgets of the constraints follow the tree, so they are read again.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/chain_end_clock.tcl
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
