@@ -67,7 +67,8 @@ placement p4, the first clock tree and route r1 and the first whole sign-off run
 9865303 (the Winograd paths of s7 and the output stage without its clock gate) through global route
 (`runs/r2-output-stage-and-layers.rst`). Bench figures are from `signoff run ... --only
 lock,design,bench,coverage,mutants` on the frozen RTL (run `mut2`); the same figures came out on the later RTL
-(runs `pipe_fn` and `r2_function`) and in the CI runs.
+(runs `pipe_fn`, `r2_function` and `r3_function`) and in the CI runs. Run r3 (`runs/r3-layout.rst`) took the RTL
+of commit 6d13580 to global route and into detailed routing, with the flow of commit c80c643.
 
 | Target | Measured | Run | Status |
 |---|---|---|---|
@@ -84,10 +85,11 @@ lock,design,bench,coverage,mutants` on the frozen RTL (run `mut2`); the same fig
 | setup at SS, 0 ps or better | -182.9 ps after the tree, -205.7 ps (TNS -116.2 ns) at global route | r1 | open |
 | hold at SS and FF | +10.0 ps at global route, after 5,598 hold buffers | r1 | met before detailed route |
 | global route overflow | none (27.2% of resources) | r1 | met |
-| setup at SS after the tree | -94.2 ps, TNS -28.7 ns (flow's report) | r2 | open |
-| hold at SS and FF | +8.9 ps after the tree, after 5,429 hold buffers (flow's report) | r2 | met before detailed route |
-| global route overflow | none (27.4% of resources; M2 45.6%, M5 and M6 18.1%) | r2 | met |
-| detailed route with no violation | 58,668 after the first iteration; the route stopped after two iterations | r1 | open |
+| setup at SS after the tree | -94.2 ps, TNS -28.7 ns (r2); -141.2 ps, TNS -47.6 ns (r3) (flow's report) | r2, r3 | open |
+| setup at SS at global route | -164.5 ps, TNS -91.0 ns, 1,915 endpoints with the sign-off constraints | r3 | open |
+| hold at SS and FF | +8.9 ps after the tree, 5,429 hold buffers (r2); +2.6 ps at global route, 14,457 hold buffers (r3) (flow's report) | r2, r3 | met before detailed route |
+| global route overflow | none (27.4% of resources in r2, 29.3% in r3) | r2, r3 | met |
+| detailed route with no violation | 58,668 after the first iteration of r1, which stopped after two; 66,265 after the first iteration of r3 | r1, r3 | open |
 | GDS of the routed block | made from the route of two iterations (not a clean route) | r1 | made, not clean |
 | `signoff run` in both modes | no verdict: the machine stopped in the last checks; failed rtl, electrical, slack, clocks, lvs and drc; 19 checks passed | r1 (`runs/r1-signoff.rst`) | open |
 | IR drop at most 3% of VDD | 4.29 mV, 0.61% | `signoff` ir on r1 | met |
@@ -113,16 +115,23 @@ scan with 8 chains; the hand-off view scripts and their check; the RTL freeze wi
 
 Open, with what limits each:
 
-- Setup misses by logic depth in the Winograd array and at the clock gates' enables. After the tree it was
-  -182.9 ps in r1 and is -94.2 ps in r2, which has the array's shorter paths (s7) and the output stage without
-  its clock gate; sign-off read -188.9 ps on the routed r1. The clock gates are still clocked 150 to 250 ps
-  before their registers (`runs/r1-first-route.rst`, `runs/r2-output-stage-and-layers.rst`).
-- Detailed routing is not finished: one iteration takes about 80 minutes and 47 GB here, the first left 58,668
-  violations, and the route of r1 stopped after two. The first whole `signoff run` on that layout
+- Setup misses by logic depth and by the skew between the free registers' tree and the gated trees. After the
+  tree it was -182.9 ps in r1, -94.2 ps in r2 and -141.2 ps in r3 (placement spread between runs); sign-off read
+  -188.9 ps on the routed r1. The worst path of r3 at global route has 107 ps of skew (the free tree delayed by
+  four buffers to meet the gated trees) and 935 ps of logic from a Winograd control register to a row's base
+  register; 1,915 endpoints fail across every large unit (`runs/r3-layout.rst`).
+- Detailed routing is not finished: the first iteration took 77 minutes in r1 and 32 minutes in r3, both near
+  47 GB, the first of r1 left 58,668 violations, and the route of r1 stopped after two. The first whole `signoff run` on that layout
   (`runs/r1-signoff.rst`) failed rtl, electrical, slack, clocks, lvs and drc, each with its row in
   `signoff/pending`; the machine stopped before it printed routing, levels, goals, faults and its verdict, and
   its `runs/signoff.csv` was lost, so that file does not exist yet. `make views` and `make own-checks` have not
   been run on a routed layout.
+- Detailed routing of r3 left 66,265 violations after its first iteration (M2 end-of-line keep-outs, M6 spacing).
+  The power grid joins every rail to the M9 stripes by 42,331 via stacks with pads on M4 to M8, one every 5.4 um
+  along each rail; a grid that leaves M3 to M6 freer is the next change to judge at global and detailed route.
+- The register check (`rtl`) still fails on r3's synthesis (3,077 of 15,511 next states differ), through
+  registers of unpacked arrays that synthesis merges or renames (`mode` in `wino_array`, sign copies of
+  `wino_dft8`); 26 unpacked register arrays remain in the RTL.
 - The size is 2.4% over sign-off's bar (153,630 cells against 150,000 on the frozen RTL), and 1.5 times the
   specification's 100,000. The specification corrects the planned size to 170,000 cells.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
