@@ -76,6 +76,8 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/chain_end_clock.tcl
+# The chain ends' new wires need parasitics before any repair.
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -115,3 +115,6 @@ The grid joins the M1 and M2 rails to the M9 stripes by a via stack at every cro
 32 min (peak 47.8 GB, with swap) and left 66,265 violations, 22,182 of them end-of-line keep-outs on M2, 11,182
 metal spacing on M6, 8,579 rechecks on M2 and 3,399 shorts on M2. Along every rail M6 carries a stack's pad every
 5.4 um, and the layer adjustment of r2 and r3 sends more wires there.
+
+The second iteration ran at about 54 minutes (with 15 to 30 GB in swap) and had 40,012 violations at 70%. At that
+rate the route would have needed several more hours, so it was stopped, and r4 judges a sparser grid instead.
