@@ -17,7 +17,11 @@ set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set m7_period 0.192
 set m9_width 0.096
-set m9_pitch [expr {28 * $m7_period}]
+# Each stripe pair stands 56 M7 periods (10.75 um) apart. At 28 periods
+# (run r3) the grid had 42,331 stacks, one every 5.4 um along each rail, and
+# the first detailed-route iteration left 66,265 violations, M2 end-of-line
+# keep-outs and M6 spacing first: the stacks' vias and pads fill M2 to M8.
+set m9_pitch [expr {56 * $m7_period}]
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 # pdngen counts the offset from the core edge to the stripe centre
 set m9_offset [expr {ceil($core_x0 / $m7_period) * $m7_period - $core_x0 + $m9_width / 2}]

@@ -29,3 +29,6 @@ The records:
 - ``r1-signoff.rst``: the first whole sign-off run, on the routed r1, its failing checks and what each needs
 - ``r2-output-stage-and-layers.rst``: the output stage without its clock gate, the frozen outline and the
   global-route layers, through global route
+- ``r3-layout.rst``: names for the register check, the chain ends on the port registers' clock, r3 to global
+  route and into detailed routing, the worst paths and the grid's via stacks
+- ``r4-sparser-grid.rst``: the power grid with half the via stacks, judged by the first detailed-route iteration

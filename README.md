@@ -68,7 +68,9 @@ placement p4, the first clock tree and route r1 and the first whole sign-off run
 (`runs/r2-output-stage-and-layers.rst`). Bench figures are from `signoff run ... --only
 lock,design,bench,coverage,mutants` on the frozen RTL (run `mut2`); the same figures came out on the later RTL
 (runs `pipe_fn`, `r2_function` and `r3_function`) and in the CI runs. Run r3 (`runs/r3-layout.rst`) took the RTL
-of commit 6d13580 to global route and into detailed routing, with the flow of commit c80c643.
+of commit 6d13580 to global route and into detailed routing, with the flow of commit c80c643, and r4
+(`runs/r4-sparser-grid.rst`) repeated it from the power grid on, with the grid and tree step of this README's
+commit.
 
 | Target | Measured | Run | Status |
 |---|---|---|---|
@@ -86,10 +88,10 @@ of commit 6d13580 to global route and into detailed routing, with the flow of co
 | hold at SS and FF | +10.0 ps at global route, after 5,598 hold buffers | r1 | met before detailed route |
 | global route overflow | none (27.2% of resources) | r1 | met |
 | setup at SS after the tree | -94.2 ps, TNS -28.7 ns (r2); -141.2 ps, TNS -47.6 ns (r3) (flow's report) | r2, r3 | open |
-| setup at SS at global route | -164.5 ps, TNS -91.0 ns, 1,915 endpoints with the sign-off constraints | r3 | open |
+| setup at SS at global route | -164.5 ps, TNS -91.0 ns, 1,915 endpoints with the sign-off constraints (r3); -162.2 ps, TNS -69.1 ns (r4, flow's report) | r3, r4 | open |
 | hold at SS and FF | +8.9 ps after the tree, 5,429 hold buffers (r2); +2.6 ps at global route, 14,457 hold buffers (r3) (flow's report) | r2, r3 | met before detailed route |
 | global route overflow | none (27.4% of resources in r2, 29.3% in r3) | r2, r3 | met |
-| detailed route with no violation | 58,668 after the first iteration of r1, which stopped after two; 66,265 after the first iteration of r3 | r1, r3 | open |
+| detailed route with no violation | 58,668 after the first iteration of r1, which stopped after two; 66,265 after the first iteration of r3 and 57,086 of r4 (sparser grid) | r1, r3, r4 | open |
 | GDS of the routed block | made from the route of two iterations (not a clean route) | r1 | made, not clean |
 | `signoff run` in both modes | no verdict: the machine stopped in the last checks; failed rtl, electrical, slack, clocks, lvs and drc; 19 checks passed | r1 (`runs/r1-signoff.rst`) | open |
 | IR drop at most 3% of VDD | 4.29 mV, 0.61% | `signoff` ir on r1 | met |
@@ -127,8 +129,11 @@ Open, with what limits each:
   its `runs/signoff.csv` was lost, so that file does not exist yet. `make views` and `make own-checks` have not
   been run on a routed layout.
 - Detailed routing of r3 left 66,265 violations after its first iteration (M2 end-of-line keep-outs, M6 spacing).
-  The power grid joins every rail to the M9 stripes by 42,331 via stacks with pads on M4 to M8, one every 5.4 um
-  along each rail; a grid that leaves M3 to M6 freer is the next change to judge at global and detailed route.
+  The power grid joined every rail to the M9 stripes by 42,331 via stacks with pads on M4 to M8, one every 5.4 um
+  along each rail. r4 halves the stacks: 57,086 violations after the first iteration, M6 spacing halved, but
+  about 37,000 remain on M2 in the cells' pin access, which is the next cause to work on
+  (`runs/r4-sparser-grid.rst`). The sparser grid about doubles the flow's own drop figure; sign-off's `ir` on a
+  routed r4 has not been run.
 - The register check (`rtl`) still fails on r3's synthesis (3,077 of 15,511 next states differ), through
   registers of unpacked arrays that synthesis merges or renames (`mode` in `wino_array`, sign copies of
   `wino_dft8`); 26 unpacked register arrays remain in the RTL.
