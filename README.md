@@ -43,10 +43,10 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 60 min 39 s (commit 2f20da8) and in 58 min 59 s
-(the code of commit 5044d5b, the RTL of s7, before the run records of d68b19a were added), both while the machine
-was also running a detailed route, and earlier in 44 min 33 s (commit ca3f31b). That is well over the 20 minutes
-aimed at, because synthesis alone takes 14 to 17 minutes at the present size (runs/c1-ci-flow.rst).
+On clean checkouts with an empty HOME the whole run passed in 31 min 13 s (commit 3e8cb26, on an otherwise idle
+machine) and 32 min 34 s (commit c80c643, beside a placement and a tree step), and earlier in 60 min 39 s (commit
+2f20da8), 58 min 59 s (the code of commit 5044d5b) and 44 min 33 s (commit ca3f31b). That is over the 20 minutes
+aimed at, because synthesis alone takes 13 to 17 minutes at the present size (runs/c1-ci-flow.rst).
 
 Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`
 (global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views` and
