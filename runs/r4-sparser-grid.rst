@@ -60,3 +60,6 @@ hour an iteration a full route did not fit in the session, and its memory was ne
 
 The sparser grid is kept (``flow/pdn.tcl``). Sign-off's ``ir`` on the next routed layout decides whether its drop
 stays within the specification's 3%.
+
+``r4-global-route.png`` is the global-route database of r4, cells coloured by unit, from ``make layout-image
+IMAGE_DB=build/flow_r4/results/asap7/dft_precoder/base/5_1_grt.odb IMAGE=runs/r4-global-route.png``.
