@@ -12,6 +12,9 @@ was not taken says so. Cell counts are standard cells without taps and endcaps. 
 own reports after each stage instead: flow constraints (``constraints/flow.sdc``), propagated clocks, both
 corners, and global-route parasitics at global route.
 
+``signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run
+signoff/dft_precoder.toml --record`` (run r4s), against which later runs compare theirs.
+
 The records:
 
 - ``s1-first-synthesis.rst``: cell count, area and Vt mix of the first synthesis against the estimate, by unit
@@ -32,3 +35,4 @@ The records:
 - ``r3-layout.rst``: names for the register check, the chain ends on the port registers' clock, r3 to global
   route and into detailed routing, the worst paths and the grid's via stacks
 - ``r4-sparser-grid.rst``: the power grid with half the via stacks, judged by the first detailed-route iteration
+- ``r4-signoff.rst``: the first clean detailed route, its GDS and hand-off views, and the whole sign-off run on it

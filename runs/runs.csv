@@ -17,4 +17,5 @@ s7,RTL after the freeze (Winograd paths),synthesis,no failing endpoint (no wires
 r1s,s4 (routed r1),sign-off run on the route of two iterations (no verdict printed),-188.9 (sign-off),-97.3 (sign-off),-7.3 at FF (sign-off),0,758 shorts in lvs; 11 rules outside the stock markers,not taken,not taken,r1-signoff.rst
 r2,s8 (RTL of commit 9865303),global route (its repair not collected),-94.2 after the tree,-28.7 after the tree,+8.9 after the tree,0,not routed,169070 (synthesis),20867.7 (synthesis),r2-output-stage-and-layers.rst
 r3,r3 synthesis (RTL of commit 6d13580),detailed route stopped in its second iteration,-164.5 at global route,-91.0 at global route,+2.6 at global route,0,"66,265 after the first iteration; 40,012 at 70% of the second",193288 (global route),not taken,r3-layout.rst
-r4,r3 synthesis (RTL of commit 6d13580),first detailed-route iteration,-162.2 at global route,-69.1 at global route,+25.0 at global route,0,"57,086 after the first iteration",not taken,not taken,r4-sparser-grid.rst
+r4,r3 synthesis (RTL of commit 6d13580),"detailed route (clean after seven iterations), fill, GDS",-162.2 at global route,-69.1 at global route,+25.0 at global route,0,"57,086 after the first iteration, 0 after the seventh",193135 (final),not taken,r4-sparser-grid.rst
+r4s,r3 synthesis (routed r4),whole sign-off run on the clean route (SIGNOFF FAIL: three stale pending rows),-136.6 (sign-off),-42.64 (sign-off),+10.2 at FF (sign-off),0,"routing 0; deck M8.S.5 14 in 138 of 690 windows",193135 (final),24841 (sign-off),r4-signoff.rst
