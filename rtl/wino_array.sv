@@ -74,16 +74,14 @@ module wino_array #(
   // which comes from across the core. Each row and the radix-2 unit have their own copy, placed
   // with the unit; the keep stops synthesis from merging the copies. The copies clear in reset,
   // so that the rows, which run in reset, load zeros rather than unknown inputs.
-  logic [2:0] settled_mode;
-  logic       out_of_reset;
+  logic out_of_reset;
 
   always_ff @(posedge clk) begin
-    settled_mode <= in_mode;
     out_of_reset <= !core_reset;
   end
 
   mode_settled: assert property (@(posedge clk) disable iff (core_reset)
-    !in_valid || (out_of_reset && in_mode == settled_mode));
+    !in_valid || (out_of_reset && in_mode == mode[1]));
 
   logic [2:0] route_dft2;       // DFT2 on row inputs 1 and 2
   logic [2:0] route_dft3_pair;  // one group of a DFT3 pair
@@ -122,10 +120,11 @@ module wino_array #(
 
   // CLOCK GATES
   // A unit runs while any group in its stages uses it, so its internal mode bits move with the data.
+  // The mode settles a cycle ahead, so mode[1] serves the group at the input as well. A copy of
+  // in_mode for the input alone is folded by synthesis into the use tables, as flops without names.
   function automatic logic busy(input logic [7:0] use_set, input logic [2:0] stage_valid,
-                                input logic [2:0] mode0, input logic [2:0] mode1, input logic [2:0] mode2);
-    return (stage_valid[0] && use_set[mode0]) || (stage_valid[1] && use_set[mode1])
-           || (stage_valid[2] && use_set[mode2]);
+                                input logic [2:0] mode1, input logic [2:0] mode2);
+    return ((stage_valid[0] || stage_valid[1]) && use_set[mode1]) || (stage_valid[2] && use_set[mode2]);
   endfunction
 
   logic [2:0] early_valid;
@@ -139,10 +138,10 @@ module wino_array #(
   logic       output_enable;
 
   assign early_valid   = {valid[2], valid[1], in_valid};
-  assign row0_enable   = core_reset || busy(USE_ROW0, early_valid, settled_mode, mode[1], mode[2]);
-  assign row1_enable   = core_reset || busy(USE_ROW1, early_valid, settled_mode, mode[1], mode[2]);
-  assign row2_enable   = core_reset || busy(USE_ROW2, early_valid, settled_mode, mode[1], mode[2]);
-  assign radix2_enable = core_reset || busy(USE_RADIX2, early_valid, settled_mode, mode[1], mode[2]);
+  assign row0_enable   = core_reset || busy(USE_ROW0, early_valid, mode[1], mode[2]);
+  assign row1_enable   = core_reset || busy(USE_ROW1, early_valid, mode[1], mode[2]);
+  assign row2_enable   = core_reset || busy(USE_ROW2, early_valid, mode[1], mode[2]);
+  assign radix2_enable = core_reset || busy(USE_RADIX2, early_valid, mode[1], mode[2]);
   assign rotate_enable = core_reset || (valid[2] && mode[2] == MODE_DFT9);
   assign column_enable = core_reset || valid[3] || valid[4];
   assign delay_enable  = core_reset || (valid[3] && USE_DELAY[mode[3]]) || (valid[4] && USE_DELAY[mode[4]]);
