@@ -87,14 +87,10 @@ module wino_dft8 (
   end
 
   // STAGE 3: SECOND DFT4 LEVEL
-  logic signed [21:0] t0_r;
-  logic signed [21:0] t0_i;
-  logic signed [21:0] t1_r;
-  logic signed [21:0] t1_i;
-  logic signed [21:0] t2_r;
-  logic signed [21:0] t2_i;
-  logic signed [21:0] t3_r;
-  logic signed [21:0] t3_i;
+  // Only the bits that carry information are stored: synthesis drops or merges the others, and the
+  // register check then finds no partner for them. An even output is four times the sum of two 18-bit
+  // values, so the 19-bit sum is kept. Bit 0 of an odd output is the parity of the low bits of l1 and
+  // l3, shared by four outputs, so each parity is kept once.
   logic signed [21:0] s0_r;
   logic signed [21:0] s0_i;
   logic signed [21:0] s1_r;
@@ -103,16 +99,10 @@ module wino_dft8 (
   logic signed [21:0] l1_i;
   logic signed [21:0] l3_r;
   logic signed [21:0] l3_i;
+  logic [3:0][21:0]   odd_real;  // outputs 1, 3, 5 and 7
+  logic [3:0][21:0]   odd_imag;
 
   always_comb begin
-    t0_r = 22'(even_real_2[0]) <<< 2;
-    t0_i = 22'(even_imag_2[0]) <<< 2;
-    t1_r = 22'(even_real_2[1]) <<< 2;
-    t1_i = 22'(even_imag_2[1]) <<< 2;
-    t2_r = 22'(even_real_2[2]) <<< 2;
-    t2_i = 22'(even_imag_2[2]) <<< 2;
-    t3_r = 22'(even_real_2[3]) <<< 2;
-    t3_i = 22'(even_imag_2[3]) <<< 2;
     s0_r = 22'(odd0_real_2) <<< 2;
     s0_i = 22'(odd0_imag_2) <<< 2;
     s1_r = 22'(odd1_real_2) <<< 2;
@@ -121,25 +111,53 @@ module wino_dft8 (
     l1_i = 22'(lower1_imag_2);
     l3_r = 22'(lower3_real_2);
     l3_i = 22'(lower3_imag_2);
+    odd_real[0] = s0_r + l1_r + l3_r;
+    odd_imag[0] = s0_i + l1_i + l3_i;
+    odd_real[1] = s1_r + l1_i - l3_i;
+    odd_imag[1] = s1_i - l1_r + l3_r;
+    odd_real[2] = s0_r - l1_r - l3_r;
+    odd_imag[2] = s0_i - l1_i - l3_i;
+    odd_real[3] = s1_r - l1_i + l3_i;
+    odd_imag[3] = s1_i + l1_r - l3_r;
   end
 
+  logic [3:0][18:0] even_real_3;    // outputs 0, 2, 4 and 6 over 4
+  logic [3:0][18:0] even_imag_3;
+  logic [3:0][21:1] odd_real_3;
+  logic [3:0][21:1] odd_imag_3;
+  logic             parity_real_3;  // bit 0 of outputs 1 and 5 real, 3 and 7 imaginary
+  logic             parity_imag_3;  // bit 0 of outputs 1 and 5 imaginary, 3 and 7 real
+
   always_ff @(posedge clk) begin
-    out_real[0] <= t0_r + t2_r;
-    out_imag[0] <= t0_i + t2_i;
-    out_real[2] <= t1_r + t3_i;
-    out_imag[2] <= t1_i - t3_r;
-    out_real[4] <= t0_r - t2_r;
-    out_imag[4] <= t0_i - t2_i;
-    out_real[6] <= t1_r - t3_i;
-    out_imag[6] <= t1_i + t3_r;
-    out_real[1] <= s0_r + l1_r + l3_r;
-    out_imag[1] <= s0_i + l1_i + l3_i;
-    out_real[3] <= s1_r + l1_i - l3_i;
-    out_imag[3] <= s1_i - l1_r + l3_r;
-    out_real[5] <= s0_r - l1_r - l3_r;
-    out_imag[5] <= s0_i - l1_i - l3_i;
-    out_real[7] <= s1_r - l1_i + l3_i;
-    out_imag[7] <= s1_i + l1_r - l3_r;
+    even_real_3[0] <= 19'(even_real_2[0]) + 19'(even_real_2[2]);
+    even_imag_3[0] <= 19'(even_imag_2[0]) + 19'(even_imag_2[2]);
+    even_real_3[1] <= 19'(even_real_2[1]) + 19'(even_imag_2[3]);
+    even_imag_3[1] <= 19'(even_imag_2[1]) - 19'(even_real_2[3]);
+    even_real_3[2] <= 19'(even_real_2[0]) - 19'(even_real_2[2]);
+    even_imag_3[2] <= 19'(even_imag_2[0]) - 19'(even_imag_2[2]);
+    even_real_3[3] <= 19'(even_real_2[1]) - 19'(even_imag_2[3]);
+    even_imag_3[3] <= 19'(even_imag_2[1]) + 19'(even_real_2[3]);
+    for (int k = 0; k < 4; k++) begin
+      odd_real_3[k] <= odd_real[k][21:1];
+      odd_imag_3[k] <= odd_imag[k][21:1];
+    end
+    parity_real_3 <= lower1_real_2[0] ^ lower3_real_2[0];
+    parity_imag_3 <= lower1_imag_2[0] ^ lower3_imag_2[0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      out_real[2 * k] = 22'($signed(even_real_3[k])) <<< 2;
+      out_imag[2 * k] = 22'($signed(even_imag_3[k])) <<< 2;
+    end
+    out_real[1] = {odd_real_3[0], parity_real_3};
+    out_imag[1] = {odd_imag_3[0], parity_imag_3};
+    out_real[3] = {odd_real_3[1], parity_imag_3};
+    out_imag[3] = {odd_imag_3[1], parity_real_3};
+    out_real[5] = {odd_real_3[2], parity_real_3};
+    out_imag[5] = {odd_imag_3[2], parity_imag_3};
+    out_real[7] = {odd_real_3[3], parity_imag_3};
+    out_imag[7] = {odd_imag_3[3], parity_real_3};
   end
 
 endmodule
