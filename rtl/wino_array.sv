@@ -352,11 +352,13 @@ module wino_array #(
   end
 
   // COLUMNS (stages 4 to 6)
+  // Input 0 of an even column is a row output or an even DFT8 output, both of 21 bits, and the
+  // column stores no more than that.
   logic [4:0][2:0][22:0] column_out_real;
   logic [4:0][2:0][22:0] column_out_imag;
 
   for (genvar c = 0; c < 5; c++) begin : g_column
-    wino_column u_column (
+    wino_column #(.FIRST_WIDTH(c % 2 == 0 ? 21 : 22)) u_column (
       .clk        (column_clk),
       .in_real    (column_in_real[c]),
       .in_imag    (column_in_imag[c]),
@@ -369,18 +371,27 @@ module wino_array #(
 
   // BYPASS DELAY (stages 4 and 5)
   // Outputs that no column can pass: the second group of modes 0 and 1 and DFT8 outputs 5 to 7.
-  logic [2:0][21:0] bypass_real_4;
-  logic [2:0][21:0] bypass_imag_4;
-  logic [2:0][21:0] bypass_real_5;
-  logic [2:0][21:0] bypass_imag_5;
+  // Lane 1 takes row output 1 or DFT8 output 6, both of 21 bits, and stores only those.
+  logic [2:0][21:0] bypass_real;  // stage 5, sign-extended
+  logic [2:0][21:0] bypass_imag;
 
-  always_ff @(posedge delay_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      bypass_real_4[k] <= dft8_3 ? radix2_out_real[5 + k] : 22'($signed(row_out_real[1][k]));
-      bypass_imag_4[k] <= dft8_3 ? radix2_out_imag[5 + k] : 22'($signed(row_out_imag[1][k]));
+  for (genvar k = 0; k < 3; k++) begin : g_bypass
+    localparam int WIDTH = k == 1 ? 21 : 22;
+
+    logic signed [WIDTH-1:0] bypass_real_4;
+    logic signed [WIDTH-1:0] bypass_imag_4;
+    logic signed [WIDTH-1:0] bypass_real_5;
+    logic signed [WIDTH-1:0] bypass_imag_5;
+
+    always_ff @(posedge delay_clk) begin
+      bypass_real_4 <= dft8_3 ? radix2_out_real[5 + k][WIDTH-1:0] : WIDTH'($signed(row_out_real[1][k]));
+      bypass_imag_4 <= dft8_3 ? radix2_out_imag[5 + k][WIDTH-1:0] : WIDTH'($signed(row_out_imag[1][k]));
+      bypass_real_5 <= bypass_real_4;
+      bypass_imag_5 <= bypass_imag_4;
     end
-    bypass_real_5 <= bypass_real_4;
-    bypass_imag_5 <= bypass_imag_4;
+
+    assign bypass_real[k] = 22'(bypass_real_5);
+    assign bypass_imag[k] = 22'(bypass_imag_5);
   end
 
   // OUTPUTS (stage 6)
@@ -404,8 +415,8 @@ module wino_array #(
     end
     for (int k = 0; k < 3; k++) begin
       if (single_5) begin
-        column_real[10 + k] = 23'($signed(bypass_real_5[k]));
-        column_imag[10 + k] = 23'($signed(bypass_imag_5[k]));
+        column_real[10 + k] = 23'($signed(bypass_real[k]));
+        column_imag[10 + k] = 23'($signed(bypass_imag[k]));
       end
     end
   end

@@ -1,5 +1,7 @@
 // Winograd DFT3 column with optional second operands on inputs 1 and 2 for the DFT9 twiddles.
-module wino_column (
+module wino_column #(
+  parameter int FIRST_WIDTH = 22  // bits of the values on input 0, sign-extended to 22
+) (
   input  logic             clk,
   input  logic [2:0][21:0] in_real,
   input  logic [2:0][21:0] in_imag,
@@ -35,16 +37,16 @@ module wino_column (
   // Input 0 waits here, so that the first stage holds no more than four operands. The sum and
   // the difference start from different pairs, because synthesis would otherwise share x1 + e1
   // as a whole adder in front of both.
-  logic signed [21:0] x0_real_1;
-  logic signed [21:0] x0_imag_1;
+  logic signed [FIRST_WIDTH-1:0] x0_real_1;
+  logic signed [FIRST_WIDTH-1:0] x0_imag_1;
   logic signed [22:0] sum_real_1;
   logic signed [22:0] sum_imag_1;
   logic signed [21:0] diff_real_1;
   logic signed [21:0] diff_imag_1;
 
   always_ff @(posedge clk) begin
-    x0_real_1   <= in_real[0];
-    x0_imag_1   <= in_imag[0];
+    x0_real_1   <= in_real[0][FIRST_WIDTH-1:0];
+    x0_imag_1   <= in_imag[0][FIRST_WIDTH-1:0];
     sum_real_1  <= x1_r + x2_r + e1_r + e2_r;
     sum_imag_1  <= x1_i + x2_i + e1_i + e2_i;
     diff_real_1 <= 22'(x1_r + e1_r - x2_r - e2_r);
