@@ -29,7 +29,7 @@ flow_results = $(WORK_HOME)/results/asap7/dft_precoder/base
 $(flow_results)/1_1_yosys_canonicalize.rtlil: $(FLOW_DIR)/synth.mk
 $(flow_results)/1_synth.odb: $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/flow_test_ports.sdc
 $(flow_results)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
-$(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
+$(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_trim.tcl
 $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place.mk $(FLOW_DIR)/scan_stitch.tcl
 $(flow_results)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl
 $(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_repair.tcl \

@@ -19,3 +19,4 @@ export REMOVE_ABC_BUFFERS = 1
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_trim.tcl
