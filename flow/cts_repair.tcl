@@ -3,7 +3,9 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # Each SRAM hangs on the nearest leaf buffer of its own clock net that drives
 # registers, so that it is clocked with the registers around it. The leaves of
-# the clock gates' tree are early.
+# the clock gates' tree are early. A leaf takes one SRAM at most: in r4 three
+# SRAMs on one leaf gave its registers 124 ps of clock slew, 88 ps of port
+# skew and the block's worst supply drop at the leaf buffer.
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -46,6 +48,7 @@ foreach inst [$block getInsts] {
   lappend leaves [list $output [tree_root [[$inst findITerm A] getNet]] [pin_centre [$inst findITerm Y]]]
 }
 
+set taken {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
   set pin [[$block findInst $inst_name] findITerm clk]
@@ -53,7 +56,7 @@ foreach entry $::sram_clock_pins {
   set best ""
   foreach leaf $leaves {
     lassign $leaf net root centre
-    if {$root ne $root_name} {
+    if {$root ne $root_name || [dict exists $taken [$net getName]]} {
       continue
     }
     set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
@@ -66,6 +69,7 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 910 "no leaf of $root_name for $inst_name"
   }
   $pin connect $best
+  dict set taken [$best getName] $inst_name
   puts [format "cts: %s on %s, %.1f um away" $inst_name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
