@@ -11,10 +11,16 @@
 # within 15 ps of the mean, lies nearest the scan-out buffer and is no
 # synchronizer's stage leaves its place (its successor takes its scan input)
 # and becomes the new end. The chain keeps its length, so its inversion count
-# is unchanged.
+# is unchanged. An end must also have a synchronous reset, so that scan_out
+# is known after reset: in r4 four ends had none, and the four-state run of
+# the final netlist saw scan_out unknown for 45 cycles.
 
 namespace eval chain_end_clock {
   variable block [ord::get_db_block]
+
+  proc has_reset {flop} {
+    return [string match {*$_SDFF*} [$flop getName]]
+  }
 
   proc driver {net} {
     foreach iterm [$net getITerms] {
@@ -187,7 +193,7 @@ namespace eval chain_end_clock {
       if {$now eq ""} {
         utl::error FLW 922 "[$end getName] has no clock arrival"
       }
-      if {abs($now - $mean) <= 20} {
+      if {abs($now - $mean) <= 20 && [has_reset $end]} {
         puts [format "cts: chain end %s at %.1f ps, port mean %.1f ps, kept" [$end getName] $now $mean]
         continue
       }
@@ -246,7 +252,7 @@ namespace eval chain_end_clock {
           continue
         }
         set value [arrival [clock_pin $flop]]
-        if {$value ne "" && abs($value - $mean) <= 15} {
+        if {$value ne "" && abs($value - $mean) <= 15 && [has_reset $flop]} {
           lassign [centre [$flop findITerm QN]] fx fy
           set distance [expr {(abs($fx - $x) + abs($fy - $y)) / double($dbu)}]
           if {$best eq "" || $distance < $best_distance} {
@@ -259,7 +265,7 @@ namespace eval chain_end_clock {
         incr index
       }
       if {$best eq ""} {
-        puts [format "cts: chain end %s at %.1f ps, port mean %.1f ps, no flop of the chain within 15 ps" \
+        puts [format "cts: chain end %s at %.1f ps, port mean %.1f ps, no flop of the chain with a reset within 15 ps" \
           [$end getName] $now $mean]
         continue
       }
