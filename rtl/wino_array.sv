@@ -74,16 +74,14 @@ module wino_array #(
   // which comes from across the core. Each row and the radix-2 unit have their own copy, placed
   // with the unit; the keep stops synthesis from merging the copies. The copies clear in reset,
   // so that the rows, which run in reset, load zeros rather than unknown inputs.
-  logic [2:0] settled_mode;
-  logic       out_of_reset;
+  logic out_of_reset;
 
   always_ff @(posedge clk) begin
-    settled_mode <= in_mode;
     out_of_reset <= !core_reset;
   end
 
   mode_settled: assert property (@(posedge clk) disable iff (core_reset)
-    !in_valid || (out_of_reset && in_mode == settled_mode));
+    !in_valid || (out_of_reset && in_mode == mode[1]));
 
   logic [2:0] route_dft2;       // DFT2 on row inputs 1 and 2
   logic [2:0] route_dft3_pair;  // one group of a DFT3 pair
@@ -122,10 +120,11 @@ module wino_array #(
 
   // CLOCK GATES
   // A unit runs while any group in its stages uses it, so its internal mode bits move with the data.
+  // The mode settles a cycle ahead, so mode[1] serves the group at the input as well. A copy of
+  // in_mode for the input alone is folded by synthesis into the use tables, as flops without names.
   function automatic logic busy(input logic [7:0] use_set, input logic [2:0] stage_valid,
-                                input logic [2:0] mode0, input logic [2:0] mode1, input logic [2:0] mode2);
-    return (stage_valid[0] && use_set[mode0]) || (stage_valid[1] && use_set[mode1])
-           || (stage_valid[2] && use_set[mode2]);
+                                input logic [2:0] mode1, input logic [2:0] mode2);
+    return ((stage_valid[0] || stage_valid[1]) && use_set[mode1]) || (stage_valid[2] && use_set[mode2]);
   endfunction
 
   logic [2:0] early_valid;
@@ -139,10 +138,10 @@ module wino_array #(
   logic       output_enable;
 
   assign early_valid   = {valid[2], valid[1], in_valid};
-  assign row0_enable   = core_reset || busy(USE_ROW0, early_valid, settled_mode, mode[1], mode[2]);
-  assign row1_enable   = core_reset || busy(USE_ROW1, early_valid, settled_mode, mode[1], mode[2]);
-  assign row2_enable   = core_reset || busy(USE_ROW2, early_valid, settled_mode, mode[1], mode[2]);
-  assign radix2_enable = core_reset || busy(USE_RADIX2, early_valid, settled_mode, mode[1], mode[2]);
+  assign row0_enable   = core_reset || busy(USE_ROW0, early_valid, mode[1], mode[2]);
+  assign row1_enable   = core_reset || busy(USE_ROW1, early_valid, mode[1], mode[2]);
+  assign row2_enable   = core_reset || busy(USE_ROW2, early_valid, mode[1], mode[2]);
+  assign radix2_enable = core_reset || busy(USE_RADIX2, early_valid, mode[1], mode[2]);
   assign rotate_enable = core_reset || (valid[2] && mode[2] == MODE_DFT9);
   assign column_enable = core_reset || valid[3] || valid[4];
   assign delay_enable  = core_reset || (valid[3] && USE_DELAY[mode[3]]) || (valid[4] && USE_DELAY[mode[4]]);
@@ -353,11 +352,13 @@ module wino_array #(
   end
 
   // COLUMNS (stages 4 to 6)
+  // Input 0 of an even column is a row output or an even DFT8 output, both of 21 bits, and the
+  // column stores no more than that.
   logic [4:0][2:0][22:0] column_out_real;
   logic [4:0][2:0][22:0] column_out_imag;
 
   for (genvar c = 0; c < 5; c++) begin : g_column
-    wino_column u_column (
+    wino_column #(.FIRST_WIDTH(c % 2 == 0 ? 21 : 22)) u_column (
       .clk        (column_clk),
       .in_real    (column_in_real[c]),
       .in_imag    (column_in_imag[c]),
@@ -370,18 +371,27 @@ module wino_array #(
 
   // BYPASS DELAY (stages 4 and 5)
   // Outputs that no column can pass: the second group of modes 0 and 1 and DFT8 outputs 5 to 7.
-  logic [2:0][21:0] bypass_real_4;
-  logic [2:0][21:0] bypass_imag_4;
-  logic [2:0][21:0] bypass_real_5;
-  logic [2:0][21:0] bypass_imag_5;
+  // Lane 1 takes row output 1 or DFT8 output 6, both of 21 bits, and stores only those.
+  logic [2:0][21:0] bypass_real;  // stage 5, sign-extended
+  logic [2:0][21:0] bypass_imag;
 
-  always_ff @(posedge delay_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      bypass_real_4[k] <= dft8_3 ? radix2_out_real[5 + k] : 22'($signed(row_out_real[1][k]));
-      bypass_imag_4[k] <= dft8_3 ? radix2_out_imag[5 + k] : 22'($signed(row_out_imag[1][k]));
+  for (genvar k = 0; k < 3; k++) begin : g_bypass
+    localparam int WIDTH = k == 1 ? 21 : 22;
+
+    logic signed [WIDTH-1:0] bypass_real_4;
+    logic signed [WIDTH-1:0] bypass_imag_4;
+    logic signed [WIDTH-1:0] bypass_real_5;
+    logic signed [WIDTH-1:0] bypass_imag_5;
+
+    always_ff @(posedge delay_clk) begin
+      bypass_real_4 <= dft8_3 ? radix2_out_real[5 + k][WIDTH-1:0] : WIDTH'($signed(row_out_real[1][k]));
+      bypass_imag_4 <= dft8_3 ? radix2_out_imag[5 + k][WIDTH-1:0] : WIDTH'($signed(row_out_imag[1][k]));
+      bypass_real_5 <= bypass_real_4;
+      bypass_imag_5 <= bypass_imag_4;
     end
-    bypass_real_5 <= bypass_real_4;
-    bypass_imag_5 <= bypass_imag_4;
+
+    assign bypass_real[k] = 22'(bypass_real_5);
+    assign bypass_imag[k] = 22'(bypass_imag_5);
   end
 
   // OUTPUTS (stage 6)
@@ -405,8 +415,8 @@ module wino_array #(
     end
     for (int k = 0; k < 3; k++) begin
       if (single_5) begin
-        column_real[10 + k] = 23'($signed(bypass_real_5[k]));
-        column_imag[10 + k] = 23'($signed(bypass_imag_5[k]));
+        column_real[10 + k] = 23'($signed(bypass_real[k]));
+        column_imag[10 + k] = 23'($signed(bypass_imag[k]));
       end
     end
   end
