@@ -176,13 +176,26 @@ spacing violations beside the reserved tracks. The check now takes the spacing f
 Results
 -------
 
-The figures below come from the flow's synthesis that follows commit da34937 (``1_2_yosys.v``, 194,828 standard
+The first rows come from run r4 and the synthesis of the RTL after it (``runs/r4-signoff.rst``, where the other
+own checks of the routed r4 are listed too). The older figures below come from the flow's synthesis that follows
+commit da34937 (``1_2_yosys.v``, 194,828 standard
 cells and 14 macros) and from its placement (``3_place.odb``, 223,961 cells). The four-state run was also made on
 the first synthesis, from the RTL before commit f11cc3e.
 
 ============== ======================================= ===========================================================
 Check          Subject                                 Result
 ============== ======================================= ===========================================================
+four-state     synthesis r5 (the register-check RTL)   FOURSTATE PASS: no unknown control output in 115 cycles
+                                                       after reset, 12-point symbol exact (3 beats)
+four-state     final netlist of r4 (``6_final.v``)     FOURSTATE FAIL: ``scan_out`` unknown in 45 samples (seven
+                                                       chains end on flops without a synchronous reset), and the
+                                                       three data beats of synthesis r3 below
+four-state     synthesis r3                            FOURSTATE FAIL: no unknown control output, but beats 0 and
+                                                       2 of lanes 2 and 3 unknown (3 errors)
+scan shift     final netlist of r4                     SCAN SHIFT PASS: 8 chains, 15,270 flops, longest 2,157,
+                                                       19,378 bits shifted out as shifted in
+clock skew     final database of r4 (extracted)        CLOCK SKEW PASS: core_clk 408.4 ps to 644.3 ps (skew 235.8
+                                                       ps), ring_clk 160.9 ps to 184.5 ps (skew 23.6 ps)
 four-state     synthesis s7                            FOURSTATE PASS: no unknown control output in 115 cycles
                                                        after reset, 12-point symbol exact (3 beats)
 four-state     synthesis s4 (commit 2c4f286)           FOURSTATE PASS: no unknown control output in 115 cycles

@@ -197,7 +197,9 @@ control mutants (the bar is 14), so the check passes. The draw follows the text 
 rewrote parts of the Winograd array, the group assembly and serializer and the twiddle lane, so part of the set
 is new. The same run on the RTL of r2 (``r2_function``, output stage without its clock gate) and of r3
 (``r3_function``, the odd-term registers of ``wino_dft8`` as plain vectors) caught 28 of 30 and 17 of 20; the
-survivors of r3 are the five listed below.
+survivors of r3 are the five listed below. On the RTL of the register-check change after r4 (run ``r5_function``)
+it caught 28 of 30 and 17 of 20 again, with one control mutant drawn differently: the radix-2 clock gate always on
+was not drawn, and ``u_bank_xbar.conflict`` stuck at 0 survives in its place.
 
 On the frozen RTL of commit 2c4f286, run ``mut2`` caught 27 and 16, and the run before it (``lead_function``) 23
 and 15. Three additions to the bench catch four of the survivors of ``lead_function``, and each addition was seen
@@ -227,7 +229,9 @@ reason that no port test reaches them:
 - the capture counter loading ``prior_back`` in every cycle (control). ``prior`` holds its value through a pass.
 - an assembly slot's clock gate without the reset (control). The slot register has no reset and is read only
   under a valid flag that has one.
-- the radix-2 clock gate always on (control), which costs only power.
+- the radix-2 clock gate always on (control, r3 only), which costs only power.
+- ``u_bank_xbar.conflict`` stuck at 0 (control, r5 only). The access orders have no bank conflict for any length
+  (model check of every access), so the flag never rises.
 
 Checking the checks
 -------------------
