@@ -6,7 +6,7 @@ small Winograd modules between two ping-pong buffers, and sends the DFT four poi
 one block exponent. It runs at 1.0 GHz on ASAP7 with 14 fakeram_256x64 SRAMs, seven per buffer, and has a
 register ring slave on its own 200 MHz clock.
 
-![placed design, run p4](runs/p4-placement.png)
+![routed design, run r4](runs/r4-route.png)
 
 The documents are in `doc/`:
 
@@ -60,90 +60,84 @@ several hours and runs outside CI.
 
 ## Targets and results
 
-The block is one flat level, so its flat timing is the sign-off timing. The RTL is frozen at the RTL of commit
-2c4f286 (doc/spec.rst, RTL freeze), and the layout figures marked s4, p4 and r1 come from that RTL: synthesis s4,
-placement p4, the first clock tree and route r1 and the first whole sign-off run on it
-(`runs/p4-clean-placement.rst`, `runs/r1-first-route.rst`, `runs/r1-signoff.rst`). Run r2 took the RTL of commit
-9865303 (the Winograd paths of s7 and the output stage without its clock gate) through global route
-(`runs/r2-output-stage-and-layers.rst`). Bench figures are from `signoff run ... --only
-lock,design,bench,coverage,mutants` on the frozen RTL (run `mut2`); the same figures came out on the later RTL
-(runs `pipe_fn`, `r2_function` and `r3_function`) and in the CI runs. Run r3 (`runs/r3-layout.rst`) took the RTL
-of commit 6d13580 to global route and into detailed routing, with the flow of commit c80c643, and r4
-(`runs/r4-sparser-grid.rst`) repeated it from the power grid on, with the grid and tree step of this README's
-commit.
+The block is one flat level, so its flat timing is the sign-off timing. The RTL was frozen at commit 2c4f286
+(doc/spec.rst, RTL freeze); the RTL changes since then each have a reason from a report and are listed there.
+
+The layout figures come from run r4 and its whole sign-off run r4s (`runs/r4-signoff.rst`): the RTL of commit
+6d13580 (synthesis r3), the flow of commit 3e8cb26, routed to a clean GDS, and `signoff run` in both modes on a
+checkout of commit 9d331a0, which wrote `runs/signoff.csv`. Earlier layouts are r1 to r3 (`runs/README.rst`). This
+README's commit carries changes made after r4s and not yet laid out: the register-check RTL change, the grid
+without the stacks beside M8 strap ends, one SRAM a clock leaf, and scan chain ends on flops with a reset. Bench
+figures are from `signoff run ... --only lock,design,bench,coverage,mutants` (runs `mut2` on the frozen RTL,
+`r5_function` on this commit's RTL, and r4s).
 
 | Target | Measured | Run | Status |
 |---|---|---|---|
-| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` | met |
-| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` | met |
-| bank-conflict stalls: none | 0 | bench `lengths` | met |
+| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` (r4s) | met |
+| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` (r4s) | met |
+| bank-conflict stalls: none | 0 | bench `lengths` (r4s) | met |
 | bit-exact with the model, SQNR at least 60 dB (uniform, QPSK, worst gain) | bit-exact in every run; lowest 60.2 dB (3,240-point tone) | bench, `make model` | met |
-| coverage, 90% of lines and branches | 100% after 6 listed exclusions | `mut2`, `pipe_fn` | met |
-| mutants: 26 of 30 overall, 14 of 20 in control | 27 of 30 and 16 of 20 (frozen RTL); 28 of 30 and 16 of 20 (s7) | `mut2`, `pipe_fn` | met |
-| cells, at most 1.5 x 100,000 at synthesis | 153,630 without buffers and ties (169,315 in all) on the frozen RTL; s7 169,437 in all | s4, s7 | open |
-| SLVT at most 28% of cells | 16.7% | s4 | met |
-| outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p4 | met, frozen |
-| setup at SS after placement, worst slack -50 ps or better on core_clk | -84.1 ps, TNS -20.9 ns, 748 endpoints | p4 | open |
-| setup at SS, 0 ps or better | -182.9 ps after the tree, -205.7 ps (TNS -116.2 ns) at global route | r1 | open |
-| hold at SS and FF | +10.0 ps at global route, after 5,598 hold buffers | r1 | met before detailed route |
-| global route overflow | none (27.2% of resources) | r1 | met |
-| setup at SS after the tree | -94.2 ps, TNS -28.7 ns (r2); -141.2 ps, TNS -47.6 ns (r3) (flow's report) | r2, r3 | open |
-| setup at SS at global route | -164.5 ps, TNS -91.0 ns, 1,915 endpoints with the sign-off constraints (r3); -162.2 ps, TNS -69.1 ns (r4, flow's report) | r3, r4 | open |
-| hold at SS and FF | +8.9 ps after the tree, 5,429 hold buffers (r2); +2.6 ps at global route, 14,457 hold buffers (r3) (flow's report) | r2, r3 | met before detailed route |
-| global route overflow | none (27.4% of resources in r2, 29.3% in r3) | r2, r3 | met |
-| detailed route with no violation | 58,668 after the first iteration of r1, which stopped after two; 66,265 after the first iteration of r3 and 57,086 of r4 (sparser grid) | r1, r3, r4 | open |
-| GDS of the routed block | made from the route of two iterations (not a clean route) | r1 | made, not clean |
-| `signoff run` in both modes | no verdict: the machine stopped in the last checks; failed rtl, electrical, slack, clocks, lvs and drc; 19 checks passed | r1 (`runs/r1-signoff.rst`) | open |
-| IR drop at most 3% of VDD | 4.29 mV, 0.61% | `signoff` ir on r1 | met |
-| power (no limit set) | 87.9 mW at TT over the workload run | `signoff` power on r1 | measured |
-| hand-off views of the routed block | not made on a routed layout | | open |
-| clock skew and insertion (no limit set) | core_clk 396.5 to 636.3 ps, ring_clk 241.2 to 307.2 ps | `make clock-skew` on r1 after the tree | measured |
-| scan shift through all 8 chains | 15,092 flops, longest chain 2,131, every bit | `make scan-shift` on r1 after the tree | met |
-| clock-domain crossings listed and of the listed structure | 7 of 7 items | `signoff --only crossings` on r1 after the tree | met |
-| no fakeram_256x128 in any netlist | none | `check-macros` in CI | met |
+| coverage, 90% of lines and branches | 100% after 6 listed exclusions | r4s, `r5_function` | met |
+| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r4s, `r5_function` | met |
+| cells, at most 1.5 x 100,000 at synthesis | 153,250 without buffers and ties (169,601 in all) | r4s (synthesis r3) | open |
+| SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r3 | met |
+| outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p4, r4s | met, frozen |
+| setup at SS, 0 ps or better | -136.6 ps, TNS -42.64 ns, 1,259 of 31,661 endpoints (TT +118.6 ps, FF +186.8 ps) | r4s | open |
+| hold at SS, TT and FF | +35.8, +23.4 and +10.2 ps | r4s | met |
+| slew at most 0.32 ns | 14, 10 and 49 pins over at SS, TT and FF, worst 0.335 ns | r4s | open |
+| clock port skew at most 50 ps, clock slew at most 60 ps | 88 ps and 124 ps at `bank_addr[23]` (three SRAMs on its leaf) | r4s | open |
+| global route overflow | none (28.6% of resources) | r4 | met |
+| detailed route with no violation | 0 after seven iterations (2 h 5 min, 47.4 GB) | r4 | met |
+| routing check: nothing above M7, no open or short | passed | r4s | met |
+| LVS (shorts, opens, ports, wells) | passed, 0 of 192,992 nets open | r4s | met |
+| DRC beyond the stock blocks' rules | M8.S.5, 14 markers in 138 of 690 windows, at M8 strap ends | r4s | open |
+| IR drop at most 3% of VDD | VDD 2.53% (17.7 mV), VSS 1.15%, both at one SRAM-loaded clock leaf | r4s | met |
+| power (no limit set) | 87.1 mW at TT over the workload run | r4s | measured |
+| register check (`rtl`) | 3,077 of 15,511 next states differ on synthesis r3; passes on the synthesis of this commit's RTL with the floorplan as layout | r4s, own probe run | open |
+| `signoff run` in both modes | SIGNOFF FAIL: only the three pending rows under which nothing failed (removed since); 20 checks passed | r4s | open |
+| GDS of the routed block | 6_final.gds of the clean route | r4 | made |
+| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty (one session each corner), SDCs; VIEWS PASS | `make views` on r4 | met |
+| scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit | `make scan-shift` on r4's final netlist | met |
+| four-state run: no control output unknown after reset | fails on r4 (`scan_out` unknown 45 cycles, data X of synthesis r3); passes on the synthesis of this commit's RTL | `make fourstate`, `fourstate-final` | open |
+| clock skew and insertion (no limit set) | core_clk 408.4 to 644.3 ps, ring_clk 160.9 to 184.5 ps | `make clock-skew` on r4 | measured |
+| SRAM power at least 2 mW each | lowest 2.829 mW, default activity | `make check-sram-power` on r4 | met |
+| clock-domain crossings listed and of the listed structure | 7 of 7 items | r4s | met |
+| no fakeram_256x128 in any netlist | none | `check-macros-final` on r4, CI | met |
 | floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains) | every item passed | CI (`check-floorplan`) | met |
-| `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure (lock, placement taps, sdc, constrained, exceptions) | CI | met |
-| LEF abstract open on the reserved M7 tracks | 1,542 reserved tracks open, 3,084 own tracks obstructed | `make check-views` on p4 and r1 after the tree | met so far |
-| SRAM power at least 2 mW each | lowest 2.83 mW, default activity | `make check-sram-power` on p2 | met |
-| four-state run: no control output unknown after reset | none unknown in 115 cycles, 12-point symbol exact | `make fourstate` on s4 and s7 | met |
+| `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure | CI | met |
 
 ## Closed and open
 
-Closed: the specification, interface and review documents; the bit-exact model with its exhaustive bank-conflict
-and ordering proof over all 53 lengths; the full RTL with `LANES` = 4 and 14 `sram_bank` instances, all used; the
-testbench with its eleven runs (under 8 s together); mutants and coverage, both in CI; the functional and shift
-constraints and the listed crossings; the flow through placement, clock tree and global route with its checks;
-scan with 8 chains; the hand-off view scripts and their check; the RTL freeze with its outline; CI.
+The block is not signed off. Closed: the specification, interface and review documents; the bit-exact model with
+its exhaustive bank-conflict and ordering proof over all 53 lengths; the full RTL with `LANES` = 4 and 14
+`sram_bank` instances, all used; the testbench with its eleven runs (under 8 s together); mutants and coverage,
+both in CI; the functional and shift constraints and the listed crossings; the flow from synthesis to GDS with a
+clean detailed route, scan with 8 chains, the hand-off views and their check; routing, LVS, hold, IR drop and
+power at sign-off; the RTL freeze with its outline; CI.
 
-Open, with what limits each:
+Open, with what limits each (`runs/r4-signoff.rst`):
 
-- Setup misses by logic depth and by the skew between the free registers' tree and the gated trees. After the
-  tree it was -182.9 ps in r1, -94.2 ps in r2 and -141.2 ps in r3 (placement spread between runs); sign-off read
-  -188.9 ps on the routed r1. The worst path of r3 at global route has 107 ps of skew (the free tree delayed by
-  four buffers to meet the gated trees) and 935 ps of logic from a Winograd control register to a row's base
-  register; 1,915 endpoints fail across every large unit (`runs/r3-layout.rst`).
-- Detailed routing is not finished: the first iteration took 77 minutes in r1 and 32 minutes in r3, both near
-  47 GB, the first of r1 left 58,668 violations, and the route of r1 stopped after two. The first whole `signoff run` on that layout
-  (`runs/r1-signoff.rst`) failed rtl, electrical, slack, clocks, lvs and drc, each with its row in
-  `signoff/pending`; the machine stopped before it printed routing, levels, goals, faults and its verdict, and
-  its `runs/signoff.csv` was lost, so that file does not exist yet. `make views` and `make own-checks` have not
-  been run on a routed layout.
-- Detailed routing of r3 left 66,265 violations after its first iteration (M2 end-of-line keep-outs, M6 spacing).
-  The power grid joined every rail to the M9 stripes by 42,331 via stacks with pads on M4 to M8, one every 5.4 um
-  along each rail. r4 halves the stacks: 57,086 violations after the first iteration, M6 spacing halved, but
-  about 37,000 remain on M2 in the cells' pin access, which is the next cause to work on
-  (`runs/r4-sparser-grid.rst`). The sparser grid about doubles the flow's own drop figure; sign-off's `ir` on a
-  routed r4 has not been run.
-- The register check (`rtl`) still fails on r3's synthesis (3,077 of 15,511 next states differ), through
-  registers of unpacked arrays that synthesis merges or renames (`mode` in `wino_array`, sign copies of
-  `wino_dft8`); 26 unpacked register arrays remain in the RTL.
-- The size is 2.4% over sign-off's bar (153,630 cells against 150,000 on the frozen RTL), and 1.5 times the
-  specification's 100,000. The specification corrects the planned size to 170,000 cells.
+- Setup misses by 136.6 ps at SS on r4 (TNS -42.64 ns, 1,259 endpoints across the large units). The worst path is
+  a twiddle-table index register whose 214 loads sit behind 437 ps of buffers; the gated and free clock trees
+  differ by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3).
+- Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
+  routed database that should mend them, and the last hold and setup misses, is not written yet.
+- Clocks: `bank_addr[23]` has 88 ps of port skew and 124 ps of clock slew, on a leaf that also carries three SRAM
+  clock pins; the same leaf buffer holds the worst supply drop. The tree step now takes one SRAM a leaf.
+- DRC: M8.S.5 at M8 strap ends beside stacks of their own net. The grid now leaves those 114 stacks out.
+- The register check (`rtl`) fails on synthesis r3 through 26 registers that synthesis folded into tables,
+  dropped or merged. The RTL change of this commit passes it on its own synthesis; a layout of it is not signed
+  off.
+- The four-state run fails on r4: unknown data beats from X pessimism on synthesis r3, and `scan_out` unknown for
+  45 cycles on the final netlist, because seven chains end on flops without a reset. The synthesis of this
+  commit's RTL passes it; the tree step now ends each chain on a flop with a synchronous reset.
+- The fixes of this commit (RTL, grid, SRAM leaves, chain ends) are laid out only up to the tree and global route
+  (run r6 in `runs/r6-fixes.rst`); a route and sign-off run of them is the next step. A detailed route takes about
+  two hours at 47 GB, so it needs a session of its own.
+- The size is 2.2% over sign-off's bar (153,250 cells against 150,000), and 1.5 times the specification's 100,000.
+  The specification corrects the planned size to 170,000 cells.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
-- The four-state run passes on s4 and s7, but an earlier netlist had unknown data from X pessimism in one mapped
-  gate behind an unused Winograd row, whose pipeline has no reset; a later synthesis can bring it back
-  (doc/checks.rst).
 - The RF-bus coupling extraction is not done. The hand-off SDCs source the sign-off tool's `sdc.tcl` for their
   port budgets, so a top that reads them needs that file (doc/interface.rst, Hand-off views).
 
