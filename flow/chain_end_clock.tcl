@@ -11,15 +11,31 @@
 # within 15 ps of the mean, lies nearest the scan-out buffer and is no
 # synchronizer's stage leaves its place (its successor takes its scan input)
 # and becomes the new end. The chain keeps its length, so its inversion count
-# is unchanged. An end must also have a synchronous reset, so that scan_out
-# is known after reset: in r4 four ends had none, and the four-state run of
-# the final netlist saw scan_out unknown for 45 cycles.
+# is unchanged. An end must also have a synchronous reset and a clock that no
+# gate stops, so that scan_out is known after reset: in r4 seven ends had no
+# reset, and in r6 one end sat behind a twiddle lane's clock gate, which is off
+# in reset; the four-state run saw scan_out unknown for 45 and 49 cycles.
 
 namespace eval chain_end_clock {
   variable block [ord::get_db_block]
 
+  # A synchronous reset on a free clock: a gated branch may stay off in reset.
   proc has_reset {flop} {
-    return [string match {*$_SDFF*} [$flop getName]]
+    if {![string match {*$_SDFF*} [$flop getName]]} {
+      return 0
+    }
+    set net [[clock_pin $flop] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+      set inst [driver $net]
+      if {$inst eq ""} {
+        return 1
+      }
+      if {![is_buffer $inst]} {
+        return 0
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return 0
   }
 
   proc driver {net} {
