@@ -142,13 +142,13 @@ obstructed``.
     PASS check-macros-final: 6_final.v has 14 fakeram_256x64 and no fakeram_256x128
     PASS check-views: 8 views, 416 ports with pins, 1542 reserved M7 tracks open
 
-The four-state run fails on both netlists. On the synthesis it sees no unknown control output, but three data
-beats of lane 2 and 3 come out unknown: the X pessimism behind an unused Winograd row that ``doc/checks.rst``
-describes, which synthesis r3 brought back. The synthesis of the RTL change below (r5) passes it: ``FOURSTATE PASS:
-no unknown control output in 115 cycles after reset, 12-point symbol exact (3 beats)``. On the final netlist ``scan_out`` is also unknown for 45 cycles,
-since seven of the eight chains end on flops without a synchronous reset (six where the stitch put them, one moved
-there by the tree step for port skew). The tree step now takes only a flop with a synchronous reset as a chain end
-(``flow/chain_end_clock.tcl``).
+The four-state run fails on both netlists. On the synthesis it sees no unknown control output, but three data beats
+of lane 2 and 3 come out unknown: the X pessimism behind an unused Winograd row that ``doc/checks.rst`` describes,
+which synthesis r3 brought back. The synthesis of the RTL change below (r5) passes it: ``FOURSTATE PASS: no unknown
+control output in 115 cycles after reset, 12-point symbol exact (3 beats)``. On the final netlist ``scan_out`` is
+also unknown for 45 cycles, since seven of the eight chains end on flops without a synchronous reset (six where the
+stitch put them, one moved there by the tree step for port skew). The tree step now takes only a flop with a
+synchronous reset on an ungated clock as a chain end (``flow/chain_end_clock.tcl``).
 
 What was not run
 ----------------

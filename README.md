@@ -43,10 +43,11 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 31 min 13 s (commit 3e8cb26, on an otherwise idle
-machine) and 32 min 34 s (commit c80c643, beside a placement and a tree step), and earlier in 60 min 39 s (commit
-2f20da8), 58 min 59 s (the code of commit 5044d5b) and 44 min 33 s (commit ca3f31b). That is over the 20 minutes
-aimed at, because synthesis alone takes 13 to 17 minutes at the present size (runs/c1-ci-flow.rst).
+On clean checkouts with an empty HOME the whole run passed in 24 min 24 s (commit bbb18df, beside a tree step and
+a global route), 31 min 13 s (commit 3e8cb26, on an otherwise idle machine) and 32 min 34 s (commit c80c643,
+beside a placement and a tree step), and earlier in 60 min 39 s (commit 2f20da8), 58 min 59 s (the code of commit
+5044d5b) and 44 min 33 s (commit ca3f31b). That is over the 20 minutes aimed at, because synthesis alone takes 13 to
+17 minutes at the present size (runs/c1-ci-flow.rst).
 
 Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`
 (global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views` and
@@ -130,7 +131,8 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   off.
 - The four-state run fails on r4: unknown data beats from X pessimism on synthesis r3, and `scan_out` unknown for
   45 cycles on the final netlist, because seven chains end on flops without a reset. The synthesis of this
-  commit's RTL passes it; the tree step now ends each chain on a flop with a synchronous reset.
+  commit's RTL passes it; the tree step now ends each chain on a flop with a synchronous reset on an ungated
+  clock.
 - The fixes of this commit (RTL, grid, SRAM leaves, chain ends) are laid out only up to the tree and global route
   (run r6 in `runs/r6-fixes.rst`); a route and sign-off run of them is the next step. A detailed route takes about
   two hours at 47 GB, so it needs a session of its own.
