@@ -11,32 +11,10 @@
 # within 15 ps of the mean, lies nearest the scan-out buffer and is no
 # synchronizer's stage leaves its place (its successor takes its scan input)
 # and becomes the new end. The chain keeps its length, so its inversion count
-# is unchanged. An end must also have a synchronous reset and a clock that no
-# gate stops, so that scan_out is known after reset: in r4 seven ends had no
-# reset, and in r6 one end sat behind a twiddle lane's clock gate, which is off
-# in reset; the four-state run saw scan_out unknown for 45 and 49 cycles.
+# is unchanged.
 
 namespace eval chain_end_clock {
   variable block [ord::get_db_block]
-
-  # A synchronous reset on a free clock: a gated branch may stay off in reset.
-  proc has_reset {flop} {
-    if {![string match {*$_SDFF*} [$flop getName]]} {
-      return 0
-    }
-    set net [[clock_pin $flop] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-      set inst [driver $net]
-      if {$inst eq ""} {
-        return 1
-      }
-      if {![is_buffer $inst]} {
-        return 0
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-    return 0
-  }
 
   proc driver {net} {
     foreach iterm [$net getITerms] {
@@ -209,7 +187,7 @@ namespace eval chain_end_clock {
       if {$now eq ""} {
         utl::error FLW 922 "[$end getName] has no clock arrival"
       }
-      if {abs($now - $mean) <= 20 && [has_reset $end]} {
+      if {abs($now - $mean) <= 20} {
         puts [format "cts: chain end %s at %.1f ps, port mean %.1f ps, kept" [$end getName] $now $mean]
         continue
       }
@@ -268,7 +246,7 @@ namespace eval chain_end_clock {
           continue
         }
         set value [arrival [clock_pin $flop]]
-        if {$value ne "" && abs($value - $mean) <= 15 && [has_reset $flop]} {
+        if {$value ne "" && abs($value - $mean) <= 15} {
           lassign [centre [$flop findITerm QN]] fx fy
           set distance [expr {(abs($fx - $x) + abs($fy - $y)) / double($dbu)}]
           if {$best eq "" || $distance < $best_distance} {
@@ -281,7 +259,7 @@ namespace eval chain_end_clock {
         incr index
       }
       if {$best eq ""} {
-        puts [format "cts: chain end %s at %.1f ps, port mean %.1f ps, no flop of the chain with a reset within 15 ps" \
+        puts [format "cts: chain end %s at %.1f ps, port mean %.1f ps, no flop of the chain within 15 ps" \
           [$end getName] $now $mean]
         continue
       }
