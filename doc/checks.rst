@@ -187,9 +187,12 @@ Check          Subject                                 Result
 ============== ======================================= ===========================================================
 four-state     synthesis r5 (the register-check RTL)   FOURSTATE PASS: no unknown control output in 115 cycles
                                                        after reset, 12-point symbol exact (3 beats)
-four-state     final netlist of r4 (``6_final.v``)     FOURSTATE FAIL: ``scan_out`` unknown in 45 samples (seven
-                                                       chains end on flops without a synchronous reset), and the
-                                                       three data beats of synthesis r3 below
+four-state     tree database of r6 (written netlist)   FOURSTATE FAIL: ``scan_out[1]`` unknown in 37 samples
+                                                       after reset (its chain ends on ``route_dft8``, whose input
+                                                       is unknown for a while); 12-point symbol exact, 0 errors
+four-state     final netlist of r4 (``6_final.v``)     FOURSTATE FAIL: ``scan_out`` unknown in 45 samples (chain
+                                                       ends on data registers without reset), and the three data
+                                                       beats of synthesis r3 below
 four-state     synthesis r3                            FOURSTATE FAIL: no unknown control output, but beats 0 and
                                                        2 of lanes 2 and 3 unknown (3 errors)
 scan shift     final netlist of r4                     SCAN SHIFT PASS: 8 chains, 15,270 flops, longest 2,157,

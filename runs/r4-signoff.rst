@@ -147,8 +147,8 @@ of lane 2 and 3 come out unknown: the X pessimism behind an unused Winograd row 
 which synthesis r3 brought back. The synthesis of the RTL change below (r5) passes it: ``FOURSTATE PASS: no unknown
 control output in 115 cycles after reset, 12-point symbol exact (3 beats)``. On the final netlist ``scan_out`` is
 also unknown for 45 cycles, since seven of the eight chains end on flops without a synchronous reset (six where the
-stitch put them, one moved there by the tree step for port skew). The tree step now takes only a flop with a
-synchronous reset on an ungated clock as a chain end (``flow/chain_end_clock.tcl``).
+stitch put them, one moved there by the tree step for port skew). A rule that took only such flops as chain ends
+did not settle it (``runs/r6-fixes.rst``).
 
 What was not run
 ----------------

@@ -19,3 +19,5 @@ r2,s8 (RTL of commit 9865303),global route (its repair not collected),-94.2 afte
 r3,r3 synthesis (RTL of commit 6d13580),detailed route stopped in its second iteration,-164.5 at global route,-91.0 at global route,+2.6 at global route,0,"66,265 after the first iteration; 40,012 at 70% of the second",193288 (global route),not taken,r3-layout.rst
 r4,r3 synthesis (RTL of commit 6d13580),"detailed route (clean after seven iterations), fill, GDS",-162.2 at global route,-69.1 at global route,+25.0 at global route,0,"57,086 after the first iteration, 0 after the seventh",193135 (final),not taken,r4-sparser-grid.rst
 r4s,r3 synthesis (routed r4),whole sign-off run on the clean route (SIGNOFF FAIL: three stale pending rows),-136.6 (sign-off),-42.64 (sign-off),+10.2 at FF (sign-off),0,"routing 0; deck M8.S.5 14 in 138 of 690 windows",193135 (final),24841 (sign-off),r4-signoff.rst
+r5,r5 synthesis (RTL of commit 768157e),tree (global route stopped),-84.1 after the tree,not taken,-30.4 after the tree,not routed,not routed,169595 (synthesis),20925.6 (synthesis),r6-fixes.rst
+r6,r5 synthesis with the grid and tree fixes,global route,-114.4 at global route,-62.6 at global route,+22.9 at global route,0,not routed,not taken,not taken,r6-fixes.rst

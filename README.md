@@ -67,10 +67,10 @@ The block is one flat level, so its flat timing is the sign-off timing. The RTL 
 The layout figures come from run r4 and its whole sign-off run r4s (`runs/r4-signoff.rst`): the RTL of commit
 6d13580 (synthesis r3), the flow of commit 3e8cb26, routed to a clean GDS, and `signoff run` in both modes on a
 checkout of commit 9d331a0, which wrote `runs/signoff.csv`. Earlier layouts are r1 to r3 (`runs/README.rst`). This
-README's commit carries changes made after r4s and not yet laid out: the register-check RTL change, the grid
-without the stacks beside M8 strap ends, one SRAM a clock leaf, and scan chain ends on flops with a reset. Bench
-figures are from `signoff run ... --only lock,design,bench,coverage,mutants` (runs `mut2` on the frozen RTL,
-`r5_function` on this commit's RTL, and r4s).
+README's commit carries changes made after r4s and not yet routed: the register-check RTL change, the grid without
+the stacks beside M8 strap ends, and one SRAM a clock leaf. Runs r5 and r6 took them through the tree and global
+route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock,design,bench,coverage,mutants`
+(runs `mut2` on the frozen RTL, `r5_function` on this commit's RTL, and r4s).
 
 | Target | Measured | Run | Status |
 |---|---|---|---|
@@ -84,6 +84,7 @@ figures are from `signoff run ... --only lock,design,bench,coverage,mutants` (ru
 | SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r3 | met |
 | outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p4, r4s | met, frozen |
 | setup at SS, 0 ps or better | -136.6 ps, TNS -42.64 ns, 1,259 of 31,661 endpoints (TT +118.6 ps, FF +186.8 ps) | r4s | open |
+| setup at SS at global route (flow's report) | -114.4 ps, TNS -62.6 ns (r6), against -162.2 ps (r4) | r6, r4 | open |
 | hold at SS, TT and FF | +35.8, +23.4 and +10.2 ps | r4s | met |
 | slew at most 0.32 ns | 14, 10 and 49 pins over at SS, TT and FF, worst 0.335 ns | r4s | open |
 | clock port skew at most 50 ps, clock slew at most 60 ps | 88 ps and 124 ps at `bank_addr[23]` (three SRAMs on its leaf) | r4s | open |
@@ -99,7 +100,7 @@ figures are from `signoff run ... --only lock,design,bench,coverage,mutants` (ru
 | GDS of the routed block | 6_final.gds of the clean route | r4 | made |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty (one session each corner), SDCs; VIEWS PASS | `make views` on r4 | met |
 | scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit | `make scan-shift` on r4's final netlist | met |
-| four-state run: no control output unknown after reset | fails on r4 (`scan_out` unknown 45 cycles, data X of synthesis r3); passes on the synthesis of this commit's RTL | `make fourstate`, `fourstate-final` | open |
+| four-state run: no control output unknown after reset | fails on r4 (`scan_out` unknown 45 cycles, data X of synthesis r3) and on the tree of r6 (`scan_out` 37 cycles); passes on the synthesis of this commit's RTL | `make fourstate`, `fourstate-final` | open |
 | clock skew and insertion (no limit set) | core_clk 408.4 to 644.3 ps, ring_clk 160.9 to 184.5 ps | `make clock-skew` on r4 | measured |
 | SRAM power at least 2 mW each | lowest 2.829 mW, default activity | `make check-sram-power` on r4 | met |
 | clock-domain crossings listed and of the listed structure | 7 of 7 items | r4s | met |
@@ -130,12 +131,13 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   dropped or merged. The RTL change of this commit passes it on its own synthesis; a layout of it is not signed
   off.
 - The four-state run fails on r4: unknown data beats from X pessimism on synthesis r3, and `scan_out` unknown for
-  45 cycles on the final netlist, because seven chains end on flops without a reset. The synthesis of this
-  commit's RTL passes it; the tree step now ends each chain on a flop with a synchronous reset on an ungated
-  clock.
-- The fixes of this commit (RTL, grid, SRAM leaves, chain ends) are laid out only up to the tree and global route
-  (run r6 in `runs/r6-fixes.rst`); a route and sign-off run of them is the next step. A detailed route takes about
-  two hours at 47 GB, so it needs a session of its own.
+  45 cycles on the final netlist. The synthesis of this commit's RTL passes it. `scan_out` shows the last flop of
+  each chain, a data register whose input may be unknown for some cycles after reset even where the register has
+  a reset (r6, `runs/r6-fixes.rst`). Gating each `scan_out` with `scan_en` at the stitch would settle it; that is
+  not done.
+- The fixes of this commit (RTL, grid, SRAM leaves) are laid out only up to global route (run r6 in
+  `runs/r6-fixes.rst`, setup -114.4 ps there against r4's -162.2 ps). A route and sign-off run of them is the next
+  step. A detailed route takes about two hours at 47 GB.
 - The size is 2.2% over sign-off's bar (153,250 cells against 150,000), and 1.5 times the specification's 100,000.
   The specification corrects the planned size to 170,000 cells.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
