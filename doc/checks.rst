@@ -173,6 +173,10 @@ The first form of the abstract covered each pair of own M7 tracks with one strip
 check while the check used the plain M7 spacing, and a detailed route of 20 nets across a slice of it gave 38
 spacing violations beside the reserved tracks. The check now takes the spacing from the width table.
 
+The floorplan check (``make check-floorplan``) also reads a routed database. Its first form walked the signal wires
+with an iterator that OpenROAD's Tcl interface lacks, and stopped with an error on the routed r4. It now walks each
+wire by its paths and each via by its own boxes.
+
 Results
 -------
 
@@ -195,6 +199,11 @@ four-state     final netlist of r4 (``6_final.v``)     FOURSTATE FAIL: ``scan_ou
                                                        beats of synthesis r3 below
 four-state     synthesis r3                            FOURSTATE FAIL: no unknown control output, but beats 0 and
                                                        2 of lanes 2 and 3 unknown (3 errors)
+floorplan      final database of r4                    every item passed: signals on M2 to M7, nothing above M7
+                                                       but supplies, 112,296 M7, V6 and V7 shapes clear of the
+                                                       1,542 reserved tracks, 8 chains
+floorplan      the same with one M7 wire added on a    FAIL m7_reservation: 1 shapes on reserved tracks; with an M8
+               reserved track (own probe)              wire instead, FAIL routing_layers: above M7
 scan shift     final netlist of r4                     SCAN SHIFT PASS: 8 chains, 15,270 flops, longest 2,157,
                                                        19,378 bits shifted out as shifted in
 clock skew     final database of r4 (extracted)        CLOCK SKEW PASS: core_clk 408.4 ps to 644.3 ps (skew 235.8

@@ -248,14 +248,41 @@ verdict pin_sides [expr {$counted == 416 && ![llength $wrong]}] \
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7, and only the supplies use M8 and M9.
+# Segments and via boxes of a routed net: {segment layer x0 x1} or {via layer x0 x1}.
+# The Tcl interface has no dbWireShapeItr and no via boxes of a shape, so the wire
+# is walked by its paths and each via by its own boxes.
+proc wire_shapes {wire} {
+  set result {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set x [lindex [$shape getViaXY] 0]
+        foreach box [$via getBoxes] {
+          lappend result [list via [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box xMax] + $x}]]
+        }
+      } else {
+        lappend result [list segment [$shape getTechLayer] [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return $result
+}
+
 proc wire_layers {wire} {
   set layers {}
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {![$shape isVia]} {
-      lappend layers [$shape getTechLayer]
+  foreach entry [wire_shapes $wire] {
+    lassign $entry kind layer
+    if {$kind eq "segment"} {
+      lappend layers $layer
     }
   }
   return [lsort -unique $layers]
@@ -381,23 +408,17 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set wire_shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $wire_shapes begin $wire
-    while {[$wire_shapes next $shape]} {
-      if {[$shape isVia]} {
-        foreach via_box [$shape getViaBoxes] {
-          if {[[$via_box getTechLayer] getName] in {M7 V6 V7}} {
-            incr shapes
-            if {[near_reserved [$via_box xMin] [$via_box xMax] $half_width]} {
-              lappend hits "[$net getName] via on [[$via_box getTechLayer] getName]"
-            }
-          }
-        }
-      } elseif {[$shape getTechLayer] eq $m7} {
+    foreach entry [wire_shapes $wire] {
+      lassign $entry kind layer x0 x1
+      if {$kind eq "via" && [$layer getName] in {M7 V6 V7}} {
         incr shapes
-        if {[near_reserved [$shape xMin] [$shape xMax] $clearance]} {
-          lappend hits "[$net getName] M7 wire at [um [$shape xMin]],[um [$shape yMin]]"
+        if {[near_reserved $x0 $x1 $half_width]} {
+          lappend hits "[$net getName] via on [$layer getName]"
+        }
+      } elseif {$kind eq "segment" && $layer eq $m7} {
+        incr shapes
+        if {[near_reserved $x0 $x1 $clearance]} {
+          lappend hits "[$net getName] M7 wire at [um $x0]"
         }
       }
     }
