@@ -105,7 +105,7 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | SRAM power at least 2 mW each | lowest 2.829 mW, default activity | `make check-sram-power` on r4 | met |
 | clock-domain crossings listed and of the listed structure | 7 of 7 items | r4s | met |
 | no fakeram_256x128 in any netlist | none | `check-macros-final` on r4, CI | met |
-| floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains) | every item passed | CI (`check-floorplan`) | met |
+| floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains) | every item passed; on r4's routed database 112,296 M7, V6 and V7 shapes clear of the reserved tracks | CI, `make check-floorplan` on r4 | met |
 | `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure | CI | met |
 
 ## Closed and open
