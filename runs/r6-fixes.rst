@@ -51,6 +51,12 @@ In r6 the SRAMs hang on 14 different leaves, 29 to 119 um from their pins. Chain
 (``u_wino_array.u_rotate_11.second_imag[9]``, no reset), since no flop of that chain with a reset on a free clock
 lies within 15 ps of the port mean. The new ends lie 26 to 153 um from their scan-out buffers.
 
+r6 was then run once more from the tree with the committed flow, the chain-end reset rule taken out again (run
+r6c, 10 threads). Its tree equals r5's (3 chain ends moved, setup -84.1 ps, hold -30.4 ps), with each SRAM on a
+leaf of its own. After global route and its repair: setup -116.7 ps, TNS -62.1 ns, hold +19.3 ps after 36 more
+hold buffers, no overflow (27.5% of resources), 1,587,845 um of wire. Its database is the start of the next
+detailed route.
+
 Checks on the tree database of r6
 ---------------------------------
 

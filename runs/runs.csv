@@ -21,3 +21,4 @@ r4,r3 synthesis (RTL of commit 6d13580),"detailed route (clean after seven itera
 r4s,r3 synthesis (routed r4),whole sign-off run on the clean route (SIGNOFF FAIL: three stale pending rows),-136.6 (sign-off),-42.64 (sign-off),+10.2 at FF (sign-off),0,"routing 0; deck M8.S.5 14 in 138 of 690 windows",193135 (final),24841 (sign-off),r4-signoff.rst
 r5,r5 synthesis (RTL of commit 768157e),tree (global route stopped),-84.1 after the tree,not taken,-30.4 after the tree,not routed,not routed,169595 (synthesis),20925.6 (synthesis),r6-fixes.rst
 r6,r5 synthesis with the grid and tree fixes,global route,-114.4 at global route,-62.6 at global route,+22.9 at global route,0,not routed,not taken,not taken,r6-fixes.rst
+r6c,r5 synthesis with the grid and SRAM-leaf fixes (committed flow),global route,-116.7 at global route,-62.1 at global route,+19.3 at global route,0,not routed,not taken,not taken,r6-fixes.rst

@@ -43,11 +43,11 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 24 min 24 s (commit bbb18df, beside a tree step and
-a global route), 31 min 13 s (commit 3e8cb26, on an otherwise idle machine) and 32 min 34 s (commit c80c643,
-beside a placement and a tree step), and earlier in 60 min 39 s (commit 2f20da8), 58 min 59 s (the code of commit
-5044d5b) and 44 min 33 s (commit ca3f31b). That is over the 20 minutes aimed at, because synthesis alone takes 13 to
-17 minutes at the present size (runs/c1-ci-flow.rst).
+On clean checkouts with an empty HOME the whole run passed in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
+bbb18df), each beside a tree step and a global route, 31 min 13 s (commit 3e8cb26, on an otherwise idle machine)
+and 32 min 34 s (commit c80c643, beside a placement and a tree step), and earlier in 60 min 39 s (commit 2f20da8),
+58 min 59 s (the code of commit 5044d5b) and 44 min 33 s (commit ca3f31b). That is over the 20 minutes aimed at,
+because synthesis alone takes 13 to 17 minutes at the present size (runs/c1-ci-flow.rst).
 
 Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`
 (global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views` and
@@ -84,7 +84,7 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r3 | met |
 | outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p4, r4s | met, frozen |
 | setup at SS, 0 ps or better | -136.6 ps, TNS -42.64 ns, 1,259 of 31,661 endpoints (TT +118.6 ps, FF +186.8 ps) | r4s | open |
-| setup at SS at global route (flow's report) | -114.4 ps, TNS -62.6 ns (r6), against -162.2 ps (r4) | r6, r4 | open |
+| setup at SS at global route (flow's report) | -116.7 ps, TNS -62.1 ns (r6c), against -162.2 ps (r4) | r6c, r4 | open |
 | hold at SS, TT and FF | +35.8, +23.4 and +10.2 ps | r4s | met |
 | slew at most 0.32 ns | 14, 10 and 49 pins over at SS, TT and FF, worst 0.335 ns | r4s | open |
 | clock port skew at most 50 ps, clock slew at most 60 ps | 88 ps and 124 ps at `bank_addr[23]` (three SRAMs on its leaf) | r4s | open |
@@ -136,8 +136,8 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   a reset (r6, `runs/r6-fixes.rst`). Gating each `scan_out` with `scan_en` at the stitch would settle it; that is
   not done.
 - The fixes of this commit (RTL, grid, SRAM leaves) are laid out only up to global route (run r6 in
-  `runs/r6-fixes.rst`, setup -114.4 ps there against r4's -162.2 ps). A route and sign-off run of them is the next
-  step. A detailed route takes about two hours at 47 GB.
+  `runs/r6-fixes.rst`, setup -116.7 ps there in r6c against r4's -162.2 ps). A route and sign-off run of them is
+  the next step. A detailed route takes about two hours at 47 GB.
 - The size is 2.2% over sign-off's bar (153,250 cells against 150,000), and 1.5 times the specification's 100,000.
   The specification corrects the planned size to 170,000 cells.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
