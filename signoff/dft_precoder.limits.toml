@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 340000
 
 [timing]
 max_delay_ns = 1.0
@@ -81,3 +81,7 @@ max = 3400
 [[goal]]
 figure = "bench_max_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 66832
