@@ -24,7 +24,7 @@ ifdef RTL_FILES
 ORFS += VERILOG_FILES="$(RTL_FILES)"
 endif
 
-.PHONY: platform synth floorplan place cts grt route final place-report layout-image ci-place ci-flow ci-reports ci-floorplan ci-early \
+.PHONY: platform synth floorplan place cts grt route final eco place-report layout-image ci-place ci-flow ci-reports ci-floorplan ci-early \
 	check-macros check-floorplan flow-clean
 
 platform: $(PLATFORM_COPY)/config.mk
@@ -61,6 +61,33 @@ route: cts
 
 final: route
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) finish
+
+# ECO
+# A stage of its own on the routed database, in the flow variant eco: repair of
+# slew, capacitance and the last setup and hold misses with the final report's
+# extraction, incremental global and detailed route of the touched nets, fill,
+# then the stock final report and GDS. ORFS's run target pipes the session into
+# tee, so its status is read from the log.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/dft_precoder/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/dft_precoder/eco
+ECO_SETUP_PASSES ?= 20
+ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=eco
+
+.PHONY: eco eco-stage
+eco: final
+	$(MAKE) --no-print-directory eco-stage
+
+eco-stage: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+	rm -f $@ $(ECO_LOGS)/6_0_eco.log
+	$(ECO_ORFS) ECO_SOURCE=base ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
+	grep '^eco:' $(ECO_LOGS)/6_0_eco.log
+	grep -q '^eco: done' $(ECO_LOGS)/6_0_eco.log && test -s $@ || { rm -f $@; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
 
 # Slow-corner setup, hold at both corners, the worst paths by unit, and a
 # global route for congestion, all with the functional constraints
@@ -289,13 +316,14 @@ ci: ci-units ci-function ci-flow
 # CHECKS2
 # Each target prints one PASS or FAIL line and fails when its input is
 # missing or cannot be read. The databases default to the latest stage that
-# exists, and every script names the file it read.
+# exists, the ECO's result first, and every script names the file it read.
 CHECKS_BUILD ?= build/checks
 CHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
-SCAN_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/placed.odb))
-UTILIZATION_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
-SKEW_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb))
-POWER_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
+FINAL_RESULTS ?= $(firstword $(patsubst %/6_final.odb,%,$(wildcard $(ECO_RESULTS)/6_final.odb)) $(FLOW_RESULTS))
+SCAN_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.v $(FLOW_WORK)/placed.odb))
+UTILIZATION_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
+SKEW_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb))
+POWER_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
 
 .PHONY: fourstate fourstate-final check-macros-final scan-shift check-vt check-utilization clock-skew check-sram-power
 
@@ -303,11 +331,11 @@ fourstate:
 	scripts/fourstate.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/fourstate
 
 fourstate-final:
-	scripts/fourstate.sh $(FLOW_RESULTS)/6_final.v $(CHECKS_BUILD)/fourstate_final
+	scripts/fourstate.sh $(FINAL_RESULTS)/6_final.v $(CHECKS_BUILD)/fourstate_final
 
 check-macros-final:
 	scripts/check_macros.sh $(FLOW_RESULTS)/1_2_yosys.v
-	scripts/check_macros.sh $(FLOW_RESULTS)/6_final.v
+	scripts/check_macros.sh $(FINAL_RESULTS)/6_final.v
 
 scan-shift:
 	NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh $(SCAN_DESIGN) $(CHECKS_BUILD)/scan_shift
@@ -329,16 +357,19 @@ check-sram-power: platform
 		openroad -threads $(NUM_CORES) -no_splash -exit scripts/check_sram_power.tcl
 
 # SIGN-OFF
-# Every result from the RTL to GDS and the hand-off views, then the sign-off
-# command in both modes and the project's own checks. Both parts run to their
-# end, and the target fails if either failed.
+# Every result from the RTL to GDS and the ECO stage, then the hand-off views
+# of the ECO's result, the sign-off command in both modes and the project's
+# own checks. The views are made in a make of their own, so that they read
+# the ECO's database. Each part runs to its end, and the target fails if any
+# failed.
 .PHONY: signoff own-checks
 
 own-checks:
 	scripts/own_checks.sh $(CHECKS_BUILD)
 
-signoff: final views
+signoff: eco
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

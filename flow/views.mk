@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 VIEWS_DIR ?= $(FLOW_WORK)/views
-VIEWS_DESIGN ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_DESIGN ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 # placement estimates the wires of a database that is not routed yet, and
 # then no SPEF is written
 VIEWS_PARASITICS ?= extract

@@ -5,8 +5,9 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/dft_precoder/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dft_precoder/base/6_final.odb"
-gds = "build/flow/results/asap7/dft_precoder/base/6_final.gds"
+# the result of the ECO stage on the routed database (make eco)
+odb = "build/flow/results/asap7/dft_precoder/eco/6_final.odb"
+gds = "build/flow/results/asap7/dft_precoder/eco/6_final.gds"
 
 [[mode]]
 name = "func"

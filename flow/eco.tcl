@@ -1,0 +1,177 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+# The routed database of the flow variant named in ECO_SOURCE, beside this one
+load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORTS_DIR)
+
+proc eco_report {stage} {
+  puts "eco: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  puts "eco: $stage setup violations [sta::endpoint_violation_count max],\
+    hold violations [sta::endpoint_violation_count min],\
+    slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# PARASITICS
+# The final report's extraction of the routed database stands for both
+# corners, since the platform's extraction rules have one corner.
+set spef $::env(RESULTS_DIR)/../$::env(ECO_SOURCE)/6_final.spef
+if {![file exists $spef]} {
+  error "eco: no extraction $spef"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+eco_report before
+
+# NETS AND PLACES BEFORE
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+# Slew and capacitance keep the 20% margin of the global-route repair: the
+# limit of 0.32 ns was missed by up to 5% after extraction in r4s.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Setup is repaired on the worst path for a bounded number of passes, hold
+# in full with the flow's margin at both corners.
+repair_timing -setup -repair_tns 0 -max_passes $::env(ECO_SETUP_PASSES) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_report repaired
+
+# PLACEMENT
+# Cells that the repair left as they were are locked, so that only new and
+# resized cells move.
+set changed_insts {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} {
+    lappend changed_insts $inst
+  } elseif {[lindex [dict get $places_before $name] 2] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_insts $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked_insts {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $changed_insts] cells added or resized"
+
+# TOUCHED NETS
+# A net whose pins changed, or one of whose cells moved, loses its wires and
+# is routed again.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} {
+    continue
+  }
+  lassign [dict get $places_before $name] location orient master
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+    lappend changed_insts $inst
+  }
+}
+set touched [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $moved cells moved, [dict size $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+set route_args [list -output_drc $report_dir/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+set antenna_rounds 0
+while {[check_antennas -report_file $report_dir/eco_antennas.log] > 0} {
+  if {[incr antenna_rounds] > 3} {
+    error "eco: antenna violations remain after three repairs"
+  }
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# TIMING AFTER ROUTE
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+read_spef $::env(RESULTS_DIR)/6_1_fill.spef
+eco_report routed
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+puts "eco: done"
