@@ -328,6 +328,57 @@ check-sram-power: platform
 	POWER_DESIGN=$(POWER_DESIGN) PLATFORM_DIR=$(PLATFORM_COPY) \
 		openroad -threads $(NUM_CORES) -no_splash -exit scripts/check_sram_power.tcl
 
+# SETUP BREAKDOWN
+# Failing setup endpoints by unit and cause, the clock skew of the worst
+# paths and the bank read path, at SS. TIMING_PARASITICS=global_route or
+# extract stands in for a SPEF. TIMING_WRAPPER can put a command, such as a
+# lock, in front of the time limit.
+TIMING_DB ?= $(FLOW_RESULTS)/6_final.odb
+TIMING_SPEF ?=
+TIMING_PARASITICS ?= spef
+TIMING_REPORT ?= $(CHECKS_BUILD)/setup_breakdown
+TIMING_CONSTRAINTS ?= $(CURDIR)/constraints
+TIMING_WRAPPER ?=
+TIMING_TIMEOUT ?= 1800
+
+.PHONY: setup-breakdown
+
+setup-breakdown: platform
+	mkdir -p $(TIMING_REPORT)
+	TIMING_DB=$(TIMING_DB) TIMING_SPEF=$(TIMING_SPEF) TIMING_PARASITICS=$(TIMING_PARASITICS) \
+		TIMING_REPORT=$(TIMING_REPORT) PLATFORM_DIR=$(PLATFORM_COPY) CONSTRAINTS_DIR=$(TIMING_CONSTRAINTS) \
+		$(TIMING_WRAPPER) timeout $(TIMING_TIMEOUT) openroad -threads $(NUM_CORES) -no_splash -exit scripts/setup_breakdown.tcl \
+		> $(TIMING_REPORT)/setup_breakdown.log 2>&1; \
+	status=$$?; \
+	grep -E '^(setup-breakdown:|SETUP BREAKDOWN)' $(TIMING_REPORT)/setup_breakdown.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SETUP BREAKDOWN WRITTEN' $(TIMING_REPORT)/setup_breakdown.log; then \
+		echo "SETUP BREAKDOWN ERROR: exit status $$status, see $(TIMING_REPORT)/setup_breakdown.log"; exit 1; \
+	fi
+
+# The path reader on the worst path of r4, then on three inputs that must
+# stop it: that path with a line of a kind it does not know, a report without
+# paths, and a run without parasitics. No design is loaded.
+SETUP_TEST_BUILD ?= $(CHECKS_BUILD)/setup_breakdown_test
+SETUP_TEST_RUN = openroad -no_init -no_splash -exit scripts/setup_breakdown.tcl
+
+.PHONY: test-setup-breakdown
+
+test-setup-breakdown:
+	mkdir -p $(SETUP_TEST_BUILD)
+	TIMING_PATH_REPORT=tests/cases/setup_path_r4.rpt $(SETUP_TEST_RUN) > $(SETUP_TEST_BUILD)/good.log 2>&1
+	grep -q 'slack -136.62 ps, skew -20.22 ps, fan-out 43%, wire 24%, 8 logic stages, fan-out$$' $(SETUP_TEST_BUILD)/good.log
+	sed '/clock reconvergence pessimism/a\                       0.00 1355.30   time borrowed from endpoint' \
+		tests/cases/setup_path_r4.rpt > $(SETUP_TEST_BUILD)/unknown_line.rpt
+	! TIMING_PATH_REPORT=$(SETUP_TEST_BUILD)/unknown_line.rpt $(SETUP_TEST_RUN) > $(SETUP_TEST_BUILD)/unknown_line.log 2>&1
+	grep -q '^SETUP BREAKDOWN ERROR: .*unparsed line: 0.00 1355.30 *time borrowed from endpoint' $(SETUP_TEST_BUILD)/unknown_line.log
+	echo 'No paths found.' > $(SETUP_TEST_BUILD)/no_paths.rpt
+	! TIMING_PATH_REPORT=$(SETUP_TEST_BUILD)/no_paths.rpt $(SETUP_TEST_RUN) > $(SETUP_TEST_BUILD)/no_paths.log 2>&1
+	grep -q '^SETUP BREAKDOWN ERROR: no path found' $(SETUP_TEST_BUILD)/no_paths.log
+	! TIMING_SPEF= TIMING_PARASITICS=spef $(SETUP_TEST_RUN) > $(SETUP_TEST_BUILD)/no_spef.log 2>&1
+	grep -q '^SETUP BREAKDOWN ERROR: no SPEF given' $(SETUP_TEST_BUILD)/no_spef.log
+	cat $(SETUP_TEST_BUILD)/*.log
+	@echo "SETUP BREAKDOWN TESTS PASS"
+
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the sign-off
 # command in both modes and the project's own checks. Both parts run to their
