@@ -53,7 +53,9 @@ Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `m
 (global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views` and
 `make check-views` (hand-off views), `make place-report`, `make layout-image`, `make check-floorplan`, `make
 fourstate`, `make scan-shift`, `make check-vt`, `make check-utilization`, `make clock-skew`, `make check-sram-
-power`, and `make own-checks`, which runs each of the project's own checks to its end.
+power`, `make setup-breakdown` (failing setup endpoints by unit and cause, the skew of the worst paths and the bank
+read path, with `make test-setup-breakdown` for its path reader), and `make own-checks`, which runs each of the
+project's own checks to its end.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views, runs
 `signoff run signoff/dft_precoder.toml --record` in both modes and then the project's own checks. It takes
@@ -122,7 +124,11 @@ Open, with what limits each (`runs/r4-signoff.rst`):
 
 - Setup misses by 136.6 ps at SS on r4 (TNS -42.64 ns, 1,259 endpoints across the large units). The worst path is
   a twiddle-table index register whose 214 loads sit behind 437 ps of buffers; the gated and free clock trees
-  differ by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3).
+  differ by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3). Clock skew is the largest
+  cause (run r4t): 830 of the 1,259 endpoints, with 56.7% of the TNS, would pass with zero skew, most of them
+  launched by control registers on the free tree about 80 ps after the gated registers that they feed are
+  clocked. Skew in the tree is therefore the first thing to close, ahead of logic depth (37.8%) and fan-out
+  (5.5%).
 - Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
   routed database that should mend them, and the last hold and setup misses, is not written yet.
 - Clocks: `bank_addr[23]` has 88 ps of port skew and 124 ps of clock slew, on a leaf that also carries three SRAM
