@@ -47,10 +47,10 @@ proc read_paths {file} {
       set state path
       continue
     }
+    if {$text eq "No paths found." && ($state eq "none" || $path(section) eq "done")} {
+      continue
+    }
     if {$state eq "none"} {
-      if {$text eq "No paths found."} {
-        continue
-      }
       fail "$file:$line_number: unparsed line: $text"
     }
     if {[regexp {^Endpoint: (\S+)(?: \((.*)\))?$} $line -> name kind]} {
