@@ -128,6 +128,68 @@ third M7 track from x = 0.144 um at a period of 0.192 um. It fails when
 The writer takes the reserved tracks from the floorplan's M7 obstructions in the database, and the check takes
 them from ``flow/views.mk``, so an abstract that follows a moved reservation fails.
 
+Setup breakdown
+---------------
+
+``make setup-breakdown`` says where the setup misses of a layout are and why. ``scripts/setup_breakdown.tcl`` times
+the database in one OpenROAD session at the slow corner alone, with the libraries of the hand-off views,
+``constraints/func.sdc`` (which carries the SRAM's derate) and propagated clocks. The parasitics are read from
+``TIMING_SPEF``, estimated from the global route as the flow does (``TIMING_PARASITICS=global_route``, an estimate
+and not an extraction), or extracted in the same session with the platform's rules
+(``TIMING_PARASITICS=extract``). The technology LEF gives the cuts no resistance, so before an extraction they take
+the via values of the platform's ``setRC.tcl``. The parasitics are in place before the SDC is read, since its port
+delays count from the mean clock arrival at the registers.
+
+The script reports the worst path of every failing endpoint with both clock paths expanded and reads each path for
+its launch and capture clock latency, the reconvergence credit and the delay of every cell and wire. The skew of a
+path is the capture latency plus that credit minus the launch latency, so a negative skew costs setup. Each failing
+setup endpoint gets the first cause that fits:
+
+============ ==========================================================================================
+Cause        Rule
+============ ==========================================================================================
+clock skew   the skew is below the slack, so the path would pass with zero skew
+fan-out      stages that drive more than 16 loads, and buffers next to other buffers, take at least 25%
+             of the data path together with the nets that they drive
+wire         wires take at least 25% of the data path
+logic depth  every other path; its figure is the number of logic stages (cells other than buffers after
+             the launching register)
+============ ==========================================================================================
+
+The data path runs from the launching clock pin to the endpoint. Endpoints are grouped by the top-level instance in
+their name (``(top)`` for a name without one), and a unit with at least 40% of the failing endpoints or of the setup
+TNS is split again by its next level, as is the unit of the largest group (the unit and cause with the largest part
+of the TNS). Failing ``set_max_delay`` and recovery checks are counted but not grouped.
+
+The bank read path is timed from each SRAM's clock pin, and the worst path of each of the 14 macros must leave by
+``rd_out`` and end on a ``u_bank_xbar.row_lane`` register. The line of a buffer is the worst of its seven. Its access
+is the macro's 218 ps with the 10% derate of the SDC (239.8 ps), the wire runs from ``rd_out`` to the first gate,
+and the mux column holds the bank mux, the point select and the wire to the register.
+
+The files go to ``TIMING_REPORT``:
+
+==================== ==============================================================================
+File                 Contents
+==================== ==============================================================================
+``breakdown.txt``    the tables: units by cause, all units by cause, the next level of a large unit,
+                     the skew of the 100 worst paths and the bank read path of each buffer
+``endpoints.tsv``    every failing setup endpoint with its unit, next level, cause and figures
+``worst_paths.tsv``  the 100 worst setup paths with both latencies, their difference, the credit, the
+                     skew, its share of the slack and the slack at zero skew
+``bank_read.tsv``    the worst read path from each SRAM
+``*.rpt``            the path reports that were read
+==================== ==============================================================================
+
+The script stops with ``SETUP BREAKDOWN ERROR`` when no SPEF is given and no other source of parasitics is asked for,
+when a file is missing or cannot be read, when a loaded driver has no parasitics (the clock tree's dummy loads
+drive nothing and are allowed), when ``core_clk`` or ``ring_clk`` is missing, ideal or reaches no register, and when
+no setup path or no read path of an SRAM is found. Every line of a path report must be of a known kind, and every
+running time must equal the one before plus its delay within 0.02 ps. The stage delays must add up to the data
+path, the slack must equal required minus arrival time, and the report must hold exactly as many failing endpoints
+as the timer counts. The target also fails when the tool stops, runs past ``TIMING_TIMEOUT`` (30 minutes) or does
+not print its last line. ``make test-setup-breakdown`` runs the path reader without a design on the worst path of
+r4 (``tests/cases/setup_path_r4.rpt``) and on three inputs that must stop it.
+
 Failures on bad inputs
 ----------------------
 
@@ -164,7 +226,21 @@ views              own abstract without the pin of ``in_data[5]``, with      VIE
                                                                              layer: 2, supply pins off M9: 1 (``VDD``)
 views              views of the placed database, no GDS                      VIEWS FAIL: views missing or empty: 1
                                                                              (``dft_precoder.gds``)
+setup breakdown    run without ``TIMING_SPEF`` and without another source    SETUP BREAKDOWN ERROR: no SPEF given
+                   of parasitics
+setup breakdown    final database of r4, the functional SDC with its ring    SETUP BREAKDOWN ERROR: clock ring_clk is
+                   clock named ``ring_clock``                                missing
+setup breakdown    final database of r4 with the clock pin of                SETUP BREAKDOWN ERROR: ... holds 6 read paths,
+                   ``g_buf_a[3]``'s SRAM disconnected                        not one from each SRAM of buf_a
+setup breakdown    worst path of r4 with a latch line added (``time          SETUP BREAKDOWN ERROR: ...:80: unparsed line:
+                   borrowed from endpoint``)                                 0.00 1355.30 time borrowed from endpoint
+setup breakdown    path report that holds only ``No paths found.``           SETUP BREAKDOWN ERROR: no path found in ...
 ================== ========================================================= ==============================================
+
+The setup breakdown's last two rows are ``make test-setup-breakdown``, which runs them with the no-SPEF case on
+every call. The disconnected SRAM clock first stopped the reader on the line ``No paths found.`` that OpenSTA
+writes between two paths, as an unparsed line. The reader now knows that line, and the run names the missing read
+path instead.
 
 The exchanged SI connections are found by the chain trace before any simulation, because the flops between them
 form a loop that no scan input reaches. The tied scan enable is found only by the simulation.
@@ -180,7 +256,8 @@ wire by its paths and each via by its own boxes.
 Results
 -------
 
-The first rows come from run r4 and the synthesis of the RTL after it (``runs/r4-signoff.rst``, where the other
+The two setup breakdown rows come from runs r6ct and r4t (``make setup-breakdown``). The rows after them come
+from run r4 and the synthesis of the RTL after it (``runs/r4-signoff.rst``, where the other
 own checks of the routed r4 are listed too). The older figures below come from the flow's synthesis that follows
 commit da34937 (``1_2_yosys.v``, 194,828 standard
 cells and 14 macros) and from its placement (``3_place.odb``, 223,961 cells). The four-state run was also made on
@@ -189,6 +266,13 @@ the first synthesis, from the RTL before commit f11cc3e.
 ============== ======================================= ===========================================================
 Check          Subject                                 Result
 ============== ======================================= ===========================================================
+setup          final database of r6c, extracted in     -111.3 ps, TNS -37.35 ns, 1,282 endpoints; clock skew
+breakdown      the run (r6ct)                          930 endpoints and 72.5% of the TNS, ``u_bank_xbar`` by
+                                                       skew the largest group (37.7%); bank reads +330.6 ps
+                                                       or more
+setup          final database of r4 with the SS SPEF   -136.6 ps, TNS -42.64 ns, 1,259 endpoints as in r4s;
+breakdown      of r4s (r4t)                            clock skew 830 endpoints and 56.7% of the TNS; bank
+                                                       reads +302.2 ps or more
 four-state     synthesis r5 (the register-check RTL)   FOURSTATE PASS: no unknown control output in 115 cycles
                                                        after reset, 12-point symbol exact (3 beats)
 four-state     tree database of r6 (written netlist)   FOURSTATE FAIL: ``scan_out[1]`` unknown in 37 samples

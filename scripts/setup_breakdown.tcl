@@ -695,16 +695,6 @@ group_table $out "Failing setup endpoints by unit and cause" unit $units $setup_
 set by_cause [tally [lmap path $failing {dict set path unit "all units"}] unit]
 group_table $out "All units by cause" units $by_cause $setup_tns
 
-# a unit with at least 40% of the endpoints or of the TNS is split by its next level
-dict for {name group} $units {
-  lassign [dict get $group all] count worst sum
-  if {$count >= $dominant_share * [llength $failing] || ($setup_tns < 0 && $sum <= $dominant_share * $setup_tns)} {
-    set members [lmap path $failing {expr {[dict get $path unit] eq $name ? $path : [continue]}}]
-    group_table $out "Failing setup endpoints of $name by its next level and cause" "next level" \
-      [tally $members part] $setup_tns
-  }
-}
-
 # the unit and cause with the largest part of the TNS
 set largest {}
 dict for {name group} $units {
@@ -712,6 +702,18 @@ dict for {name group} $units {
     if {$cause ne "all" && (![llength $largest] || [lindex $figures 2] < [lindex $largest 4])} {
       set largest [list $name $cause {*}$figures]
     }
+  }
+}
+
+# The unit of the largest group, and any unit with at least 40% of the
+# endpoints or of the TNS, is split by its next level.
+dict for {name group} $units {
+  lassign [dict get $group all] count worst sum
+  if {$name eq [lindex $largest 0] || $count >= $dominant_share * [llength $failing] ||
+      ($setup_tns < 0 && $sum <= $dominant_share * $setup_tns)} {
+    set members [lmap path $failing {expr {[dict get $path unit] eq $name ? $path : [continue]}}]
+    group_table $out "Failing setup endpoints of $name by its next level and cause" "next level" \
+      [tally $members part] $setup_tns
   }
 }
 
