@@ -40,3 +40,5 @@ The records:
 - ``r6-fixes.rst``: the register-check RTL (r5) and the grid, SRAM-leaf and chain-end fixes (r6), through global route
 - ``r4-setup-breakdown.rst``: the setup misses of the routed r4 by unit and cause (run r4t), the skew of its worst
   paths and its bank read path
+- ``r6c-setup-breakdown.rst``: the same for r6c at global route (r6ctg) and routed (r6ct), and r4 at global route
+  (r4tg), which shows that the global-route estimate puts the wrong cause first

@@ -87,6 +87,7 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r3 | met |
 | outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p4, r4s | met, frozen |
 | setup at SS, 0 ps or better | -136.6 ps, TNS -42.64 ns, 1,259 of 31,661 endpoints (TT +118.6 ps, FF +186.8 ps) | r4s | open |
+| setup at SS on the routed r6c, extracted by `make setup-breakdown` | -111.3 ps, TNS -37.35 ns, 1,282 of 33,096 endpoints | r6ct | open |
 | setup at SS at global route (flow's report) | -116.7 ps, TNS -62.1 ns (r6c), against -162.2 ps (r4) | r6c, r4 | open |
 | hold at SS, TT and FF | +35.8, +23.4 and +10.2 ps | r4s | met |
 | slew at most 0.32 ns | 14, 10 and 49 pins over at SS, TT and FF, worst 0.335 ns | r4s | open |
@@ -128,7 +129,9 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   cause (run r4t): 830 of the 1,259 endpoints, with 56.7% of the TNS, would pass with zero skew, most of them
   launched by control registers on the free tree about 80 ps after the gated registers that they feed are
   clocked. Skew in the tree is therefore the first thing to close, ahead of logic depth (37.8%) and fan-out
-  (5.5%).
+  (5.5%). The routed r6c, extracted (run r6ct), misses by 111.3 ps (TNS -37.35 ns, 1,282 endpoints), and skew is
+  72.5% of it, led by the read lanes on the free tree that feed the gated group assembly registers, which are clocked 130 to 150 ps earlier.
+  The global-route estimate puts logic depth first on both layouts, so the cause must come from an extracted run.
 - Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
   routed database that should mend them, and the last hold and setup misses, is not written yet.
 - Clocks: `bank_addr[23]` has 88 ps of port skew and 124 ps of clock slew, on a leaf that also carries three SRAM
