@@ -123,14 +123,14 @@ power at sign-off; the RTL freeze with its outline; CI.
 
 Open, with what limits each (`runs/r4-signoff.rst`):
 
-- Setup misses by 136.6 ps at SS on r4 (TNS -42.64 ns, 1,259 endpoints across the large units). The worst path is
-  a twiddle-table index register whose 214 loads sit behind 437 ps of buffers; the gated and free clock trees
-  differ by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3). Clock skew is the largest
-  cause (run r4t): 830 of the 1,259 endpoints, with 56.7% of the TNS, would pass with zero skew, most of them
-  launched by control registers on the free tree about 80 ps after the gated registers that they feed are
-  clocked. Skew in the tree is therefore the first thing to close, ahead of logic depth (37.8%) and fan-out
-  (5.5%). The routed r6c, extracted (run r6ct), misses by 111.3 ps (TNS -37.35 ns, 1,282 endpoints), and skew is
-  72.5% of it, led by the read lanes on the free tree that feed the gated group assembly registers, which are clocked 130 to 150 ps earlier.
+- Setup misses by 136.6 ps at SS on r4 (TNS -42.64 ns, 1,259 endpoints across the large units). The worst path is a
+  twiddle-table index register whose 214 loads sit behind 437 ps of buffers; the gated and free clock trees differ
+  by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3). Clock skew is the largest cause (run
+  r4t): 830 of the 1,259 endpoints, with 56.7% of the TNS, would pass with zero skew, most of them launched by
+  control registers on the free tree about 80 ps after the gated registers that they feed are clocked. Skew in the
+  tree is therefore the first thing to close, ahead of logic depth (37.8%) and fan-out (5.5%). The routed r6c,
+  extracted (run r6ct), misses by 111.3 ps (TNS -37.35 ns, 1,282 endpoints), and skew is 72.5% of it, led by the
+  read lanes on the free tree that feed the gated group assembly registers, which are clocked 130 to 150 ps earlier.
   The global-route estimate puts logic depth first on both layouts, so the cause must come from an extracted run.
 - Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
   routed database that should mend them, and the last hold and setup misses, is not written yet.
