@@ -20,8 +20,8 @@ worst path                  ``lane_index[0]`` to   the same
                             ``table_imag_0[8]``
 ==========================  =====================  =====================
 
-The endpoint totals differ because the timer's count (33,122) also holds endpoints that sign-off does not count as
-setup endpoints. The failing endpoints and their slacks are the same.
+The totals differ: 33,122 is the timer's count of all its endpoints, and sign-off counts its 31,661 in a way that we
+did not reproduce. The failing endpoints and their slacks are the same.
 
 Causes
 ------
