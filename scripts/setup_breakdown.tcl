@@ -13,7 +13,7 @@ proc setting {name {default ""}} {
 # PATH REPORTS
 # A path report is read line by line. Every line must be one of the known
 # kinds, and each running time must equal the one before plus its delay, so
-# a line that was not understood stops the run.  Lines that start with # are
+# a line that was not understood stops the run. Lines that start with # are
 # notes, which the test inputs carry.
 set number {-?[0-9]+(?:\.[0-9]+)?}
 
