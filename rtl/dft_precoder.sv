@@ -262,9 +262,9 @@ module dft_precoder #(
   logic                  write_buffer;
   logic [4:0]            pass_shift;
   logic                  round_mode;
-  logic                  capture;
-  logic [9:0]            capture_twiddle_low;
-  logic [9:0]            capture_twiddle_high;
+  logic                  arrival;
+  logic [9:0]            arrival_twiddle_low;
+  logic [9:0]            arrival_twiddle_high;
   logic                  emit;
   logic [10:0]           emit_word_a;
   logic [10:0]           emit_word_b;
@@ -342,9 +342,9 @@ module dft_precoder #(
     .write_buffer         (write_buffer),
     .pass_shift           (pass_shift),
     .round_mode           (round_mode),
-    .capture              (capture),
-    .capture_twiddle_low  (capture_twiddle_low),
-    .capture_twiddle_high (capture_twiddle_high),
+    .arrival              (arrival),
+    .arrival_twiddle_low  (arrival_twiddle_low),
+    .arrival_twiddle_high (arrival_twiddle_high),
     .emit                 (emit),
     .emit_word_a          (emit_word_a),
     .emit_word_b          (emit_word_b),
@@ -406,9 +406,9 @@ module dft_precoder #(
     .wino_out_valid       (wino_out_valid),
     .wino_out_real        (wino_out_real),
     .wino_out_imag        (wino_out_imag),
-    .capture_twiddle_low  (capture_twiddle_low),
-    .capture_twiddle_high (capture_twiddle_high),
-    .capture              (capture),
+    .arrival_twiddle_low  (arrival_twiddle_low),
+    .arrival_twiddle_high (arrival_twiddle_high),
+    .arrival              (arrival),
     .emit_word_a          (emit_word_a),
     .emit_word_b          (emit_word_b),
     .emit_rotation        (emit_rotation),

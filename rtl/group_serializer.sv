@@ -15,9 +15,9 @@ module group_serializer #(
   input  logic                  wino_valid,
   input  logic [14:0][23:0]     wino_real,
   input  logic [14:0][23:0]     wino_imag,
-  input  logic [9:0]            capture_twiddle_low,
-  input  logic [9:0]            capture_twiddle_high,
-  output logic                  capture,
+  input  logic [9:0]            arrival_twiddle_low,   // bases of the call that arrives now
+  input  logic [9:0]            arrival_twiddle_high,
+  output logic                  arrival,
   input  logic [10:0]           emit_word_a,
   input  logic [10:0]           emit_word_b,
   input  logic [2:0]            emit_rotation,
@@ -47,22 +47,25 @@ module group_serializer #(
 
   // CAPTURE
   // The module array holds its newest call at its outputs until the next one leaves it, so
-  // only the call before it is copied here, in the cycle before the next one arrives.
+  // only the call before it is copied here, in the cycle before the next one arrives. The
+  // twiddle bases come a cycle ahead of their call, and each store holds the low base at 0
+  // and the high base at 1.
+  logic              capture;
   logic [1:0]        full;
   logic              write_select;
   logic              current;
   logic [3:0]        pointer;
   logic [14:0][22:0] held_real;
   logic [14:0][22:0] held_imag;
-  logic [9:0]        held_low;
-  logic [9:0]        held_high;
-  logic [9:0]        newest_low;
-  logic [9:0]        newest_high;
+  logic [1:0][9:0]   landing_base;  // call captured in this cycle
+  logic [1:0][9:0]   newest_base;
+  logic [1:0][9:0]   held_base;
   logic              held_clock;
   logic              newest_clock;
   logic              arriving;
 
   assign capture = wino_valid;
+  assign arrival = arriving;
 
   clock_gate u_held_clock_gate (
     .clk         (clk),
@@ -76,8 +79,8 @@ module group_serializer #(
       held_real[k] <= wino_real[k][22:0];
       held_imag[k] <= wino_imag[k][22:0];
     end
-    held_low <= capture ? capture_twiddle_low : newest_low;
-    held_high <= capture ? capture_twiddle_high : newest_high;
+    landing_base <= {arrival_twiddle_high, arrival_twiddle_low};
+    held_base <= capture ? landing_base : newest_base;
   end
 
   clock_gate u_newest_clock_gate (
@@ -87,10 +90,8 @@ module group_serializer #(
     .gated_clk   (newest_clock)
   );
 
-  always_ff @(posedge newest_clock) begin
-    newest_low <= capture_twiddle_low;
-    newest_high <= capture_twiddle_high;
-  end
+  always_ff @(posedge newest_clock)
+    newest_base <= landing_base;
 
   // EMISSION DECISION
   // Emission is decided one cycle ahead of the point multiplexer. A call captured in this
@@ -197,6 +198,7 @@ module group_serializer #(
   logic [3:0]      incoming;
   logic [3:0]      high_group;
   logic [3:0][3:0] digit;
+  logic [3:0][9:0] base;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -230,12 +232,32 @@ module group_serializer #(
     end
   end
 
+  // The base of each lane's call is taken here, from the stores as they will stand in the
+  // next cycle, so that the index is a product of two registers in that cycle. A call that
+  // lands in the next cycle has its base on the arrival port now.
+  logic [1:0][9:0] next_newest;
+  logic [1:0][9:0] next_held;
+
+  assign next_newest = capture ? landing_base : newest_base;
+  assign next_held = arriving ? (capture ? landing_base : newest_base) : held_base;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      if (incoming[l])
+        base[l] = high_group[l] ? arrival_twiddle_high : arrival_twiddle_low;
+      else if (!arriving && owner[l] != next_select)
+        base[l] = next_newest[high_group[l]];
+      else
+        base[l] = next_held[high_group[l]];
+    end
+  end
+
   logic            pick_valid;
   logic [3:0][3:0] pick_place;
   logic [3:0]      pick_owner;
   logic [3:0]      pick_incoming;
-  logic [3:0]      pick_high;
   logic [3:0][3:0] pick_digit;
+  logic [3:0][9:0] pick_base;
   logic [10:0]     pick_word_a;
   logic [10:0]     pick_word_b;
 
@@ -252,8 +274,8 @@ module group_serializer #(
         pick_place[l] <= place(element[l]);
       pick_owner <= owner;
       pick_incoming <= incoming;
-      pick_high <= high_group;
       pick_digit <= digit;
+      pick_base <= base;
       pick_word_a <= emit_word_a;
       pick_word_b <= emit_word_b;
     end
@@ -261,11 +283,9 @@ module group_serializer #(
 
   // LANES
   // A call is read from the module outputs while it is the newest one, and from the held copy
-  // once a newer call has arrived. The twiddle base of a call leaving the array now is still on
-  // the capture port.
+  // once a newer call has arrived.
   logic [3:0]       from_outputs;
   logic [3:0][45:0] picked;
-  logic [3:0][9:0]  base;
   logic             lane_clock;
 
   always_comb begin
@@ -280,18 +300,22 @@ module group_serializer #(
             picked[l] = picked[l] | {held_real[k], held_imag[k]};
         end
       end
-      if (pick_incoming[l])
-        base[l] = pick_high[l] ? capture_twiddle_high : capture_twiddle_low;
-      else if (from_outputs[l])
-        base[l] = pick_high[l] ? newest_high : newest_low;
-      else
-        base[l] = pick_high[l] ? held_high : held_low;
     end
   end
 
   // Every point read from the held copy belongs to the call before the newest
   held_call_read: assert property (@(posedge clk) disable iff (core_reset)
     !(pick_valid && |(~pick_incoming & {4{capture}} & ~(pick_owner ^ {4{write_select}}))));
+
+  // The base taken a cycle ahead is the one that the store of the lane's call holds now
+  for (genvar l = 0; l < 4; l++) begin : g_base_ahead
+    base_of_landing: assert property (@(posedge clk) disable iff (core_reset)
+      pick_valid && pick_incoming[l] |-> pick_base[l] == landing_base[$past(high_group[l])]);
+    base_of_newest: assert property (@(posedge clk) disable iff (core_reset)
+      pick_valid && !pick_incoming[l] && from_outputs[l] |-> pick_base[l] == newest_base[$past(high_group[l])]);
+    base_of_held: assert property (@(posedge clk) disable iff (core_reset)
+      pick_valid && !from_outputs[l] |-> pick_base[l] == held_base[$past(high_group[l])]);
+  end
 
   clock_gate u_lane_clock_gate (
     .clk         (clk),
@@ -311,7 +335,7 @@ module group_serializer #(
     for (int l = 0; l < 4; l++) begin
       lane_real[l] <= 24'($signed(picked[l][45:23]));
       lane_imag[l] <= 24'($signed(picked[l][22:0]));
-      lane_index[l] <= 10'(base[l] * pick_digit[l]);
+      lane_index[l] <= 10'(pick_base[l] * pick_digit[l]);
       lane_dim[l] <= twiddle_dim;
     end
     lane_tag[0] <= pick_word_a;

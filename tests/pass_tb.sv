@@ -67,9 +67,9 @@ module pass_tb;
   logic                   write_buffer;
   logic [4:0]             pass_shift;
   logic                   round_mode;
-  logic                   capture;
-  logic [9:0]             capture_twiddle_low;
-  logic [9:0]             capture_twiddle_high;
+  logic                   arrival;
+  logic [9:0]             arrival_twiddle_low;
+  logic [9:0]             arrival_twiddle_high;
   logic                   emit;
   logic [10:0]            emit_word_a;
   logic [10:0]            emit_word_b;
@@ -150,9 +150,9 @@ module pass_tb;
     .write_buffer         (write_buffer),
     .pass_shift           (pass_shift),
     .round_mode           (round_mode),
-    .capture              (capture),
-    .capture_twiddle_low  (capture_twiddle_low),
-    .capture_twiddle_high (capture_twiddle_high),
+    .arrival              (arrival),
+    .arrival_twiddle_low  (arrival_twiddle_low),
+    .arrival_twiddle_high (arrival_twiddle_high),
     .emit                 (emit),
     .emit_word_a          (emit_word_a),
     .emit_word_b          (emit_word_b),
@@ -214,9 +214,9 @@ module pass_tb;
     .wino_out_valid       (wino_out_valid),
     .wino_out_real        (wino_out_real),
     .wino_out_imag        (wino_out_imag),
-    .capture_twiddle_low  (capture_twiddle_low),
-    .capture_twiddle_high (capture_twiddle_high),
-    .capture              (capture),
+    .arrival_twiddle_low  (arrival_twiddle_low),
+    .arrival_twiddle_high (arrival_twiddle_high),
+    .arrival              (arrival),
     .emit_word_a          (emit_word_a),
     .emit_word_b          (emit_word_b),
     .emit_rotation        (emit_rotation),
