@@ -72,11 +72,12 @@ module bank_xbar #(
   output logic                   emit,
 
   // twiddle_rot
+  output logic [3:0]             lane_next_valid,
+  output logic [3:0][9:0]        lane_next_index,
   output logic [3:0]             lane_valid,
   output logic [3:0][23:0]       lane_real,
   output logic [3:0][23:0]       lane_imag,
   output logic [3:0][1:0]        lane_dim,
-  output logic [3:0][9:0]        lane_index,
   output logic [3:0][10:0]       lane_tag,
   input  logic [3:0]             twiddle_valid,
   input  logic [3:0][15:0]       twiddle_real,
@@ -374,7 +375,8 @@ module bank_xbar #(
     .lane_real            (lane_real),
     .lane_imag            (lane_imag),
     .lane_dim             (lane_dim),
-    .lane_index           (lane_index),
+    .lane_next_valid      (lane_next_valid),
+    .lane_next_index      (lane_next_index),
     .lane_tag             (lane_tag)
   );
 

@@ -282,11 +282,12 @@ module dft_precoder #(
   logic [14:0][23:0]     wino_out_real;
   logic [14:0][23:0]     wino_out_imag;
 
+  logic [3:0]            lane_next_valid;
+  logic [3:0][9:0]       lane_next_index;
   logic [3:0]            lane_valid;
   logic [3:0][23:0]      lane_real;
   logic [3:0][23:0]      lane_imag;
   logic [3:0][1:0]       lane_dim;
-  logic [3:0][9:0]       lane_index;
   logic [3:0][10:0]      lane_tag;
   logic [3:0]            twiddle_valid;
   logic [3:0][15:0]      twiddle_real;
@@ -417,7 +418,8 @@ module dft_precoder #(
     .lane_real            (lane_real),
     .lane_imag            (lane_imag),
     .lane_dim             (lane_dim),
-    .lane_index           (lane_index),
+    .lane_next_valid      (lane_next_valid),
+    .lane_next_index      (lane_next_index),
     .lane_tag             (lane_tag),
     .twiddle_valid        (twiddle_valid),
     .twiddle_real         (twiddle_real),
@@ -451,11 +453,12 @@ module dft_precoder #(
     .clk           (clk),
     .core_reset    (core_reset),
     .test_mode     (test_mode),
+    .lane_next_valid (lane_next_valid),
+    .lane_next_index (lane_next_index),
     .lane_valid    (lane_valid),
     .lane_real     (lane_real),
     .lane_imag     (lane_imag),
     .lane_dim      (lane_dim),
-    .lane_index    (lane_index),
     .lane_tag      (lane_tag),
     .pass_shift    (pass_shift),
     .round_mode    (round_mode),

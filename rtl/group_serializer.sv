@@ -22,11 +22,12 @@ module group_serializer #(
   input  logic [10:0]           emit_word_b,
   input  logic [2:0]            emit_rotation,
   output logic                  emit,
+  output logic [3:0]            lane_next_valid,
+  output logic [3:0][9:0]       lane_next_index,
   output logic [3:0]            lane_valid,
   output logic [3:0][23:0]      lane_real,
   output logic [3:0][23:0]      lane_imag,
   output logic [3:0][1:0]       lane_dim,
-  output logic [3:0][9:0]       lane_index,
   output logic [3:0][10:0]      lane_tag
 );
 
@@ -307,7 +308,8 @@ module group_serializer #(
   held_call_read: assert property (@(posedge clk) disable iff (core_reset)
     !(pick_valid && |(~pick_incoming & {4{capture}} & ~(pick_owner ^ {4{write_select}}))));
 
-  // The base taken a cycle ahead is the one that the store of the lane's call holds now
+  // The base taken a cycle ahead is the one that the store of the lane's call holds now, so the
+  // index that the lanes register is the one they need in the next cycle
   for (genvar l = 0; l < 4; l++) begin : g_base_ahead
     base_of_landing: assert property (@(posedge clk) disable iff (core_reset)
       pick_valid && pick_incoming[l] |-> pick_base[l] == landing_base[$past(high_group[l])]);
@@ -315,6 +317,13 @@ module group_serializer #(
       pick_valid && !pick_incoming[l] && from_outputs[l] |-> pick_base[l] == newest_base[$past(high_group[l])]);
     base_of_held: assert property (@(posedge clk) disable iff (core_reset)
       pick_valid && !from_outputs[l] |-> pick_base[l] == held_base[$past(high_group[l])]);
+  end
+
+  // The index of a point leaves a cycle ahead of the point
+  assign lane_next_valid = {4{pick_valid}};
+
+  for (genvar l = 0; l < 4; l++) begin : g_index
+    assign lane_next_index[l] = 10'(pick_base[l] * pick_digit[l]);
   end
 
   clock_gate u_lane_clock_gate (
@@ -335,7 +344,6 @@ module group_serializer #(
     for (int l = 0; l < 4; l++) begin
       lane_real[l] <= 24'($signed(picked[l][45:23]));
       lane_imag[l] <= 24'($signed(picked[l][22:0]));
-      lane_index[l] <= 10'(pick_base[l] * pick_digit[l]);
       lane_dim[l] <= twiddle_dim;
     end
     lane_tag[0] <= pick_word_a;
