@@ -8,411 +8,666 @@ module twiddle_table (
 );
 
   // Only the entries that some legal length uses are filled, and every other entry reads zero. The table is
-  // cut into 25 parts of at most 32 used entries, and each part reads its own copy of the low index bits.
+  // cut into 50 parts of at most 16 used entries, and each part reads its own copy of the low index bits.
   // The keep on every copy stops synthesis from merging the copies back into one register that drives
   // the whole table.
 
   // WINDOW BITS
-  logic [9:5] window;
+  logic [9:4] window;
 
   (* keep *) always_ff @(posedge clk)
-    window <= next_index[9:5];
+    window <= next_index[9:4];
 
-  // PART 0: DIMENSION 2, INDICES 0 TO 31, 32 ENTRIES USED
-  localparam logic [31:0] PART_0 [32] = '{
+  // PART 0: DIMENSION 2, INDICES 0 TO 15, 16 ENTRIES USED
+  localparam logic [31:0] PART_0 [16] = '{
     32'h40000000, 32'h4000ff9b, 32'h3fffff37, 32'h3ffdfed2, 32'h3ffbfe6e, 32'h3ff8fe09,
     32'h3ff5fda5, 32'h3ff1fd40, 32'h3fecfcdc, 32'h3fe7fc78, 32'h3fe1fc13, 32'h3fdbfbaf,
-    32'h3fd4fb4b, 32'h3fccfae6, 32'h3fc4fa82, 32'h3fbbfa1e, 32'h3fb1f9ba, 32'h3fa7f956,
-    32'h3f9cf8f2, 32'h3f91f88e, 32'h3f85f82a, 32'h3f78f7c7, 32'h3f6bf763, 32'h3f5df6ff,
-    32'h3f4ff69c, 32'h3f40f639, 32'h3f30f5d5, 32'h3f20f572, 32'h3f0ff50f, 32'h3efdf4ac,
-    32'h3eebf449, 32'h3ed8f3e6
+    32'h3fd4fb4b, 32'h3fccfae6, 32'h3fc4fa82, 32'h3fbbfa1e
   };
 
-  logic [4:0] low_0;
+  logic [3:0] low_0;
   logic [31:0] entry_0;
 
   (* keep *) always_ff @(posedge clk)
-    low_0 <= next_index[4:0];
+    low_0 <= next_index[3:0];
 
-  assign entry_0 = dim == 2'd1 && window[7:5] == 3'd0 ? PART_0[low_0] : 32'h0;
+  assign entry_0 = dim == 2'd1 && window[7:4] == 4'd0 ? PART_0[low_0] : 32'h0;
 
-  // PART 1: DIMENSION 2, INDICES 32 TO 63, 32 ENTRIES USED
-  localparam logic [31:0] PART_1 [32] = '{
-    32'h3ec5f384, 32'h3eb1f321, 32'h3e9df2bf, 32'h3e87f25c, 32'h3e72f1fb, 32'h3e5bf198,
-    32'h3e45f137, 32'h3e2df0d4, 32'h3e15f073, 32'h3dfcf012, 32'h3de3efb0, 32'h3dc9ef4f,
-    32'h3dafeeef, 32'h3d93ee8d, 32'h3d78ee2d, 32'h3d5cedcc, 32'h3d3eed6c, 32'h3d21ed0c,
-    32'h3d03ecac, 32'h3ce4ec4c, 32'h3cc5ebed, 32'h3ca5eb8e, 32'h3c85eb2e, 32'h3c64eacf,
-    32'h3c42ea71, 32'h3c20ea13, 32'h3bfde9b4, 32'h3bdae956, 32'h3bb6e8f8, 32'h3b91e89a,
-    32'h3b6ce83d, 32'h3b46e7df
+  // PART 1: DIMENSION 2, INDICES 16 TO 31, 16 ENTRIES USED
+  localparam logic [31:0] PART_1 [16] = '{
+    32'h3fb1f9ba, 32'h3fa7f956, 32'h3f9cf8f2, 32'h3f91f88e, 32'h3f85f82a, 32'h3f78f7c7,
+    32'h3f6bf763, 32'h3f5df6ff, 32'h3f4ff69c, 32'h3f40f639, 32'h3f30f5d5, 32'h3f20f572,
+    32'h3f0ff50f, 32'h3efdf4ac, 32'h3eebf449, 32'h3ed8f3e6
   };
 
-  logic [4:0] low_1;
+  logic [3:0] low_1;
   logic [31:0] entry_1;
 
   (* keep *) always_ff @(posedge clk)
-    low_1 <= next_index[4:0];
+    low_1 <= next_index[3:0];
 
-  assign entry_1 = dim == 2'd1 && window[7:5] == 3'd1 ? PART_1[low_1] : 32'h0;
+  assign entry_1 = dim == 2'd1 && window[7:4] == 4'd1 ? PART_1[low_1] : 32'h0;
 
-  // PART 2: DIMENSION 2, INDICES 64 TO 95, 32 ENTRIES USED
-  localparam logic [31:0] PART_2 [32] = '{
-    32'h3b21e782, 32'h3afae725, 32'h3ad3e6c9, 32'h3aabe66c, 32'h3a83e611, 32'h3a59e5b4,
-    32'h3a30e559, 32'h3a06e4fd, 32'h39dbe4a3, 32'h39b0e448, 32'h3984e3ed, 32'h3958e393,
-    32'h392be33a, 32'h38fde2df, 32'h38d0e286, 32'h38a1e22d, 32'h3871e1d4, 32'h3842e17c,
-    32'h3811e124, 32'h37e1e0cc, 32'h37b0e074, 32'h377ee01d, 32'h374cdfc6, 32'h3718df6f,
-    32'h36e5df19, 32'h36b2dec3, 32'h367dde6d, 32'h3648de17, 32'h3612ddc2, 32'h35dcdd6e,
-    32'h35a5dd19, 32'h356edcc5
+  // PART 2: DIMENSION 2, INDICES 32 TO 47, 16 ENTRIES USED
+  localparam logic [31:0] PART_2 [16] = '{
+    32'h3ec5f384, 32'h3eb1f321, 32'h3e9df2bf, 32'h3e87f25c, 32'h3e72f1fb, 32'h3e5bf198,
+    32'h3e45f137, 32'h3e2df0d4, 32'h3e15f073, 32'h3dfcf012, 32'h3de3efb0, 32'h3dc9ef4f,
+    32'h3dafeeef, 32'h3d93ee8d, 32'h3d78ee2d, 32'h3d5cedcc
   };
 
-  logic [4:0] low_2;
+  logic [3:0] low_2;
   logic [31:0] entry_2;
 
   (* keep *) always_ff @(posedge clk)
-    low_2 <= next_index[4:0];
+    low_2 <= next_index[3:0];
 
-  assign entry_2 = dim == 2'd1 && window[7:5] == 3'd2 ? PART_2[low_2] : 32'h0;
+  assign entry_2 = dim == 2'd1 && window[7:4] == 4'd2 ? PART_2[low_2] : 32'h0;
 
-  // PART 3: DIMENSION 2, INDICES 96 TO 127, 32 ENTRIES USED
-  localparam logic [31:0] PART_3 [32] = '{
-    32'h3537dc72, 32'h34ffdc1e, 32'h34c7dbcb, 32'h348ddb79, 32'h3454db27, 32'h3419dad4,
-    32'h33dfda83, 32'h33a3da31, 32'h3368d9e1, 32'h332cd990, 32'h32efd940, 32'h32b2d8f0,
-    32'h3275d8a1, 32'h3236d851, 32'h31f8d802, 32'h31b9d7b4, 32'h3179d767, 32'h3139d719,
-    32'h30f9d6cc, 32'h30b8d67f, 32'h3076d632, 32'h3035d5e7, 32'h2ff2d59b, 32'h2fafd550,
-    32'h2f6cd505, 32'h2f29d4bb, 32'h2ee4d471, 32'h2ea0d428, 32'h2e5bd3df, 32'h2e15d397,
-    32'h2dcfd34e, 32'h2d88d307
+  // PART 3: DIMENSION 2, INDICES 48 TO 63, 16 ENTRIES USED
+  localparam logic [31:0] PART_3 [16] = '{
+    32'h3d3eed6c, 32'h3d21ed0c, 32'h3d03ecac, 32'h3ce4ec4c, 32'h3cc5ebed, 32'h3ca5eb8e,
+    32'h3c85eb2e, 32'h3c64eacf, 32'h3c42ea71, 32'h3c20ea13, 32'h3bfde9b4, 32'h3bdae956,
+    32'h3bb6e8f8, 32'h3b91e89a, 32'h3b6ce83d, 32'h3b46e7df
   };
 
-  logic [4:0] low_3;
+  logic [3:0] low_3;
   logic [31:0] entry_3;
 
   (* keep *) always_ff @(posedge clk)
-    low_3 <= next_index[4:0];
+    low_3 <= next_index[3:0];
 
-  assign entry_3 = dim == 2'd1 && window[7:5] == 3'd3 ? PART_3[low_3] : 32'h0;
+  assign entry_3 = dim == 2'd1 && window[7:4] == 4'd3 ? PART_3[low_3] : 32'h0;
 
-  // PART 4: DIMENSION 2, INDICES 128 TO 159, 32 ENTRIES USED
-  localparam logic [31:0] PART_4 [32] = '{
-    32'h2d41d2bf, 32'h2cfad278, 32'h2cb2d232, 32'h2c69d1ec, 32'h2c21d1a6, 32'h2bd8d161,
-    32'h2b8fd11c, 32'h2b45d0d8, 32'h2afad095, 32'h2ab0d051, 32'h2a64d00e, 32'h2a1acfcc,
-    32'h29cecf8a, 32'h2981cf48, 32'h2934cf07, 32'h28e7cec7, 32'h289ace87, 32'h284cce48,
-    32'h27fdce09, 32'h27afcdca, 32'h2760cd8c, 32'h2710cd4f, 32'h26c1cd11, 32'h2670ccd4,
-    32'h2620cc98, 32'h25cfcc5d, 32'h257dcc22, 32'h252ccbe7, 32'h24dacbad, 32'h2487cb74,
-    32'h2435cb3a, 32'h23e1cb02
+  // PART 4: DIMENSION 2, INDICES 64 TO 79, 16 ENTRIES USED
+  localparam logic [31:0] PART_4 [16] = '{
+    32'h3b21e782, 32'h3afae725, 32'h3ad3e6c9, 32'h3aabe66c, 32'h3a83e611, 32'h3a59e5b4,
+    32'h3a30e559, 32'h3a06e4fd, 32'h39dbe4a3, 32'h39b0e448, 32'h3984e3ed, 32'h3958e393,
+    32'h392be33a, 32'h38fde2df, 32'h38d0e286, 32'h38a1e22d
   };
 
-  logic [4:0] low_4;
+  logic [3:0] low_4;
   logic [31:0] entry_4;
 
   (* keep *) always_ff @(posedge clk)
-    low_4 <= next_index[4:0];
+    low_4 <= next_index[3:0];
 
-  assign entry_4 = dim == 2'd1 && window[7:5] == 3'd4 ? PART_4[low_4] : 32'h0;
+  assign entry_4 = dim == 2'd1 && window[7:4] == 4'd4 ? PART_4[low_4] : 32'h0;
 
-  // PART 5: DIMENSION 2, INDICES 160 TO 191, 32 ENTRIES USED
-  localparam logic [31:0] PART_5 [32] = '{
-    32'h238ecac9, 32'h233aca91, 32'h22e6ca5a, 32'h2291ca24, 32'h223dc9ee, 32'h21e7c9b8,
-    32'h2193c983, 32'h213cc94e, 32'h20e6c91b, 32'h2090c8e8, 32'h2039c8b4, 32'h1fe3c882,
-    32'h1f8cc850, 32'h1f33c81f, 32'h1edcc7ee, 32'h1e83c7be, 32'h1e2bc78e, 32'h1dd2c75f,
-    32'h1d79c731, 32'h1d20c702, 32'h1cc6c6d5, 32'h1c6cc6a9, 32'h1c12c67c, 32'h1bb7c650,
-    32'h1b5dc625, 32'h1b02c5fa, 32'h1aa6c5d0, 32'h1a4bc5a6, 32'h19efc57d, 32'h1993c555,
-    32'h1937c52d, 32'h18dac506
+  // PART 5: DIMENSION 2, INDICES 80 TO 95, 16 ENTRIES USED
+  localparam logic [31:0] PART_5 [16] = '{
+    32'h3871e1d4, 32'h3842e17c, 32'h3811e124, 32'h37e1e0cc, 32'h37b0e074, 32'h377ee01d,
+    32'h374cdfc6, 32'h3718df6f, 32'h36e5df19, 32'h36b2dec3, 32'h367dde6d, 32'h3648de17,
+    32'h3612ddc2, 32'h35dcdd6e, 32'h35a5dd19, 32'h356edcc5
   };
 
-  logic [4:0] low_5;
+  logic [3:0] low_5;
   logic [31:0] entry_5;
 
   (* keep *) always_ff @(posedge clk)
-    low_5 <= next_index[4:0];
+    low_5 <= next_index[3:0];
 
-  assign entry_5 = dim == 2'd1 && window[7:5] == 3'd5 ? PART_5[low_5] : 32'h0;
+  assign entry_5 = dim == 2'd1 && window[7:4] == 4'd5 ? PART_5[low_5] : 32'h0;
 
-  // PART 6: DIMENSION 2, INDICES 192 TO 223, 32 ENTRIES USED
-  localparam logic [31:0] PART_6 [32] = '{
-    32'h187ec4df, 32'h1821c4b8, 32'h17c4c493, 32'h1766c46e, 32'h1709c44a, 32'h16aac426,
-    32'h164dc402, 32'h15eec3df, 32'h1590c3be, 32'h1531c39c, 32'h14d2c37b, 32'h1473c35a,
-    32'h1414c33b, 32'h13b4c31b, 32'h1354c2fc, 32'h12f4c2de, 32'h1294c2c1, 32'h1234c2a4,
-    32'h11d3c288, 32'h1173c26c, 32'h1112c251, 32'h10b1c237, 32'h1050c21d, 32'h0feec203,
-    32'h0f8dc1eb, 32'h0f2cc1d3, 32'h0ecac1bb, 32'h0e68c1a4, 32'h0e06c18e, 32'h0da4c178,
-    32'h0d41c163, 32'h0cdfc14f
+  // PART 6: DIMENSION 2, INDICES 96 TO 111, 16 ENTRIES USED
+  localparam logic [31:0] PART_6 [16] = '{
+    32'h3537dc72, 32'h34ffdc1e, 32'h34c7dbcb, 32'h348ddb79, 32'h3454db27, 32'h3419dad4,
+    32'h33dfda83, 32'h33a3da31, 32'h3368d9e1, 32'h332cd990, 32'h32efd940, 32'h32b2d8f0,
+    32'h3275d8a1, 32'h3236d851, 32'h31f8d802, 32'h31b9d7b4
   };
 
-  logic [4:0] low_6;
+  logic [3:0] low_6;
   logic [31:0] entry_6;
 
   (* keep *) always_ff @(posedge clk)
-    low_6 <= next_index[4:0];
+    low_6 <= next_index[3:0];
 
-  assign entry_6 = dim == 2'd1 && window[7:5] == 3'd6 ? PART_6[low_6] : 32'h0;
+  assign entry_6 = dim == 2'd1 && window[7:4] == 4'd6 ? PART_6[low_6] : 32'h0;
 
-  // PART 7: DIMENSION 2, INDICES 224 TO 255, 32 ENTRIES USED
-  localparam logic [31:0] PART_7 [32] = '{
-    32'h0c7cc13b, 32'h0c19c127, 32'h0bb7c115, 32'h0b53c103, 32'h0af1c0f1, 32'h0a8dc0e1,
-    32'h0a2ac0d0, 32'h09c7c0c0, 32'h0964c0b2, 32'h0901c0a3, 32'h089cc095, 32'h0839c088,
-    32'h07d6c07b, 32'h0771c06f, 32'h070dc064, 32'h06a9c059, 32'h0645c04f, 32'h05e1c046,
-    32'h057dc03d, 32'h0519c034, 32'h04b5c02c, 32'h0451c026, 32'h03ecc01f, 32'h0388c019,
-    32'h0324c014, 32'h02c0c00f, 32'h025ac00b, 32'h01f6c008, 32'h0192c005, 32'h012dc003,
-    32'h00c9c002, 32'h0064c001
+  // PART 7: DIMENSION 2, INDICES 112 TO 127, 16 ENTRIES USED
+  localparam logic [31:0] PART_7 [16] = '{
+    32'h3179d767, 32'h3139d719, 32'h30f9d6cc, 32'h30b8d67f, 32'h3076d632, 32'h3035d5e7,
+    32'h2ff2d59b, 32'h2fafd550, 32'h2f6cd505, 32'h2f29d4bb, 32'h2ee4d471, 32'h2ea0d428,
+    32'h2e5bd3df, 32'h2e15d397, 32'h2dcfd34e, 32'h2d88d307
   };
 
-  logic [4:0] low_7;
+  logic [3:0] low_7;
   logic [31:0] entry_7;
 
   (* keep *) always_ff @(posedge clk)
-    low_7 <= next_index[4:0];
+    low_7 <= next_index[3:0];
 
-  assign entry_7 = dim == 2'd1 && window[7:5] == 3'd7 ? PART_7[low_7] : 32'h0;
+  assign entry_7 = dim == 2'd1 && window[7:4] == 4'd7 ? PART_7[low_7] : 32'h0;
 
-  // PART 8: DIMENSION 3, INDICES 0 TO 31, 32 ENTRIES USED
-  localparam logic [31:0] PART_8 [32] = '{
-    32'h40000000, 32'h3fffff73, 32'h3ffefee6, 32'h3ffbfe58, 32'h3ff6fdcb, 32'h3ff1fd3e,
-    32'h3feafcb1, 32'h3fe2fc24, 32'h3fd9fb97, 32'h3fcffb0a, 32'h3fc3fa7e, 32'h3fb6f9f1,
-    32'h3fa8f964, 32'h3f99f8d8, 32'h3f89f84c, 32'h3f77f7c0, 32'h3f64f734, 32'h3f50f6a8,
-    32'h3f3bf61c, 32'h3f25f591, 32'h3f0df506, 32'h3ef4f47b, 32'h3edaf3f0, 32'h3ebff365,
-    32'h3ea3f2db, 32'h3e85f251, 32'h3e66f1c7, 32'h3e46f13e, 32'h3e25f0b5, 32'h3e03f02c,
-    32'h3ddfefa3, 32'h3dbaef1b
+  // PART 8: DIMENSION 2, INDICES 128 TO 143, 16 ENTRIES USED
+  localparam logic [31:0] PART_8 [16] = '{
+    32'h2d41d2bf, 32'h2cfad278, 32'h2cb2d232, 32'h2c69d1ec, 32'h2c21d1a6, 32'h2bd8d161,
+    32'h2b8fd11c, 32'h2b45d0d8, 32'h2afad095, 32'h2ab0d051, 32'h2a64d00e, 32'h2a1acfcc,
+    32'h29cecf8a, 32'h2981cf48, 32'h2934cf07, 32'h28e7cec7
   };
 
-  logic [4:0] low_8;
+  logic [3:0] low_8;
   logic [31:0] entry_8;
 
   (* keep *) always_ff @(posedge clk)
-    low_8 <= next_index[4:0];
+    low_8 <= next_index[3:0];
 
-  assign entry_8 = dim == 2'd2 && window[9:5] == 5'd0 ? PART_8[low_8] : 32'h0;
+  assign entry_8 = dim == 2'd1 && window[7:4] == 4'd8 ? PART_8[low_8] : 32'h0;
 
-  // PART 9: DIMENSION 3, INDICES 32 TO 63, 32 ENTRIES USED
-  localparam logic [31:0] PART_9 [32] = '{
-    32'h3d95ee93, 32'h3d6dee0b, 32'h3d45ed84, 32'h3d1cecfc, 32'h3cf1ec76, 32'h3cc6ebf0,
-    32'h3c98eb6a, 32'h3c6aeae4, 32'h3c3bea5f, 32'h3c0be9db, 32'h3bdae957, 32'h3ba7e8d3,
-    32'h3b73e84f, 32'h3b3ee7cc, 32'h3b09e74a, 32'h3ad2e6c8, 32'h3a99e646, 32'h3a60e5c5,
-    32'h3a26e544, 32'h39eae4c4, 32'h39ade445, 32'h396fe3c6, 32'h3931e347, 32'h38f1e2c9,
-    32'h38b1e24c, 32'h386ee1ce, 32'h382ae153, 32'h37e7e0d7, 32'h37a1e05c, 32'h375bdfe2,
-    32'h3713df68, 32'h36cbdeee
+  // PART 9: DIMENSION 2, INDICES 144 TO 159, 16 ENTRIES USED
+  localparam logic [31:0] PART_9 [16] = '{
+    32'h289ace87, 32'h284cce48, 32'h27fdce09, 32'h27afcdca, 32'h2760cd8c, 32'h2710cd4f,
+    32'h26c1cd11, 32'h2670ccd4, 32'h2620cc98, 32'h25cfcc5d, 32'h257dcc22, 32'h252ccbe7,
+    32'h24dacbad, 32'h2487cb74, 32'h2435cb3a, 32'h23e1cb02
   };
 
-  logic [4:0] low_9;
+  logic [3:0] low_9;
   logic [31:0] entry_9;
 
   (* keep *) always_ff @(posedge clk)
-    low_9 <= next_index[4:0];
+    low_9 <= next_index[3:0];
 
-  assign entry_9 = dim == 2'd2 && window[9:5] == 5'd1 ? PART_9[low_9] : 32'h0;
+  assign entry_9 = dim == 2'd1 && window[7:4] == 4'd9 ? PART_9[low_9] : 32'h0;
 
-  // PART 10: DIMENSION 3, INDICES 64 TO 95, 30 ENTRIES USED
-  localparam logic [31:0] PART_10 [32] = '{
-    32'h3682de76, 32'h3637ddfe, 32'h35ebdd86, 32'h359fdd10, 32'h3552dc9a, 32'h3503dc25,
-    32'h34b3dbb1, 32'h3462db3c, 32'h3411dac9, 32'h33bfda56, 32'h336bd9e5, 32'h3316d974,
-    32'h32c0d903, 32'h326ad893, 32'h3213d825, 32'h31bad7b7, 32'h3161d749, 32'h3107d6dd,
-    32'h30acd672, 32'h0, 32'h2ff3d59b, 32'h2f94d533, 32'h2f36d4ca, 32'h2ed6d462,
-    32'h2e75d3fb, 32'h0, 32'h2db1d330, 32'h2d4ed2cc, 32'h2ce9d268, 32'h2c84d205,
-    32'h2c1fd1a4, 32'h2bb8d143
+  // PART 10: DIMENSION 2, INDICES 160 TO 175, 16 ENTRIES USED
+  localparam logic [31:0] PART_10 [16] = '{
+    32'h238ecac9, 32'h233aca91, 32'h22e6ca5a, 32'h2291ca24, 32'h223dc9ee, 32'h21e7c9b8,
+    32'h2193c983, 32'h213cc94e, 32'h20e6c91b, 32'h2090c8e8, 32'h2039c8b4, 32'h1fe3c882,
+    32'h1f8cc850, 32'h1f33c81f, 32'h1edcc7ee, 32'h1e83c7be
   };
 
-  logic [4:0] low_10;
+  logic [3:0] low_10;
   logic [31:0] entry_10;
 
   (* keep *) always_ff @(posedge clk)
-    low_10 <= next_index[4:0];
+    low_10 <= next_index[3:0];
 
-  assign entry_10 = dim == 2'd2 && window[9:5] == 5'd2 ? PART_10[low_10] : 32'h0;
+  assign entry_10 = dim == 2'd1 && window[7:4] == 4'd10 ? PART_10[low_10] : 32'h0;
 
-  // PART 11: DIMENSION 3, INDICES 96 TO 127, 24 ENTRIES USED
-  localparam logic [31:0] PART_11 [32] = '{
-    32'h2b51d0e3, 32'h0, 32'h2a7fd026, 32'h2a15cfc8, 32'h29aacf6c, 32'h0,
-    32'h28d2ceb6, 32'h0, 32'h27f7ce03, 32'h2789cdac, 32'h2719cd55, 32'h0,
-    32'h2638ccaa, 32'h0, 32'h2555cc03, 32'h24e1cbb1, 32'h246dcb61, 32'h0,
-    32'h2383cac2, 32'h230eca74, 32'h2297ca27, 32'h2220c9db, 32'h21a9c991, 32'h2130c947,
-    32'h20b6c8fe, 32'h0, 32'h1fc3c870, 32'h1f48c82b, 32'h1eccc7e6, 32'h1e50c7a3,
-    32'h1dd3c760, 32'h0
+  // PART 11: DIMENSION 2, INDICES 176 TO 191, 16 ENTRIES USED
+  localparam logic [31:0] PART_11 [16] = '{
+    32'h1e2bc78e, 32'h1dd2c75f, 32'h1d79c731, 32'h1d20c702, 32'h1cc6c6d5, 32'h1c6cc6a9,
+    32'h1c12c67c, 32'h1bb7c650, 32'h1b5dc625, 32'h1b02c5fa, 32'h1aa6c5d0, 32'h1a4bc5a6,
+    32'h19efc57d, 32'h1993c555, 32'h1937c52d, 32'h18dac506
   };
 
-  logic [4:0] low_11;
+  logic [3:0] low_11;
   logic [31:0] entry_11;
 
   (* keep *) always_ff @(posedge clk)
-    low_11 <= next_index[4:0];
+    low_11 <= next_index[3:0];
 
-  assign entry_11 = dim == 2'd2 && window[9:5] == 5'd3 ? PART_11[low_11] : 32'h0;
+  assign entry_11 = dim == 2'd1 && window[7:4] == 4'd11 ? PART_11[low_11] : 32'h0;
 
-  // PART 12: DIMENSION 3, INDICES 128 TO 159, 25 ENTRIES USED
-  localparam logic [31:0] PART_12 [32] = '{
-    32'h1cd9c6df, 32'h1c5ac6a0, 32'h1bdbc662, 32'h0, 32'h1adcc5e8, 32'h1a5cc5ae,
-    32'h19dbc575, 32'h1959c53c, 32'h18d7c505, 32'h0, 32'h17d2c499, 32'h0,
-    32'h16cbc432, 32'h1647c401, 32'h15c2c3d0, 32'h0, 32'h14b7c372, 32'h1432c346,
-    32'h13acc31a, 32'h1325c2ef, 32'h129ec2c5, 32'h0, 32'h118fc275, 32'h0,
-    32'h107fc22a, 32'h0ff6c206, 32'h0f6ec1e3, 32'h0ee5c1c2, 32'h0e5bc1a2, 32'h0,
-    32'h0d47c165, 32'h0cbdc148
+  // PART 12: DIMENSION 2, INDICES 192 TO 207, 16 ENTRIES USED
+  localparam logic [31:0] PART_12 [16] = '{
+    32'h187ec4df, 32'h1821c4b8, 32'h17c4c493, 32'h1766c46e, 32'h1709c44a, 32'h16aac426,
+    32'h164dc402, 32'h15eec3df, 32'h1590c3be, 32'h1531c39c, 32'h14d2c37b, 32'h1473c35a,
+    32'h1414c33b, 32'h13b4c31b, 32'h1354c2fc, 32'h12f4c2de
   };
 
-  logic [4:0] low_12;
+  logic [3:0] low_12;
   logic [31:0] entry_12;
 
   (* keep *) always_ff @(posedge clk)
-    low_12 <= next_index[4:0];
+    low_12 <= next_index[3:0];
 
-  assign entry_12 = dim == 2'd2 && window[9:5] == 5'd4 ? PART_12[low_12] : 32'h0;
+  assign entry_12 = dim == 2'd1 && window[7:4] == 4'd12 ? PART_12[low_12] : 32'h0;
 
-  // PART 13: DIMENSION 3, INDICES 160 TO 191, 22 ENTRIES USED
-  localparam logic [31:0] PART_13 [32] = '{
-    32'h0c32c12d, 32'h0ba7c112, 32'h0b1dc0f9, 32'h0, 32'h0a07c0ca, 32'h097bc0b4,
-    32'h0, 32'h0, 32'h07d7c07c, 32'h0, 32'h06bec05b, 32'h0632c04d,
-    32'h05a6c040, 32'h0, 32'h048bc02a, 32'h03ffc020, 32'h0372c018, 32'h02e5c011,
-    32'h0, 32'h0, 32'h013dc003, 32'h0, 32'h0024c000, 32'hff96c001,
-    32'hff09c002, 32'hfe7bc005, 32'hfdefc008, 32'h0, 32'hfcd4c015, 32'hfc47c01c,
-    32'hfbbac025, 32'h0
+  // PART 13: DIMENSION 2, INDICES 208 TO 223, 16 ENTRIES USED
+  localparam logic [31:0] PART_13 [16] = '{
+    32'h1294c2c1, 32'h1234c2a4, 32'h11d3c288, 32'h1173c26c, 32'h1112c251, 32'h10b1c237,
+    32'h1050c21d, 32'h0feec203, 32'h0f8dc1eb, 32'h0f2cc1d3, 32'h0ecac1bb, 32'h0e68c1a4,
+    32'h0e06c18e, 32'h0da4c178, 32'h0d41c163, 32'h0cdfc14f
   };
 
-  logic [4:0] low_13;
+  logic [3:0] low_13;
   logic [31:0] entry_13;
 
   (* keep *) always_ff @(posedge clk)
-    low_13 <= next_index[4:0];
+    low_13 <= next_index[3:0];
 
-  assign entry_13 = dim == 2'd2 && window[9:5] == 5'd5 ? PART_13[low_13] : 32'h0;
+  assign entry_13 = dim == 2'd1 && window[7:4] == 4'd13 ? PART_13[low_13] : 32'h0;
 
-  // PART 14: DIMENSION 3, INDICES 192 TO 223, 20 ENTRIES USED
-  localparam logic [31:0] PART_14 [32] = '{
-    32'hfaa0c03a, 32'h0, 32'h0, 32'hf8fbc063, 32'hf86ec073, 32'h0,
-    32'hf756c097, 32'h0, 32'hf63fc0c0, 32'hf5b3c0d6, 32'h0, 32'hf49dc106,
-    32'hf413c120, 32'hf388c13b, 32'h0, 32'hf273c174, 32'hf1e9c192, 32'h0,
-    32'hf0d7c1d3, 32'h0, 32'hefc4c218, 32'hef3cc23c, 32'h0, 32'hee2cc289,
-    32'heda5c2b0, 32'hed1ec2d9, 32'h0, 32'hec10c32e, 32'heb8bc35c, 32'h0,
-    32'hea80c3b8, 32'h0
+  // PART 14: DIMENSION 2, INDICES 224 TO 239, 16 ENTRIES USED
+  localparam logic [31:0] PART_14 [16] = '{
+    32'h0c7cc13b, 32'h0c19c127, 32'h0bb7c115, 32'h0b53c103, 32'h0af1c0f1, 32'h0a8dc0e1,
+    32'h0a2ac0d0, 32'h09c7c0c0, 32'h0964c0b2, 32'h0901c0a3, 32'h089cc095, 32'h0839c088,
+    32'h07d6c07b, 32'h0771c06f, 32'h070dc064, 32'h06a9c059
   };
 
-  logic [4:0] low_14;
+  logic [3:0] low_14;
   logic [31:0] entry_14;
 
   (* keep *) always_ff @(posedge clk)
-    low_14 <= next_index[4:0];
+    low_14 <= next_index[3:0];
 
-  assign entry_14 = dim == 2'd2 && window[9:5] == 5'd6 ? PART_14[low_14] : 32'h0;
+  assign entry_14 = dim == 2'd1 && window[7:4] == 4'd14 ? PART_14[low_14] : 32'h0;
 
-  // PART 15: DIMENSION 3, INDICES 224 TO 255, 19 ENTRIES USED
-  localparam logic [31:0] PART_15 [32] = '{
-    32'he977c419, 32'he8f2c44b, 32'h0, 32'h0, 32'he769c4ea, 32'h0,
-    32'he666c558, 32'he5e5c591, 32'he564c5cb, 32'h0, 32'he464c643, 32'he3e5c680,
-    32'he367c6bf, 32'he2e9c6ff, 32'he26bc73f, 32'h0, 32'he171c7c3, 32'h0,
-    32'h0, 32'h0, 32'hdf86c8da, 32'hdf0dc922, 32'hde93c96b, 32'h0,
-    32'hdda4ca01, 32'h0, 32'hdcb7ca9b, 32'h0, 32'hdbcdcb38, 32'h0,
-    32'h0, 32'hda73cc2d
+  // PART 15: DIMENSION 2, INDICES 240 TO 255, 16 ENTRIES USED
+  localparam logic [31:0] PART_15 [16] = '{
+    32'h0645c04f, 32'h05e1c046, 32'h057dc03d, 32'h0519c034, 32'h04b5c02c, 32'h0451c026,
+    32'h03ecc01f, 32'h0388c019, 32'h0324c014, 32'h02c0c00f, 32'h025ac00b, 32'h01f6c008,
+    32'h0192c005, 32'h012dc003, 32'h00c9c002, 32'h0064c001
   };
 
-  logic [4:0] low_15;
+  logic [3:0] low_15;
   logic [31:0] entry_15;
 
   (* keep *) always_ff @(posedge clk)
-    low_15 <= next_index[4:0];
+    low_15 <= next_index[3:0];
 
-  assign entry_15 = dim == 2'd2 && window[9:5] == 5'd7 ? PART_15[low_15] : 32'h0;
+  assign entry_15 = dim == 2'd1 && window[7:4] == 4'd15 ? PART_15[low_15] : 32'h0;
 
-  // PART 16: DIMENSION 3, INDICES 256 TO 287, 18 ENTRIES USED
-  localparam logic [31:0] PART_16 [32] = '{
-    32'hda01cc80, 32'h0, 32'hd91fcd2a, 32'hd8b0cd80, 32'hd840cdd7, 32'h0,
-    32'h0, 32'h0, 32'hd68ccf3e, 32'hd621cf9a, 32'hd5b6cff6, 32'h0,
-    32'hd4e4d0b3, 32'h0, 32'hd415d173, 32'h0, 32'hd349d236, 32'hd2e4d29a,
-    32'h0, 32'hd21ed362, 32'hd1bcd3c8, 32'h0, 32'h0, 32'h0,
-    32'hd03dd567, 32'h0, 32'hcf83d63c, 32'h0, 32'hceccd713, 32'hce73d780,
-    32'h0, 32'hcdc2d85c
+  // PART 16: DIMENSION 3, INDICES 0 TO 15, 16 ENTRIES USED
+  localparam logic [31:0] PART_16 [16] = '{
+    32'h40000000, 32'h3fffff73, 32'h3ffefee6, 32'h3ffbfe58, 32'h3ff6fdcb, 32'h3ff1fd3e,
+    32'h3feafcb1, 32'h3fe2fc24, 32'h3fd9fb97, 32'h3fcffb0a, 32'h3fc3fa7e, 32'h3fb6f9f1,
+    32'h3fa8f964, 32'h3f99f8d8, 32'h3f89f84c, 32'h3f77f7c0
   };
 
-  logic [4:0] low_16;
+  logic [3:0] low_16;
   logic [31:0] entry_16;
 
   (* keep *) always_ff @(posedge clk)
-    low_16 <= next_index[4:0];
+    low_16 <= next_index[3:0];
 
-  assign entry_16 = dim == 2'd2 && window[9:5] == 5'd8 ? PART_16[low_16] : 32'h0;
+  assign entry_16 = dim == 2'd2 && window[9:4] == 6'd0 ? PART_16[low_16] : 32'h0;
 
-  // PART 17: DIMENSION 3, INDICES 288 TO 319, 17 ENTRIES USED
-  localparam logic [31:0] PART_17 [32] = '{
-    32'hcd6bd8cc, 32'h0, 32'hccc0d9ac, 32'h0, 32'hcc19da90, 32'h0,
-    32'hcb75db76, 32'hcb25dbea, 32'hcad6dc60, 32'h0, 32'h0, 32'h0,
-    32'hc9a2de3a, 32'hc959deb3, 32'h0, 32'h0, 32'hc881e01f, 32'hc83be09a,
-    32'hc7f6e115, 32'h0, 32'hc771e20e, 32'h0, 32'hc6eee308, 32'h0,
-    32'hc671e405, 32'h0, 32'h0, 32'hc5bce585, 32'hc582e605, 32'h0,
-    32'hc512e708, 32'h0
+  // PART 17: DIMENSION 3, INDICES 16 TO 31, 16 ENTRIES USED
+  localparam logic [31:0] PART_17 [16] = '{
+    32'h3f64f734, 32'h3f50f6a8, 32'h3f3bf61c, 32'h3f25f591, 32'h3f0df506, 32'h3ef4f47b,
+    32'h3edaf3f0, 32'h3ebff365, 32'h3ea3f2db, 32'h3e85f251, 32'h3e66f1c7, 32'h3e46f13e,
+    32'h3e25f0b5, 32'h3e03f02c, 32'h3ddfefa3, 32'h3dbaef1b
   };
 
-  logic [4:0] low_17;
+  logic [3:0] low_17;
   logic [31:0] entry_17;
 
   (* keep *) always_ff @(posedge clk)
-    low_17 <= next_index[4:0];
+    low_17 <= next_index[3:0];
 
-  assign entry_17 = dim == 2'd2 && window[9:5] == 5'd9 ? PART_17[low_17] : 32'h0;
+  assign entry_17 = dim == 2'd2 && window[9:4] == 6'd1 ? PART_17[low_17] : 32'h0;
 
-  // PART 18: DIMENSION 3, INDICES 320 TO 383, 32 ENTRIES USED
-  localparam logic [31:0] PART_18 [64] = '{
+  // PART 18: DIMENSION 3, INDICES 32 TO 47, 16 ENTRIES USED
+  localparam logic [31:0] PART_18 [16] = '{
+    32'h3d95ee93, 32'h3d6dee0b, 32'h3d45ed84, 32'h3d1cecfc, 32'h3cf1ec76, 32'h3cc6ebf0,
+    32'h3c98eb6a, 32'h3c6aeae4, 32'h3c3bea5f, 32'h3c0be9db, 32'h3bdae957, 32'h3ba7e8d3,
+    32'h3b73e84f, 32'h3b3ee7cc, 32'h3b09e74a, 32'h3ad2e6c8
+  };
+
+  logic [3:0] low_18;
+  logic [31:0] entry_18;
+
+  (* keep *) always_ff @(posedge clk)
+    low_18 <= next_index[3:0];
+
+  assign entry_18 = dim == 2'd2 && window[9:4] == 6'd2 ? PART_18[low_18] : 32'h0;
+
+  // PART 19: DIMENSION 3, INDICES 48 TO 63, 16 ENTRIES USED
+  localparam logic [31:0] PART_19 [16] = '{
+    32'h3a99e646, 32'h3a60e5c5, 32'h3a26e544, 32'h39eae4c4, 32'h39ade445, 32'h396fe3c6,
+    32'h3931e347, 32'h38f1e2c9, 32'h38b1e24c, 32'h386ee1ce, 32'h382ae153, 32'h37e7e0d7,
+    32'h37a1e05c, 32'h375bdfe2, 32'h3713df68, 32'h36cbdeee
+  };
+
+  logic [3:0] low_19;
+  logic [31:0] entry_19;
+
+  (* keep *) always_ff @(posedge clk)
+    low_19 <= next_index[3:0];
+
+  assign entry_19 = dim == 2'd2 && window[9:4] == 6'd3 ? PART_19[low_19] : 32'h0;
+
+  // PART 20: DIMENSION 3, INDICES 64 TO 79, 16 ENTRIES USED
+  localparam logic [31:0] PART_20 [16] = '{
+    32'h3682de76, 32'h3637ddfe, 32'h35ebdd86, 32'h359fdd10, 32'h3552dc9a, 32'h3503dc25,
+    32'h34b3dbb1, 32'h3462db3c, 32'h3411dac9, 32'h33bfda56, 32'h336bd9e5, 32'h3316d974,
+    32'h32c0d903, 32'h326ad893, 32'h3213d825, 32'h31bad7b7
+  };
+
+  logic [3:0] low_20;
+  logic [31:0] entry_20;
+
+  (* keep *) always_ff @(posedge clk)
+    low_20 <= next_index[3:0];
+
+  assign entry_20 = dim == 2'd2 && window[9:4] == 6'd4 ? PART_20[low_20] : 32'h0;
+
+  // PART 21: DIMENSION 3, INDICES 80 TO 95, 14 ENTRIES USED
+  localparam logic [31:0] PART_21 [16] = '{
+    32'h3161d749, 32'h3107d6dd, 32'h30acd672, 32'h0, 32'h2ff3d59b, 32'h2f94d533,
+    32'h2f36d4ca, 32'h2ed6d462, 32'h2e75d3fb, 32'h0, 32'h2db1d330, 32'h2d4ed2cc,
+    32'h2ce9d268, 32'h2c84d205, 32'h2c1fd1a4, 32'h2bb8d143
+  };
+
+  logic [3:0] low_21;
+  logic [31:0] entry_21;
+
+  (* keep *) always_ff @(posedge clk)
+    low_21 <= next_index[3:0];
+
+  assign entry_21 = dim == 2'd2 && window[9:4] == 6'd5 ? PART_21[low_21] : 32'h0;
+
+  // PART 22: DIMENSION 3, INDICES 96 TO 111, 11 ENTRIES USED
+  localparam logic [31:0] PART_22 [16] = '{
+    32'h2b51d0e3, 32'h0, 32'h2a7fd026, 32'h2a15cfc8, 32'h29aacf6c, 32'h0,
+    32'h28d2ceb6, 32'h0, 32'h27f7ce03, 32'h2789cdac, 32'h2719cd55, 32'h0,
+    32'h2638ccaa, 32'h0, 32'h2555cc03, 32'h24e1cbb1
+  };
+
+  logic [3:0] low_22;
+  logic [31:0] entry_22;
+
+  (* keep *) always_ff @(posedge clk)
+    low_22 <= next_index[3:0];
+
+  assign entry_22 = dim == 2'd2 && window[9:4] == 6'd6 ? PART_22[low_22] : 32'h0;
+
+  // PART 23: DIMENSION 3, INDICES 112 TO 127, 13 ENTRIES USED
+  localparam logic [31:0] PART_23 [16] = '{
+    32'h246dcb61, 32'h0, 32'h2383cac2, 32'h230eca74, 32'h2297ca27, 32'h2220c9db,
+    32'h21a9c991, 32'h2130c947, 32'h20b6c8fe, 32'h0, 32'h1fc3c870, 32'h1f48c82b,
+    32'h1eccc7e6, 32'h1e50c7a3, 32'h1dd3c760, 32'h0
+  };
+
+  logic [3:0] low_23;
+  logic [31:0] entry_23;
+
+  (* keep *) always_ff @(posedge clk)
+    low_23 <= next_index[3:0];
+
+  assign entry_23 = dim == 2'd2 && window[9:4] == 6'd7 ? PART_23[low_23] : 32'h0;
+
+  // PART 24: DIMENSION 3, INDICES 128 TO 143, 12 ENTRIES USED
+  localparam logic [31:0] PART_24 [16] = '{
+    32'h1cd9c6df, 32'h1c5ac6a0, 32'h1bdbc662, 32'h0, 32'h1adcc5e8, 32'h1a5cc5ae,
+    32'h19dbc575, 32'h1959c53c, 32'h18d7c505, 32'h0, 32'h17d2c499, 32'h0,
+    32'h16cbc432, 32'h1647c401, 32'h15c2c3d0, 32'h0
+  };
+
+  logic [3:0] low_24;
+  logic [31:0] entry_24;
+
+  (* keep *) always_ff @(posedge clk)
+    low_24 <= next_index[3:0];
+
+  assign entry_24 = dim == 2'd2 && window[9:4] == 6'd8 ? PART_24[low_24] : 32'h0;
+
+  // PART 25: DIMENSION 3, INDICES 144 TO 159, 13 ENTRIES USED
+  localparam logic [31:0] PART_25 [16] = '{
+    32'h14b7c372, 32'h1432c346, 32'h13acc31a, 32'h1325c2ef, 32'h129ec2c5, 32'h0,
+    32'h118fc275, 32'h0, 32'h107fc22a, 32'h0ff6c206, 32'h0f6ec1e3, 32'h0ee5c1c2,
+    32'h0e5bc1a2, 32'h0, 32'h0d47c165, 32'h0cbdc148
+  };
+
+  logic [3:0] low_25;
+  logic [31:0] entry_25;
+
+  (* keep *) always_ff @(posedge clk)
+    low_25 <= next_index[3:0];
+
+  assign entry_25 = dim == 2'd2 && window[9:4] == 6'd9 ? PART_25[low_25] : 32'h0;
+
+  // PART 26: DIMENSION 3, INDICES 160 TO 175, 11 ENTRIES USED
+  localparam logic [31:0] PART_26 [16] = '{
+    32'h0c32c12d, 32'h0ba7c112, 32'h0b1dc0f9, 32'h0, 32'h0a07c0ca, 32'h097bc0b4,
+    32'h0, 32'h0, 32'h07d7c07c, 32'h0, 32'h06bec05b, 32'h0632c04d,
+    32'h05a6c040, 32'h0, 32'h048bc02a, 32'h03ffc020
+  };
+
+  logic [3:0] low_26;
+  logic [31:0] entry_26;
+
+  (* keep *) always_ff @(posedge clk)
+    low_26 <= next_index[3:0];
+
+  assign entry_26 = dim == 2'd2 && window[9:4] == 6'd10 ? PART_26[low_26] : 32'h0;
+
+  // PART 27: DIMENSION 3, INDICES 176 TO 191, 11 ENTRIES USED
+  localparam logic [31:0] PART_27 [16] = '{
+    32'h0372c018, 32'h02e5c011, 32'h0, 32'h0, 32'h013dc003, 32'h0,
+    32'h0024c000, 32'hff96c001, 32'hff09c002, 32'hfe7bc005, 32'hfdefc008, 32'h0,
+    32'hfcd4c015, 32'hfc47c01c, 32'hfbbac025, 32'h0
+  };
+
+  logic [3:0] low_27;
+  logic [31:0] entry_27;
+
+  (* keep *) always_ff @(posedge clk)
+    low_27 <= next_index[3:0];
+
+  assign entry_27 = dim == 2'd2 && window[9:4] == 6'd11 ? PART_27[low_27] : 32'h0;
+
+  // PART 28: DIMENSION 3, INDICES 192 TO 207, 10 ENTRIES USED
+  localparam logic [31:0] PART_28 [16] = '{
+    32'hfaa0c03a, 32'h0, 32'h0, 32'hf8fbc063, 32'hf86ec073, 32'h0,
+    32'hf756c097, 32'h0, 32'hf63fc0c0, 32'hf5b3c0d6, 32'h0, 32'hf49dc106,
+    32'hf413c120, 32'hf388c13b, 32'h0, 32'hf273c174
+  };
+
+  logic [3:0] low_28;
+  logic [31:0] entry_28;
+
+  (* keep *) always_ff @(posedge clk)
+    low_28 <= next_index[3:0];
+
+  assign entry_28 = dim == 2'd2 && window[9:4] == 6'd12 ? PART_28[low_28] : 32'h0;
+
+  // PART 29: DIMENSION 3, INDICES 208 TO 223, 10 ENTRIES USED
+  localparam logic [31:0] PART_29 [16] = '{
+    32'hf1e9c192, 32'h0, 32'hf0d7c1d3, 32'h0, 32'hefc4c218, 32'hef3cc23c,
+    32'h0, 32'hee2cc289, 32'heda5c2b0, 32'hed1ec2d9, 32'h0, 32'hec10c32e,
+    32'heb8bc35c, 32'h0, 32'hea80c3b8, 32'h0
+  };
+
+  logic [3:0] low_29;
+  logic [31:0] entry_29;
+
+  (* keep *) always_ff @(posedge clk)
+    low_29 <= next_index[3:0];
+
+  assign entry_29 = dim == 2'd2 && window[9:4] == 6'd13 ? PART_29[low_29] : 32'h0;
+
+  // PART 30: DIMENSION 3, INDICES 224 TO 239, 11 ENTRIES USED
+  localparam logic [31:0] PART_30 [16] = '{
+    32'he977c419, 32'he8f2c44b, 32'h0, 32'h0, 32'he769c4ea, 32'h0,
+    32'he666c558, 32'he5e5c591, 32'he564c5cb, 32'h0, 32'he464c643, 32'he3e5c680,
+    32'he367c6bf, 32'he2e9c6ff, 32'he26bc73f, 32'h0
+  };
+
+  logic [3:0] low_30;
+  logic [31:0] entry_30;
+
+  (* keep *) always_ff @(posedge clk)
+    low_30 <= next_index[3:0];
+
+  assign entry_30 = dim == 2'd2 && window[9:4] == 6'd14 ? PART_30[low_30] : 32'h0;
+
+  // PART 31: DIMENSION 3, INDICES 240 TO 255, 8 ENTRIES USED
+  localparam logic [31:0] PART_31 [16] = '{
+    32'he171c7c3, 32'h0, 32'h0, 32'h0, 32'hdf86c8da, 32'hdf0dc922,
+    32'hde93c96b, 32'h0, 32'hdda4ca01, 32'h0, 32'hdcb7ca9b, 32'h0,
+    32'hdbcdcb38, 32'h0, 32'h0, 32'hda73cc2d
+  };
+
+  logic [3:0] low_31;
+  logic [31:0] entry_31;
+
+  (* keep *) always_ff @(posedge clk)
+    low_31 <= next_index[3:0];
+
+  assign entry_31 = dim == 2'd2 && window[9:4] == 6'd15 ? PART_31[low_31] : 32'h0;
+
+  // PART 32: DIMENSION 3, INDICES 256 TO 271, 9 ENTRIES USED
+  localparam logic [31:0] PART_32 [16] = '{
+    32'hda01cc80, 32'h0, 32'hd91fcd2a, 32'hd8b0cd80, 32'hd840cdd7, 32'h0,
+    32'h0, 32'h0, 32'hd68ccf3e, 32'hd621cf9a, 32'hd5b6cff6, 32'h0,
+    32'hd4e4d0b3, 32'h0, 32'hd415d173, 32'h0
+  };
+
+  logic [3:0] low_32;
+  logic [31:0] entry_32;
+
+  (* keep *) always_ff @(posedge clk)
+    low_32 <= next_index[3:0];
+
+  assign entry_32 = dim == 2'd2 && window[9:4] == 6'd16 ? PART_32[low_32] : 32'h0;
+
+  // PART 33: DIMENSION 3, INDICES 272 TO 287, 9 ENTRIES USED
+  localparam logic [31:0] PART_33 [16] = '{
+    32'hd349d236, 32'hd2e4d29a, 32'h0, 32'hd21ed362, 32'hd1bcd3c8, 32'h0,
+    32'h0, 32'h0, 32'hd03dd567, 32'h0, 32'hcf83d63c, 32'h0,
+    32'hceccd713, 32'hce73d780, 32'h0, 32'hcdc2d85c
+  };
+
+  logic [3:0] low_33;
+  logic [31:0] entry_33;
+
+  (* keep *) always_ff @(posedge clk)
+    low_33 <= next_index[3:0];
+
+  assign entry_33 = dim == 2'd2 && window[9:4] == 6'd17 ? PART_33[low_33] : 32'h0;
+
+  // PART 34: DIMENSION 3, INDICES 288 TO 303, 8 ENTRIES USED
+  localparam logic [31:0] PART_34 [16] = '{
+    32'hcd6bd8cc, 32'h0, 32'hccc0d9ac, 32'h0, 32'hcc19da90, 32'h0,
+    32'hcb75db76, 32'hcb25dbea, 32'hcad6dc60, 32'h0, 32'h0, 32'h0,
+    32'hc9a2de3a, 32'hc959deb3, 32'h0, 32'h0
+  };
+
+  logic [3:0] low_34;
+  logic [31:0] entry_34;
+
+  (* keep *) always_ff @(posedge clk)
+    low_34 <= next_index[3:0];
+
+  assign entry_34 = dim == 2'd2 && window[9:4] == 6'd18 ? PART_34[low_34] : 32'h0;
+
+  // PART 35: DIMENSION 3, INDICES 304 TO 319, 9 ENTRIES USED
+  localparam logic [31:0] PART_35 [16] = '{
+    32'hc881e01f, 32'hc83be09a, 32'hc7f6e115, 32'h0, 32'hc771e20e, 32'h0,
+    32'hc6eee308, 32'h0, 32'hc671e405, 32'h0, 32'h0, 32'hc5bce585,
+    32'hc582e605, 32'h0, 32'hc512e708, 32'h0
+  };
+
+  logic [3:0] low_35;
+  logic [31:0] entry_35;
+
+  (* keep *) always_ff @(posedge clk)
+    low_35 <= next_index[3:0];
+
+  assign entry_35 = dim == 2'd2 && window[9:4] == 6'd19 ? PART_35[low_35] : 32'h0;
+
+  // PART 36: DIMENSION 3, INDICES 320 TO 351, 16 ENTRIES USED
+  localparam logic [31:0] PART_36 [32] = '{
     32'hc4a6e80e, 32'h0, 32'hc43fe914, 32'h0, 32'hc3dcea1c, 32'hc3adeaa1,
     32'h0, 32'h0, 32'hc324ec32, 32'hc2f9ecb9, 32'hc2cfed3f, 32'h0,
     32'h0, 32'h0, 32'h0, 32'hc20fefe7, 32'hc1ecf070, 32'h0,
     32'h0, 32'h0, 32'hc16cf296, 32'h0, 32'hc133f3ab, 32'hc118f435,
     32'hc0fff4c0, 32'hc0e7f54b, 32'h0, 32'h0, 32'hc0a5f6ed, 32'h0,
-    32'hc080f806, 32'h0, 32'hc060f91e, 32'h0, 32'hc043fa38, 32'hc037fac4,
-    32'h0, 32'hc023fbde, 32'h0, 32'h0, 32'hc00cfd85, 32'h0,
-    32'h0, 32'h0, 32'hc001ffba, 32'hc0000046, 32'hc00200d4, 32'h0,
-    32'hc00801ee, 32'h0, 32'hc0120308, 32'hc01a0395, 32'hc0230422, 32'h0,
-    32'h0, 32'hc04305c9, 32'hc0510655, 32'h0, 32'hc06f076e, 32'h0,
-    32'hc0920886, 32'h0, 32'h0, 32'h0
+    32'hc080f806, 32'h0
   };
 
-  logic [5:0] low_18;
-  logic [31:0] entry_18;
+  logic [4:0] low_36;
+  logic [31:0] entry_36;
 
   (* keep *) always_ff @(posedge clk)
-    low_18 <= next_index[5:0];
+    low_36 <= next_index[4:0];
 
-  assign entry_18 = dim == 2'd2 && window[9:6] == 4'd5 ? PART_18[low_18] : 32'h0;
+  assign entry_36 = dim == 2'd2 && window[9:5] == 5'd10 ? PART_36[low_36] : 32'h0;
 
-  // PART 19: DIMENSION 3, INDICES 384 TO 447, 24 ENTRIES USED
-  localparam logic [31:0] PART_19 [64] = '{
+  // PART 37: DIMENSION 3, INDICES 352 TO 383, 16 ENTRIES USED
+  localparam logic [31:0] PART_37 [32] = '{
+    32'hc060f91e, 32'h0, 32'hc043fa38, 32'hc037fac4, 32'h0, 32'hc023fbde,
+    32'h0, 32'h0, 32'hc00cfd85, 32'h0, 32'h0, 32'h0,
+    32'hc001ffba, 32'hc0000046, 32'hc00200d4, 32'h0, 32'hc00801ee, 32'h0,
+    32'hc0120308, 32'hc01a0395, 32'hc0230422, 32'h0, 32'h0, 32'hc04305c9,
+    32'hc0510655, 32'h0, 32'hc06f076e, 32'h0, 32'hc0920886, 32'h0,
+    32'h0, 32'h0
+  };
+
+  logic [4:0] low_37;
+  logic [31:0] entry_37;
+
+  (* keep *) always_ff @(posedge clk)
+    low_37 <= next_index[4:0];
+
+  assign entry_37 = dim == 2'd2 && window[9:5] == 5'd11 ? PART_37[low_37] : 32'h0;
+
+  // PART 38: DIMENSION 3, INDICES 384 TO 415, 13 ENTRIES USED
+  localparam logic [31:0] PART_38 [32] = '{
     32'hc0e70ab5, 32'hc0ff0b40, 32'h0, 32'h0, 32'h0, 32'h0,
     32'hc18b0df4, 32'h0, 32'hc1ca0f07, 32'h0, 32'h0, 32'hc23310a1,
     32'hc259112a, 32'h0, 32'h0, 32'hc2d012c0, 32'hc2f91347, 32'h0,
     32'hc3501454, 32'h0, 32'h0, 32'h0, 32'hc40d1668, 32'h0,
     32'hc4721771, 32'h0, 32'h0, 32'h0, 32'h0, 32'hc58319fc,
-    32'hc5bc1a7d, 32'h0, 32'hc6341b7c, 32'h0, 32'h0, 32'h0,
-    32'hc72f1d76, 32'h0, 32'h0, 32'h0, 32'hc83b1f67, 32'h0,
-    32'hc8c9205c, 32'hc91020d5, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'hca87232b, 32'h0, 32'hcb242416, 32'h0, 32'h0, 32'h0,
-    32'hcc6b25e3, 32'h0, 32'hcd1426c5, 32'hcd6a2735, 32'h0, 32'h0,
-    32'hce722880, 32'h0, 32'h0, 32'h0
+    32'hc5bc1a7d, 32'h0
   };
 
-  logic [5:0] low_19;
-  logic [31:0] entry_19;
+  logic [4:0] low_38;
+  logic [31:0] entry_38;
 
   (* keep *) always_ff @(posedge clk)
-    low_19 <= next_index[5:0];
+    low_38 <= next_index[4:0];
 
-  assign entry_19 = dim == 2'd2 && window[9:6] == 4'd6 ? PART_19[low_19] : 32'h0;
+  assign entry_38 = dim == 2'd2 && window[9:5] == 5'd12 ? PART_38[low_38] : 32'h0;
 
-  // PART 20: DIMENSION 3, INDICES 448 TO 511, 19 ENTRIES USED
-  localparam logic [31:0] PART_20 [64] = '{
+  // PART 39: DIMENSION 3, INDICES 416 TO 447, 11 ENTRIES USED
+  localparam logic [31:0] PART_39 [32] = '{
+    32'hc6341b7c, 32'h0, 32'h0, 32'h0, 32'hc72f1d76, 32'h0,
+    32'h0, 32'h0, 32'hc83b1f67, 32'h0, 32'hc8c9205c, 32'hc91020d5,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'hca87232b, 32'h0,
+    32'hcb242416, 32'h0, 32'h0, 32'h0, 32'hcc6b25e3, 32'h0,
+    32'hcd1426c5, 32'hcd6a2735, 32'h0, 32'h0, 32'hce722880, 32'h0,
+    32'h0, 32'h0
+  };
+
+  logic [4:0] low_39;
+  logic [31:0] entry_39;
+
+  (* keep *) always_ff @(posedge clk)
+    low_39 <= next_index[4:0];
+
+  assign entry_39 = dim == 2'd2 && window[9:5] == 5'd13 ? PART_39[low_39] : 32'h0;
+
+  // PART 40: DIMENSION 3, INDICES 448 TO 479, 11 ENTRIES USED
+  localparam logic [31:0] PART_40 [32] = '{
     32'hcfdf2a2f, 32'h0, 32'hd09b2b02, 32'h0, 32'h0, 32'h0,
     32'h0, 32'hd2802d03, 32'hd2e42d67, 32'h0, 32'h0, 32'h0,
     32'h0, 32'h0, 32'hd54d2fac, 32'h0, 32'hd6213067, 32'h0,
     32'h0, 32'h0, 32'hd7d231d1, 32'hd8403228, 32'h0, 32'h0,
     32'hd990332b, 32'h0, 32'hda7333d3, 32'h0, 32'hdb5a3476, 32'h0,
-    32'h0, 32'h0, 32'hdd2e35b2, 32'h0, 32'h0, 32'hde943694,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'he0f537f8, 32'h0,
-    32'he1ee387f, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'he4e439f9, 32'he5643a34, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'he8f33bb4, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'hec973cfc
+    32'h0, 32'h0
   };
 
-  logic [5:0] low_20;
-  logic [31:0] entry_20;
+  logic [4:0] low_40;
+  logic [31:0] entry_40;
 
   (* keep *) always_ff @(posedge clk)
-    low_20 <= next_index[5:0];
+    low_40 <= next_index[4:0];
 
-  assign entry_20 = dim == 2'd2 && window[9:6] == 4'd7 ? PART_20[low_20] : 32'h0;
+  assign entry_40 = dim == 2'd2 && window[9:5] == 5'd14 ? PART_40[low_40] : 32'h0;
 
-  // PART 21: DIMENSION 3, INDICES 512 TO 1023, 23 ENTRIES USED
-  localparam logic [31:0] PART_21 [512] = '{
+  // PART 41: DIMENSION 3, INDICES 480 TO 511, 8 ENTRIES USED
+  localparam logic [31:0] PART_41 [32] = '{
+    32'hdd2e35b2, 32'h0, 32'h0, 32'hde943694, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'he0f537f8, 32'h0, 32'he1ee387f, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'he4e439f9, 32'he5643a34,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'he8f33bb4, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'hec973cfc
+  };
+
+  logic [4:0] low_41;
+  logic [31:0] entry_41;
+
+  (* keep *) always_ff @(posedge clk)
+    low_41 <= next_index[4:0];
+
+  assign entry_41 = dim == 2'd2 && window[9:5] == 5'd15 ? PART_41[low_41] : 32'h0;
+
+  // PART 42: DIMENSION 3, INDICES 512 TO 575, 14 ENTRIES USED
+  localparam logic [31:0] PART_42 [64] = '{
     32'hed1e3d26, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
     32'hf04e3e0c, 32'h0, 32'hf1603e4f, 32'h0, 32'h0, 32'h0,
     32'h0, 32'hf4133ee1, 32'h0, 32'h0, 32'hf5b43f2a, 32'h0,
@@ -423,61 +678,43 @@ module twiddle_table (
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
     32'h074a3f95, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
     32'h0, 32'h0, 32'h0ba83eee, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0ff73dfa, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0
+  };
+
+  logic [5:0] low_42;
+  logic [31:0] entry_42;
+
+  (* keep *) always_ff @(posedge clk)
+    low_42 <= next_index[5:0];
+
+  assign entry_42 = dim == 2'd2 && window[9:6] == 4'd8 ? PART_42[low_42] : 32'h0;
+
+  // PART 43: DIMENSION 3, INDICES 576 TO 639, 8 ENTRIES USED
+  localparam logic [31:0] PART_43 [64] = '{
+    32'h0ff73dfa, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h14323cba, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h18553b31, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h14323cba, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h18553b31, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h1c5a3960, 32'h0,
+    32'h1c5a3960, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h203d374a, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h23f834ef, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h203d374a, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h23f834ef, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h27893255, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h2ae82f7c, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h2e142c6b, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h27893255, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h2ae82f7c, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0
+  };
+
+  logic [5:0] low_43;
+  logic [31:0] entry_43;
+
+  (* keep *) always_ff @(posedge clk)
+    low_43 <= next_index[5:0];
+
+  assign entry_43 = dim == 2'd2 && window[9:6] == 4'd9 ? PART_43[low_43] : 32'h0;
+
+  // PART 44: DIMENSION 3, INDICES 640 TO 767, 1 ENTRIES USED
+  localparam logic [31:0] PART_44 [128] = '{
+    32'h2e142c6b, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
@@ -501,52 +738,76 @@ module twiddle_table (
     32'h0, 32'h0
   };
 
-  logic [8:0] low_21;
-  logic [31:0] entry_21;
+  logic [6:0] low_44;
+  logic [31:0] entry_44;
 
   (* keep *) always_ff @(posedge clk)
-    low_21 <= next_index[8:0];
+    low_44 <= next_index[6:0];
 
-  assign entry_21 = dim == 2'd2 && window[9:9] == 1'd1 ? PART_21[low_21] : 32'h0;
+  assign entry_44 = dim == 2'd2 && window[9:7] == 3'd5 ? PART_44[low_44] : 32'h0;
 
-  // PART 22: DIMENSION 5, INDICES 0 TO 31, 29 ENTRIES USED
-  localparam logic [31:0] PART_22 [32] = '{
+  // PART 45: DIMENSION 5, INDICES 0 TO 15, 16 ENTRIES USED
+  localparam logic [31:0] PART_45 [16] = '{
     32'h40000000, 32'h3febfcc9, 32'h3fadf994, 32'h3f46f663, 32'h3eb6f338, 32'h3dfdf015,
     32'h3d1cecfd, 32'h3c14e9f1, 32'h3ae5e6f4, 32'h3990e406, 32'h3815e12b, 32'h3676de64,
-    32'h34b4dbb2, 32'h32d0d918, 32'h30ccd697, 32'h2ea7d430, 32'h2c64d1e6, 32'h2a05cfba,
-    32'h278bcdad, 32'h24f7cbc1, 32'h224bc9f7, 32'h1f89c850, 32'h1cb2c6cc, 32'h19cac56d,
-    32'h16d0c434, 32'h0, 32'h10b2c238, 32'h0d92c175, 32'h0a69c0da, 32'h0,
-    32'h0405c020, 32'h0
+    32'h34b4dbb2, 32'h32d0d918, 32'h30ccd697, 32'h2ea7d430
   };
 
-  logic [4:0] low_22;
-  logic [31:0] entry_22;
+  logic [3:0] low_45;
+  logic [31:0] entry_45;
 
   (* keep *) always_ff @(posedge clk)
-    low_22 <= next_index[4:0];
+    low_45 <= next_index[3:0];
 
-  assign entry_22 = dim == 2'd3 && window[9:5] == 5'd0 ? PART_22[low_22] : 32'h0;
+  assign entry_45 = dim == 2'd3 && window[9:4] == 6'd0 ? PART_45[low_45] : 32'h0;
 
-  // PART 23: DIMENSION 5, INDICES 32 TO 63, 19 ENTRIES USED
-  localparam logic [31:0] PART_23 [32] = '{
+  // PART 46: DIMENSION 5, INDICES 16 TO 31, 13 ENTRIES USED
+  localparam logic [31:0] PART_46 [16] = '{
+    32'h2c64d1e6, 32'h2a05cfba, 32'h278bcdad, 32'h24f7cbc1, 32'h224bc9f7, 32'h1f89c850,
+    32'h1cb2c6cc, 32'h19cac56d, 32'h16d0c434, 32'h0, 32'h10b2c238, 32'h0d92c175,
+    32'h0a69c0da, 32'h0, 32'h0405c020, 32'h0
+  };
+
+  logic [3:0] low_46;
+  logic [31:0] entry_46;
+
+  (* keep *) always_ff @(posedge clk)
+    low_46 <= next_index[3:0];
+
+  assign entry_46 = dim == 2'd3 && window[9:4] == 6'd1 ? PART_46[low_46] : 32'h0;
+
+  // PART 47: DIMENSION 5, INDICES 32 TO 47, 11 ENTRIES USED
+  localparam logic [31:0] PART_47 [16] = '{
     32'hfd97c00c, 32'hfa61c03f, 32'hf72fc09c, 32'h0, 32'hf0dec1d1, 32'h0,
     32'heab3c3a6, 32'he7b2c4cb, 32'he4c0c617, 32'h0, 32'hdf14c91e, 32'h0,
-    32'hd9bcccb3, 32'hd734ceb0, 32'hd4c7d0cd, 32'h0, 32'hd042d560, 32'h0,
-    32'h0, 32'hca66dd08, 32'hc8b6dfc5, 32'h0, 32'hc5c1e57b, 32'h0,
-    32'hc364eb76, 32'hc26fee88, 32'h0, 32'h0, 32'hc081f7fb, 32'h0,
-    32'h0, 32'hc005019c
+    32'hd9bcccb3, 32'hd734ceb0, 32'hd4c7d0cd, 32'h0
   };
 
-  logic [4:0] low_23;
-  logic [31:0] entry_23;
+  logic [3:0] low_47;
+  logic [31:0] entry_47;
 
   (* keep *) always_ff @(posedge clk)
-    low_23 <= next_index[4:0];
+    low_47 <= next_index[3:0];
 
-  assign entry_23 = dim == 2'd3 && window[9:5] == 5'd1 ? PART_23[low_23] : 32'h0;
+  assign entry_47 = dim == 2'd3 && window[9:4] == 6'd2 ? PART_47[low_47] : 32'h0;
 
-  // PART 24: DIMENSION 5, INDICES 64 TO 127, 11 ENTRIES USED
-  localparam logic [31:0] PART_24 [64] = '{
+  // PART 48: DIMENSION 5, INDICES 48 TO 63, 8 ENTRIES USED
+  localparam logic [31:0] PART_48 [16] = '{
+    32'hd042d560, 32'h0, 32'h0, 32'hca66dd08, 32'hc8b6dfc5, 32'h0,
+    32'hc5c1e57b, 32'h0, 32'hc364eb76, 32'hc26fee88, 32'h0, 32'h0,
+    32'hc081f7fb, 32'h0, 32'h0, 32'hc005019c
+  };
+
+  logic [3:0] low_48;
+  logic [31:0] entry_48;
+
+  (* keep *) always_ff @(posedge clk)
+    low_48 <= next_index[3:0];
+
+  assign entry_48 = dim == 2'd3 && window[9:4] == 6'd3 ? PART_48[low_48] : 32'h0;
+
+  // PART 49: DIMENSION 5, INDICES 64 TO 127, 11 ENTRIES USED
+  localparam logic [31:0] PART_49 [64] = '{
     32'hc02e04d3, 32'h0, 32'hc0fd0b33, 32'h0, 32'hc26e1177, 32'hc362148a,
     32'h0, 32'h0, 32'hc7291d69, 32'h0, 32'h0, 32'h0,
     32'hce2e282b, 32'h0, 32'h0, 32'h0, 32'hd7343150, 32'h0,
@@ -560,13 +821,13 @@ module twiddle_table (
     32'h0, 32'h0, 32'h0, 32'h0
   };
 
-  logic [5:0] low_24;
-  logic [31:0] entry_24;
+  logic [5:0] low_49;
+  logic [31:0] entry_49;
 
   (* keep *) always_ff @(posedge clk)
-    low_24 <= next_index[5:0];
+    low_49 <= next_index[5:0];
 
-  assign entry_24 = dim == 2'd3 && window[9:6] == 4'd1 ? PART_24[low_24] : 32'h0;
+  assign entry_49 = dim == 2'd3 && window[9:6] == 4'd1 ? PART_49[low_49] : 32'h0;
 
   // WORD
   logic [31:0] entry;
@@ -575,7 +836,10 @@ module twiddle_table (
     | entry_0 | entry_1 | entry_2 | entry_3 | entry_4 | entry_5 | entry_6 | entry_7
     | entry_8 | entry_9 | entry_10 | entry_11 | entry_12 | entry_13 | entry_14 | entry_15
     | entry_16 | entry_17 | entry_18 | entry_19 | entry_20 | entry_21 | entry_22 | entry_23
-    | entry_24;
+    | entry_24 | entry_25 | entry_26 | entry_27 | entry_28 | entry_29 | entry_30 | entry_31
+    | entry_32 | entry_33 | entry_34 | entry_35 | entry_36 | entry_37 | entry_38 | entry_39
+    | entry_40 | entry_41 | entry_42 | entry_43 | entry_44 | entry_45 | entry_46 | entry_47
+    | entry_48 | entry_49;
   assign {w_real, w_imag} = entry;
 
 endmodule

@@ -20,8 +20,8 @@ PER_LINE = 6
 # A part holds an aligned window of one dimension's table and reads its own copy of the low index bits. Windows
 # are halved until they hold at most this many used entries, which keeps each copied bit to a few dozen loads
 # after synthesis.
-PART_ENTRIES = 32
-WINDOW_LOW = 5                      # the smallest window is 32 entries; the bits above it have one shared copy
+PART_ENTRIES = 16
+WINDOW_LOW = 4                      # the smallest window is 16 entries; the bits above it have one shared copy
 
 
 def used_entries():
