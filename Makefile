@@ -297,7 +297,8 @@ UTILIZATION_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_
 SKEW_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb))
 POWER_DESIGN ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
 
-.PHONY: fourstate fourstate-final check-macros-final scan-shift check-vt check-utilization clock-skew check-sram-power
+.PHONY: fourstate fourstate-final check-macros-final scan-shift check-vt check-index-fanout check-utilization clock-skew \
+	check-sram-power
 
 fourstate:
 	scripts/fourstate.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/fourstate
@@ -314,6 +315,10 @@ scan-shift:
 
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(CHECK_NETLIST)
+
+check-index-fanout:
+	$(PYTHON) scripts/check_index_fanout.py $(CHECK_NETLIST) \
+		--models $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v
 
 check-utilization:
 	UTILIZATION_DESIGN=$(UTILIZATION_DESIGN) openroad -threads $(NUM_CORES) -no_splash -exit scripts/check_utilization.tcl

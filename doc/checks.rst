@@ -3,7 +3,8 @@ Project checks of dft_precoder
 
 Sign-off judges function, timing, layout and power of the block. A few targets of the specification are outside
 what it measures, and the project checks them with short scripts of its own: a four-state simulation after reset,
-a scan shift through every chain, the threshold-voltage mix, the utilization and outline of the placed design,
+a scan shift through every chain, the threshold-voltage mix, the loads of the twiddle index registers, the
+utilization and outline of the placed design,
 clock skew and insertion after clock tree synthesis, the power of every SRAM, and the hand-off views. Each script
 reads one netlist or database, prints one line that starts with PASS or FAIL and carries its figure, and exits
 with a non-zero status on FAIL. A missing file, a line that cannot be read, a tool that stops and a result line
@@ -19,6 +20,9 @@ Target                       Script                                     Passes w
                              ``scripts/scan_chains.py``,                chain is on its clock, and a pattern shifted
                              ``tests/scan_shift_tb.sv``                 through each chain leaves scan_out unchanged
 ``make check-vt``            ``scripts/check_vt.py``                    SLVT cells are at most 28% of the standard cells
+``make check-index-fanout``  ``scripts/check_index_fanout.py``          every index copy that the twiddle table's parts
+                                                                        read is in the netlist, and no index register
+                                                                        drives more than 64 loads
 ``make check-utilization``   ``scripts/check_utilization.tcl``          every instance is placed and the outline is
                                                                         1.3:1 within 1.5%
 ``make clock-skew``          ``scripts/clock_skew.tcl``                 the database has a clock tree and every register
@@ -76,6 +80,18 @@ Vt mix
 fillers and decaps are left out, so after placement the share is not diluted by cells without logic, and macros
 do not count. On the synthesized netlist it gives the same counts as ``scripts/synth_report.py`` gives from the
 Yosys statistics. A cell without a known suffix fails the check.
+
+Twiddle index registers
+-----------------------
+
+Each twiddle lane registers its table index in one copy for each part of the table (specification, Twiddles).
+``check_index_fanout.py`` takes the list of copies from the table generator (``tools/gen_twiddle_table.py``), so
+that it follows the parts of the committed table, and looks for each copy by its register name in the netlist.
+Any flop named as a copy, as the lane's quadrant copy or as the serializer's former ``lane_index`` counts as an
+index register. The loads of a register are the input pins that its output reaches, through any buffers and
+inverters that synthesis put in between, and the pin directions come from the kit's Verilog cell models. The
+check fails when a copy is missing (synthesis merged or dropped it), when a copy drives nothing, and when an index
+register drives more than 64 loads. A cell without a model fails it too.
 
 Utilization and outline
 -----------------------
@@ -145,6 +161,12 @@ scan shift         stitched netlist with ``SE`` of flop 500 of chain 5 tied  SCA
 Vt mix             synthesized netlist with every RVT AO and OA cell made    VT FAIL: SLVT 42.3% of 194,828 standard cells
                    SLVT
 Vt mix             netlist cut off in an instance                             VT FAIL: cannot read the netlist
+index fan-out      synthesis r5 (one index register a lane in the            INDEX FANOUT FAIL: 892 copies missing, 32
+                   serializer)                                               index registers above 64 loads, the most 830
+index fan-out      synthesis s8 (the table in 25 parts of up to 32 entries)  INDEX FANOUT FAIL: 464 copies missing, 29
+                                                                             index registers above 64 loads, the most 79
+index fan-out      synthesis s9 with the lane 0 quadrant copy removed and    INDEX FANOUT FAIL: 1 copies missing
+                   its loads moved to the window copy of the same bit
 utilization        floorplan database (cells not placed)                     UTILIZATION FAIL: 177,253 instances are not
                                                                              placed
 clock skew         placed database (no clock tree)                           CLOCK SKEW FAIL: no clock tree
@@ -180,8 +202,9 @@ wire by its paths and each via by its own boxes.
 Results
 -------
 
-The first rows come from run r4 and the synthesis of the RTL after it (``runs/r4-signoff.rst``, where the other
-own checks of the routed r4 are listed too). The older figures below come from the flow's synthesis that follows
+The first two rows come from synthesis s9, the RTL of the twiddle index copies. The rows after them come from run
+r4 and the synthesis of the RTL after it (``runs/r4-signoff.rst``, where the other own checks of the routed r4 are
+listed too). The older figures below come from the flow's synthesis that follows
 commit da34937 (``1_2_yosys.v``, 194,828 standard
 cells and 14 macros) and from its placement (``3_place.odb``, 223,961 cells). The four-state run was also made on
 the first synthesis, from the RTL before commit f11cc3e.
@@ -189,6 +212,9 @@ the first synthesis, from the RTL before commit f11cc3e.
 ============== ======================================= ===========================================================
 Check          Subject                                 Result
 ============== ======================================= ===========================================================
+index fan-out  synthesis s9 (commit 86a4d4b)           INDEX FANOUT PASS: 892 index registers, all 892 copies
+                                                       present, at most 48 loads each, limit 64
+Vt mix         synthesis s9                            VT PASS: SLVT 14.6% of 171,840 standard cells (25,037)
 four-state     synthesis r5 (the register-check RTL)   FOURSTATE PASS: no unknown control output in 115 cycles
                                                        after reset, 12-point symbol exact (3 beats)
 four-state     tree database of r6 (written netlist)   FOURSTATE FAIL: ``scan_out[1]`` unknown in 37 samples
