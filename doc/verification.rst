@@ -173,6 +173,8 @@ Coverage
 --------
 
 ``signoff run ... --only coverage`` over all runs reaches 100% of the counted lines (2,498) and branches (1,490).
+On the RTL of the twiddle index copies (run ``s9_function``) it reaches 100% of 2,067 counted lines and 943
+branches, with the same exclusions.
 Without the exclusions below and the stimulus added for coverage, the runs reached 84.0% of lines and 76.1% of
 branches, and almost all of the gap was in the twiddle table. The exclusions stand in ``signoff/dft_precoder.toml``,
 each with its reason:
@@ -199,7 +201,11 @@ is new. The same run on the RTL of r2 (``r2_function``, output stage without its
 (``r3_function``, the odd-term registers of ``wino_dft8`` as plain vectors) caught 28 of 30 and 17 of 20; the
 survivors of r3 are the five listed below. On the RTL of the register-check change after r4 (run ``r5_function``)
 it caught 28 of 30 and 17 of 20 again, with one control mutant drawn differently: the radix-2 clock gate always on
-was not drawn, and ``u_bank_xbar.conflict`` stuck at 0 survives in its place.
+was not drawn, and ``u_bank_xbar.conflict`` stuck at 0 survives in its place. On the RTL of the twiddle index
+copies (run ``s9_function``, commit 86a4d4b) it caught 28 of 30 and 17 of 20. That RTL changed expressions in the
+serializer, ``addr_gen`` and the twiddle lane, so part of the draw moved: the capture counter's ``prior_back`` is
+not drawn, and ``accept`` held at 1 as the load enable of ``length`` in ``addr_gen`` survives in its place
+(control). No mutant drawn in the changed logic survived.
 
 On the frozen RTL of commit 2c4f286, run ``mut2`` caught 27 and 16, and the run before it (``lead_function``) 23
 and 15. Three additions to the bench catch four of the survivors of ``lead_function``, and each addition was seen
@@ -232,6 +238,11 @@ reason that no port test reaches them:
 - the radix-2 clock gate always on (control, r3 only), which costs only power.
 - ``u_bank_xbar.conflict`` stuck at 0 (control, r5 only). The access orders have no bank conflict for any length
   (model check of every access), so the flag never rises.
+- ``accept`` held at 1 as the load enable of ``length`` in ``addr_gen`` (control, ``s9_function``). The register
+  then follows the input stage's length of the last complete symbol in every cycle. That value changes only when
+  the next symbol's input is complete, and a symbol's input can start only when the output of the one before has
+  started, after the last pass that reads ``length`` through the plan table. ``out_length_index``, the other reader,
+  drives no port.
 
 Checking the checks
 -------------------
@@ -248,6 +259,10 @@ never comes out (watchdog).
 The later checks were seen to fail on altered copies of the RTL: an output FIFO of 32 beats (``in_ready`` high
 with 20 earlier beats left), ``out_valid`` reset one edge late (caught at the third edge after ``rst_n`` falls),
 a length error count that wraps when two errors meet 65,534, and a reset synchronizer without the test-mode bypass.
+Built with ``--assert``, every run also checks the RTL's assertions. The serializer's assertions on the twiddle
+base taken a cycle ahead (``base_of_landing``, ``base_of_newest`` and ``base_of_held``) pass in all eleven runs of
+synthesis s9's RTL, and each of the first two was seen to fail in the pass bench on a copy of the RTL that took the
+wrong store for its case.
 The mutant runs above add 37 more failing designs.
 
 What is not checked

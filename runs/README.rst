@@ -37,3 +37,5 @@ The records:
 - ``r4-sparser-grid.rst``: the power grid with half the via stacks, judged by the first detailed-route iteration
 - ``r4-signoff.rst``: the first clean detailed route, its GDS and hand-off views, and the whole sign-off run on it
 - ``r6-fixes.rst``: the register-check RTL (r5) and the grid, SRAM-leaf and chain-end fixes (r6), through global route
+- ``s9-twiddle-index.rst``: the twiddle index a cycle ahead and registered at each lane's table in kept copies,
+  synthesis s8 and s9

@@ -52,8 +52,8 @@ because synthesis alone takes 13 to 17 minutes at the present size (runs/c1-ci-f
 Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`
 (global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views` and
 `make check-views` (hand-off views), `make place-report`, `make layout-image`, `make check-floorplan`, `make
-fourstate`, `make scan-shift`, `make check-vt`, `make check-utilization`, `make clock-skew`, `make check-sram-
-power`, and `make own-checks`, which runs each of the project's own checks to its end.
+fourstate`, `make scan-shift`, `make check-vt`, `make check-index-fanout`, `make check-utilization`, `make
+clock-skew`, `make check-sram-power`, and `make own-checks`, which runs each of the project's own checks to its end.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views, runs
 `signoff run signoff/dft_precoder.toml --record` in both modes and then the project's own checks. It takes
@@ -68,9 +68,11 @@ The layout figures come from run r4 and its whole sign-off run r4s (`runs/r4-sig
 6d13580 (synthesis r3), the flow of commit 3e8cb26, routed to a clean GDS, and `signoff run` in both modes on a
 checkout of commit 9d331a0, which wrote `runs/signoff.csv`. Earlier layouts are r1 to r3 (`runs/README.rst`). This
 README's commit carries changes made after r4s and not yet routed: the register-check RTL change, the grid without
-the stacks beside M8 strap ends, and one SRAM a clock leaf. Runs r5 and r6 took them through the tree and global
-route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock,design,bench,coverage,mutants`
-(runs `mut2` on the frozen RTL, `r5_function` on this commit's RTL, and r4s).
+the stacks beside M8 strap ends, one SRAM a clock leaf, and the twiddle index registered at each lane's table in
+kept copies. Runs r5 and r6 took the first three through the tree and global route (`runs/r6-fixes.rst`), and
+synthesis s9 the last (`runs/s9-twiddle-index.rst`). Bench figures are from `signoff run ... --only
+lock,design,bench,coverage,mutants` (runs `mut2` on the frozen RTL, `r5_function` on the register-check RTL,
+`s9_function` on this commit's RTL, and r4s).
 
 | Target | Measured | Run | Status |
 |---|---|---|---|
@@ -78,11 +80,12 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` (r4s) | met |
 | bank-conflict stalls: none | 0 | bench `lengths` (r4s) | met |
 | bit-exact with the model, SQNR at least 60 dB (uniform, QPSK, worst gain) | bit-exact in every run; lowest 60.2 dB (3,240-point tone) | bench, `make model` | met |
-| coverage, 90% of lines and branches | 100% after 6 listed exclusions | r4s, `r5_function` | met |
-| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r4s, `r5_function` | met |
+| coverage, 90% of lines and branches | 100% after 6 listed exclusions | r4s, `r5_function`, `s9_function` | met |
+| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r4s, `r5_function`, `s9_function` | met |
 | cells, at most 340,000 (twice the corrected plan of 170,000) | 153,250 without buffers and ties (169,601 in all) | r4s (synthesis r3) | met |
 | die area, at most 66,832 um2 (the frozen outline) | 66,831.6 um2 | r4s | met |
 | SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r3 | met |
+| twiddle index registers at most 64 loads each (project check) | at most 48, all 892 copies kept; synthesis r5 had 830 on one index bit | `make check-index-fanout` on synthesis s9 | met |
 | outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p4, r4s | met, frozen |
 | setup at SS, 0 ps or better | -136.6 ps, TNS -42.64 ns, 1,259 of 31,661 endpoints (TT +118.6 ps, FF +186.8 ps) | r4s | open |
 | setup at SS at global route (flow's report) | -116.7 ps, TNS -62.1 ns (r6c), against -162.2 ps (r4) | r6c, r4 | open |
@@ -96,7 +99,7 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | DRC beyond the stock blocks' rules | M8.S.5, 14 markers in 138 of 690 windows, at M8 strap ends | r4s | open |
 | IR drop at most 3% of VDD | VDD 2.53% (17.7 mV), VSS 1.15%, both at one SRAM-loaded clock leaf | r4s | met |
 | power (no limit set) | 87.1 mW at TT over the workload run | r4s | measured |
-| register check (`rtl`) | 3,077 of 15,511 next states differ on synthesis r3; passes on the synthesis of this commit's RTL with the floorplan as layout | r4s, own probe run | open |
+| register check (`rtl`) | 3,077 of 15,511 next states differ on synthesis r3; passes on synthesis r5 (register-check RTL) with the floorplan as layout; not run on s9 | r4s, own probe run | open |
 | `signoff run` in both modes | SIGNOFF FAIL: only the three pending rows under which nothing failed (removed since); 20 checks passed | r4s | open |
 | GDS of the routed block | 6_final.gds of the clean route | r4 | made |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty (one session each corner), SDCs; VIEWS PASS | `make views` on r4 | met |
@@ -122,15 +125,17 @@ Open, with what limits each (`runs/r4-signoff.rst`):
 
 - Setup misses by 136.6 ps at SS on r4 (TNS -42.64 ns, 1,259 endpoints across the large units). The worst path is
   a twiddle-table index register whose 214 loads sit behind 437 ps of buffers; the gated and free clock trees
-  differ by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3).
+  differ by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3). The RTL now sends the index
+  a cycle ahead and registers it at each lane's table in copies of at most 48 loads (synthesis s9), which has not
+  been placed yet.
 - Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
   routed database that should mend them, and the last hold and setup misses, is not written yet.
 - Clocks: `bank_addr[23]` has 88 ps of port skew and 124 ps of clock slew, on a leaf that also carries three SRAM
   clock pins; the same leaf buffer holds the worst supply drop. The tree step now takes one SRAM a leaf.
 - DRC: M8.S.5 at M8 strap ends beside stacks of their own net. The grid now leaves those 114 stacks out.
 - The register check (`rtl`) fails on synthesis r3 through 26 registers that synthesis folded into tables,
-  dropped or merged. The RTL change of this commit passes it on its own synthesis; a layout of it is not signed
-  off.
+  dropped or merged. The register-check RTL change passes it on its own synthesis (r5); a layout of it is not
+  signed off, and the check has not been run on synthesis s9 of the twiddle index change.
 - The four-state run fails on r4: unknown data beats from X pessimism on synthesis r3, and `scan_out` unknown for
   45 cycles on the final netlist. The synthesis of this commit's RTL passes it. `scan_out` shows the last flop of
   each chain, a data register whose input may be unknown for some cycles after reset even where the register has
