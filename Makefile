@@ -317,7 +317,8 @@ check-vt:
 	$(PYTHON) scripts/check_vt.py $(CHECK_NETLIST)
 
 check-index-fanout:
-	$(PYTHON) scripts/check_index_fanout.py $(CHECK_NETLIST) \
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/check_index_fanout.py $(CHECK_NETLIST) --listing $(CHECKS_BUILD)/index_fanout.txt \
 		--models $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v
 
 check-utilization:

@@ -91,7 +91,8 @@ Any flop named as a copy, as the lane's quadrant copy or as the serializer's for
 index register. The loads of a register are the input pins that its output reaches, through any buffers and
 inverters that synthesis put in between, and the pin directions come from the kit's Verilog cell models. The
 check fails when a copy is missing (synthesis merged or dropped it), when a copy drives nothing, and when an index
-register drives more than 64 loads. A cell without a model fails it too.
+register drives more than 64 loads. A cell without a model fails it too. Every index register found and its loads
+are listed in ``build/checks/index_fanout.txt``.
 
 Utilization and outline
 -----------------------

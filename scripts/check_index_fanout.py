@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models that give the cells' pins")
+    parser.add_argument("--listing", help="file for every index register and its loads")
     args = parser.parse_args()
 
     try:
@@ -93,6 +94,11 @@ def main():
             found[register] = sum(sinks(instance.pins[pin][0]) for pin in outputs)
 
     print(f"netlist           {args.netlist}")
+    if args.listing:
+        with open(args.listing, "w") as listing:
+            for name in sorted(found):
+                listing.write(f"{found[name]:5d} {name}\n")
+        print(f"listing           {args.listing}")
     expected = expected_registers()
     missing = [name for name in expected if name not in found]
     unloaded = [name for name, count in found.items() if count == 0]
