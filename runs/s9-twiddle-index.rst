@@ -50,7 +50,8 @@ with parts of 16, 24 and 32 entries gave at most 47, 65 and 71 pins, so s9 has p
 Synthesis
 ---------
 
-``make synth FLOW_WORK=build/flow`` (Yosys part, 9 min each; no wires):
+``make synth FLOW_WORK=build/flow NUM_CORES=4``, 9 minutes of Yosys each. For s8 only the Yosys part ran, and for
+s9 the whole target, whose database step waited 49 minutes for the machine's lock on full-design sessions:
 
 =============================== ============ ============ ============
 Figure                          r5           s8           s9
@@ -120,6 +121,8 @@ Not run
 
 The layout of s9: floorplan, placement, tree and route, so no setup figure of the new paths exists yet. The
 serializer's two new paths (the arrival base into the pick register, and the product of the pick registers to
-the lane copies across the block) and the table paths must be judged after placement. The register check
+the lane copies across the block) and the table paths must be judged after placement. Each of the low four
+product bits of a lane reaches the copies of all 50 parts, so that cycle holds the multiplier, the wire and a tree
+of 50 flop inputs. The register check
 ``rtl`` was not run on s9. ``lane_dim`` is still one pair of registers for all four lanes, since synthesis merges
 the four copies, and its decode reaches the window select of every part (13 pins on each register in s9).
