@@ -23,4 +23,4 @@ r5,r5 synthesis (RTL of commit 768157e),tree (global route stopped),-84.1 after 
 r6,r5 synthesis with the grid and tree fixes,global route,-114.4 at global route,-62.6 at global route,+22.9 at global route,0,not routed,not taken,not taken,r6-fixes.rst
 r6c,r5 synthesis with the grid and SRAM-leaf fixes (committed flow),global route,-116.7 at global route,-62.1 at global route,+19.3 at global route,0,not routed,not taken,not taken,r6-fixes.rst
 s8,RTL of commit 9c7a2bf,synthesis,not taken,not taken,not taken,not routed,not routed,168347,20907.5,s9-twiddle-index.rst
-s9,RTL of commit 86a4d4b,synthesis,not taken,not taken,not taken,not routed,not routed,171840,21292.9,s9-twiddle-index.rst
+s9,RTL of commit 86a4d4b,synthesis,-4.0 (no wires),-0.004 (no wires),not taken,not routed,not routed,171840,21292.9,s9-twiddle-index.rst

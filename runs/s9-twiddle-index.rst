@@ -81,6 +81,34 @@ The copies of bits 0 to 3 drive 1 to 48 pins (half of them 23 or fewer), those o
 copies 5 to 27 and each quadrant copy 1. ``make check-vt`` passes (SLVT 14.6%), ``check-macros`` passes, and ``make
 fourstate`` on s9 passes: no unknown control output in 115 cycles after reset, 12-point symbol exact.
 
+Timing at synthesis
+-------------------
+
+OpenSTA on each synthesized netlist with the SS libraries and ``constraints/func.sdc``, ideal clocks and no wires
+(a probe script in ``build/sta``, not committed; run after the detailed route of r6c had ended). The figures are
+the worst setup slack into each group of registers:
+
+================================================== ================== ==================
+Endpoints                                          r5                 s9
+================================================== ================== ==================
+whole design                                       +5.2 ps            -4.0 ps, 1 endpoint
+table words ``table_real_0``, ``table_imag_0``     +295.2 ps          +352.1 ps
+index registers (``lane_index``, then the copies)  +54.4 ps           +242.0 ps
+``pick_base``                                      (none)             +49.1 ps
+``pick_digit``                                     +139.3 ps          +49.1 ps
+``pick_place``                                     +74.4 ps           +57.7 ps
+base counter in ``addr_gen``                       +106.6 ps          +91.5 ps
+================================================== ================== ==================
+
+In r5 the worst table words start at ``lane_index``. In s9 they start at ``lane_dim``, so every path from the
+copies has more than 352 ps to spare, and the copies' own inputs have 242 ps for the wire from the serializer. The one failing
+endpoint of s9, ``imag_low_2`` in stage 2 of lane 2, lies in logic that this change did not touch, and ABC moves
+such figures by tens of picoseconds between runs. The cost is in the pick stage: the base of a lane is selected by
+``high_group``, which comes from the pick pointer through the group compare, and ``pick_base``, ``pick_digit`` and
+``pick_place`` now end 49 to 58 ps from the edge, where r5 had 74 ps at least. In r4s ``pick_place`` already missed
+by 35.6 ps after routing. If the layout shows the same, the pick stage can register both bases of the lane's call
+and leave the choice by ``high_group`` to the next cycle, in front of the multiplier.
+
 Function
 --------
 
