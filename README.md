@@ -127,7 +127,8 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   a twiddle-table index register whose 214 loads sit behind 437 ps of buffers; the gated and free clock trees
   differ by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3). The RTL now sends the index
   a cycle ahead and registers it at each lane's table in copies of at most 48 loads (synthesis s9), which has not
-  been placed yet.
+  been placed yet. At synthesis the copies have 242 ps of setup slack, but the pick stage is down to 49 ps
+  (`runs/s9-twiddle-index.rst`).
 - Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
   routed database that should mend them, and the last hold and setup misses, is not written yet.
 - Clocks: `bank_addr[23]` has 88 ps of port skew and 124 ps of clock slew, on a leaf that also carries three SRAM
