@@ -42,3 +42,5 @@ The records:
   paths and its bank read path
 - ``r6c-setup-breakdown.rst``: the same for r6c at global route (r6ctg) and routed (r6ct), and r4 at global route
   (r4tg), which shows that the global-route estimate puts the wrong cause first
+- ``s9-twiddle-index.rst``: the twiddle index a cycle ahead and registered at each lane's table in kept copies,
+  synthesis s8 and s9
