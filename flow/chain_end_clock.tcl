@@ -1,17 +1,18 @@
 # CHAIN ENDS ON THE PORT REGISTERS' CLOCK
 # Sourced by cts_repair.tcl once the tree is built and the constraints are
-# read again. The last flop of each scan chain drives a scan_out port, so the
-# sign-off clock check counts it among the registers on port paths, which must
-# be clocked within 50 ps of their mean. The stitch picks that flop by place,
-# not by clock arrival. In r1 the check failed at u_bank_xbar.bank_addr[7]
-# (80 ps), and in r3 the end of chain 1, u_bank_xbar.bank_addr[14], was 101 ps
-# late, on a leaf beside the SRAMs; no net of its tree within 60 um came
-# nearer than 73 ps. So the chain is reordered: where an end is more than
-# 20 ps off its domain's mean, the flop of the same chain that is clocked
-# within 15 ps of the mean, lies nearest the scan-out buffer and is no
-# synchronizer's stage leaves its place (its successor takes its scan input)
-# and becomes the new end. The chain keeps its length, so its inversion count
-# is unchanged.
+# read again. The last flop of each scan chain drives a scan_out port through
+# the port's gate. The flow constraints leave scan_en free and time that path,
+# and before the gate the sign-off clock check counted the flop among the
+# registers on port paths, which must be clocked within 50 ps of their mean
+# in the functional mode. The stitch picks that flop by place, not by clock
+# arrival. In r1 the check failed at u_bank_xbar.bank_addr[7] (80 ps), and in
+# r3 the end of chain 1, u_bank_xbar.bank_addr[14], was 101 ps late, on a leaf
+# beside the SRAMs; no net of its tree within 60 um came nearer than 73 ps.
+# So the chain is reordered: where an end is more than 20 ps off its domain's
+# mean, the flop of the same chain that is clocked within 15 ps of the mean,
+# lies nearest the path to the port and is no synchronizer's stage leaves its
+# place (its successor takes its scan input) and becomes the new end. The
+# chain keeps its length, so its inversion count is unchanged.
 
 namespace eval chain_end_clock {
   variable block [ord::get_db_block]
@@ -31,6 +32,38 @@ namespace eval chain_end_clock {
 
   proc is_register {inst} {
     return [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]
+  }
+
+  # Whether a net carries scan_en, through buffers.
+  proc from_scan_enable {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [expr {[$bterm getName] eq "scan_en"}]
+      }
+      set inst [driver $net]
+      if {$inst eq "" || ![is_buffer $inst]} {
+        return 0
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return 0
+  }
+
+  # The input pin of a buffer or of a scan_out gate that carries the chain,
+  # or "" for any other cell. Repair may swap the gate's inputs.
+  proc chain_pin {inst} {
+    if {[is_buffer $inst]} {
+      return [$inst findITerm A]
+    }
+    if {![string match AND2x* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    foreach {enable chain} {B A A B} {
+      if {[from_scan_enable [[$inst findITerm $enable] getNet]]} {
+        return [$inst findITerm $chain]
+      }
+    }
+    return ""
   }
 
   # The flop whose QN feeds a scan input net, through buffers.
@@ -157,8 +190,8 @@ namespace eval chain_end_clock {
       dict lappend domains $domain $bterm
       if {[string match scan_out* $name]} {
         set inst [driver [$bterm getNet]]
-        while {$inst ne "" && [is_buffer $inst]} {
-          set inst [driver [[$inst findITerm A] getNet]]
+        while {$inst ne "" && [chain_pin $inst] ne ""} {
+          set inst [driver [[chain_pin $inst] getNet]]
         }
         if {$inst eq "" || ![is_register $inst]} {
           utl::error FLW 920 "chain end of $name is not a register"
@@ -202,40 +235,37 @@ namespace eval chain_end_clock {
         lappend chain $previous
         set flop $previous
       }
-      # The scan-out buffer nearest the end's QN.
+      # The pin on the end's QN net that leads to the port, through the gate
+      # and buffers.
       set out_net [[$end findITerm QN] getNet]
-      set out_buffer ""
+      set out_pin ""
       foreach iterm [$out_net getITerms] {
-        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-          set candidate [$iterm getInst]
-          set path $candidate
-          while {1} {
-            set y_net [[$path findITerm Y] getNet]
-            set next_buffer ""
-            foreach bterm [$y_net getBTerms] {
-              if {[$bterm getName] eq $scan_port} {
-                set out_buffer $iterm
-              }
-            }
-            foreach load [$y_net getITerms] {
-              if {[$load isInputSignal] && [is_buffer [$load getInst]]} {
-                set next_buffer [$load getInst]
-              }
-            }
-            if {$out_buffer ne "" || $next_buffer eq ""} {
-              break
-            }
-            set path $next_buffer
+        set pin $iterm
+        while {$pin ne "" && [$pin isInputSignal] && [chain_pin [$pin getInst]] eq $pin} {
+          set y_net [[[$pin getInst] findITerm Y] getNet]
+          if {$y_net eq "NULL"} {
+            break
           }
+          if {[lsearch -exact [lmap bterm [$y_net getBTerms] { $bterm getName }] $scan_port] >= 0} {
+            set out_pin $iterm
+            break
+          }
+          set next ""
+          foreach load [$y_net getITerms] {
+            if {[$load isInputSignal] && [chain_pin [$load getInst]] eq $load} {
+              set next $load
+            }
+          }
+          set pin $next
         }
-        if {$out_buffer ne ""} {
+        if {$out_pin ne ""} {
           break
         }
       }
-      if {$out_buffer eq ""} {
-        utl::error FLW 923 "no buffer from [$end getName] to $scan_port"
+      if {$out_pin eq ""} {
+        utl::error FLW 923 "no gate or buffer from [$end getName] to $scan_port"
       }
-      lassign [centre $out_buffer] x y
+      lassign [centre $out_pin] x y
       set best ""
       # Not the first flop that the walk reached (its scan input is no flop's).
       set index 0
@@ -271,13 +301,13 @@ namespace eval chain_end_clock {
       [$successor findITerm SI] disconnect
       remove_dead $successor_si
       [$successor findITerm SI] connect $best_si
-      # Append it after the old end, and hand it the scan-out buffer.
+      # Append it after the old end, and hand it the path to the port.
       [$best findITerm SI] disconnect
       [$best findITerm SI] connect $out_net
-      $out_buffer disconnect
-      $out_buffer connect $best_qn
+      $out_pin disconnect
+      $out_pin connect $best_qn
       incr moved
-      puts [format "cts: chain end %s at %.1f ps replaced by %s at %.1f ps, %.1f um from the scan-out buffer, port mean %.1f ps" \
+      puts [format "cts: chain end %s at %.1f ps replaced by %s at %.1f ps, %.1f um from the path to the port, port mean %.1f ps" \
         [$end getName] $now [$best getName] $best_value $best_distance $mean]
     }
     puts "cts: $moved chain ends replaced"

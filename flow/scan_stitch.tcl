@@ -180,6 +180,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # STITCH
+# The scan_out gates take scan_en after its port buffer, where the branches
+# of the scan-enable tree hang.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_buffer [port_buffer $block scan_en]
+if {$enable_buffer ne "NULL" && [[$enable_buffer findITerm A] getNet] eq $scan_enable} {
+  set scan_enable [[$enable_buffer findITerm Y] getNet]
+}
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+
 for {set chain 0} {$chain < 8} {incr chain} {
   set order [lindex $chains $chain]
 
@@ -219,9 +228,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set buffer [new_port_buffer $block "scan_out_buffer_$chain" $out_port]
     [$buffer findITerm Y] connect $out_net
   }
-  [$buffer findITerm A] connect $previous
 
-  puts "scan chain $chain: [llength $order] flops on [expr {$chain < 7 ? "core_clk" : "ring_clk"}]"
+  # The last flop is a data register, unknown for some cycles after reset even
+  # where it has a reset (run r6), so an AND with scan_en at the port buffer
+  # holds scan_out at 0 outside shift. The gate does not invert.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  [$buffer findITerm A] connect $gated
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+
+  puts "scan chain $chain: [llength $order] flops on [expr {$chain < 7 ? "core_clk" : "ring_clk"}], gated by [$scan_enable getName]"
 }
 
 # Tie cells left without a load go.
