@@ -461,8 +461,10 @@ verdict m7_reservation [expr {$tracks > 0 && ![llength $problems] && ![llength $
 # SCAN CHAINS
 # Traced from scan_in[k] through buffers, SI to QN flop by flop, to
 # scan_out[k]. Chains 0-6 hold the core_clk flops and chain 7 the ring_clk
-# flops, every scan flop is on exactly one chain, and no chain ends on a flop
-# that captures from the other clock (a synchronizer's first stage).
+# flops, every scan flop is on exactly one chain, no chain ends on a flop
+# that captures from the other clock (a synchronizer's first stage), and
+# every chain reaches its port through an AND with scan_en after its last
+# flop, so that scan_out is 0 outside shift.
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -474,6 +476,41 @@ proc driver_of {net} {
     }
   }
   return "NULL"
+}
+
+# whether a net carries scan_en, through buffers and pairs of inverters
+proc from_scan_enable {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "scan_en" && !$inverted}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![is_buffer $inst]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# output net of a scan_out gate entered at this pin, or NULL
+proc gate_output {iterm} {
+  set inst [$iterm getInst]
+  if {![string match AND2x* [[$inst getMaster] getName]]} {
+    return "NULL"
+  }
+  set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+  if {![from_scan_enable [[$inst findITerm $other] getNet]]} {
+    return "NULL"
+  }
+  return [[$inst findITerm Y] getNet]
 }
 
 proc clock_port {flop} {
@@ -496,16 +533,18 @@ proc clock_port {flop} {
   return ""
 }
 
-# loads of a net, looking through buffers
+# loads of a net, looking through buffers and scan_out gates, each with
+# whether a gate lay on the way
 proc scan_loads {net} {
   set loads {}
-  set frontier [list $net]
+  set frontier [list [list $net 0]]
   while {[llength $frontier]} {
     set next {}
-    foreach net $frontier {
+    foreach entry $frontier {
+      lassign $entry net gated
       foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
-          lappend loads [list port [$bterm getName]]
+          lappend loads [list port [$bterm getName] $gated]
         }
       }
       foreach iterm [$net getITerms] {
@@ -516,10 +555,12 @@ proc scan_loads {net} {
         if {[is_buffer $inst]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
-            lappend next $output
+            lappend next [list $output $gated]
           }
         } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend loads [list flop $inst]
+          lappend loads [list flop $inst $gated]
+        } elseif {[set output [gate_output $iterm]] ne "NULL"} {
+          lappend next [list $output 1]
         }
       }
     }
@@ -591,15 +632,21 @@ if {$stage eq "floorplan"} {
         lappend problems "chain $chain branches or stops after $length flops (loads: [lmap load $loads { lindex $load 0 }])"
         break
       }
-      lassign [lindex $loads 0] kind target
+      lassign [lindex $loads 0] kind target gated
       if {$kind eq "port"} {
         if {$target ne "scan_out\[$chain\]"} {
           lappend problems "chain $chain ends on $target"
+        }
+        if {!$gated} {
+          lappend problems "chain $chain reaches $target without a scan_en gate"
         }
         set ended 1
         break
       }
       set name [$target getName]
+      if {$gated} {
+        lappend problems "chain $chain passes a scan_en gate before $name"
+      }
       if {[dict get $scan_flops $name]} {
         lappend problems "$name is on two chains"
         break
@@ -630,7 +677,7 @@ if {$stage eq "floorplan"} {
     lappend problems "$missing scan flops on no chain"
   }
   verdict scan_chains [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] {, }] : "8 chains of $lengths flops"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] {, }] : "8 chains of $lengths flops, each gated by scan_en"}]
 }
 
 finish

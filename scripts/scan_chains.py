@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"INV\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(R|L|SL)$")
+SCAN_OUT_GATE = re.compile(r"AND2x\d_ASAP7_75t_(R|L|SL)$")
 
 
 class TraceError(Exception):
@@ -83,10 +84,33 @@ def clock_root(bit, drivers, directions):
     return None
 
 
+def from_scan_enable(bit, drivers, directions):
+    """Whether a net carries scan_en through buffers and an even number of inverters."""
+    inversions = 0
+    for _ in range(64):
+        driver = drivers.get(bit)
+        if driver is None:
+            return False
+        if driver[0] == "port":
+            return driver[1] == "scan_en" and inversions % 2 == 0
+        if driver[0] == "alias":
+            bit = driver[1]
+            continue
+        instance = driver[1]
+        if INVERTER.match(instance.cell):
+            inversions += 1
+        elif not BUFFER.match(instance.cell):
+            return False
+        bit = single_input(instance, directions)
+    return False
+
+
 def trace_chain(chain, drivers, directions):
+    """The flops of a chain from scan_in to scan_out, its inversion and whether scan_en gates its port."""
     bit = f"scan_out[{chain}]"
     flops = []
     inversions = 0
+    gated = False
     seen = set()
     while True:
         driver = drivers.get(bit)
@@ -114,11 +138,21 @@ def trace_chain(chain, drivers, directions):
         elif BUFFER.match(instance.cell) or INVERTER.match(instance.cell):
             inversions += 1 if INVERTER.match(instance.cell) else 0
             bit = single_input(instance, directions)
+        elif SCAN_OUT_GATE.match(instance.cell) and not flops and not gated:
+            inputs = [(instance.pins.get(name) or [None])[0] for name in ("A", "B")]
+            enabled = [from_scan_enable(net, drivers, directions) if net else False for net in inputs]
+            if enabled.count(True) != 1:
+                raise TraceError(f"chain {chain}: gate {instance.name} before scan_out[{chain}] has "
+                                 f"{enabled.count(True)} inputs from scan_en, expected one")
+            gated = True
+            bit = inputs[enabled.index(False)]
+            if bit is None or bit.startswith("1'b"):
+                raise TraceError(f"chain {chain}: chain input of gate {instance.name} is open or tied")
         else:
             raise TraceError(f"chain {chain}: net {bit} is driven by {instance.cell} {instance.name}/{pin}, "
-                             "not by a scan flop, buffer or inverter")
+                             "not by a scan flop, buffer or inverter, or the scan_en gate at the port")
     flops.reverse()
-    return flops, inversions % 2
+    return flops, inversions % 2, gated
 
 
 def main():
@@ -147,7 +181,7 @@ def main():
     # COVERAGE AND CLOCKS
     problems = []
     owner = {}
-    for chain, (flops, _) in enumerate(chains):
+    for chain, (flops, _, _) in enumerate(chains):
         if not flops:
             problems.append(f"chain {chain} holds no flop")
         for flop in flops:
@@ -160,15 +194,17 @@ def main():
         problems.append(f"{len(unchained)} scan flops are on no chain, among them {', '.join(unchained[:3])}")
 
     print(f"netlist {args.netlist}")
-    print("chain  flops  inverting  clock")
+    print("chain  flops  inverting  gated  clock")
     plusargs = []
-    for chain, (flops, parity) in enumerate(chains):
+    for chain, (flops, parity, gated) in enumerate(chains):
         roots = sorted({str(clock_root(flop.pins["CLK"][0], drivers, directions)) for flop in flops})
-        print(f"{chain:>5}  {len(flops):>5}  {'yes' if parity else 'no':>9}  {', '.join(roots)}")
+        print(f"{chain:>5}  {len(flops):>5}  {'yes' if parity else 'no':>9}  {'yes' if gated else 'no':>5}  "
+              f"{', '.join(roots)}")
         if roots != [CHAIN_CLOCKS[chain]]:
             problems.append(f"chain {chain} is clocked from {', '.join(roots)}, expected {CHAIN_CLOCKS[chain]}")
         plusargs += [f"+length{chain}={len(flops)}", f"+invert{chain}={parity}"]
-    print(f"scan flops {len(scan_flops)}, on chains {len(owner)}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(owner)}, "
+          f"scan_out gated by scan_en on {sum(gated for _, _, gated in chains)} of {len(chains)} chains")
 
     for problem in problems:
         print(f"SCAN SHIFT FAIL: {problem}")

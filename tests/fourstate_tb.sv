@@ -1,4 +1,4 @@
-// Four-state check of the netlist: after both resets no control output is unknown, and a 12-point symbol comes out right.
+// Four-state check of the netlist: after both resets no control output is unknown, scan_out stays 0, and a 12-point symbol comes out right.
 `timescale 1ns/1ps
 module fourstate_tb;
 
@@ -71,6 +71,8 @@ module fourstate_tb;
   logic [31:0] vectors [0:27];
   int          errors = 0;
   int          unknown_samples = 0;
+  int          scan_out_high = 0;       // known samples of scan_out with a bit at 1
+  realtime     scan_out_high_first;
   int          cycles_checked = 0;
   logic        checking = 1'b0;
 
@@ -114,6 +116,12 @@ module fourstate_tb;
       check_known(2, "out_first", out_first, 1);
       check_known(3, "out_last", out_last, 1);
       check_known(4, "scan_out", scan_out, 8);
+      if (unknown_bits(scan_out, 8) == 0 && scan_out != 8'd0) begin
+        if (scan_out_high == 0) begin
+          scan_out_high_first = $realtime;
+        end
+        scan_out_high++;
+      end
       if (out_valid === 1'b1) begin
         check_known(5, "out_exp", out_exp, 6);
         check_known(6, "out_rb", out_rb, 9);
@@ -202,12 +210,16 @@ module fourstate_tb;
                  unknown_count[port], unknown_first[port], unknown_last[port]);
       end
     end
-    if (errors == 0 && unknown_samples == 0) begin
-      $display("FOURSTATE PASS: no unknown control output in %0d cycles after reset, 12-point symbol exact (%0d beats)",
+    if (scan_out_high != 0) begin
+      $display("FOURSTATE FAIL: scan_out not 0 in %0d samples with scan_en low, the first at %0.1f ns", scan_out_high,
+               scan_out_high_first);
+    end
+    if (errors == 0 && unknown_samples == 0 && scan_out_high == 0) begin
+      $display("FOURSTATE PASS: no unknown control output, scan_out 0, in %0d cycles after reset, 12-point symbol exact (%0d beats)",
                cycles_checked, beats_out);
     end else begin
-      $display("FOURSTATE FAIL: %0d unknown control output samples in %0d cycles after reset, %0d output beats, %0d errors",
-               unknown_samples, cycles_checked, beats_out, errors);
+      $display("FOURSTATE FAIL: %0d unknown control output samples, %0d with scan_out not 0, in %0d cycles after reset, %0d output beats, %0d errors",
+               unknown_samples, scan_out_high, cycles_checked, beats_out, errors);
     end
     $finish;
   end
