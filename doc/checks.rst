@@ -13,8 +13,8 @@ that does not appear all count as FAIL.
 Target                       Script                                     Passes when
 ============================ ========================================== =================================================
 ``make fourstate``           ``scripts/fourstate.sh``,                  no control output is unknown after both resets,
-                             ``tests/fourstate_tb.sv``                  and a 12-point symbol leaves exactly as the model
-                                                                        gives it
+                             ``tests/fourstate_tb.sv``                  ``scan_out`` stays 0, and a 12-point symbol leaves
+                                                                        exactly as the model gives it
 ``make scan-shift``          ``scripts/scan_shift.sh``,                 every scan flop is on one of the 8 chains, each
                              ``scripts/scan_chains.py``,                chain is on its clock, and a pattern shifted
                              ``tests/scan_shift_tb.sv``                 through each chain leaves scan_out unchanged
@@ -48,20 +48,27 @@ The testbench holds both resets for 20 ring clock cycles with both clocks runnin
 edges, and starts checking five ``clk`` edges later, once the core has left reset. From then on ``in_ready``,
 ``out_valid``, ``out_first``, ``out_last`` and ``scan_out`` are sampled on every falling edge of ``clk``, and all
 five ``ring_out_*`` fields on every falling edge of ``ring_clk``. ``out_exp``, ``out_rb`` and ``out_tag`` are
-sampled while ``out_valid`` is high. Flops without reset (interface note, Flops without reset) start unknown, as
-Icarus starts every flop. One symbol of ``tests/cases/rand_0012.hex`` is then sent, and its three output beats
-must match the file bit for bit. Note that Icarus 13 returns 1 for ``$isunknown`` of any concatenation, so the
-bench tests each port on its own.
+sampled while ``out_valid`` is high. ``scan_en`` is held low, so ``scan_out`` must also be 0 in every sample
+(interface note, Scan). Flops without reset (interface note, Flops without reset) start unknown, as Icarus starts
+every flop. One symbol of ``tests/cases/rand_0012.hex`` is then sent, and its three output beats must match the file
+bit for bit. Note that Icarus 13 returns 1 for ``$isunknown`` of any concatenation, so the bench tests each port on
+its own.
 
 Scan shift
 ----------
 
 The flow stitches the chains after global placement. ``scan_shift.sh`` takes the stitched netlist, or a database
 from which it writes one with OpenROAD. ``scan_chains.py`` then traces each chain backwards from ``scan_out[k]``
-through buffers, inverters and the QN to SI links of the scan flops, until it reaches ``scan_in[k]``. It fails on a
-chain that ends anywhere else, on a loop, on a scan flop that is on no chain or on two, and on a chain whose flops
-are not all clocked from ``clk`` (chains 0 to 6) or ``ring_clk`` (chain 7), through buffers and clock gates. The
-length and the inversion of each chain go to the testbench.
+through buffers, inverters, the port's scan-enable gate and the QN to SI links of the scan flops, until it reaches
+``scan_in[k]``. The gate is an AND2 between the port and the last flop, and exactly one of its inputs must come from
+``scan_en`` through buffers and an even number of inverters. Repair may swap the two inputs, so the trace does not
+take the chain from a fixed pin. It fails on a chain that ends anywhere else, on a gate with no input or two inputs
+from ``scan_en``, on a gate inside a chain, on a loop, on a scan flop that is on no chain or on two, and on a chain
+whose flops are not all clocked from ``clk`` (chains 0 to 6) or ``ring_clk`` (chain 7), through buffers and clock
+gates. It prints for each chain whether the gate is there, but a chain without it still passes, so the netlists
+from before the gate (r4) can be shifted. The floorplan check is the one that requires the gate. The length and the
+inversion of each chain go to the testbench, which runs with ``scan_en`` high, where the gate passes the chain
+unchanged.
 
 The testbench sets ``test_mode`` and ``scan_en`` high, holds both resets released and all functional inputs low,
 and pulses both clocks together at 100 MHz for twice the longest chain plus 16 edges. Each chain gets its own
@@ -138,6 +145,13 @@ Check              Bad input                                                 Res
 ================== ========================================================= ==============================================
 four-state         first synthesis with the inverter that drives             FOURSTATE FAIL: bit 5 of lane 0 wrong in all
                    ``out_data[5]`` replaced by a buffer                      three beats
+four-state         tree netlist of r6, stitched without the scan_out gate    FOURSTATE FAIL: ``scan_out`` unknown in 37
+                                                                             samples, not 0 in 78 more
+scan shift         tree netlist of r6g with the scan_en input of             SCAN SHIFT FAIL: chain 3: gate
+                   ``scan_out_gate_3`` moved to ``test_mode``                ``scan_out_gate_3`` has 0 inputs from scan_en
+floorplan          tree database of r6c, stitched without the gate           FAIL scan_chains: chain 0 reaches
+                                                                             ``scan_out[0]`` without a scan_en gate, and
+                                                                             chains 1 to 7 alike
 scan shift         stitched netlist with the SI connections of flops 100     SCAN SHIFT FAIL: chain 2 has 1,459 flops, and
                    and 900 of chain 2 exchanged                              800 scan flops are on no chain
 scan shift         stitched netlist with ``SE`` of flop 500 of chain 5 tied  SCAN SHIFT FAIL: 1,050 of 2,276 bits of chain 5
@@ -177,18 +191,34 @@ The floorplan check (``make check-floorplan``) also reads a routed database. Its
 with an iterator that OpenROAD's Tcl interface lacks, and stopped with an error on the routed r4. It now walks each
 wire by its paths and each via by its own boxes.
 
+Its chain item also requires the scan-enable gate. Each chain must reach its ``scan_out`` through an AND2 whose
+other input carries ``scan_en`` through buffers and pairs of inverters, and no such gate may sit between two flops.
+A database stitched before the gate, such as the tree of r6c, fails the item, while ``make scan-shift`` still
+shifts its netlist.
+
 Results
 -------
 
-The first rows come from run r4 and the synthesis of the RTL after it (``runs/r4-signoff.rst``, where the other
-own checks of the routed r4 are listed too). The older figures below come from the flow's synthesis that follows
-commit da34937 (``1_2_yosys.v``, 194,828 standard
-cells and 14 macros) and from its placement (``3_place.odb``, 223,961 cells). The four-state run was also made on
-the first synthesis, from the RTL before commit f11cc3e.
+The first rows come from run r6g, the stitch with the ``scan_out`` gate through placement and the clock tree
+(``runs/r6g-scan-out-gate.rst``), and from the final netlists of r4 and r6c, stitched before it. The rows after them
+come from run r4 and the synthesis of the RTL after it (``runs/r4-signoff.rst``, where the other own checks of the
+routed r4 are listed too). The older figures below come from the flow's synthesis that follows commit da34937
+(``1_2_yosys.v``, 194,828 standard cells and 14 macros) and from its placement (``3_place.odb``, 223,961 cells). The
+four-state run was also made on the first synthesis, from the RTL before commit f11cc3e.
 
 ============== ======================================= ===========================================================
 Check          Subject                                 Result
 ============== ======================================= ===========================================================
+four-state     tree database of r6g (written netlist,  FOURSTATE PASS: no unknown control output, scan_out 0, in
+               gated scan_out)                         115 cycles after reset, 12-point symbol exact (3 beats)
+scan shift     tree database of r6g (written netlist)  SCAN SHIFT PASS: 8 chains, 15,264 flops, longest 2,156,
+                                                       19,368 bits shifted out as shifted in, 8 of 8 gated
+scan shift     final netlist of r4 (no gate)           SCAN SHIFT PASS: 8 chains, 15,270 flops, longest 2,157,
+                                                       19,378 bits, 0 of 8 gated
+floorplan      placed and tree databases of r6g        every item passed, chains of 2,155 and 2,156 flops and one
+                                                       of 176, each gated by scan_en
+four-state     final netlist of r6c (no gate)          FOURSTATE FAIL: ``scan_out`` unknown in 92 samples after
+                                                       reset and not 0 in 23 more; 12-point symbol exact, 0 errors
 four-state     synthesis r5 (the register-check RTL)   FOURSTATE PASS: no unknown control output in 115 cycles
                                                        after reset, 12-point symbol exact (3 beats)
 four-state     tree database of r6 (written netlist)   FOURSTATE FAIL: ``scan_out[1]`` unknown in 37 samples

@@ -37,7 +37,7 @@ ring_out_*     out   51    ring_clk   ring message out, same fields
 scan_en        in    1     --         scan shift enable, 0 in functional mode
 test_mode      in    1     --         test mode, 0 in functional mode
 scan_in        in    8     --         scan chain inputs
-scan_out       out   8     --         scan chain outputs
+scan_out       out   8     --         scan chain outputs, 0 while scan_en is low
 ============== ===== ===== ========== ==========================================================
 
 Every stream output is driven by a flop. The stream inputs reach flops through a few gates only: ``in_valid``,
@@ -159,6 +159,28 @@ reset value would never be read:
 - the core's copy of CONTROL, which is loaded by the first image after reset. ``image_needed`` keeps
   ``in_ready`` low until then, so no symbol reads it before.
 
+Scan
+----
+
+Every flop except those of the two reset synchronizers is an ASAP7 scan flop, and the flow stitches them into 8
+chains after placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 shift on ``clk`` and
+chain 7 on ``ring_clk``. Each ``scan_out[k]`` is the AND of ``scan_en`` and the last flop of chain k, so the port
+shows the chain only while ``scan_en`` is high.
+
+============ ========= =========== ===============================================================================
+Mode         scan_en   test_mode   scan_out[k]
+============ ========= =========== ===============================================================================
+functional   0         0           0
+shift        1         1           the last flop of chain k, which after n shift edges holds the first bit shifted in,
+                                   inverted when the chain has an odd number n of flops
+capture      0         1           0
+============ ========= =========== ===============================================================================
+
+The scan flops have only an inverted output, so every flop of a chain inverts and the gate does not. The chain
+lengths, and with them the polarity of each chain, are set by the layout, and ``make scan-shift`` prints them for a
+netlist. The first bit of an unload appears once ``scan_en`` is high, before the first shift edge. The RTL ties
+``scan_out`` to 0, the value of the gated port in functional operation.
+
 Status counters
 ---------------
 
@@ -229,8 +251,9 @@ both corners, derated in ``func.sdc``. The session reads the SPEF and then ``fun
 so the models carry the block's clock insertion delay. The driving cells of ``func.sdc`` are left out, since
 ``write_timing_model`` would fold the driver of the clock port into every arc and the top would count its own
 driver on top of it. On the flow's first clock tree database (``4_cts.odb``, wires estimated from placement) the
-BUFx4 on ``clk`` added 12 to 13 ps to the fast model's clock insertion and clock-to-output times. ``scan_en`` and ``test_mode`` are held at 0 in functional mode and have no arcs, so shift
-timing across the boundary needs the netlist and the SPEF.
+BUFx4 on ``clk`` added 12 to 13 ps to the fast model's clock insertion and clock-to-output times. ``scan_en`` and
+``test_mode`` are held at 0 in functional mode, which also holds ``scan_out`` at 0, so none of these ports has an
+arc. Shift timing across the boundary needs the netlist and the SPEF.
 
 The platform has one set of extraction rules, so a single SPEF serves both corners. Both SDC files source the
 sign-off tool's ``sdc.tcl``, whose ``at_mean_arrival`` places the port budgets at the mean clock arrival of the
