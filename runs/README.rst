@@ -37,3 +37,4 @@ The records:
 - ``r4-sparser-grid.rst``: the power grid with half the via stacks, judged by the first detailed-route iteration
 - ``r4-signoff.rst``: the first clean detailed route, its GDS and hand-off views, and the whole sign-off run on it
 - ``r6-fixes.rst``: the register-check RTL (r5) and the grid, SRAM-leaf and chain-end fixes (r6), through global route
+- ``r6g-scan-out-gate.rst``: each ``scan_out`` gated by ``scan_en`` at the stitch, through placement and the tree

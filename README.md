@@ -68,8 +68,9 @@ The layout figures come from run r4 and its whole sign-off run r4s (`runs/r4-sig
 6d13580 (synthesis r3), the flow of commit 3e8cb26, routed to a clean GDS, and `signoff run` in both modes on a
 checkout of commit 9d331a0, which wrote `runs/signoff.csv`. Earlier layouts are r1 to r3 (`runs/README.rst`). This
 README's commit carries changes made after r4s and not yet routed: the register-check RTL change, the grid without
-the stacks beside M8 strap ends, and one SRAM a clock leaf. Runs r5 and r6 took them through the tree and global
-route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock,design,bench,coverage,mutants`
+the stacks beside M8 strap ends, one SRAM a clock leaf, and each `scan_out` gated by `scan_en` at the stitch. Runs r5
+and r6 took the first three through the tree and global route (`runs/r6-fixes.rst`), and r6g took the gate through
+placement and the tree (`runs/r6g-scan-out-gate.rst`). Bench figures are from `signoff run ... --only lock,design,bench,coverage,mutants`
 (runs `mut2` on the frozen RTL, `r5_function` on this commit's RTL, and r4s).
 
 | Target | Measured | Run | Status |
@@ -100,13 +101,13 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | `signoff run` in both modes | SIGNOFF FAIL: only the three pending rows under which nothing failed (removed since); 20 checks passed | r4s | open |
 | GDS of the routed block | 6_final.gds of the clean route | r4 | made |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty (one session each corner), SDCs; VIEWS PASS | `make views` on r4 | met |
-| scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit | `make scan-shift` on r4's final netlist | met |
-| four-state run: no control output unknown after reset | fails on r4 (`scan_out` unknown 45 cycles, data X of synthesis r3) and on the tree of r6 (`scan_out` 37 cycles); passes on the synthesis of this commit's RTL | `make fourstate`, `fourstate-final` | open |
+| scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit (r4); 15,264 flops, longest 2,156, with the `scan_out` gates (r6g) | `make scan-shift` on r4's final netlist and r6g's tree | met |
+| four-state run: no control output unknown after reset, `scan_out` 0 | passes on the tree of r6g (gated `scan_out`) and on the synthesis of this commit's RTL; fails on the final netlists of r4 (`scan_out` unknown 45 cycles, data X of synthesis r3) and r6c (`scan_out` unknown 92 cycles), both stitched without the gate | `make fourstate`, `fourstate-final` | open until a routed netlist with the gate passes |
 | clock skew and insertion (no limit set) | core_clk 408.4 to 644.3 ps, ring_clk 160.9 to 184.5 ps | `make clock-skew` on r4 | measured |
 | SRAM power at least 2 mW each | lowest 2.829 mW, default activity | `make check-sram-power` on r4 | met |
 | clock-domain crossings listed and of the listed structure | 7 of 7 items | r4s | met |
 | no fakeram_256x128 in any netlist | none | `check-macros-final` on r4, CI | met |
-| floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains) | every item passed; on r4's routed database 112,296 M7, V6 and V7 shapes clear of the reserved tracks | CI, `make check-floorplan` on r4 | met |
+| floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains with their `scan_out` gates) | every item passed on r6g's placed and tree databases; on r4's routed database 112,296 M7, V6 and V7 shapes clear of the reserved tracks (its chains predate the gate, which the chain item now requires) | CI, `make check-floorplan` on r4 and r6g | met |
 | `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure | CI | met |
 
 ## Closed and open
@@ -132,10 +133,10 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   dropped or merged. The RTL change of this commit passes it on its own synthesis; a layout of it is not signed
   off.
 - The four-state run fails on r4: unknown data beats from X pessimism on synthesis r3, and `scan_out` unknown for
-  45 cycles on the final netlist. The synthesis of this commit's RTL passes it. `scan_out` shows the last flop of
-  each chain, a data register whose input may be unknown for some cycles after reset even where the register has
-  a reset (r6, `runs/r6-fixes.rst`). Gating each `scan_out` with `scan_en` at the stitch would settle it; that is
-  not done.
+  45 cycles on the final netlist. The synthesis of this commit's RTL passes it. Each `scan_out` showed the last
+  flop of its chain, a data register whose input may be unknown for some cycles after reset. The stitch now gates
+  each port with `scan_en`, and the tree netlist of r6g passes with `scan_out` at 0 in every cycle
+  (`runs/r6g-scan-out-gate.rst`). No routed netlist with the gate exists yet: r6c was routed without it.
 - The fixes of this commit (RTL, grid, SRAM leaves) are laid out only up to global route (run r6 in
   `runs/r6-fixes.rst`, setup -116.7 ps there in r6c against r4's -162.2 ps). A route and sign-off run of them is
   the next step. A detailed route takes about two hours at 47 GB.
