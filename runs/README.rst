@@ -44,3 +44,4 @@ The records:
   (r4tg), which shows that the global-route estimate puts the wrong cause first
 - ``s9-twiddle-index.rst``: the twiddle index a cycle ahead and registered at each lane's table in kept copies,
   synthesis s8 and s9
+- ``r6g-scan-out-gate.rst``: each ``scan_out`` gated by ``scan_en`` at the stitch, through placement and the tree

@@ -24,3 +24,4 @@ r6,r5 synthesis with the grid and tree fixes,global route,-114.4 at global route
 r6c,r5 synthesis with the grid and SRAM-leaf fixes (committed flow),global route,-116.7 at global route,-62.1 at global route,+19.3 at global route,0,not routed,not taken,not taken,r6-fixes.rst
 s8,RTL of commit 9c7a2bf,synthesis,not taken,not taken,not taken,not routed,not routed,168347,20907.5,s9-twiddle-index.rst
 s9,RTL of commit 86a4d4b,synthesis,-4.0 (no wires),-0.004 (no wires),not taken,not routed,not routed,171840,21292.9,s9-twiddle-index.rst
+r6g,r5 synthesis (r6c floorplan) with scan_out gated at the stitch,tree,-75.1 after the tree,-24.3 after the tree,-69.0 after the tree,not routed,not routed,not taken,not taken,r6g-scan-out-gate.rst
