@@ -6,15 +6,22 @@ VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 # then no SPEF is written
 VIEWS_PARASITICS ?= extract
 VIEWS_SPEF = $(if $(filter extract,$(VIEWS_PARASITICS)),$(VIEWS_DIR)/dft_precoder.spef)
-VIEWS_CORNERS = slow fast
+VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
+# a wrapper such as a lock can be put in front of every session that loads
+# the design
+VIEWS_OPENROAD ?= openroad
 # the M7 reservation of flow/floorplan.tcl, in um from the die origin
 M7_RESERVED_OFFSET = 0.144
 M7_RESERVED_PERIOD = 0.192
 
-VIEWS = $(addprefix $(VIEWS_DIR)/dft_precoder, .lef .v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) .gds) \
-	$(VIEWS_SPEF) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dft_precoder_$(corner).lib)
+VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
+VIEWS_MODEL_SDCS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/func_$(corner).model.sdc)
+VIEWS = $(addprefix $(VIEWS_DIR)/dft_precoder, .lef .v .gds) $(VIEWS_SPEF) $(VIEWS_LIBS) $(VIEWS_SDCS)
 VIEWS_ENV = VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
-	PLATFORM_DIR=$(PLATFORM_COPY) CONSTRAINTS_DIR=$(CURDIR)/constraints
+	VIEWS_SPEF=$(VIEWS_SPEF) PLATFORM_DIR=$(PLATFORM_COPY) CONSTRAINTS_DIR=$(CURDIR)/constraints
+VIEWS_SESSION = $(VIEWS_OPENROAD) -threads $(NUM_CORES) -no_splash -exit
 
 .PHONY: views check-views
 
@@ -25,17 +32,32 @@ views: $(VIEWS)
 # and is removed when a later step fails, so that make runs the session again.
 $(VIEWS_DIR)/dft_precoder.lef: $(VIEWS_DESIGN) scripts/write_views.tcl | platform
 	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) openroad -threads $(NUM_CORES) -no_splash -exit scripts/write_views.tcl \
+	$(VIEWS_ENV) $(VIEWS_SESSION) scripts/write_views.tcl \
 		> $(VIEWS_DIR)/write_views.log 2>&1 || { tail -n 5 $(VIEWS_DIR)/write_views.log; rm -f $@; exit 1; }
 	grep '^views:' $(VIEWS_DIR)/write_views.log
 
 $(VIEWS_DIR)/dft_precoder.v $(VIEWS_SPEF): $(VIEWS_DIR)/dft_precoder.lef
 	test -s $@
 
+# SDCs for chip integration, one a mode and corner, with every port delay a
+# number. The functional session also writes the model's SDC.
+define views_sdc
+$(VIEWS_DIR)/$(1)_%.sdc: $(VIEWS_DIR)/dft_precoder.lef scripts/write_views_sdc.tcl scripts/views_corner.tcl constraints/$(1).sdc
+	$$(VIEWS_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$$* $$(VIEWS_SESSION) scripts/write_views_sdc.tcl \
+		> $$(VIEWS_DIR)/write_views_$(1)_$$*.log 2>&1 || { tail -n 5 $$(VIEWS_DIR)/write_views_$(1)_$$*.log; rm -f $$@; exit 1; }
+	grep '^views:' $$(VIEWS_DIR)/write_views_$(1)_$$*.log
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode))))
+
+$(VIEWS_DIR)/work/func_%.model.sdc: $(VIEWS_DIR)/func_%.sdc
+	test -s $@
+
+# kept for check-views
+.SECONDARY: $(VIEWS_MODEL_SDCS)
+
 # One session a corner, with only that corner's libraries loaded
-$(VIEWS_DIR)/dft_precoder_%.lib: $(VIEWS_DIR)/dft_precoder.lef scripts/write_views_timing.tcl constraints/func.sdc
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_SPEF) \
-		openroad -threads $(NUM_CORES) -no_splash -exit scripts/write_views_timing.tcl \
+$(VIEWS_DIR)/dft_precoder_%.lib: $(VIEWS_DIR)/work/func_%.model.sdc scripts/write_views_timing.tcl scripts/views_corner.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< $(VIEWS_SESSION) scripts/write_views_timing.tcl \
 		> $(VIEWS_DIR)/write_views_$*.log 2>&1 || { tail -n 5 $(VIEWS_DIR)/write_views_$*.log; rm -f $@; exit 1; }
 	grep '^views:' $(VIEWS_DIR)/write_views_$*.log
 
@@ -43,11 +65,8 @@ $(VIEWS_DIR)/dft_precoder.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
 check-views: platform
 	$(PYTHON_EXE) scripts/check_views.py --lef $(VIEWS_DIR)/dft_precoder.lef --netlist $(VIEWS_DIR)/dft_precoder.v \
 		--tech-lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
-		--reserved-offset $(M7_RESERVED_OFFSET) --reserved-period $(M7_RESERVED_PERIOD) $(VIEWS)
+		--reserved-offset $(M7_RESERVED_OFFSET) --reserved-period $(M7_RESERVED_PERIOD) \
+		--sdc $(VIEWS_SDCS) --model-sdc $(VIEWS_MODEL_SDCS) --liberty $(VIEWS_LIBS) -- $(VIEWS)
