@@ -23,7 +23,7 @@ VIEWS_ENV = VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS
 	VIEWS_SPEF=$(VIEWS_SPEF) PLATFORM_DIR=$(PLATFORM_COPY) CONSTRAINTS_DIR=$(CURDIR)/constraints
 VIEWS_SESSION = $(VIEWS_OPENROAD) -threads $(NUM_CORES) -no_splash -exit
 
-.PHONY: views check-views
+.PHONY: views check-views check-views-bad
 
 views: $(VIEWS)
 	$(MAKE) --no-print-directory check-views
@@ -70,3 +70,9 @@ check-views: platform
 		--tech-lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 		--reserved-offset $(M7_RESERVED_OFFSET) --reserved-period $(M7_RESERVED_PERIOD) \
 		--sdc $(VIEWS_SDCS) --model-sdc $(VIEWS_MODEL_SDCS) --liberty $(VIEWS_LIBS) -- $(VIEWS)
+
+# Every case of tests/check_views_bad.py makes one view wrong in a copy, and
+# check-views must fail on it with the expected message.
+check-views-bad: platform
+	$(PYTHON_EXE) tests/check_views_bad.py --views $(VIEWS_DIR) --tech-lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+		--constraints constraints/func.sdc --work $(CHECKS_BUILD)/views_bad --python $(PYTHON_EXE)
