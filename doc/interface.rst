@@ -36,9 +36,13 @@ ring_in_*      in    51    ring_clk   ring message in (valid, write, ack, addr[1
 ring_out_*     out   51    ring_clk   ring message out, same fields
 scan_en        in    1     --         scan shift enable, 0 in functional mode
 test_mode      in    1     --         test mode, 0 in functional mode
-scan_in        in    8     --         scan chain inputs
-scan_out       out   8     --         scan chain outputs
+scan_in        in    8     see note   scan chain inputs, chains 0 to 6 on clk and chain 7 on ring_clk
+scan_out       out   8     see note   scan chain outputs, same clocks as scan_in
 ============== ===== ===== ========== ==========================================================
+
+``scan_en`` and ``test_mode`` are static: they must be held at 0 in functional operation and change only between
+tests. In functional operation ``scan_out[k]`` shows the last flop of chain k, a data register of the block, and
+carries no meaning.
 
 Every stream output is driven by a flop. The stream inputs reach flops through a few gates only: ``in_valid``,
 ``in_first``, ``in_last`` and ``in_rb`` also drive the port-side beat count that decides ``in_ready``, and
@@ -82,6 +86,11 @@ the list                                   accepted and dropped; the length erro
                                            by one, and beats are dropped up to the next ``in_first``
 ``in_last`` low on beat M/4                the symbol is complete and is processed, the length error count
                                            rises by one, and beats are dropped up to the next ``in_first``
+``in_first`` and ``in_last`` on one beat   the beat is dropped as in the row for an early ``in_last``, since
+                                           M/4 is at least 3
+a first beat that is dropped itself         the open symbol is dropped too, and the length error count rises
+(outside list or ``in_last``) while a      by two
+symbol is open
 ========================================== ===================================================================
 
 A dropped symbol produces no output and leaves ``in_ready`` high.
@@ -169,8 +178,8 @@ symbols sent (SYMBOLS[15:0])    transfer of a beat with ``out_last``            
 length errors (SYMBOLS[31:16])  each case of the input table that names it       16 bits, saturates
 saturated points (EVENTS[15:0]) a pass output point with either component        16 bits, saturates
                                 clipped
-bank conflicts (EVENTS[31:16])  a cycle with two accesses to one bank at         16 bits, saturates
-                                different rows
+bank conflicts (EVENTS[31:16])  a cycle with two requests to one bank, whatever  16 bits, saturates
+                                their rows
 last exponent (EXPONENT[5:0])   ``out_exp`` of the beat with ``out_last``        6 bits
 symbols in flight               symbols handed from the input stage to the       8 bits
 (EXPONENT[15:8])                passes whose last beat has not been sent
@@ -189,49 +198,58 @@ Register ring
 
 .. include:: interface_ring.rst
 
+Concurrent requests
+-------------------
+
+The table lists every place where two requests can meet on one register, buffer or handshake, and what happens.
+The ring delivers at most one message a cycle, so two ring messages never meet in one cycle.
+
+================================================ ==============================================================
+Case                                             Outcome
+================================================ ==============================================================
+a ring read of a register in the cycle after a   returns the new value
+write to it
+a CONTROL write on the ``ring_clk`` edge on      the transfer carries the old CONTROL value; the write still
+which a configuration transfer starts            marks the image as changed, so the next transfer carries the
+                                                 new value
+a CONTROL write during a transfer                sent in the next transfer; a write of the value that CONTROL
+                                                 holds starts none
+two CONTROL writes before a transfer starts      the transfer carries the last value, even where it equals the
+                                                 value in the core
+a read of CONTROL during a transfer              returns the ring-side value; no register shows the value in
+                                                 use in the core
+a status register read on the ``ring_clk`` edge  returns the previous snapshot; the read in the next cycle
+on which a snapshot is copied                    returns the new one
+a core counter event on the ``clk`` edge on      the snapshot holds the count before the event, which appears
+which the core captures a snapshot               in the next snapshot
+configuration and status handshakes              independent, with their own registers and synchronizers; the
+                                                 order of their phases is free
+a CONTROL image landing in the core on the edge  the symbol takes the new settings; a first beat accepted one
+on which a first beat is accepted                edge earlier takes the old ones
+a CONTROL write while a symbol is in flight      the symbol keeps the settings it took at its first beat
+a core reset on the edge on which an image is    the core's copy takes the image and ``image_needed`` stays set,
+taken                                            so the ring side sends the image again
+ring messages while the ring domain is in reset  dropped; writes change no register
+a read and a write of one bank in one cycle      cannot occur: in every cycle one buffer is only read and the
+                                                 other only written (below)
+two requests to one bank in one cycle            cannot occur for any legal length (model check of every
+                                                 access); if it did, the bank would take the OR of both rows
+                                                 and write data, write if either request writes, and count the
+                                                 cycle in EVENTS[31:16]
+================================================ ==============================================================
+
+The buffers have one writer at a time. The input stage is granted a buffer when the passes of the previous
+symbol have written their last word, and the passes of a symbol start when its input is complete, so input
+writes and pass writes never overlap. A pass starts only after the previous pass has written its last word,
+and the first pass of a symbol waits until the buffer it writes holds no unread result, so the output stage
+reads a buffer only while no pass reads or writes either buffer. In a cycle the block therefore either reads
+one buffer and writes the other for a pass, or writes the input into one buffer while the output stage reads
+the other. Inside one buffer, the two words that a pass or the input stage writes in a cycle, the two words
+that a pass reads, and the four points that the output stage reads lie in different banks (specification,
+Buffers and banking). A write cycle of a bank returns the old word.
+
 Hand-off views
 --------------
 
-``make views`` writes the views for chip integration into ``build/flow/views`` from the routed database
-(``6_final.odb``), and ``make check-views`` holds them to the rules below. None of them is committed.
-
-========================= ===================================================================================
-File                      Contents
-========================= ===================================================================================
-``dft_precoder.lef``      abstract: outline, pins and obstructions
-``dft_precoder_slow.lib`` timing model at the slow corner (SS libraries, 0.63 V, 100 C), functional mode
-``dft_precoder_fast.lib`` timing model at the fast corner (FF libraries, 0.77 V, 25 C), functional mode
-``dft_precoder.v``        netlist without taps, fillers and decaps
-``dft_precoder.spef``     parasitics extracted with the platform's extraction rules
-``dft_precoder.gds``      layout, a copy of the flow's ``6_final.gds``
-``func.sdc``              functional constraints
-``shift.sdc``             scan shift constraints
-========================= ===================================================================================
-
-The abstract has the signal pins on M4 (west and east edges) and M5 (north and south edges), and the supply pins
-``VDD`` and ``VSS`` as the M9 stripes of the grid. M1 to M6, M8 and M9 are obstructed over the whole outline
-except for a cut-out of one track pitch around each pin. On M7 each of the block's own tracks is obstructed over
-the full height at the wire width of 0.032 um. Every third M7 track (x = 0.144 + 0.192 k um from the block's
-origin) is left open, with the M7 spacing of 0.032 um to the obstructions on either side, so the top can route the
-RF interface bus on these tracks. They fall on the top's M7 tracks when the block's origin lies on a multiple of
-the M7 pitch (0.064 um) in x. An obstruction wider than 0.033 um counts as wide metal and needs 0.072 um of
-spacing, so one stripe over two own tracks would close the reserved track between them.
-
-OpenROAD's global router widens the obstructions of a macro by the layer spacing, counts M7 over the block as
-blocked and takes nets around the block. The bus therefore needs route guides of its own over the block, or
-pre-routed wires. With straight M7 guides, detailed routing put 20 nets on their reserved tracks across a 20 um
-wide slice of this abstract without a violation, and two nets guided along own tracks stepped over to the nearest
-reserved track.
-
-Each timing model is written in an OpenROAD session of its own with only its corner's libraries loaded, because
-with both corners loaded the fast model takes the slow clock-to-output times. The SRAM has one typical view at
-both corners, derated in ``func.sdc``. The session reads the SPEF and then ``func.sdc`` with propagated clocks,
-so the models carry the block's clock insertion delay. The driving cells of ``func.sdc`` are left out, since
-``write_timing_model`` would fold the driver of the clock port into every arc and the top would count its own
-driver on top of it. On the flow's first clock tree database (``4_cts.odb``, wires estimated from placement) the
-BUFx4 on ``clk`` added 12 to 13 ps to the fast model's clock insertion and clock-to-output times. ``scan_en`` and ``test_mode`` are held at 0 in functional mode and have no arcs, so shift
-timing across the boundary needs the netlist and the SPEF.
-
-The platform has one set of extraction rules, so a single SPEF serves both corners. Both SDC files source the
-sign-off tool's ``sdc.tcl``, whose ``at_mean_arrival`` places the port budgets at the mean clock arrival of the
-block's registers. A top that reads them needs the same file.
+The views for chip integration, and what the top needs to place, connect and time the block, are in the
+integration note (Integration of dft_precoder).
