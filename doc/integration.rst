@@ -1,0 +1,327 @@
+Integration of dft_precoder
+===========================
+
+``dft_precoder`` is delivered as a hard block: one flat level of standard cells and 14 fakeram_256x64 SRAMs in an
+outline of 296.082 x 225.720 um, with its signal pins on M4 and M5 at the edges and its supply pins on M9. Every
+third M7 track over the block is left free for the modem's RF interface bus. The block runs on two asynchronous
+clocks, ``clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz. This note gives what the top needs to place, connect and
+time it. The ports, protocols and registers are in the interface note (Interface of dft_precoder).
+
+The figures come from the last routed layout, run r4, and its sign-off run r4s, and from run v1, the hand-off
+views that ``make views`` wrote from r4's final database. r4 carries the RTL from before the register-check change
+(specification, RTL freeze). The layout of the present RTL (run r6c) keeps the outline, the pins, the grid and the
+M7 reservation, so the figures of placement, pins, RF bus and supply pins stand. Its detailed route will replace
+the r4 figures of clock latency, port timing, timing models and supply drop.
+
+Views
+-----
+
+``make views`` writes the views into ``build/flow/views`` (``VIEWS_DIR``) from the routed database, and ``make
+check-views`` holds them to the rules of the project checks note (Hand-off views). None of them is committed.
+
+============================ =======================================================================
+File                         Contents
+============================ =======================================================================
+``dft_precoder.lef``         abstract: outline, pins and obstructions
+``dft_precoder.gds``         layout, a copy of the flow's ``6_final.gds``
+``dft_precoder.v``           netlist without taps, fillers and decaps
+``dft_precoder.spef``        parasitics of the block alone, from the platform's extraction rules
+``dft_precoder_slow.lib``    timing model at SS (0.63 V, 100 C), functional mode
+``dft_precoder_typical.lib`` timing model at TT (0.70 V, 25 C), functional mode
+``dft_precoder_fast.lib``    timing model at FF (0.77 V, 0 C), functional mode
+``func_CORNER.sdc``          functional constraints at each corner (``slow``, ``typical``, ``fast``)
+``shift_CORNER.sdc``         scan shift constraints at each corner
+============================ =======================================================================
+
+The SDCs are plain SDC in ps and fF. Every port delay in them is a number counted from the clock port, and they
+source and read no file, so a top can read them with the netlist and the SPEF alone. They are written one for
+each corner because the block's clock insertion delay, which the port budgets include, differs by corner.
+
+Placement
+---------
+
+============ ============ ============ ===============================
+Outline      Width (um)   Height (um)  Origin of the core in the die
+============ ============ ============ ===============================
+die          296.082      225.720      --
+core         291.762      223.560      (2.160, 1.080)
+============ ============ ============ ===============================
+
+The block is placed in R0. We write and check the views for that orientation only: MX would put the ring pins on
+the south edge, and MY and R180 would move the reserved tracks off the top's M7 grid.
+
+The block's origin must lie on a multiple of 0.192 um in x and of 0.048 um in y. The block uses the platform's
+track grids (M4 at 0.012 + 0.048 n in y, M5 at 0.012 + 0.048 n in x, M7 at 0.016 + 0.064 n in x), so these
+multiples put every pin on a track of the top and every reserved M7 track on one of the top's M7 tracks. Pins
+that miss the top's tracks can still be reached, but the bus tracks cannot.
+
+Pins
+----
+
+The pins are spread evenly over their span in the order given, each bus from bit 0 up, so that bit 0 lies at the
+low end of the span. The spans below are those of the pin centres. Every pin is a rectangle of 0.084 um into the block by 0.024 um along the edge, on a track of
+its layer. The obstructions leave one track pitch free around each pin.
+
+====== ===== ===================================================================== ========= =====================
+Edge   Layer Pins                                                                  Count     Span (um)
+====== ===== ===================================================================== ========= =====================
+west   M4    ``in_valid``, ``in_ready``, ``in_first``, ``in_last``, ``in_rb``,     143       y 43.548 to 182.172
+             ``in_tag``, ``in_data``
+east   M4    ``out_valid``, ``out_ready``, ``out_first``, ``out_last``,            149       y 43.548 to 182.172
+             ``out_exp``, ``out_rb``, ``out_tag``, ``out_data``
+north  M5    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``           104       x 99.180 to 196.908
+south  M5    ``scan_in[k]`` and ``scan_out[k]`` for chain k = 0 to 6, each pair    14        x 12.060 to 265.260
+             in the k-th seventh of the core width
+south  M5    ``scan_en``, ``test_mode``, ``clk``, ``rst_n``, ``scan_in[7]``,       6         x 144.588 to 151.500
+             ``scan_out[7]``
+====== ===== ===================================================================== ========= =====================
+
+The input stream thus faces the mapper on the west side and the output stream the IFFT on the east side, both
+across the band between the two SRAM rows. The ring enters in the middle of the north edge, and the clock, the
+core reset and the test pins in the middle of the south edge.
+
+Every input was closed with a BUFx4_ASAP7_75t_R driving it and every output with a load of 10 fF (the
+specification's driver and load), so the top must drive each input at least as strongly and load each output
+with no more. The pin capacitances are in the timing models. Note that the abstract carries no antenna figures, so
+the top's antenna repair does not see the gates behind the block's inputs. Nets into the block must be checked on
+the merged layout.
+
+RF bus over the block
+---------------------
+
+The reserved tracks lie at x = 0.144 + 0.192 k um from the block's origin, k = 0 to 1,541, over the whole height.
+The block has no shape on them on M7, and no V6 or V7 cut, and the abstract leaves them open.
+
+The bus follows these rules over the block:
+
+- one wire on each reserved track, at the minimum M7 width of 0.032 um, straight over the whole height;
+- no wider wire and no jog, because the block's own tracks on either side are obstructed at wire width and a
+  reserved-track wire has 0.032 um of spacing to them, the minimum for wires up to 0.033 um wide (wider metal
+  needs 0.072 um);
+- no via inside the outline, because M6 and M8 are obstructed over the whole block, so each wire enters and
+  leaves on M7 across the north and south edges;
+- a route guide of its own, or a pre-routed wire: OpenROAD's global router widens a macro's obstructions by the
+  layer spacing, counts M7 over the block as blocked and takes the nets around it.
+
+With straight M7 guides, detailed routing put 20 nets on their reserved tracks across a 20 um wide slice of the
+abstract without a violation, and two nets guided along the block's own tracks stepped over to the nearest
+reserved track.
+
+Every M7 wire of the block has a reserved track one pitch away, so the bus and the block couple. The block holds
+6,258 um of M7 wire (r4s), against 1,317,858 um in all. The timing models and the SPEF come from an extraction of
+the block without the bus wires, and the effect of the bus on the block's slack is given in the RF-bus coupling
+record (run s4). In the other direction, the abstract has no wires, so an extraction of the bus over the abstract
+misses the block's M7 neighbours: the bus must be extracted over the block's GDS or DEF.
+
+Power
+-----
+
+The supply pins are the M9 stripes of the block's grid, each 0.096 um wide and running from y = 1.071 to
+224.649 um:
+
+====== ======= ======================================
+Pin    Stripes x of the stripe centres (um)
+====== ======= ======================================
+VDD    27      7.728 + 10.752 k, k = 0 to 26
+VSS    28      2.352 + 10.752 k, k = 0 to 27
+====== ======= ======================================
+
+Below them the block has M8 straps, stacks down to the M1 and M2 rails, and stacks from the SRAMs' M4 supply
+pins. The abstract obstructs M9 except for 0.08 um around each stripe and leaves V9 and the Pad layer free, so the
+top's grid meets the block from above: V9 cuts from Pad straps or bumps that cross the stripes. An M9 wire from
+outside cannot reach the stripes, since they end 1.071 um inside the outline under the M9 obstruction.
+
+The block's own static drop was measured in sign-off run r4s with its supply held ideal along every M9 stripe
+(the sign-off configuration names no supply sources, so the tool feeds each net over all of its M9 pins):
+
+- 87.1 mW at TT over the workload run, each SRAM at its Liberty power from that run: 40.3 mW for the 14, or 2.88 mW
+  a macro on average, above the 2 mW a macro that the plan counts (design review, R10);
+- VDD 17.7 mV (2.53%) at ``clkbuf_leaf_242_clk_regs`` (109.08, 18.63 um) and VSS 8.08 mV (1.15%) at
+  ``clkload131`` (108.92, 18.36 um), both next to the south SRAM row.
+
+The top's drop, from its supply to the block's stripes, adds to the block's own, and the specification's limit of
+3% of VDD (21.0 mV at 0.70 V) holds for the sum. That leaves the top:
+
+====== ============ =================== =====================
+Net    Limit        Block (r4s)         Left to the top
+====== ============ =================== =====================
+VDD    21.0 mV      17.7 mV (2.53%)     3.3 mV (0.47%)
+VSS    21.0 mV      8.08 mV (1.15%)     12.9 mV (1.85%)
+====== ============ =================== =====================
+
+The VDD share is small, because the block's figure already counts every stripe as held at the supply along its
+full length. A rough estimate shows what it asks of the top's grid. The block draws 124 mA at 0.70 V, 4.6 mA a VDD
+stripe if spread evenly, or i = 21 uA per um along its 223.6 um. A stripe of 0.096 um has r = 4.2 ohm/um at the
+0.40 ohm a square that r4s takes for M9. Fed at both ends of a span of length L, it sags by i r L^2 / 8 in the
+middle, which reaches 3.3 mV at L = 17 um. The Pad straps or bumps must therefore reach every VDD stripe at most about 15 um apart, closer near the
+worst point, and their own resistance takes from the same 3.3 mV. This estimate ignores the block's M8 straps,
+which share current between stripes. We have not analysed a top with the block's grid, and that analysis must
+replace the estimate.
+
+The r4 grid also held 114 stacks beside M8 strap ends that the present grid leaves out (specification,
+Floorplan). The drop of the present grid is measured by the sign-off run of the next routed layout, and the r4s
+figures above stand until then.
+
+Clocks and port timing
+----------------------
+
+``clk`` and ``ring_clk`` are asynchronous, and the top must not time paths between them through the block. Each
+port belongs to one clock (interface note, Ports). The clock insertion delay of the block, from the clock pin to
+its registers, is given by the timing models and by the register that the SDCs count the port budgets from
+(run v1, r4's layout):
+
+====== ======================== =========== ===================== =================== =========== ===================
+Corner ``clk`` at the reference Mean of the ``clk`` in the model, ``ring_clk`` at the Mean of the ``ring_clk`` in the
+       register, early to late  registers   min to max            reference register  registers   model, min to max
+====== ======================== =========== ===================== =================== =========== ===================
+SS     361.6 to 419.9 ps        390.7 ps    300.5 to 529.7 ps     133.4 to 153.0 ps   143.2 ps    119.0 to 144.3 ps
+TT     266.5 to 308.0 ps        287.3 ps    226.0 to 411.4 ps     98.3 to 112.2 ps    105.2 ps    90.1 to 104.9 ps
+FF     213.5 to 246.0 ps        229.8 ps    183.2 to 346.5 ps     78.7 to 89.5 ps     84.1 ps     72.6 to 83.4 ps
+====== ======================== =========== ===================== =================== =========== ===================
+
+The reference register is the one nearest the mean of all registers of the clock at every corner, as sign-off
+chooses it, and the SDCs hold its late arrival in their ``-max`` delays and its early arrival in their ``-min``
+delays. The means equal those of sign-off run r4s. The models' clock tree paths span all registers of the clock.
+
+The port budgets are the specification's, each counted from the clock arrival at the block's registers, which lies
+the insertion delay above after the edge at the clock pin:
+
+============================================= ============ ================= ============
+Ports                                         Clock        Outside, max      Outside, min
+============================================= ============ ================= ============
+``in_*`` (input stream, ``in_ready``)         ``clk``      400 ps            0 ps
+``out_*`` (output stream, ``out_ready``)      ``clk``      520 ps            0 ps
+``ring_in_*``, ``ring_out_*``                 ``ring_clk`` 2,250 ps          0 ps
+``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``clk``      500 ps            0 ps
+``scan_out[6:0]``
+``scan_in[7]``, ``scan_out[7]``               ``ring_clk`` 2,500 ps          0 ps
+``rst_n``, ``ring_rst_n``                     own clock    0 ps, and at most none
+                                                           1,000 ps to the
+                                                           synchronizer
+============================================= ============ ================= ============
+
+In shift mode every port has 4,000 ps of the 10 ns period outside the block. An input must therefore arrive at
+the pin at most the budget after the clock edge reaches the block's registers, and must not change before that
+edge. An output leaves the top the budget before the next edge at the block's registers, and holds until that
+edge. Seen from the top, the block's registers are clocked the insertion delay after its clock pin, so the top's
+clock tree must reach the block's clock pins earlier than the top's own registers on the same paths by about
+that delay. The timing models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock
+pin, and a top that builds its tree with them balances the block in. With the models, the top's timing sees the block's setup and hold directly:
+
+====== ================ ================ ================== ================= ================= =================
+Corner Setup, ``in_*``  Hold, ``in_*``   Setup and hold,    Clock to output,  Clock to output,  Clock to output,
+       and              and              ``ring_in_*``      ``out_*``         ``in_ready``      ``ring_out_*``
+       ``out_ready``    ``out_ready``
+====== ================ ================ ================== ================= ================= =================
+SS     160.5 ps         267.6 ps         742.2 and 59.4 ps  584.4 ps          655.4 ps          459.9 ps
+TT     85.6 ps          199.0 ps         520.9 and 48.2 ps  433.9 ps          476.3 ps          319.8 ps
+FF     46.4 ps          161.7 ps         393.5 and 43.4 ps  350.0 ps          375.5 ps          239.2 ps
+====== ================ ================ ================== ================= ================= =================
+
+Each figure is the worst arc of its group in the model of run v1, against the edge at the block's clock pin and,
+for outputs, at a load of 10 fF. The hold figures are large because the block's registers are clocked the
+insertion delay after the pin: data from the top must stay 268 ps after the edge at ``clk`` at SS, which a top
+register clocked at about the block's register time gives by itself.
+
+Inside the block, sign-off run r4s measured hold at +35.8, +23.4 and +10.2 ps at SS, TT and FF, and setup at
++118.6 ps at TT and +186.8 ps at FF. Setup at SS misses by 136.6 ps on paths inside the block, which is open
+(README, Targets and results), so the slow model holds those paths as they are. The clock pins were closed with a
+BUFx4 driving them, and the clock slew at the block's pins must be no slower than that.
+
+In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a top that
+times ``shift_CORNER.sdc`` in OpenROAD leaves the registers behind the block's clock gates untimed. For the same
+reason the reference register of the shift SDCs is chosen from the free registers only (mean 411.7 ps at SS,
+against 390.7 ps in sign-off), a difference of 21 ps against the 4,000 ps budget.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring slave. Both are active low, asserted asynchronously and
+released through the block's own synchronizers, so the top needs no synchronizer of its own. The interface note
+(Resets) gives what each does at the ports.
+
+- Both clocks must run while a reset is low: the synchronizer clears at once, but the logic resets synchronously
+  from it two edges later.
+- A low pulse that clears the synchronizer, at least the minimum pulse width of its flops' reset pin, resets the
+  whole domain. No longer reset is needed.
+- At power-up both resets must be low, since the flops start unknown.
+- The order of release is free. After ``rst_n`` rises the core leaves reset four ``clk`` edges later and holds
+  ``in_ready`` low until the ring slave has sent its register image, within about 10 ``ring_clk`` cycles once both
+  sides are out of reset. The first symbol needs nothing else: the source waits for ``in_ready``.
+- CONTROL may be written at any time after the ring side is out of reset. A setting reaches the core within 10
+  ``ring_clk`` cycles and applies from the first symbol whose first beat is accepted after it has landed.
+- In test mode the synchronizers are bypassed and the reset pins drive the logic directly. The tester holds both
+  resets high while it shifts.
+
+Test
+----
+
+Full scan uses 8 chains, stitched by placement. The flops of the two reset synchronizers are the only ones off the
+chains. Chain lengths, from the scan-shift check of r4's final netlist (the chains of each layout differ):
+
+====== ============== ============ ============ ========================================
+Chain  Clock          Flops (r4)   Inverting    Pins
+====== ============== ============ ============ ========================================
+0      ``clk``        2,156        no           ``scan_in[0]``, ``scan_out[0]``
+1      ``clk``        2,157        yes          ``scan_in[1]``, ``scan_out[1]``
+2      ``clk``        2,156        no           ``scan_in[2]``, ``scan_out[2]``
+3      ``clk``        2,156        no           ``scan_in[3]``, ``scan_out[3]``
+4      ``clk``        2,156        no           ``scan_in[4]``, ``scan_out[4]``
+5      ``clk``        2,157        yes          ``scan_in[5]``, ``scan_out[5]``
+6      ``clk``        2,156        no           ``scan_in[6]``, ``scan_out[6]``
+7      ``ring_clk``   176          no           ``scan_in[7]``, ``scan_out[7]``
+====== ============== ============ ============ ========================================
+
+To shift, the tester sets ``test_mode`` and ``scan_en`` high, holds both resets high, and runs both clocks at
+100 MHz (``shift_CORNER.sdc``). ``test_mode`` also forces every clock gate open. No chain crosses between the
+clocks. The capture mode has no SDC yet, and ATPG patterns have not been made.
+
+In functional operation ``scan_en`` and ``test_mode`` must be held at 0, and ``scan_out`` must be ignored: it
+shows the last flop of each chain, a data register. After a reset it can stay unknown for some cycles (45 in the four-state
+run of r4's final netlist, project checks note, Results).
+
+Clock-domain crossings
+----------------------
+
+All crossings lie inside the ring slave and its core-side bridge, and none passes through a port. Each is listed
+for sign-off, which checked 7 of 7 (r4s):
+
+==================================================== =============== ============================================
+From                                                 Scheme          Into
+==================================================== =============== ============================================
+``rst_n``                                            reset           ``u_core_reset_sync``
+``ring_rst_n``                                       reset           ``u_ring_slave.u_reset_sync``
+``config_acknowledge``, ``image_needed``,            synchronizer    ``sync_2ff`` in the ring domain
+``status_acknowledge`` (core)
+``config_request``, ``status_request`` (ring)        synchronizer    ``sync_2ff`` in the core domain
+``u_ring_slave.config_image``                        qualified       ``config_round_mode``, ``config_renorm_off``
+``u_ring_bridge.status_image``                       qualified       ``u_ring_slave.status_copy``
+==================================================== =============== ============================================
+
+The SDCs bound every path between the clocks to 1,000 ps with ``set_max_delay -ignore_clock_latency`` and take
+hold off them. A top that times the block flat must keep both, and must treat ``clk`` and ``ring_clk`` as
+asynchronous everywhere else.
+
+Timing models
+-------------
+
+We write each model in an OpenROAD session of its own with only its corner's libraries loaded, because with
+several corners loaded the fast model takes the slow clock-to-output times. The session reads the SPEF and the
+functional SDC of its corner without its ``set_driving_cell`` lines, since ``write_timing_model`` would fold the
+driver of every input, the clock pins' too, into the arcs, and the top would count its own driver on top. The
+models hold the functional mode only. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs, so shift
+timing across the boundary needs the netlist, the SPEF and ``shift_CORNER.sdc``.
+
+These parts are estimates:
+
+- The SRAM has a typical Liberty view only. Every corner uses it, with its cell delays derated by 0.90 early and
+  1.10 late, twice the 5% of the standard cells, so the SRAM arcs at SS and FF are not characterized figures.
+- The platform has one set of extraction rules, so one SPEF serves all three corners and no RC corner is modelled.
+- The models and the SPEF come from an extraction without the RF-bus wires (RF bus over the block, above).
+- The abstract describes the block's metal coarsely: M1 to M6, M8 and M9 are obstructed whole apart from the pin
+  cut-outs, and M7 on the block's own tracks. It has no antenna figures.
+- The supply drop is a static analysis with ideal supplies on the M9 stripes, from an activity without cell
+  delays and the SRAMs' Liberty power.
+
+The r4 figures of the timing models, the clock insertion and the port timing change with the next routed layout,
+whose views replace those of v1.
