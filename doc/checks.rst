@@ -25,9 +25,14 @@ Target                       Script                                     Passes w
                                                                         clock pin has an arrival
 ``make check-sram-power``    ``scripts/check_sram_power.tcl``           every fakeram_256x64 draws at least 2 mW
 ``make check-views``         ``scripts/check_views.py``                 every hand-off view is written, every port has a
-                                                                        pin, pins lie on their layers, and the LEF
-                                                                        abstract keeps the reserved M7 tracks open and
-                                                                        obstructs the others
+                                                                        pin on its edge and layer, the LEF abstract
+                                                                        keeps the reserved M7 tracks open and obstructs
+                                                                        the others, the SDCs read no file and give every
+                                                                        port delay as a number, and there is a timing
+                                                                        model at each corner, written without driving
+                                                                        cells
+``make check-views-bad``     ``tests/check_views_bad.py``               each of 13 views made wrong in a copy fails
+                                                                        ``make check-views`` with its own message
 ============================ ========================================== =================================================
 
 The targets take their input from the latest flow stage that exists (``CHECK_NETLIST``, ``SCAN_DESIGN``,
@@ -109,24 +114,39 @@ yet (the sign-off power step simulates the workload on the final netlist), so th
 file of the workload when one is written. The SRAM's clock pin is on the ungated ``clk``, and its Liberty energy of
 1.345 pJ a clock edge gives 2.69 mW at 1 GHz, so the figure depends little on the activity of the other pins.
 
-Hand-off abstract
------------------
+Hand-off views
+--------------
 
-``check_views.py`` reads the views of ``make views`` (interface note, Hand-off views), the M7 rules of the
-technology LEF (pitch 0.064 um, width 0.032 um, spacing 0.032 um) and the reservation of ``flow/views.mk``, every
-third M7 track from x = 0.144 um at a period of 0.192 um. It fails when
+``check_views.py`` reads the views of ``make views`` (integration note, Views), the M7 rules of the technology LEF
+(pitch 0.064 um, width 0.032 um, spacing 0.032 um) and the reservation of ``flow/views.mk``, every third M7 track
+from x = 0.144 um at a period of 0.192 um. It fails when
 
 - a view is missing or empty,
 - a port of the netlist has no pin in the LEF, or a signal pin is no port,
 - a signal pin has a shape above M7, a supply pin has a shape off M9, or ``VDD`` or ``VSS`` is missing,
+- a signal pin has a shape off its edge or layer: ``in_*`` on the west edge and ``out_*`` on the east edge on M4,
+  ``ring_*`` in the middle third of the north edge and the clock, reset and test pins on the south edge on M5,
 - a pin lies under an obstruction of its own layer, where the top router cannot reach it,
-- an M7 obstruction comes closer to a minimum-width wire on a reserved track than the spacing that the tech LEF
-  gives for the obstruction's width (0.032 um, and 0.072 um above 0.033 um wide),
+- an M7 obstruction or M7 pin shape comes closer to a minimum-width wire on a reserved track than the spacing that
+  the tech LEF gives for its width (0.032 um, and 0.072 um above 0.033 um wide), or a V6 or V7 shape touches such
+  a wire,
 - one of the block's own M7 tracks inside the outline is not obstructed at wire width over the full height,
-- one of M1 to M6 is obstructed over less than 99% of the outline (the pin cut-outs take under 0.01%).
+- one of M1 to M6 is obstructed over less than 99% of the outline (the pin cut-outs take under 0.01%),
+- one of the six hand-off SDCs (``func`` and ``shift`` at each corner) is missing, holds a command that is not
+  plain SDC, sources or reads a file, or uses a Tcl variable, gives a port delay as anything but one number or
+  against a reference pin, or leaves a port other than a clock without a ``-min`` and a ``-max`` delay,
+- an SDC that a timing model was written from sets a driving cell,
+- a timing model is missing at one of the three corners, its nominal voltage and temperature are not those of its
+  corner (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), or it lacks a pin for a port, a clock tree path on
+  ``clk`` or ``ring_clk``, a clock-to-output arc on an output, or setup and hold on a stream or ring input.
 
-The writer takes the reserved tracks from the floorplan's M7 obstructions in the database, and the check takes
-them from ``flow/views.mk``, so an abstract that follows a moved reservation fails.
+The SDC check knows the SDC commands and queries by name, so a command it does not know fails as well. The writer
+takes the reserved tracks from the floorplan's M7 obstructions in the database, and the check takes them from
+``flow/views.mk``, so an abstract that follows a moved reservation fails.
+
+``make check-views-bad`` makes one view wrong at a time in a copy under ``build/checks/views_bad`` and runs the
+check on it. It passes only when every case fails with its expected message, and fails when a view it needs is
+missing.
 
 Failures on bad inputs
 ----------------------
@@ -164,7 +184,39 @@ views              own abstract without the pin of ``in_data[5]``, with      VIE
                                                                              layer: 2, supply pins off M9: 1 (``VDD``)
 views              views of the placed database, no GDS                      VIEWS FAIL: views missing or empty: 1
                                                                              (``dft_precoder.gds``)
+views              ``func_slow.sdc`` of run v1 with ``source                 VIEWS FAIL: hand-off SDC: wrong lines: 1
+                   /opt/signoff/sdc.tcl`` added                              (``func_slow.sdc:1272: reads a file
+                                                                             (source)``)
+views              ``shift_fast.sdc`` of v1 with ``read_sdc other.sdc``      VIEWS FAIL: ... reads a file (read_sdc)
+                   added
+views              the project's ``constraints/func.sdc`` given as           VIEWS FAIL: hand-off SDC: wrong lines: 33
+                   ``func_slow.sdc``                                         (``func.sdc:35: reads a file (source)``, then
+                                                                             ``if``, ``set`` and variables)
+views              one input delay of ``func_typical.sdc`` against a         VIEWS FAIL: ... delay against a reference pin
+                   reference pin
+views              one output delay of ``func_fast.sdc`` as ``$outside``     VIEWS FAIL: ... a Tcl variable
+views              ``func_slow.sdc`` without the delays of ``in_data[5]``    VIEWS FAIL: ports without a -min and a -max
+                                                                             delay: 1 (``in_data[5]``)
+views              the hand-off ``func_slow.sdc`` as the model's SDC         VIEWS FAIL: 208 set_driving_cell, which the
+                                                                             timing model would fold into its arcs
+views              no typical model                                          VIEWS FAIL: no timing model at the typical
+                                                                             corner
+views              the slow model copied as ``dft_precoder_typical.lib``     VIEWS FAIL: 0.63 V, 100.0 C, not 0.7 V, 25.0 C
+views              v1 abstract with ``in_data[5]`` moved to the east edge    VIEWS FAIL: pins under an obstruction of their
+                                                                             layer: 1, signal pins off their edge or
+                                                                             layer: 1 (``in_data[5]``)
+views              v1 abstract with ``clk`` on M4                            VIEWS FAIL: the same for ``clk`` (M4, not south
+                                                                             on M5)
+views              v1 abstract with an M7 shape of ``ring_in_data[0]`` on    VIEWS FAIL: signal pins off their edge or
+                   the reserved track at x = 96.144 um                       layer: 1, reserved M7 tracks obstructed: 1 of
+                                                                             1542
+views              v1 abstract with a V7 obstruction on that track           VIEWS FAIL: reserved M7 tracks obstructed: 1
+                                                                             of 1542 (x = 96.144 um)
 ================== ========================================================= ==============================================
+
+The last 13 rows are the cases of ``make check-views-bad``, run on the views of v1 (``VIEWS BAD PASS: all 13 bad
+inputs failed with the expected message``, 48 s). Before the SDC check existed, the hand-off SDCs of r4s were such
+copies of the project's SDCs and passed.
 
 The exchanged SI connections are found by the chain trace before any simulation, because the flops between them
 form a loop that no scan input reaches. The tied scan enable is found only by the simulation.
@@ -236,6 +288,12 @@ clock skew     placed database                         CLOCK SKEW FAIL: no clock
                                                        core_clk reaches its sinks between 627 ps and 18,234 ps
 SRAM power     placed database                         SRAM POWER PASS: lowest 2.830 mW (2.701 mW internal,
                                                        0.129 mW leakage), default activity
+views          views of r4's final database (run v1)   VIEWS PASS: 13 views, 416 ports with pins (149 east M4, 104
+                                                       north M5, 20 south M5, 143 west M4), supply pins VDD VSS on
+                                                       M9, 1542 reserved M7 tracks open, 3084 own M7 tracks
+                                                       obstructed, M1 to M6 obstructed; 6 hand-off SDCs with 4968
+                                                       port delays as numbers and no file read; timing models at
+                                                       slow, typical, fast without driving cells
 views          views of the placed database of p4      VIEWS PASS: 6 views, 416 ports with pins, supply pins VDD
                (``3_place.odb``, 178,919 cells), no    VSS on M9, 1542 reserved M7 tracks open, 3084 own M7
                SPEF and no GDS                         tracks obstructed, M1 to M6 obstructed
@@ -273,6 +331,6 @@ Open items
 - The specification gives no skew or insertion limit, so the clock skew check measures and does not judge a
   value. The figures of r1 are discussed in ``runs/r1-first-route.rst``.
 - The SRAM power uses the default activity until an activity file of the workload on the netlist exists.
-- The views have been written from the placed database of p4 and the first clock tree database only, with
-  parasitics estimated from placement, so their timing figures are estimates. Extraction, the GDS copy and the
-  timing models of the routed block wait for ``6_final.odb``.
+- The views of the routed block come from r4 (run v1), whose RTL predates the register-check change. No top has
+  read them yet, and the shift SDCs leave the registers behind clock gates untimed in OpenSTA (integration note,
+  Clocks and port timing).

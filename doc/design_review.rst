@@ -30,14 +30,14 @@ R5      serious  The platform's fakeram_256x64 model ORs each write     The proj
 R6      serious  LANES taken from the first cell count could be 5 or 6  LANES stays 4, and the specification derives why      synthesis record (cell count at LANES = 4)
                  and miss the scaled period, or 3 and miss latency.     other values miss.
 R7      serious  An abstract that obstructs the reserved M7 tracks      The abstract obstructs M7 except the reserved         ``make check-floorplan`` (reserved tracks free
-                 leaves none to the top router; power vias cover        tracks, and power cuts on M7 use only the free        in the DEF); the abstract check is not built yet
-                 reserved tracks.                                       tracks.
+                 leaves none to the top router; power vias cover        tracks, and power cuts on M7 use only the free        in the DEF); ``make check-views`` (reserved
+                 reserved tracks.                                       tracks.                                               tracks open in the abstract, no V6 or V7 on them)
 R8      minor    An all-zero symbol shifts by 15 every pass and the     A largest output of zero gives a read shift of 0;     bench run ``special`` (all-zero symbols)
                  exponent wraps.                                        ``out_exp`` saturates.
 R9      minor    With R0 and MY only, the south row's read pins face    ``buf_a`` uses MX and R180, ``buf_b`` R0 and MY.      ``make check-floorplan`` (orientation per row)
                  the core edge and the longest read wire is 108 um.
-R10     minor    Adding 2 mW per macro on top of the Liberty power      IR counts each SRAM at its Liberty power from the     not built yet (IR run and macro power check)
-                 counts 4.8 mW a macro.                                 workload, which covers 2 mW.
+R10     minor    Adding 2 mW per macro on top of the Liberty power      IR counts each SRAM at its Liberty power from the     sign-off ``ir`` of run r4s (2.88 mW a macro on
+                 counts 4.8 mW a macro.                                 workload, which covers 2 mW.                          average), ``make check-sram-power``
 S1      serious  A core reset shorter than one ring clock period is     The core reset sets ``image_needed``, a core flop     ``make test-ring`` (short core reset), bench run
                  never seen by a ring slave that synchronizes the reset that stays set until the image lands, and the ring  ` `core_reset`` (short reset)
                  level, so no image is sent and ``in_ready`` stays low. slave sends the image while it is set.

@@ -12,7 +12,9 @@ The documents are in `doc/`:
 
 - `spec.rst`: the specification (algorithm, pass plan, buffers and banking, number format, cycle budget, clocks,
   resets and test, floorplan)
-- `interface.rst` and `interface_ring.rst`: ports, stream and ring protocols, registers, resets
+- `interface.rst` and `interface_ring.rst`: ports, stream and ring protocols, registers, resets, and the outcome
+  wherever two requests meet
+- `integration.rst`: what chip integration needs to place, connect and time the block, and its hand-off views
 - `design_review.rst`: the review cases and the test or run that covers each
 - `verification.rst`: the testbench, its runs, coverage and mutants
 - `checks.rst`: the project's own netlist and layout checks
@@ -50,10 +52,11 @@ and 32 min 34 s (commit c80c643, beside a placement and a tree step), and earlie
 because synthesis alone takes 13 to 17 minutes at the present size (runs/c1-ci-flow.rst).
 
 Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`
-(global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views` and
-`make check-views` (hand-off views), `make place-report`, `make layout-image`, `make check-floorplan`, `make
-fourstate`, `make scan-shift`, `make check-vt`, `make check-utilization`, `make clock-skew`, `make check-sram-
-power`, and `make own-checks`, which runs each of the project's own checks to its end.
+(global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views`, `make
+check-views` and `make check-views-bad` (hand-off views, their check, and the check run on wrong copies), `make
+place-report`, `make layout-image`, `make check-floorplan`, `make fourstate`, `make scan-shift`, `make check-vt`,
+`make check-utilization`, `make clock-skew`, `make check-sram-power`, and `make own-checks`, which runs each of the
+project's own checks to its end.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views, runs
 `signoff run signoff/dft_precoder.toml --record` in both modes and then the project's own checks. It takes
@@ -99,7 +102,7 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | register check (`rtl`) | 3,077 of 15,511 next states differ on synthesis r3; passes on the synthesis of this commit's RTL with the floorplan as layout | r4s, own probe run | open |
 | `signoff run` in both modes | SIGNOFF FAIL: only the three pending rows under which nothing failed (removed since); 20 checks passed | r4s | open |
 | GDS of the routed block | 6_final.gds of the clean route | r4 | made |
-| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty (one session each corner), SDCs; VIEWS PASS | `make views` on r4 | met |
+| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS, 13 wrong copies all fail | `make views` on r4 (run v1) | met |
 | scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit | `make scan-shift` on r4's final netlist | met |
 | four-state run: no control output unknown after reset | fails on r4 (`scan_out` unknown 45 cycles, data X of synthesis r3) and on the tree of r6 (`scan_out` 37 cycles); passes on the synthesis of this commit's RTL | `make fourstate`, `fourstate-final` | open |
 | clock skew and insertion (no limit set) | core_clk 408.4 to 644.3 ps, ring_clk 160.9 to 184.5 ps | `make clock-skew` on r4 | measured |
@@ -141,7 +144,11 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   the next step. A detailed route takes about two hours at 47 GB.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
-- The RF-bus coupling extraction is not done. The hand-off SDCs source the sign-off tool's `sdc.tcl` for their
-  port budgets, so a top that reads them needs that file (doc/interface.rst, Hand-off views).
+- The effect of the RF-bus wires on slack belongs to the RF-bus coupling record (run s4). The hand-off timing
+  models come from an extraction without those wires (integration note, RF bus over the block).
+- The block's own supply drop of VDD 2.53% (r4s) leaves the top only 0.47% of VDD (3.3 mV) of the specification's
+  3%, with the supply counted ideal along every M9 stripe. A rough estimate asks for a Pad-layer connection to
+  every VDD stripe about every 15 um (integration note, Power). No analysis of a top with the block's grid has
+  been made.
 
 The open sign-off items stand in `signoff/pending`.
