@@ -209,7 +209,7 @@ def complete(text):
     return braces <= 0 and brackets <= 0
 
 
-def read_sdc(path, ports):
+def read_sdc(path, ports, references=False):
     with open(path) as stream:
         text = re.sub(r"\\\n", " ", stream.read())
     commands = []
@@ -243,7 +243,7 @@ def read_sdc(path, ports):
             driving += 1
         elif words[0] in ("set_input_delay", "set_output_delay"):
             where = f"{path}: {' '.join(words[:3])} ... {words[-1]}"
-            if "-reference_pin" in words:
+            if "-reference_pin" in words and not references:
                 raise ValueError(f"{where}: delay against a reference pin")
             values = []
             arguments = iter(words[1:-1])
@@ -492,7 +492,7 @@ def main():
         errors.append(f"{len(args.model_sdc)} model SDCs for {len(args.liberty)} timing models")
     for path in args.model_sdc:
         try:
-            driving = read_sdc(path, ports)[3]
+            driving = read_sdc(path, ports, references=True)[3]
         except (OSError, ValueError) as error:
             errors.append(f"model SDC: {error}")
             continue

@@ -107,15 +107,23 @@ close $stream
 # MODEL SDC
 # write_timing_model folds a port's driving cell into every arc, the clock
 # port's too, so the top would count its own driver twice and read hold
-# from the block too optimistic. The model is written without them.
+# from the block too optimistic. The model is written without them. It
+# keeps the reference pins: with the delays as numbers, which hold the
+# arrivals with the clock port's driver, the clock-to-output arcs of r4's
+# slow model came out 32 ps lower than with the pins (run v1).
 set model $work/${mode}_${corner}.model.sdc
 set stream [open $model w]
-puts $stream [join [concat $header [list "# The hand-off [file tail $handoff] without set_driving_cell, for the timing model."] \
-  [lsearch -all -inline -not -regexp $body {^set_driving_cell\s}]] "\n"]
+puts $stream "# Written by scripts/write_views_sdc.tcl: constraints/$mode.sdc at the $corner corner as write_sdc gives it,"
+puts $stream "# without set_driving_cell, for the timing model."
+foreach line [split $text "\n"] {
+  if {![string match "#*" $line] && ![regexp {^set_driving_cell\s} $line]} {
+    puts $stream $line
+  }
+}
 close $stream
 
 puts "views: $handoff, $mode mode at the $corner corner, $resolved port delays resolved"
 foreach line $means {
   puts "views: $line"
 }
-puts "views: $model, the same without driving cells"
+puts "views: $model, the project SDC as written back, without driving cells"

@@ -6,7 +6,7 @@ proc fail {message} {
 source [file join [file dirname [file normalize [info script]]] views_corner.tcl]
 
 # CONSTRAINTS
-# The functional SDC of this corner as write_views_sdc.tcl resolved it,
+# The functional SDC of this corner as write_views_sdc.tcl wrote it back,
 # without driving cells. It sets propagated clocks, so the model carries the
 # block's clock insertion delay.
 if {![info exists ::env(VIEWS_MODEL_SDC)] || ![file exists $::env(VIEWS_MODEL_SDC)]} {
