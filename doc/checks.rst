@@ -135,7 +135,8 @@ from x = 0.144 um at a period of 0.192 um. It fails when
 - one of the six hand-off SDCs (``func`` and ``shift`` at each corner) is missing, holds a command that is not
   plain SDC, sources or reads a file, or uses a Tcl variable, gives a port delay as anything but one number or
   against a reference pin, or leaves a port other than a clock without a ``-min`` and a ``-max`` delay,
-- an SDC that a timing model was written from sets a driving cell,
+- an SDC that a timing model was written from is not plain SDC or sets a driving cell (its port delays may count
+  from reference pins, which the session that reads it can resolve),
 - a timing model is missing at one of the three corners, its nominal voltage and temperature are not those of its
   corner (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), or it lacks a pin for a port, a clock tree path on
   ``clk`` or ``ring_clk``, a clock-to-output arc on an output, or setup and hold on a stream or ring input.

@@ -219,7 +219,7 @@ FF     46.4 ps          161.7 ps         393.5 and 43.4 ps  350.0 ps          37
 ====== ================ ================ ================== ================= ================= =================
 
 Each figure is the worst arc of its group in the model of run v1, against the edge at the block's clock pin and,
-for outputs, at a load of 10 fF. The hold figures are large because the block's registers are clocked the
+for outputs, at a load of 10 fF. The clock-to-output figures are low (Timing models, below). The hold figures are large because the block's registers are clocked the
 insertion delay after the pin: data from the top must stay 268 ps after the edge at ``clk`` at SS, which a top
 register clocked at about the block's register time gives by itself.
 
@@ -311,6 +311,13 @@ functional SDC of its corner without its ``set_driving_cell`` lines, since ``wri
 driver of every input, the clock pins' too, into the arcs, and the top would count its own driver on top. The
 models hold the functional mode only. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs, so shift
 timing across the boundary needs the netlist, the SPEF and ``shift_CORNER.sdc``.
+
+The clock-to-output arcs of the models are optimistic. At SS the clock-to-output of ``in_ready`` at 10 fF is
+655.4 ps in the model, 676.2 ps in flat timing of the block without the SDC's derates, and 710.0 ps with them,
+all without a driver on ``clk`` (run v1). The cause is not found, and only ``in_ready`` has been compared. Until
+it is, the top must sign off the block's interface paths flat, with the netlist, the SPEF and
+``func_CORNER.sdc``, and use the models for planning. The setup, hold and clock tree arcs equal those of the
+earlier models of r4.
 
 These parts are estimates:
 

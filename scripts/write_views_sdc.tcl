@@ -107,10 +107,9 @@ close $stream
 # MODEL SDC
 # write_timing_model folds a port's driving cell into every arc, the clock
 # port's too, so the top would count its own driver twice and read hold
-# from the block too optimistic. The model is written without them. It
-# keeps the reference pins: with the delays as numbers, which hold the
-# arrivals with the clock port's driver, the clock-to-output arcs of r4's
-# slow model came out 32 ps lower than with the pins (run v1).
+# from the block too optimistic. The model is written without them, from
+# the project's SDC as written back, reference pins kept. The delays as
+# numbers give the same model (run v1).
 set model $work/${mode}_${corner}.model.sdc
 set stream [open $model w]
 puts $stream "# Written by scripts/write_views_sdc.tcl: constraints/$mode.sdc at the $corner corner as write_sdc gives it,"

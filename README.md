@@ -144,6 +144,9 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   the next step. A detailed route takes about two hours at 47 GB.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
+- The clock-to-output arcs of the hand-off timing models are optimistic: `in_ready` at SS is 655.4 ps in the
+  model against 676.2 ps in un-derated flat timing of r4 (run v1), for a reason not found. Interface paths must be
+  signed off flat until it is (integration note, Timing models).
 - The effect of the RF-bus wires on slack belongs to the RF-bus coupling record (run s4). The hand-off timing
   models come from an extraction without those wires (integration note, RF bus over the block).
 - The block's own supply drop of VDD 2.53% (r4s) leaves the top only 0.47% of VDD (3.3 mV) of the specification's
