@@ -3,8 +3,8 @@ Runs
 
 Each run of the flow on the full design that decided something has a record here, and ``runs.csv`` holds its
 figures in one table. Names start with the stage that the run was about: ``s`` synthesis, ``f`` floorplan,
-``p`` placement, ``r`` clock tree and routing. A layout's name with ``t`` added is a setup breakdown of that layout
-(``make setup-breakdown``), and with ``tg`` one of its global route.
+``p`` placement, ``r`` clock tree and routing, ``v`` hand-off views. A layout's name with ``t`` added is a setup
+breakdown of that layout (``make setup-breakdown``), and with ``tg`` one of its global route.
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with ``constraints/func.sdc`` and placement
 parasitics, as ``make place-report`` gives them, and hold is taken at both corners with ideal clocks. Before
@@ -45,3 +45,4 @@ The records:
 - ``s9-twiddle-index.rst``: the twiddle index a cycle ahead and registered at each lane's table in kept copies,
   synthesis s8 and s9
 - ``r6g-scan-out-gate.rst``: each ``scan_out`` gated by ``scan_en`` at the stitch, through placement and the tree
+- ``v1-handoff-views.rst``: the hand-off views of r4 with SDCs that read no file and timing models at three corners

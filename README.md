@@ -12,7 +12,9 @@ The documents are in `doc/`:
 
 - `spec.rst`: the specification (algorithm, pass plan, buffers and banking, number format, cycle budget, clocks,
   resets and test, floorplan)
-- `interface.rst` and `interface_ring.rst`: ports, stream and ring protocols, registers, resets
+- `interface.rst` and `interface_ring.rst`: ports, stream and ring protocols, registers, resets, and the outcome
+  wherever two requests meet
+- `integration.rst`: what chip integration needs to place, connect and time the block, and its hand-off views
 - `design_review.rst`: the review cases and the test or run that covers each
 - `verification.rst`: the testbench, its runs, coverage and mutants
 - `checks.rst`: the project's own netlist and layout checks
@@ -50,8 +52,8 @@ and 32 min 34 s (commit c80c643, beside a placement and a tree step), and earlie
 because synthesis alone takes 13 to 17 minutes at the present size (runs/c1-ci-flow.rst).
 
 Other targets: `make bench` (all bench runs), `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`
-(global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views` and
-`make check-views` (hand-off views), `make place-report`, `make layout-image`, `make check-floorplan`, `make
+(global route and its repair alone), `make route`, `make final` (fill, final report and GDS), `make views`, `make
+check-views` and `make check-views-bad` (hand-off views, their check, and the check run on wrong copies), `make place-report`, `make layout-image`, `make check-floorplan`, `make
 fourstate`, `make scan-shift`, `make check-vt`, `make check-index-fanout`, `make check-utilization`, `make
 clock-skew`, `make check-sram-power`, `make setup-breakdown` (failing setup endpoints by unit and cause, the skew
 of the worst paths and the bank read path, with `make test-setup-breakdown` for its path reader), `make eco` (the
@@ -106,7 +108,7 @@ RTL, `s9_function` on this commit's RTL, and r4s).
 | register check (`rtl`) | 3,077 of 15,511 next states differ on synthesis r3; passes on synthesis r5 (register-check RTL) with the floorplan as layout; not run on s9 | r4s, own probe run | open |
 | `signoff run` in both modes | SIGNOFF FAIL: only the three pending rows under which nothing failed (removed since); 20 checks passed | r4s | open |
 | GDS of the routed block | 6_final.gds of the clean route | r4 | made |
-| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty (one session each corner), SDCs; VIEWS PASS | `make views` on r4 | met |
+| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS, 13 wrong copies all fail | `make views` on r4 (run v1) | met |
 | scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit (r4); 15,264 flops, longest 2,156, with the `scan_out` gates (r6g) | `make scan-shift` on r4's final netlist and r6g's tree | met |
 | four-state run: no control output unknown after reset, `scan_out` 0 | passes on the tree of r6g (gated `scan_out`) and on the synthesis of this commit's RTL; fails on the final netlists of r4 (`scan_out` unknown 45 cycles, data X of synthesis r3) and r6c (`scan_out` unknown 92 cycles), both stitched without the gate | `make fourstate`, `fourstate-final` | open until a routed netlist with the gate passes |
 | clock skew and insertion (no limit set) | core_clk 408.4 to 644.3 ps, ring_clk 160.9 to 184.5 ps | `make clock-skew` on r4 | measured |
@@ -155,7 +157,14 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   the next step. A detailed route takes about two hours at 47 GB.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
-- The RF-bus coupling extraction is not done. The hand-off SDCs source the sign-off tool's `sdc.tcl` for their
-  port budgets, so a top that reads them needs that file (doc/interface.rst, Hand-off views).
+- The clock-to-output arcs of the hand-off timing models are optimistic: `in_ready` at SS is 655.4 ps in the
+  model against 676.2 ps in un-derated flat timing of r4 (run v1), for a reason not found. Interface paths must be
+  signed off flat until it is (integration note, Timing models).
+- The effect of the RF-bus wires on slack belongs to the RF-bus coupling record (run s4). The hand-off timing
+  models come from an extraction without those wires (integration note, RF bus over the block).
+- The block's own supply drop of VDD 2.53% (r4s) leaves the top only 0.47% of VDD (3.3 mV) of the specification's
+  3%, with the supply counted ideal along every M9 stripe. A rough estimate asks for a Pad-layer connection to
+  every VDD stripe about every 15 um (integration note, Power). No analysis of a top with the block's grid has
+  been made.
 
 The open sign-off items stand in `signoff/pending`.
