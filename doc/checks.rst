@@ -95,6 +95,24 @@ their difference as the skew. The OCV derates are set to 1 for these figures, si
 properties of the tree. A database before clock tree synthesis has no buffer on a clock net, and the script then
 prints its figures and fails. It needs the database of the clock tree stage or later.
 
+Below the per-clock table the script reports the sinks of ``core_clk`` in groups, each sink under the last clock
+gate above it: one row for each gate, the ungated registers, all gated registers, the SRAM clock pins and the port
+registers (those with a path from a data input or to an output, the clock, reset, scan enable and test mode ports
+left out). A row gives the count, the least, mean and largest late arrival, their spread and the largest clock-pin
+slew. A gate's row also gives the arrival at the gate's clock pin, the mean delay of its branch below it and the
+distance of the gate from the centre of its registers. The port skew is the largest distance of a port register's
+arrival from the mean of the port registers, as sign-off measures it. A second table gives each SRAM's clock
+arrival against the mean arrival of the registers that drive its address pins and of those that take its read
+data.
+
+``SKEW_CORNER`` (``SS``, ``TT`` or ``FF``, default ``SS``) selects the corner. The specification's clock-slew limit
+applies at TT. The figures use the platform's estimate of clock wires (51 ohm/um), while the flow builds and times
+the tree with M5 (19 ohm/um), so they read later than the flow's own reports.
+
+The group report fails when a clock pin has no arrival or slew, when a clock passes a cell that is no buffer,
+inverter or clock gate, when no register lies on a port path, when an SRAM has no timed address or read register,
+and when the report stops on an error.
+
 Note that the first Liberty file read sets the units of the SDC, which is written in ps. Both OpenROAD scripts
 therefore read the SRAM's Liberty (in ns) last, and stop if the time unit is not 1 ps. With the SRAM's file first,
 the 1,000 ps clock period read as 1,000 ns and the SRAM power came out a thousand times too low.

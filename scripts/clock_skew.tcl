@@ -13,16 +13,25 @@ set design $::env(SKEW_DESIGN)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set sdc [file join [file dirname [info script]] .. constraints func.sdc]
 
-# SLOW CORNER
+# CORNER
+# SS by default. SKEW_CORNER=TT gives the clock-pin slew at the corner where
+# the specification's slew limit applies.
+set corner SS
+if {[info exists ::env(SKEW_CORNER)] && $::env(SKEW_CORNER) ne ""} {
+  set corner $::env(SKEW_CORNER)
+}
+if {$corner ni {SS TT FF}} {
+  fail "SKEW_CORNER is $corner, not SS, TT or FF"
+}
 set libraries {}
 foreach flavour {RVT LVT SLVT} {
   foreach family {AO INVBUF OA SEQ SIMPLE} {
-    lappend libraries {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib*]
+    lappend libraries {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*.lib*]
   }
 }
 lappend libraries $lib_dir/fakeram_256x64.lib
 if {[llength $libraries] != 16} {
-  fail "expected 15 slow-corner cell libraries and the SRAM's in $lib_dir, found [llength $libraries] files"
+  fail "expected 15 $corner cell libraries and the SRAM's in $lib_dir, found [llength $libraries] files"
 }
 suppress_message STA 1212
 if {[catch {
@@ -100,7 +109,8 @@ foreach clock [all_clocks] {
 }
 
 puts "database $design"
-puts "parasitics $parasitics, slow corner (SS), propagated clocks"
+set corner_name [dict get {SS slow TT typical FF fast} $corner]
+puts "parasitics $parasitics, $corner_name corner ($corner), propagated clocks"
 puts [format "%-10s %6s %8s %14s %14s %10s" clock sinks buffers "max insert ps" "min insert ps" "skew ps"]
 set problems {}
 foreach result $results {
@@ -123,6 +133,298 @@ foreach problem $problems {
   puts "CLOCK SKEW FAIL: $problem"
 }
 if {[llength $problems]} {
+  exit 1
+}
+
+# SINK GROUPS OF CORE_CLK
+# Every clock pin of core_clk is grouped by the last clock gate above it:
+# the ungated registers, the registers of each gate, and the SRAM clock
+# pins. The port registers are those with a path from or to a data port.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The nearest clock gate above a net, or "ungated", through buffers and inverters
+proc gate_above {net} {
+  global gate_of_net
+  set key [$net getId]
+  if {[info exists gate_of_net($key)]} {
+    return $gate_of_net($key)
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    set gate ungated
+  } else {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$inst getName]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set gate "unknown [$inst getName]"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set gate [gate_above [$iterm getNet]]
+        }
+      }
+    } else {
+      set gate "unknown [$inst getName]"
+    }
+  }
+  set gate_of_net($key) $gate
+  return $gate
+}
+
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc arrival_of {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
+proc slew_of {pin} {
+  set value [get_property $pin slew_max_rise]
+  if {$value eq "" || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
+# Count, least, mean and largest of a list, and the name at the largest
+proc stats {values} {
+  set count [llength $values]
+  if {$count == 0} {
+    return [list 0 0 0 0]
+  }
+  set sorted [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list $count [lindex $sorted 0] [expr {$sum / $count}] [lindex $sorted end]]
+}
+
+set group_problems {}
+if {[catch {
+  set sram_cells [get_cells -quiet -filter "ref_name == fakeram_256x64" *]
+  dict set members ungated {}
+  proc pin_port {pin} {
+    regexp {/([^/]+)$} [get_full_name $pin] -> port
+    return $port
+  }
+  set clock_pins [get_pins -quiet [all_registers -clock core_clk -edge_triggered -clock_pins]]
+  foreach cell $sram_cells {
+    foreach pin [get_pins -of_objects $cell] {
+      switch -glob -- [pin_port $pin] {
+        clk { lappend clock_pins $pin }
+        addr_in* { dict lappend sram_address [get_full_name $cell] $pin }
+        rd_out* { dict lappend sram_read [get_full_name $cell] $pin }
+      }
+    }
+  }
+  set seen {}
+  foreach pin $clock_pins {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      lappend group_problems "$name has no connected clock pin"
+      continue
+    }
+    set arrival [arrival_of $pin]
+    set slew [slew_of $pin]
+    if {$arrival eq "" || $slew eq ""} {
+      lappend group_problems "$name has no clock arrival or slew"
+      continue
+    }
+    set gate [gate_above [$iterm getNet]]
+    if {[string match "unknown *" $gate]} {
+      lappend group_problems "clock of $name passes [lindex $gate 1], which is no buffer, inverter or clock gate"
+      continue
+    }
+    set is_sram [expr {[get_property $cell ref_name] eq "fakeram_256x64"}]
+    set group [expr {$is_sram ? "sram" : $gate}]
+    dict lappend members $group [list $name $arrival $slew {*}[pin_xy $iterm]]
+    set arrival_of_cell($name) $arrival
+    set slew_of_cell($name) $slew
+    set sram_of_cell($name) $is_sram
+    set clock_pin_of_cell($name) $pin
+  }
+
+  # Port registers: reached from a data input or reaching a data output
+  set clock_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode}
+  set data_inputs {}
+  set data_outputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $clock_ports} {
+      lappend data_inputs $port
+    }
+  }
+  set data_outputs [all_outputs]
+  set port_cells {}
+  foreach pin [concat [get_fanout -flat -endpoints_only -from $data_inputs] \
+                 [get_fanin -flat -startpoints_only -to $data_outputs]] {
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+  set port_values {}
+  set port_names {}
+  foreach name [dict keys $port_cells] {
+    if {[info exists arrival_of_cell($name)] && !$sram_of_cell($name)} {
+      lappend port_values $arrival_of_cell($name)
+      lappend port_names $name
+    }
+  }
+  if {[llength $port_values] == 0} {
+    lappend group_problems "no core_clk register on a port path"
+  }
+
+  proc group_line {label entries {gate_arrival ""} {distance ""}} {
+    set arrivals {}
+    set slews {}
+    set worst_slew_name ""
+    set worst_slew -1
+    foreach entry $entries {
+      lassign $entry name arrival slew
+      lappend arrivals $arrival
+      lappend slews $slew
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_name $name
+      }
+    }
+    lassign [stats $arrivals] count least mean largest
+    set below [expr {$gate_arrival eq "" ? "" : [format "%.1f" [expr {$mean - $gate_arrival}]]}]
+    set at [expr {$gate_arrival eq "" ? "" : [format "%.1f" $gate_arrival]}]
+    set far [expr {$distance eq "" ? "" : [format "%.1f" $distance]}]
+    puts [format "%-58s %5d %7.1f %7.1f %7.1f %7.1f %6.1f %7s %7s %7s" $label $count $least $mean $largest \
+      [expr {$largest - $least}] [lindex [lsort -real $slews] end] $at $below $far]
+    return [list $count $least $mean $largest $worst_slew $worst_slew_name]
+  }
+
+  puts ""
+  puts "core_clk sink groups ($corner): arrival of the rising edge in ps, slew in ps, gate distance in um"
+  puts [format "%-58s %5s %7s %7s %7s %7s %6s %7s %7s %7s" group sinks min mean max spread slew gate "below" "to cog"]
+  set group_means {}
+  set gated_entries {}
+  set gate_count 0
+  set largest_distance 0
+  foreach group [lsort [dict keys $members]] {
+    set entries [dict get $members $group]
+    if {$group in {ungated sram}} {
+      continue
+    }
+    incr gate_count
+    set inst [$block findInst $group]
+    set clock_pin [get_pins [[$inst findITerm CLK] getName]]
+    set gate_arrival [arrival_of $clock_pin]
+    lassign [pin_xy [$inst findITerm GCLK]] gx gy
+    set sx 0.0
+    set sy 0.0
+    foreach entry $entries {
+      set sx [expr {$sx + [lindex $entry 3]}]
+      set sy [expr {$sy + [lindex $entry 4]}]
+    }
+    set count [llength $entries]
+    set distance [expr {(abs($sx / $count - $gx) + abs($sy / $count - $gy)) / $dbu}]
+    set largest_distance [expr {max($largest_distance, $distance)}]
+    set result [group_line "gate $group" $entries $gate_arrival $distance]
+    lappend group_means [lindex $result 2]
+    lappend gated_entries {*}$entries
+  }
+  set ungated [group_line ungated [dict get $members ungated]]
+  set gated [group_line "all gated ($gate_count gates)" $gated_entries]
+  set srams [group_line "SRAM clock pins" [expr {[dict exists $members sram] ? [dict get $members sram] : {}}]]
+  set port_entries {}
+  foreach name $port_names {
+    lappend port_entries [list $name $arrival_of_cell($name) $slew_of_cell($name)]
+  }
+  set ports [group_line "port registers" $port_entries]
+
+  lassign [stats $group_means] mean_count mean_least mean_mean mean_largest
+  puts [format "gate group means %.1f to %.1f ps, ungated mean %.1f ps, gated mean %.1f ps, gates up to %.1f um from their registers" \
+    $mean_least $mean_largest [lindex $ungated 2] [lindex $gated 2] $largest_distance]
+  set port_mean [lindex $ports 2]
+  set port_skew 0.0
+  set port_worst ""
+  foreach name $port_names {
+    set offset [expr {abs($arrival_of_cell($name) - $port_mean)}]
+    if {$offset > $port_skew} {
+      set port_skew $offset
+      set port_worst $name
+    }
+  }
+  set slew_worst -1
+  set slew_worst_name ""
+  foreach name [array names slew_of_cell] {
+    if {$slew_of_cell($name) > $slew_worst} {
+      set slew_worst $slew_of_cell($name)
+      set slew_worst_name $name
+    }
+  }
+  puts [format "port skew %.1f ps at %s (mean %.1f ps over %d port registers); clock-pin slew at most %.1f ps at %s" \
+    $port_skew $port_worst $port_mean [llength $port_names] $slew_worst $slew_worst_name]
+
+  # SRAMS AGAINST THEIR REGISTERS
+  # The address registers drive addr_in, and the read registers take rd_out.
+  puts ""
+  puts "SRAM clock against its address and read registers (ps)"
+  puts [format "%-32s %7s %-26s %5s %7s %7s %5s %7s %7s" sram clock leaf addr mean offset read mean offset]
+  foreach cell $sram_cells {
+    set name [get_full_name $cell]
+    if {![info exists arrival_of_cell($name)]} {
+      continue
+    }
+    set clock $arrival_of_cell($name)
+    set leaf [get_full_name [get_nets -of_objects $clock_pin_of_cell($name)]]
+    set address {}
+    foreach pin [get_fanin -flat -startpoints_only -to [dict get $sram_address $name]] {
+      if {![catch {get_full_name [get_cells -of_objects $pin]} source] && [info exists arrival_of_cell($source)]} {
+        dict set address $source $arrival_of_cell($source)
+      }
+    }
+    set read {}
+    foreach pin [get_fanout -flat -endpoints_only -from [dict get $sram_read $name]] {
+      if {![catch {get_full_name [get_cells -of_objects $pin]} sink] && [info exists arrival_of_cell($sink)]} {
+        dict set read $sink $arrival_of_cell($sink)
+      }
+    }
+    if {[dict size $address] == 0 || [dict size $read] == 0} {
+      lappend group_problems "$name: no timed address or read register found"
+      continue
+    }
+    lassign [stats [dict values $address]] address_count address_least address_mean
+    lassign [stats [dict values $read]] read_count read_least read_mean
+    puts [format "%-32s %7.1f %-26s %5d %7.1f %7.1f %5d %7.1f %7.1f" $name $clock $leaf $address_count $address_mean \
+      [expr {$clock - $address_mean}] $read_count $read_mean [expr {$clock - $read_mean}]]
+  }
+  puts "offset: SRAM clock minus the mean arrival of the registers"
+} message]} {
+  lappend group_problems "group report stopped: $message"
+}
+
+foreach problem $group_problems {
+  puts "CLOCK SKEW FAIL: $problem"
+}
+if {[llength $group_problems]} {
   exit 1
 }
 set summary {}
