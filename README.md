@@ -11,7 +11,7 @@ register ring slave on its own 200 MHz clock.
 The documents are in `doc/`:
 
 - `spec.rst`: the specification (algorithm, pass plan, buffers and banking, number format, cycle budget, clocks,
-  resets and test, floorplan)
+  resets and test, clocking, floorplan)
 - `interface.rst` and `interface_ring.rst`: ports, stream and ring protocols, registers, resets
 - `design_review.rst`: the review cases and the test or run that covers each
 - `verification.rst`: the testbench, its runs, coverage and mutants
