@@ -4,6 +4,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# TREE_REPAIR=0 builds and balances the tree without the timing repair.
+export TREE_REPAIR ?= 1
+
 # TIMING REPAIR
 # After the tree, setup is repaired on the worst path for a bounded number of
 # passes, and hold in full at both corners; at global route only hold. The
