@@ -84,6 +84,7 @@ namespace eval clock_balance {
     variable tree_cells
     variable gates
     variable sinks
+    variable leaves
     if {$gate eq ""} {
       lappend tree_nets $net
     }
@@ -110,6 +111,9 @@ namespace eval clock_balance {
         }
       } elseif {[[$iterm getMTerm] getName] in {CLK clk} && ![[$inst getMaster] isBlock]} {
         dict lappend sinks $gate $iterm
+        if {$gate eq ""} {
+          dict lappend leaves [$net getName] $iterm
+        }
       }
     }
   }
@@ -129,6 +133,7 @@ namespace eval clock_balance {
     variable tree_cells {}
     variable gates {}
     variable sinks [dict create "" {}]
+    variable leaves {}
     variable taps {}
     walk [[$block findBTerm clk] getNet] ""
     # Each tap: net, arrival at its driver, and the pins along it
@@ -225,6 +230,41 @@ namespace eval clock_balance {
     return $removed
   }
 
+  # The builder places each gate itself, in r6c and t1b up to 51 um from its
+  # registers, whatever its place before the tree. Each gate goes beside the
+  # top buffers of its own branch, which stand at the centre of its registers.
+  proc place_gates {} {
+    variable gates
+    variable dbu
+    scan_tree
+    set moved {}
+    foreach gate $gates {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [centre $iterm] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        continue
+      }
+      set master [$gate getMaster]
+      lassign [$gate getLocation] old_x old_y
+      set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
+      set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+      $gate setLocation $x $y
+      lappend moved [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    }
+    set moved [lsort -real $moved]
+    puts [format "cts: %d clock gates moved beside their branches, median %.1f um, largest %.1f um" [llength $moved] \
+      [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved end]]
+  }
+
   # A chain of delay buffers in front of a clock input, at the input
   proc add_delay {input count} {
     variable block
@@ -261,19 +301,33 @@ namespace eval clock_balance {
     set target [mean_arrival [dict get $sinks ""]]
     set branches {}
     foreach gate $gates {
-      lappend branches [list "gate [$gate getName]" [$gate findITerm CLK] [dict get $sinks [$gate getName]] $target]
+      lappend branches [list "gate [$gate getName]" [$gate findITerm CLK] [dict get $sinks [$gate getName]] $target {}]
+    }
+    # The ungated leaves too, since the leaves beside the SRAM rows carry the
+    # bank address registers, which are port registers, 75 ps after the port
+    # mean in t1b.
+    dict for {name leaf_sinks} $leaves {
+      set output [driver [[ord::get_db_block] findNet $name]]
+      if {$output eq "" || ![is_tree_cell [$output getInst]]} {
+        continue
+      }
+      foreach input [[$output getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          lappend branches [list "leaf $name" $input $leaf_sinks $target $leaves]
+        }
+      }
     }
     dict for {name input} $sram_inputs {
       set inst [[ord::get_db_block] findInst $name]
       lassign [sram_registers $inst] address read
       set wanted [expr {([mean_arrival $address] + [mean_arrival $read]) / 2.0}]
-      lappend branches [list "SRAM $name" $input [list [$inst findITerm clk]] $wanted]
+      lappend branches [list "SRAM $name" $input [list [$inst findITerm clk]] $wanted {}]
     }
     set delayed 0
     set retapped 0
     set errors {}
     foreach branch $branches {
-      lassign $branch label input branch_sinks wanted
+      lassign $branch label input branch_sinks wanted excluded
       set input_time [arrival $input]
       set branch_time [mean_arrival $branch_sinks]
       if {$input_time eq "" || $branch_time eq ""} {
@@ -297,7 +351,7 @@ namespace eval clock_balance {
         continue
       }
       lassign [centre $input] x y
-      set tap [best_tap $x $y [expr {$input_time - $error}] 0 40.0 0.3]
+      set tap [best_tap $x $y [expr {$input_time - $error}] 0 40.0 0.3 $excluded]
       if {$tap ne ""} {
         lassign $tap net predicted distance
         set left [expr {$predicted - $input_time + $error}]
@@ -423,13 +477,15 @@ namespace eval clock_balance {
 }
 
 # Timing of the built tree, with the clock wires on M5
+clock_balance::place_gates
+detailed_placement
 estimate_parasitics -placement
 set sram_names {}
 foreach entry $::sram_clock_pins {
   lappend sram_names [lindex $entry 0]
 }
 clock_balance::hang_srams $sram_names
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4} {
   estimate_parasitics -placement
   clock_balance::balance $pass
 }
