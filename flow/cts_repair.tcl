@@ -317,6 +317,12 @@ namespace eval clock_balance {
         }
       }
     }
+    # One SRAM buffer on a tap at most: in t1c three SRAM buffers that moved
+    # onto one leaf net made a fourth one there 83 ps late.
+    set sram_taps {}
+    dict for {name input} $sram_inputs {
+      dict set sram_taps [[$input getNet] getName] 1
+    }
     dict for {name input} $sram_inputs {
       set inst [[ord::get_db_block] findInst $name]
       lassign [sram_registers $inst] address read
@@ -351,11 +357,18 @@ namespace eval clock_balance {
         continue
       }
       lassign [centre $input] x y
+      if {[string match "SRAM *" $label]} {
+        set excluded $sram_taps
+      }
       set tap [best_tap $x $y [expr {$input_time - $error}] 0 40.0 0.3 $excluded]
       if {$tap ne ""} {
         lassign $tap net predicted distance
         set left [expr {$predicted - $input_time + $error}]
         if {$net ne [$input getNet] && abs($left) < $error - 5} {
+          if {[string match "SRAM *" $label]} {
+            dict unset sram_taps [[$input getNet] getName]
+            dict set sram_taps [$net getName] 1
+          }
           $input disconnect
           $input connect $net
           incr retapped
