@@ -294,6 +294,7 @@ namespace eval clock_balance {
   proc balance {pass} {
     variable gates
     variable sinks
+    variable leaves
     variable sram_inputs
     variable delay_step
     variable tolerance
