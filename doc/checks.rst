@@ -106,8 +106,11 @@ arrival against the mean arrival of the registers that drive its address pins an
 data.
 
 ``SKEW_CORNER`` (``SS``, ``TT`` or ``FF``, default ``SS``) selects the corner. The specification's clock-slew limit
-applies at TT. The figures use the platform's estimate of clock wires (51 ohm/um), while the flow builds and times
-the tree with M5 (19 ohm/um), so they read later than the flow's own reports.
+applies at TT. Without ``SKEW_SPEF`` the figures use the platform's estimate of clock wires (51 ohm/um), while the
+flow builds and times the tree with M5 (19 ohm/um), so long clock wires read later here than in the flow's own
+reports. On the routed r4 with the parasitics of sign-off run r4s, the group report found the same 328 port
+registers as sign-off and a port skew of 84.5 ps at SS and 67.8 ps at TT at ``bank_addr[23]`` (sign-off: 87.9 and
+69.9 ps with its derates), and a register clock-pin slew of 124.5 ps at TT (sign-off: 124.5 ps).
 
 The group report fails when a clock pin has no arrival or slew, when a clock passes a cell that is no buffer,
 inverter or clock gate, when no register lies on a port path, when an SRAM has no timed address or read register,
@@ -166,6 +169,9 @@ Vt mix             netlist cut off in an instance                             VT
 utilization        floorplan database (cells not placed)                     UTILIZATION FAIL: 177,253 instances are not
                                                                              placed
 clock skew         placed database (no clock tree)                           CLOCK SKEW FAIL: no clock tree
+clock skew         tree database of r6c with the clock of ``core_reset``     CLOCK SKEW FAIL: clock of ``core_reset$_DFF_P_``
+                   taken through an AND2 (own copy)                          passes ``bad_clock_and``, which is no buffer,
+                                                                             inverter or clock gate
 SRAM power         database with the clock pin of ``g_buf_a[3]``'s SRAM      SRAM POWER FAIL: 1 of 14 below 2.0 mW
                    disconnected                                              (0.268 mW)
 views              abstract as ``write_abstract_lef -bloat_occupied_layers`` VIEWS FAIL: pins under an obstruction of their
