@@ -230,39 +230,46 @@ namespace eval clock_balance {
     return $removed
   }
 
-  # The builder places each gate itself, in r6c and t1b up to 51 um from its
-  # registers, whatever its place before the tree. Each gate goes beside the
-  # top buffers of its own branch, which stand at the centre of its registers.
+  # The builder places each gate itself, whatever its place before the tree,
+  # and the top buffers of its branch beside it: in r6c and t1b up to 51 um
+  # from its registers. The gate and those buffers move to the centre of the
+  # registers, where the branch below them is centred.
   proc place_gates {} {
     variable gates
+    variable sinks
     variable dbu
     scan_tree
     set moved {}
     foreach gate $gates {
-      set sum_x 0.0
-      set sum_y 0.0
-      set count 0
-      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lassign [centre $iterm] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
-        }
-      }
-      if {$count == 0} {
+      set registers [dict get $sinks [$gate getName]]
+      if {[llength $registers] == 0} {
         continue
       }
-      set master [$gate getMaster]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $registers {
+        lassign [centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {round($sum_x / [llength $registers])}]
+      set y [expr {round($sum_y / [llength $registers])}]
+      set cells [list $gate]
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
+          lappend cells [$iterm getInst]
+        }
+      }
       lassign [$gate getLocation] old_x old_y
-      set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
-      set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
-      $gate setLocation $x $y
+      foreach cell $cells {
+        set master [$cell getMaster]
+        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      }
       lappend moved [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
     }
     set moved [lsort -real $moved]
-    puts [format "cts: %d clock gates moved beside their branches, median %.1f um, largest %.1f um" [llength $moved] \
-      [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved end]]
+    puts [format "cts: %d clock gates moved to their registers with their top buffers, median %.1f um, largest %.1f um" \
+      [llength $moved] [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved end]]
   }
 
   # A chain of delay buffers in front of a clock input, at the input
@@ -298,8 +305,15 @@ namespace eval clock_balance {
     variable sram_inputs
     variable delay_step
     variable tolerance
+    variable target
     scan_tree
-    set target [mean_arrival [dict get $sinks ""]]
+    # The target is the ungated registers' mean as the builder left it. Taken
+    # afresh each pass, it rose from 480.0 to 494.4 ps over four passes in t1d,
+    # since delay buffers mend early leaves and not every late one finds an
+    # earlier tap.
+    if {$pass == 1} {
+      set target [mean_arrival [dict get $sinks ""]]
+    }
     set branches {}
     foreach gate $gates {
       lappend branches [list "gate [$gate getName]" [$gate findITerm CLK] [dict get $sinks [$gate getName]] $target {}]
@@ -361,7 +375,8 @@ namespace eval clock_balance {
       if {[string match "SRAM *" $label]} {
         set excluded $sram_taps
       }
-      set tap [best_tap $x $y [expr {$input_time - $error}] 0 40.0 0.3 $excluded]
+      set reach [expr {[string match "SRAM *" $label] ? 80.0 : 40.0}]
+      set tap [best_tap $x $y [expr {$input_time - $error}] 0 $reach 0.3 $excluded]
       if {$tap ne ""} {
         lassign $tap net predicted distance
         set left [expr {$predicted - $input_time + $error}]
@@ -381,8 +396,8 @@ namespace eval clock_balance {
     }
     set removed [remove_dead]
     set worst [tcl::mathfunc::max {*}[lmap value $errors {expr {abs($value)}}]]
-    puts [format "cts: balance pass %d, ungated registers at %.1f ps, %d delay buffers added, %d branches moved to another tap, %d dead clock buffers removed, expected within %.1f ps" \
-      $pass $target $delayed $retapped $removed $worst]
+    puts [format "cts: balance pass %d, target %.1f ps, ungated registers at %.1f ps, %d delay buffers added, %d branches moved to another tap, %d dead clock buffers removed, expected within %.1f ps" \
+      $pass $target [mean_arrival [dict get $sinks ""]] $delayed $retapped $removed $worst]
   }
 
   # Registers on the address pins and on the read data of an SRAM
