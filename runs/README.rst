@@ -3,7 +3,7 @@ Runs
 
 Each run of the flow on the full design that decided something has a record here, and ``runs.csv`` holds its
 figures in one table. Names start with the stage that the run was about: ``s`` synthesis, ``f`` floorplan,
-``p`` placement, ``r`` clock tree and routing.
+``p`` placement, ``r`` clock tree and routing, ``t`` the clock tree alone.
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with ``constraints/func.sdc`` and placement
 parasitics, as ``make place-report`` gives them, and hold is taken at both corners with ideal clocks. Before
@@ -37,3 +37,4 @@ The records:
 - ``r4-sparser-grid.rst``: the power grid with half the via stacks, judged by the first detailed-route iteration
 - ``r4-signoff.rst``: the first clean detailed route, its GDS and hand-off views, and the whole sign-off run on it
 - ``r6-fixes.rst``: the register-check RTL (r5) and the grid, SRAM-leaf and chain-end fixes (r6), through global route
+- ``t1-clock-tree.rst``: the clock tree balanced from its sink groups, runs t1a to t1e on the placement of r6c

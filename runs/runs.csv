@@ -22,3 +22,4 @@ r4s,r3 synthesis (routed r4),whole sign-off run on the clean route (SIGNOFF FAIL
 r5,r5 synthesis (RTL of commit 768157e),tree (global route stopped),-84.1 after the tree,not taken,-30.4 after the tree,not routed,not routed,169595 (synthesis),20925.6 (synthesis),r6-fixes.rst
 r6,r5 synthesis with the grid and tree fixes,global route,-114.4 at global route,-62.6 at global route,+22.9 at global route,0,not routed,not taken,not taken,r6-fixes.rst
 r6c,r5 synthesis with the grid and SRAM-leaf fixes (committed flow),global route,-116.7 at global route,-62.1 at global route,+19.3 at global route,0,not routed,not taken,not taken,r6-fixes.rst
+t1e,r5 synthesis (placement of r6c),tree with its repair,-73.7 after the tree,-23.5 after the tree,-21.1 after the tree,not routed,not routed,not taken,not taken,t1-clock-tree.rst

@@ -103,6 +103,7 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit | `make scan-shift` on r4's final netlist | met |
 | four-state run: no control output unknown after reset | fails on r4 (`scan_out` unknown 45 cycles, data X of synthesis r3) and on the tree of r6 (`scan_out` 37 cycles); passes on the synthesis of this commit's RTL | `make fourstate`, `fourstate-final` | open |
 | clock skew and insertion (no limit set) | core_clk 408.4 to 644.3 ps, ring_clk 160.9 to 184.5 ps | `make clock-skew` on r4 | measured |
+| core_clk tree against the targets of doc/spec.rst (Clocking) | 446.5 to 623.4 ps, gate group means 477.2 to 534.2 ps against an ungated mean of 488.4 ps, port skew 71.3 ps, SRAMs up to 135 ps after their address registers, TT slew at most 45.6 ps (estimated wires) | t1e | open |
 | SRAM power at least 2 mW each | lowest 2.829 mW, default activity | `make check-sram-power` on r4 | met |
 | clock-domain crossings listed and of the listed structure | 7 of 7 items | r4s | met |
 | no fakeram_256x128 in any netlist | none | `check-macros-final` on r4, CI | met |
@@ -136,6 +137,10 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   each chain, a data register whose input may be unknown for some cycles after reset even where the register has
   a reset (r6, `runs/r6-fixes.rst`). Gating each `scan_out` with `scan_en` at the stitch would settle it; that is
   not done.
+- Clock tree: the tree step balances every gated branch, ungated leaf and SRAM to a target (doc/spec.rst,
+  Clocking). Its first run, t1e, gained 41.7 ps of setup before the repair and 10.4 ps after it over r6c, but
+  misses the targets: three SRAMs of the south row stay over 100 ps late and the `bank_addr` port registers sit on
+  late leaves (`runs/t1-clock-tree.rst`). It is not routed yet.
 - The fixes of this commit (RTL, grid, SRAM leaves) are laid out only up to global route (run r6 in
   `runs/r6-fixes.rst`, setup -116.7 ps there in r6c against r4's -162.2 ps). A route and sign-off run of them is
   the next step. A detailed route takes about two hours at 47 GB.
