@@ -294,8 +294,9 @@ Open items
   tree step renames every instance whose name is also a net's (``flow/cts_prepare.tcl``), so the netlists from
   the tree on compile, and scan shift passes on the database after the tree. The placed netlist keeps the
   clashing names.
-- The specification gives no skew or insertion limit, so the clock skew check measures and does not judge a
-  value. The figures of r1 are discussed in ``runs/r1-first-route.rst``.
+- The specification sets targets for the clock tree (Clocking), not limits, so the clock skew check measures and
+  does not judge them. The figures of r1 are discussed in ``runs/r1-first-route.rst``, those of the balanced tree in
+  ``runs/t1-clock-tree.rst``.
 - The SRAM power uses the default activity until an activity file of the workload on the netlist exists.
 - The views have been written from the placed database of p4 and the first clock tree database only, with
   parasitics estimated from placement, so their timing figures are estimates. Extraction, the GDS copy and the
