@@ -124,6 +124,27 @@ their difference as the skew. The OCV derates are set to 1 for these figures, si
 properties of the tree. A database before clock tree synthesis has no buffer on a clock net, and the script then
 prints its figures and fails. It needs the database of the clock tree stage or later.
 
+Below the per-clock table the script reports the sinks of ``core_clk`` in groups, each sink under the last clock
+gate above it: one row for each gate, the ungated registers, all gated registers, the SRAM clock pins and the port
+registers (those with a path from a data input or to an output, the clock, reset, scan enable and test mode ports
+left out). A row gives the count, the least, mean and largest late arrival, their spread and the largest clock-pin
+slew. A gate's row also gives the arrival at the gate's clock pin, the mean delay of its branch below it and the
+distance of the gate from the centre of its registers. The port skew is the largest distance of a port register's
+arrival from the mean of the port registers, as sign-off measures it. A second table gives each SRAM's clock
+arrival against the mean arrival of the registers that drive its address pins and of those that take its read
+data.
+
+``SKEW_CORNER`` (``SS``, ``TT`` or ``FF``, default ``SS``) selects the corner. The specification's clock-slew limit
+applies at TT. Without ``SKEW_SPEF`` the figures use the platform's estimate of clock wires (51 ohm/um), while the
+flow builds and times the tree with M5 (19 ohm/um), so long clock wires read later here than in the flow's own
+reports. On the routed r4 with the parasitics of sign-off run r4s, the group report found the same 328 port
+registers as sign-off and a port skew of 84.5 ps at SS and 67.8 ps at TT at ``bank_addr[23]`` (sign-off: 87.9 and
+69.9 ps with its derates), and a register clock-pin slew of 124.5 ps at TT (sign-off: 124.5 ps).
+
+The group report fails when a clock pin has no arrival or slew, when a clock passes a cell that is no buffer,
+inverter or clock gate, when no register lies on a port path, when an SRAM has no timed address or read register,
+and when the report stops on an error.
+
 Note that the first Liberty file read sets the units of the SDC, which is written in ps. Both OpenROAD scripts
 therefore read the SRAM's Liberty (in ns) last, and stop if the time unit is not 1 ps. With the SRAM's file first,
 the 1,000 ps clock period read as 1,000 ns and the SRAM power came out a thousand times too low.
@@ -268,6 +289,9 @@ index fan-out      synthesis s9 with the lane 0 quadrant copy removed and    IND
 utilization        floorplan database (cells not placed)                     UTILIZATION FAIL: 177,253 instances are not
                                                                              placed
 clock skew         placed database (no clock tree)                           CLOCK SKEW FAIL: no clock tree
+clock skew         tree database of r6c with the clock of ``core_reset``     CLOCK SKEW FAIL: clock of ``core_reset$_DFF_P_``
+                   taken through an AND2 (own copy)                          passes ``bad_clock_and``, which is no buffer,
+                                                                             inverter or clock gate
 SRAM power         database with the clock pin of ``g_buf_a[3]``'s SRAM      SRAM POWER FAIL: 1 of 14 below 2.0 mW
                    disconnected                                              (0.268 mW)
 views              abstract as ``write_abstract_lef -bloat_occupied_layers`` VIEWS FAIL: pins under an obstruction of their
@@ -471,8 +495,9 @@ Open items
   tree step renames every instance whose name is also a net's (``flow/cts_prepare.tcl``), so the netlists from
   the tree on compile, and scan shift passes on the database after the tree. The placed netlist keeps the
   clashing names.
-- The specification gives no skew or insertion limit, so the clock skew check measures and does not judge a
-  value. The figures of r1 are discussed in ``runs/r1-first-route.rst``.
+- The specification sets targets for the clock tree (Clocking), not limits, so the clock skew check measures and
+  does not judge them. The figures of r1 are discussed in ``runs/r1-first-route.rst``, those of the balanced tree in
+  ``runs/t1-clock-tree.rst``.
 - The SRAM power uses the default activity until an activity file of the workload on the netlist exists.
 - The views of the routed block come from r4 (run v1), whose RTL predates the register-check change. No top has
   read them yet, and the shift SDCs leave the registers behind clock gates untimed in OpenSTA (integration note,

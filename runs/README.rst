@@ -3,8 +3,9 @@ Runs
 
 Each run of the flow on the full design that decided something has a record here, and ``runs.csv`` holds its
 figures in one table. Names start with the stage that the run was about: ``s`` synthesis, ``f`` floorplan,
-``p`` placement, ``r`` clock tree and routing, ``v`` hand-off views. A layout's name with ``t`` added is a setup
-breakdown of that layout (``make setup-breakdown``), and with ``tg`` one of its global route.
+``p`` placement, ``r`` clock tree and routing, ``t`` the clock tree alone, ``v`` hand-off views. A layout's name
+with ``t`` added is a setup breakdown of that layout (``make setup-breakdown``), and with ``tg`` one of its global
+route.
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with ``constraints/func.sdc`` and placement
 parasitics, as ``make place-report`` gives them, and hold is taken at both corners with ideal clocks. Before
@@ -46,3 +47,4 @@ The records:
   synthesis s8 and s9
 - ``r6g-scan-out-gate.rst``: each ``scan_out`` gated by ``scan_en`` at the stitch, through placement and the tree
 - ``v1-handoff-views.rst``: the hand-off views of r4 with SDCs that read no file and timing models at three corners
+- ``t1-clock-tree.rst``: the clock tree balanced from its sink groups, runs t1a to t1e on the placement of r6c

@@ -11,7 +11,7 @@ register ring slave on its own 200 MHz clock.
 The documents are in `doc/`:
 
 - `spec.rst`: the specification (algorithm, pass plan, buffers and banking, number format, cycle budget, clocks,
-  resets and test, floorplan)
+  resets and test, clocking, floorplan)
 - `interface.rst` and `interface_ring.rst`: ports, stream and ring protocols, registers, resets, and the outcome
   wherever two requests meet
 - `integration.rst`: what chip integration needs to place, connect and time the block, and its hand-off views
@@ -112,6 +112,7 @@ RTL, `s9_function` on this commit's RTL, and r4s).
 | scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit (r4); 15,264 flops, longest 2,156, with the `scan_out` gates (r6g) | `make scan-shift` on r4's final netlist and r6g's tree | met |
 | four-state run: no control output unknown after reset, `scan_out` 0 | passes on the tree of r6g (gated `scan_out`) and on the synthesis of this commit's RTL; fails on the final netlists of r4 (`scan_out` unknown 45 cycles, data X of synthesis r3) and r6c (`scan_out` unknown 92 cycles), both stitched without the gate | `make fourstate`, `fourstate-final` | open until a routed netlist with the gate passes |
 | clock skew and insertion (no limit set) | core_clk 408.4 to 644.3 ps, ring_clk 160.9 to 184.5 ps | `make clock-skew` on r4 | measured |
+| core_clk tree against the targets of doc/spec.rst (Clocking) | 446.5 to 623.4 ps, gate group means 477.2 to 534.2 ps against an ungated mean of 488.4 ps, port skew 71.3 ps, SRAMs up to 135 ps after their address registers, TT slew at most 45.6 ps (estimated wires) | t1e | open |
 | SRAM power at least 2 mW each | lowest 2.829 mW, default activity | `make check-sram-power` on r4 | met |
 | clock-domain crossings listed and of the listed structure | 7 of 7 items | r4s | met |
 | no fakeram_256x128 in any netlist | none | `check-macros-final` on r4, CI | met |
@@ -152,6 +153,10 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   flop of its chain, a data register whose input may be unknown for some cycles after reset. The stitch now gates
   each port with `scan_en`, and the tree netlist of r6g passes with `scan_out` at 0 in every cycle
   (`runs/r6g-scan-out-gate.rst`). No routed netlist with the gate exists yet: r6c was routed without it.
+- Clock tree: the tree step balances every gated branch, ungated leaf and SRAM to a target (doc/spec.rst,
+  Clocking). Its first run, t1e, gained 41.7 ps of setup before the repair and 10.4 ps after it over r6c, but
+  misses the targets: three SRAMs of the south row stay over 100 ps late and the `bank_addr` port registers sit on
+  late leaves (`runs/t1-clock-tree.rst`). It is not routed yet.
 - The fixes of this commit (RTL, grid, SRAM leaves) are laid out only up to global route (run r6 in
   `runs/r6-fixes.rst`, setup -116.7 ps there in r6c against r4's -162.2 ps). A route and sign-off run of them is
   the next step. A detailed route takes about two hours at 47 GB.
