@@ -328,6 +328,108 @@ check-sram-power: platform
 	POWER_DESIGN=$(POWER_DESIGN) PLATFORM_DIR=$(PLATFORM_COPY) \
 		openroad -threads $(NUM_CORES) -no_splash -exit scripts/check_sram_power.tcl
 
+# RF-BUS COUPLING
+# The reserved M7 tracks are filled with undriven wires in a copy of a routed
+# database, both databases are extracted as the final report does, and setup
+# and hold are timed at SS and FF with each SPEF, one session each. The check
+# fails when a met endpoint fails with the bus.
+RF_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb))
+RF_WORK ?= $(CHECKS_BUILD)/rf_coupling
+RF_OUT = $(abspath $(RF_WORK))
+RF_LAYER ?= M7
+RF_OFFSET ?= $(M7_RESERVED_OFFSET)
+RF_PERIOD ?= $(M7_RESERVED_PERIOD)
+RF_NET_COUNT ?= 25
+RF_TIMEOUT ?= 1800
+# On a machine shared with other full-design runs, HEAVY_LOCK names a lock
+# file so that the sessions take turns.
+HEAVY_LOCK ?=
+RF_ENV = PLATFORM_DIR=$(PLATFORM_COPY) CONSTRAINTS_DIR=$(CURDIR)/constraints RF_LAYER=$(RF_LAYER) \
+	RF_OFFSET=$(RF_OFFSET) RF_PERIOD=$(RF_PERIOD)
+RF_SESSION = $(if $(HEAVY_LOCK),flock $(HEAVY_LOCK)) /usr/bin/time -v timeout $(RF_TIMEOUT) \
+	openroad -threads $(NUM_CORES) -no_splash -exit
+rf_failed = { grep -m 1 '^RF COUPLING FAIL' $(1) || { echo "RF COUPLING FAIL: the session stopped, see $(1)"; tail -n 5 $(1); }; exit 1; }
+
+.PHONY: rf-coupling
+
+rf-coupling: $(foreach variant,base filled,$(foreach corner,slow fast,$(RF_OUT)/timing_$(variant)_$(corner).rpt))
+	$(PYTHON) scripts/rf_coupling.py report --work $(RF_OUT)
+
+$(RF_OUT)/filled.spef: $(RF_DB) scripts/rf_extract.tcl scripts/rf_fill.tcl | platform
+	@test -f "$(RF_DB)" || { echo "RF COUPLING FAIL: RF_DB '$(RF_DB)' names no database"; exit 1; }
+	mkdir -p $(RF_OUT)
+	rm -f $(RF_OUT)/filled.odb $@
+	cd $(RF_OUT) && $(RF_ENV) RF_DESIGN=$(abspath $(RF_DB)) RF_FILLED_DB=$(RF_OUT)/filled.odb RF_LENGTHS=$(RF_OUT)/lengths.tsv \
+		RF_SPEF=$@.part $(RF_SESSION) $(CURDIR)/scripts/rf_extract.tcl > $(RF_OUT)/extract_filled.log 2>&1 \
+		|| $(call rf_failed,$(RF_OUT)/extract_filled.log)
+	mv $@.part $@
+	grep '^rf_' $(RF_OUT)/extract_filled.log
+
+$(RF_OUT)/base.spef: $(RF_DB) scripts/rf_extract.tcl | platform
+	@test -f "$(RF_DB)" || { echo "RF COUPLING FAIL: RF_DB '$(RF_DB)' names no database"; exit 1; }
+	mkdir -p $(RF_OUT)
+	rm -f $@
+	cd $(RF_OUT) && $(RF_ENV) RF_DESIGN=$(abspath $(RF_DB)) RF_SPEF=$@.part $(RF_SESSION) $(CURDIR)/scripts/rf_extract.tcl \
+		> $(RF_OUT)/extract_base.log 2>&1 || $(call rf_failed,$(RF_OUT)/extract_base.log)
+	mv $@.part $@
+	grep '^rf_' $(RF_OUT)/extract_base.log
+
+$(RF_OUT)/nets.txt: $(RF_OUT)/filled.spef $(RF_OUT)/base.spef scripts/rf_coupling.py
+	$(PYTHON) scripts/rf_coupling.py nets --base $(RF_OUT)/base.spef --filled $(RF_OUT)/filled.spef \
+		--fill-log $(RF_OUT)/extract_filled.log --layer $(RF_LAYER) --lengths $(RF_OUT)/lengths.tsv --count $(RF_NET_COUNT) \
+		--out $(RF_OUT)/nets.tsv --list $@ --summary $(RF_OUT)/bus.tsv
+
+# OpenSTA rejects a net without connections in a SPEF, so timing reads a copy
+# without the bus nets' own sections. Their coupling to the block's nets stays.
+$(RF_OUT)/filled_timing.spef: $(RF_OUT)/filled.spef scripts/rf_coupling.py
+	$(PYTHON) scripts/rf_coupling.py strip --filled $< --out $@.part
+	mv $@.part $@
+
+$(RF_OUT)/timing_base_%.rpt: $(RF_OUT)/nets.txt scripts/rf_timing.tcl constraints/func.sdc
+	rm -f $@
+	cd $(RF_OUT) && $(RF_ENV) RF_DESIGN=$(abspath $(RF_DB)) RF_SPEF=$(RF_OUT)/base.spef RF_CORNER=$* RF_NETS=$< RF_REPORT=$@.part \
+		$(RF_SESSION) $(CURDIR)/scripts/rf_timing.tcl > $(RF_OUT)/timing_base_$*.log 2>&1 \
+		|| $(call rf_failed,$(RF_OUT)/timing_base_$*.log)
+	mv $@.part $@
+
+$(RF_OUT)/timing_filled_%.rpt: $(RF_OUT)/nets.txt $(RF_OUT)/filled_timing.spef scripts/rf_timing.tcl constraints/func.sdc
+	rm -f $@
+	cd $(RF_OUT) && $(RF_ENV) RF_DESIGN=$(RF_OUT)/filled.odb RF_SPEF=$(RF_OUT)/filled_timing.spef RF_CORNER=$* RF_NETS=$< RF_REPORT=$@.part \
+		$(RF_SESSION) $(CURDIR)/scripts/rf_timing.tcl > $(RF_OUT)/timing_filled_$*.log 2>&1 \
+		|| $(call rf_failed,$(RF_OUT)/timing_filled_$*.log)
+	mv $@.part $@
+
+# The report step on small reports: the committed set passes, and copies
+# with a new setup miss, without the nets section or with the endpoint list
+# cut short each fail with their own message.
+RF_CASES = tests/cases/rf_coupling
+RF_CASE_BUILD = $(UNIT_BUILD)/rf_coupling
+
+.PHONY: test-rf-coupling
+
+test-rf-coupling:
+	rm -rf $(RF_CASE_BUILD)
+	for case in good new_miss no_nets cut; do mkdir -p $(RF_CASE_BUILD)/$$case && cp $(RF_CASES)/* $(RF_CASE_BUILD)/$$case/; done
+	sed -i 's/^out_valid 0.10 none$$/out_valid -0.30 none/; s/^setup wns -14.0000 tns -14.0000$$/setup wns -14.0000 tns -14.3000/' \
+		$(RF_CASE_BUILD)/new_miss/timing_filled_slow.rpt
+	sed -i '/^== nets/,/^== paths/{/^== paths/!d}' $(RF_CASE_BUILD)/no_nets/timing_base_fast.rpt
+	sed -i '/^out_valid /d' $(RF_CASE_BUILD)/cut/timing_filled_fast.rpt
+	$(PYTHON) scripts/rf_coupling.py report --work $(RF_CASE_BUILD)/good > $(RF_CASE_BUILD)/good.log 2>&1; \
+		tail -n 1 $(RF_CASE_BUILD)/good.log; grep -q '^RF COUPLING PASS' $(RF_CASE_BUILD)/good.log
+	@status=0; \
+	for expect in "new_miss:1 endpoints newly failing setup at SS" "no_nets:section 'nets' is missing" \
+		"cut:endpoint list is cut short"; do \
+		case=$${expect%%:*}; log=$(RF_CASE_BUILD)/$$case.log; \
+		if $(PYTHON) scripts/rf_coupling.py report --work $(RF_CASE_BUILD)/$$case > $$log 2>&1; then \
+			echo "FAIL $$case: the report step passed"; status=1; \
+		elif grep -q "^RF COUPLING FAIL: .*$${expect#*:}" $$log; then \
+			echo "PASS $$case: $$(tail -n 1 $$log)"; \
+		else \
+			echo "FAIL $$case: not the expected failure, see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
 # Every result from the RTL to GDS and the hand-off views, then the sign-off
 # command in both modes and the project's own checks. Both parts run to their
