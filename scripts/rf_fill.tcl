@@ -1,5 +1,5 @@
-# Sourced by rf_extract.tcl with the routed design loaded. It fills the
-# reserved tracks of RF_LAYER in memory and writes the copy to RF_FILLED_DB.
+# INPUTS
+# rf_extract.tcl sources this file after reading the routed design.
 foreach name {RF_FILLED_DB RF_LENGTHS RF_LAYER RF_OFFSET RF_PERIOD} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
@@ -189,14 +189,16 @@ if {[llength $off_grid]} {
   lappend problems "[llength $off_grid] tracks are off the $layer_name track grid (first at x [lindex $off_grid 0] um)"
 }
 set clear {}
+set hit {}
 foreach x $tracks {
-  if {![dict exists $blocked $x]} {
+  if {[dict exists $blocked $x]} {
+    lappend hit $x
+  } else {
     lappend clear $x
   }
 }
-if {[llength $clear] < [llength $tracks]} {
-  set first [lindex [lsort -integer [dict keys $blocked]] 0]
-  lappend problems "[expr {[llength $tracks] - [llength $clear]}] of [llength $tracks] tracks have a block shape within spacing (first at x [um $first] um)"
+if {[llength $hit]} {
+  lappend problems "[llength $hit] of [llength $tracks] tracks have a block shape within spacing (first at x [um [lindex $hit 0]] um)"
 }
 if {[llength $problems]} {
   fail "[llength $clear] of [llength $tracks] $layer_name tracks at [um $offset] + [um $period] k um can be filled: [join $problems {; }]"
