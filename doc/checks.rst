@@ -2,12 +2,12 @@ Project checks of dft_precoder
 ==============================
 
 Sign-off judges function, timing, layout and power of the block. A few targets of the specification are outside
-what it measures, and the project checks them with short scripts of its own: a four-state simulation after reset,
-a scan shift through every chain, the threshold-voltage mix, the utilization and outline of the placed design,
-clock skew and insertion after clock tree synthesis, the power of every SRAM, and the hand-off views. Each script
-reads one netlist or database, prints one line that starts with PASS or FAIL and carries its figure, and exits
-with a non-zero status on FAIL. A missing file, a line that cannot be read, a tool that stops and a result line
-that does not appear all count as FAIL.
+what it measures, and the project checks them with short scripts of its own: a four-state simulation after reset, a
+scan shift through every chain, the threshold-voltage mix, the utilization and outline of the placed design, clock
+skew and insertion after clock tree synthesis, the power of every SRAM, the hand-off views, and the timing with the
+RF bus on the reserved M7 tracks. Each script reads one netlist or database, prints one line that starts with PASS
+or FAIL and carries its figure, and exits with a non-zero status on FAIL. A missing file, a line that cannot be
+read, a tool that stops and a result line that does not appear all count as FAIL.
 
 ============================ ========================================== =================================================
 Target                       Script                                     Passes when
@@ -28,6 +28,10 @@ Target                       Script                                     Passes w
                                                                         pin, pins lie on their layers, and the LEF
                                                                         abstract keeps the reserved M7 tracks open and
                                                                         obstructs the others
+``make rf-coupling``         ``scripts/rf_extract.tcl``,                no endpoint that meets setup or hold at SS or FF
+                             ``scripts/rf_fill.tcl``,                   without the RF bus fails with the reserved M7
+                             ``scripts/rf_timing.tcl``,                 tracks filled
+                             ``scripts/rf_coupling.py``
 ============================ ========================================== =================================================
 
 The targets take their input from the latest flow stage that exists (``CHECK_NETLIST``, ``SCAN_DESIGN``,
@@ -128,6 +132,60 @@ third M7 track from x = 0.144 um at a period of 0.192 um. It fails when
 The writer takes the reserved tracks from the floorplan's M7 obstructions in the database, and the check takes
 them from ``flow/views.mk``, so an abstract that follows a moved reservation fails.
 
+RF-bus coupling
+---------------
+
+The modem routes its RF interface bus over the block on the reserved M7 tracks (specification, Floorplan), so in
+the modem every M7 wire of the block has bus metal one pitch away, at 0.032 um spacing, and every M6 wire crosses
+under a bus wire every 0.192 um. The flow extracts the block with those tracks empty. ``make rf-coupling
+RF_DB=<routed database>`` measures what the bus changes. It runs six OpenROAD sessions in
+``build/checks/rf_coupling`` (``RF_WORK``):
+
+1. ``rf_extract.tcl`` with ``rf_fill.tcl`` on the routed database. The fill takes the tracks at ``RF_OFFSET`` plus
+   multiples of ``RF_PERIOD`` on ``RF_LAYER`` (0.144 um, 0.192 um and M7, as in ``flow/views.mk``). Every such track
+   must lie on the layer's track grid, carry the floorplan's obstruction over the full die height and have no shape
+   of the block within the layer's spacing for that shape's width, supply vias and pins included. Each track then
+   gets a net of its own, ``rf_bus_<k>``, with one wire of the minimum width of the technology LEF (0.032 um) over
+   the die height and no pin, so nothing drives it. The copy goes to ``filled.odb``, and it is extracted.
+2. ``rf_extract.tcl`` on the routed database itself.
+3. Four ``rf_timing.tcl`` sessions, one for each SPEF at SS and at FF.
+
+Both extractions are those of the flow's final report: ``extract_parasitics`` with the platform's
+``rcx_patterns.rules`` and the default coupling threshold of 0.1 fF. The extraction of the unfilled database gives
+the flow's own ``6_final.spef`` line for line. Before the fill, both scripts check that every signal net with two or
+more pins has a routed wire.
+
+The timing sessions read the libraries of one corner as the hand-off views do, the SPEF, then
+``constraints/func.sdc`` with propagated clocks, and the SPEF once more, because a load that the SDC sets after
+the SPEF is not timed until the SPEF is read again. Each reports the worst setup and hold slack of every endpoint,
+and the slack through the driver of the 25 nets (``RF_NET_COUNT``) whose capacitance the bus raises most.
+``rf_coupling.py`` then compares the two SPEF files net by net and the four reports endpoint by endpoint.
+
+The extraction rules hold one table for each metal layer and context (over, under, between and diagonal to other
+layers), for the minimum width alone, giving coupling and fringe capacitance per um against the distance to the
+next wire on the same layer. For an M7 wire over M6 they give 0.064 fF/um of fringe and no coupling when the next
+wire is 0.288 um away or farther, and about 0.112 fF/um of coupling with 0.022 fF/um of fringe at 0.032 um
+(interpolated between the rows for 0.024 and 0.048 um). A coupling capacitor under the threshold is added to ground
+by the extractor. The others are written to the SPEF between the two nets. OpenSTA without crosstalk analysis reads
+each of them as a capacitance to ground at its full value on both nets (``read_spef`` scales them by its coupling
+reduction factor, 1 by default), so the undriven bus is timed as a grounded neighbour. That is exact for a quiet
+bus. A bus wire that switches against a block net during its transition would count up to twice, and one that
+switches with it less, and this check does not cover either case.
+
+OpenSTA's SPEF reader stops with a syntax error on a net that has no connection, which the bus nets are, so the
+timing sessions read a copy of the filled SPEF without the bus nets' own sections (``filled_timing.spef``). The
+coupling capacitors in the block's nets stay in it.
+
+The check fails when an endpoint that meets setup or hold at SS or FF without the bus misses it with the bus. It
+also fails when a reserved track cannot be filled, when the database has no routing or an unrouted net, when the
+filled SPEF does not hold one net for each filled track or no net couples to the bus, when the two SPEF files or
+the two reports of a corner do not list the same nets and endpoints, when a report section is missing or a line
+cannot be read, when the endpoint slacks do not add up to the timer's own WNS and TNS, and when a session stops or
+runs past ``RF_TIMEOUT`` (1,800 s). ``make test-rf-coupling`` runs the comparison on the small reports in
+``tests/cases/rf_coupling``, which pass, and on copies with a new setup miss, without the nets section and with an
+endpoint left out, which must each fail with their own message. ``HEAVY_LOCK`` names a lock file that every session
+takes first, for a machine shared with other full-design runs.
+
 Failures on bad inputs
 ----------------------
 
@@ -164,7 +222,23 @@ views              own abstract without the pin of ``in_data[5]``, with      VIE
                                                                              layer: 2, supply pins off M9: 1 (``VDD``)
 views              views of the placed database, no GDS                      VIEWS FAIL: views missing or empty: 1
                                                                              (``dft_precoder.gds``)
+RF-bus coupling    final database of r4 with ``RF_OFFSET=0.176`` (half an    RF COUPLING FAIL: 1542 of 1542 tracks carry no
+                   M7 pitch off the reservation)                             reservation over the die, 1542 tracks are off
+                                                                             the M7 track grid, 276 of 1542 tracks have a
+                                                                             block shape within spacing
+RF-bus coupling    the same with ``RF_LAYER=M6``                             RF COUPLING FAIL: M6 runs horizontal, and the
+                                                                             reserved tracks are vertical
+RF-bus coupling    the same with ``RF_LAYER=M5``                             RF COUPLING FAIL: 1542 of 1542 tracks carry no
+                                                                             reservation, off the M5 grid, 1474 blocked
+RF-bus coupling    global-route database of r6c (``5_1_grt.odb``)            RF COUPLING FAIL: ... has no routing (no signal
+                                                                             net has a wire)
+RF-bus coupling    the reports of r4rf with the totals section deleted from  RF COUPLING FAIL: ...timing_filled_fast.rpt:
+                   the filled FF report                                      section 'totals' is missing
 ================== ========================================================= ==============================================
+
+The RF-bus rows ran ``make rf-coupling`` on the bad input in a work folder of its own (``build/rf_coupling/bad_*``),
+which stopped at the fill or the routing check before any extraction. The last one ran the comparison step alone on
+a copy of the reports. ``make test-rf-coupling`` repeats that kind of failure on small committed reports.
 
 The exchanged SI connections are found by the chain trace before any simulation, because the flops between them
 form a loop that no scan input reaches. The tied scan enable is found only by the simulation.
@@ -189,6 +263,10 @@ the first synthesis, from the RTL before commit f11cc3e.
 ============== ======================================= ===========================================================
 Check          Subject                                 Result
 ============== ======================================= ===========================================================
+RF bus         final database of r4 (run r4rf)         RF COUPLING FAIL: 21 endpoints newly failing setup at SS
+                                                       (worst -5.2 ps), SS setup WNS -136.6 to -137.3 ps, SS hold
+                                                       35.8 to 37.8 ps, FF setup 186.8 to 185.0 ps, FF hold 10.2
+                                                       to 10.4 ps, largest loss 42.58 ps (setup at SS)
 four-state     synthesis r5 (the register-check RTL)   FOURSTATE PASS: no unknown control output in 115 cycles
                                                        after reset, 12-point symbol exact (3 beats)
 four-state     tree database of r6 (written netlist)   FOURSTATE FAIL: ``scan_out[1]`` unknown in 37 samples
@@ -273,6 +351,9 @@ Open items
 - The specification gives no skew or insertion limit, so the clock skew check measures and does not judge a
   value. The figures of r1 are discussed in ``runs/r1-first-route.rst``.
 - The SRAM power uses the default activity until an activity file of the workload on the netlist exists.
+- The RF-bus check grounds the coupling to the bus, which holds for a quiet bus only. A bus that switches against a
+  block net would need crosstalk analysis, which the flow does not run. The hand-off timing model is still written
+  from the SPEF without the bus.
 - The views have been written from the placed database of p4 and the first clock tree database only, with
   parasitics estimated from placement, so their timing figures are estimates. Extraction, the GDS copy and the
   timing models of the routed block wait for ``6_final.odb``.

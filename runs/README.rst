@@ -10,7 +10,8 @@ parasitics, as ``make place-report`` gives them, and hold is taken at both corne
 placement a figure is marked "no wires". Overflow is that of a global route of the placed design. A figure that
 was not taken says so. Cell counts are standard cells without taps and endcaps. The figures of r1 come from the flow's
 own reports after each stage instead: flow constraints (``constraints/flow.sdc``), propagated clocks, both
-corners, and global-route parasitics at global route.
+corners, and global-route parasitics at global route. Those of r4rf and r6rf come from the extraction of the final
+database, with the reserved M7 tracks filled and empty, the functional constraints and propagated clocks.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run
 signoff/dft_precoder.toml --record`` (run r4s), against which later runs compare theirs.
@@ -37,3 +38,5 @@ The records:
 - ``r4-sparser-grid.rst``: the power grid with half the via stacks, judged by the first detailed-route iteration
 - ``r4-signoff.rst``: the first clean detailed route, its GDS and hand-off views, and the whole sign-off run on it
 - ``r6-fixes.rst``: the register-check RTL (r5) and the grid, SRAM-leaf and chain-end fixes (r6), through global route
+- ``s4-rf-coupling.rst``: timing with the RF bus on the reserved M7 tracks (runs r4rf and r6rf), named after review
+  case S4 and not after synthesis s4

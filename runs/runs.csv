@@ -22,3 +22,4 @@ r4s,r3 synthesis (routed r4),whole sign-off run on the clean route (SIGNOFF FAIL
 r5,r5 synthesis (RTL of commit 768157e),tree (global route stopped),-84.1 after the tree,not taken,-30.4 after the tree,not routed,not routed,169595 (synthesis),20925.6 (synthesis),r6-fixes.rst
 r6,r5 synthesis with the grid and tree fixes,global route,-114.4 at global route,-62.6 at global route,+22.9 at global route,0,not routed,not taken,not taken,r6-fixes.rst
 r6c,r5 synthesis with the grid and SRAM-leaf fixes (committed flow),global route,-116.7 at global route,-62.1 at global route,+19.3 at global route,0,not routed,not taken,not taken,r6-fixes.rst
+r4rf,r3 synthesis (routed r4),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 21 new setup misses at SS)",-137.3 with the bus (-136.6 without),-43.30 with the bus (-42.64 without),+10.4 at FF with the bus (+10.2 without),not taken,not taken,193135 (final),not taken,s4-rf-coupling.rst
