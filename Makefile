@@ -279,7 +279,7 @@ SIGNOFF_CONFIG = signoff/dft_precoder.toml
 
 .PHONY: ci ci-units ci-function
 
-ci-units: model check-vectors check-tables test-sram-model test-ring test-wino test-twiddle test-passes
+ci-units: model check-vectors check-tables test-sram-model test-ring test-wino test-twiddle test-passes test-rf-coupling
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

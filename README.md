@@ -37,7 +37,8 @@ view is removed.
 1. `make model`: the bit-exact model, the pass plan and address trace of every length, the exhaustive
    bank-conflict and ordering proof, the headroom table and the SQNR of every length;
 2. the checks that committed generated files (vectors, length table, plan ROM, twiddle table) equal fresh ones;
-3. the unit benches of the SRAM model, the ring, the Winograd array, the twiddle lanes and the pass engine;
+3. the unit benches of the SRAM model, the ring, the Winograd array, the twiddle lanes and the pass engine, and
+   the RF-coupling comparison on small reports;
 4. `signoff run signoff/dft_precoder.toml --only lock,design,bench,coverage,mutants`;
 5. `make ci-flow`: synthesis, floorplan and placement in `build/ci`, then the constraint, macro and supply
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
