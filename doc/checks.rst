@@ -254,11 +254,11 @@ wire by its paths and each via by its own boxes.
 Results
 -------
 
-The first rows come from run r4 and the synthesis of the RTL after it (``runs/r4-signoff.rst``, where the other
-own checks of the routed r4 are listed too). The older figures below come from the flow's synthesis that follows
-commit da34937 (``1_2_yosys.v``, 194,828 standard
-cells and 14 macros) and from its placement (``3_place.odb``, 223,961 cells). The four-state run was also made on
-the first synthesis, from the RTL before commit f11cc3e.
+The RF-bus rows come from the run record of review case S4. The next rows come from run r4 and the synthesis of the
+RTL after it (``runs/r4-signoff.rst``, where the other own checks of the routed r4 are listed too). The older
+figures below come from the flow's synthesis that follows commit da34937 (``1_2_yosys.v``, 194,828 standard cells
+and 14 macros) and from its placement (``3_place.odb``, 223,961 cells). The four-state run was also made on the
+first synthesis, from the RTL before commit f11cc3e.
 
 ============== ======================================= ===========================================================
 Check          Subject                                 Result
@@ -267,6 +267,10 @@ RF bus         final database of r4 (run r4rf)         RF COUPLING FAIL: 21 endp
                                                        (worst -5.2 ps), SS setup WNS -136.6 to -137.3 ps, SS hold
                                                        35.8 to 37.8 ps, FF setup 186.8 to 185.0 ps, FF hold 10.2
                                                        to 10.4 ps, largest loss 42.58 ps (setup at SS)
+RF bus         final database of r6c (run r6rf)        RF COUPLING FAIL: 19 endpoints newly failing setup at SS
+                                                       (worst -1.9 ps), SS setup WNS -111.3 to -112.1 ps, SS hold
+                                                       34.8 to 34.7 ps, FF setup 178.4 to 175.8 ps, FF hold -0.6
+                                                       to 0.4 ps, largest loss 38.73 ps (setup at SS)
 four-state     synthesis r5 (the register-check RTL)   FOURSTATE PASS: no unknown control output in 115 cycles
                                                        after reset, 12-point symbol exact (3 beats)
 four-state     tree database of r6 (written netlist)   FOURSTATE FAIL: ``scan_out[1]`` unknown in 37 samples

@@ -49,12 +49,13 @@ S3      serious  The rest of a symbol cut by a core reset is taken as a After a 
                                                                         ``in_first``. The interface note states that the
                                                                         IFFT must drop a partial symbol on a new
                                                                         ``out_first``.
-S4      serious  Extraction leaves out the RF bus on the reserved M7    Close timing with the reserved tracks filled in a     ``make rf-coupling``. Carried: on r4 (run r4rf)
-                 tracks beside every M7 wire of the block, so timing    copy of the routed database and build the timing      21 endpoints newly miss setup at SS and one loses
-                 and the timing model are optimistic.                   model from it. The check fills every track with an    42.6 ps. Closure must pass the check on the final
-                                                                        undriven minimum-width wire, extracts the copy and    layout or keep 43 ps of SS setup margin behind
-                                                                        times SS and FF with it. The timing model is not      nets with M7 wire, and 3 ps of hold margin at SS
-                                                                        built from it yet.                                    and FF (run record of S4)
+S4      serious  Extraction leaves out the RF bus on the reserved M7    Close timing with the reserved tracks filled in a     ``make rf-coupling``. Carried: 21 endpoints of r4
+                 tracks beside every M7 wire of the block, so timing    copy of the routed database and build the timing      (run r4rf) and 19 of r6c (run r6rf) newly miss
+                 and the timing model are optimistic.                   model from it. The check fills every track with an    setup at SS, and one loses 42.6 ps. Closure must
+                                                                        undriven minimum-width wire, extracts the copy and    pass the check on the final layout or keep 43 ps
+                                                                        times SS and FF with it. The timing model is not      of SS setup margin behind nets with M7 wire, and
+                                                                        built from it yet.                                    3 ps of hold margin at SS and FF (run record of
+                                                                                                                              S4)
 S5      serious  A ring reset during a settings transfer changes the    The crossing is driven from a holding register        ``make test-ring`` (ring reset in mid-transfer)
                  data while the core copies it, and mixes old and       without reset, loaded only while the handshake is
                  default bits.                                          idle, after a ring reset only once the synchronized

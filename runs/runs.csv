@@ -23,3 +23,4 @@ r5,r5 synthesis (RTL of commit 768157e),tree (global route stopped),-84.1 after 
 r6,r5 synthesis with the grid and tree fixes,global route,-114.4 at global route,-62.6 at global route,+22.9 at global route,0,not routed,not taken,not taken,r6-fixes.rst
 r6c,r5 synthesis with the grid and SRAM-leaf fixes (committed flow),global route,-116.7 at global route,-62.1 at global route,+19.3 at global route,0,not routed,not taken,not taken,r6-fixes.rst
 r4rf,r3 synthesis (routed r4),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 21 new setup misses at SS)",-137.3 with the bus (-136.6 without),-43.30 with the bus (-42.64 without),+10.4 at FF with the bus (+10.2 without),not taken,not taken,193135 (final),not taken,s4-rf-coupling.rst
+r6rf,r5 synthesis with the grid and SRAM-leaf fixes (routed r6c),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 19 new setup misses at SS)",-112.1 with the bus (-111.3 without),-38.29 with the bus (-37.35 without),"+0.4 at FF with the bus (-0.6 without, at g_buf_a[3] we_in)",not taken,not taken,not taken,not taken,s4-rf-coupling.rst

@@ -89,7 +89,7 @@ route (`runs/r6-fixes.rst`). Bench figures are from `signoff run ... --only lock
 | outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p4, r4s | met, frozen |
 | setup at SS, 0 ps or better | -136.6 ps, TNS -42.64 ns, 1,259 of 31,661 endpoints (TT +118.6 ps, FF +186.8 ps) | r4s | open |
 | setup at SS at global route (flow's report) | -116.7 ps, TNS -62.1 ns (r6c), against -162.2 ps (r4) | r6c, r4 | open |
-| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | SS setup -136.6 to -137.3 ps, 21 endpoints newly miss (worst -5.2 ps), largest loss 42.6 ps, hold +35.8 to +37.8 ps (SS), +10.2 to +10.4 ps (FF) | `make rf-coupling` on r4 (r4rf) | open, carried (review case S4) |
+| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r4: SS setup -136.6 to -137.3 ps, 21 endpoints newly miss (worst -5.2 ps), largest loss 42.6 ps, hold +35.8 to +37.8 ps (SS), +10.2 to +10.4 ps (FF). r6c: SS setup -111.3 to -112.1 ps, 19 newly miss (worst -1.9 ps), largest loss 38.7 ps, FF hold -0.6 to +0.4 ps | `make rf-coupling` on r4 and r6c (r4rf, r6rf) | open, carried (review case S4) |
 | hold at SS, TT and FF | +35.8, +23.4 and +10.2 ps | r4s | met |
 | slew at most 0.32 ns | 14, 10 and 49 pins over at SS, TT and FF, worst 0.335 ns | r4s | open |
 | clock port skew at most 50 ps, clock slew at most 60 ps | 88 ps and 124 ps at `bank_addr[23]` (three SRAMs on its leaf) | r4s | open |
@@ -145,9 +145,11 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   the next step. A detailed route takes about two hours at 47 GB.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
-- With the RF bus on the reserved M7 tracks (run r4rf, in the run record of review case S4) 21 endpoints newly miss
-  setup at SS by up to 5.2 ps, and one endpoint loses 42.6 ps, so closure must carry the bus (design review, case
-  S4). The hand-off timing model is still built without the bus. The hand-off SDCs source the sign-off tool's
+- With the RF bus on the reserved M7 tracks 21 endpoints of r4 newly miss setup at SS by up to 5.2 ps and one loses
+  42.6 ps (run r4rf), and 19 endpoints of r6c newly miss by up to 1.9 ps (run r6rf, both in the run record of
+  review case S4). Closure must carry the bus (design review, case S4). The hand-off timing model is still built
+  without the bus. The same timing of r6c's final database without the bus misses hold at FF by 0.6 ps, at the
+  write enable of the SRAM of `g_buf_a[3]`. The hand-off SDCs source the sign-off tool's
   `sdc.tcl` for their port budgets, so a top that reads them needs that file (doc/interface.rst, Hand-off views).
 
 The open sign-off items stand in `signoff/pending`.
