@@ -6,7 +6,8 @@ Runs
 
 The modem routes its RF interface bus over the block on every third M7 track, and the flow extracts the block
 with those tracks empty. We filled them and timed the block again with ``make rf-coupling`` (Project checks,
-RF-bus coupling), with the check of commit 5608205:
+RF-bus coupling), with the check of commit 5608205 (r4rf) and 09f2464 (r6rf), which differ in one message of the
+fill:
 
 - r4rf on the final database of r4 (RTL before the register-check change, the layout that sign-off run r4s judged),
   at 4 threads,
@@ -15,6 +16,10 @@ RF-bus coupling), with the check of commit 5608205:
 
 The record is named after review case S4. It is not a synthesis run (s4 in ``runs.csv`` is the synthesis of commit
 2c4f286).
+
+The first try of r4rf stopped in its first timing session with the filled SPEF: OpenSTA's SPEF reader gave a
+syntax error at the first bus net, whose section has no connection. The check now hands the timer a copy without
+the bus nets' own sections, and r4rf was taken on from there with the SPEF files and base reports it had made.
 
 Each run fills the 1,542 reserved tracks (x = 0.144 um plus multiples of 0.192 um) with one 0.032 um wire each over
 the die height, as 1,542 nets without a pin, extracts the filled copy and the database itself with the rules and
