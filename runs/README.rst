@@ -12,7 +12,8 @@ parasitics, as ``make place-report`` gives them, and hold is taken at both corne
 placement a figure is marked "no wires". Overflow is that of a global route of the placed design. A figure that
 was not taken says so. Cell counts are standard cells without taps and endcaps. The figures of r1 come from the flow's
 own reports after each stage instead: flow constraints (``constraints/flow.sdc``), propagated clocks, both
-corners, and global-route parasitics at global route.
+corners, and global-route parasitics at global route. Those of r4rf and r6rf come from the extraction of the final
+database, with the reserved M7 tracks filled and empty, the functional constraints and propagated clocks.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run
 signoff/dft_precoder.toml --record`` (run r4s), against which later runs compare theirs.
@@ -48,3 +49,5 @@ The records:
 - ``r6g-scan-out-gate.rst``: each ``scan_out`` gated by ``scan_en`` at the stitch, through placement and the tree
 - ``v1-handoff-views.rst``: the hand-off views of r4 with SDCs that read no file and timing models at three corners
 - ``t1-clock-tree.rst``: the clock tree balanced from its sink groups, runs t1a to t1e on the placement of r6c
+- ``s4-rf-coupling.rst``: timing with the RF bus on the reserved M7 tracks (runs r4rf and r6rf), named after review
+  case S4 and not after synthesis s4

@@ -27,3 +27,5 @@ s9,RTL of commit 86a4d4b,synthesis,-4.0 (no wires),-0.004 (no wires),not taken,n
 r6g,r5 synthesis (r6c floorplan) with scan_out gated at the stitch,tree,-75.1 after the tree,-24.3 after the tree,-69.0 after the tree,not routed,not routed,not taken,not taken,r6g-scan-out-gate.rst
 v1,r3 synthesis (routed r4),"hand-off views of the final database (no flow stage run)",not taken,not taken,not taken,not routed again,not taken,193135 (final),not taken,v1-handoff-views.rst
 t1e,r5 synthesis (placement of r6c),tree with its repair,-73.7 after the tree,-23.5 after the tree,-21.1 after the tree,not routed,not routed,not taken,not taken,t1-clock-tree.rst
+r4rf,r3 synthesis (routed r4),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 21 new setup misses at SS)",-137.3 with the bus (-136.6 without),-43.30 with the bus (-42.64 without),+10.4 at FF with the bus (+10.2 without),not taken,not taken,193135 (final),not taken,s4-rf-coupling.rst
+r6rf,r5 synthesis with the grid and SRAM-leaf fixes (routed r6c),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 19 new setup misses at SS)",-112.1 with the bus (-111.3 without),-38.29 with the bus (-37.35 without),"+0.4 at FF with the bus (-0.6 without, at g_buf_a[3] we_in)",not taken,not taken,not taken,not taken,s4-rf-coupling.rst

@@ -39,7 +39,8 @@ view is removed.
 1. `make model`: the bit-exact model, the pass plan and address trace of every length, the exhaustive
    bank-conflict and ordering proof, the headroom table and the SQNR of every length;
 2. the checks that committed generated files (vectors, length table, plan ROM, twiddle table) equal fresh ones;
-3. the unit benches of the SRAM model, the ring, the Winograd array, the twiddle lanes and the pass engine;
+3. the unit benches of the SRAM model, the ring, the Winograd array, the twiddle lanes and the pass engine, and
+   the RF-coupling comparison on small reports;
 4. `signoff run signoff/dft_precoder.toml --only lock,design,bench,coverage,mutants`;
 5. `make ci-flow`: synthesis, floorplan and placement in `build/ci`, then the constraint, macro and supply
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
@@ -57,7 +58,8 @@ check-views` and `make check-views-bad` (hand-off views, their check, and the ch
 fourstate`, `make scan-shift`, `make check-vt`, `make check-index-fanout`, `make check-utilization`, `make
 clock-skew`, `make check-sram-power`, `make setup-breakdown` (failing setup endpoints by unit and cause, the skew
 of the worst paths and the bank read path, with `make test-setup-breakdown` for its path reader), `make eco` (the
-ECO stage on the routed database), and `make own-checks`, which runs each of the project's own checks to its end.
+ECO stage on the routed database), `make rf-coupling` (timing with the RF bus on the reserved M7 tracks,
+Project checks, RF-bus coupling) and `make test-rf-coupling`, and `make own-checks`, which runs each of the project's own checks to its end.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views, runs
 `signoff run signoff/dft_precoder.toml --record` in both modes and then the project's own checks. It takes
@@ -95,6 +97,7 @@ RTL, `s9_function` on this commit's RTL, and r4s).
 | setup at SS, 0 ps or better | -136.6 ps, TNS -42.64 ns, 1,259 of 31,661 endpoints (TT +118.6 ps, FF +186.8 ps) | r4s | open |
 | setup at SS on the routed r6c, extracted by `make setup-breakdown` | -111.3 ps, TNS -37.35 ns, 1,282 of 33,096 endpoints | r6ct | open |
 | setup at SS at global route (flow's report) | -116.7 ps, TNS -62.1 ns (r6c), against -162.2 ps (r4) | r6c, r4 | open |
+| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r4: SS setup -136.6 to -137.3 ps, 21 endpoints newly miss (worst -5.2 ps), largest loss 42.6 ps, hold +35.8 to +37.8 ps (SS), +10.2 to +10.4 ps (FF). r6c: SS setup -111.3 to -112.1 ps, 19 newly miss (worst -1.9 ps), largest loss 38.7 ps, FF hold -0.6 to +0.4 ps | `make rf-coupling` on r4 and r6c (r4rf, r6rf) | open, carried (review case S4) |
 | hold at SS, TT and FF | +35.8, +23.4 and +10.2 ps | r4s | met |
 | slew at most 0.32 ns | 14, 10 and 49 pins over at SS, TT and FF, worst 0.335 ns | r4s | open |
 | clock port skew at most 50 ps, clock slew at most 60 ps | 88 ps and 124 ps at `bank_addr[23]` (three SRAMs on its leaf) | r4s | open |
@@ -165,11 +168,14 @@ Open, with what limits each (`runs/r4-signoff.rst`):
 - The clock-to-output arcs of the hand-off timing models are optimistic: `in_ready` at SS is 655.4 ps in the
   model against 676.2 ps in un-derated flat timing of r4 (run v1), for a reason not found. Interface paths must be
   signed off flat until it is (integration note, Timing models).
-- The effect of the RF-bus wires on slack belongs to the RF-bus coupling record (run s4). The hand-off timing
-  models come from an extraction without those wires (integration note, RF bus over the block).
 - The block's own supply drop of VDD 2.53% (r4s) leaves the top only 0.47% of VDD (3.3 mV) of the specification's
   3%, with the supply counted ideal along every M9 stripe. A rough estimate asks for a Pad-layer connection to
   every VDD stripe about every 15 um (integration note, Power). No analysis of a top with the block's grid has
   been made.
+- With the RF bus on the reserved M7 tracks 21 endpoints of r4 newly miss setup at SS by up to 5.2 ps and one loses
+  42.6 ps (run r4rf), and 19 endpoints of r6c newly miss by up to 1.9 ps (run r6rf, both in the run record of
+  review case S4). Closure must carry the bus (design review, case S4). The hand-off timing model is still built
+  without the bus. The same timing of r6c's final database without the bus misses hold at FF by 0.6 ps, at the
+  write enable of the SRAM of `g_buf_a[3]`.
 
 The open sign-off items stand in `signoff/pending`.
