@@ -306,7 +306,7 @@ SIGNOFF_CONFIG = signoff/dft_precoder.toml
 
 .PHONY: ci ci-units ci-function
 
-ci-units: model check-vectors check-tables test-sram-model test-ring test-wino test-twiddle test-passes test-rf-coupling
+ci-units: model check-vectors check-tables test-sram-model test-ring test-wino test-twiddle test-passes test-rf-coupling test-setup-breakdown
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -418,7 +418,7 @@ test-setup-breakdown:
 # database, both databases are extracted as the final report does, and setup
 # and hold are timed at SS and FF with each SPEF, one session each. The check
 # fails when a met endpoint fails with the bus.
-RF_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb))
+RF_DB ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb))
 RF_WORK ?= $(CHECKS_BUILD)/rf_coupling
 RF_OUT = $(abspath $(RF_WORK))
 RF_LAYER ?= M7
