@@ -103,10 +103,21 @@ place-report:
 IMAGE ?= runs/placement.png
 IMAGE_DB ?= $(FLOW_WORK)/placed.odb
 IMAGE_ROUTING ?= 0
+# The GUI's highlight colours of groups 0 to 5, in the order of the units in
+# scripts/layout_image.tcl, as x offset, unit and colour. The ring slave's
+# few registers are too small to show.
+IMAGE_LEGEND = 10:twiddle_rot:lime 150:wino_array:yellow 290:bank_xbar:cyan 420:addr_gen:magenta \
+	550:in_stage:red 670:out_stage:green
+legend_field = $(word $(2),$(subst :, ,$(1)))
+
 layout-image:
 	IMAGE_DB=$(IMAGE_DB) IMAGE_ROUTING=$(IMAGE_ROUTING) IMAGE=$(FLOW_REPORTS)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -threads $(NUM_CORES) -no_splash -gui scripts/layout_image.tcl
-	convert $(FLOW_REPORTS)/layout.png -strip -resize 1000x -colors 32 $(IMAGE)
+	convert -size 1000x34 xc:white -font DejaVu-Sans -pointsize 15 $(foreach entry,$(IMAGE_LEGEND),\
+		-fill $(call legend_field,$(entry),3) -draw 'translate $(call legend_field,$(entry),1),0 rectangle 0,9 16,25' \
+		-fill black -draw "translate $(call legend_field,$(entry),1),0 text 22,23 '$(call legend_field,$(entry),2)'") \
+		$(FLOW_REPORTS)/legend.png
+	convert $(FLOW_REPORTS)/layout.png -strip -resize 1000x $(FLOW_REPORTS)/legend.png -append +dither -colors 64 $(IMAGE)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
@@ -202,12 +213,15 @@ vectors:
 	$(PYTHON) model/gen_rb_table.py rtl/rb_table.sv
 	$(PYTHON) model/report.py doc/pass_plan.rst
 
-# the committed generated files must equal fresh ones
+# The committed generated files must equal fresh ones. The reports in
+# tests/cases that the check scripts' tests read are written by hand.
+HAND_CASES = rf_coupling setup_path_r4.rpt
+
 check-vectors:
 	rm -rf build/vectors && mkdir -p build/vectors/cases
 	$(PYTHON) model/vectors.py build/vectors/cases
 	$(PYTHON) model/gen_rb_table.py build/vectors/rb_table.sv
-	diff -r tests/cases build/vectors/cases
+	diff -r $(addprefix -x ,$(HAND_CASES)) tests/cases build/vectors/cases
 	diff rtl/rb_table.sv build/vectors/rb_table.sv
 
 # TESTBENCH
