@@ -328,6 +328,9 @@ four-state         tree netlist of r6, stitched without the scan_out gate    FOU
                                                                              samples, not 0 in 78 more
 scan shift         tree netlist of r6g with the scan_en input of             SCAN SHIFT FAIL: chain 3: gate
                    ``scan_out_gate_3`` moved to ``test_mode``                ``scan_out_gate_3`` has 0 inputs from scan_en
+floorplan          CI placement of commit e486f8b (synthesis s9) with          FAIL utilization: 47.84% at the floorplan,
+                   ``PLACE_DENSITY`` given as 0.45 in its settings file      outline frozen, wanted at most the placement
+                                                                             density of 45%
 floorplan          tree database of r6c, stitched without the gate           FAIL scan_chains: chain 0 reaches
                                                                              ``scan_out[0]`` without a scan_en gate, and
                                                                              chains 1 to 7 alike
@@ -440,6 +443,11 @@ spacing violations beside the reserved tracks. The check now takes the spacing f
 The floorplan check (``make check-floorplan``) also reads a routed database. Its first form walked the signal wires
 with an iterator that OpenROAD's Tcl interface lacks, and stopped with an error on the routed r4. It now walks each
 wire by its paths and each via by its own boxes.
+
+Its utilization item held the starting utilization to 47% within 0.5 until the outline was frozen. The RTL
+changes after the freeze add area inside the frozen outline (47.84% with synthesis s9, in the CI run of commit
+e486f8b), so with a frozen outline the item holds the cells under the global placer's density instead, and the
+outline item holds the frozen outline.
 
 Its chain item also requires the scan-enable gate. Each chain must reach its ``scan_out`` through an AND2 whose
 other input carries ``scan_en`` through buffers and pairs of inverters, and no such gate may sit between two flops.

@@ -43,7 +43,7 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO FROZEN_CORE_SITES FROZEN_CORE_ROWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO FROZEN_CORE_SITES FROZEN_CORE_ROWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY} {
   if {![dict exists $settings $key] || [dict get $settings $key] eq ""} {
     verdict settings 0 "$key is missing from $::env(CHECK_SETTINGS)"
     finish
@@ -87,9 +87,19 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
+# Once the outline is frozen, the RTL changes after the freeze move the
+# starting utilization away from the 47% that derived it. The cells must
+# then still fit under the global placer's density.
 set target [dict get $settings CORE_UTILIZATION]
-verdict utilization [expr {$target == 47 && abs($utilization - $target) <= 0.5}] \
-  [format "%.2f%% at the floorplan, setting %s%%, wanted 47%% within 0.5" $utilization $target]
+set density [dict get $settings PLACE_DENSITY]
+if {[dict get $settings FROZEN_CORE_SITES] ne "0"} {
+  verdict utilization [expr {$target == 47 && $utilization <= 100.0 * $density}] \
+    [format "%.2f%% at the floorplan, setting %s%%, outline frozen, wanted at most the placement density of %.0f%%" \
+      $utilization $target [expr {100.0 * $density}]]
+} else {
+  verdict utilization [expr {$target == 47 && abs($utilization - $target) <= 0.5}] \
+    [format "%.2f%% at the floorplan, setting %s%%, wanted 47%% within 0.5" $utilization $target]
+}
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 set aspect_setting [expr {1.0 / [dict get $settings CORE_ASPECT_RATIO]}]
