@@ -71,6 +71,7 @@ final: route
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dft_precoder/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/dft_precoder/eco
 ECO_SETUP_PASSES ?= 20
+ECO_HOLD_MARGIN ?= 5
 ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=eco
 
 .PHONY: eco eco-stage
@@ -81,7 +82,7 @@ eco-stage: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
 	rm -f $@ $(ECO_LOGS)/6_0_eco.log
-	$(ECO_ORFS) ECO_SOURCE=base ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ECO_ORFS) ECO_SOURCE=base ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
 	grep '^eco:' $(ECO_LOGS)/6_0_eco.log
 	grep -q '^eco: done' $(ECO_LOGS)/6_0_eco.log && test -s $@ || { rm -f $@; exit 1; }

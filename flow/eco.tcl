@@ -64,9 +64,13 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Setup is repaired on the worst path for a bounded number of passes, hold
-# in full with the flow's margin at both corners.
+# in full at both corners. The hold margin is smaller than the flow's 25 ps,
+# which covers the gap between global-route estimates and extraction: here
+# the timing is the final extraction, which equalled sign-off's in runs r4t
+# and r6ct, and the flow's margin cost 583 buffers and 5,877 rerouted nets
+# on r6c for one endpoint at -0.6 ps (run r6e).
 repair_timing -setup -repair_tns 0 -max_passes $::env(ECO_SETUP_PASSES) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report repaired
 
 # PLACEMENT
@@ -145,7 +149,39 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repair did not touch (run r6e, iteration 2). The nets of that
+# pin's cell then lose their wires too, and the route runs again.
+proc route_eco {route_args} {
+  global block
+  for {set round 1} {$round <= 4} {incr round} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    after 2000
+    set log [open $::env(LOG_DIR)/6_0_eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$pins eq ""} {
+      error $message
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "eco: $message, and no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: no access point at $pin, its cell's nets routed again"
+  }
+  error "eco: the route stopped four times on pins without access points"
+}
+route_eco $route_args
 
 set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/eco_antennas.log] > 0} {
@@ -153,7 +189,7 @@ while {[check_antennas -report_file $report_dir/eco_antennas.log] > 0} {
     error "eco: antenna violations remain after three repairs"
   }
   repair_antennas
-  detailed_route {*}$route_args
+  route_eco $route_args
 }
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
