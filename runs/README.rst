@@ -51,3 +51,4 @@ The records:
 - ``t1-clock-tree.rst``: the clock tree balanced from its sink groups, runs t1a to t1e on the placement of r6c
 - ``s4-rf-coupling.rst``: timing with the RF bus on the reserved M7 tracks (runs r4rf and r6rf), named after review
   case S4 and not after synthesis s4
+- ``r6c-route.rst``: the detailed route of r6c, and the first run of the ECO stage on it (r6e), stopped in its route

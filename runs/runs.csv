@@ -21,7 +21,7 @@ r4,r3 synthesis (RTL of commit 6d13580),"detailed route (clean after seven itera
 r4s,r3 synthesis (routed r4),whole sign-off run on the clean route (SIGNOFF FAIL: three stale pending rows),-136.6 (sign-off),-42.64 (sign-off),+10.2 at FF (sign-off),0,"routing 0; deck M8.S.5 14 in 138 of 690 windows",193135 (final),24841 (sign-off),r4-signoff.rst
 r5,r5 synthesis (RTL of commit 768157e),tree (global route stopped),-84.1 after the tree,not taken,-30.4 after the tree,not routed,not routed,169595 (synthesis),20925.6 (synthesis),r6-fixes.rst
 r6,r5 synthesis with the grid and tree fixes,global route,-114.4 at global route,-62.6 at global route,+22.9 at global route,0,not routed,not taken,not taken,r6-fixes.rst
-r6c,r5 synthesis with the grid and SRAM-leaf fixes (committed flow),global route,-116.7 at global route,-62.1 at global route,+19.3 at global route,0,not routed,not taken,not taken,r6-fixes.rst
+r6c,r5 synthesis with the grid and SRAM-leaf fixes (committed flow),detailed route and final,-111.3 extracted (r6ct; -116.7 at global route),-37.35 extracted (-62.1 at global route),-0.6 at FF extracted (r6rf; +19.3 at global route),0,0 after six iterations,not taken,not taken,r6c-route.rst
 s8,RTL of commit 9c7a2bf,synthesis,not taken,not taken,not taken,not routed,not routed,168347,20907.5,s9-twiddle-index.rst
 s9,RTL of commit 86a4d4b,synthesis,-4.0 (no wires),-0.004 (no wires),not taken,not routed,not routed,171840,21292.9,s9-twiddle-index.rst
 r6g,r5 synthesis (r6c floorplan) with scan_out gated at the stitch,tree,-75.1 after the tree,-24.3 after the tree,-69.0 after the tree,not routed,not routed,not taken,not taken,r6g-scan-out-gate.rst
@@ -29,3 +29,4 @@ v1,r3 synthesis (routed r4),"hand-off views of the final database (no flow stage
 t1e,r5 synthesis (placement of r6c),tree with its repair,-73.7 after the tree,-23.5 after the tree,-21.1 after the tree,not routed,not routed,not taken,not taken,t1-clock-tree.rst
 r4rf,r3 synthesis (routed r4),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 21 new setup misses at SS)",-137.3 with the bus (-136.6 without),-43.30 with the bus (-42.64 without),+10.4 at FF with the bus (+10.2 without),not taken,not taken,193135 (final),not taken,s4-rf-coupling.rst
 r6rf,r5 synthesis with the grid and SRAM-leaf fixes (routed r6c),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 19 new setup misses at SS)",-112.1 with the bus (-111.3 without),-38.29 with the bus (-37.35 without),"+0.4 at FF with the bus (-0.6 without, at g_buf_a[3] we_in)",not taken,not taken,not taken,not taken,s4-rf-coupling.rst
+r6e,r6c final database,ECO stage (route stopped on DRT-1231 in its third iteration),-76.0 after the repair (changed nets estimated),-6.34 after the repair,+25.0 after the repair,not taken,997 when it stopped,not taken,not taken,r6c-route.rst
