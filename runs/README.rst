@@ -49,5 +49,7 @@ The records:
 - ``r6g-scan-out-gate.rst``: each ``scan_out`` gated by ``scan_en`` at the stitch, through placement and the tree
 - ``v1-handoff-views.rst``: the hand-off views of r4 with SDCs that read no file and timing models at three corners
 - ``t1-clock-tree.rst``: the clock tree balanced from its sink groups, runs t1a to t1e on the placement of r6c
+- ``r7-regression.rst``: why r7 (synthesis s9, the gate and the balanced tree) lost setup after placement, and
+  why its hold repair only seemed to add more buffers than before
 - ``s4-rf-coupling.rst``: timing with the RF bus on the reserved M7 tracks (runs r4rf and r6rf), named after review
   case S4 and not after synthesis s4
