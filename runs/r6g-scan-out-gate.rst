@@ -53,6 +53,10 @@ four-state run of the tree netlist        ``scan_out`` unknown in 37      PASS, 
                                           samples (r6)
 ========================================  ==============================  ==============================
 
+The hold buffers in the table are the repair's printed count, which restarts from zero during a run. Counted
+from the cells, the repair added 13,336 cells in r6c and 13,526 in r6g (r7: setup after placement and hold at the
+tree, Hold at the tree).
+
 The worst hold point after the tree is again a scan input of a ``bank_addr`` register, a link of a chain whose flop
 before it is clocked 137 ps earlier. The gate is not on that path. In r6 the repair after global route closed such
 misses, and r6g has no global route, so its hold figure is not judged here.

@@ -91,6 +91,10 @@ tree step time                                 10 min 35 s at   7 min 16 s at 4 
                                                                 repair           repair
 ============================================== ================ ================ ================ ================
 
+The hold buffers in the table are the repair's printed count, which restarts from zero during a run. Counted
+from the cells, the repair added 13,336 cells in r6c and 13,216 in t1e, nearly all of them hold buffers on scan
+links (r7: setup after placement and hold at the tree, Hold at the tree).
+
 t1a and t1c made things worse, as the table of runs says: t1a spread 446.7 to 635.9 ps with gate means from 476.1
 to 590.3 ps, and t1c 424.8 to 644.5 ps with a port skew of 156.1 ps, both from long or shared taps that loaded the
 register tree.

@@ -142,7 +142,10 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   extracted (run r6ct), misses by 111.3 ps (TNS -37.35 ns, 1,282 endpoints), and skew is 72.5% of it, led by the
   read lanes on the free tree that feed the gated group assembly registers, which are clocked 130 to 150 ps earlier.
   The global-route estimate puts logic depth first on both layouts, so the cause must come from an extracted run.
-  The RTL now sends the index a cycle ahead and registers it at each lane's table in copies of at most 48 loads (synthesis s9), which has not been placed yet. At synthesis the copies have 242 ps of setup slack, but the pick stage is down to 49 ps (`runs/s9-twiddle-index.rst`).
+  The RTL now sends the index a cycle ahead and registers it at each lane's table in copies of at most 48 loads (synthesis s9). At synthesis the copies have 242 ps of setup slack, but the pick stage is down to 49 ps (`runs/s9-twiddle-index.rst`).
+  Placed in run r7, s9 misses setup by 100.2 ps after the placement repair, against 29.1 ps for r6c. The copies and
+  the pick stage are not the cause: the larger twiddle lanes displaced the Winograd array, whose row-to-rotate paths
+  now cross about 160 um (`runs/r7-regression.rst`). A placement region for the array is proposed and not yet tried.
 - Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
   routed database that should mend them, and the last hold and setup misses, is not written yet.
 - Clocks: `bank_addr[23]` has 88 ps of port skew and 124 ps of clock slew, on a leaf that also carries three SRAM
@@ -156,6 +159,10 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   flop of its chain, a data register whose input may be unknown for some cycles after reset. The stitch now gates
   each port with `scan_en`, and the tree netlist of r6g passes with `scan_out` at 0 in every cycle
   (`runs/r6g-scan-out-gate.rst`). No routed netlist with the gate exists yet: r6c was routed without it.
+- Hold: the repair at the tree puts a hold buffer on about 80% of the scan links in every run (12,859 of 16,164 in
+  r7), about 4% of cell area, because a link of 1.6 um has less hold slack at FF than the flow's 25 ps margin. The
+  counts of 782 to 841 hold buffers printed for r6c, r6g and t1e were the repair's count after its last restart
+  (`runs/r7-regression.rst`).
 - Clock tree: the tree step balances every gated branch, ungated leaf and SRAM to a target (doc/spec.rst,
   Clocking). Its first run, t1e, gained 41.7 ps of setup before the repair and 10.4 ps after it over r6c, but
   misses the targets: three SRAMs of the south row stay over 100 ps late and the `bank_addr` port registers sit on
