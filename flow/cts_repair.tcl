@@ -544,7 +544,29 @@ if {$::env(TREE_REPAIR)} {
   repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
   report_worst_slack -max
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  set cells_before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # The repair's own count (RSZ-0032) restarts from zero several times in a
+  # run, so it printed 782 for t1e where 13,216 cells were added. The cells
+  # are counted here instead, with the hold buffers on scan inputs apart.
+  set scan_links 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        incr scan_links
+        break
+      }
+    }
+  }
+  puts [format "cts: hold repair added %d cells, %d hold buffers drive a scan input" \
+    [expr {[llength [$block getInsts]] - $cells_before}] $scan_links]
 }
 detailed_placement
 check_placement -verbose
