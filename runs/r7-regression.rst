@@ -77,6 +77,11 @@ Register centre (spread) in um    r6c                     r7
 ``u_twiddle_rot.g_lane[2]``       228, 146 (60 x 11)      143, 97 (82 x 51)
 ================================  ======================  ======================
 
+The pictures show the same (registers coloured as in p2: ``twiddle_rot`` green, ``wino_array`` yellow,
+``bank_xbar`` cyan). In ``r6c-placement.png`` the array's registers form one block in the middle of the south half.
+In ``r7-placement.png`` they spread from the west edge to the east edge, and a round cluster of twiddle cells with
+green registers sits in the south-west corner between the SRAMs of ``g_buf_a[0]`` and ``g_buf_a[1]``.
+
 ``u_rotate_12`` sits 128 um further east while row 1, which feeds it, stayed in the west. The global placer also
 worked harder for routability: 16 inflation rounds (1,550 iterations) against 4 (445) in r6g, a final placement
 area of +18.35% against +7.69% (GPL-1014), and a final weighted congestion of 1.54 against 1.51.
@@ -122,8 +127,10 @@ link length, median                         1.6 um          1.6 um          1.6 
 The clock arrivals of neighbouring flops, the stitch order and the link lengths are the same in all three. The
 chain-end step replaced 3 ends in r7 as in t1e and r6g. r7 has 908 more links because s9 has more flops, which
 accounts for its 696 more buffered links. The buffers are needed in every run because a link of 1.6 um from QN to SI has
-less hold slack at FF than the flow's margin of 25 ps (``HOLD_SLACK_MARGIN``), whatever the skew. They cost about
-4% of cell area and are an open item of their own, not a regression.
+less hold slack at FF than the flow's margin of 25 ps (``HOLD_SLACK_MARGIN``), whatever the skew. The links left without a buffer
+have a median hold slack of only 30.6 ps at FF in r7 (29.7 ps in t1e), so a link sits right at the margin and a few
+picoseconds decide whether it gets a buffer. The buffers cost about 4% of cell area and are an open item of their
+own, not a regression.
 
 The figures of 841, 809 and 782 hold buffers in the r6g and t1 run records are therefore low. The tree step now
 counts the cells that the repair adds, and the hold buffers that drive a scan input, in a line of its own
@@ -135,7 +142,16 @@ Run r7t
 r7t ran the tree step of this branch on a copy of r7's ``3_place.odb``: ``make -f /opt/orfs/flow/Makefile ...
 do-cts`` with ``NUM_CORES=4``, the work folder in the build folder, under the machine's lock.
 
-Its result is not in yet.
+It took 21 min 57 s and at most 3.8 GB, and reproduced r7 to the digit: setup -163.21 ps (TNS -74.12 ns) and hold
+-20.34 ps after the repair, with every ``cts:`` line of the balance and chain-end steps the same. The new line reads
+
+::
+
+    cts: hold repair added 14006 cells, 12863 hold buffers drive a scan input
+
+against the placer's 183,269 cells before the setup repair and 197,278 after the hold repair (the setup repair
+added 2 buffers and a clone). A run whose repair count restarts, as in t1e, was not repeated, so the line has
+not yet been seen beside a lower RSZ-0032 figure.
 
 Not checked
 -----------

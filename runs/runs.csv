@@ -30,3 +30,4 @@ t1e,r5 synthesis (placement of r6c),tree with its repair,-73.7 after the tree,-2
 r4rf,r3 synthesis (routed r4),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 21 new setup misses at SS)",-137.3 with the bus (-136.6 without),-43.30 with the bus (-42.64 without),+10.4 at FF with the bus (+10.2 without),not taken,not taken,193135 (final),not taken,s4-rf-coupling.rst
 r6rf,r5 synthesis with the grid and SRAM-leaf fixes (routed r6c),"extraction with the reserved M7 tracks filled, SS and FF timing (RF COUPLING FAIL: 19 new setup misses at SS)",-112.1 with the bus (-111.3 without),-38.29 with the bus (-37.35 without),"+0.4 at FF with the bus (-0.6 without, at g_buf_a[3] we_in)",not taken,not taken,not taken,not taken,s4-rf-coupling.rst
 r7,s9 with the scan_out gate and the balanced tree,"tree; global route stopped before its database",-163.2 after the tree (-100.2 after placement),-74.1 after the tree,-20.3 after the tree,not taken,not routed,197278 at the tree (taps included),not taken,r7-regression.rst
+r7t,s9 (copy of the placement of r7),tree with its repair (flow of branch r7an),-163.2 after the tree,-74.1 after the tree,-20.3 after the tree,not routed,not routed,197278 at the tree (taps included),not taken,r7-regression.rst
