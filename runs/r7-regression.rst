@@ -80,7 +80,7 @@ Register centre (spread) in um    r6c                     r7
 The pictures show the same (registers coloured as in p2: ``twiddle_rot`` green, ``wino_array`` yellow,
 ``bank_xbar`` cyan). In ``r6c-placement.png`` the array's registers form one block in the middle of the south half.
 In ``r7-placement.png`` they spread from the west edge to the east edge, and a round cluster of twiddle cells with
-green registers sits in the south-west corner between the SRAMs of ``g_buf_a[0]`` and ``g_buf_a[1]``.
+green registers sits in the south-west corner, west of the SRAM of ``g_buf_a[0]``.
 
 ``u_rotate_12`` sits 128 um further east while row 1, which feeds it, stayed in the west. The global placer also
 worked harder for routability: 16 inflation rounds (1,550 iterations) against 4 (445) in r6g, a final placement
