@@ -29,7 +29,7 @@ r7ps and r7hl are OpenROAD probe scripts kept in the build folder, one session e
 Setup after placement
 ---------------------
 
-r7ps gives -104.3 ps and TNS -12.04 ns over 622 endpoints on r7, against -33.5 ps and -3.28 ns over 344 on r6c
+r7ps gives -104.3 ps and TNS -12.04 ns over 622 endpoints on r7 (4.1 ps below the flow's own figure), against -33.5 ps and -3.28 ns over 344 on r6c
 (r6g: -32.0 ps, -3.77 ns, 366). The loss is in the Winograd array, not in the logic that s9 changed:
 
 =================================  ==========================  ==========================
@@ -42,7 +42,7 @@ Failing endpoints (r7ps)           r7: count, worst, TNS       r6c: count, worst
 other rotate units                  52, -51.7 ps, -1.11 ns      31, -19.4 ps, -0.27 ns
 ``u_twiddle_rot.g_lane[*]``         120, -40.9 ps, -1.07 ns     101, -21.7 ps, -1.15 ns
 pick registers of the serializer    6, -29.0 ps, -0.08 ns       2, -4.4 ps, -0.01 ns
-index copies and table words        3, -8.8 ps, -0.01 ns        2, -16.4 ps, -0.03 ns
+index registers and table words     3, -8.8 ps, -0.01 ns        2, -16.4 ps, -0.03 ns
 =================================  ==========================  ==========================
 
 The pick stage, which s9 shortened, loses 25 ps but stays a small part. The index copies and the table words meet
@@ -158,5 +158,6 @@ Not checked
 
 - The setup of r7 at global route or after routing. The global route of r7 stopped, and no setup breakdown of r7
   with a tree and wires exists.
+- Why r7ps reads about 4 ps more than the flow's placement repair on r7 and r6c.
 - Why the repair's count restarts. We did not find the cause.
 - The proposed placement region or lane guide, and a hold margin of its own for the scan links.

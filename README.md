@@ -144,8 +144,8 @@ Open, with what limits each (`runs/r4-signoff.rst`):
   The global-route estimate puts logic depth first on both layouts, so the cause must come from an extracted run.
   The RTL now sends the index a cycle ahead and registers it at each lane's table in copies of at most 48 loads (synthesis s9). At synthesis the copies have 242 ps of setup slack, but the pick stage is down to 49 ps (`runs/s9-twiddle-index.rst`).
   Placed in run r7, s9 misses setup by 100.2 ps after the placement repair, against 29.1 ps for r6c. The copies and
-  the pick stage are not the cause: the larger twiddle lanes displaced the Winograd array, whose row-to-rotate paths
-  now cross about 160 um (`runs/r7-regression.rst`). A placement region for the array is proposed and not yet tried.
+  the pick stage are not the main cause: the larger twiddle lanes displaced the Winograd array, and its
+  `u_rotate_12` now lies about 160 um east of row 1, which feeds it (`runs/r7-regression.rst`). A placement region for the array is proposed and not yet tried.
 - Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
   routed database that should mend them, and the last hold and setup misses, is not written yet.
 - Clocks: `bank_addr[23]` has 88 ps of port skew and 124 ps of clock slew, on a leaf that also carries three SRAM
