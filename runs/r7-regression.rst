@@ -10,7 +10,7 @@ Figure (flow's own log)                      r6c           r6g           t1e    
 ==========================================  ============  ============  ============  ============
 setup after the placement repair             -29.1 ps      -28.9 ps      (r6c's)       -100.2 ps
 setup after the tree step                    -84.0 ps      -75.1 ps      -73.7 ps      -163.2 ps
-hold buffers printed by the repair (RSZ-0032)  841          809           782           14,006
+hold buffers printed (RSZ-0032)              841           809           782           14,006
 ==========================================  ============  ============  ============  ============
 
 We looked at both with three runs of our own:
@@ -117,7 +117,7 @@ Scan links at FF (r7hl)                     r6g             t1e             r7
 ==========================================  ==============  ==============  ==============
 links                                       15,256          15,256          16,164
 links with a hold buffer                    12,024          12,163          12,859
-capture minus launch clock, mean of |x|     4.4 ps          4.1 ps          4.4 ps
+capture minus launch, mean magnitude        4.4 ps          4.1 ps          4.4 ps
 capture minus launch, 5th to 95th pct.      -15.5 to 15.9   -14.0 to 13.9   -11.6 to 11.7
 capture more than 20 ps after launch        463             377             521
 both flops on one leaf                      41.9%           41.4%           42.4%
