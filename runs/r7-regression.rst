@@ -89,7 +89,13 @@ area of +18.35% against +7.69% (GPL-1014), and a final weighted congestion of 1.
 The cause is therefore the placement of the array, displaced by the larger twiddle lanes, and not the new paths
 themselves. We propose to keep the array together in the next run, with a placement region for
 ``u_wino_array`` at its r6c place, or a guide for each twiddle lane that keeps lane 2 out of the array's half. This
-was not tried here. The tree step adds no cause of its own: it turns -100.2 ps after placement into -163.2 ps
+was not tried here.
+
+The tree step's own lines differ from t1e in degree, not in kind. Its target is 528.2 ps against 484.0 ps, pass 1
+adds 271 delay buffers against 123, and three SRAMs of the south row (``g_buf_a[3]``, ``[4]`` and ``[6]``) are
+first hung on early taps (expected 182.0, 146.7 and 351.9 ps against about 500 ps wanted) and then take 13, 14 and
+7 delay buffers. After four passes the SRAM clocks are within 78.8 ps of their registers (t1e: 87.3 ps). The tree
+step adds no cause of its own: it turns -100.2 ps after placement into -163.2 ps
 after its repair, where r6g turned -28.9 ps into -75.1 ps.
 
 Hold at the tree
@@ -124,11 +130,12 @@ both flops on one leaf                      41.9%           41.4%           42.4
 link length, median                         1.6 um          1.6 um          1.6 um
 ==========================================  ==============  ==============  ==============
 
-The clock arrivals of neighbouring flops, the stitch order and the link lengths are the same in all three. The
+The clock arrivals of neighbouring flops, the share of links within one leaf and the link lengths are the same in
+all three, so neither the tree nor the stitch order is the cause. The
 chain-end step replaced 3 ends in r7 as in t1e and r6g. r7 has 908 more links because s9 has more flops, which
-accounts for its 696 more buffered links. The buffers are needed in every run because a link of 1.6 um from QN to SI has
-less hold slack at FF than the flow's margin of 25 ps (``HOLD_SLACK_MARGIN``), whatever the skew. The links left without a buffer
-have a median hold slack of only 30.6 ps at FF in r7 (29.7 ps in t1e), so a link sits right at the margin and a few
+accounts for its 696 more buffered links. Most links need a buffer in every run because a short link from QN to SI has
+about as much hold slack at FF as the flow's margin of 25 ps (``HOLD_SLACK_MARGIN``). The links left without a
+buffer have a median hold slack of only 30.6 ps at FF in r7 (29.7 ps in t1e), so a link sits right at the margin and a few
 picoseconds decide whether it gets a buffer. The buffers cost about 4% of cell area and are an open item of their
 own, not a regression.
 
