@@ -24,6 +24,46 @@ Timing of the routed r6c, extracted by the final report, at SS with ``constraint
 ``runs/r6c-setup-breakdown.rst``): setup -111.3 ps, TNS -37.35 ns, 1,282 failing endpoints, 72.5% of the TNS from
 clock skew. Hold misses by 0.6 ps at FF at the write enable of ``g_buf_a[3]``'s SRAM, one endpoint (run r6rf).
 
+Sign-off run r6s
+----------------
+
+``signoff run`` in both modes on a checkout of commit 452e719 (the RTL and flow of r6c), with ``[files]`` naming
+r6c's own ``6_final.odb`` and ``6_final.gds``, since the ECO stage had no result yet, at 10 cores. When the
+record was written, every check but routing had given its verdict after 2,166 s::
+
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row dft_precoder:drc: remove the row
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row dft_precoder:electrical: remove the row
+    FAIL  slack        36 of 39 items passed
+            fail hold/func/FF: -0.000566 ns (at least 0), u_bank_xbar.bank_we[3]$_SDFF_PP0_/QN to
+                 g_buf_a[3].u_bank.u_ram/we_in; 1 of 31641 endpoints miss
+            fail setup/func/SS: -0.11126 ns (at least 0), u_bank_xbar.row_lane[38]$_DFF_P_/QN to
+                 u_bank_xbar.u_group_assembly.wino_imag[72]$_DFF_P_/D; 1282 of 31648 endpoints miss, by 37.35 ns in all
+    FAIL  rtl          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row dft_precoder:rtl: remove the row
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.07046 ns (at most 0.05), u_bank_xbar.bank_addr[13]$_DFF_P_/CLK
+
+The grid trim removed every M8.S.5 marker of r4s, the one-SRAM leaf removed the clock-slew miss and halved the
+port-skew miss, the register-check RTL passes the check on a layout, and no pin is over the slew limit. Lock,
+size, design, structure, bench, coverage, mutants, equivalence, crossings, gate-level bench, grid, placement,
+macros, LVS, power, parasitics, corners, IR drop, exceptions, constraints and SDC passed.
+
+================================  ==================  ==================
+Sign-off                          r4s                 r6s
+================================  ==================  ==================
+setup at SS, worst (TNS)          -136.6 ps (-42.64)  -111.3 ps (-37.35)
+setup at TT, FF                   +118.6, +186.8 ps   +116.4, +178.4 ps
+hold at SS, TT, FF                +35.8, +23.4,       +34.8, +28.1,
+                                  +10.2 ps            -0.6 ps
+slew over 0.32 ns (SS, TT, FF)    14, 10, 49 pins     none
+clock port skew (SS)              88 ps               70.5 ps
+clock slew                        124 ps              met
+DRC markers beyond stock rules    14 (M8.S.5)         none
+register check                    3,077 differ        passed
+================================  ==================  ==================
+
 ECO stage, run r6e
 ------------------
 
@@ -69,5 +109,8 @@ Not done
 --------
 
 - The ECO stage has not yet produced a routed database, so nothing of it is signed off. The second run (r6e2)
-  was started with the two changes.
+  was started with the two changes: its repair put in 4 hold buffers (setup -76.0 ps, hold +6.5 ps, 2,052 cells
+  added or resized, 4,809 nets to route again), and its route was running when this record was written.
+- The routing check of r6s was still running when this record was written, and its ``--record`` figures are not
+  in ``runs/signoff.csv``.
 - The figures after the repair are the flow's, with the changed nets estimated, not extracted.

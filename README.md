@@ -6,7 +6,7 @@ small Winograd modules between two ping-pong buffers, and sends the DFT four poi
 one block exponent. It runs at 1.0 GHz on ASAP7 with 14 fakeram_256x64 SRAMs, seven per buffer, and has a
 register ring slave on its own 200 MHz clock.
 
-![routed design, run r4](runs/r4-route.png)
+![routed design, run r6c, cells coloured by unit](runs/r6c-route.png)
 
 The documents are in `doc/`:
 
@@ -70,119 +70,96 @@ several hours and runs outside CI.
 The block is one flat level, so its flat timing is the sign-off timing. The RTL was frozen at commit 2c4f286
 (doc/spec.rst, RTL freeze); the RTL changes since then each have a reason from a report and are listed there.
 
-The layout figures come from run r4 and its whole sign-off run r4s (`runs/r4-signoff.rst`): the RTL of commit
-6d13580 (synthesis r3), the flow of commit 3e8cb26, routed to a clean GDS, and `signoff run` in both modes on a
-checkout of commit 9d331a0, which wrote `runs/signoff.csv`. Earlier layouts are r1 to r3 (`runs/README.rst`). This
-README's commit carries changes made after r4s and not yet routed: the register-check RTL change, the grid without
-the stacks beside M8 strap ends, one SRAM a clock leaf, the twiddle index registered at each lane's table in
-kept copies, and each `scan_out` gated by `scan_en` at the stitch. Runs r5 and r6 took the first three through the
-tree and global route (`runs/r6-fixes.rst`), synthesis s9 the twiddle change (`runs/s9-twiddle-index.rst`), and r6g
-the gate through placement and the tree (`runs/r6g-scan-out-gate.rst`). Bench figures are from `signoff run ...
---only lock,design,bench,coverage,mutants` (runs `mut2` on the frozen RTL, `r5_function` on the register-check
-RTL, `s9_function` on this commit's RTL, and r4s).
+The layout figures come from run r6c and its whole sign-off run r6s (`runs/r6c-route.rst`): synthesis r5 (the
+register-check RTL of commit 768157e), the flow of commit 452e719 with the grid trim and one SRAM a clock leaf,
+routed clean to GDS, and `signoff run` in both modes on a checkout of commit 452e719 with `[files]` naming the
+routed database itself, since its ECO stage has not yet produced a result. When this commit was made, r6s had
+given every verdict but that of its routing check, which was still running, so `runs/signoff.csv` still holds
+r4s. The earlier layout r4 and its sign-off run r4s are in `runs/r4-signoff.rst`.
 
-| Target | Measured | Run | Status |
+This README's commit carries changes made after r6c and not yet routed: the twiddle index registered at each
+lane's table in kept copies (synthesis s9), each `scan_out` gated by `scan_en` at the stitch (r6g), the balanced
+clock tree (t1e), and the ECO stage. Run r7 took the first three through the tree, where setup got worse
+(`runs/r7-regression.rst`). Bench figures are from `signoff run ... --only lock,design,bench,coverage,mutants`
+(runs `r5_function`, `s9_function` on this commit's RTL, and r6s).
+
+| Target | Measured | Run (commit) | Status |
 |---|---|---|---|
-| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` (r4s) | met |
-| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` (r4s) | met |
-| bank-conflict stalls: none | 0 | bench `lengths` (r4s) | met |
+| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` (r6s, 452e719) | met |
+| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` (r6s, 452e719) | met |
+| bank-conflict stalls: none | 0 | bench `lengths` (r6s, 452e719) | met |
 | bit-exact with the model, SQNR at least 60 dB (uniform, QPSK, worst gain) | bit-exact in every run; lowest 60.2 dB (3,240-point tone) | bench, `make model` | met |
-| coverage, 90% of lines and branches | 100% after 6 listed exclusions | r4s, `r5_function`, `s9_function` | met |
-| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r4s, `r5_function`, `s9_function` | met |
-| cells, at most 340,000 (twice the corrected plan of 170,000) | 153,250 without buffers and ties (169,601 in all) | r4s (synthesis r3) | met |
-| die area, at most 66,832 um2 (the frozen outline) | 66,831.6 um2 | r4s | met |
-| SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r3 | met |
-| twiddle index registers at most 64 loads each (project check) | at most 48, all 892 copies kept; synthesis r5 had 830 on one index bit | `make check-index-fanout` on synthesis s9 | met |
-| outline from 47% and 1.3:1 | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um | s4, p4, r4s | met, frozen |
-| setup at SS, 0 ps or better | -136.6 ps, TNS -42.64 ns, 1,259 of 31,661 endpoints (TT +118.6 ps, FF +186.8 ps) | r4s | open |
-| setup at SS on the routed r6c, extracted by `make setup-breakdown` | -111.3 ps, TNS -37.35 ns, 1,282 of 33,096 endpoints | r6ct | open |
-| setup at SS at global route (flow's report) | -116.7 ps, TNS -62.1 ns (r6c), against -162.2 ps (r4) | r6c, r4 | open |
-| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r4: SS setup -136.6 to -137.3 ps, 21 endpoints newly miss (worst -5.2 ps), largest loss 42.6 ps, hold +35.8 to +37.8 ps (SS), +10.2 to +10.4 ps (FF). r6c: SS setup -111.3 to -112.1 ps, 19 newly miss (worst -1.9 ps), largest loss 38.7 ps, FF hold -0.6 to +0.4 ps | `make rf-coupling` on r4 and r6c (r4rf, r6rf) | open, carried (review case S4) |
-| hold at SS, TT and FF | +35.8, +23.4 and +10.2 ps | r4s | met |
-| slew at most 0.32 ns | 14, 10 and 49 pins over at SS, TT and FF, worst 0.335 ns | r4s | open |
-| clock port skew at most 50 ps, clock slew at most 60 ps | 88 ps and 124 ps at `bank_addr[23]` (three SRAMs on its leaf) | r4s | open |
-| global route overflow | none (28.6% of resources) | r4 | met |
-| detailed route with no violation | 0 after seven iterations (2 h 5 min, 47.4 GB) | r4 | met |
-| routing check: nothing above M7, no open or short | passed | r4s | met |
-| LVS (shorts, opens, ports, wells) | passed, 0 of 192,992 nets open | r4s | met |
-| DRC beyond the stock blocks' rules | M8.S.5, 14 markers in 138 of 690 windows, at M8 strap ends | r4s | open |
-| IR drop at most 3% of VDD | VDD 2.53% (17.7 mV), VSS 1.15%, both at one SRAM-loaded clock leaf | r4s | met |
-| power (no limit set) | 87.1 mW at TT over the workload run | r4s | measured |
-| register check (`rtl`) | 3,077 of 15,511 next states differ on synthesis r3; passes on synthesis r5 (register-check RTL) with the floorplan as layout; not run on s9 | r4s, own probe run | open |
-| `signoff run` in both modes | SIGNOFF FAIL: only the three pending rows under which nothing failed (removed since); 20 checks passed | r4s | open |
-| GDS of the routed block | 6_final.gds of the clean route | r4 | made |
-| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS, 13 wrong copies all fail | `make views` on r4 (run v1) | met |
-| scan shift through all 8 chains | 15,270 flops, longest 2,157, every bit (r4); 15,264 flops, longest 2,156, with the `scan_out` gates (r6g) | `make scan-shift` on r4's final netlist and r6g's tree | met |
-| four-state run: no control output unknown after reset, `scan_out` 0 | passes on the tree of r6g (gated `scan_out`) and on the synthesis of this commit's RTL; fails on the final netlists of r4 (`scan_out` unknown 45 cycles, data X of synthesis r3) and r6c (`scan_out` unknown 92 cycles), both stitched without the gate | `make fourstate`, `fourstate-final` | open until a routed netlist with the gate passes |
-| clock skew and insertion (no limit set) | core_clk 408.4 to 644.3 ps, ring_clk 160.9 to 184.5 ps | `make clock-skew` on r4 | measured |
-| core_clk tree against the targets of doc/spec.rst (Clocking) | 446.5 to 623.4 ps, gate group means 477.2 to 534.2 ps against an ungated mean of 488.4 ps, port skew 71.3 ps, SRAMs up to 135 ps after their address registers, TT slew at most 45.6 ps (estimated wires) | t1e | open |
+| coverage, 90% of lines and branches | 100% after 6 listed exclusions | r6s (452e719), `s9_function` (86a4d4b) | met |
+| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r4s, `r5_function`, `s9_function` (86a4d4b); r6s passed | met |
+| cells, at most 340,000 (twice the corrected plan of 170,000) | 169,595 in all at synthesis r5, 171,840 at s9 | r6s (452e719), s9 | met |
+| die area, at most 66,832 um2 (the frozen outline) | 66,831.6 um2 | r6s (452e719) | met |
+| SLVT at most 28% of cells | 14.6% | `make check-vt` on synthesis s9 | met |
+| twiddle index registers at most 64 loads each (project check) | at most 48, all 892 copies kept; synthesis r5 had 830 on one index bit | `make check-index-fanout` on s9 | met |
+| outline from 47% and 1.3:1, frozen | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um; 47.84% at the floorplan with s9 | CI (d14b612), r6s | met, frozen |
+| setup at SS, 0 ps or better | -111.3 ps, TNS -37.35 ns, 1,282 of 31,648 endpoints (TT +116.4 ps, FF +178.4 ps); r4s: -136.6 ps | r6s (452e719) | open |
+| setup by cause on the routed r6c | clock skew 72.5% of the TNS, logic depth 27.5%, fan-out 0.1% | r6ct (`make setup-breakdown`) | open |
+| bank read path within 800 ps | buf_a +342.9 ps, buf_b +330.6 ps of slack, longest read 497.9 ps | r6ct | met |
+| hold at SS, TT and FF | +34.8 and +28.1 ps at SS and TT; -0.6 ps at FF, one endpoint (`g_buf_a[3]` write enable) | r6s (452e719) | open |
+| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r6c: SS setup -111.3 to -112.1 ps, 19 endpoints newly miss (worst -1.9 ps), largest loss 38.7 ps, FF hold -0.6 to +0.4 ps | `make rf-coupling` (r6rf) | open, carried (review case S4) |
+| slew at most 0.32 ns, capacitance | no pin over | r6s (452e719) | met |
+| clock port skew at most 50 ps, clock slew at most 60 ps | port skew 70.5 ps (SS), 59.7 ps (TT), 53.5 ps (FF) at `bank_addr[13]`, 1 of 327 port registers; clock slew met | r6s (452e719) | open |
+| global route overflow | none (27.5% of resources) | r6c | met |
+| detailed route with no violation | 0 after six iterations (2 h 12 min at 8 threads, 47.4 GB) | r6c | met |
+| LVS, power, IR drop, placement, grid, macros, crossings, equivalence, gate-level bench, constraints | passed (IR drop VDD and VSS within 3%) | r6s (452e719) | met |
+| routing check: nothing above M7, no open or short | still running in r6s when this commit was made; passed on r4 (r4s) | r6s, r4s | not yet judged on r6c |
+| DRC beyond the stock blocks' rules | none in 138 of 690 windows (M8.S.5 of r4s gone with the grid trim) | r6s (452e719) | met |
+| register check (`rtl`) | passed on the routed r6c (543 of 47,542 points on random cycles) | r6s (452e719) | met |
+| `signoff run` in both modes | every check but routing judged: setup, hold at FF and clock port skew fail, and pending rows with nothing under them (drc, electrical, rtl, removed since) | r6s (452e719) | open |
+| GDS of the routed block | 6_final.gds of the clean route | r6c | made |
+| ECO stage on the routed database | r6c: setup -111.3 to -76.0 ps and hold -0.6 to +25.0 ps after its repair (estimates); its route stopped on DRT-1231 (r6e); run again with the fix (r6e2) | r6e | open |
+| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS, 13 wrong copies all fail | `make views` on r4 (run v1) | met on r4, not made of r6c |
+| scan shift through all 8 chains | 15,270 flops, longest 2,157 (r4); 15,264 flops, longest 2,156, with the `scan_out` gates (r6g) | `make scan-shift` | met |
+| four-state run: no control output unknown after reset, `scan_out` 0 | passes on the tree of r6g (gated `scan_out`) and on synthesis s9; fails on the final netlist of r6c (`scan_out` unknown 92 cycles), stitched without the gate | `make fourstate`, `fourstate-final` | open until a routed netlist with the gate passes |
+| core_clk tree against the targets of doc/spec.rst (Clocking) | 446.5 to 623.4 ps, gate group means 477.2 to 534.2 ps against an ungated mean of 488.4 ps, port skew 71.3 ps, SRAMs up to 135 ps after their address registers (estimated wires) | t1e | open |
 | SRAM power at least 2 mW each | lowest 2.829 mW, default activity | `make check-sram-power` on r4 | met |
-| clock-domain crossings listed and of the listed structure | 7 of 7 items | r4s | met |
 | no fakeram_256x128 in any netlist | none | `check-macros-final` on r4, CI | met |
-| floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains with their `scan_out` gates) | every item passed on r6g's placed and tree databases; on r4's routed database 112,296 M7, V6 and V7 shapes clear of the reserved tracks (its chains predate the gate, which the chain item now requires) | CI, `make check-floorplan` on r4 and r6g | met |
-| `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure | CI | met |
+| floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains with their `scan_out` gates) | every item passed on r6g's placed and tree databases and in CI (d14b612) | CI, `make check-floorplan` | met |
+| `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure | CI (d14b612) | met |
 
 ## Closed and open
 
-The block is not signed off. Closed: the specification, interface and review documents; the bit-exact model with
-its exhaustive bank-conflict and ordering proof over all 53 lengths; the full RTL with `LANES` = 4 and 14
-`sram_bank` instances, all used; the testbench with its eleven runs (under 8 s together); mutants and coverage,
-both in CI; the functional and shift constraints and the listed crossings; the flow from synthesis to GDS with a
-clean detailed route, scan with 8 chains, the hand-off views and their check; routing, LVS, hold, IR drop and
-power at sign-off; the RTL freeze with its outline; CI.
+The block is not signed off. Closed: the specification, interface, integration and review documents; the
+bit-exact model with its exhaustive bank-conflict and ordering proof over all 53 lengths; the full RTL with
+`LANES` = 4 and 14 `sram_bank` instances, all used; the testbench with its eleven runs; mutants and coverage, both
+in CI; the functional and shift constraints and the listed crossings; the flow from synthesis to GDS with a clean
+detailed route, scan with 8 chains gated at their outputs, the hand-off views and their check; on the routed r6c
+at sign-off: LVS, DRC, slew, the register check, IR drop and power; the RTL freeze with its outline; CI.
 
-Open, with what limits each (`runs/r4-signoff.rst`):
+Open, with what limits each:
 
-- Setup misses by 136.6 ps at SS on r4 (TNS -42.64 ns, 1,259 endpoints across the large units). The worst path is a
-  twiddle-table index register whose 214 loads sit behind 437 ps of buffers; the gated and free clock trees differ
-  by up to 236 ps of insertion. Earlier runs missed by 94 to 189 ps (r1 to r3). Clock skew is the largest cause (run
-  r4t): 830 of the 1,259 endpoints, with 56.7% of the TNS, would pass with zero skew, most of them launched by
-  control registers on the free tree about 80 ps after the gated registers that they feed are clocked. Skew in the
-  tree is therefore the first thing to close, ahead of logic depth (37.8%) and fan-out (5.5%). The routed r6c,
-  extracted (run r6ct), misses by 111.3 ps (TNS -37.35 ns, 1,282 endpoints), and skew is 72.5% of it, led by the
-  read lanes on the free tree that feed the gated group assembly registers, which are clocked 130 to 150 ps earlier.
-  The global-route estimate puts logic depth first on both layouts, so the cause must come from an extracted run.
-  The RTL now sends the index a cycle ahead and registers it at each lane's table in copies of at most 48 loads (synthesis s9). At synthesis the copies have 242 ps of setup slack, but the pick stage is down to 49 ps (`runs/s9-twiddle-index.rst`).
-  Placed in run r7, s9 misses setup by 100.2 ps after the placement repair, against 29.1 ps for r6c. The copies and
-  the pick stage are not the main cause: the larger twiddle lanes displaced the Winograd array, and its
-  `u_rotate_12` now lies about 160 um east of row 1, which feeds it (`runs/r7-regression.rst`). A placement region for the array is proposed and not yet tried.
-- Slew: 14 to 49 pins over 0.32 ns after extraction, on such high-fanout nets. The scripted ECO stage on the
-  routed database that should mend them, and the last hold and setup misses, is not written yet.
-- Clocks: `bank_addr[23]` has 88 ps of port skew and 124 ps of clock slew, on a leaf that also carries three SRAM
-  clock pins; the same leaf buffer holds the worst supply drop. The tree step now takes one SRAM a leaf.
-- DRC: M8.S.5 at M8 strap ends beside stacks of their own net. The grid now leaves those 114 stacks out.
-- The register check (`rtl`) fails on synthesis r3 through 26 registers that synthesis folded into tables,
-  dropped or merged. The register-check RTL change passes it on its own synthesis (r5); a layout of it is not
-  signed off, and the check has not been run on synthesis s9 of the twiddle index change.
-- The four-state run fails on r4: unknown data beats from X pessimism on synthesis r3, and `scan_out` unknown for
-  45 cycles on the final netlist. The synthesis of this commit's RTL passes it. Each `scan_out` showed the last
-  flop of its chain, a data register whose input may be unknown for some cycles after reset. The stitch now gates
-  each port with `scan_en`, and the tree netlist of r6g passes with `scan_out` at 0 in every cycle
-  (`runs/r6g-scan-out-gate.rst`). No routed netlist with the gate exists yet: r6c was routed without it.
-- Hold: the repair at the tree puts a hold buffer on about 80% of the scan links in every run (12,859 of 16,164 in
-  r7), about 4% of cell area, because a link of 1.6 um has less hold slack at FF than the flow's 25 ps margin. The
-  counts of 782 to 841 hold buffers printed for r6c, r6g and t1e were the repair's count after its last restart
+- Setup misses by 111.3 ps at SS on r6c (TNS -37.35 ns, 1,282 endpoints). Clock skew is 72.5% of the TNS (run
+  r6ct): registers on the ungated tree at 439 to 466 ps feed registers behind clock gates at about 310 to 380 ps.
+  The worst path, `row_lane[38]` to the group assembly, has 151 ps of skew. The balanced tree of t1e gains 41.7 ps
+  before its repair and 10.4 ps after it on r6c's placement, but misses its targets (`runs/t1-clock-tree.rst`).
+  The twiddle index copies (s9) remove the old worst path, but at r7's placement they pulled the Winograd array
+  apart and setup fell to -163.2 ps after the tree; a placement region for the array is the proposed fix
   (`runs/r7-regression.rst`).
-- Clock tree: the tree step balances every gated branch, ungated leaf and SRAM to a target (doc/spec.rst,
-  Clocking). Its first run, t1e, gained 41.7 ps of setup before the repair and 10.4 ps after it over r6c, but
-  misses the targets: three SRAMs of the south row stay over 100 ps late and the `bank_addr` port registers sit on
-  late leaves (`runs/t1-clock-tree.rst`). It is not routed yet.
-- The fixes of this commit (RTL, grid, SRAM leaves) are laid out only up to global route (run r6 in
-  `runs/r6-fixes.rst`, setup -116.7 ps there in r6c against r4's -162.2 ps). A route and sign-off run of them is
-  the next step. A detailed route takes about two hours at 47 GB.
+- Hold misses by 0.6 ps at FF on one SRAM write enable in r6s. The ECO stage repairs it (+6.5 ps after its repair in
+  r6e2, not yet routed).
+- Clock port skew: 70.5 ps at `bank_addr[13]` against 50 ps (clock slew is met since the tree takes one SRAM a
+  leaf).
+- The ECO stage has not yet produced a routed result: its first run (r6e) stopped on a pin without an access point
+  (DRT-1231) after 2 h 10 min, and the fixed stage was started again as r6e2 (`runs/r6c-route.rst`). Its routes
+  take about two hours at 42 GB, because the incremental detailed route passes over the whole block.
+- The four-state run fails on r6c's final netlist (`scan_out` unknown for 92 cycles), which was stitched before the
+  `scan_out` gate. The tree netlist of r6g, with the gate, passes.
+- The hold repair adds about 13,000 to 14,000 buffers in every run, 80% of them on scan links, which sit at the
+  flow's 25 ps hold margin (`runs/r7-regression.rst`). They cost about 4% of the cell area.
+- With the RF bus on the reserved M7 tracks 19 endpoints of r6c newly miss setup at SS by up to 1.9 ps (run r6rf,
+  review case S4). Closure must carry the bus. The hand-off timing model is still built without it.
+- The hand-off views are of r4 (run v1). Their clock-to-output arcs are optimistic (`in_ready` at SS 655.4 ps in
+  the model against 676.2 ps in un-derated flat timing), for a reason not found, so interface paths must be signed
+  off flat until it is (integration note, Timing models).
+- The block's own supply drop (VDD 2.53% in r4s) leaves the top little of the specification's 3% (integration
+  note, Power). No analysis of a top with the block's grid has been made.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
-- The clock-to-output arcs of the hand-off timing models are optimistic: `in_ready` at SS is 655.4 ps in the
-  model against 676.2 ps in un-derated flat timing of r4 (run v1), for a reason not found. Interface paths must be
-  signed off flat until it is (integration note, Timing models).
-- The block's own supply drop of VDD 2.53% (r4s) leaves the top only 0.47% of VDD (3.3 mV) of the specification's
-  3%, with the supply counted ideal along every M9 stripe. A rough estimate asks for a Pad-layer connection to
-  every VDD stripe about every 15 um (integration note, Power). No analysis of a top with the block's grid has
-  been made.
-- With the RF bus on the reserved M7 tracks 21 endpoints of r4 newly miss setup at SS by up to 5.2 ps and one loses
-  42.6 ps (run r4rf), and 19 endpoints of r6c newly miss by up to 1.9 ps (run r6rf, both in the run record of
-  review case S4). Closure must carry the bus (design review, case S4). The hand-off timing model is still built
-  without the bus. The same timing of r6c's final database without the bus misses hold at FF by 0.6 ps, at the
-  write enable of the SRAM of `g_buf_a[3]`.
+- Release 1.0 (a `make signoff` from a clean checkout and `signoff run --release`) has not been run.
 
-The open sign-off items stand in `signoff/pending`.
+The open sign-off items stand in `signoff/pending`. The figures above are from commit 452e719 (r6c, r6s) and the
+runs named in each row; this README is at the commit that lands with it.
