@@ -46,7 +46,8 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
+On clean checkouts with an empty HOME the whole run passed in 35 min 50 s (commit 6560044) and 33 min 19 s (commit
+d14b612), each beside a sign-off run and an ECO route, and earlier in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
 bbb18df), each beside a tree step and a global route, 31 min 13 s (commit 3e8cb26, on an otherwise idle machine)
 and 32 min 34 s (commit c80c643, beside a placement and a tree step), and earlier in 60 min 39 s (commit 2f20da8),
 58 min 59 s (the code of commit 5044d5b) and 44 min 33 s (commit ca3f31b). That is over the 20 minutes aimed at,
