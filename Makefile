@@ -485,14 +485,14 @@ $(RF_OUT)/filled_timing.spef: $(RF_OUT)/filled.spef scripts/rf_coupling.py
 	$(PYTHON) scripts/rf_coupling.py strip --filled $< --out $@.part
 	mv $@.part $@
 
-$(RF_OUT)/timing_base_%.rpt: $(RF_OUT)/nets.txt scripts/rf_timing.tcl constraints/func.sdc
+$(RF_OUT)/timing_base_%.rpt: $(RF_OUT)/nets.txt scripts/rf_timing.tcl scripts/read_corner.tcl constraints/func.sdc
 	rm -f $@
 	cd $(RF_OUT) && $(RF_ENV) RF_DESIGN=$(abspath $(RF_DB)) RF_SPEF=$(RF_OUT)/base.spef RF_CORNER=$* RF_NETS=$< RF_REPORT=$@.part \
 		$(RF_SESSION) $(CURDIR)/scripts/rf_timing.tcl > $(RF_OUT)/timing_base_$*.log 2>&1 \
 		|| $(call rf_failed,$(RF_OUT)/timing_base_$*.log)
 	mv $@.part $@
 
-$(RF_OUT)/timing_filled_%.rpt: $(RF_OUT)/nets.txt $(RF_OUT)/filled_timing.spef scripts/rf_timing.tcl constraints/func.sdc
+$(RF_OUT)/timing_filled_%.rpt: $(RF_OUT)/nets.txt $(RF_OUT)/filled_timing.spef scripts/rf_timing.tcl scripts/read_corner.tcl constraints/func.sdc
 	rm -f $@
 	cd $(RF_OUT) && $(RF_ENV) RF_DESIGN=$(RF_OUT)/filled.odb RF_SPEF=$(RF_OUT)/filled_timing.spef RF_CORNER=$* RF_NETS=$< RF_REPORT=$@.part \
 		$(RF_SESSION) $(CURDIR)/scripts/rf_timing.tcl > $(RF_OUT)/timing_filled_$*.log 2>&1 \

@@ -42,7 +42,7 @@ $(VIEWS_DIR)/dft_precoder.v $(VIEWS_SPEF): $(VIEWS_DIR)/dft_precoder.lef
 # SDCs for chip integration, one a mode and corner, with every port delay a
 # number. The functional session also writes the model's SDC.
 define views_sdc
-$(VIEWS_DIR)/$(1)_%.sdc: $(VIEWS_DIR)/dft_precoder.lef scripts/write_views_sdc.tcl scripts/views_corner.tcl constraints/$(1).sdc
+$(VIEWS_DIR)/$(1)_%.sdc: $(VIEWS_DIR)/dft_precoder.lef scripts/write_views_sdc.tcl scripts/views_corner.tcl scripts/read_corner.tcl constraints/$(1).sdc
 	$$(VIEWS_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$$* $$(VIEWS_SESSION) scripts/write_views_sdc.tcl \
 		> $$(VIEWS_DIR)/write_views_$(1)_$$*.log 2>&1 || { tail -n 5 $$(VIEWS_DIR)/write_views_$(1)_$$*.log; rm -f $$@; exit 1; }
 	grep '^views:' $$(VIEWS_DIR)/write_views_$(1)_$$*.log
@@ -56,7 +56,7 @@ $(VIEWS_DIR)/work/func_%.model.sdc: $(VIEWS_DIR)/func_%.sdc
 .SECONDARY: $(VIEWS_MODEL_SDCS)
 
 # One session a corner, with only that corner's libraries loaded
-$(VIEWS_DIR)/dft_precoder_%.lib: $(VIEWS_DIR)/work/func_%.model.sdc scripts/write_views_timing.tcl scripts/views_corner.tcl
+$(VIEWS_DIR)/dft_precoder_%.lib: $(VIEWS_DIR)/work/func_%.model.sdc scripts/write_views_timing.tcl scripts/views_corner.tcl scripts/read_corner.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< $(VIEWS_SESSION) scripts/write_views_timing.tcl \
 		> $(VIEWS_DIR)/write_views_$*.log 2>&1 || { tail -n 5 $(VIEWS_DIR)/write_views_$*.log; rm -f $@; exit 1; }
 	grep '^views:' $(VIEWS_DIR)/write_views_$*.log

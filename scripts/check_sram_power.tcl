@@ -14,34 +14,16 @@ foreach name {POWER_DESIGN PLATFORM_DIR} {
   }
 }
 set design $::env(POWER_DESIGN)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set sdc [file join [file dirname [info script]] .. constraints func.sdc]
 
 # TYPICAL CORNER
 # Power is judged at TT, where the IR-drop budget counts each SRAM.
-set libraries {}
-foreach flavour {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    lappend libraries {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_TT_nldm_*.lib*]
-  }
+source [file join [file dirname [file normalize [info script]]] read_corner.tcl]
+if {[catch {read_corner $::env(PLATFORM_DIR) TT $design} message]} {
+  fail $message
 }
-lappend libraries $lib_dir/$macro.lib
-if {[llength $libraries] != 16} {
-  fail "expected 15 typical-corner cell libraries and the SRAM's in $lib_dir, found [llength $libraries] files"
-}
-suppress_message STA 1212
-if {[catch {
-  foreach library $libraries {
-    read_liberty $library
-  }
-  read_db $design
-  read_sdc $sdc
-} message]} {
+if {[catch {read_sdc $sdc} message]} {
   fail "cannot read the design: $message"
-}
-# The first library sets the units of the SDC, which is written in ps.
-if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
-  fail "time unit is [sta::unit_scale time] s, not 1 ps"
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -10,7 +10,6 @@ foreach name {SKEW_DESIGN PLATFORM_DIR} {
   }
 }
 set design $::env(SKEW_DESIGN)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set sdc [file join [file dirname [info script]] .. constraints func.sdc]
 
 # CORNER
@@ -23,28 +22,9 @@ if {[info exists ::env(SKEW_CORNER)] && $::env(SKEW_CORNER) ne ""} {
 if {$corner ni {SS TT FF}} {
   fail "SKEW_CORNER is $corner, not SS, TT or FF"
 }
-set libraries {}
-foreach flavour {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    lappend libraries {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*.lib*]
-  }
-}
-lappend libraries $lib_dir/fakeram_256x64.lib
-if {[llength $libraries] != 16} {
-  fail "expected 15 $corner cell libraries and the SRAM's in $lib_dir, found [llength $libraries] files"
-}
-suppress_message STA 1212
-if {[catch {
-  foreach library $libraries {
-    read_liberty $library
-  }
-  read_db $design
-} message]} {
-  fail "cannot read the design: $message"
-}
-# The first library sets the units of the SDC, which is written in ps.
-if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
-  fail "time unit is [sta::unit_scale time] s, not 1 ps"
+source [file join [file dirname [file normalize [info script]]] read_corner.tcl]
+if {[catch {read_corner $::env(PLATFORM_DIR) $corner $design} message]} {
+  fail $message
 }
 
 # TIMING

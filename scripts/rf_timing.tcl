@@ -19,35 +19,12 @@ if {![dict exists {slow SS fast FF} $corner]} {
   fail "RF_CORNER is '$corner', not slow or fast"
 }
 set tag [dict get {slow SS fast FF} $corner]
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # LIBRARIES
-# One corner a session, with the releases of the hand-off views. The SRAM's
-# Liberty is in ns and is read last, so that the SDC stays in ps.
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-set libraries {}
-foreach flavour {RVT LVT SLVT} {
-  foreach {family release} $releases {
-    lappend libraries $lib_dir/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_$release
-  }
-}
-lappend libraries $lib_dir/fakeram_256x64.lib
-foreach library $libraries {
-  if {![file exists $library]} {
-    fail "$library not found"
-  }
-}
-suppress_message STA 1212
-if {[catch {
-  foreach library $libraries {
-    read_liberty $library
-  }
-  read_db $::env(RF_DESIGN)
-} message]} {
-  fail "cannot read the design: $message"
-}
-if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
-  fail "time unit is [sta::unit_scale time] s, not 1 ps"
+# One corner a session, with the libraries of the hand-off views.
+source [file join [file dirname [file normalize [info script]]] read_corner.tcl]
+if {[catch {read_corner $::env(PLATFORM_DIR) $tag $::env(RF_DESIGN)} message]} {
+  fail $message
 }
 
 # PARASITICS AND CONSTRAINTS

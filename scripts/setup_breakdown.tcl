@@ -421,33 +421,9 @@ if {$report_dir eq ""} {
 file mkdir $report_dir
 
 # SLOW CORNER LIBRARIES
-# The releases are named because the kit also holds a later SIMPLE RVT
-# library. The SRAM's Liberty is in ns and is read last, so that the SDC's
-# ps hold.
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-set libraries {}
-foreach flavour {RVT LVT SLVT} {
-  foreach {family release} $releases {
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_SS_nldm_$release
-  }
-}
-lappend libraries $platform/lib/NLDM/fakeram_256x64.lib
-foreach library $libraries {
-  if {![file exists $library]} {
-    fail "$library not found"
-  }
-}
-suppress_message STA 1212
-if {[catch {
-  foreach library $libraries {
-    read_liberty $library
-  }
-  read_db $design
-} message]} {
-  fail "cannot read the design: $message"
-}
-if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
-  fail "time unit is [sta::unit_scale time] s, not 1 ps"
+source [file join [file dirname [file normalize [info script]]] read_corner.tcl]
+if {[catch {read_corner $platform SS $design} message]} {
+  fail $message
 }
 set block [ord::get_db_block]
 puts "setup-breakdown: database $design"
