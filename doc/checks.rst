@@ -151,7 +151,10 @@ and when the report stops on an error.
 
 Note that the first Liberty file read sets the units of the SDC, which is written in ps. Both OpenROAD scripts
 therefore read the SRAM's Liberty (in ns) last, and stop if the time unit is not 1 ps. With the SRAM's file first,
-the 1,000 ps clock period read as 1,000 ns and the SRAM power came out a thousand times too low.
+the 1,000 ps clock period read as 1,000 ns and the SRAM power came out a thousand times too low. These two scripts,
+the setup breakdown, the RF-bus timing and the hand-off views read the libraries of their corner and the database
+through ``scripts/read_corner.tcl``. It names the release of every library, because the kit also holds a later
+SIMPLE RVT FF library.
 
 SRAM power
 ----------
