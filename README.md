@@ -46,7 +46,7 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 35 min 50 s (commit 6560044) and 33 min 19 s (commit
+On clean checkouts with an empty HOME the whole run passed in 24 min 26 s (commit 84350e7, beside a detailed route), 35 min 50 s (commit 6560044) and 33 min 19 s (commit
 d14b612), each beside a sign-off run and an ECO route, and earlier in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
 bbb18df), each beside a tree step and a global route, 31 min 13 s (commit 3e8cb26, on an otherwise idle machine)
 and 32 min 34 s (commit c80c643, beside a placement and a tree step), and earlier in 60 min 39 s (commit 2f20da8),
@@ -81,7 +81,9 @@ r4s. The earlier layout r4 and its sign-off run r4s are in `runs/r4-signoff.rst`
 This README's commit carries changes made after r6c and not yet routed: the twiddle index registered at each
 lane's table in kept copies (synthesis s9), each `scan_out` gated by `scan_en` at the stitch (r6g), the balanced
 clock tree (t1e), and the ECO stage. Run r7 took the first three through the tree, where setup got worse
-(`runs/r7-regression.rst`). Bench figures are from `signoff run ... --only lock,design,bench,coverage,mutants`
+(`runs/r7-regression.rst`). Run r9 took this flow again to global route, where setup reads -176.7 ps (TNS -130.4 ns,
+no overflow), and run r8 showed that a placement region for the Winograd array does not cure r7's loss
+(`runs/r8-array-region.rst`). Bench figures are from `signoff run ... --only lock,design,bench,coverage,mutants`
 (runs `r5_function`, `s9_function` on this commit's RTL, and r6s).
 
 | Target | Measured | Run (commit) | Status |
