@@ -67,7 +67,11 @@ global-route overflow                        not taken     0             not run
 r9 reproduced r7 to the picosecond at placement and at the tree. The region kept the array compact but pushed the
 twiddle lanes, the output stage and the crossbar out of the band, and dropping the placer's buffers cost the
 timing-driven placement its resizes. Which of the two costs more was not separated; each would need a placement
-of its own (about 35 minutes). The region is therefore not in the flow. r9 is now being routed.
+of its own (about 35 minutes). The region is therefore not in the flow.
+
+r9 was then routed clean in five iterations (56,529 / 8,313 / 5,907 / 173 / 0 violations), in 2 h 2 min at 8
+threads with a peak of 48.9 GB, and the flow's fill, final report and GDS followed. Its timing after the route was
+not read and no sign-off run was made on it.
 
 Not checked
 -----------
@@ -75,4 +79,4 @@ Not checked
 - r8 with the placer's buffers kept and moved to their pins, and r8's region without dropping the buffers.
 - A region for the twiddle lanes instead of the array, or a looser region (the array's share of the band in r6c
   was near a third).
-- r9's route, final report and sign-off.
+- r9's timing after the route, its ECO stage and its sign-off run.
