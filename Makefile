@@ -68,11 +68,15 @@ final: route
 # extraction, incremental global and detailed route of the touched nets, fill,
 # then the stock final report and GDS. ORFS's run target pipes the session into
 # tee, so its status is read from the log.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/dft_precoder/eco
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/dft_precoder/eco
+# ECO_VARIANT names another result folder, so that a second ECO can run
+# beside a result that a sign-off run still reads.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/dft_precoder/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/dft_precoder/$(ECO_VARIANT)
 ECO_SETUP_PASSES ?= 20
 ECO_HOLD_MARGIN ?= 5
-ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=eco
+ECO_SKEW_BUFFERS ?= 4
+ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: eco eco-stage
 eco: final
@@ -82,7 +86,8 @@ eco-stage: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
 	rm -f $@ $(ECO_LOGS)/6_0_eco.log
-	$(ECO_ORFS) ECO_SOURCE=base ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ECO_ORFS) ECO_SOURCE=base ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SKEW_BUFFERS=$(ECO_SKEW_BUFFERS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
 	grep '^eco:' $(ECO_LOGS)/6_0_eco.log
 	grep -q '^eco: done' $(ECO_LOGS)/6_0_eco.log && test -s $@ || { rm -f $@; exit 1; }
@@ -321,7 +326,8 @@ SIGNOFF_CONFIG = signoff/dft_precoder.toml
 
 .PHONY: ci ci-units ci-function
 
-ci-units: model check-vectors check-tables test-sram-model test-ring test-wino test-twiddle test-passes test-rf-coupling test-setup-breakdown
+ci-units: model check-vectors check-tables test-sram-model test-ring test-wino test-twiddle test-passes test-rf-coupling test-setup-breakdown \
+	test-model-figures
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -338,6 +344,10 @@ FINAL_RESULTS ?= $(firstword $(patsubst %/6_final.odb,%,$(wildcard $(ECO_RESULTS
 SCAN_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.v $(FLOW_WORK)/placed.odb))
 UTILIZATION_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
 SKEW_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb))
+# A routed database is timed with its extraction: the placement estimate put
+# r10's port registers 67.7 ps apart, against 27.6 ps with the SPEF and 21.5 ps
+# at sign-off (runs/r11-eco.rst).
+SKEW_SPEF ?= $(if $(filter %/6_final.odb,$(SKEW_DESIGN)),$(wildcard $(patsubst %.odb,%.spef,$(SKEW_DESIGN))))
 POWER_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
 
 .PHONY: fourstate fourstate-final check-macros-final scan-shift check-vt check-index-fanout check-utilization clock-skew \
@@ -370,7 +380,7 @@ check-utilization:
 # Needs a database after clock tree synthesis. Any other one prints its
 # figures and fails.
 clock-skew: platform
-	SKEW_DESIGN=$(SKEW_DESIGN) PLATFORM_DIR=$(PLATFORM_COPY) \
+	SKEW_DESIGN=$(SKEW_DESIGN) SKEW_SPEF=$(SKEW_SPEF) PLATFORM_DIR=$(PLATFORM_COPY) \
 		openroad -threads $(NUM_CORES) -no_splash -exit scripts/clock_skew.tcl
 
 check-sram-power: platform

@@ -147,6 +147,14 @@ reports. On the routed r4 with the parasitics of sign-off run r4s, the group rep
 registers as sign-off and a port skew of 84.5 ps at SS and 67.8 ps at TT at ``bank_addr[23]`` (sign-off: 87.9 and
 69.9 ps with its derates), and a register clock-pin slew of 124.5 ps at TT (sign-off: 124.5 ps).
 
+``make clock-skew`` passes the extraction (``6_final.spef``) as ``SKEW_SPEF`` when it reads a final database, since
+r10's figures with the placement estimate disagreed with sign-off's: port skew 67.7 ps at SS with the estimate,
+27.6 ps with r10's SPEF and 21.5 ps at sign-off (run r10s), and the issue gate's registers at a mean of 466.0 ps
+with the estimate against 417.9 ps with the SPEF. The remaining 6 ps of port skew were not traced. The two readings
+differ in the derates (this check sets them to 1) and possibly in the set of port registers: this check counts
+every register with a path from a data input or to an output, whatever the case values, while sign-off holds
+``scan_en`` at 0 in ``func``. Both counted 321 port registers on r10.
+
 The group report fails when a clock pin has no arrival or slew, when a clock passes a cell that is no buffer,
 inverter or clock gate, when no register lies on a port path, when an SRAM has no timed address or read register,
 and when the report stops on an error.

@@ -59,6 +59,146 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
+# USEFUL SKEW
+# The balanced tree leaves some clock gates' registers early against the
+# registers that feed them: on r10, the group assembly's issue gate captures
+# at -135.7 ps while its registers' own paths out have -72.6 ps (run r11e,
+# doc/spec.rst, Clocking). A gate whose registers miss setup as capture, and
+# whose paths out have more than two steps more slack than those in, gets one
+# buffer in front of its clock pin, which moves both by about a step. The
+# rounds repeat on the new timing, up to ECO_SKEW_BUFFERS buffers a gate.
+# Gates with a register on a port path are left alone, since sign-off holds
+# those registers within 30 ps of their mean. Hold is repaired afterwards.
+set skew_step 25.0
+set skew_buffer BUFx4_ASAP7_75t_L
+set skew_limit $::env(ECO_SKEW_BUFFERS)
+set skew_count 0
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# The nearest clock gate above a clock net, through buffers and inverters
+proc clock_gate_above {net} {
+  global gate_of_net
+  set key [$net getId]
+  if {[info exists gate_of_net($key)]} {
+    return $gate_of_net($key)
+  }
+  set gate ungated
+  set driver [clock_driver $net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$inst getName]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set gate [clock_gate_above [$iterm getNet]]
+        }
+      }
+    } else {
+      set gate "other"
+    }
+  }
+  set gate_of_net($key) $gate
+  return $gate
+}
+proc pin_slack {pin kind} {
+  set value [get_property $pin $kind]
+  if {$value eq "" || abs($value) > 1e20} {
+    return 1e9
+  }
+  return $value
+}
+
+set clock_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+set port_cells [dict create]
+foreach pin [concat [get_fanout -flat -endpoints_only -from $data_inputs] \
+               [get_fanin -flat -startpoints_only -to [all_outputs]]] {
+  if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+set gate_cells [dict create]
+set port_gates [dict create]
+foreach pin [get_pins [all_registers -clock core_clk -edge_triggered -clock_pins]] {
+  set cell [get_cells -of_objects $pin]
+  set gate [clock_gate_above [[sta::sta_to_db_pin $pin] getNet]]
+  if {$gate in {ungated other}} {
+    continue
+  }
+  dict lappend gate_cells $gate $cell
+  if {[dict exists $port_cells [get_full_name $cell]]} {
+    dict set port_gates $gate 1
+  }
+}
+puts "eco: useful skew: [dict size $gate_cells] clock gates, [dict size $port_gates] with port registers left alone"
+
+proc gate_slacks {cells} {
+  set capture 1e9
+  set launch 1e9
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        set capture [expr {min($capture, [pin_slack $pin slack_max])}]
+      } elseif {$direction eq "output"} {
+        set launch [expr {min($launch, [pin_slack $pin slack_max])}]
+      }
+    }
+  }
+  return [list $capture $launch]
+}
+
+set skew_added [dict create]
+for {set round 1} {$round <= $skew_limit} {incr round} {
+  set moves {}
+  dict for {gate cells} $gate_cells {
+    if {[dict exists $port_gates $gate]} {
+      continue
+    }
+    lassign [gate_slacks $cells] capture launch
+    if {$capture < 0 && $launch - $capture > 2 * $skew_step} {
+      lappend moves [list $gate $capture $launch]
+    }
+  }
+  if {![llength $moves]} {
+    break
+  }
+  foreach move $moves {
+    lassign $move gate capture launch
+    set inst [$block findInst $gate]
+    set clock_pin [get_pins [[$inst findITerm CLK] getName]]
+    set before [get_property $clock_pin arrival_max_rise]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_skew -net_name eco_skew_net
+    dict incr skew_added $gate
+    incr skew_count
+    puts [format "eco: useful skew round %d: %s capture %.1f ps, launch %.1f ps, clock %.1f to %.1f ps" \
+      $round $gate $capture $launch $before [get_property $clock_pin arrival_max_rise]]
+  }
+}
+puts "eco: useful skew: $skew_count buffers at [dict size $skew_added] clock gates"
+eco_report skewed
+
 # Slew and capacitance keep the 20% margin of the global-route repair: the
 # limit of 0.32 ns was missed by up to 5% after extraction in r4s.
 repair_design -slew_margin 20 -cap_margin 20 -verbose

@@ -76,3 +76,16 @@ check-views: platform
 check-views-bad: platform
 	$(PYTHON_EXE) tests/check_views_bad.py --views $(VIEWS_DIR) --tech-lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 		--constraints constraints/func.sdc --work $(CHECKS_BUILD)/views_bad --python $(PYTHON_EXE)
+
+# The figures of the integration note (Clocks and port timing) from the
+# views' models and SDC logs, and the script seen to fail on a folder
+# without views.
+.PHONY: model-figures test-model-figures
+model-figures:
+	$(PYTHON) scripts/model_figures.py $(VIEWS_DIR)
+
+test-model-figures:
+	mkdir -p $(CHECKS_BUILD)/model_figures_empty
+	! $(PYTHON) scripts/model_figures.py $(CHECKS_BUILD)/model_figures_empty > $(CHECKS_BUILD)/model_figures_empty.log
+	grep -q '^MODEL FIGURES FAIL: .*dft_precoder_slow.lib not found' $(CHECKS_BUILD)/model_figures_empty.log
+	@echo "test-model-figures: the script fails on a folder without views"
