@@ -84,7 +84,7 @@ eco: final
 
 eco-stage: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl scripts/clock_groups.tcl
 	rm -f $@ $(ECO_LOGS)/6_0_eco.log
 	$(ECO_ORFS) ECO_SOURCE=base ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_SKEW_BUFFERS=$(ECO_SKEW_BUFFERS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \

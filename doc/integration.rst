@@ -7,11 +7,12 @@ third M7 track over the block is left free for the modem's RF interface bus. The
 clocks, ``clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz. This note gives what the top needs to place, connect and
 time it. The ports, protocols and registers are in the interface note (Interface of dft_precoder).
 
-The figures come from the last routed layout, run r4, and its sign-off run r4s, and from run v1, the hand-off
-views that ``make views`` wrote from r4's final database. r4 carries the RTL from before the register-check change
-(specification, RTL freeze). The layout of the present RTL (run r6c) keeps the outline, the pins, the grid and the
-M7 reservation, so the figures of placement, pins, RF bus and supply pins stand. Its detailed route will replace
-the r4 figures of clock latency, port timing, timing models and supply drop.
+The figures come from the routed layout r10 (the RTL of commit 768157e with the flow of commit f612e5a), its
+sign-off run r10s, and the hand-off views that ``make views`` wrote from r10's final database with the scripts of
+commit b26e588 (``runs/r10-route.rst``). The clock and port tables below are printed by ``make model-figures``
+(``scripts/model_figures.py``) from those views. r10's database is the one before its ECO stage: the ECO's result
+r11e is not clean (``runs/r11-eco.rst``), so r10 is the best routed database, and the block is not signed off
+(README, Closed and open).
 
 Views
 -----
@@ -108,9 +109,9 @@ abstract without a violation, and two nets guided along the block's own tracks s
 reserved track.
 
 Every M7 wire of the block has a reserved track one pitch away, so the bus and the block couple. The block holds
-6,258 um of M7 wire (r4s), against 1,317,858 um in all. The timing models and the SPEF come from an extraction of
+7,273 um of M7 wire (r10s), against 1,265,573 um in all. The timing models and the SPEF come from an extraction of
 the block without the bus wires, and the effect of the bus on the block's slack is given in the RF-bus coupling
-record (run s4). In the other direction, the abstract has no wires, so an extraction of the bus over the abstract
+record (run s4) and, for r10, under Timing models below. In the other direction, the abstract has no wires, so an extraction of the bus over the abstract
 misses the block's M7 neighbours: the bus must be extracted over the block's GDS or DEF.
 
 Power
@@ -131,36 +132,36 @@ pins. The abstract obstructs M9 except for 0.08 um around each stripe and leaves
 top's grid meets the block from above: V9 cuts from Pad straps or bumps that cross the stripes. An M9 wire from
 outside cannot reach the stripes, since they end 1.071 um inside the outline under the M9 obstruction.
 
-The block's own static drop was measured in sign-off run r4s with its supply held ideal along every M9 stripe
+The block's own static drop was measured in sign-off run r10s with its supply held ideal along every M9 stripe
 (the sign-off configuration names no supply sources, so the tool feeds each net over all of its M9 pins):
 
-- 87.1 mW at TT over the workload run, each SRAM at its Liberty power from that run: 40.3 mW for the 14, or 2.88 mW
+- 87.2 mW at TT over the workload run, each SRAM at its Liberty power from that run: 40.3 mW for the 14, or 2.88 mW
   a macro on average, above the 2 mW a macro that the plan counts (design review, R10);
-- VDD 17.7 mV (2.53%) at ``clkbuf_leaf_242_clk_regs`` (109.08, 18.63 um) and VSS 8.08 mV (1.15%) at
-  ``clkload131`` (108.92, 18.36 um), both next to the south SRAM row.
+- VDD 12.0 mV (1.71%) at ``clkdelay_110`` (106.30, 1.35 um), by the south edge, and VSS 13.5 mV (1.93%) at
+  ``clkdelay_116`` (197.18, 224.10 um), by the north edge.
 
 The top's drop, from its supply to the block's stripes, adds to the block's own, and the specification's limit of
 3% of VDD (21.0 mV at 0.70 V) holds for the sum. That leaves the top:
 
 ====== ============ =================== =====================
-Net    Limit        Block (r4s)         Left to the top
+Net    Limit        Block (r10s)        Left to the top
 ====== ============ =================== =====================
-VDD    21.0 mV      17.7 mV (2.53%)     3.3 mV (0.47%)
-VSS    21.0 mV      8.08 mV (1.15%)     12.9 mV (1.85%)
+VDD    21.0 mV      12.0 mV (1.71%)     9.0 mV (1.29%)
+VSS    21.0 mV      13.5 mV (1.93%)     7.5 mV (1.07%)
 ====== ============ =================== =====================
 
-The VDD share is small, because the block's figure already counts every stripe as held at the supply along its
-full length. A rough estimate shows what it asks of the top's grid. The block draws 124 mA at 0.70 V, 4.6 mA a VDD
+Both shares are small, because the block's figures already count every stripe as held at the supply along its
+full length. A rough estimate shows what they ask of the top's grid. The block draws 125 mA at 0.70 V, 4.6 mA a
 stripe if spread evenly, or i = 21 uA per um along its 223.6 um. A stripe of 0.096 um has r = 4.2 ohm/um at the
-0.40 ohm a square that r4s takes for M9. Fed at both ends of a span of length L, it sags by i r L^2 / 8 in the
-middle, which reaches 3.3 mV at L = 17 um. The Pad straps or bumps must therefore reach every VDD stripe at most about 15 um apart, closer near the
-worst point, and their own resistance takes from the same 3.3 mV. This estimate ignores the block's M8 straps,
+0.40 ohm a square that sign-off takes for M9. Fed at both ends of a span of length L, it sags by i r L^2 / 8 in the
+middle, which reaches the VSS share of 7.5 mV at L = 26 um and the VDD share of 9.0 mV at L = 29 um. The Pad straps
+or bumps must therefore reach every stripe at most about 25 um apart, closer near the worst points, and their own
+resistance takes from the same shares. This estimate ignores the block's M8 straps,
 which share current between stripes. We have not analysed a top with the block's grid, and that analysis must
 replace the estimate.
 
-The r4 grid also held 114 stacks beside M8 strap ends that the present grid leaves out (specification,
-Floorplan). The drop of the present grid is measured by the sign-off run of the next routed layout, and the r4s
-figures above stand until then.
+These are the figures of the present grid, without the 114 stacks beside M8 strap ends that the r4 grid held
+(specification, Floorplan). r4s had measured VDD 17.7 mV (2.53%) and VSS 8.08 mV (1.15%) with them.
 
 Clocks and port timing
 ----------------------
@@ -168,20 +169,21 @@ Clocks and port timing
 ``clk`` and ``ring_clk`` are asynchronous, and the top must not time paths between them through the block. Each
 port belongs to one clock (interface note, Ports). The clock insertion delay of the block, from the clock pin to
 its registers, is given by the timing models and by the register that the SDCs count the port budgets from
-(run v1, r4's layout):
+(views of r10):
 
 ====== ======================== =========== ===================== =================== =========== ===================
 Corner ``clk`` at the reference Mean of the ``clk`` in the model, ``ring_clk`` at the Mean of the ``ring_clk`` in the
        register, early to late  registers   min to max            reference register  registers   model, min to max
 ====== ======================== =========== ===================== =================== =========== ===================
-SS     361.6 to 419.9 ps        390.7 ps    300.5 to 529.7 ps     133.4 to 153.0 ps   143.2 ps    119.0 to 144.3 ps
-TT     266.5 to 308.0 ps        287.3 ps    226.0 to 411.4 ps     98.3 to 112.2 ps    105.2 ps    90.1 to 104.9 ps
-FF     213.5 to 246.0 ps        229.8 ps    183.2 to 346.5 ps     78.7 to 89.5 ps     84.1 ps     72.6 to 83.4 ps
+SS     391.1 to 452.9 ps        422.0 ps    348.3 to 503.5 ps     141.9 to 162.0 ps   152.0 ps    120.6 to 139.9 ps
+TT     293.5 to 336.0 ps        314.7 ps    263.0 to 385.6 ps     104.1 to 118.8 ps   111.4 ps    91.8 to 105.8 ps
+FF     239.2 to 270.1 ps        254.7 ps    215.3 to 317.5 ps     83.2 to 94.6 ps     88.9 ps     74.4 to 86.6 ps
 ====== ======================== =========== ===================== =================== =========== ===================
 
 The reference register is the one nearest the mean of all registers of the clock at every corner, as sign-off
 chooses it, and the SDCs hold its late arrival in their ``-max`` delays and its early arrival in their ``-min``
-delays. The means equal those of sign-off run r4s. The models' clock tree paths span all registers of the clock.
+delays. The means equal those of sign-off run r10s. The models' clock tree paths, for the rising edge, span all
+registers of the clock.
 
 The port budgets are the specification's, each counted from the clock arrival at the block's registers, which lies
 the insertion delay above after the edge at the clock pin:
@@ -213,25 +215,26 @@ Corner Setup, ``in_*``  Hold, ``in_*``   Setup and hold,    Clock to output,  Cl
        and              and              ``ring_in_*``      ``out_*``         ``in_ready``      ``ring_out_*``
        ``out_ready``    ``out_ready``
 ====== ================ ================ ================== ================= ================= =================
-SS     160.5 ps         267.6 ps         742.2 and 59.4 ps  584.4 ps          655.4 ps          459.9 ps
-TT     85.6 ps          199.0 ps         520.9 and 48.2 ps  433.9 ps          476.3 ps          319.8 ps
-FF     46.4 ps          161.7 ps         393.5 and 43.4 ps  350.0 ps          375.5 ps          239.2 ps
+SS     127.7 ps         309.1 ps         660.9 and 62.2 ps  622.5 ps          614.8 ps          507.9 ps
+TT     66.1 ps          223.8 ps         450.2 and 51.9 ps  449.6 ps          459.9 ps          355.8 ps
+FF     35.8 ps          187.6 ps         342.7 and 47.2 ps  353.5 ps          374.3 ps          266.4 ps
 ====== ================ ================ ================== ================= ================= =================
 
-Each figure is the worst arc of its group in the model of run v1, against the edge at the block's clock pin and,
-for outputs, at a load of 10 fF. The clock-to-output figures are low (Timing models, below). The hold figures are large because the block's registers are clocked the
-insertion delay after the pin: data from the top must stay 268 ps after the edge at ``clk`` at SS, which a top
-register clocked at about the block's register time gives by itself.
+Each figure is the worst arc of its group in the models of r10's views, against the edge at the block's clock pin
+and, for outputs, at a load of 10 fF (``make model-figures``). The clock-to-output figures were low on r4 (Timing
+models, below). The hold figures are large because the block's registers are clocked the insertion delay after the
+pin: data from the top must stay 309 ps after the edge at ``clk`` at SS, which a top register clocked at about the
+block's register time gives by itself.
 
-Inside the block, sign-off run r4s measured hold at +35.8, +23.4 and +10.2 ps at SS, TT and FF, and setup at
-+118.6 ps at TT and +186.8 ps at FF. Setup at SS misses by 136.6 ps on paths inside the block, which is open
+Inside the block, sign-off run r10s measured hold at +16.7, +15.7 and +2.4 ps at SS, TT and FF, and setup at
++101.8 ps at TT and +166.6 ps at FF. Setup at SS misses by 135.7 ps on paths inside the block, which is open
 (README, Targets and results), so the slow model holds those paths as they are. The clock pins were closed with a
 BUFx4 driving them, and the clock slew at the block's pins must be no slower than that.
 
 In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a top that
 times ``shift_CORNER.sdc`` in OpenROAD leaves the registers behind the block's clock gates untimed. For the same
-reason the reference register of the shift SDCs is chosen from the free registers only (mean 411.7 ps at SS,
-against 390.7 ps in sign-off), a difference of 21 ps against the 4,000 ps budget.
+reason the reference register of the shift SDCs is chosen from the free registers only (mean 426.4 ps at SS,
+against 422.0 ps in sign-off), a difference of 4 ps against the 4,000 ps budget.
 
 Resets
 ------
@@ -257,18 +260,18 @@ Test
 ----
 
 Full scan uses 8 chains, stitched by placement. The flops of the two reset synchronizers are the only ones off the
-chains. Chain lengths, from the scan-shift check of r4's final netlist (the chains of each layout differ):
+chains. Chain lengths, from the scan-shift check of r10's final netlist (the chains of each layout differ):
 
 ====== ============== ============ ============ ========================================
-Chain  Clock          Flops (r4)   Inverting    Pins
+Chain  Clock          Flops (r10)  Inverting    Pins
 ====== ============== ============ ============ ========================================
-0      ``clk``        2,156        no           ``scan_in[0]``, ``scan_out[0]``
-1      ``clk``        2,157        yes          ``scan_in[1]``, ``scan_out[1]``
-2      ``clk``        2,156        no           ``scan_in[2]``, ``scan_out[2]``
+0      ``clk``        2,155        yes          ``scan_in[0]``, ``scan_out[0]``
+1      ``clk``        2,156        no           ``scan_in[1]``, ``scan_out[1]``
+2      ``clk``        2,155        yes          ``scan_in[2]``, ``scan_out[2]``
 3      ``clk``        2,156        no           ``scan_in[3]``, ``scan_out[3]``
-4      ``clk``        2,156        no           ``scan_in[4]``, ``scan_out[4]``
-5      ``clk``        2,157        yes          ``scan_in[5]``, ``scan_out[5]``
-6      ``clk``        2,156        no           ``scan_in[6]``, ``scan_out[6]``
+4      ``clk``        2,155        yes          ``scan_in[4]``, ``scan_out[4]``
+5      ``clk``        2,156        no           ``scan_in[5]``, ``scan_out[5]``
+6      ``clk``        2,155        yes          ``scan_in[6]``, ``scan_out[6]``
 7      ``ring_clk``   176          no           ``scan_in[7]``, ``scan_out[7]``
 ====== ============== ============ ============ ========================================
 
@@ -278,15 +281,13 @@ clocks. The capture mode has no SDC yet, and ATPG patterns have not been made.
 
 In functional operation ``scan_en`` and ``test_mode`` must be held at 0. Each ``scan_out`` leaves through an AND
 gate with ``scan_en`` at its port, so it is 0 while ``scan_en`` is low and shows its chain in shift (the four-state
-run of the r6g tree netlist, project checks note, Results). r4, whose views are described here, predates the gate:
-there ``scan_out`` shows the last flop of each chain, a data register, and can stay unknown for 45 cycles after a
-reset.
+run of r10's final netlist, project checks note, Results).
 
 Clock-domain crossings
 ----------------------
 
 All crossings lie inside the ring slave and its core-side bridge, and none passes through a port. Each is listed
-for sign-off, which checked 7 of 7 (r4s):
+for sign-off, which checked 7 of 7 (r10s):
 
 ==================================================== =============== ============================================
 From                                                 Scheme          Into
@@ -314,23 +315,26 @@ driver of every input, the clock pins' too, into the arcs, and the top would cou
 models hold the functional mode only. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs, so shift
 timing across the boundary needs the netlist, the SPEF and ``shift_CORNER.sdc``.
 
-The clock-to-output arcs of the models are optimistic. At SS the clock-to-output of ``in_ready`` at 10 fF is
-655.4 ps in the model, 676.2 ps in flat timing of the block without the SDC's derates, and 710.0 ps with them,
-all without a driver on ``clk`` (run v1). The cause is not found, and only ``in_ready`` has been compared. Until
-it is, the top must sign off the block's interface paths flat, with the netlist, the SPEF and
-``func_CORNER.sdc``, and use the models for planning. The setup, hold and clock tree arcs equal those of the
-earlier models of r4.
+The clock-to-output arcs of the models were optimistic on r4's views. At SS the clock-to-output of ``in_ready`` at
+10 fF was 655.4 ps in the model, 676.2 ps in flat timing of the block without the SDC's derates, and 710.0 ps
+with them, all without a driver on ``clk`` (run v1). The cause is not found, only ``in_ready`` was compared, and
+the comparison has not been made on r10's views. Until it is, the top must sign off the block's interface paths
+flat, with the netlist, the SPEF and ``func_CORNER.sdc``, and use the models for planning.
 
 These parts are estimates:
 
 - The SRAM has a typical Liberty view only. Every corner uses it, with its cell delays derated by 0.90 early and
   1.10 late, twice the 5% of the standard cells, so the SRAM arcs at SS and FF are not characterized figures.
 - The platform has one set of extraction rules, so one SPEF serves all three corners and no RC corner is modelled.
-- The models and the SPEF come from an extraction without the RF-bus wires (RF bus over the block, above).
+- The models and the SPEF come from an extraction without the RF-bus wires (RF bus over the block, above). With
+  the reserved M7 tracks filled by wires of the track width (``make rf-coupling`` on r10), setup at SS inside the
+  block went from -135.7 to -137.7 ps, 15 endpoints that met setup missed by up to 2.7 ps, the largest loss at one
+  endpoint was 30.4 ps at an SRAM address pin, and hold at FF went from +2.4 to +2.5 ps. The boundary arcs were
+  not compared with and without the bus.
 - The abstract describes the block's metal coarsely: M1 to M6, M8 and M9 are obstructed whole apart from the pin
   cut-outs, and M7 on the block's own tracks. It has no antenna figures.
 - The supply drop is a static analysis with ideal supplies on the M9 stripes, from an activity without cell
   delays and the SRAMs' Liberty power.
 
-The r4 figures of the timing models, the clock insertion and the port timing change with the next routed layout,
-whose views replace those of v1.
+The figures of the timing models, the clock insertion and the port timing change with the next clean routed
+layout, whose views then replace those of r10.

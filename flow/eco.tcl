@@ -75,41 +75,7 @@ set skew_limit $::env(ECO_SKEW_BUFFERS)
 set skew_count 0
 set dbu [$block getDbUnitsPerMicron]
 
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-# The nearest clock gate above a clock net, through buffers and inverters
-proc clock_gate_above {net} {
-  global gate_of_net
-  set key [$net getId]
-  if {[info exists gate_of_net($key)]} {
-    return $gate_of_net($key)
-  }
-  set gate ungated
-  set driver [clock_driver $net]
-  if {$driver ne ""} {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gate [$inst getName]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set gate [clock_gate_above [$iterm getNet]]
-        }
-      }
-    } else {
-      set gate "other"
-    }
-  }
-  set gate_of_net($key) $gate
-  return $gate
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts clock_groups.tcl]
 proc pin_slack {pin kind} {
   set value [get_property $pin $kind]
   if {$value eq "" || abs($value) > 1e20} {
@@ -118,26 +84,13 @@ proc pin_slack {pin kind} {
   return $value
 }
 
-set clock_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode}
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_name $port] ni $clock_ports} {
-    lappend data_inputs $port
-  }
-}
-set port_cells [dict create]
-foreach pin [concat [get_fanout -flat -endpoints_only -from $data_inputs] \
-               [get_fanin -flat -startpoints_only -to [all_outputs]]] {
-  if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
-    dict set port_cells [get_full_name $cell] 1
-  }
-}
+set port_cells [port_register_cells]
 set gate_cells [dict create]
 set port_gates [dict create]
 foreach pin [get_pins [all_registers -clock core_clk -edge_triggered -clock_pins]] {
   set cell [get_cells -of_objects $pin]
-  set gate [clock_gate_above [[sta::sta_to_db_pin $pin] getNet]]
-  if {$gate in {ungated other}} {
+  set gate [gate_above [[sta::sta_to_db_pin $pin] getNet]]
+  if {$gate eq "ungated" || [string match "unknown *" $gate]} {
     continue
   }
   dict lappend gate_cells $gate $cell
@@ -309,7 +262,9 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the repair did not touch (run r6e, iteration 2). The nets of that
-# pin's cell then lose their wires too, and the route runs again.
+# pin's cell then lose their wires too, and the route runs again. In r11e the
+# route run again in the same session stalled at the first route's count of
+# violations (runs/r11-eco.rst), which the check after the route now fails.
 proc route_eco {route_args} {
   global block
   for {set round 1} {$round <= 4} {incr round} {
@@ -351,6 +306,12 @@ while {[check_antennas -report_file $report_dir/eco_antennas.log] > 0} {
   }
   repair_antennas
   route_eco $route_args
+}
+# The router ends after its last iteration whatever it leaves. r11e's second
+# route stalled at 8,292 violations and the stage went on to write its result.
+set drvs [drt::detailed_route_num_drvs]
+if {$drvs > 0} {
+  error "eco: the route ends with $drvs violations ($report_dir/eco_route_drc.rpt)"
 }
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"

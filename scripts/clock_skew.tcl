@@ -123,44 +123,7 @@ if {[llength $problems]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# The nearest clock gate above a net, or "ungated", through buffers and inverters
-proc gate_above {net} {
-  global gate_of_net
-  set key [$net getId]
-  if {[info exists gate_of_net($key)]} {
-    return $gate_of_net($key)
-  }
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    set gate ungated
-  } else {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gate [$inst getName]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set gate "unknown [$inst getName]"
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set gate [gate_above [$iterm getNet]]
-        }
-      }
-    } else {
-      set gate "unknown [$inst getName]"
-    }
-  }
-  set gate_of_net($key) $gate
-  return $gate
-}
+source [file join [file dirname [file normalize [info script]]] clock_groups.tcl]
 
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
@@ -249,22 +212,7 @@ if {[catch {
   }
 
   # Port registers: reached from a data input or reaching a data output
-  set clock_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode}
-  set data_inputs {}
-  set data_outputs {}
-  foreach port [all_inputs] {
-    if {[get_name $port] ni $clock_ports} {
-      lappend data_inputs $port
-    }
-  }
-  set data_outputs [all_outputs]
-  set port_cells {}
-  foreach pin [concat [get_fanout -flat -endpoints_only -from $data_inputs] \
-                 [get_fanin -flat -startpoints_only -to $data_outputs]] {
-    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
-      dict set port_cells [get_full_name $cell] 1
-    }
-  }
+  set port_cells [port_register_cells]
   set port_values {}
   set port_names {}
   foreach name [dict keys $port_cells] {
