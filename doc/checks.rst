@@ -212,6 +212,13 @@ takes the reserved tracks from the floorplan's M7 obstructions in the database, 
 check on it. It passes only when every case fails with its expected message, and fails when a view it needs is
 missing.
 
+``make model-figures`` (``scripts/model_figures.py``) prints the two tables of the integration note's Clocks and
+port timing from the views: the reference register's arrivals and the registers' mean, as the SDC writer logged
+them for each corner, the models' clock tree paths for the rising edge, and the worst setup, hold and
+clock-to-output arc of each port group, the last at 10 fF by linear interpolation in the table. It fails on a
+missing model or log, a missing log line, a group without the arc it needs, and a pin that belongs to no group.
+``make test-model-figures``, in CI, runs it on an empty folder and requires that failure.
+
 Setup breakdown
 ---------------
 

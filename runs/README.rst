@@ -57,3 +57,5 @@ The records:
 - ``r8-array-region.rst``: a placement region for the Winograd array (r8, not kept), and r9, the flow of s9 routed
 - ``r10-route.rst``: the twiddle index back in the serializer (RTL of 768157e) with the committed flow, routed,
   its ECO stage and its sign-off run
+- ``r11-eco.rst``: the ECO stage on routed r10 with useful skew ahead of its repair (r11e), its route that did not
+  end clean, its sign-off run (r11s) and its setup breakdown (r11et)

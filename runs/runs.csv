@@ -37,3 +37,5 @@ r9,s9 (synthesis again; flow of commit 006dd3b),"detailed route (clean after fiv
 r10,r10 synthesis (RTL of commit 768157e again; flow of commit f612e5a),"detailed route (clean after seven iterations), fill, GDS",-135.7 extracted (r10t; -125.9 at global route; -81.2 after the tree; -28.9 after placement),-37.47 extracted (-64.9 at global route),+2.4 at FF extracted (+24.8 at global route),0,0 after seven iterations,169595 (synthesis),20925.6 (synthesis),r10-route.rst
 r10e,r10 final database,ECO stage (route stopped on DRT-1231 in its first iteration),-45.2 after the repair (changed nets estimated),-3.16 after the repair,+9.5 after the repair,not taken,"7,327 when it stopped",not taken,not taken,r10-route.rst
 r10s,r10 synthesis (routed r10),"whole sign-off run on the route before its ECO (SIGNOFF FAIL: setup, slew, two stale pending rows)",-135.7 (sign-off),-37.47 (sign-off),+2.4 at FF (sign-off),0,"routing 0; deck clean in 138 of 690 windows",169595 (synthesis),24677.9 (sign-off),r10-route.rst
+r11e,r10 final database (ECO stage with useful skew of commit fa45c44),"ECO stage: useful skew, repair, route run twice (stopped on DRT-1231, then stalled), fill, GDS",-85.9 extracted (-45.2 after the repair with the changed nets estimated; -113.1 after the skew),-5.53 extracted (-3.72 after the repair),-5.5 extracted (+5.0 after the repair),not taken,"8,292 left by the router",not taken,not taken,r11-eco.rst
+r11s,r10 synthesis (the ECO's result r11e),"whole sign-off run without --record (SIGNOFF FAIL: routing rules, DRC, LVS, setup, hold at one endpoint)",-85.9 (sign-off),-5.53 (sign-off),-7.4 at FF (sign-off),0,"routing: 39,361 M2 minimum-area and 20,242 corner-spacing markers; deck: 54,044 V1 enclosures in its windows",169595 (synthesis),24795 (sign-off),r11-eco.rst

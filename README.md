@@ -46,7 +46,8 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 22 min 59 s (commit db870ed, beside a partial sign-off run), 26 min 53 s (commit 3d25cdb, beside a sign-off run), 24 min 26 s (commit 84350e7, beside a detailed route), 35 min 50 s (commit 6560044) and 33 min 19 s (commit
+On clean checkouts with an empty HOME the whole run passed in 24 min 18 s (commit fa45c44, beside a sign-off run
+and a setup breakdown), 22 min 59 s (commit db870ed, beside a partial sign-off run), 26 min 53 s (commit 3d25cdb, beside a sign-off run), 24 min 26 s (commit 84350e7, beside a detailed route), 35 min 50 s (commit 6560044) and 33 min 19 s (commit
 d14b612), each beside a sign-off run and an ECO route, and earlier in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
 bbb18df), each beside a tree step and a global route, 31 min 13 s (commit 3e8cb26, on an otherwise idle machine)
 and 32 min 34 s (commit c80c643, beside a placement and a tree step), and earlier in 60 min 39 s (commit 2f20da8),
@@ -75,8 +76,10 @@ The layout figures come from run r10 and its whole sign-off run r10s (`runs/r10-
 RTL of commit 768157e again, with the twiddle index in one serializer register a lane), the flow of commit
 f612e5a (scan flops, the stitch with each `scan_out` gated by `scan_en`, the balanced clock tree with one SRAM a
 leaf, the grid trim), routed clean to GDS in an empty build folder, and `signoff run -D variant=base` in both modes
-on the routed database. The ECO stage on it repaired setup to -45.2 ps with the changed nets estimated, but its
-route stopped on a pin without an access point (run r10e), so no sign-off run reads an ECO result yet. The twiddle
+on the routed database. The ECO stage on it, now with useful skew ahead of its repair (run r11e,
+`runs/r11-eco.rst`), wrote a result that reads -85.9 ps at sign-off (run r11s), but its route ended with 8,292
+violations and fails DRC and LVS, so r10 before its ECO stays the best routed database and the one that the
+hand-off views and the integration note describe. The twiddle
 index copies of synthesis s9 were taken back because they displaced the Winograd array at placement (runs r7 and
 r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`). The earlier layouts r6c (sign-off run r6s) and r4 (r4s)
 are in `runs/r6c-route.rst` and `runs/r4-signoff.rst`.
@@ -94,12 +97,12 @@ are in `runs/r6c-route.rst` and `runs/r4-signoff.rst`.
 | SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r10 (f612e5a) | met |
 | twiddle index registers at most 64 loads each (project check) | 830 on one index bit, 32 registers over 64 (the index copies of s9 met it with at most 48 and were taken back, `runs/r10-route.rst`) | `make check-index-fanout` on synthesis r10 (f612e5a) | open |
 | outline from 47% and 1.3:1, frozen | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um; 47.08% at the floorplan with synthesis r10 | CI (3d25cdb), r10s | met, frozen |
-| setup at SS, 0 ps or better | -135.7 ps, TNS -37.47 ns, 1,364 of 31,648 endpoints (TT +101.8 ps, FF +166.6 ps); best routed -111.3 ps (r6s, 452e719); -45.2 ps after r10e's repair, estimated | r10s (f612e5a) | open |
-| setup by cause on the routed r10 | clock skew 65.9% of the TNS, logic depth 33.5%, fan-out 0.6%; worst path a read lane on the free tree into the group assembly behind its issue gate, 86 ps of skew | r10t (`make setup-breakdown`) | open |
-| bank read path within 800 ps | buf_a +314.9 ps, buf_b +403.1 ps of slack, longest read 490.3 ps | r10t | met |
+| setup at SS, 0 ps or better | -135.7 ps, TNS -37.47 ns, 1,364 of 31,648 endpoints (TT +101.8 ps, FF +166.6 ps); best clean route -111.3 ps (r6s, 452e719); -85.9 ps, TNS -5.53 ns, 422 endpoints on the ECO's result, whose route is not clean | r10s (f612e5a), r11s (2bd0394 with fa45c44's ECO) | open |
+| setup by cause on the routed r10 | clock skew 65.9% of the TNS, logic depth 33.5%, fan-out 0.6%; worst path a read lane on the free tree into the group assembly behind its issue gate, 86 ps of skew; on the ECO's result clock skew 56.9%, logic depth 43.0%, worst path 21 logic stages into the Winograd array's output register | r10t, r11et (`make setup-breakdown`) | open |
+| bank read path within 800 ps | buf_a +314.9 ps, buf_b +403.1 ps of slack, longest read 490.3 ps (ECO's result: +314.7, +403.1 ps) | r10t, r11et | met |
 | hold at SS, TT and FF | +16.7, +15.7 and +2.4 ps in both modes | r10s (f612e5a) | met |
 | RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r10: SS setup -135.7 to -137.7 ps, 15 endpoints newly miss (worst -2.7 ps), largest loss 30.4 ps, FF hold +2.4 to +2.5 ps | `make rf-coupling` on r10 | open, carried (review case S4) |
-| slew at most 0.32 ns, capacitance | 1 pin over at SS (0.3238 ns) and 26 at FF (0.3276 ns); no capacitance violation; r10e's repair leaves none (estimated) | r10s (f612e5a) | open |
+| slew at most 0.32 ns, capacitance | 1 pin over at SS (0.3238 ns) and 26 at FF (0.3276 ns); no capacitance violation; none on the ECO's result | r10s (f612e5a), r11s | open |
 | clock port skew at most 50 ps, clock slew at most 60 ps | port skew 21.5 ps at SS, 18.0 ps at TT, 18.3 ps at FF, 0 of 321 port registers over; clock slew at most 48.6 ps | r10s (f612e5a) | met |
 | global route overflow | none (27.5% of resources) | r10 | met |
 | detailed route with no violation | 0 after seven iterations (1 h 58 min at 8 threads, 48.9 GB) | r10 | met |
@@ -109,11 +112,11 @@ are in `runs/r6c-route.rst` and `runs/r4-signoff.rst`.
 | register check (`rtl`) | passed on the routed r10 (1,358 of 47,542 points on random cycles) | r10s (f612e5a) | met |
 | `signoff run` in both modes | SIGNOFF FAIL, 25 checks passed: setup at SS and slew fail, and the pending rows of hold at FF and of clocks had nothing under them (removed since); with the rows updated, slack and electrical are OPEN and clocks passes (r10p) | r10s (f612e5a), r10p (db870ed) | open |
 | GDS of the routed block | 6_final.gds of the clean route | r10 | made |
-| ECO stage on the routed database | r10: setup -135.7 to -45.2 ps, TNS -37.19 to -3.16 ns, hold +2.4 to +9.5 ps, 27 slew violations to 0 after its repair (estimates), 648 nets to route; its route stopped on DRT-1231, fixed in 3d25cdb and not run again | r10e | open |
+| ECO stage on the routed database | r11e on r10: useful skew (41 buffers at 22 gates, -135.7 to -113.1 ps before repair), repair to -45.2 ps estimated, 643 hold buffers, 2,734 nets to route; the route stopped on DRT-1231, ran again and stalled at 8,292 violations; sign-off on the result: setup -85.9 ps, hold -7.4 ps at one endpoint, DRC and LVS fail. The stage now fails on a route that ends with violations (2e892bc) | r11e, r11s | open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS, 14 wrong copies all fail | `make views` on r10 (b26e588) | met on r10 before its ECO |
 | scan shift through all 8 chains | 15,264 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r10's final netlist | met |
 | four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r10 and on r10's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` on r10 | met |
-| core_clk tree against the targets of doc/spec.rst (Clocking) | 434.6 to 621.3 ps, gate group means 453.6 to 535.3 ps against an ungated mean of 487.7 ps, port skew 67.7 ps, SRAM clocks up to 133 ps after their address registers | `make clock-skew` on r10 | open |
+| core_clk tree against the targets of doc/spec.rst (Clocking) | with r10's SPEF: 368.1 to 524.3 ps, gate group means 412.9 to 445.9 ps against an ungated mean of 432.4 ps (target 420 ps extracted), port skew 27.6 ps, SRAM clocks up to 74.8 ps after their address registers (target 20 ps) | `make clock-skew` on r10, which now reads the SPEF of a final database (2e892bc) | open |
 | SRAM power at least 2 mW each | lowest 2.837 mW, default activity | `make check-sram-power` on r10 | met |
 | no fakeram_256x128 in any netlist | none | `check-macros-final` on r10, CI | met |
 | floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains with their `scan_out` gates) | every item passed in CI (3d25cdb) | CI, `make check-floorplan` | met |
@@ -133,29 +136,40 @@ Open, with what limits each:
 
 - Setup misses by 135.7 ps at SS on r10 (TNS -37.47 ns, 1,364 endpoints), against -111.3 ps on r6c with the same
   RTL. Clock skew is 65.9% of the TNS (run r10t). The worst path runs from a read lane `row_lane[101]` on the free
-  tree (473.4 ps) into the group assembly behind its issue gate (381.5 ps), so the balanced tree still leaves that
-  gate's branch 92 ps early. `make clock-skew` puts the same gate's registers at a mean of 466.0 ps, so the two
-  readings of that branch differ, and the difference is not explained yet. The read-lane flops are SDFHx1 with a
-  187 ps output slew. The ECO stage's repair reaches -45.2 ps (TNS -3.16 ns) with the changed nets estimated.
-- The ECO stage has not produced a routed result. On r10 it stopped 23 minutes into its route on a pin without an
-  access point, which its own handler then failed to look up (fixed in commit 3d25cdb). Its route passes over the
-  whole block at 47 GB even with 648 nets to route.
-- Slew: 1 pin over 0.32 ns at SS and 26 at FF on r10 before the ECO, which its repair removes.
+  tree (473.4 ps) into the group assembly behind its issue gate (381.5 ps with the early derate). With r10's SPEF,
+  `make clock-skew` puts that gate's registers at a mean of 417.9 ps and the ungated ones at 432.4 ps; the
+  466.0 ps read before came from the placement estimate of the wires, which the check no longer uses on a final
+  database (checks note, Clock skew and insertion). The read-lane flops are SDFHx1 with a 187 ps output slew.
+  Attempts so far: the RTL changes after the freeze, the balanced tree, and the ECO stage's repair with useful
+  skew (run r11e), whose result reads -85.9 ps at sign-off on a route that is not clean. In the Winograd array,
+  where skew cannot help, the paths into and out of the same gate's registers both miss (`runs/r11-eco.rst`).
+- The ECO stage has not produced a clean routed result. On r10 (run r11e) its route stopped on a pin without an
+  access point, ran again in the same session and stalled at 8,292 violations, the count at which the first route
+  had stopped. Sign-off run r11s on that result fails DRC (54,044 V1 enclosures and 4,697 corner spacings on M2
+  and M3 in its windows) and LVS (21 database wires missing from the GDS). The stage now fails on a route that
+  ends with violations. The likely cause, the router's state left from the first route, is not proven; running
+  the second route in a session of its own is the next attempt. The route passes over the whole block at 47 GB
+  even with 2,734 nets to route.
+- Slew: 1 pin over 0.32 ns at SS and 26 at FF on r10 before the ECO; none on the ECO's result, which is not clean.
 - The twiddle index registers drive up to 830 loads against the project's limit of 64. The kept copies of s9 met
   it but displaced the Winograd array at placement, so they were taken back (`runs/r10-route.rst`).
 - The hold repair adds about 13,000 buffers in every run, 80% of them on scan links, which sit at the flow's 25 ps
   hold margin (`runs/r7-regression.rst`). They cost about 4% of the cell area.
 - With the RF bus on the reserved M7 tracks 15 endpoints of r10 newly miss setup at SS by up to 2.7 ps (review
   case S4). Closure must carry the bus. The hand-off timing model is still built without it.
-- The hand-off views are of r10 before its ECO. Their clock-to-output arcs were optimistic on r4 (`in_ready` at SS
-  655.4 ps in the model against 676.2 ps in un-derated flat timing), for a reason not found, so interface paths
-  must be signed off flat until it is (integration note, Timing models). This was not compared again on r10.
+- The hand-off views are of r10 before its ECO, and the integration note now gives their figures (printed by
+  `make model-figures`). Their clock-to-output arcs were optimistic on r4 (`in_ready` at SS 655.4 ps in the model
+  against 676.2 ps in un-derated flat timing), for a reason not found, so interface paths must be signed off flat
+  until it is (integration note, Timing models). This was not compared again on r10.
 - The block's own supply drop (VDD 1.71% and VSS 1.93% in r10s) leaves the top about a third of the specification's 3% (integration
   note, Power). No analysis of a top with the block's grid has been made.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
-- Release 1.0 (one `make signoff` from a clean checkout and `signoff run --release`) has not been run. r10 ran the
-  same stages from an empty build folder, but as separate make targets and with the ECO stage stopped.
+- Release 1.0 (one `make signoff` from a clean checkout and `signoff run --release`) has not been run. It takes
+  about 3 h to the routed database, 2 h for the ECO stage and 1 h for each sign-off run, and its ECO stage would
+  fail as things stand. r10 ran the same stages up to the route from an empty build folder, as separate make
+  targets.
 
-The open sign-off items stand in `signoff/pending`. The figures above are from commit f612e5a (r10, r10s) and the
-runs named in each row, unless a row names another; this README is at the commit that lands with it.
+The open sign-off items stand in `signoff/pending`. The figures above are from commit f612e5a (r10, r10s), the ECO
+run r11e and its sign-off run r11s (checkout of 2bd0394 with the ECO stage of fa45c44), and the runs named in each
+row, unless a row names another; this README is at the commit that lands with it.
