@@ -165,6 +165,61 @@ set hold_swaps [vt_rounds hold min $hold_margin 1000 10 $slower slack_max $setup
 puts "eco: $hold_swaps swaps to a slower flavour for hold"
 eco_report "after the Vt swaps for hold"
 
+# SLEW
+# The driver of each pin over its slew limit, at either corner, goes one
+# flavour faster where all its pins keep ECO_VT_HOLD_KEEP ps of hold slack,
+# in rounds on the new timing. A faster flavour shortens only the driver's own
+# transition: on a long net with many loads most of the slew is the wire's,
+# which this step cannot change (a probe on r12v's FF corner: 327.7 ps at
+# _260094_/C with an L driver, 324.9 ps with SL).
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {($count > 0) != ([dict size $pins] > 0)} {
+    error "eco: $count slew violations counted, [dict size $pins] pins read from the report"
+  }
+  return [dict keys $pins]
+}
+proc slew_drivers {pins} {
+  set cells {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco: slew report names $name, which is not one pin"
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      puts "eco: slew at $name: no single driving pin, left as it is"
+      continue
+    }
+    lappend cells [[sta::sta_to_db_pin [lindex $drivers 0]] getInst]
+  }
+  return $cells
+}
+set slew_swaps 0
+for {set round 1} {$round <= 5} {incr round} {
+  set pins [slew_violators]
+  if {![llength $pins]} {
+    break
+  }
+  set count [swap_cells [slew_drivers $pins] $faster slack_min $hold_keep]
+  puts [format "eco: slew round %d: %d pins over their limit, %d drivers one flavour faster" $round [llength $pins] $count]
+  if {!$count} {
+    break
+  }
+  incr slew_swaps $count
+}
+puts "eco: $slew_swaps swaps to a faster flavour for slew"
+eco_report "after the Vt swaps for slew"
+
 # Nothing but flavours may have changed: the same cells, in the same places,
 # with the same base cell; and every net keeps its wires.
 set changed 0
