@@ -37,6 +37,11 @@ Target                       Script                                     Passes w
                                                                         cells
 ``make check-views-bad``     ``tests/check_views_bad.py``               each of 14 views made wrong in a copy fails
                                                                         ``make check-views`` with its own message
+``make model-compare``       ``scripts/model_compare.py``,              at each corner, no port's worst setup or hold
+                             ``scripts/model_compare.tcl``              slack on the views' timing model is more than
+                                                                        2 ps above its flat slack on the routed
+                                                                        database with the views' SPEF, and no port has
+                                                                        paths on one side only
 ``make rf-coupling``         ``scripts/rf_extract.tcl``,                no endpoint that meets setup or hold at SS or FF
                              ``scripts/rf_fill.tcl``,                   without the RF bus fails with the reserved M7
                              ``scripts/rf_timing.tcl``,                 tracks filled
@@ -218,6 +223,27 @@ them for each corner, the models' clock tree paths for the rising edge, and the 
 clock-to-output arc of each port group, the last at 10 fF by linear interpolation in the table. It fails on a
 missing model or log, a missing log line, a group without the arc it needs, and a pin that belongs to no group.
 ``make test-model-figures``, in CI, runs it on an empty folder and requires that failure.
+
+Timing models against flat timing
+---------------------------------
+
+``make model-compare`` times the block's ports twice at each corner with the same constraints, in OpenROAD
+sessions of their own with one corner loaded (``scripts/model_compare.tcl``). The flat side reads the routed
+database that the views come from and the views' SPEF. The model side reads the technology LEF, the views' LEF and
+the views' Liberty model of the corner, and links a wrapper ``model_top`` that ``scripts/model_compare.py``
+writes from the views' netlist header, with one ``dft_precoder`` instance on ports of the same names. Both read the
+views' ``func_CORNER.sdc`` without its ``set_driving_cell`` and ``current_design`` lines, as the models were
+written without driving cells. For every port but the clocks, each side writes the worst setup and the worst
+hold slack of the paths from an input or to an output, or none. The check fails when a model slack is more than 2
+ps (``--optimism-limit``) above the flat slack of the same port and kind, when a port has paths on one side only,
+when the two sides name different ports, and on a session that stops, a table line it cannot read or a time unit
+other than 1 ps. A model may be pessimistic; the largest pessimism is printed, not judged.
+
+``make model-compare-nominal`` leaves the SDC's ``set_timing_derate`` lines out on both sides, a diagnosis:
+``write_timing_model`` builds the arcs with the SDC's derating factors set aside (OpenSTA, ``MakeTimingModel``,
+which moves the port delays, the port loads and the derating factors out of the way while it builds the model),
+and writes one clock-to-output delay for each output, the late one, for the early and the late analysis alike.
+``make test-model-compare`` reads the fast model at the slow corner and requires the check to fail.
 
 Setup breakdown
 ---------------

@@ -89,3 +89,25 @@ test-model-figures:
 	! $(PYTHON) scripts/model_figures.py $(CHECKS_BUILD)/model_figures_empty > $(CHECKS_BUILD)/model_figures_empty.log
 	grep -q '^MODEL FIGURES FAIL: .*dft_precoder_slow.lib not found' $(CHECKS_BUILD)/model_figures_empty.log
 	@echo "test-model-figures: the script fails on a folder without views"
+
+# The timing models against the block's flat timing, port by port, with the
+# constraints as a top reads them (model-compare), and with the SDC's derates
+# left out on both sides (model-compare-nominal), since write_timing_model
+# builds its arcs with the derates set aside. test-model-compare reads the
+# fast model at the slow corner and must fail.
+MODEL_COMPARE_DIR ?= $(CHECKS_BUILD)/model_compare
+MODEL_COMPARE = $(PYTHON) scripts/model_compare.py --views $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
+	--platform $(PLATFORM_COPY) --threads $(NUM_CORES)
+.PHONY: model-compare model-compare-nominal test-model-compare
+model-compare: platform
+	$(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/derated
+
+model-compare-nominal: platform
+	$(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/nominal --strip-derates
+
+test-model-compare: platform
+	mkdir -p $(MODEL_COMPARE_DIR)
+	! $(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/wrong_corner --corners slow --model-corner fast \
+		> $(MODEL_COMPARE_DIR)/wrong_corner.log
+	grep -q '^MODEL COMPARE FAIL: ' $(MODEL_COMPARE_DIR)/wrong_corner.log
+	@echo "test-model-compare: the comparison fails with the fast model at the slow corner"

@@ -219,8 +219,34 @@ step's setup and hold rounds became one procedure. The Vt step of that checkout 
 variant of its own, printed the same lines as r12v and wrote a database identical to r12v's, byte for byte
 (md5 3251cab8514015bacfeb697a211774a9).
 
+Slew step, run r12w
+-------------------
+
+After r12s, the Vt step took a third rule (commit 6ad240c): the driver of each pin over its slew limit, at either
+corner, goes one flavour faster where all its data pins keep 10 ps of hold slack, in up to five rounds, after the
+setup and hold rounds. ``make eco-stage`` at 8 threads on r10, in a flow variant of its own, took 11 min 24 s:
+
+::
+
+    eco: slew round 1: 27 pins over their limit, 3 drivers one flavour faster
+    eco: slew round 2: 25 pins over their limit, 0 drivers one flavour faster
+    eco: 191306 nets with wires, 191306 before the Vt step
+    eco: cells by flavour: L 133894 R 259960 SL 40870
+
+(lines shortened). Setup (-41.3 ps, TNS -0.53 ns) and hold (+2.4 ps) are as in r12v. Of the 25 pins left, the
+worst at FF, ``_260094_/C``, hangs on a net of 64 loads driven by the placement buffer ``place44401``
+(BUFx6f, L): its slew there is 327.7 ps with the L driver, 332.4 ps with R and 324.9 ps with SL, read in a probe
+session on r12v with the driver's cell swapped. A net of 78 loads behind ``place49823`` (BUFx10, L) gives 325.5 ps
+and 323.3 ps with SL. The slew at the far pins of these nets is the wire's RC, which a faster driver does not
+remove; the net must be split, which is a change to the routing. The SS pin ``_269121_/A`` is driven by a
+register of ``u_ring_slave`` (SDFHx1, L), where SL takes about 6% off.
+
+Three attempts have now missed the slew limit: the RTL's twiddle index changes (r10), the ECO's repair_design,
+whose route lost its patches (r11e), and the Vt step on the drivers (r12w). The item stays in ``signoff/pending``
+with r12w's figure and the cause above.
+
 Records
 -------
 
 The ``ecovt`` variant, the first r12v result (with 6,381 nets without wires) and its stopped sign-off run left
-nothing that is kept. ``runs/runs.csv`` has rows r12e, r12v, r12s and r12t.
+nothing that is kept. ``runs/runs.csv`` has rows r12e, r12v, r12s, r12t and r12w.

@@ -43,3 +43,4 @@ r12e,r11e's repaired database (ECO route of commit 087a2f3 in a session of its o
 r12v,r10 final database (Vt step of commit bf69af0),"ECO stage by Vt swaps alone on the flow's own route (8,017 swaps), final report, GDS",-41.3 extracted,-0.53 extracted,+2.4 extracted,not taken,unchanged wires of r10,169595 (synthesis),not taken,r12-eco-vt.rst
 r12s,r10 synthesis (routed r10 after the Vt step r12v),"whole sign-off run with --record (SIGNOFF OPEN: setup at SS and slew, both pending)",-41.3 (sign-off),-0.53 (sign-off),+2.4 at FF (sign-off),0,"routing 0; deck clean (258 rules)",169595 (synthesis),24677.9 (sign-off),r12-eco-vt.rst
 r12t,r12v final database and SPEF,setup breakdown,-41.3,-0.53,not taken,not taken,not taken,not taken,not taken,r12-eco-vt.rst
+r12w,r10 final database (Vt step of commit 6ad240c with its slew rule),"ECO stage by Vt swaps for setup, hold and slew (3 drivers for slew), final report, GDS",-41.3 extracted,-0.53 extracted,+2.4 extracted,not taken,unchanged wires of r10,169595 (synthesis),not taken,r12-eco-vt.rst

@@ -1,0 +1,111 @@
+# One side of the comparison of a timing model with the block's flat timing
+# (scripts/model_compare.py): the worst setup and hold slack of the paths from
+# each input port and to each output port, in one OpenROAD session with one
+# corner loaded.
+#   COMPARE_SIDE    flat: the routed database with the views' SPEF;
+#                   model: the views' Liberty model of the corner, instantiated
+#                   by the wrapper COMPARE_WRAPPER
+#   COMPARE_CORNER  slow, typical or fast
+#   COMPARE_SDC     the constraints, read as they are
+#   COMPARE_OUT     the table to write: port, direction, setup, hold (ps or none)
+proc fail {message} {
+  puts "MODEL COMPARE ERROR: $message"
+  exit 1
+}
+foreach name {COMPARE_SIDE COMPARE_CORNER COMPARE_SDC COMPARE_OUT VIEWS_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set side $::env(COMPARE_SIDE)
+set corner $::env(COMPARE_CORNER)
+set views $::env(VIEWS_DIR)
+set corner_tags {slow SS typical TT fast FF}
+if {![dict exists $corner_tags $corner]} {
+  fail "COMPARE_CORNER is '$corner', not one of [dict keys $corner_tags]"
+}
+
+if {$side eq "flat"} {
+  foreach name {VIEWS_DESIGN PLATFORM_DIR} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+      fail "$name is not set or names no file"
+    }
+  }
+  source [file join [file dirname [file normalize [info script]]] read_corner.tcl]
+  if {[catch {read_corner $::env(PLATFORM_DIR) [dict get $corner_tags $corner] $::env(VIEWS_DESIGN)} message]} {
+    fail $message
+  }
+  set spef $views/dft_precoder.spef
+  if {![file exists $spef] || [catch {read_spef $spef} message]} {
+    fail "cannot read the SPEF $spef"
+  }
+} elseif {$side eq "model"} {
+  # OpenROAD links a netlist only with its technology and the cells'
+  # abstracts: the platform's technology LEF and the views' LEF, as a top
+  # reads them.
+  if {![info exists ::env(PLATFORM_DIR)] || [catch {
+    read_lef [lindex [glob $::env(PLATFORM_DIR)/lef/asap7_tech_*.lef] 0]
+    read_lef $views/dft_precoder.lef
+  } message]} {
+    fail "cannot read the technology and the views' LEF: $message"
+  }
+  set library $views/dft_precoder_$corner.lib
+  if {![file exists $library] || [catch {read_liberty $library} message]} {
+    fail "cannot read the model $library"
+  }
+  if {![info exists ::env(COMPARE_WRAPPER)] || [catch {read_verilog $::env(COMPARE_WRAPPER)} message]} {
+    fail "cannot read the wrapper"
+  }
+  if {[catch {link_design model_top} message]} {
+    fail "cannot link the wrapper: $message"
+  }
+} else {
+  fail "COMPARE_SIDE is '$side', not flat or model"
+}
+if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
+  fail "time unit is [sta::unit_scale time] s, not 1 ps"
+}
+if {[catch {read_sdc $::env(COMPARE_SDC)} message]} {
+  fail "cannot read $::env(COMPARE_SDC): $message"
+}
+
+# The worst slack of a kind through the paths from or to one port, or none
+proc port_slack {direction port kind} {
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+  }
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack eq "" || abs($slack) > 1e20} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set out [open $::env(COMPARE_OUT) w]
+set rows 0
+foreach direction {input output} {
+  foreach port [get_ports -filter "direction==$direction" *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    puts $out "$name\t$direction\t[port_slack $direction $port max]\t[port_slack $direction $port min]"
+    incr rows
+  }
+}
+close $out
+puts "model compare: $side, $corner corner, $rows ports written to $::env(COMPARE_OUT)"
