@@ -243,7 +243,9 @@ other than 1 ps. A model may be pessimistic; the largest pessimism is printed, n
 ``write_timing_model`` builds the arcs with the SDC's derating factors set aside (OpenSTA, ``MakeTimingModel``,
 which moves the port delays, the port loads and the derating factors out of the way while it builds the model),
 and writes one clock-to-output delay for each output, the late one, for the early and the late analysis alike.
-``make test-model-compare`` reads the fast model at the slow corner and requires the check to fail.
+``make test-model-compare`` reads the fast model at the slow corner and requires the check to fail. Neither target
+nor the typical and fast corners have run yet, so the check has not been seen failing on a bad input
+(``runs/v2-model-compare.rst``).
 
 Setup breakdown
 ---------------
@@ -375,7 +377,7 @@ four-state         tree netlist of r6, stitched without the scan_out gate    FOU
                                                                              samples, not 0 in 78 more
 scan shift         tree netlist of r6g with the scan_en input of             SCAN SHIFT FAIL: chain 3: gate
                    ``scan_out_gate_3`` moved to ``test_mode``                ``scan_out_gate_3`` has 0 inputs from scan_en
-floorplan          CI placement of commit e486f8b (synthesis s9) with          FAIL utilization: 47.84% at the floorplan,
+floorplan          CI placement of commit e486f8b (synthesis s9) with        FAIL utilization: 47.84% at the floorplan,
                    ``PLACE_DENSITY`` given as 0.45 in its settings file      outline frozen, wanted at most the placement
                                                                              density of 45%
 floorplan          tree database of r6c, stitched without the gate           FAIL scan_chains: chain 0 reaches

@@ -320,9 +320,25 @@ timing across the boundary needs the netlist, the SPEF and ``shift_CORNER.sdc``.
 
 The clock-to-output arcs of the models were optimistic on r4's views. At SS the clock-to-output of ``in_ready`` at
 10 fF was 655.4 ps in the model, 676.2 ps in flat timing of the block without the SDC's derates, and 710.0 ps
-with them, all without a driver on ``clk`` (run v1). The cause is not found, only ``in_ready`` was compared, and
-the comparison has not been made on r10's views. Until it is, the top must sign off the block's interface paths
-flat, with the netlist, the SPEF and ``func_CORNER.sdc``, and use the models for planning.
+with them, all without a driver on ``clk`` (run v1).
+
+``make model-compare`` (project checks note, Timing models against flat timing) now compares every port. Its first
+run, on r12v's views at the slow corner only (run v2), failed: 666 of the 806 port slacks that both sides have
+were more than 2 ps better on the model than flat. The model was optimistic at the inputs by about 27 to 40 ps for
+setup and 26 to 34 ps for hold (``in_first`` setup 62.73 ps on the model against 22.73 ps flat), and less at the
+outputs (``in_ready`` setup 327.37 against 317.61 ps and hold 211.26 against 204.22 ps, ``out_data[0]`` hold
+102.01 against 85.74 ps). ``rst_n`` gave 895.2 against 458.3 ps: flat, its ``set_max_delay
+-ignore_clock_latency`` counts no clock latency, while the model's arc to the clock pin holds the block's
+insertion delay. A likely cause of the rest, from the source of OpenSTA's ``write_timing_model``
+(``MakeTimingModel``), not yet from a run: the command sets the SDC's derating factors aside while it builds the
+arcs, so the setup and hold arcs of the inputs carry no derate, and it writes one clock-to-output delay for each
+output, the late one, which the top's hold analysis then uses as the early one. A top that reads the models with
+the SDC's derates derates the clock-to-output arcs, which recovers part of the outputs' setup, but not the checks.
+``make model-compare-nominal`` leaves the derates out on both sides and would confirm or refute that cause; it has
+not run, nor has the comparison at the typical and fast corners.
+
+Until the models pass the comparison, the top must sign off the block's interface paths flat, with the netlist,
+the SPEF and ``func_CORNER.sdc``, and use the models for planning only.
 
 These parts are estimates:
 

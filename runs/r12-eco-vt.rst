@@ -1,5 +1,5 @@
 r12: the ECO's route in a session of its own (r12e), and Vt swaps on the routed r10 (r12v)
-=========================================================================================
+==========================================================================================
 
 Cause
 -----
@@ -47,12 +47,12 @@ each database (``odb::dbWireDecoder``): r10's own route (``5_2_route.odb``, and 
 41,344 rectangles and 684,993 points, r12e's final database none and 266,284. A probe with KLayout merged the M2
 and M3 shapes of each GDS and counted the polygons under the minimum area of the technology LEF (0.000666 um2):
 
-=========================  ===============  ===============
-Polygons under min. area   r10 (own route)  r12e
-=========================  ===============  ===============
-M2                         0 of 857,388     172,190 of 860,380
-M3                         19,004 of 593,753  29,241 of 597,012
-=========================  ===============  ===============
+=========================  ==================  ==================
+Polygons under min. area   r10 (own route)     r12e
+=========================  ==================  ==================
+M2                         0 of 857,388        172,190 of 860,380
+M3                         19,004 of 593,753   29,241 of 597,012
+=========================  ==================  ==================
 
 So the router in these ECO sessions writes no patch shapes at all, incremental or not, while the flow's own
 route stage writes them. Both sessions load the same technology (the same minimum areas on M1 to M5), pass the

@@ -44,3 +44,5 @@ r12v,r10 final database (Vt step of commit bf69af0),"ECO stage by Vt swaps alone
 r12s,r10 synthesis (routed r10 after the Vt step r12v),"whole sign-off run with --record (SIGNOFF OPEN: setup at SS and slew, both pending)",-41.3 (sign-off),-0.53 (sign-off),+2.4 at FF (sign-off),0,"routing 0; deck clean (258 rules)",169595 (synthesis),24677.9 (sign-off),r12-eco-vt.rst
 r12t,r12v final database and SPEF,setup breakdown,-41.3,-0.53,not taken,not taken,not taken,not taken,not taken,r12-eco-vt.rst
 r12w,r10 final database (Vt step of commit 6ad240c with its slew rule),"ECO stage by Vt swaps for setup, hold and slew (3 drivers for slew), final report, GDS",-41.3 extracted,-0.53 extracted,+2.4 extracted,not taken,unchanged wires of r10,169595 (synthesis),not taken,r12-eco-vt.rst
+v2,r10 synthesis (views of r12v),"timing models against flat timing at SS (MODEL COMPARE FAIL: 666 of 806 port slacks optimistic by more than 2 ps)",not taken,not taken,not taken,not routed again,not taken,not taken,not taken,v2-model-compare.rst
+r13,r10 synthesis (clean clone of commit 6ad240c; netlist and floorplan identical to r10),"make final to the detailed route (stopped by the end of the session in its first optimization iteration; 56,809 violations after the 0th, as r10)",not taken,not taken,not taken,not taken,not finished,not taken,not taken,r13-release.rst

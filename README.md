@@ -46,7 +46,7 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 44 min 36 s (commit 6ad240c, beside the release build's synthesis, floorplan and placement), 23 min 43 s (commit bf69af0, beside a final report and a
+On clean checkouts with an empty HOME the whole run passed in 47 min 56 s (commit f6141e0, beside the release build's detailed route), 44 min 36 s (commit 6ad240c, beside the release build's synthesis, floorplan and placement), 23 min 43 s (commit bf69af0, beside a final report and a
 sign-off run), 23 min 52 s (commit f77b2fd), 22 min 27 s (commit 2e892bc, beside a sign-off run), 24 min 18 s (commit fa45c44, beside a sign-off run
 and a setup breakdown), 22 min 59 s (commit db870ed, beside a partial sign-off run), 26 min 53 s (commit 3d25cdb, beside a sign-off run), 24 min 26 s (commit 84350e7, beside a detailed route), 35 min 50 s (commit 6560044) and 33 min 19 s (commit
 d14b612), each beside a sign-off run and an ECO route, and earlier in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
@@ -97,12 +97,12 @@ placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`)
 | SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r10 (f612e5a) | met |
 | twiddle index registers at most 64 loads each (project check) | 830 on one index bit, 32 registers over 64 (the index copies of s9 met it with at most 48 and were taken back, `runs/r10-route.rst`) | `make check-index-fanout` on synthesis r10 (f612e5a) | open |
 | outline from 47% and 1.3:1, frozen | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um; 47.08% at the floorplan with synthesis r10 | CI (3d25cdb), r10s | met, frozen |
-| setup at SS, 0 ps or better | -41.3 ps, TNS -0.53 ns, 32 of 31,648 endpoints (TT +135.2 ps, FF +181.9 ps); -135.7 ps, TNS -37.47 ns, 1,364 endpoints on r10 before its ECO stage | r12s (bf69af0), r10s (f612e5a) | open |
+| setup at SS, 0 ps or better | -41.3 ps, TNS -0.53 ns, 32 of 31,648 endpoints (TT +135.2 ps, FF +181.9 ps); -135.7 ps, TNS -37.47 ns, 1,364 endpoints on r10 before its ECO stage | r12s (bf69af0), r10s (f612e5a) | open, three attempts |
 | setup by cause | on r12v all 32 endpoints in the Winograd array: clock skew 20 (45.8% of the TNS, mean skew -47.2 ps), logic depth 12 (54.2%, about 25 stages); 20 of the 32 would pass with zero skew; on r10 before the ECO clock skew made 65.9% of the TNS | r12t, r10t (`make setup-breakdown`) | open |
 | bank read path within 800 ps | buf_a +314.9 ps, buf_b +403.1 ps of slack, longest read 490.3 ps | r12t, r10t | met |
 | hold at SS, TT and FF | +16.7, +15.7 and +2.4 ps in both modes | r12s (bf69af0), as r10s | met |
 | RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r12v: SS setup -41.3 to -42.2 ps, 4 endpoints newly miss (worst -2.3 ps), largest loss 30.4 ps, FF hold +2.4 to +2.5 ps (r10: 15 endpoints, -2.7 ps) | `make rf-coupling` on r12v | open, carried (review case S4) |
-| slew at most 0.32 ns, capacitance | 1 pin over at SS (0.3238 ns) and 26 at FF (0.3276 ns), as on r10; no capacitance violation | r12s (bf69af0) | open |
+| slew at most 0.32 ns, capacitance | 1 pin over at SS (0.3238 ns) and 26 at FF (0.3276 ns), as on r10; no capacitance violation; 25 over at the two corners after the ECO's slew rule (the stage's own count, not signed off) | r12s (bf69af0); r12w (6ad240c) | open, three attempts |
 | clock port skew at most 50 ps, clock slew at most 60 ps | port skew 21.5 ps at SS, 18.0 ps at TT, 18.3 ps at FF, 0 of 321 port registers over; clock slew at most 48.7 ps | r12s (bf69af0) | met |
 | global route overflow | none (27.5% of resources) | r10 | met |
 | detailed route with no violation | 0 after seven iterations (1 h 58 min at 8 threads, 48.9 GB) | r10 | met |
@@ -114,6 +114,7 @@ placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`)
 | GDS of the routed block | 6_final.gds of the ECO stage, with r10's wires | r12v | made |
 | ECO stage on the routed database | r12v on r10: 8,017 cells one Vt flavour faster on the paths that miss setup, none slower for hold, no net routed again; the stage's timing -135.7 to -41.3 ps. The repair with useful skew and its route (r11e; r12e, whose route in a session of its own ended clean for the router) is left out by default, since that route has no minimum-area patches (172,190 M2 polygons under the minimum area) | r12v, r12e (bf69af0) | made; setup open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS | `make views` on r12v (bf69af0) | met |
+| timing models within 2 ps of flat timing at every port (project check) | at SS 666 of 806 port slacks more than 2 ps optimistic on the model: inputs by about 27 to 40 ps (setup) and 26 to 34 ps (hold), outputs less; TT and FF not run | v2 on r12v's views (`runs/v2-model-compare.rst`) | open |
 | scan shift through all 8 chains | 15,264 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r12v's final netlist | met |
 | four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r10 and on r12v's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` on r12v | met |
 | core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF: 368.1 to 524.3 ps, gate group means 412.9 to 445.9 ps against an ungated mean of 432.4 ps (target 420 ps extracted), port skew 27.6 ps, SRAM clocks up to 74.8 ps after their address registers (target 20 ps); the same on r10 and r12v | `make clock-skew` on r12v | open |
@@ -138,7 +139,7 @@ Open, with what limits each:
 - Setup misses by 41.3 ps at SS on r12v (TNS -0.53 ns, 32 endpoints, run r12s), against -135.7 ps on r10 before
   its ECO stage. All 32 endpoints are in the Winograd array: 20 are clock skew (mean -47.2 ps; -91.5 ps on the
   four of column 1 and -70.6 ps on the four of `u_rotate_11`), and 12 are logic depth of about 25 stages in the
-  array's rows, 7 of them in row 2 (run r12t). The stage's Vt rule stalled at -41.3 ps from its fifth round. Attempts so far: the RTL
+  array's rows, 7 of them in row 2 (run r12t). The stage's Vt rule stalled at -41.3 ps from its fifth round. Three different attempts have missed it, so it stays listed with this figure: the RTL
   changes after the freeze, the balanced tree, the ECO's repair with useful skew (r11e, -85.9 ps at sign-off on a
   route that was not clean), and the Vt swaps (r12v). What is left likely needs fewer logic stages in the array's
   rows, and useful skew on a route that keeps its patches.
@@ -147,25 +148,43 @@ Open, with what limits each:
   incremental mode, writes no minimum-area patch shapes: r12e's GDS has 172,190 M2 polygons under the minimum area,
   against none on r10, whose route came from the flow's own route stage with the same arguments and rules. The
   cause is not found; the next attempt is the flow's own route stage on the repaired database.
-- Slew: 1 pin over 0.32 ns at SS and 26 at FF on r12s, as on r10 (worst 0.3276 ns). The Vt rule touches only
-  cells on paths that miss setup; the drivers of these pins are the next candidates for it.
+- Slew: 1 pin over 0.32 ns at SS and 26 at FF on r12s, as on r10 (worst 0.3276 ns). The ECO's slew rule (commit
+  6ad240c) stepped 3 drivers one flavour faster and left 25 of 27 at the two corners (run r12w). The rest hang on
+  nets of 64 and 78 loads behind placement buffers, whose far pins' slew is the wire's (327.7 ps with an L driver,
+  324.9 ps with SL): they need the net split, a change to the routing that the ECO's route cannot yet make with its
+  patches. Three attempts have missed the limit (the RTL index changes, the ECO's repair_design in r11e, the Vt rule
+  in r12w), so it stays listed (`runs/r12-eco-vt.rst`).
 - The twiddle index registers drive up to 830 loads against the project's limit of 64. The kept copies of s9 met
   it but displaced the Winograd array at placement, so they were taken back (`runs/r10-route.rst`).
 - The hold repair adds about 13,000 buffers in every run, 80% of them on scan links, which sit at the flow's 25 ps
   hold margin (`runs/r7-regression.rst`). They cost about 4% of the cell area.
 - With the RF bus on the reserved M7 tracks 4 endpoints of r12v newly miss setup at SS by up to 2.3 ps (review
   case S4). Closure must carry the bus. The hand-off timing model is still built without it.
-- The hand-off views' clock-to-output arcs were optimistic on r4 (`in_ready` at SS 655.4 ps in the model against
-  676.2 ps in un-derated flat timing), for a reason not found, so interface paths must be signed off flat until it
-  is (integration note, Timing models). This was not compared again on r10 or r12v.
+- The hand-off timing models are optimistic. `make model-compare` on r12v's views at SS (run v2) found 666 of 806
+  port slacks more than 2 ps better on the model than flat: the inputs by about 27 to 40 ps for setup and 26 to 34
+  ps for hold, the outputs by less, and `rst_n` by its clock insertion, which its `set_max_delay
+  -ignore_clock_latency` leaves out flat. A likely cause, from OpenSTA's source and not yet from a run, is that
+  `write_timing_model` builds the arcs with the SDC's derates set aside and writes one clock-to-output delay, the
+  late one. The top must sign off the interface paths flat (integration note, Timing models). The typical and fast
+  corners, the comparison without derates and the check's bad-input test have not run.
 - The block's own supply drop (VDD 1.71% and VSS 1.93% in r12s) leaves the top about a third of the specification's 3%
   (integration note, Power). No analysis of a top with the block's grid has been made.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
-- Release 1.0 (one `make signoff` from a clean checkout and `signoff run --release`) has not been run. It takes
-  about 3 h to the routed database, 15 min for the ECO stage and 1 h for each sign-off run. r10 ran the same
-  stages up to the route from an empty build folder, as separate make targets, and r12v ran the ECO stage on it.
+- Release 1.0 has not been run to its end (Release 1.0, below).
 
 The open sign-off items stand in `signoff/pending`. The figures above are from commit f612e5a (r10), the ECO stage
-of commit bf69af0 on it (r12v) and its sign-off run r12s, and the runs named in each row, unless a row names
-another; this README is at the commit that lands with it.
+of commit bf69af0 on it (r12v) and its sign-off run r12s, the ECO stage of commit 6ad240c on r10 (r12w), the model
+comparison v2 and the release build r13, and the runs named in each row, unless a row names another; this README is at the commit that lands with it.
+
+## Release 1.0
+
+Not released. `make final` ran from a clean clone of commit 6ad240c with an empty build folder at 8 threads (run
+r13, `runs/r13-release.rst`): its synthesis netlist and floorplan database are the same, byte for byte, as r10's,
+and it was still in the detailed route when the working session ended, so neither `make signoff` nor `signoff run
+--release` has run on it. Each of its stages took about twice r10's time on this machine: 1 h 46 min to the start
+of the detailed route, whose 0th iteration alone took 1 h 8 min (r10's whole route took 1 h 58 min). After the
+route, `make signoff` adds the ECO stage, the views and a sign-off run (about 15, 15 and 50 min on r12's machine).
+The release has to start first in a session with nothing beside the detailed route. The open items above, each
+listed in `signoff/pending` (setup at SS, slew, the index fan-out and the RF-bus coupling), would keep the release
+bars from passing.
