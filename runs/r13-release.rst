@@ -28,8 +28,9 @@ iteration                                                        all seven
 Every stage took about twice r10's time (on another machine), including the clock tree, which ran with nothing
 beside it. The detailed route's 0th iteration ended with 56,809 violations, as r10's did, and its CPU time was 8 h
 19 min in 1 h 8 min (7.3 of 8 threads busy), with a peak of 47,608 MB as the router reports it, on a machine of 47 GiB with 32 GiB of swap.
-At 15:46 the first optimization iteration was at 30% with 43,635 violations after 28 min, and the
-route was still running when the working session ended.
+In the first optimization iteration the router swapped: at 30% (43,635 violations, 28 min) it held 46.7 GB,
+17.3 GB of swap were in use, pages moved in and out at 15 to 24 MB/s and the CPUs were half idle, and 40% had not
+come 25 min later. The route was still running when the working session ended.
 
 Same results as r10
 -------------------
@@ -44,4 +45,6 @@ What it means
 - On a machine of this speed a clean build to the routed database takes well over 4 h, and ``make signoff`` adds
   the ECO stage, the views and a sign-off run (about 15, 15 and 50 min on r12's machine). The release must start
   first in a session, with nothing beside the detailed route.
+- The detailed route needs more memory than this machine's 47 GiB (r10 peaked at 48.9 GB), and with it in swap the
+  route slows further. Whether fewer threads lower the peak enough has not been tried.
 - Nothing of the release is signed or recorded: ``runs/signoff.csv`` is still that of r12s.
