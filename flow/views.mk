@@ -97,7 +97,7 @@ test-model-figures:
 # fast model at the slow corner and must fail.
 MODEL_COMPARE_DIR ?= $(CHECKS_BUILD)/model_compare
 MODEL_COMPARE = $(PYTHON) scripts/model_compare.py --views $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
-	--platform $(PLATFORM_COPY) --threads $(NUM_CORES)
+	--platform $(PLATFORM_COPY) --threads $(NUM_CORES) --parasitics $(if $(filter extract,$(VIEWS_PARASITICS)),spef,placement)
 .PHONY: model-compare model-compare-nominal test-model-compare
 model-compare: platform
 	$(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/derated

@@ -9,6 +9,8 @@ one OpenROAD session each, one corner loaded). The constraints are the views'
 functional SDC of the corner without its set_driving_cell lines, as the models
 were written without driving cells.
 
+With --parasitics placement the flat side estimates the wires from placement, as
+the views' sessions do for a database that is not routed.
 With --strip-derates both sides leave the SDC's set_timing_derate lines out, a
 diagnosis, since write_timing_model builds its arcs with the derates set aside.
 
@@ -101,7 +103,7 @@ def run_side(args, side, corner, model_corner, sdc, wrapper, out):
     env.update({
         "COMPARE_SIDE": side, "COMPARE_CORNER": model_corner if side == "model" else corner,
         "COMPARE_SDC": sdc, "COMPARE_OUT": out, "COMPARE_WRAPPER": wrapper,
-        "VIEWS_DIR": args.views, "VIEWS_DESIGN": args.design, "PLATFORM_DIR": args.platform,
+        "COMPARE_PARASITICS": args.parasitics, "VIEWS_DIR": args.views, "VIEWS_DESIGN": args.design, "PLATFORM_DIR": args.platform,
     })
     log = out.replace(".tsv", ".log")
     with open(log, "w") as stream:
@@ -117,11 +119,13 @@ def run_side(args, side, corner, model_corner, sdc, wrapper, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--views", required=True)
-    parser.add_argument("--design", required=True, help="the routed database the views come from")
+    parser.add_argument("--design", required=True, help="the database the views come from")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--model-corner", help="read this corner's model at every corner (a wrong input, for the check's own test)")
+    parser.add_argument("--parasitics", choices=["spef", "placement"], default="spef",
+                        help="flat side: the views' SPEF, or the placement estimate for views of an unrouted database")
     parser.add_argument("--strip-derates", action="store_true",
                         help="leave the SDC's timing derates out on both sides (a diagnosis: write_timing_model sets them aside)")
     parser.add_argument("--optimism-limit", type=float, default=2.0, help="ps")

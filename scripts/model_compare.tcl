@@ -2,7 +2,8 @@
 # (scripts/model_compare.py): the worst setup and hold slack of the paths from
 # each input port and to each output port, in one OpenROAD session with one
 # corner loaded.
-#   COMPARE_SIDE    flat: the routed database with the views' SPEF;
+#   COMPARE_SIDE    flat: the routed database with the views' SPEF (or, with
+#                   COMPARE_PARASITICS=placement, the placement estimate);
 #                   model: the views' Liberty model of the corner, instantiated
 #                   by the wrapper COMPARE_WRAPPER
 #   COMPARE_CORNER  slow, typical or fast
@@ -35,9 +36,23 @@ if {$side eq "flat"} {
   if {[catch {read_corner $::env(PLATFORM_DIR) [dict get $corner_tags $corner] $::env(VIEWS_DESIGN)} message]} {
     fail $message
   }
-  set spef $views/dft_precoder.spef
-  if {![file exists $spef] || [catch {read_spef $spef} message]} {
-    fail "cannot read the SPEF $spef"
+  # The views' SPEF, or for views written from an unrouted database the
+  # same placement estimate as the session that wrote them
+  set parasitics [expr {[info exists ::env(COMPARE_PARASITICS)] ? $::env(COMPARE_PARASITICS) : "spef"}]
+  if {$parasitics eq "spef"} {
+    set spef $views/dft_precoder.spef
+    if {![file exists $spef] || [catch {read_spef $spef} message]} {
+      fail "cannot read the SPEF $spef"
+    }
+  } elseif {$parasitics eq "placement"} {
+    if {[catch {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+      estimate_parasitics -placement
+    } message]} {
+      fail "cannot estimate the parasitics: $message"
+    }
+  } else {
+    fail "COMPARE_PARASITICS is '$parasitics', not spef or placement"
   }
 } elseif {$side eq "model"} {
   # OpenROAD links a netlist only with its technology and the cells'
