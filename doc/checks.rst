@@ -243,8 +243,9 @@ other than 1 ps. A model may be pessimistic; the largest pessimism is printed, n
 ``write_timing_model`` builds the arcs with the SDC's derating factors set aside (OpenSTA, ``MakeTimingModel``,
 which moves the port delays, the port loads and the derating factors out of the way while it builds the model),
 and writes one clock-to-output delay for each output, the late one, for the early and the late analysis alike.
-``make test-model-compare`` reads the fast model at the slow corner and requires the check to fail. Neither target
-nor the typical and fast corners have run yet, so the check has not been seen failing on a bad input
+``make test-model-compare`` reads the fast model at the slow corner and requires the check to fail. In run r13m it
+did, with 537 port slacks over the limit; the check fails on the block's own views as well, for the causes in
+the integration note (Timing models), so the test shows that a wrong model fails, not that a right one passes
 (``runs/v2-model-compare.rst``).
 
 Setup breakdown

@@ -322,20 +322,22 @@ The clock-to-output arcs of the models were optimistic on r4's views. At SS the 
 10 fF was 655.4 ps in the model, 676.2 ps in flat timing of the block without the SDC's derates, and 710.0 ps
 with them, all without a driver on ``clk`` (run v1).
 
-``make model-compare`` (project checks note, Timing models against flat timing) now compares every port. Its first
-run, on r12v's views at the slow corner only (run v2), failed: 666 of the 806 port slacks that both sides have
-were more than 2 ps better on the model than flat. The model was optimistic at the inputs by about 27 to 40 ps for
-setup and 26 to 34 ps for hold (``in_first`` setup 62.73 ps on the model against 22.73 ps flat), and less at the
-outputs (``in_ready`` setup 327.37 against 317.61 ps and hold 211.26 against 204.22 ps, ``out_data[0]`` hold
-102.01 against 85.74 ps). ``rst_n`` gave 895.2 against 458.3 ps: flat, its ``set_max_delay
--ignore_clock_latency`` counts no clock latency, while the model's arc to the clock pin holds the block's
-insertion delay. A likely cause of the rest, from the source of OpenSTA's ``write_timing_model``
-(``MakeTimingModel``), not yet from a run: the command sets the SDC's derating factors aside while it builds the
-arcs, so the setup and hold arcs of the inputs carry no derate, and it writes one clock-to-output delay for each
-output, the late one, which the top's hold analysis then uses as the early one. A top that reads the models with
-the SDC's derates derates the clock-to-output arcs, which recovers part of the outputs' setup, but not the checks.
-``make model-compare-nominal`` leaves the derates out on both sides and would confirm or refute that cause; it has
-not run, nor has the comparison at the typical and fast corners.
+``make model-compare`` (project checks note, Timing models against flat timing) compares every port. Its first
+run, on r12v's views at the slow corner only (run v2), found 666 of the 806 port slacks more than 2 ps better on
+the model than flat. Run r13m compared all three corners, with the SDC's derates and without them on both sides,
+on models written from the global route of r13 with the placement estimate (``runs/v2-model-compare.rst``). The
+model is more than 2 ps optimistic at 1,818 port slacks of the three corners, for three causes, each seen in the
+runs:
+
+- Inputs: without the derates the model agrees with flat timing at every input to 0.01 ps; with them it is 7 to
+  45 ps optimistic (SS +12.8 to +45.4 ps for setup and +11.2 to +40.0 ps for hold, FF +7.1 to +26.3 ps).
+  ``write_timing_model`` builds the setup and hold arcs with the SDC's derates set aside, and a top's cell derates
+  do not reach check arcs.
+- Outputs: each has one clock-to-output delay, the late one, which the top's hold analysis also takes as the early
+  one. Hold is 5 to 49 ps optimistic (SS +10.0 to +46.5 ps with the derates) and setup up to 34 ps pessimistic.
+- Resets: ``set_max_delay -ignore_clock_latency`` on ``rst_n`` and ``ring_rst_n`` counts no clock latency flat,
+  while the model's arc holds the clock's insertion delay: at SS ``rst_n`` has 879.9 ps of slack on the model
+  against 391.1 ps flat, ``ring_rst_n`` 922.3 against 759.6 ps.
 
 Until the models pass the comparison, the top must sign off the block's interface paths flat, with the netlist,
 the SPEF and ``func_CORNER.sdc``, and use the models for planning only.

@@ -48,7 +48,8 @@ The records:
   synthesis s8 and s9
 - ``r6g-scan-out-gate.rst``: each ``scan_out`` gated by ``scan_en`` at the stitch, through placement and the tree
 - ``v1-handoff-views.rst``: the hand-off views of r4 with SDCs that read no file and timing models at three corners
-- ``v2-model-compare.rst``: the timing models of r12v's views against flat timing, port by port, at the slow corner
+- ``v2-model-compare.rst``: the timing models against flat timing, port by port: r12v's views at the slow corner
+  (v2), and every corner with and without the derates on r13's global route (r13m)
 - ``t1-clock-tree.rst``: the clock tree balanced from its sink groups, runs t1a to t1e on the placement of r6c
 - ``r7-regression.rst``: why r7 (synthesis s9, the gate and the balanced tree) lost setup after placement, and
   why its hold repair only seemed to add more buffers than before
@@ -63,4 +64,5 @@ The records:
 - ``r12-eco-vt.rst``: the ECO's route in a session of its own (r12e), clean for the router but without the
   minimum-area patches, and the Vt step on the routed r10 (r12v), its sign-off run (r12s) and its setup breakdown
   (r12t)
-- ``r13-release.rst``: the release build from a clean checkout of commit 6ad240c, its stage times, not finished
+- ``r13-release.rst``: the release build from a clean checkout of commit 6ad240c, its stage times, stopped in its
+  detailed route

@@ -1,5 +1,5 @@
-r13: the release build from a clean checkout of commit 6ad240c, not finished
-============================================================================
+r13: the release build from a clean checkout of commit 6ad240c, stopped in its detailed route
+=============================================================================================
 
 What ran
 --------
@@ -30,7 +30,9 @@ beside it. The detailed route's 0th iteration ended with 56,809 violations, as r
 19 min in 1 h 8 min (7.3 of 8 threads busy), with a peak of 47,608 MB as the router reports it, on a machine of 47 GiB with 32 GiB of swap.
 In the first optimization iteration the router swapped: at 30% (43,635 violations, 28 min) it held 46.7 GB,
 17.3 GB of swap were in use, pages moved in and out at 15 to 24 MB/s and the CPUs were half idle, and 40% had not
-come 25 min later. The route was still running when the working session ended.
+come 25 min later. At that pace the route could not end, nor ``make signoff`` follow it, within the working
+session, so it was stopped at 15:51, and r13's global route served the model comparison r13m
+(``runs/v2-model-compare.rst``).
 
 Same results as r10
 -------------------

@@ -45,4 +45,5 @@ r12s,r10 synthesis (routed r10 after the Vt step r12v),"whole sign-off run with 
 r12t,r12v final database and SPEF,setup breakdown,-41.3,-0.53,not taken,not taken,not taken,not taken,not taken,r12-eco-vt.rst
 r12w,r10 final database (Vt step of commit 6ad240c with its slew rule),"ECO stage by Vt swaps for setup, hold and slew (3 drivers for slew), final report, GDS",-41.3 extracted,-0.53 extracted,+2.4 extracted,not taken,unchanged wires of r10,169595 (synthesis),not taken,r12-eco-vt.rst
 v2,r10 synthesis (views of r12v),"timing models against flat timing at SS (MODEL COMPARE FAIL: 666 of 806 port slacks optimistic by more than 2 ps)",not taken,not taken,not taken,not routed again,not taken,not taken,not taken,v2-model-compare.rst
-r13,r10 synthesis (clean clone of commit 6ad240c; netlist and floorplan identical to r10),"make final to the detailed route (stopped by the end of the session in its first optimization iteration; 56,809 violations after the 0th, as r10)",not taken,not taken,not taken,not taken,not finished,not taken,not taken,r13-release.rst
+r13,r10 synthesis (clean clone of commit 6ad240c; netlist and floorplan identical to r10),"make final to the detailed route (stopped in its first optimization iteration, swapping; 56,809 violations after the 0th, as r10)",not taken,not taken,not taken,not taken,not finished,not taken,not taken,r13-release.rst
+r13m,r10 synthesis (r13 global route; views with the placement estimate),"timing models against flat timing at SS, TT and FF, with and without derates (MODEL COMPARE FAIL: 1,818 and 606 port slacks; bad-input test fails as it must)",not taken,not taken,not taken,not routed,not taken,not taken,not taken,v2-model-compare.rst

@@ -1,5 +1,5 @@
-v2: the timing models of r12v's views against flat timing, slow corner
-======================================================================
+v2 and r13m: the timing models against flat timing
+==================================================
 
 Why
 ---
@@ -45,10 +45,51 @@ Cause
   about 430 ps alone gives about 21 ps at 5%), and each output gets one clock-to-output delay, the late one,
   which the top's hold analysis uses as the early one.
 
-Not run
--------
+Run r13m: every corner, with and without the derates
+----------------------------------------------------
 
-The typical and fast corners, ``make model-compare-nominal`` (both sides without the derates, which would confirm
-or refute the cause), and ``make test-model-compare`` (the fast model at the slow corner, which must fail) have not
-run: the views of r12v were lost with the machine before they could, and the release build that would give new
-views had not finished its route. The check has therefore not yet been seen failing on a bad input.
+The views of r12v were lost with its machine, and the release build r13 did not finish its detailed route. Its
+global route (``5_1_grt.odb``) was taken instead: ``make`` of the models, the netlist, the LEF and the functional
+SDCs with ``VIEWS_PARASITICS=placement`` (4 min at 4 threads, three sessions side by side), then ``make
+model-compare``, ``make model-compare-nominal`` and ``make test-model-compare``, side by side at 4 threads, with
+the flat side on the same placement estimate (``--parasitics placement``, commit 7b65ef6). The estimate differs
+from an extraction, but it is the same on both sides, and the causes below do not depend on it.
+
+::
+
+    model-compare:          MODEL COMPARE FAIL: 1818 port slacks where the model is more than 2.0 ps optimistic or one-sided
+    model-compare-nominal:  MODEL COMPARE FAIL: 606 port slacks where the model is more than 2.0 ps optimistic or one-sided
+    test-model-compare:     the comparison fails with the fast model at the slow corner (537 port slacks)
+
+Model slack minus flat slack over the ports (positive: the model is optimistic), the two resets left out; 202
+inputs with setup and hold, and 200 outputs:
+
+=========  ==============  ================  ===============  ================  ===============
+Corner     Constraints     Inputs, setup     Inputs, hold     Outputs, setup    Outputs, hold
+=========  ==============  ================  ===============  ================  ===============
+SS         with derates    +12.8 to +45.4    +11.2 to +40.0   -34.2 to -0.8     +10.0 to +46.5
+SS         without         0.0               0.0              -32.5 to -0.8     +10.5 to +48.9
+TT         with derates    +9.6 to +33.0     +8.5 to +30.2    -24.2 to -0.5     +7.0 to +34.4
+TT         without         0.0               0.0              -23.1 to -0.5     +7.4 to +36.2
+FF         with derates    +7.6 to +26.3     +7.1 to +24.7    -18.7 to -0.4     +5.2 to +27.6
+FF         without         0.0               0.0              -17.8 to -0.4     +5.4 to +29.1
+=========  ==============  ================  ===============  ================  ===============
+
+(ps; "0.0" is every port within 0.01 ps). The resets:
+``rst_n`` +488.8 ps at SS (flat 391.1, model 879.9) and ``ring_rst_n`` +162.7 ps (759.6 against 922.3); at FF
++332.4 and +101.4 ps.
+
+Causes, now from the runs
+-------------------------
+
+- Inputs: without the derates the model and flat timing agree at every input port to 0.01 ps at all three
+  corners; with them the model is 7 to 45 ps optimistic. ``write_timing_model`` builds the inputs' setup and hold
+  arcs with the SDC's derates set aside, and a top's cell derates do not reach check arcs.
+- Outputs: with or without the derates, the model's hold slack is 5 to 49 ps better and its setup slack up to 34
+  ps worse than flat. Each output has one clock-to-output delay, the late one, so the top's hold analysis takes
+  the late delay as the early one.
+- Resets: ``set_max_delay -ignore_clock_latency`` on ``rst_n`` and ``ring_rst_n`` counts no clock latency flat,
+  while the model's arc holds the insertion delay of each clock. A Liberty arc cannot express the exception.
+
+The bad-input test fails as it must, but the check fails on the good views too, so the test shows only that a
+wrong model fails it, not that a right one passes.
