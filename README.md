@@ -187,5 +187,5 @@ of the detailed route, whose 0th iteration alone took 1 h 8 min (r10's whole rou
 route, `make signoff` adds the ECO stage, the views and a sign-off run (about 15, 15 and 50 min on r12's machine).
 The detailed route needs more memory than this machine's 47 GiB and swapped 17 GB in its first optimization
 iteration. The release has to start first in a session with nothing beside the detailed route. The open items above, each
-listed in `signoff/pending` (setup at SS, slew, the index fan-out and the RF-bus coupling), would keep the release
+listed in `signoff/pending` (setup at SS, slew, the index fan-out, the RF-bus coupling and the timing models), would keep the release
 bars from passing.
