@@ -362,7 +362,7 @@ SIGNOFF_CONFIG = signoff/dft_precoder.toml
 .PHONY: ci ci-units ci-function
 
 ci-units: model check-vectors check-tables test-sram-model test-ring test-wino test-twiddle test-passes test-rf-coupling test-setup-breakdown \
-	test-model-figures
+	test-model-figures test-model-calibrate
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -576,21 +576,31 @@ test-rf-coupling:
 	exit $$status
 
 # SIGN-OFF
-# Every result from the RTL to GDS and the ECO stage, then the hand-off views
-# of the ECO's result, the sign-off command in both modes and the project's
-# own checks. The views are made in a make of their own, so that they read
-# the ECO's database. Each part runs to its end, and the target fails if any
-# failed.
+# Every result from the RTL to GDS and the ECO stage, then the sign-off
+# command in both modes, and beside it the hand-off views of the ECO's result
+# followed by the project's own checks, which read the views. The two sides
+# read the ECO's result and write nothing that the other reads; the views are
+# made in a make of their own, so that they read the ECO's database. The
+# side's threads (SIDE_CORES) and the sign-off jobs (NUM_CORES) together stay
+# within the machine's cores. Each part runs to its end, the side's output
+# follows the sign-off command's, and the target fails if any part failed.
 .PHONY: signoff own-checks
+SIDE_CORES ?= 4
 
 own-checks:
 	scripts/own_checks.sh $(CHECKS_BUILD)
 
 signoff: eco
+	mkdir -p $(CHECKS_BUILD)
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	( side=0; \
+	  $(MAKE) --no-print-directory views NUM_CORES=$(SIDE_CORES) || side=1; \
+	  $(MAKE) --no-print-directory own-checks NUM_CORES=$(SIDE_CORES) || side=1; \
+	  exit $$side ) > $(CHECKS_BUILD)/signoff_side.log 2>&1 & side_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$side_pid || status=1; \
+	echo "== views and own checks ($(CHECKS_BUILD)/signoff_side.log)"; \
+	cat $(CHECKS_BUILD)/signoff_side.log; \
 	exit $$status
 
 include flow/views.mk

@@ -230,23 +230,44 @@ Timing models against flat timing
 ``make model-compare`` times the block's ports twice at each corner with the same constraints, in OpenROAD
 sessions of their own with one corner loaded (``scripts/model_compare.tcl``). The flat side reads the routed
 database that the views come from and the views' SPEF. The model side reads the technology LEF, the views' LEF and
-the views' Liberty model of the corner, and links a wrapper ``model_top`` that ``scripts/model_compare.py``
-writes from the views' netlist header, with one ``dft_precoder`` instance on ports of the same names. Both read the
-views' ``func_CORNER.sdc`` without its ``set_driving_cell`` and ``current_design`` lines, as the models were
-written without driving cells. For every port but the clocks, each side writes the worst setup and the worst
-hold slack of the paths from an input or to an output, or none. The check fails when a model slack is more than 2
-ps (``--optimism-limit``) above the flat slack of the same port and kind, when a port has paths on one side only,
-when the two sides name different ports, and on a session that stops, a table line it cannot read or a time unit
-other than 1 ps. A model may be pessimistic; the largest pessimism is printed, not judged.
+the views' two Liberty models of the corner, the late one with ``read_liberty -max`` and the early one with
+``-min``, and links a wrapper ``model_top`` that ``scripts/model_compare.py`` writes from the views' netlist
+header, with one ``dft_precoder`` instance on ports of the same names. Both read the views' ``func_CORNER.sdc``
+without its ``set_driving_cell`` and ``current_design`` lines, as the models were written without driving cells;
+the model side also leaves out the ``set_timing_derate`` lines, since the models carry the block's derates. For
+every port but the clocks, each side writes the worst setup and the worst hold slack of the paths from an input or
+to an output, once with the data rising at the port and once falling, or none. The check fails when a model slack
+is more than 2 ps (``--optimism-limit``) above the flat slack of the same port, check and transition, when one of
+them has paths on one side only, when the two sides name different ports, and on a session that stops, a table
+line it cannot read or a time unit other than 1 ps. A model may be pessimistic; the largest pessimism is printed,
+not judged. ``make own-checks`` runs it.
 
-``make model-compare-nominal`` leaves the SDC's ``set_timing_derate`` lines out on both sides, a diagnosis:
-``write_timing_model`` builds the arcs with the SDC's derating factors set aside (OpenSTA, ``MakeTimingModel``,
-which moves the port delays, the port loads and the derating factors out of the way while it builds the model),
-and writes one clock-to-output delay for each output, the late one, for the early and the late analysis alike.
-``make test-model-compare`` reads the fast model at the slow corner and requires the check to fail. In run r13m it
-did, with 537 port slacks over the limit; the check fails on the block's own views as well, for the causes in
-the integration note (Timing models), so the test shows that a wrong model fails, not that a right one passes
-(``runs/v2-model-compare.rst``).
+The models are calibrated against the same flat timing when ``make views`` writes them (``model_compare.py
+--calibrate``, one run a corner). ``write_timing_model`` builds its arcs with the SDC's derating factors set aside
+(OpenSTA, ``MakeTimingModel``, which moves the port delays, the port loads and the derating factors out of the way
+while it builds the model) and writes one clock-to-output delay for each output, the late one, for the early and
+the late analysis alike; its model is kept as ``work/dft_precoder_CORNER.raw.lib``. The calibration times the raw
+model without derates and the flat design with them, as above, and moves each arc by the raw model's slack minus
+the flat slack of its port, check and transition: an input's setup or hold constraint up by it, an output's
+clock-to-output delay up by the setup difference in the late model and down by the hold difference in the early
+model. Where flat timing has a path with one transition of an input's data and the raw model has a constraint for
+the other transition only (the resets, whose recovery arc the raw model writes for the rising edge), the missing
+constraint is written beside the other, moved by the difference of the two flat slacks; the raw model's arcs
+are scalar there, and a table would stop the run. A model session then reads the written models, and every slack
+must agree with the flat one within 0.1 ps either way. The calibration fails on a slack with paths on one side
+only, on a slack that moves no arc, on an arc with no slack to move it by, and on a timing type it does not know.
+``make test-model-calibrate`` (in ``make ci``) runs it on a small model in ``tests/cases/model_calibrate``: the
+arcs must come out as the case lists, and five bad inputs must stop it with their own messages.
+
+Since the calibration and the check read the same flat timing, the check passes on calibrated models by
+construction, unless the written models read back wrong or the flat sessions differ; it does not show that the
+models hold for a top's context other than the SDC's (another input slew, or a load far from the SDC's 10 fF,
+where the tables come from ``write_timing_model`` unchanged but for the offset).
+
+``make model-compare-raw`` compares the raw model with the derates on both sides, as a top with its own derates
+would read it, and ``make model-compare-nominal`` with the derates left out on both sides; both are diagnoses.
+``make test-model-compare`` reads the fast models at the slow corner and requires the check to fail. In run r13m,
+with one model a corner then, it did, with 537 port slacks over the limit (``runs/v2-model-compare.rst``).
 
 Setup breakdown
 ---------------

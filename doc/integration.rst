@@ -311,36 +311,42 @@ asynchronous everywhere else.
 Timing models
 -------------
 
-We write each model in an OpenROAD session of its own with only its corner's libraries loaded, because with
-several corners loaded the fast model takes the slow clock-to-output times. The session reads the SPEF and the
-functional SDC of its corner without its ``set_driving_cell`` lines, since ``write_timing_model`` would fold the
-driver of every input, the clock pins' too, into the arcs, and the top would count its own driver on top. The
+Each corner has two models: ``dft_precoder_CORNER.lib``, the late one, for max paths, and
+``dft_precoder_CORNER_early.lib``, the early one, for min paths. In OpenSTA the top reads them with
+``read_liberty -max`` and ``read_liberty -min``. They carry the block's derates (the SDC's 5% on cells and wires
+and the SRAM's own), so the top puts a derate of 1.0 on the block's instance and counts no other derate on it:
+``set_timing_derate -cell_delay -cell_check -early 1.0`` and the same with ``-late``, on the instance. On the
+wrapper of the model comparison, with the SDC's global derates of 0.95 and 1.05 and these two lines, the models
+gave the flat slacks of ``in_ready`` (setup 369.35 ps, hold 159.75 ps at SS, run r13c). A top
+that reads the late model alone for both analyses takes an output's late clock-to-output delay as the early one,
+which is optimistic for hold.
+
+``write_timing_model`` writes a raw model in an OpenROAD session of its own with only its corner's libraries
+loaded, because with several corners loaded the fast model takes the slow clock-to-output times. The session reads
+the SPEF and the functional SDC of its corner without its ``set_driving_cell`` lines, since the command would fold
+the driver of every input, the clock pins' too, into the arcs, and the top would count its own driver on top. The
 models hold the functional mode only. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs, so shift
 timing across the boundary needs the netlist, the SPEF and ``shift_CORNER.sdc``.
 
-The clock-to-output arcs of the models were optimistic on r4's views. At SS the clock-to-output of ``in_ready`` at
-10 fF was 655.4 ps in the model, 676.2 ps in flat timing of the block without the SDC's derates, and 710.0 ps
-with them, all without a driver on ``clk`` (run v1).
+The raw model is not fit to hand off. The command builds its arcs with the SDC's derates set aside and gives each
+output one clock-to-output delay, the late one. On r13's global route at SS (run r13c), the raw model without
+derates was 10.6 to 43.6 ps optimistic on input hold, 12.8 to 45 ps on input setup, 31.7 to 82.9 ps on output hold,
+and -11.5 to +31.8 ps on output setup against flat timing with the derates, each port and transition on its own.
+The resets showed a third cause: ``set_max_delay -ignore_clock_latency`` on ``rst_n`` and ``ring_rst_n`` counts no
+clock latency flat, while the raw recovery arc holds the clock's insertion delay (``rst_n`` 482.2 ps optimistic).
 
-``make model-compare`` (project checks note, Timing models against flat timing) compares every port. Its first
-run, on r12v's views at the slow corner only (run v2), found 666 of the 806 port slacks more than 2 ps better on
-the model than flat. Run r13m compared all three corners, with the SDC's derates and without them on both sides,
-on models written from the global route of r13 with the placement estimate (``runs/v2-model-compare.rst``). The
-model is more than 2 ps optimistic at 1,818 port slacks of the three corners, for three causes, each seen in the
-runs:
+``make views`` therefore calibrates each corner's models against the block's flat timing with the functional SDC
+(project checks note, Timing models against flat timing): every setup and hold constraint of an input, and every
+clock-to-output delay of an output, late and early, moves by the difference between the raw model's slack and
+the flat slack of that port, check and transition, and the reset inputs get the falling-edge constraint that flat
+timing has. The written models then agree with flat timing at every port slack within 0.1 ps (r13c: 1,612 slacks
+within 0.001 ps at SS). The calibration holds at the SDC's context: input delays and transitions as in
+``func_CORNER.sdc``, 10 fF on each output (other loads follow the raw model's table, moved by the same offset), and
+the resets timed as the SDC times them, without clock latency. A top that times the resets with the clock's
+latency is more pessimistic than this model by the insertion delay, which is safe.
 
-- Inputs: without the derates the model agrees with flat timing at every input to 0.01 ps; with them it is 7 to
-  45 ps optimistic (SS +12.8 to +45.4 ps for setup and +11.2 to +40.0 ps for hold, FF +7.1 to +26.3 ps).
-  ``write_timing_model`` builds the setup and hold arcs with the SDC's derates set aside, and a top's cell derates
-  do not reach check arcs.
-- Outputs: each has one clock-to-output delay, the late one, which the top's hold analysis also takes as the early
-  one. Hold is 5 to 49 ps optimistic (SS +10.0 to +46.5 ps with the derates) and setup up to 34 ps pessimistic.
-- Resets: ``set_max_delay -ignore_clock_latency`` on ``rst_n`` and ``ring_rst_n`` counts no clock latency flat,
-  while the model's arc holds the clock's insertion delay: at SS ``rst_n`` has 879.9 ps of slack on the model
-  against 391.1 ps flat, ``ring_rst_n`` 922.3 against 759.6 ps.
-
-Until the models pass the comparison, the top must sign off the block's interface paths flat, with the netlist,
-the SPEF and ``func_CORNER.sdc``, and use the models for planning only.
+``make model-compare`` compares the models with flat timing in fresh sessions, and ``make own-checks`` runs it
+with the release. The figures of the release's models are in the release record.
 
 These parts are estimates:
 

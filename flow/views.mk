@@ -16,9 +16,10 @@ M7_RESERVED_OFFSET = 0.144
 M7_RESERVED_PERIOD = 0.192
 
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dft_precoder_$(corner).lib)
+VIEWS_EARLY_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dft_precoder_$(corner)_early.lib)
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 VIEWS_MODEL_SDCS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/func_$(corner).model.sdc)
-VIEWS = $(addprefix $(VIEWS_DIR)/dft_precoder, .lef .v .gds) $(VIEWS_SPEF) $(VIEWS_LIBS) $(VIEWS_SDCS)
+VIEWS = $(addprefix $(VIEWS_DIR)/dft_precoder, .lef .v .gds) $(VIEWS_SPEF) $(VIEWS_LIBS) $(VIEWS_EARLY_LIBS) $(VIEWS_SDCS)
 VIEWS_ENV = VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	VIEWS_SPEF=$(VIEWS_SPEF) PLATFORM_DIR=$(PLATFORM_COPY) CONSTRAINTS_DIR=$(CURDIR)/constraints
 VIEWS_SESSION = $(VIEWS_OPENROAD) -threads $(NUM_CORES) -no_splash -exit
@@ -52,14 +53,27 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode))))
 $(VIEWS_DIR)/work/func_%.model.sdc: $(VIEWS_DIR)/func_%.sdc
 	test -s $@
 
-# kept for check-views
-.SECONDARY: $(VIEWS_MODEL_SDCS)
+# kept for check-views, and the raw models for the diagnoses
+.SECONDARY: $(VIEWS_MODEL_SDCS) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/dft_precoder_$(corner).raw.lib)
 
-# One session a corner, with only that corner's libraries loaded
-$(VIEWS_DIR)/dft_precoder_%.lib: $(VIEWS_DIR)/work/func_%.model.sdc scripts/write_views_timing.tcl scripts/views_corner.tcl scripts/read_corner.tcl
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< $(VIEWS_SESSION) scripts/write_views_timing.tcl \
+# write_timing_model's model, one session a corner, with only that corner's
+# libraries loaded
+$(VIEWS_DIR)/work/dft_precoder_%.raw.lib: $(VIEWS_DIR)/work/func_%.model.sdc scripts/write_views_timing.tcl scripts/views_corner.tcl scripts/read_corner.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< VIEWS_LIBRARY=$@ $(VIEWS_SESSION) scripts/write_views_timing.tcl \
 		> $(VIEWS_DIR)/write_views_$*.log 2>&1 || { tail -n 5 $(VIEWS_DIR)/write_views_$*.log; rm -f $@; exit 1; }
 	grep '^views:' $(VIEWS_DIR)/write_views_$*.log
+
+# The hand-off models of a corner, late and early, calibrated from the raw
+# model against the block's flat timing with the SDC's derates, and read
+# back (scripts/model_compare.py --calibrate)
+$(VIEWS_DIR)/dft_precoder_%.lib: $(VIEWS_DIR)/work/dft_precoder_%.raw.lib $(VIEWS_DIR)/func_%.sdc $(VIEWS_DIR)/dft_precoder.v \
+		$(VIEWS_SPEF) scripts/model_compare.py scripts/model_compare.tcl scripts/read_corner.tcl | platform
+	$(MODEL_COMPARE) --work $(VIEWS_DIR)/work/calibrate_$* --corners $* --calibrate \
+		> $(VIEWS_DIR)/calibrate_$*.log 2>&1 || { tail -n 5 $(VIEWS_DIR)/calibrate_$*.log; rm -f $@ $(VIEWS_DIR)/dft_precoder_$*_early.lib; exit 1; }
+	grep '^model calibrate: $*: [0-9]* slacks\|^MODEL CALIBRATE' $(VIEWS_DIR)/calibrate_$*.log
+
+$(VIEWS_DIR)/dft_precoder_%_early.lib: $(VIEWS_DIR)/dft_precoder_%.lib
+	test -s $@
 
 $(VIEWS_DIR)/dft_precoder.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
@@ -69,7 +83,7 @@ check-views: platform
 	$(PYTHON_EXE) scripts/check_views.py --lef $(VIEWS_DIR)/dft_precoder.lef --netlist $(VIEWS_DIR)/dft_precoder.v \
 		--tech-lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
 		--reserved-offset $(M7_RESERVED_OFFSET) --reserved-period $(M7_RESERVED_PERIOD) \
-		--sdc $(VIEWS_SDCS) --model-sdc $(VIEWS_MODEL_SDCS) --liberty $(VIEWS_LIBS) -- $(VIEWS)
+		--sdc $(VIEWS_SDCS) --model-sdc $(VIEWS_MODEL_SDCS) --liberty $(VIEWS_LIBS) --early-liberty $(VIEWS_EARLY_LIBS) -- $(VIEWS)
 
 # Every case of tests/check_views_bad.py makes one view wrong in a copy, and
 # check-views must fail on it with the expected message.
@@ -90,24 +104,36 @@ test-model-figures:
 	grep -q '^MODEL FIGURES FAIL: .*dft_precoder_slow.lib not found' $(CHECKS_BUILD)/model_figures_empty.log
 	@echo "test-model-figures: the script fails on a folder without views"
 
-# The timing models against the block's flat timing, port by port, with the
-# constraints as a top reads them (model-compare), and with the SDC's derates
-# left out on both sides (model-compare-nominal), since write_timing_model
-# builds its arcs with the derates set aside. test-model-compare reads the
-# fast model at the slow corner and must fail.
+# The hand-off models against the block's flat timing, port by port, with the
+# constraints as a top reads them: flat with the SDC's derates, the models
+# without, since they carry them (model-compare). The raw model of
+# write_timing_model as a top would read it, with the derates
+# (model-compare-raw), and with the derates left out on both sides
+# (model-compare-nominal), are diagnoses. test-model-compare reads the fast
+# models at the slow corner and must fail.
 MODEL_COMPARE_DIR ?= $(CHECKS_BUILD)/model_compare
 MODEL_COMPARE = $(PYTHON) scripts/model_compare.py --views $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
 	--platform $(PLATFORM_COPY) --threads $(NUM_CORES) --parasitics $(if $(filter extract,$(VIEWS_PARASITICS)),spef,placement)
-.PHONY: model-compare model-compare-nominal test-model-compare
+.PHONY: model-compare model-compare-raw model-compare-nominal test-model-compare
 model-compare: platform
-	$(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/derated
+	$(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/handoff
+
+model-compare-raw: platform
+	$(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/raw --raw
 
 model-compare-nominal: platform
-	$(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/nominal --strip-derates
+	$(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/nominal --raw --strip-derates
 
 test-model-compare: platform
 	mkdir -p $(MODEL_COMPARE_DIR)
 	! $(MODEL_COMPARE) --work $(MODEL_COMPARE_DIR)/wrong_corner --corners slow --model-corner fast \
 		> $(MODEL_COMPARE_DIR)/wrong_corner.log
 	grep -q '^MODEL COMPARE FAIL: ' $(MODEL_COMPARE_DIR)/wrong_corner.log
-	@echo "test-model-compare: the comparison fails with the fast model at the slow corner"
+	@echo "test-model-compare: the comparison fails with the fast models at the slow corner"
+
+# The calibration's own test on a small model (tests/cases/model_calibrate):
+# the arcs move as the tables say, and a table or a model that does not fit
+# stops it
+.PHONY: test-model-calibrate
+test-model-calibrate:
+	$(PYTHON) tests/test_model_calibrate.py tests/cases/model_calibrate

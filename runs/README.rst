@@ -49,7 +49,8 @@ The records:
 - ``r6g-scan-out-gate.rst``: each ``scan_out`` gated by ``scan_en`` at the stitch, through placement and the tree
 - ``v1-handoff-views.rst``: the hand-off views of r4 with SDCs that read no file and timing models at three corners
 - ``v2-model-compare.rst``: the timing models against flat timing, port by port: r12v's views at the slow corner
-  (v2), and every corner with and without the derates on r13's global route (r13m)
+  (v2), every corner with and without the derates on r13's global route (r13m), and the models calibrated against
+  flat timing at the slow corner (r13c)
 - ``t1-clock-tree.rst``: the clock tree balanced from its sink groups, runs t1a to t1e on the placement of r6c
 - ``r7-regression.rst``: why r7 (synthesis s9, the gate and the balanced tree) lost setup after placement, and
   why its hold repair only seemed to add more buffers than before

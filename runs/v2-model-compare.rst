@@ -1,5 +1,5 @@
-v2 and r13m: the timing models against flat timing
-==================================================
+v2, r13m and r13c: the timing models against flat timing
+=========================================================
 
 Why
 ---
@@ -93,3 +93,44 @@ Causes, now from the runs
 
 The bad-input test fails as it must, but the check fails on the good views too, so the test shows only that a
 wrong model fails it, not that a right one passes.
+
+Run r13c: calibrated models
+---------------------------
+
+``scripts/model_compare.py --calibrate --corners slow --parasitics placement`` at 4 threads (5 min 7 s; the
+first try stopped, as it must, on the resets' falling-edge slacks, which the raw model has no constraint for, and
+the script then learnt to add them), on a copy of r13m's views whose models were renamed to
+``work/dft_precoder_CORNER.raw.lib``, with the script of the commit that adds the calibration. The flat side is
+r13's global route with the placement estimate and ``func_slow.sdc`` with its derates; the raw side the raw model
+without the derates; both now give each port's slacks with the data rising and falling at the port.
+
+Raw model minus flat, in ps, each port, check and transition on its own (1,610 slacks, and 2 added):
+
+==========  ================  ==========================================================
+Ports       Check             Raw minus flat
+==========  ================  ==========================================================
+inputs      setup             +12.8 (``ring_in_data[27]`` fall) to +482.2 (``rst_n`` rise)
+inputs      hold              +10.6 (``ring_in_data[11]`` rise) to +43.6 (``scan_in[1]`` fall)
+outputs     setup             -11.5 (``ring_out_data[0]`` rise) to +31.8 (``out_data[115]`` rise)
+outputs     hold              +31.7 (``ring_out_addr[6]`` fall) to +82.9 (``in_ready`` rise)
+==========  ================  ==========================================================
+
+The falling-edge recovery constraints added for ``rst_n`` and ``ring_rst_n`` lie 6.5 ps above and 2.3 ps below
+their rising ones, as the flat slacks do. The late and the early model read back together (``read_liberty -max``
+and ``-min``, no derates) gave every one of the 1,612 slacks within 0.001 ps of flat:
+
+::
+
+    slow setup: largest optimism 0.001 ps at ring_in_addr[11] rise (flat 1901.485, model 1901.486)
+    slow setup: largest pessimism 0.001 ps at ring_in_data[11] fall (flat 2418.150, model 2418.149)
+    slow hold: largest optimism 0.001 ps at out_data[114] rise (flat 151.427, model 151.428)
+    slow hold: largest pessimism 0.001 ps at out_data[118] rise (flat 156.800, model 156.799)
+    slow: 1612 port slacks compared, 414 ports
+
+A probe on the same wrapper read the SDC with its global derates (0.95 early, 1.05 late) and set
+``set_timing_derate -cell_delay -cell_check`` 1.0, early and late, on the block's instance: ``in_ready`` then had
+369.35 ps of setup and 159.75 ps of hold slack, the flat figures, so a top keeps its own derates off the models
+that way (integration note, Timing models).
+
+The typical and fast corners were not calibrated in this run; the release's ``make views`` calibrates all three,
+and ``make model-compare`` in its own checks compares them in fresh sessions.

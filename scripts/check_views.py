@@ -346,6 +346,8 @@ def main():
     parser.add_argument("--sdc", nargs="+", default=[], help="hand-off SDCs")
     parser.add_argument("--model-sdc", nargs="+", default=[], help="SDCs the timing models were written from")
     parser.add_argument("--liberty", nargs="+", default=[], help="timing models, dft_precoder_CORNER.lib")
+    parser.add_argument("--early-liberty", nargs="+", default=[],
+                        help="early timing models, dft_precoder_CORNER_early.lib, held to the same checks")
     parser.add_argument("views", nargs="*")
     args = parser.parse_args()
 
@@ -503,10 +505,12 @@ def main():
     # One model a corner, each at its corner's nominal voltage and
     # temperature, with a pin for every port, a clock tree path on both
     # clocks, a clock-to-output arc on every output but scan_out, and setup and hold on
-    # every stream and ring input.
+    # every stream and ring input; the early models, where given, the same.
     corners = {}
-    for path in args.liberty:
-        match = re.search(r"_([a-z]+)\.lib$", path)
+    early_corners = {}
+    for path in args.liberty + args.early_liberty:
+        early = path in args.early_liberty
+        match = re.search(r"_([a-z]+)_early\.lib$" if early else r"_([a-z]+)\.lib$", path)
         corner = match.group(1) if match else None
         if corner not in CORNERS:
             errors.append(f"{path}: no corner in the name")
@@ -536,10 +540,13 @@ def main():
                      and not {"setup_rising", "hold_rising"} <= lib_pins.get(port, set())]
         if problems:
             errors.append(f"{path}: {len(problems)} problems ({sample(sorted(problems))})")
-        corners[corner] = path
+        (early_corners if early else corners)[corner] = path
     absent_corners = [corner for corner in CORNERS if corner not in corners]
     if absent_corners:
         errors.append(f"no timing model at the {' and '.join(absent_corners)} corner")
+    absent_corners = [corner for corner in CORNERS if corner not in early_corners]
+    if args.early_liberty and absent_corners:
+        errors.append(f"no early timing model at the {' and '.join(absent_corners)} corner")
 
     if errors:
         fail("; ".join(errors))
@@ -548,7 +555,8 @@ def main():
           f"supply pins {' '.join(sorted(supplies))} on M9, {reserved} reserved M7 tracks open, "
           f"{own} own M7 tracks obstructed, M1 to M6 obstructed; "
           f"{len(args.sdc)} hand-off SDCs with {resolved} port delays as numbers and no file read; "
-          f"timing models at {', '.join(corners)} without driving cells")
+          f"timing models at {', '.join(corners)} without driving cells"
+          f"{', early models at ' + ', '.join(early_corners) if early_corners else ''}")
 
 
 if __name__ == "__main__":

@@ -1,23 +1,41 @@
 #!/usr/bin/env python3
-"""Compare the hand-off timing models with the block's flat timing.
+"""Compare the hand-off timing models with the block's flat timing, or calibrate them.
 
 For each corner, the worst setup and hold slack of the paths from every input
-port and to every output port is taken twice with the same constraints: once
-flat, on the routed database with the views' SPEF, and once on the views'
-Liberty model of that corner, instantiated in a wrapper (scripts/model_compare.tcl,
-one OpenROAD session each, one corner loaded). The constraints are the views'
-functional SDC of the corner without its set_driving_cell lines, as the models
-were written without driving cells.
+port and to every output port, with the data rising and falling at the port,
+is taken twice with the same constraints: once flat, on the routed database
+with the views' SPEF, and once on the views' Liberty models of that corner,
+instantiated in a wrapper (scripts/model_compare.tcl, one OpenROAD session
+each, one corner loaded). The constraints are the views' functional SDC of the
+corner without its set_driving_cell lines, as the models were written without
+driving cells.
 
-With --parasitics placement the flat side estimates the wires from placement, as
-the views' sessions do for a database that is not routed.
-With --strip-derates both sides leave the SDC's set_timing_derate lines out, a
-diagnosis, since write_timing_model builds its arcs with the derates set aside.
+The hand-off models of a corner are a late one, dft_precoder_CORNER.lib, read
+for the max paths, and an early one, dft_precoder_CORNER_early.lib, read for the
+min paths. They carry the block's derates, so the model side reads the SDC
+without its set_timing_derate lines, as a top reads it with no derate on the
+block.
 
-A model may be pessimistic. It fails where it is more optimistic than the
-limit (model slack minus flat slack above --optimism-limit ps), and where a
-port has paths on one side and none on the other.
-Prints one MODEL COMPARE PASS or FAIL line and exits 1 on a failure.
+--calibrate writes them. write_timing_model (work/dft_precoder_CORNER.raw.lib)
+builds its arcs with the SDC's derates set aside and gives each output one
+clock-to-output delay, the late one. For each port, check and transition, the
+difference between the raw model's slack (no derates) and the flat slack (with
+derates) is added to the arc: to the setup or hold constraint of an input, to
+the clock-to-output delay of an output in the late model, and taken from it in
+the early model. A model session then reads the written models, and every
+slack must agree with flat timing within --calibrate-tolerance ps.
+
+--raw compares the raw model alone, with the SDC's derates on both sides, as a
+top would read it with its own derates (a diagnosis). With --strip-derates both
+sides leave the SDC's set_timing_derate lines out (a diagnosis).
+With --parasitics placement the flat side estimates the wires from placement,
+as the views' sessions do for a database that is not routed.
+
+A model may be pessimistic. The comparison fails where a model is more
+optimistic than the limit (model slack minus flat slack above
+--optimism-limit ps), and where a port has paths on one side and none on the
+other. Prints one MODEL COMPARE (or MODEL CALIBRATE) PASS or FAIL line and
+exits 1 on a failure.
 """
 import argparse
 import os
@@ -26,8 +44,16 @@ import subprocess
 import sys
 
 
+LABEL = "MODEL COMPARE"
+KINDS = (("setup", "rise"), ("setup", "fall"), ("hold", "rise"), ("hold", "fall"))
+# timing types that write_timing_model writes, and the check of each
+# constraint arc
+CHECK_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
+OTHER_TYPES = {"rising_edge", "min_clock_tree_path", "max_clock_tree_path"}
+
+
 def fail(message):
-    print(f"MODEL COMPARE FAIL: {message}")
+    print(f"{LABEL} FAIL: {message}")
     sys.exit(1)
 
 
@@ -63,7 +89,7 @@ def comparison_sdc(source, target, strip_derates):
     if strip_derates:
         left_out.append(r"\s*set_timing_derate\s")
     kept = [line for line in lines if not any(re.match(pattern, line) for pattern in left_out)]
-    if len(kept) == len(lines):
+    if not any(re.match(r"\s*(set_driving_cell|current_design)\s", line) for line in lines):
         fail(f"{source} has no set_driving_cell or current_design line to leave out")
     if strip_derates and not any(re.match(r"\s*set_timing_derate\s", line) for line in lines):
         fail(f"{source} has no set_timing_derate line to leave out")
@@ -80,59 +106,241 @@ def read_table(path):
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
+            if len(fields) != 2 + len(KINDS):
                 fail(f"{path}:{number}: unparsed line: {line.strip()}")
-            port, direction, setup, hold = fields
-            values = []
-            for value in (setup, hold):
+            port, direction = fields[:2]
+            if direction not in ("input", "output"):
+                fail(f"{path}:{number}: unparsed direction {direction}")
+            values = {}
+            for key, value in zip(KINDS, fields[2:]):
                 if value == "none":
-                    values.append(None)
+                    values[key] = None
                 else:
                     try:
-                        values.append(float(value))
+                        values[key] = float(value)
                     except ValueError:
                         fail(f"{path}:{number}: unparsed slack {value}")
-            rows[port] = (direction, values[0], values[1])
+            rows[port] = (direction, values)
     if not rows:
         fail(f"{path} has no port")
     return rows
 
 
-def run_side(args, side, corner, model_corner, sdc, wrapper, out):
+def run_side(args, side, corner, sdc, wrapper, out, libraries=()):
     env = dict(os.environ)
     env.update({
-        "COMPARE_SIDE": side, "COMPARE_CORNER": model_corner if side == "model" else corner,
+        "COMPARE_SIDE": side, "COMPARE_CORNER": corner,
         "COMPARE_SDC": sdc, "COMPARE_OUT": out, "COMPARE_WRAPPER": wrapper,
         "COMPARE_PARASITICS": args.parasitics, "VIEWS_DIR": args.views, "VIEWS_DESIGN": args.design, "PLATFORM_DIR": args.platform,
+        "COMPARE_LIB": libraries[0] if libraries else "",
+        "COMPARE_LIB_EARLY": libraries[1] if len(libraries) > 1 else "",
     })
+    if os.path.exists(out):
+        os.remove(out)
     log = out.replace(".tsv", ".log")
     with open(log, "w") as stream:
-        status = subprocess.run([args.openroad, "-threads", str(args.threads), "-no_splash", "-exit",
-                                 os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_compare.tcl")],
-                                env=env, stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+        try:
+            status = subprocess.run([args.openroad, "-threads", str(args.threads), "-no_splash", "-exit",
+                                     os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_compare.tcl")],
+                                    env=env, stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            fail(f"{side} session at the {corner} corner did not end in {args.timeout} s")
     if status != 0:
         with open(log) as stream:
             tail = stream.read().splitlines()[-3:]
         fail(f"{side} session at the {corner} corner ended with status {status}: {' | '.join(tail)}")
+    return read_table(out)
+
+
+def compare(corner, flat, model, limit, both_ways=False):
+    """Failures and summary lines; both_ways also fails on pessimism."""
+    if set(flat) != set(model):
+        only = sorted(set(flat) ^ set(model))
+        fail(f"{corner}: the two sides name different ports, such as {', '.join(only[:5])}")
+    failures, summary, worst = [], [], {}
+    compared = 0
+    for port in sorted(flat):
+        for key in KINDS:
+            kind, transition = key
+            a, b = flat[port][1][key], model[port][1][key]
+            if a is None and b is None:
+                continue
+            if a is None or b is None:
+                failures.append(f"{corner} {kind} {transition} {port}: paths on one side only (flat {a}, model {b})")
+                continue
+            compared += 1
+            difference = b - a
+            for sense, better in (("optimism", difference > 0), ("pessimism", difference < 0)):
+                if better and ((kind, sense) not in worst or abs(difference) > abs(worst[(kind, sense)][0])):
+                    worst[(kind, sense)] = (difference, f"{port} {transition}", a, b)
+            if difference > limit or (both_ways and -difference > limit):
+                failures.append(f"{corner} {kind} {transition} {port}: model {b:.3f} ps against flat {a:.3f} ps")
+    for kind in ("setup", "hold"):
+        for sense in ("optimism", "pessimism"):
+            if (kind, sense) in worst:
+                difference, where, a, b = worst[(kind, sense)]
+                summary.append(f"{corner} {kind}: largest {sense} {abs(difference):.3f} ps at {where} (flat {a:.3f}, model {b:.3f})")
+            else:
+                summary.append(f"{corner} {kind}: no {sense}")
+    summary.append(f"{corner}: {compared} port slacks compared, {len(flat)} ports")
+    return failures, summary
+
+
+def offsets(corner, flat, model):
+    """Model slack minus flat slack for each port, check and transition, and
+    the constraints to add where an input's check has a path flat with one
+    transition of the data and the raw model has no constraint for it."""
+    table, added = {}, {}
+    one_sided = []
+    for port in sorted(flat):
+        direction = flat[port][0]
+        for key in KINDS:
+            kind, transition = key
+            a, b = flat[port][1][key], model[port][1][key]
+            if a is None and b is None:
+                continue
+            other = (kind, "fall" if transition == "rise" else "rise")
+            if (a is not None and b is None and direction == "input" and flat[port][1][other] is not None
+                    and model[port][1][other] is not None):
+                # The same check with the other transition: at one port
+                # arrival and required time differ by the constraint alone,
+                # so the new constraint is the other's, moved by the
+                # difference of the flat slacks.
+                added[(port, key)] = (other, flat[port][1][other] - a)
+                continue
+            if a is None or b is None:
+                one_sided.append(f"{port} {kind} {transition} (flat {a}, model {b})")
+                continue
+            table[(port, key)] = b - a
+    if one_sided:
+        fail(f"{corner}: cannot calibrate {len(one_sided)} slacks with paths on one side only, such as {one_sided[0]}")
+    return table, added
+
+
+def shift_values(line, offset):
+    """The values(...) line with every number moved by offset."""
+    def shift_string(match):
+        numbers = []
+        for text in match.group(1).split(","):
+            try:
+                numbers.append(f"{float(text) + offset:.5f}")
+            except ValueError:
+                fail(f"unparsed table value {text.strip()!r}")
+        return '"' + ",".join(numbers) + '"'
+    head, tail = line.split("values(", 1)
+    if not tail.rstrip().endswith(");"):
+        fail(f"unparsed values line: {line.strip()}")
+    return head + "values(" + re.sub(r'"([^"]*)"', shift_string, tail)
+
+
+def calibrated_library(raw, table, added, early, name, note):
+    """The raw model's text with the offsets of table added to its arcs, and
+    the constraints of added written beside their other transition's."""
+    lines = []
+    used = set()
+    pin = timing_type = group = None
+    pending = None
+    edited = 0
+    for number, line in enumerate(raw.splitlines(), 1):
+        match = re.match(r"\s*library\s*\(\s*([A-Za-z0-9_]+)\s*\)\s*\{", line)
+        if match:
+            line = line.replace(match.group(1), name, 1)
+        match = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
+        if match:
+            pin, timing_type, group = match.group(1), None, None
+        if re.match(r"\s*timing\(\)\s*\{", line):
+            timing_type = group = None
+        match = re.match(r"\s*timing_type\s*:\s*([a-z_]+)\s*;", line)
+        if match:
+            timing_type = match.group(1)
+            if timing_type not in CHECK_TYPES and timing_type not in OTHER_TYPES:
+                fail(f"line {number}: timing type {timing_type} of {pin} is not one that the calibration knows")
+        match = re.match(r"\s*([a-z_]+)\s*\(([A-Za-z0-9_]*)\)\s*\{", line)
+        if match and match.group(1) not in ("pin", "timing", "library", "bus", "cell", "lu_table_template", "type"):
+            group = match.group(1)
+            template = match.group(2)
+        if re.match(r"\s*values\(", line):
+            key = None
+            if timing_type in CHECK_TYPES and group in ("rise_constraint", "fall_constraint"):
+                key = (CHECK_TYPES[timing_type], group.split("_")[0])
+                sign = 1.0
+            elif timing_type == "rising_edge" and group in ("cell_rise", "cell_fall"):
+                transition = group.split("_")[1]
+                key = ("hold", transition) if early else ("setup", transition)
+                sign = -1.0 if early else 1.0
+            if key is not None:
+                if (pin, key) not in table:
+                    fail(f"line {number}: the {timing_type} arc of {pin} ({group}) has no slack to calibrate by on both sides")
+                line = shift_values(line, sign * table[(pin, key)])
+                used.add((pin, key))
+                edited += 1
+                missing = [(k, v) for k, v in added.items() if k[0] == pin and k[1][0] == key[0] and v[0] == key]
+                if missing:
+                    if template != "scalar":
+                        fail(f"line {number}: {pin} lacks a {missing[0][0][1][1]} constraint beside a table, "
+                             f"which the calibration does not write")
+                    (_, (kind, transition)), (_, delta) = missing[0]
+                    value = float(re.search(r'"([^"]*)"', line).group(1)) + delta
+                    indent = re.match(r"\s*", line).group(0)[:-2]
+                    pending = [f"{indent}{transition}_constraint(scalar) {{", f'{indent}  values("{value:.5f}");', f"{indent}}}"]
+                    used.add((pin, (kind, transition)))
+                    edited += 1
+        lines.append(line)
+        if pending and re.match(r"\s*\}\s*$", line):
+            lines += pending
+            pending = None
+    text = "/* " + note + " */\n" + "\n".join(lines) + "\n"
+    return text, edited, used
+
+
+def calibrate_text(corner, raw_text, table, added, raw_name, sdc_name):
+    """The late and the early model's text and the count of tables moved in
+    each; every slack must have moved an arc of one of them."""
+    texts = []
+    all_used = set()
+    for early in (False, True):
+        name = f"dft_precoder_{corner}{'_early' if early else ''}"
+        note = (f"Generated by scripts/model_compare.py --calibrate from {raw_name}, which write_timing_model wrote: "
+                f"each constraint and {'early' if early else 'late'} clock-to-output arc moved by the raw model's "
+                f"slack minus the flat slack with the SDC's derates ({sdc_name}), so that the model carries the "
+                f"block's derates and is read with none on the block; "
+                f"{'the early model, read for min paths' if early else 'the late model, read for max paths'}")
+        text, edited, used = calibrated_library(raw_text, table, added, early, name, note)
+        texts.append((text, edited))
+        all_used |= used
+    unused = sorted(set(table) - all_used) + sorted(set(added) - all_used)
+    if unused:
+        fail(f"{corner}: {len(unused)} slacks have no arc in the raw model, such as {unused[0][0]} {' '.join(unused[0][1])}")
+    return texts
 
 
 def main():
+    global LABEL
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--views", required=True)
     parser.add_argument("--design", required=True, help="the database the views come from")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
-    parser.add_argument("--model-corner", help="read this corner's model at every corner (a wrong input, for the check's own test)")
+    parser.add_argument("--model-corner", help="read this corner's models at every corner (a wrong input, for the check's own test)")
     parser.add_argument("--parasitics", choices=["spef", "placement"], default="spef",
                         help="flat side: the views' SPEF, or the placement estimate for views of an unrouted database")
+    parser.add_argument("--raw", action="store_true",
+                        help="compare write_timing_model's raw model, with the SDC's derates on both sides (a diagnosis)")
     parser.add_argument("--strip-derates", action="store_true",
-                        help="leave the SDC's timing derates out on both sides (a diagnosis: write_timing_model sets them aside)")
+                        help="leave the SDC's timing derates out on both sides (a diagnosis)")
+    parser.add_argument("--calibrate", action="store_true",
+                        help="write the hand-off models of each corner from the raw model and check them")
     parser.add_argument("--optimism-limit", type=float, default=2.0, help="ps")
+    parser.add_argument("--calibrate-tolerance", type=float, default=0.1, help="ps, either way")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+    if args.calibrate:
+        LABEL = "MODEL CALIBRATE"
+        if args.raw or args.strip_derates or args.model_corner:
+            fail("--calibrate takes none of --raw, --strip-derates and --model-corner")
 
     for path in (args.views, args.design, args.platform):
         if not os.path.exists(path):
@@ -146,59 +354,69 @@ def main():
     with open(wrapper, "w") as stream:
         stream.write(text)
 
+    def handoff(corner):
+        return [os.path.join(args.views, f"dft_precoder_{corner}.lib"),
+                os.path.join(args.views, f"dft_precoder_{corner}_early.lib")]
+
+    def raw(corner):
+        return [os.path.join(args.views, "work", f"dft_precoder_{corner}.raw.lib")]
+
     failures = []
-    summary = []
     for corner in args.corners:
         model_corner = args.model_corner or corner
-        for path in (os.path.join(args.views, f"func_{corner}.sdc"), os.path.join(args.views, f"dft_precoder_{model_corner}.lib")):
+        source = os.path.join(args.views, f"func_{corner}.sdc")
+        libraries = raw(model_corner) if (args.raw or args.calibrate) else handoff(model_corner)
+        for path in [source] + libraries:
             if not os.path.isfile(path):
                 fail(f"{path} not found")
-        sdc = os.path.join(args.work, f"func_{corner}.compare.sdc")
-        comparison_sdc(os.path.join(args.views, f"func_{corner}.sdc"), sdc, args.strip_derates)
-        tables = {}
-        for side in ("flat", "model"):
-            out = os.path.join(args.work, f"{side}_{corner}.tsv")
-            if os.path.exists(out):
-                os.remove(out)
-            run_side(args, side, corner, model_corner, sdc, wrapper, out)
-            tables[side] = read_table(out)
-        flat, model = tables["flat"], tables["model"]
-        if set(flat) != set(model):
-            only = sorted(set(flat) ^ set(model))
-            fail(f"{corner}: the two sides name different ports, such as {', '.join(only[:5])}")
-        worst = {}
-        compared = 0
-        for port in sorted(flat):
-            for index, kind in ((1, "setup"), (2, "hold")):
-                a, b = flat[port][index], model[port][index]
-                if a is None and b is None:
-                    continue
-                if a is None or b is None:
-                    failures.append(f"{corner} {kind} {port}: paths on one side only (flat {a}, model {b})")
-                    continue
-                compared += 1
-                difference = b - a
-                for sense, better in (("optimism", difference > 0), ("pessimism", difference < 0)):
-                    key = (kind, sense)
-                    if better and (key not in worst or abs(difference) > abs(worst[key][0])):
-                        worst[key] = (difference, port, a, b)
-                if difference > args.optimism_limit:
-                    failures.append(f"{corner} {kind} {port}: model {b:.2f} ps against flat {a:.2f} ps")
-        for kind in ("setup", "hold"):
-            for sense in ("optimism", "pessimism"):
-                if (kind, sense) in worst:
-                    difference, port, a, b = worst[(kind, sense)]
-                    line = f"{corner} {kind}: largest {sense} {abs(difference):.2f} ps at {port} (flat {a:.2f}, model {b:.2f})"
-                else:
-                    line = f"{corner} {kind}: no {sense}"
-                summary.append(line)
-                print(f"model compare: {line}")
-        print(f"model compare: {corner}: {compared} port slacks compared, {len(flat)} ports")
+        flat_sdc = os.path.join(args.work, f"func_{corner}.flat.sdc")
+        comparison_sdc(source, flat_sdc, args.strip_derates)
+        # the hand-off models carry the derates; the raw model is read with
+        # them, as a top would, unless --strip-derates takes them from both
+        model_sdc = os.path.join(args.work, f"func_{corner}.model.sdc")
+        comparison_sdc(source, model_sdc, args.strip_derates or not args.raw)
+        flat = run_side(args, "flat", corner, flat_sdc, wrapper, os.path.join(args.work, f"flat_{corner}.tsv"))
+        model = run_side(args, "model", model_corner, model_sdc, wrapper,
+                         os.path.join(args.work, f"model_{corner}.tsv"), libraries)
+        if args.calibrate:
+            table, added = offsets(corner, flat, model)
+            with open(libraries[0]) as stream:
+                raw_text = stream.read()
+            texts = calibrate_text(corner, raw_text, table, added, os.path.basename(libraries[0]), os.path.basename(source))
+            written = []
+            for (text, edited), path in zip(texts, handoff(corner)):
+                with open(path + ".tmp", "w") as stream:
+                    stream.write(text)
+                written.append((path, edited))
+            for path, _ in written:
+                os.replace(path + ".tmp", path)
+            moved = sorted(table.values())
+            print(f"model calibrate: {corner}: {len(table)} slacks, raw model minus flat {moved[0]:.3f} to {moved[-1]:.3f} ps, "
+                  f"{len(added)} constraints added ({', '.join(f'{port} {kind} {transition}' for port, (kind, transition) in sorted(added))}); "
+                  + ", ".join(f"{os.path.basename(path)} {edited} tables" for path, edited in written))
+            check = run_side(args, "model", corner, model_sdc, wrapper,
+                             os.path.join(args.work, f"calibrated_{corner}.tsv"), handoff(corner))
+            corner_failures, summary = compare(corner, flat, check, args.calibrate_tolerance, both_ways=True)
+        else:
+            corner_failures, summary = compare(corner, flat, model, args.optimism_limit)
+        failures += corner_failures
+        for line in summary:
+            print(f"{LABEL.lower()}: {line}")
     if failures:
         for line in failures[:20]:
-            print(f"model compare: {line}")
-        fail(f"{len(failures)} port slacks where the model is more than {args.optimism_limit} ps optimistic or one-sided, first: {failures[0]}")
-    print(f"MODEL COMPARE PASS: {', '.join(args.corners)}{' without derates' if args.strip_derates else ''}; no model slack more than {args.optimism_limit} ps above flat")
+            print(f"{LABEL.lower()}: {line}")
+        if args.calibrate:
+            fail(f"{len(failures)} port slacks of the written models more than {args.calibrate_tolerance} ps from flat, "
+                 f"first: {failures[0]}")
+        fail(f"{len(failures)} port slacks where the model is more than {args.optimism_limit} ps optimistic or one-sided, "
+             f"first: {failures[0]}")
+    if args.calibrate:
+        print(f"MODEL CALIBRATE PASS: {', '.join(args.corners)}; late and early models written, every port slack "
+              f"within {args.calibrate_tolerance} ps of flat")
+    else:
+        what = "raw model" if args.raw else "hand-off models"
+        print(f"MODEL COMPARE PASS: {', '.join(args.corners)}, {what}{' without derates' if args.strip_derates else ''}; "
+              f"no model slack more than {args.optimism_limit} ps above flat")
 
 
 if __name__ == "__main__":

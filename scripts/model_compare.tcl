@@ -4,11 +4,16 @@
 # corner loaded.
 #   COMPARE_SIDE    flat: the routed database with the views' SPEF (or, with
 #                   COMPARE_PARASITICS=placement, the placement estimate);
-#                   model: the views' Liberty model of the corner, instantiated
-#                   by the wrapper COMPARE_WRAPPER
+#                   model: a Liberty model of the corner, instantiated by the
+#                   wrapper COMPARE_WRAPPER
 #   COMPARE_CORNER  slow, typical or fast
 #   COMPARE_SDC     the constraints, read as they are
-#   COMPARE_OUT     the table to write: port, direction, setup, hold (ps or none)
+#   COMPARE_LIB     model side: the model, or the late model
+#   COMPARE_LIB_EARLY  model side, optional: the early model, read with -min
+#                   and COMPARE_LIB with -max
+#   COMPARE_OUT     the table to write: port, direction, then the setup slack
+#                   with the data rising and falling at the port, and the
+#                   hold slack the same (ps or none)
 proc fail {message} {
   puts "MODEL COMPARE ERROR: $message"
   exit 1
@@ -64,8 +69,21 @@ if {$side eq "flat"} {
   } message]} {
     fail "cannot read the technology and the views' LEF: $message"
   }
-  set library $views/dft_precoder_$corner.lib
-  if {![file exists $library] || [catch {read_liberty $library} message]} {
+  # COMPARE_LIB is the model, or with COMPARE_LIB_EARLY beside it the late
+  # model, read for the max paths, and the early one for the min paths
+  if {![info exists ::env(COMPARE_LIB)] || $::env(COMPARE_LIB) eq ""} {
+    fail "COMPARE_LIB is not set"
+  }
+  set library $::env(COMPARE_LIB)
+  if {[info exists ::env(COMPARE_LIB_EARLY)] && $::env(COMPARE_LIB_EARLY) ne ""} {
+    set early $::env(COMPARE_LIB_EARLY)
+    if {![file exists $library] || [catch {read_liberty -max $library} message]} {
+      fail "cannot read the late model $library"
+    }
+    if {![file exists $early] || [catch {read_liberty -min $early} message]} {
+      fail "cannot read the early model $early"
+    }
+  } elseif {![file exists $library] || [catch {read_liberty $library} message]} {
     fail "cannot read the model $library"
   }
   if {![info exists ::env(COMPARE_WRAPPER)] || [catch {read_verilog $::env(COMPARE_WRAPPER)} message]} {
@@ -84,12 +102,13 @@ if {[catch {read_sdc $::env(COMPARE_SDC)} message]} {
   fail "cannot read $::env(COMPARE_SDC): $message"
 }
 
-# The worst slack of a kind through the paths from or to one port, or none
-proc port_slack {direction port kind} {
+# The worst slack of a kind through the paths from or to one port with the
+# data rising or falling at the port, or none
+proc port_slack {direction port kind transition} {
   if {$direction eq "input"} {
-    set paths [find_timing_paths -from $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths -${transition}_from $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
   } else {
-    set paths [find_timing_paths -to $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths -${transition}_to $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
   }
   set worst ""
   foreach path $paths {
@@ -101,7 +120,7 @@ proc port_slack {direction port kind} {
       set worst $slack
     }
   }
-  return [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
+  return [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
 }
 
 set clock_ports {}
@@ -118,7 +137,13 @@ foreach direction {input output} {
     if {$name in $clock_ports} {
       continue
     }
-    puts $out "$name\t$direction\t[port_slack $direction $port max]\t[port_slack $direction $port min]"
+    set row [list $name $direction]
+    foreach kind {max min} {
+      foreach transition {rise fall} {
+        lappend row [port_slack $direction $port $kind $transition]
+      }
+    }
+    puts $out [join $row "\t"]
     incr rows
   }
 }

@@ -24,6 +24,12 @@ if {[catch {read_sdc $constraints} message]} {
 }
 
 # TIMING MODEL
-set library $views/${top}_${corner}.lib
+# write_timing_model's model, which scripts/model_compare.py --calibrate turns
+# into the hand-off models
+if {![info exists ::env(VIEWS_LIBRARY)] || $::env(VIEWS_LIBRARY) eq ""} {
+  fail "VIEWS_LIBRARY is not set"
+}
+set library $::env(VIEWS_LIBRARY)
+file mkdir [file dirname $library]
 write_timing_model -library_name ${top}_${corner} -cell_name $top $library
 puts "views: $library, $corner corner, constraints [file tail $constraints], parasitics $parasitics"

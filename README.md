@@ -40,7 +40,7 @@ view is removed.
    bank-conflict and ordering proof, the headroom table and the SQNR of every length;
 2. the checks that committed generated files (vectors, length table, plan ROM, twiddle table) equal fresh ones;
 3. the unit benches of the SRAM model, the ring, the Winograd array, the twiddle lanes and the pass engine, and
-   the RF-coupling comparison on small reports;
+   the RF-coupling comparison, the model figures and the timing models' calibration on small inputs;
 4. `signoff run signoff/dft_precoder.toml --only lock,design,bench,coverage,mutants`;
 5. `make ci-flow`: synthesis, floorplan and placement in `build/ci`, then the constraint, macro and supply
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
@@ -62,12 +62,12 @@ fourstate`, `make scan-shift`, `make check-vt`, `make check-index-fanout`, `make
 clock-skew`, `make check-sram-power`, `make setup-breakdown` (failing setup endpoints by unit and cause, the skew
 of the worst paths and the bank read path, with `make test-setup-breakdown` for its path reader), `make eco` (the
 ECO stage on the routed database: Vt swaps, or with `ECO_REPAIR=1` the repair and its route first), `make rf-coupling` (timing with the RF bus on the reserved M7 tracks,
-Project checks, RF-bus coupling) and `make test-rf-coupling`, `make model-compare`, `make model-compare-nominal` and `make test-model-compare` (the
-timing models against flat timing, project checks note), and `make own-checks`, which runs each of the project's own checks to its end.
+Project checks, RF-bus coupling) and `make test-rf-coupling`, `make model-compare`, `make model-compare-raw`, `make model-compare-nominal`, `make test-model-compare` and `make
+test-model-calibrate` (the timing models against flat timing and their calibration, project checks note), and `make own-checks`, which runs each of the project's own checks to its end.
 
-`make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views, runs
-`signoff run signoff/dft_precoder.toml --record` in both modes and then the project's own checks. It takes
-several hours and runs outside CI.
+`make signoff` rebuilds every result from a clean checkout to GDS and the ECO stage, then runs
+`signoff run signoff/dft_precoder.toml --record` in both modes at 8 jobs and, beside it at 4 threads, the hand-off
+views followed by the project's own checks. It takes several hours and runs outside CI.
 
 ## Targets and results
 
@@ -115,7 +115,7 @@ placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`)
 | GDS of the routed block | 6_final.gds of the ECO stage, with r10's wires | r12v | made |
 | ECO stage on the routed database | r12v on r10: 8,017 cells one Vt flavour faster on the paths that miss setup, none slower for hold, no net routed again; the stage's timing -135.7 to -41.3 ps. The repair with useful skew and its route (r11e; r12e, whose route in a session of its own ended clean for the router) is left out by default, since that route has no minimum-area patches (172,190 M2 polygons under the minimum area) | r12v, r12e (bf69af0) | made; setup open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS | `make views` on r12v (bf69af0) | met |
-| timing models within 2 ps of flat timing at every port (project check) | 1,818 port slacks of the three corners over 2 ps optimistic: inputs 7 to 45 ps (the SDC's derates, which the model leaves out; 0.01 ps without them), output hold 5 to 49 ps (one clock-to-output delay), resets by their clock insertion; 666 of 806 at SS on r12v's views | r13m on r13's global route (7b65ef6), v2 (`runs/v2-model-compare.rst`) | open |
+| timing models within 2 ps of flat timing at every port (project check) | raw models: 1,818 port slacks of the three corners over 2 ps optimistic (the SDC's derates, one clock-to-output delay, the resets' exception); calibrated late and early models: 1,612 of 1,612 slacks within 0.001 ps at SS on a global route, not yet on a routed database | r13m (7b65ef6) and r13c (the commit that adds the calibration) on r13's global route (`runs/v2-model-compare.rst`) | open |
 | scan shift through all 8 chains | 15,264 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r12v's final netlist | met |
 | four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r10 and on r12v's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` on r12v | met |
 | core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF: 368.1 to 524.3 ps, gate group means 412.9 to 445.9 ps against an ungated mean of 432.4 ps (target 420 ps extracted), port skew 27.6 ps, SRAM clocks up to 74.8 ps after their address registers (target 20 ps); the same on r10 and r12v | `make clock-skew` on r12v | open |
@@ -161,12 +161,14 @@ Open, with what limits each:
   hold margin (`runs/r7-regression.rst`). They cost about 4% of the cell area.
 - With the RF bus on the reserved M7 tracks 4 endpoints of r12v newly miss setup at SS by up to 2.3 ps (review
   case S4). Closure must carry the bus. The hand-off timing model is still built without it.
-- The hand-off timing models are optimistic: `make model-compare` fails at 1,818 port slacks of the three corners
-  (run r13m, on r13's global route; v2 on r12v's views at SS gave 666 of 806). Without the derates the inputs agree
-  with flat timing to 0.01 ps, so their 7 to 45 ps of optimism is `write_timing_model` building the arcs with the
-  SDC's derates set aside; the outputs' hold is 5 to 49 ps optimistic because each output has one, late,
-  clock-to-output delay; and the resets' `set_max_delay -ignore_clock_latency` cannot be put in a Liberty arc. The
-  top must sign off the interface paths flat (integration note, Timing models); the models are for planning.
+- The raw timing models of `write_timing_model` are optimistic: `make model-compare` failed at 1,818 port slacks
+  of the three corners (run r13m, on r13's global route), since the command sets the SDC's derates aside, gives
+  each output one, late, clock-to-output delay, and cannot hold the resets' `set_max_delay -ignore_clock_latency`.
+  `make views` now calibrates a late and an early model a corner against the block's flat timing (project checks
+  note, Timing models against flat timing); on r13's global route at SS every one of 1,612 port slacks then agreed
+  with flat timing within 0.001 ps (run r13c). The models carry the block's derates, and the top reads the early one
+  with `-min` and puts no derate on the block (integration note, Timing models). The comparison has not yet run on
+  calibrated models of a routed database; the release's own checks run it.
 - The block's own supply drop (VDD 1.71% and VSS 1.93% in r12s) leaves the top about a third of the specification's 3%
   (integration note, Power). No analysis of a top with the block's grid has been made.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
