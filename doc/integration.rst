@@ -340,7 +340,7 @@ clock latency flat, while the raw recovery arc holds the clock's insertion delay
 clock-to-output delay of an output, late and early, moves by the difference between the raw model's slack and
 the flat slack of that port, check and transition, and the reset inputs get the falling-edge constraint that flat
 timing has. The written models then agree with flat timing at every port slack within 0.1 ps (r13c: 1,612 slacks
-within 0.001 ps at SS). The calibration holds at the SDC's context: input delays and transitions as in
+a corner within 0.001 ps at SS, TT and FF). The calibration holds at the SDC's context: input delays and transitions as in
 ``func_CORNER.sdc``, 10 fF on each output (other loads follow the raw model's table, moved by the same offset), and
 the resets timed as the SDC times them, without clock latency. A top that times the resets with the clock's
 latency is more pessimistic than this model by the insertion delay, which is safe.

@@ -47,4 +47,4 @@ r12w,r10 final database (Vt step of commit 6ad240c with its slew rule),"ECO stag
 v2,r10 synthesis (views of r12v),"timing models against flat timing at SS (MODEL COMPARE FAIL: 666 of 806 port slacks optimistic by more than 2 ps)",not taken,not taken,not taken,not routed again,not taken,not taken,not taken,v2-model-compare.rst
 r13,r10 synthesis (clean clone of commit 6ad240c; netlist and floorplan identical to r10),"make final to the detailed route (stopped in its first optimization iteration, swapping; 56,809 violations after the 0th, as r10)",not taken,not taken,not taken,not taken,not finished,not taken,not taken,r13-release.rst
 r13m,r10 synthesis (r13 global route; views with the placement estimate),"timing models against flat timing at SS, TT and FF, with and without derates (MODEL COMPARE FAIL: 1,818 and 606 port slacks; bad-input test fails as it must)",not taken,not taken,not taken,not routed,not taken,not taken,not taken,v2-model-compare.rst
-r13c,r10 synthesis (r13 global route; views of r13m with the placement estimate),"timing models calibrated against flat timing at SS (1,612 port slacks within 0.001 ps of flat after calibration; raw model without derates up to 82.9 ps optimistic)",not taken,not taken,not taken,not routed,not taken,not taken,not taken,v2-model-compare.rst
+r13c,r10 synthesis (r13 global route; views of r13m with the placement estimate),"timing models calibrated against flat timing at SS, TT and FF (MODEL CALIBRATE PASS: 1,612 port slacks a corner within 0.001 ps of flat; raw model without derates up to 82.9 ps optimistic outside the resets)",not taken,not taken,not taken,not routed,not taken,not taken,not taken,v2-model-compare.rst

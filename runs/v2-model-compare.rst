@@ -100,7 +100,7 @@ Run r13c: calibrated models
 ``scripts/model_compare.py --calibrate --corners slow --parasitics placement`` at 4 threads (5 min 7 s; the
 first try stopped, as it must, on the resets' falling-edge slacks, which the raw model has no constraint for, and
 the script then learnt to add them), on a copy of r13m's views whose models were renamed to
-``work/dft_precoder_CORNER.raw.lib``, with the script of the commit that adds the calibration. The flat side is
+``work/dft_precoder_CORNER.raw.lib``, with the script as it was before its commit 270fd03 (the same calibration, run from a probe that read the tables). The flat side is
 r13's global route with the placement estimate and ``func_slow.sdc`` with its derates; the raw side the raw model
 without the derates; both now give each port's slacks with the data rising and falling at the port.
 
@@ -132,5 +132,24 @@ A probe on the same wrapper read the SDC with its global derates (0.95 early, 1.
 369.35 ps of setup and 159.75 ps of hold slack, the flat figures, so a top keeps its own derates off the models
 that way (integration note, Timing models).
 
-The typical and fast corners were not calibrated in this run; the release's ``make views`` calibrates all three,
-and ``make model-compare`` in its own checks compares them in fresh sessions.
+The script of commit 270fd03 was then run as it stands, one corner after the other at 4 threads beside the
+release's detailed route (about 4 to 5 min a corner, the flat session most of it), and ``scripts/check_views.py``
+passed the six models (its only failure was the shift SDCs, which r13m's views lack; with the early typical model
+left out it failed, as it must, on "no early timing model at the typical corner"):
+
+::
+
+    MODEL CALIBRATE PASS: slow; late and early models written, every port slack within 0.1 ps of flat
+    MODEL CALIBRATE PASS: typical; late and early models written, every port slack within 0.1 ps of flat
+    MODEL CALIBRATE PASS: fast; late and early models written, every port slack within 0.1 ps of flat
+
+=======  ==========================  ===========================================
+Corner   Raw minus flat (ps)         Written models against flat
+=======  ==========================  ===========================================
+SS       -11.5 to +482.2             1,612 slacks within 0.001 ps
+TT       -7.8 to +381.5              1,612 slacks within 0.001 ps
+FF       -6.0 to +323.9              1,612 slacks within 0.001 ps
+=======  ==========================  ===========================================
+
+The largest figures are the resets' (the clock insertion that ``-ignore_clock_latency`` leaves out). ``make
+model-compare`` on calibrated models in fresh sessions was not run on these views; the release's own checks run it.

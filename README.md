@@ -115,7 +115,7 @@ placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`)
 | GDS of the routed block | 6_final.gds of the ECO stage, with r10's wires | r12v | made |
 | ECO stage on the routed database | r12v on r10: 8,017 cells one Vt flavour faster on the paths that miss setup, none slower for hold, no net routed again; the stage's timing -135.7 to -41.3 ps. The repair with useful skew and its route (r11e; r12e, whose route in a session of its own ended clean for the router) is left out by default, since that route has no minimum-area patches (172,190 M2 polygons under the minimum area) | r12v, r12e (bf69af0) | made; setup open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS | `make views` on r12v (bf69af0) | met |
-| timing models within 2 ps of flat timing at every port (project check) | raw models: 1,818 port slacks of the three corners over 2 ps optimistic (the SDC's derates, one clock-to-output delay, the resets' exception); calibrated late and early models: 1,612 of 1,612 slacks within 0.001 ps at SS on a global route, not yet on a routed database | r13m (7b65ef6) and r13c (the commit that adds the calibration) on r13's global route (`runs/v2-model-compare.rst`) | open |
+| timing models within 2 ps of flat timing at every port (project check) | raw models: 1,818 port slacks of the three corners over 2 ps optimistic (the SDC's derates, one clock-to-output delay, the resets' exception); calibrated late and early models: 1,612 of 1,612 slacks a corner within 0.001 ps at SS, TT and FF on a global route, not yet on a routed database | r13m (7b65ef6) and r13c (270fd03) on r13's global route (`runs/v2-model-compare.rst`) | open |
 | scan shift through all 8 chains | 15,264 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r12v's final netlist | met |
 | four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r10 and on r12v's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` on r12v | met |
 | core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF: 368.1 to 524.3 ps, gate group means 412.9 to 445.9 ps against an ungated mean of 432.4 ps (target 420 ps extracted), port skew 27.6 ps, SRAM clocks up to 74.8 ps after their address registers (target 20 ps); the same on r10 and r12v | `make clock-skew` on r12v | open |
@@ -165,8 +165,8 @@ Open, with what limits each:
   of the three corners (run r13m, on r13's global route), since the command sets the SDC's derates aside, gives
   each output one, late, clock-to-output delay, and cannot hold the resets' `set_max_delay -ignore_clock_latency`.
   `make views` now calibrates a late and an early model a corner against the block's flat timing (project checks
-  note, Timing models against flat timing); on r13's global route at SS every one of 1,612 port slacks then agreed
-  with flat timing within 0.001 ps (run r13c). The models carry the block's derates, and the top reads the early one
+  note, Timing models against flat timing); on r13's global route every one of 1,612 port slacks a corner then
+  agreed with flat timing within 0.001 ps at SS, TT and FF (run r13c). The models carry the block's derates, and the top reads the early one
   with `-min` and puts no derate on the block (integration note, Timing models). The comparison has not yet run on
   calibrated models of a routed database; the release's own checks run it.
 - The block's own supply drop (VDD 1.71% and VSS 1.93% in r12s) leaves the top about a third of the specification's 3%
