@@ -256,7 +256,7 @@ vectors:
 
 # The committed generated files must equal fresh ones. The reports in
 # tests/cases that the check scripts' tests read are written by hand.
-HAND_CASES = rf_coupling setup_path_r4.rpt
+HAND_CASES = rf_coupling setup_path_r4.rpt model_calibrate
 
 check-vectors:
 	rm -rf build/vectors && mkdir -p build/vectors/cases
