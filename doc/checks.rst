@@ -633,7 +633,7 @@ views          views of the flow's first clock tree    the same line as for p4
                no GDS
 ============== ======================================= ===========================================================
 
-The clock skew script was also run on a database of our own, made from the placed one by a plain
+The clock skew script was also run on a database made for the purpose from the placed one by a plain
 ``clock_tree_synthesis`` with default settings, only to see it pass: core_clk 633.5 ps to 1,297.8 ps (skew
 664.3 ps), ring_clk 198.2 ps to 229.8 ps (skew 31.6 ps). These are not the block's figures, which come from the
 flow's clock tree.

@@ -50,7 +50,7 @@ die          296.082      225.720      --
 core         291.762      223.560      (2.160, 1.080)
 ============ ============ ============ ===============================
 
-The block is placed in R0. We write and check the views for that orientation only: MX would put the ring pins on
+The block is placed in R0. The views are written and checked for that orientation only: MX would put the ring pins on
 the south edge, and MY and R180 would move the reserved tracks off the top's M7 grid.
 
 The block's origin must lie on a multiple of 0.192 um in x and of 0.048 um in y. The block uses the platform's
@@ -160,7 +160,7 @@ stripe if spread evenly, or i = 21 uA per um along its 223.6 um. A stripe of 0.0
 middle, which reaches the VSS share of 7.5 mV at L = 26 um and the VDD share of 9.0 mV at L = 29 um. The Pad straps
 or bumps must therefore reach every stripe at most about 25 um apart, closer near the worst points, and their own
 resistance takes from the same shares. This estimate ignores the block's M8 straps,
-which share current between stripes. We have not analysed a top with the block's grid, and that analysis must
+which share current between stripes. No top with the block's grid has been analysed, and that analysis must
 replace the estimate.
 
 These are the figures of the present grid, without the 114 stacks beside M8 strap ends that the r4 grid held

@@ -3,8 +3,8 @@ c1: the CI flow at full size
 
 ``make ci-flow`` synthesizes, floorplans and places the design in ``build/ci`` and then runs three jobs side by
 side on the placed database: ``ci_checks.tcl`` with ``ci_report.py`` and the withdrawn-macro check, the floorplan
-and scan check, and sign-off's early run. We first timed its parts on the s3 netlist with 8 threads, and then ran
-the whole target once from an empty ``build/ci`` on the s4 netlist (169,315 cells): 33 min 53 s, every check
+and scan check, and sign-off's early run. Its parts were first timed on the s3 netlist with 8 threads, and then
+the whole target ran once from an empty ``build/ci`` on the s4 netlist (169,315 cells): 33 min 53 s, every check
 passing.
 
 ================================================ ============= ============

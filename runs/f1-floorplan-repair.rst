@@ -12,7 +12,7 @@ floorplan script runs. On the s2 netlist it found 1,672 failing endpoints and wo
          3830* |       0 |    2189 |        0 |      0 |   916 |    +0.1% | -177.417 |  -173807.7 |  -115955.2 |   1672
 
 After four minutes the worst slack had moved from -177.9 to -177.4 ps. The timing-driven global placer removes
-buffers again as it starts, so this work is lost, and we stopped the run.
+buffers again as it starts, so this work is lost, and the run was stopped.
 
 Fix
 ---

@@ -21,7 +21,7 @@ A count of the nets by pins named the cause:
      2387 clk SIGNAL
      1400 _141852_ SIGNAL
 
-We stopped the run after about half an hour of global placement.
+The run was stopped after about half an hour of global placement.
 
 Fix
 ---

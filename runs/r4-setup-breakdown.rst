@@ -20,8 +20,8 @@ worst path                  ``lane_index[0]`` to   the same
                             ``table_imag_0[8]``
 ==========================  =====================  =====================
 
-The totals differ: 33,122 is the timer's count of all its endpoints, and sign-off counts its 31,661 in a way that we
-did not reproduce. The failing endpoints and their slacks are the same.
+The totals differ: 33,122 is the timer's count of all its endpoints, and sign-off counts its 31,661 in a way that was
+not reproduced. The failing endpoints and their slacks are the same.
 
 Causes
 ------
@@ -99,7 +99,7 @@ after the edge, later than the lane registers, which costs each read 50 to 164 p
 What the figures do not say
 ---------------------------
 
-- The thresholds (16 loads, 25% of the path for fan-out and for wires) are our choice. The wire rule never decided
+- The thresholds (16 loads, 25% of the path for fan-out and for wires) are the project's choice. The wire rule never decided
   a cause on r4. Only 3 failing paths spend a quarter of their delay in wires (27.3% at most), and skew or fan-out
   came first on each.
 - Zero skew is a bound, not a tree that can be built. A skew-limited path can also be mended by a shorter data

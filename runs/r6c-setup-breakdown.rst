@@ -5,7 +5,7 @@ Runs
 ----
 
 r6c is the layout of the register-check RTL with the grid and SRAM-leaf fixes (run record of r5 and r6). Its
-detailed route ended with no violation after 2 h 13 min. We ran ``make setup-breakdown`` on its global route and on
+detailed route ended with no violation after 2 h 13 min. ``make setup-breakdown`` ran on its global route and on
 its final database, and on r4's global route as well to judge the estimate:
 
 ======  ========================  ==========================================================  =========

@@ -13,7 +13,7 @@ setup after the tree step                    -84.0 ps      -75.1 ps      -73.7 p
 hold buffers printed (RSZ-0032)              841           809           782           14,006
 ==========================================  ============  ============  ============  ============
 
-We looked at both with three runs of our own:
+Three runs looked at both:
 
 - r7ps: setup at SS on the placed databases of r7, r6c and r6g, as the placement repair sees it (``constraints/flow.sdc``,
   ideal clocks, placement parasitics), with the failing endpoints grouped by unit and the registers of each unit
@@ -87,7 +87,7 @@ worked harder for routability: 16 inflation rounds (1,550 iterations) against 4 
 area of +18.35% against +7.69% (GPL-1014), and a final weighted congestion of 1.54 against 1.51.
 
 The cause is therefore the placement of the array, displaced by the larger twiddle lanes, and not the new paths
-themselves. We propose to keep the array together in the next run, with a placement region for
+themselves. The proposal is to keep the array together in the next run, with a placement region for
 ``u_wino_array`` at its r6c place, or a guide for each twiddle lane that keeps lane 2 out of the array's half. This
 was not tried here.
 
@@ -166,5 +166,5 @@ Not checked
 - The setup of r7 at global route or after routing. The global route of r7 stopped, and no setup breakdown of r7
   with a tree and wires exists.
 - Why r7ps reads about 4 ps more than the flow's placement repair on r7 and r6c.
-- Why the repair's count restarts. We did not find the cause.
+- Why the repair's count restarts. The cause was not found.
 - The proposed placement region or lane guide, and a hold margin of its own for the scan links.

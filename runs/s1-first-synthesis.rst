@@ -23,7 +23,7 @@ No netlist names ``fakeram_256x128`` (``check-macros`` passed on each). The Vt m
 Where the cells are
 -------------------
 
-The flat netlist keeps unit names only on registers, so we synthesized the same RTL once more with its hierarchy
+The flat netlist keeps unit names only on registers, so the same RTL was synthesized once more with its hierarchy
 kept and mapped it to generic gates (229,504 gates against 194,828 mapped cells). Shares by unit:
 
 =============================================== ======= ====== ===========

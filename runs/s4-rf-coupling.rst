@@ -5,7 +5,7 @@ Runs
 ----
 
 The modem routes its RF interface bus over the block on every third M7 track, and the flow extracts the block
-with those tracks empty. We filled them and timed the block again with ``make rf-coupling`` (Project checks,
+with those tracks empty. They were filled and the block timed again with ``make rf-coupling`` (Project checks,
 RF-bus coupling), with the check of commit 5608205 (r4rf) and 09f2464 (r6rf), which differ in one message of the
 fill:
 

@@ -3,7 +3,7 @@ s5: hierarchical synthesis
 
 After p3 the worst paths ran through adders of ``wino_array`` and ``twiddle_rot``. Mapping each module on its own
 (``SYNTH_HIERARCHICAL=1``, modules above the platform's keep size of 1,000 gates kept) is known to shorten such
-paths on ASAP7, so we synthesized the RTL of p3 once more that way, in a separate work folder, and timed both
+paths on ASAP7, so the RTL of p3 was synthesized once more that way, in a separate work folder, and both were timed as
 netlists before placement: slow corner, ``constraints/func.sdc``, no wires, ideal clocks.
 
 ==================================== ===================== =====================

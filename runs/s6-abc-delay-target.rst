@@ -1,7 +1,7 @@
 s6: ABC delay target
 ====================
 
-p3 lost about 280 ps between synthesis and placement, so we asked ABC for a 750 ps delay target instead of the
+p3 lost about 280 ps between synthesis and placement, so ABC was given a 750 ps delay target instead of the
 1 ns clock (``ABC_CLOCK_PERIOD_IN_PS=750``, same RTL as p3, separate work folder), to leave room for wires. ABC was
 called with the new target:
 

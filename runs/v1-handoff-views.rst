@@ -61,7 +61,7 @@ The mean arrivals of the functional mode equal those of sign-off run r4s (390.7,
 Results
 -------
 
-To see that the numbers time the ports as the project's SDC does, a session of our own at SS and one at FF read
+To see that the numbers time the ports as the project's SDC does, a probe session at SS and one at FF read
 r4's database, the v1 SPEF and either ``constraints/func.sdc`` or the hand-off SDC of that corner, and reported
 the worst slack of the paths from the inputs and to the outputs (``build/probe``, six sessions of 73 to 103 s, at
 most 2.9 GB):
@@ -117,7 +117,7 @@ r4s model (old script)                                            687.8
 ================================================================ ===========
 
 On a small test netlist without parasitics the v1 model equals the un-derated flat arrival to 0.1 ps, which points
-at the parasitics of the output nets. We have not found the cause. The v1 model lies 20.7 ps below the un-derated
+at the parasitics of the output nets. The cause was not found. The v1 model lies 20.7 ps below the un-derated
 flat figure, so its clock-to-output arcs are optimistic, and the r4s model lay 11.6 ps above it. Neither carries
 the derates.
 
