@@ -272,17 +272,23 @@ Buffers and banking). A write cycle of a bank returns the old word.
 Hand-off views
 --------------
 
-File                      Contents
-========================= ===================================================================================
-``dft_precoder.lef``      abstract: outline, pins and obstructions
-``dft_precoder_slow.lib`` timing model at the slow corner (SS libraries, 0.63 V, 100 C), functional mode
-``dft_precoder_fast.lib`` timing model at the fast corner (FF libraries, 0.77 V, 25 C), functional mode
-``dft_precoder.v``        netlist without taps, fillers and decaps
-``dft_precoder.spef``     parasitics extracted with the platform's extraction rules
-``dft_precoder.gds``      layout, a copy of the flow's ``6_final.gds``
-``func.sdc``              functional constraints
-``shift.sdc``             scan shift constraints
-========================= ===================================================================================
+``make views`` writes them from the ECO stage's result:
+
+================================= ===============================================================================
+File                              Contents
+================================= ===============================================================================
+``dft_precoder.lef``              abstract: outline, pins and obstructions
+``dft_precoder.v``                netlist without taps, fillers and decaps
+``dft_precoder.spef``             parasitics extracted with the platform's extraction rules
+``dft_precoder.gds``              layout, a copy of the ECO stage's ``6_final.gds``
+``dft_precoder_CORNER.lib``       late timing model, for max paths, functional mode
+``dft_precoder_CORNER_early.lib`` early timing model, for min paths, functional mode
+``func_CORNER.sdc``               functional constraints, every port delay a number
+``shift_CORNER.sdc``              scan shift constraints, every port delay a number
+================================= ===============================================================================
+
+CORNER is ``slow`` (SS libraries, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C) or ``fast`` (FF, 0.77 V,
+0 C).
 
 The abstract has the signal pins on M4 (west and east edges) and M5 (north and south edges), and the supply pins
 ``VDD`` and ``VSS`` as the M9 stripes of the grid. M1 to M6, M8 and M9 are obstructed over the whole outline
@@ -299,19 +305,20 @@ pre-routed wires. With straight M7 guides, detailed routing put 20 nets on their
 wide slice of this abstract without a violation, and two nets guided along own tracks stepped over to the nearest
 reserved track.
 
-Each timing model is written in an OpenROAD session of its own with only its corner's libraries loaded, because
-with both corners loaded the fast model takes the slow clock-to-output times. The SRAM has one typical view at
-both corners, derated in ``func.sdc``. The session reads the SPEF and then ``func.sdc`` with propagated clocks,
-so the models carry the block's clock insertion delay. The driving cells of ``func.sdc`` are left out, since
-``write_timing_model`` would fold the driver of the clock port into every arc and the top would count its own
-driver on top of it. On the flow's first clock tree database (``4_cts.odb``, wires estimated from placement) the
-BUFx4 on ``clk`` added 12 to 13 ps to the fast model's clock insertion and clock-to-output times. ``scan_en`` and
-``test_mode`` are held at 0 in functional mode, which also holds ``scan_out`` at 0, so none of these ports has an
-arc. Shift timing across the boundary needs the netlist and the SPEF.
+Each raw timing model is written by ``write_timing_model`` in an OpenROAD session of its own with only its
+corner's libraries loaded, because with several corners loaded the fast model takes the slow clock-to-output
+times. The SRAM has one typical view at every corner, derated in ``func.sdc``. The session reads the SPEF and then
+the corner's functional SDC with propagated clocks, so the models carry the block's clock insertion delay. The
+driving cells are left out, since ``write_timing_model`` would fold the driver of the clock port into every arc
+and the top would count its own driver on top of it. The late and early models are the raw model calibrated
+against the block's flat timing with the SDC's derates, port by port (integration note, Timing models), so they
+carry the derates and the top puts none on the block. ``scan_en`` and ``test_mode`` are held at 0 in functional
+mode, which also holds ``scan_out`` at 0, so none of these ports has an arc. Shift timing across the boundary
+needs the netlist, the SPEF and ``shift_CORNER.sdc``.
 
-The platform has one set of extraction rules, so a single SPEF serves both corners. Both SDC files source the
-sign-off tool's ``sdc.tcl``, whose ``at_mean_arrival`` places the port budgets at the mean clock arrival of the
-block's registers. A top that reads them needs the same file.
-=======
+The platform has one set of extraction rules, so a single SPEF serves every corner. The hand-off SDCs are written
+with each port delay as a number, the clock arrival at the register that the project's SDC names already added,
+and source no file; the project's own constraints keep using the sign-off tool's ``sdc.tcl``.
+
 The views for chip integration, and what the top needs to place, connect and time the block, are in the
 integration note (Integration of dft_precoder).

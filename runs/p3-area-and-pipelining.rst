@@ -32,22 +32,22 @@ global placement             32 min 26 s           26 min 8 s
 Where setup fails
 -----------------
 
-========== ========= ============================================================ ============= ===============
-Worst (ps) Endpoints Registers at start and end                                   Cells (med.)  Distance (med.)
-========== ========= ============================================================ ============= ===============
--288       233       ``wino_array.radix2_3`` to the columns' ``y0_*_1``, ``half_*_1`` 28            110 um
--168       229       row stages ``base_*_2``, ``m2_*_2`` to ``out_*``, ``t3_*_1`` to  29            68 um
+========== ========= ================================================================== ============= ===============
+Worst (ps) Endpoints Registers at start and end                                         Cells (med.)  Distance (med.)
+========== ========= ================================================================== ============= ===============
+-288       233       ``wino_array.radix2_3`` to the columns' ``y0_*_1``, ``half_*_1``       28            110 um
+-168       229       row stages ``base_*_2``, ``m2_*_2`` to ``out_*``, ``t3_*_1``       to  29            68 um
                      ``q_*``
--160       39        row ``q_*`` to ``u_rotate_11``                               29            159 um
--135       15        ``u_group_serializer.call_size`` to ``pick_place``           26            218 um
--112       166       ``u_group_assembly.wino_mode`` to the rows' ``y0_*_1``       28            69 um
--110       32        row ``r_*`` to ``u_rotate_12``                               28            150 um
--91        184       twiddle lane ``*_first_2`` to ``result_*_3``                 27            44 um
--81        34        ``u_group_assembly.wino_mode`` to ``u_dft8``                 28            78 um
--77 to -48 99        columns to ``wino_array.out_*``, rows to ``u_rotate_2x``,    25 to 30
+-160       39        row ``q_*`` to ``u_rotate_11``                                     29            159 um
+-135       15        ``u_group_serializer.call_size`` to ``pick_place``                 26            218 um
+-112       166       ``u_group_assembly.wino_mode`` to the rows' ``y0_*_1``             28            69 um
+-110       32        row ``r_*`` to ``u_rotate_12``                                     28            150 um
+-91        184       twiddle lane ``*_first_2`` to ``result_*_3``                       27            44 um
+-81        34        ``u_group_assembly.wino_mode`` to ``u_dft8``                       28            78 um
+-77 to -48 99        columns to ``wino_array.out_*``, rows to ``u_rotate_2x``,          25 to 30
                      ``u_dft8`` inside
--33 to -2  34        five more groups, ``out_ready`` at -11 ps                    10 to 29
-========== ========= ============================================================ ============= ===============
+-33 to -2  34        five more groups, ``out_ready`` at -11 ps                          10 to 29
+========== ========= ================================================================== ============= ===============
 
 The worst path now starts at one control flop that feeds all five columns. Its fan-out tree takes 409 ps before
 the first gate of the column's adders:

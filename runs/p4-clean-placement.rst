@@ -43,19 +43,19 @@ total               73 min 33 s
 Where setup fails
 -----------------
 
-========== ========= ================================================================ ============= ===============
-Worst (ps) Endpoints Registers at start and end                                       Cells (med.)  Distance (med.)
-========== ========= ================================================================ ============= ===============
--84        97        ``wino_array.radix2_3`` to the columns' ``y0_*_1``                32            100 um
--81        16        the rows' ``out_*`` to the columns' ``y0_*_1``                   29            189 um
--75        183       the rows' ``base_*_2`` to ``out_*``                              29            56 um
--74        118       ``u_group_assembly.wino_mode`` to the rows' ``y0_*_1``           30            73 um
--63        152       twiddle lane ``imag_first_2`` to ``result_imag_3``               26            66 um
--59        24        the rows' ``q_*`` to ``u_rotate_11``                             30            152 um
--57        37        ``u_dft8`` second stage to ``out_*``                             29            36 um
--55        24        ``u_group_assembly.wino_mode`` to ``u_dft8``                     29            81 um
+========== ========= ==================================================================== ============= ===============
+Worst (ps) Endpoints Registers at start and end                                           Cells (med.)  Distance (med.)
+========== ========= ==================================================================== ============= ===============
+-84        97        ``wino_array.radix2_3`` to the columns' ``y0_*_1``                    32            100 um
+-81        16        the rows' ``out_*`` to the columns' ``y0_*_1``                       29            189 um
+-75        183       the rows' ``base_*_2`` to ``out_*``                                  29            56 um
+-74        118       ``u_group_assembly.wino_mode`` to the rows' ``y0_*_1``               30            73 um
+-63        152       twiddle lane ``imag_first_2`` to ``result_imag_3``                   26            66 um
+-59        24        the rows' ``q_*`` to ``u_rotate_11``                                 30            152 um
+-57        37        ``u_dft8`` second stage to ``out_*``                                 29            36 um
+-55        24        ``u_group_assembly.wino_mode`` to ``u_dft8``                         29            81 um
 -47 to -27 108       rows to the other rotators, column stages, serializer, ``out_ready``
-========== ========= ================================================================ ============= ===============
+========== ========= ==================================================================== ============= ===============
 
 The target of -50 ps after placement is missed by 34 ps. Every failing path holds 24 to 32 cells, and the worst
 ones also cross 100 to 190 um of ``wino_array``. ``check-floorplan`` and sign-off's early run passed on this

@@ -39,7 +39,7 @@ setup WNS                           -84.1 ps     -182.9 ps    -205.7 ps
 setup TNS                           -20.9 ns     -60.5 ns     -116.2 ns
 hold WNS, SS and FF                 -8.9 ps      +9.8 ps      +10.0 ps
 hold buffers added                  none         5,366        232
-instances, taps included           not taken    187,480      187,498
+instances, taps included            not taken    187,480      187,498
 =================================== ============ ============ ============
 
 Hold first failed on 5,398 endpoints, by up to -121 ps on SRAM write data. The launching registers behind the

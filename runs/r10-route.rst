@@ -1,5 +1,5 @@
 r10: the twiddle index back in the serializer, routed with the balanced tree
-===========================================================================
+============================================================================
 
 Cause
 -----

@@ -25,26 +25,26 @@ Figures
 
 Flow reports, SS, flow constraints, as in ``runs/r1-first-route.rst``.
 
-============================  ==========================  ==========================
-Step                          r2                          r1
-============================  ==========================  ==========================
-synthesis                     169,070 cells, 15,279       169,315 cells (s4)
+============================  ============================  ==========================
+Step                          r2                            r1
+============================  ============================  ==========================
+synthesis                     169,070 cells, 15,279         169,315 cells (s4)
                               flops, 20,867.7 um2, SLVT
                               15.9%, 80 clock gates,
                               22.5 min
-floorplan utilization         47.0% on the frozen outline 47% (sized by the flow)
-placement, after its repair   -40.6 ps, TNS -1.06 ns,     -84.1 ps, TNS -20.9 ns,
-                              84 endpoints (flow's        748 endpoints
-                              estimate; 43 min)           (``make place-report``)
-clock tree, setup             -94.2 ps, TNS -28.7 ns      -182.9 ps, TNS -60.5 ns
-clock tree, hold              -147.8 ps before, +8.9 ps   +10.0 ps at global route
-                              after 5,429 hold buffers    after 5,598
-setup skew                    283 ps                      not taken
-global route                  no overflow; M2 45.6%, M3   no overflow, 27.2%
+floorplan utilization         47.0% on the frozen outline   47% (sized by the flow)
+placement, after its repair   -40.6 ps, TNS -1.06 ns,       -84.1 ps, TNS -20.9 ns,
+                              84 endpoints (flow's          748 endpoints
+                              estimate; 43 min)             (``make place-report``)
+clock tree, setup             -94.2 ps, TNS -28.7 ns        -182.9 ps, TNS -60.5 ns
+clock tree, hold              -147.8 ps before, +8.9 ps     +10.0 ps at global route
+                              after 5,429 hold buffers      after 5,598
+setup skew                    283 ps                        not taken
+global route                  no overflow; M2 45.6%, M3     no overflow, 27.2%
                               38.7%, M4 37.6%, M5 18.1%,
                               M6 18.1%, M7 1.7%, all
                               27.4%; 1,561,651 um of wire
-============================  ==========================  ==========================
+============================  ============================  ==========================
 
 The placement figure of r2 is the flow's own estimate after its repair, not ``make place-report``; that report was
 started and lost with the machine, as were the repair after global route and everything later. The setup figure

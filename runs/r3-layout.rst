@@ -32,25 +32,25 @@ Placement, tree and global route
 
 Flow reports at SS with the flow constraints, as in ``runs/r2-output-stage-and-layers.rst``.
 
-=====================================  ==============================  ==============================
-Step                                   r3                              r2
-=====================================  ==============================  ==============================
-placement (12 threads), after repair   -75.7 ps, TNS -7.8 ns, 418      -40.6 ps, TNS -1.06 ns, 84
-                                       endpoints; 25 min               endpoints; 43 min at 6 threads
-tree, setup before its repair          -160.4 ps, 1,369 endpoints      -94.2 ps
-tree, after the setup repair           -141.2 ps (2,002 cells resized, not run
+=====================================  ================================  ==============================
+Step                                   r3                                r2
+=====================================  ================================  ==============================
+placement (12 threads), after repair   -75.7 ps, TNS -7.8 ns, 418        -40.6 ps, TNS -1.06 ns, 84
+                                       endpoints; 25 min                 endpoints; 43 min at 6 threads
+tree, setup before its repair          -160.4 ps, 1,369 endpoints        -94.2 ps
+tree, after the setup repair           -141.2 ps (2,002 cells resized,   not run
                                        1,999 of them by Vt), TNS
                                        -47.6 ns
-tree, hold                             -150.9 ps before, -19.4 ps      -147.8 ps before, +8.9 ps
-                                       after 13,850 hold buffers       after 5,429
-                                       (margin 25 ps)                  (margin 10 ps)
-core_clk setup skew                    319.5 ps                        283 ps
-global route                           no overflow, 29.3% of           no overflow, 27.4%
+tree, hold                             -150.9 ps before, -19.4 ps        -147.8 ps before, +8.9 ps
+                                       after 13,850 hold buffers         after 5,429
+                                       (margin 25 ps)                    (margin 10 ps)
+core_clk setup skew                    319.5 ps                          283 ps
+global route                           no overflow, 29.3% of             no overflow, 27.4%
                                        resources, 1,660,102 um
-after its repair                       setup -164.5 ps, TNS -91.0 ns;  not collected
+after its repair                       setup -164.5 ps, TNS -91.0 ns;    not collected
                                        hold +2.6 ps after 607 more
                                        buffers; 193,288 cells
-=====================================  ==============================  ==============================
+=====================================  ================================  ==============================
 
 Placement of the same netlist size gave twice the setup miss of r2, and the tree step 50% more: run-to-run
 spread of the placer, not a change of this run, since the changes of r3 act after placement or only rename

@@ -65,7 +65,7 @@ drc         M8.S.5: 14 markers in the 138 windows run of 690           11 rules,
 ir          VDD 17.7 mV (2.53%), VSS 8.08 mV (1.15%), limit 3%         4.29 mV (0.61%)
 power       87.1 mW at TT over the workload run                        87.9 mW
 rtl         3,077 of 15,511 next states differ                         2,985 of 15,286
-size        153,250 cells besides buffers and ties (limit 150,000)    153,630
+size        153,250 cells besides buffers and ties (limit 150,000)     153,630
 =========== ========================================================== ==========================================
 
 Worst path at SS (``timing/func/SS/setup.rpt``): the index of twiddle lane 0 fans out to 214 gates of the twiddle

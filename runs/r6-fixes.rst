@@ -1,5 +1,5 @@
 r5 and r6: the fixes of sign-off run r4s, through the tree and global route
-==========================================================================
+===========================================================================
 
 Run
 ---
