@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Figures of the hand-off views for the integration note (Clocks and port timing).
 
-Reads the three timing models (dft_precoder_{slow,typical,fast}.lib) and the
+Reads the three late timing models (dft_precoder_{slow,typical,fast}.lib), the
+three early ones (dft_precoder_CORNER_early.lib) and the
 logs of the functional SDCs (write_views_func_CORNER.log) in a views folder,
 and prints the two tables of the note as reStructuredText:
 
@@ -10,7 +11,8 @@ and prints the two tables of the note as reStructuredText:
   min_clock_tree_path and max_clock_tree_path of each clock pin for the
   rising edge;
 - the worst arc of each port group: setup and hold of the inputs, and the
-  clock-to-output of the outputs at 10 fF (linear between the table's points).
+  clock-to-output of the outputs at 10 fF (linear between the table's points),
+  the earliest in the early model and the latest in the late model.
 
 It fails on a missing file or log line, on a model without an arc that a
 group needs, and on a pin that belongs to no group, so that a new port cannot
@@ -163,6 +165,26 @@ def corner_figures(views, corner):
         if key not in worst:
             raise Failure(f"{corner}: no {key[1]} arc in group {key[0]}")
 
+    # The earliest clock-to-output of each output group, from the early model
+    earliest = {}
+    for name, (direction, arcs) in read_model(views / f"dft_precoder_{corner}_early.lib").items():
+        if direction != "output" or re.match(OUTSIDE, name):
+            continue
+        group = group_of(name, OUTPUT_GROUPS)
+        if group is None:
+            raise Failure(f"{corner}: output {name} of the early model belongs to no group of the note")
+        for related, kind, tables in arcs:
+            if kind == "rising_edge":
+                for table_name in ("cell_rise", "cell_fall"):
+                    if table_name in tables:
+                        value = at_load(*tables[table_name], LOAD_FF)
+                        earliest[group] = min(earliest.get(group, value), value)
+    for group in ("out", "in_ready", "ring_out"):
+        if group not in earliest:
+            raise Failure(f"{corner}: no clock-to-output arc in group {group} of the early model")
+    for group, value in earliest.items():
+        worst[(group, "c2q_early")] = value
+
     log = views / f"write_views_func_{corner}.log"
     if not log.is_file():
         raise Failure(f"{log} not found")
@@ -203,7 +225,8 @@ def main():
                "clk in the model, min to max", "ring_clk at the reference register", "Mean of the ring_clk registers",
                "ring_clk in the model, min to max")]
     ports = [("Corner", "Setup, in_* and out_ready", "Hold, in_* and out_ready", "Setup and hold, ring_in_*",
-              "Clock to output, out_*", "Clock to output, in_ready", "Clock to output, ring_out_*")]
+              "Clock to output, out_*, early to late", "Clock to output, in_ready, early to late",
+              "Clock to output, ring_out_*, early to late")]
     for label, _ in CORNERS:
         tree, worst, reference = figures[label]
         core = reference["core_clk"]
@@ -213,13 +236,13 @@ def main():
                        f"{ring[2]:.1f} ps", f"{tree['ring_clk'][0]:.1f} to {tree['ring_clk'][1]:.1f} ps"))
         ports.append((label, f"{worst[('in_setup', 'setup')]:.1f} ps", f"{worst[('in_setup', 'hold')]:.1f} ps",
                       f"{worst[('ring_in', 'setup')]:.1f} and {worst[('ring_in', 'hold')]:.1f} ps",
-                      f"{worst[('out', 'c2q')]:.1f} ps", f"{worst[('in_ready', 'c2q')]:.1f} ps",
-                      f"{worst[('ring_out', 'c2q')]:.1f} ps"))
+                      *(f"{worst[(group, 'c2q_early')]:.1f} to {worst[(group, 'c2q')]:.1f} ps"
+                        for group in ("out", "in_ready", "ring_out"))))
     print(f"Views in {args.views}")
     print()
     print(table(clocks))
     print()
-    print(f"Worst arc of each group; clock to output at {LOAD_FF:g} fF")
+    print(f"Worst arc of each group; clock to output at {LOAD_FF:g} fF, earliest (early model) to latest (late model)")
     print()
     print(table(ports))
     print("MODEL FIGURES PASS")
