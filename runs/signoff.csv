@@ -10,7 +10,7 @@ dft_precoder,exceptions,13
 dft_precoder,hold_slack_ns,0.002363
 dft_precoder,max_delays_ns,1
 dft_precoder,period_ns,1
-dft_precoder,power_mw,87.3995
+dft_precoder,power_mw,87.4
 dft_precoder,setup_slack_ns,-0.041342
 dft_precoder,synth_cells,169595
 dft_precoder,timed_endpoints,63704

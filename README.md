@@ -115,7 +115,7 @@ placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`)
 | GDS of the routed block | 6_final.gds of the ECO stage, with r10's wires | r12v | made |
 | ECO stage on the routed database | r12v on r10: 8,017 cells one Vt flavour faster on the paths that miss setup, none slower for hold, no net routed again; the stage's timing -135.7 to -41.3 ps. The repair with useful skew and its route (r11e; r12e, whose route in a session of its own ended clean for the router) is left out by default, since that route has no minimum-area patches (172,190 M2 polygons under the minimum area) | r12v, r12e (bf69af0) | made; setup open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS | `make views` on r12v (bf69af0) | met |
-| timing models within 2 ps of flat timing at every port (project check) | raw models: 1,818 port slacks of the three corners over 2 ps optimistic (the SDC's derates, one clock-to-output delay, the resets' exception); calibrated late and early models: 1,612 of 1,612 slacks a corner within 0.001 ps at SS, TT and FF on a global route, not yet on a routed database | r13m (7b65ef6) and r13c (270fd03) on r13's global route (`runs/v2-model-compare.rst`) | open |
+| timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on the release build's views; the raw models were up to 430.6 ps optimistic (SS, the resets) | r13 release build (c9011e6), r13c (`runs/r13-release.rst`, `runs/v2-model-compare.rst`) | met |
 | scan shift through all 8 chains | 15,264 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r12v's final netlist | met |
 | four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r10 and on r12v's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` on r12v | met |
 | core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF: 368.1 to 524.3 ps, gate group means 412.9 to 445.9 ps against an ungated mean of 432.4 ps (target 420 ps extracted), port skew 27.6 ps, SRAM clocks up to 74.8 ps after their address registers (target 20 ps); the same on r10 and r12v | `make clock-skew` on r12v | open |
@@ -167,8 +167,8 @@ Open, with what limits each:
   `make views` now calibrates a late and an early model a corner against the block's flat timing (project checks
   note, Timing models against flat timing); on r13's global route every one of 1,612 port slacks a corner then
   agreed with flat timing within 0.001 ps at SS, TT and FF (run r13c). The models carry the block's derates, and the top reads the early one
-  with `-min` and puts no derate on the block (integration note, Timing models). The comparison has not yet run on
-  calibrated models of a routed database; the release's own checks run it.
+  with `-min` and puts no derate on the block (integration note, Timing models). On the release build's routed views
+  `make model-compare` passed at all three corners (run r13).
 - The block's own supply drop (VDD 1.71% and VSS 1.93% in r12s) leaves the top about a third of the specification's 3%
   (integration note, Power). No analysis of a top with the block's grid has been made.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
@@ -181,13 +181,9 @@ comparisons v2 and r13m and the release build r13, and the runs named in each ro
 
 ## Release 1.0
 
-Not released. `make final` ran from a clean clone of commit 6ad240c with an empty build folder at 8 threads (run
-r13, `runs/r13-release.rst`): its synthesis netlist and floorplan database are the same, byte for byte, as r10's,
-and it was stopped in the detailed route when it could no longer end within the working session, so neither `make signoff` nor `signoff run
---release` has run on it. Each of its stages took about twice r10's time on this machine: 1 h 46 min to the start
-of the detailed route, whose 0th iteration alone took 1 h 8 min (r10's whole route took 1 h 58 min). After the
-route, `make signoff` adds the ECO stage, the views and a sign-off run (about 15, 15 and 50 min on r12's machine).
-The detailed route needs more memory than this machine's 47 GiB and swapped 17 GB in its first optimization
-iteration. The release has to start first in a session with nothing beside the detailed route. The open items above, each
-listed in `signoff/pending` (setup at SS, slew, the index fan-out, the RF-bus coupling and the timing models), would keep the release
-bars from passing.
+Not released. `make signoff` ran once from a clean clone (run r13, `runs/r13-release.rst`): `make final` of commit
+6ad240c, routed clean in a second session (detailed route 4 h 24 min, peak 49 GB, the violation counts of r10), then
+the checkout fast-forwarded to commit c9011e6, which changes nothing that the flow to the ECO stage reads, and
+`make signoff` from there. Verdict: SIGNOFF OPEN, 25 passed, open slack and electrical (setup at SS and slew, in
+`signoff/pending`); own checks 10 passed, 2 failed (index fan-out and RF-bus coupling, listed); the calibrated timing
+models passed `make model-compare` at SS, TT and FF. `signoff run --release` has not run on this build.
