@@ -74,7 +74,7 @@ constraints rtl design.json``: only ``flow/views.mk``); the views, the model cal
 ``flow/eco_vt.tcl``) printed the setup rounds of r12w (``setup round 7: 65 endpoints miss, 116 cells one flavour
 faster, worst -41.3 ps``); after the Vt swaps for hold and slew it left 32 setup endpoints, no hold
 miss and 25 slew pins, as r12w, and 191,306 nets with wires (md5 of its ``6_1_fill.odb``
-f13d179a765d57441807e45933def8cf; r12w's on r10 was 076f1cab771285aade3e1e885049471c, so the two databases differ
+f13d179a765d57441807e45933def8cf; r12w's on r10 was 076f1cab776285aade3e1e885049471c, so the two databases differ
 in bytes though the ECO's counts agree). ``make signoff`` then ran the sign-off command at 8 jobs and the views and
 own checks beside it at 4 threads, and ended at 01:07:02 with status 2:
 
