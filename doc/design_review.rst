@@ -1,8 +1,8 @@
 Design review
 =============
 
-Rows R1 to R10 are the failing cases of the design review of the plan, each a concrete case worked through the
-requirements and the plan. A second review of the plan added cases S1 to S5. Each row gives the failing
+Rows R1 to R10 and S1 to S5 are failing cases found against the requirements and the plan, each a concrete case
+worked through both. Each row gives the failing
 case, its severity, the fix that the design carries, and the test or run that covers it. Bench runs are named as
 in the verification note, and ``make`` targets as in the README.
 

@@ -11,9 +11,10 @@ The hand-off database is r12v: the routed layout r10 (the RTL of commit 768157e 
 after the ECO stage of commit bf69af0, which changed the Vt flavour of 8,017 cells and nothing else
 (``runs/r12-eco-vt.rst``). Its placement, wires, clock tree, scan chains, pins and grid are r10's, so the figures
 of this note that come from the layout, and from r10's sign-off run r10s for the grid and the M7 wire, stand
-for it. The clock and port tables are printed by ``make model-figures`` (``scripts/model_figures.py``) from the
-views that ``make views`` wrote from r12v's final database, and the timing figures inside the block come from its
-sign-off run r12s. Setup at SS still misses inside the block, so the block is not signed off (README, Closed and
+for it. The timing figures inside the block come from its sign-off run r12s. The views of r12v were written at
+commit bf69af0, before the timing models were calibrated against flat timing (commit 270fd03), so their models
+are raw ``write_timing_model`` models and the port-timing figures taken from them below are marked as such. The
+release build's views (``make views``, with calibrated late and early models) replace them. Setup at SS still misses inside the block, so the block is not signed off (README, Closed and
 open).
 
 Views
@@ -26,12 +27,13 @@ check-views`` holds them to the rules of the project checks note (Hand-off views
 File                         Contents
 ============================ =======================================================================
 ``dft_precoder.lef``         abstract: outline, pins and obstructions
-``dft_precoder.gds``         layout, a copy of the flow's ``6_final.gds``
+``dft_precoder.gds``         layout, a copy of the ECO stage's ``6_final.gds``
 ``dft_precoder.v``           netlist without taps, fillers and decaps
 ``dft_precoder.spef``        parasitics of the block alone, from the platform's extraction rules
-``dft_precoder_slow.lib``    timing model at SS (0.63 V, 100 C), functional mode
-``dft_precoder_typical.lib`` timing model at TT (0.70 V, 25 C), functional mode
-``dft_precoder_fast.lib``    timing model at FF (0.77 V, 0 C), functional mode
+``dft_precoder_slow.lib``    late timing model at SS (0.63 V, 100 C), functional mode, for max paths
+``dft_precoder_typical.lib`` late timing model at TT (0.70 V, 25 C), functional mode, for max paths
+``dft_precoder_fast.lib``    late timing model at FF (0.77 V, 0 C), functional mode, for max paths
+``dft_precoder_*_early.lib`` early timing model at each corner, for min paths
 ``func_CORNER.sdc``          functional constraints at each corner (``slow``, ``typical``, ``fast``)
 ``shift_CORNER.sdc``         scan shift constraints at each corner
 ============================ =======================================================================
@@ -106,14 +108,13 @@ The bus follows these rules over the block:
 - a route guide of its own, or a pre-routed wire: OpenROAD's global router widens a macro's obstructions by the
   layer spacing, counts M7 over the block as blocked and takes the nets around it.
 
-With straight M7 guides, detailed routing put 20 nets on their reserved tracks across a 20 um wide slice of the
-abstract without a violation, and two nets guided along the block's own tracks stepped over to the nearest
-reserved track.
+No route of a bus over the abstract is kept among the runs. ``make check-views`` holds the abstract's M7
+obstructions to the width-dependent spacing from a minimum-width wire on every reserved track.
 
 Every M7 wire of the block has a reserved track one pitch away, so the bus and the block couple. The block holds
 7,273 um of M7 wire (r10s), against 1,265,573 um in all. The timing models and the SPEF come from an extraction of
-the block without the bus wires, and the effect of the bus on the block's slack is given in the RF-bus coupling
-record (run s4) and, for r10, under Timing models below. In the other direction, the abstract has no wires, so an extraction of the bus over the abstract
+the block without the bus wires, and the effect of the bus on the block's slack is given under Timing models
+below. In the other direction, the abstract has no wires, so an extraction of the bus over the abstract
 misses the block's M7 neighbours: the bus must be extracted over the block's GDS or DEF.
 
 Power
@@ -139,7 +140,8 @@ The block's own static drop was measured in sign-off run r12s with its supply he
 
 - 87.4 mW at TT over the workload run (87.2 mW on r10, r10s), each SRAM at its Liberty power from that run:
   40.3 mW for the 14, or 2.88 mW a macro on average, above the 2 mW a macro that the plan counts (design review,
-  R10);
+  R10). ``make check-sram-power`` on r12v gives every macro at least 2.837 mW at the default activity, so none is
+  counted below 2 mW;
 - VDD 12.0 mV (1.71%) at ``clkdelay_110`` (106.30, 1.35 um), by the south edge, and VSS 13.5 mV (1.93%) at
   ``clkdelay_116`` (197.18, 224.10 um), by the north edge.
 
@@ -172,7 +174,7 @@ Clocks and port timing
 ``clk`` and ``ring_clk`` are asynchronous, and the top must not time paths between them through the block. Each
 port belongs to one clock (interface note, Ports). The clock insertion delay of the block, from the clock pin to
 its registers, is given by the timing models and by the register that the SDCs count the port budgets from
-(views of r12v):
+(raw models of r12v's views):
 
 ====== ======================== =========== ===================== =================== =========== ===================
 Corner ``clk`` at the reference Mean of the ``clk`` in the model, ``ring_clk`` at the Mean of the ``ring_clk`` in the
@@ -188,8 +190,8 @@ chooses it, and the SDCs hold its late arrival in their ``-max`` delays and its 
 delays. The means equal those of sign-off run r12s. The models' clock tree paths, for the rising edge, span all
 registers of the clock.
 
-The port budgets are the specification's, each counted from the clock arrival at the block's registers, which lies
-the insertion delay above after the edge at the clock pin:
+The port budgets are the specification's, each counted from the clock arrival at the block's registers, which
+follows the edge at the clock pin by the insertion delay in the table above:
 
 ============================================= ============ ================= ============
 Ports                                         Clock        Outside, max      Outside, min
@@ -197,8 +199,8 @@ Ports                                         Clock        Outside, max      Out
 ``in_*`` (input stream, ``in_ready``)         ``clk``      400 ps            0 ps
 ``out_*`` (output stream, ``out_ready``)      ``clk``      520 ps            0 ps
 ``ring_in_*``, ``ring_out_*``                 ``ring_clk`` 2,250 ps          0 ps
-``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``clk``      500 ps            0 ps
-``scan_out[6:0]``
+``scan_en``, ``test_mode``                    ``clk``      500 ps            0 ps
+``scan_in[6:0]``, ``scan_out[6:0]``           ``clk``      500 ps            0 ps
 ``scan_in[7]``, ``scan_out[7]``               ``ring_clk`` 2,500 ps          0 ps
 ``rst_n``, ``ring_rst_n``                     own clock    0 ps, and at most none
                                                            1,000 ps to the
@@ -207,8 +209,8 @@ Ports                                         Clock        Outside, max      Out
 
 In shift mode every port has 4,000 ps of the 10 ns period outside the block. An input must therefore arrive at
 the pin at most the budget after the clock edge reaches the block's registers, and must not change before that
-edge. An output leaves the top the budget before the next edge at the block's registers, and holds until that
-edge. Seen from the top, the block's registers are clocked the insertion delay after its clock pin, so the top's
+edge. The top must take each output no later than the budget before the next edge at the block's registers,
+and the output holds until that edge. Seen from the top, the block's registers are clocked the insertion delay after its clock pin, so the top's
 clock tree must reach the block's clock pins earlier than the top's own registers on the same paths by about
 that delay. The timing models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock
 pin, and a top that builds its tree with them balances the block in. With the models, the top's timing sees the block's setup and hold directly:
@@ -223,9 +225,11 @@ TT     27.8 ps          226.5 ps         450.2 and 51.9 ps  449.7 ps          45
 FF     14.5 ps          187.6 ps         342.7 and 47.2 ps  353.6 ps          374.3 ps          266.4 ps
 ====== ================ ================ ================== ================= ================= =================
 
-Each figure is the worst arc of its group in the models of r12v's views, against the edge at the block's clock pin
-and, for outputs, at a load of 10 fF (``make model-figures``). The clock-to-output figures were low on r4 (Timing
-models, below). The hold figures are large because the block's registers are clocked the insertion delay after the
+Each figure is the worst arc of its group in the raw models of r12v's views, against the edge at the block's
+clock pin and, for outputs, at a load of 10 fF, as ``make model-figures`` printed them at commit d3c26fa. These are
+not the hand-off figures. The calibration moves every arc to the flat slack (Timing models, below), by 9.4 to 430.6
+ps at SS on the release build r13, and gives each output an early and a late clock-to-output. On r13's global
+route (run r13c) the calibrated ``out_*`` clock-to-output at SS spans 519.2 to 706.0 ps. The hold figures are large because the block's registers are clocked the insertion delay after the
 pin: data from the top must stay 312 ps after the edge at ``clk`` at SS, which a top register clocked at about the
 block's register time gives by itself.
 
@@ -252,18 +256,19 @@ released through the block's own synchronizers, so the top needs no synchronizer
   whole domain. No longer reset is needed.
 - At power-up both resets must be low, since the flops start unknown.
 - The order of release is free. After ``rst_n`` rises the core leaves reset four ``clk`` edges later and holds
-  ``in_ready`` low until the ring slave has sent its register image, within about 10 ``ring_clk`` cycles once both
+  ``in_ready`` low until the ring slave has sent its register image, within at most 10 ``ring_clk`` cycles once both
   sides are out of reset. The first symbol needs nothing else: the source waits for ``in_ready``.
 - CONTROL may be written at any time after the ring side is out of reset. A setting reaches the core within 10
   ``ring_clk`` cycles and applies from the first symbol whose first beat is accepted after it has landed.
-- In test mode the synchronizers are bypassed and the reset pins drive the logic directly. The tester holds both
+- In test mode the reset pins bypass the synchronizers and reach the logic through its two reset flops. The tester holds both
   resets high while it shifts.
 
 Test
 ----
 
 Full scan uses 8 chains, stitched by placement. The flops of the two reset synchronizers are the only ones off the
-chains. Chain lengths, from the scan-shift check of r10's final netlist (the chains of each layout differ):
+chains. Chain lengths, from the scan-shift check of r12v's final netlist, whose chains are r10's (the chains of each
+layout differ):
 
 ====== ============== ============ ============ ========================================
 Chain  Clock          Flops (r10)  Inverting    Pins
@@ -284,25 +289,31 @@ clocks. The capture mode has no SDC yet, and ATPG patterns have not been made.
 
 In functional operation ``scan_en`` and ``test_mode`` must be held at 0. Each ``scan_out`` leaves through an AND
 gate with ``scan_en`` at its port, so it is 0 while ``scan_en`` is low and shows its chain in shift (the four-state
-run of r10's final netlist, project checks note, Results).
+run of r12v's final netlist, project checks note, Results).
 
 Clock-domain crossings
 ----------------------
 
 All crossings lie inside the ring slave and its core-side bridge, and none passes through a port. Each is listed
-for sign-off, which checked 7 of 7 (r10s):
+for sign-off (``[[crossing]]`` in its configuration), and its crossings check passed in sign-off runs r12s and
+r13:
 
-==================================================== =============== ============================================
-From                                                 Scheme          Into
-==================================================== =============== ============================================
-``rst_n``                                            reset           ``u_core_reset_sync``
-``ring_rst_n``                                       reset           ``u_ring_slave.u_reset_sync``
-``config_acknowledge``, ``image_needed``,            synchronizer    ``sync_2ff`` in the ring domain
-``status_acknowledge`` (core)
-``config_request``, ``status_request`` (ring)        synchronizer    ``sync_2ff`` in the core domain
-``u_ring_slave.config_image``                        qualified       ``config_round_mode``, ``config_renorm_off``
-``u_ring_bridge.status_image``                       qualified       ``u_ring_slave.status_copy``
-==================================================== =============== ============================================
++------------------------------------------------------+---------------+----------------------------------------------+
+| From                                                 | Scheme        | Into                                         |
++======================================================+===============+==============================================+
+| ``rst_n``                                            | reset         | ``u_core_reset_sync``                        |
++------------------------------------------------------+---------------+----------------------------------------------+
+| ``ring_rst_n``                                       | reset         | ``u_ring_slave.u_reset_sync``                |
++------------------------------------------------------+---------------+----------------------------------------------+
+| ``config_acknowledge``, ``image_needed``,            | synchronizer  | ``sync_2ff`` in the ring domain              |
+| ``status_acknowledge`` (core)                        |               |                                              |
++------------------------------------------------------+---------------+----------------------------------------------+
+| ``config_request``, ``status_request`` (ring)        | synchronizer  | ``sync_2ff`` in the core domain              |
++------------------------------------------------------+---------------+----------------------------------------------+
+| ``u_ring_slave.config_image``                        | qualified     | ``config_round_mode``, ``config_renorm_off`` |
++------------------------------------------------------+---------------+----------------------------------------------+
+| ``u_ring_bridge.status_image``                       | qualified     | ``u_ring_slave.status_copy``                 |
++------------------------------------------------------+---------------+----------------------------------------------+
 
 The SDCs bound every path between the clocks to 1,000 ps with ``set_max_delay -ignore_clock_latency`` and take
 hold off them. A top that times the block flat must keep both, and must treat ``clk`` and ``ring_clk`` as

@@ -34,8 +34,8 @@ ring_clk       in    1     --         register ring clock, 200 MHz, asynchronous
 ring_rst_n     in    1     --         ring reset, active low, asserted asynchronously
 ring_in_*      in    51    ring_clk   ring message in (valid, write, ack, addr[15:0], data[31:0])
 ring_out_*     out   51    ring_clk   ring message out, same fields
-scan_en        in    1     --         scan shift enable, 0 in functional mode
-test_mode      in    1     --         test mode, 0 in functional mode
+scan_en        in    1     clk        scan shift enable, 0 in functional mode
+test_mode      in    1     clk        test mode, 0 in functional mode
 scan_in        in    8     see note   scan chain inputs, chains 0 to 6 on clk and chain 7 on ring_clk
 scan_out       out   8     see note   scan chain outputs, same clocks as scan_in, 0 while scan_en is low
 ============== ===== ===== ========== ==========================================================
@@ -71,26 +71,33 @@ The valid lengths are the 53 values M = 12 x 2^a 3^b 5^c up to 3,240, that is ``
 
 The input stage handles the following cases exactly as stated:
 
-========================================== ===================================================================
-Case                                       Outcome
-========================================== ===================================================================
-beat without ``in_first`` while no symbol  accepted and dropped (this includes the rest of a symbol that a core
-is open                                    reset cut, since the mapper is not reset with the block)
-``in_first`` while ``in_ready`` is low     no transfer, nothing happens
-``in_first`` with an ``in_rb`` outside     the beat and the rest of the symbol up to the next ``in_first`` are
-the list                                   accepted and dropped; the length error count rises by one
-``in_first`` while a symbol is open        the open symbol is dropped, the length error count rises by one,
-                                           and the beat starts a new symbol
-``in_last`` before beat M/4                the symbol is dropped with this beat, the length error count rises
-                                           by one, and beats are dropped up to the next ``in_first``
-``in_last`` low on beat M/4                the symbol is complete and is processed, the length error count
-                                           rises by one, and beats are dropped up to the next ``in_first``
-``in_first`` and ``in_last`` on one beat   the beat is dropped as in the row for an early ``in_last``, since
-                                           M/4 is at least 3
-a first beat that is dropped itself         the open symbol is dropped too, and the length error count rises
-(outside list or ``in_last``) while a      by two
-symbol is open
-========================================== ===================================================================
++--------------------------------------------+---------------------------------------------------------------------+
+| Case                                       | Outcome                                                             |
++============================================+=====================================================================+
+| beat without ``in_first`` while no symbol  | accepted and dropped (this includes the rest of a symbol that a     |
+| is open                                    | core reset cut, since the mapper is not reset with the block)       |
++--------------------------------------------+---------------------------------------------------------------------+
+| ``in_first`` while ``in_ready`` is low     | no transfer, nothing happens                                        |
++--------------------------------------------+---------------------------------------------------------------------+
+| ``in_first`` with an ``in_rb`` outside the | the beat and the rest of the symbol up to the next ``in_first`` are |
+| list                                       | accepted and dropped; the length error count rises by one           |
++--------------------------------------------+---------------------------------------------------------------------+
+| ``in_first`` while a symbol is open        | the open symbol is dropped, the length error count rises by one,    |
+|                                            | and the beat starts a new symbol                                    |
++--------------------------------------------+---------------------------------------------------------------------+
+| ``in_last`` before beat M/4                | the symbol is dropped with this beat, the length error count rises  |
+|                                            | by one, and beats are dropped up to the next ``in_first``           |
++--------------------------------------------+---------------------------------------------------------------------+
+| ``in_last`` low on beat M/4                | the symbol is complete and is processed, the length error count     |
+|                                            | rises by one, and beats are dropped up to the next ``in_first``     |
++--------------------------------------------+---------------------------------------------------------------------+
+| ``in_first`` and ``in_last`` on one beat   | the beat is dropped as in the row for an early ``in_last``, since   |
+|                                            | M/4 is at least 3                                                   |
++--------------------------------------------+---------------------------------------------------------------------+
+| a first beat that is dropped itself        | the open symbol is dropped too, and the length error count rises by |
+| (outside list or ``in_last``) while a      | two                                                                 |
+| symbol is open                             |                                                                     |
++--------------------------------------------+---------------------------------------------------------------------+
 
 A dropped symbol produces no output and leaves ``in_ready`` high.
 
@@ -114,18 +121,19 @@ Timing of a symbol
 ------------------
 
 Latency is counted from the edge that transfers the last input beat of a symbol to the edge that transfers
-its first output beat, with ``out_ready`` high. It is at most 3,400 cycles for every length, 3,362 for 3,240
-points. In sustained traffic of 3,240-point symbols with ``out_ready`` high, a symbol enters every 4,164 cycles
-(at most 4,250). A bank conflict would need a stall cycle, and the design has no stall path, so the stall count
+its first output beat, with ``out_ready`` high. It is at most 3,400 cycles for every length. For 3,240 points the
+specification's budget is 3,362 cycles, and the testbench measured 3,347 (``workload`` and ``lengths`` runs,
+README). In sustained traffic of 3,240-point symbols with ``out_ready`` high, a symbol enters every 4,149 cycles
+in the ``workload`` run, against a budget of 4,164 and a bound of 4,250. A bank conflict would need a stall cycle, and the design has no stall path, so the stall count
 is zero by construction. The bank-conflict counter in the status registers counts any such event.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are independent. Each domain enters reset asynchronously through its reset
-synchronizer, followed by two more flops, and all other flops of the domain, port flops included, reset
-synchronously from that signal. The ports of a domain therefore enter reset on the same edge as the logic
-behind them.
+synchronizer, followed by two more flops, and the flops of the domain reset synchronously from the second of
+them. In the core, ``in_ready`` and ``out_valid`` reset from the first of the two, one edge earlier (below). In
+the ring domain the logic resets from the second, and ``ring_out_valid`` is held low from it.
 
 Core reset alone (``rst_n`` low, ring running):
 
@@ -160,6 +168,8 @@ reset value would never be read:
 - the data flops of the streams (the input beat register and ``out_data``, ``out_exp``, ``out_rb``, ``out_tag``;
   ``out_first`` and ``out_last`` do reset), the memories' address and data registers, the assembly registers, the
   modules' pipeline data and the beat FIFO, whose contents are read only under a valid flag that is reset;
+- the ring's forwarding flops other than ``ring_out_valid`` (``ring_out_write``, ``ring_out_ack``,
+  ``ring_out_addr``, ``ring_out_data``), which a ring node reads only under ``ring_out_valid``;
 - the flops of ``sync_2ff`` and ``reset_sync``, and the acknowledge flops of the core side of the crossings, which
   follow the synchronized request;
 - the ring side's holding register of the CONTROL image (case S5 of the design review), loaded only while the
@@ -192,19 +202,24 @@ netlist. The first bit of an unload appears once ``scan_en`` is high, before the
 Status counters
 ---------------
 
-=============================== ================================================ ============================
-Counter                         Event                                            Width and overflow
-=============================== ================================================ ============================
-symbols sent (SYMBOLS[15:0])    transfer of a beat with ``out_last``             16 bits, wraps
-length errors (SYMBOLS[31:16])  each case of the input table that names it       16 bits, saturates
-saturated points (EVENTS[15:0]) a pass output point with either component        16 bits, saturates
-                                clipped
-bank conflicts (EVENTS[31:16])  a cycle with two requests to one bank, whatever  16 bits, saturates
-                                their rows
-last exponent (EXPONENT[5:0])   ``out_exp`` of the beat with ``out_last``        6 bits
-symbols in flight               symbols handed from the input stage to the       8 bits
-(EXPONENT[15:8])                passes whose last beat has not been sent
-=============================== ================================================ ============================
++---------------------------------+--------------------------------------------------+------------------------------+
+| Counter                         | Event                                            | Width and overflow           |
++=================================+==================================================+==============================+
+| symbols sent (SYMBOLS[15:0])    | transfer of a beat with ``out_last``             | 16 bits, wraps               |
++---------------------------------+--------------------------------------------------+------------------------------+
+| length errors (SYMBOLS[31:16])  | each case of the input table that names it       | 16 bits, saturates           |
++---------------------------------+--------------------------------------------------+------------------------------+
+| saturated points (EVENTS[15:0]) | a pass output point with either component        | 16 bits, saturates           |
+|                                 | clipped                                          |                              |
++---------------------------------+--------------------------------------------------+------------------------------+
+| bank conflicts (EVENTS[31:16])  | a cycle with two requests to one bank, whatever  | 16 bits, saturates           |
+|                                 | their rows                                       |                              |
++---------------------------------+--------------------------------------------------+------------------------------+
+| last exponent (EXPONENT[5:0])   | ``out_exp`` of the beat with ``out_last``        | 6 bits                       |
++---------------------------------+--------------------------------------------------+------------------------------+
+| symbols in flight               | symbols handed from the input stage to the       | 8 bits                       |
+| (EXPONENT[15:8])                | passes whose last beat has not been sent         |                              |
++---------------------------------+--------------------------------------------------+------------------------------+
 
 The counters live in the core and are not reset by a ring reset. An illegal ``in_rb`` does not open a symbol, so
 the beats that follow it up to the next ``in_first`` are dropped without a further error. A first beat accepted on
@@ -225,39 +240,53 @@ Concurrent requests
 The table lists every place where two requests can meet on one register, buffer or handshake, and what happens.
 The ring delivers at most one message a cycle, so two ring messages never meet in one cycle.
 
-================================================ ==============================================================
-Case                                             Outcome
-================================================ ==============================================================
-a ring read of a register in the cycle after a   returns the new value
-write to it
-a CONTROL write on the ``ring_clk`` edge on      the transfer carries the old CONTROL value; the write still
-which a configuration transfer starts            marks the image as changed, so the next transfer carries the
-                                                 new value
-a CONTROL write during a transfer                sent in the next transfer; a write of the value that CONTROL
-                                                 holds starts none
-two CONTROL writes before a transfer starts      the transfer carries the last value, even where it equals the
-                                                 value in the core
-a read of CONTROL during a transfer              returns the ring-side value; no register shows the value in
-                                                 use in the core
-a status register read on the ``ring_clk`` edge  returns the previous snapshot; the read in the next cycle
-on which a snapshot is copied                    returns the new one
-a core counter event on the ``clk`` edge on      the snapshot holds the count before the event, which appears
-which the core captures a snapshot               in the next snapshot
-configuration and status handshakes              independent, with their own registers and synchronizers; the
-                                                 order of their phases is free
-a CONTROL image landing in the core on the edge  the symbol takes the new settings; a first beat accepted one
-on which a first beat is accepted                edge earlier takes the old ones
-a CONTROL write while a symbol is in flight      the symbol keeps the settings it took at its first beat
-a core reset on the edge on which an image is    the core's copy takes the image and ``image_needed`` stays set,
-taken                                            so the ring side sends the image again
-ring messages while the ring domain is in reset  dropped; writes change no register
-a read and a write of one bank in one cycle      cannot occur: in every cycle one buffer is only read and the
-                                                 other only written (below)
-two requests to one bank in one cycle            cannot occur for any legal length (model check of every
-                                                 access); if it did, the bank would take the OR of both rows
-                                                 and write data, write if either request writes, and count the
-                                                 cycle in EVENTS[31:16]
-================================================ ==============================================================
++------------------------------------------------+----------------------------------------------------------------+
+| Case                                           | Outcome                                                        |
++================================================+================================================================+
+| a ring read of a register in the cycle after a | returns the new value                                          |
+| write to it                                    |                                                                |
++------------------------------------------------+----------------------------------------------------------------+
+| a CONTROL write on the ``ring_clk`` edge on    | the transfer carries the old CONTROL value; the write still    |
+| which a configuration transfer starts          | marks the image as changed, so the next transfer carries the   |
+|                                                | new value                                                      |
++------------------------------------------------+----------------------------------------------------------------+
+| a CONTROL write during a transfer              | sent in the next transfer; a write of the value that CONTROL   |
+|                                                | holds starts none                                              |
++------------------------------------------------+----------------------------------------------------------------+
+| two CONTROL writes before a transfer starts    | the transfer carries the last value, even where it equals the  |
+|                                                | value in the core                                              |
++------------------------------------------------+----------------------------------------------------------------+
+| a read of CONTROL during a transfer            | returns the ring-side value; no register shows the value in    |
+|                                                | use in the core                                                |
++------------------------------------------------+----------------------------------------------------------------+
+| a status register read on the ``ring_clk``     | returns the previous snapshot; the read in the next cycle      |
+| edge on which a snapshot is copied             | returns the new one                                            |
++------------------------------------------------+----------------------------------------------------------------+
+| a core counter event on the ``clk`` edge on    | the snapshot holds the count before the event, which appears   |
+| which the core captures a snapshot             | in the next snapshot                                           |
++------------------------------------------------+----------------------------------------------------------------+
+| configuration and status handshakes            | independent, with their own registers and synchronizers; the   |
+|                                                | order of their phases is free                                  |
++------------------------------------------------+----------------------------------------------------------------+
+| a CONTROL image landing in the core on the     | the symbol takes the new settings; a first beat accepted one   |
+| edge on which a first beat is accepted         | edge earlier takes the old ones                                |
++------------------------------------------------+----------------------------------------------------------------+
+| a CONTROL write while a symbol is in flight    | the symbol keeps the settings it took at its first beat        |
++------------------------------------------------+----------------------------------------------------------------+
+| a core reset on the edge on which an image is  | the core's copy takes the image and ``image_needed`` stays     |
+| taken                                          | set, so the ring side sends the image again                    |
++------------------------------------------------+----------------------------------------------------------------+
+| ring messages while the ring domain is in      | dropped; writes change no register                             |
+| reset                                          |                                                                |
++------------------------------------------------+----------------------------------------------------------------+
+| a read and a write of one bank in one cycle    | cannot occur: in every cycle one buffer is only read and the   |
+|                                                | other only written (below)                                     |
++------------------------------------------------+----------------------------------------------------------------+
+| two requests to one bank in one cycle          | cannot occur for any legal length (model check of every        |
+|                                                | access); if it did, the bank would take the OR of both rows    |
+|                                                | and write data, write if either request writes, and count the  |
+|                                                | cycle in EVENTS[31:16]                                         |
++------------------------------------------------+----------------------------------------------------------------+
 
 The buffers have one writer at a time. The input stage is granted a buffer when the passes of the previous
 symbol have written their last word, and the passes of a symbol start when its input is complete, so input
@@ -295,15 +324,13 @@ The abstract has the signal pins on M4 (west and east edges) and M5 (north and s
 except for a cut-out of one track pitch around each pin. On M7 each of the block's own tracks is obstructed over
 the full height at the wire width of 0.032 um. Every third M7 track (x = 0.144 + 0.192 k um from the block's
 origin) is left open, with the M7 spacing of 0.032 um to the obstructions on either side, so the top can route the
-RF interface bus on these tracks. They fall on the top's M7 tracks when the block's origin lies on a multiple of
-the M7 pitch (0.064 um) in x. An obstruction wider than 0.033 um counts as wide metal and needs 0.072 um of
+RF interface bus on these tracks. The integration note (Placement) gives the placement grid that puts them on
+the top's M7 tracks. An obstruction wider than 0.033 um counts as wide metal and needs 0.072 um of
 spacing, so one stripe over two own tracks would close the reserved track between them.
 
 OpenROAD's global router widens the obstructions of a macro by the layer spacing, counts M7 over the block as
 blocked and takes nets around the block. The bus therefore needs route guides of its own over the block, or
-pre-routed wires. With straight M7 guides, detailed routing put 20 nets on their reserved tracks across a 20 um
-wide slice of this abstract without a violation, and two nets guided along own tracks stepped over to the nearest
-reserved track.
+pre-routed wires.
 
 Each raw timing model is written by ``write_timing_model`` in an OpenROAD session of its own with only its
 corner's libraries loaded, because with several corners loaded the fast model takes the slow clock-to-output

@@ -52,8 +52,7 @@ fan-out                   31, 5.5%             2, 0.1%              14, 1.0%    
 largest group             u_wino_array, skew   u_bank_xbar, skew    u_wino_array, logic  u_wino_array, logic
                           42.8%                37.7%                46.9%                38.9%
 100 worst: mean skew      -79.6 ps             -111.0 ps            -85.0 ps             -70.1 ps
-100 worst: pass at zero   49                   85                   35                   27
-skew
+100 worst: 0-skew pass    49                   85                   35                   27
 ========================  ===================  ===================  ===================  ===================
 
 Note that the global-route estimate names the wrong cause. On both layouts it makes logic depth the largest cause

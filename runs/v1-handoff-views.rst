@@ -93,8 +93,7 @@ model SDC                       ``func.sdc`` read with ``set_driving_cell``  ``w
                                 turned off                                   ``set_driving_cell``
 ``clk`` insertion in the model  300.5 to 529.7 ps (SS)                       300.5 to 529.7 ps (SS), 226.0 to 411.4 ps
                                                                              (TT), 183.2 to 346.5 ps (FF)
-``in_ready`` clock to output,   687.8 ps                                     655.4 ps
-SS, 10 fF
+``in_ready`` clock to output    687.8 ps (SS, 10 fF)                         655.4 ps (SS, 10 fF)
 check-views                     VIEWS PASS (8 views)                         VIEWS PASS (13 views), 143 west M4, 149
                                                                              east M4, 104 north M5, 20 south M5
 =============================== ============================================ ============================================

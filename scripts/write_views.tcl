@@ -158,8 +158,8 @@ write_verilog -remove_cells $physical $views/$top.v
 puts "views: $views/$top.v"
 
 # PARASITICS
-# The platform has one set of extraction rules, so one SPEF serves both
-# corners.
+# The platform has one set of extraction rules, so one SPEF serves all
+# three corners.
 if {$parasitics eq "extract"} {
   set routed 0
   foreach net [$block getNets] {
