@@ -1,5 +1,6 @@
 # FLOW
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON_EXE ?= /opt/eda/bin/python3
 NUM_CORES ?= 8
 FLOW_WORK ?= $(CURDIR)/build/flow
