@@ -7,14 +7,15 @@ third M7 track over the block is left free for the modem's RF interface bus. The
 clocks, ``clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz. This note gives what the top needs to place, connect and
 time it. The ports, protocols and registers are in the interface note (Interface of dft_precoder).
 
-The hand-off database is r12v: the routed layout r10 (the RTL of commit 768157e with the flow of commit f612e5a)
-after the ECO stage of commit bf69af0, which changed the Vt flavour of 8,017 cells and nothing else
-(``runs/r12-eco-vt.rst``). Its placement, wires, clock tree, scan chains, pins and grid are r10's, so the figures
-of this note that come from the layout, and from r10's sign-off run r10s for the grid and the M7 wire, stand
-for it. The timing figures inside the block come from its sign-off run r12s. The views of r12v were written at
-commit bf69af0, before the timing models were calibrated against flat timing (commit 270fd03), so their models
-are raw ``write_timing_model`` models and the port-timing figures taken from them below are marked as such. The
-release build's views (``make views``, with calibrated late and early models) replace them. Setup at SS still misses inside the block, so the block is not signed off (README, Closed and
+The hand-off database is the ECO stage's result of the release build r14 (``runs/r14-release.rst``), a clean
+checkout of commit e48e704 brought to commit be915ca before ``make signoff``. Its synthesis and floorplan are
+r10's byte for byte, its detailed route took r10's path with the same violation counts after every iteration and
+is r13's database byte for byte, and its ECO stage swapped Vt flavours only (``runs/r12-eco-vt.rst``), with the
+same result as r13. Its placement, wires, clock tree, scan chains, pins and grid are therefore r10's, so the
+figures of this note that come from the layout, and from r10's sign-off run r10s for the grid and the M7 wire,
+stand for it. The timing, drop and power figures inside the block come from r14's sign-off run, which gave the
+figures of r12s. ``make views`` wrote the views from that result with calibrated late and early models, and the
+clock and port tables below are printed from them by ``make model-figures``. Setup at SS still misses inside the block, so the block is not signed off (README, Closed and
 open).
 
 Views
@@ -135,12 +136,12 @@ pins. The abstract obstructs M9 except for 0.08 um around each stripe and leaves
 top's grid meets the block from above: V9 cuts from Pad straps or bumps that cross the stripes. An M9 wire from
 outside cannot reach the stripes, since they end 1.071 um inside the outline under the M9 obstruction.
 
-The block's own static drop was measured in sign-off run r12s with its supply held ideal along every M9 stripe
+The block's own static drop was measured in sign-off run r14 (as in r12s) with its supply held ideal along every M9 stripe
 (the sign-off configuration names no supply sources, so the tool feeds each net over all of its M9 pins):
 
 - 87.4 mW at TT over the workload run (87.2 mW on r10, r10s), each SRAM at its Liberty power from that run:
   40.3 mW for the 14, or 2.88 mW a macro on average, above the 2 mW a macro that the plan counts (design review,
-  R10). ``make check-sram-power`` on r12v gives every macro at least 2.837 mW at the default activity, so none is
+  R10). ``make check-sram-power`` in r14's own checks gives every macro at least 2.837 mW at the default activity, so none is
   counted below 2 mW;
 - VDD 12.0 mV (1.71%) at ``clkdelay_110`` (106.30, 1.35 um), by the south edge, and VSS 13.5 mV (1.93%) at
   ``clkdelay_116`` (197.18, 224.10 um), by the north edge.
@@ -149,7 +150,7 @@ The top's drop, from its supply to the block's stripes, adds to the block's own,
 3% of VDD (21.0 mV at 0.70 V) holds for the sum. That leaves the top:
 
 ====== ============ =================== =====================
-Net    Limit        Block (r12s)        Left to the top
+Net    Limit        Block (r14)         Left to the top
 ====== ============ =================== =====================
 VDD    21.0 mV      12.0 mV (1.71%)     9.0 mV (1.29%)
 VSS    21.0 mV      13.5 mV (1.93%)     7.5 mV (1.07%)
@@ -174,7 +175,7 @@ Clocks and port timing
 ``clk`` and ``ring_clk`` are asynchronous, and the top must not time paths between them through the block. Each
 port belongs to one clock (interface note, Ports). The clock insertion delay of the block, from the clock pin to
 its registers, is given by the timing models and by the register that the SDCs count the port budgets from
-(raw models of r12v's views):
+(views of the release build r14):
 
 ====== ======================== =========== ===================== =================== =========== ===================
 Corner ``clk`` at the reference Mean of the ``clk`` in the model, ``ring_clk`` at the Mean of the ``ring_clk`` in the
@@ -187,7 +188,7 @@ FF     237.6 to 271.7 ps        254.7 ps    215.3 to 317.5 ps     83.2 to 94.6 p
 
 The reference register is the one nearest the mean of all registers of the clock at every corner, as sign-off
 chooses it, and the SDCs hold its late arrival in their ``-max`` delays and its early arrival in their ``-min``
-delays. The means equal those of sign-off run r12s. The models' clock tree paths, for the rising edge, span all
+delays. The means equal those of sign-off runs r12s and r14. The models' clock tree paths, for the rising edge, span all
 registers of the clock.
 
 The port budgets are the specification's, each counted from the clock arrival at the block's registers, which
@@ -215,26 +216,27 @@ clock tree must reach the block's clock pins earlier than the top's own register
 that delay. The timing models carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock
 pin, and a top that builds its tree with them balances the block in. With the models, the top's timing sees the block's setup and hold directly:
 
-====== ================ ================ ================== ================= ================= =================
-Corner Setup, ``in_*``  Hold, ``in_*``   Setup and hold,    Clock to output,  Clock to output,  Clock to output,
-       and              and              ``ring_in_*``      ``out_*``         ``in_ready``      ``ring_out_*``
-       ``out_ready``    ``out_ready``
-====== ================ ================ ================== ================= ================= =================
-SS     55.2 ps          311.8 ps         660.9 and 62.2 ps  622.7 ps          614.8 ps          507.9 ps
-TT     27.8 ps          226.5 ps         450.2 and 51.9 ps  449.7 ps          459.9 ps          355.8 ps
-FF     14.5 ps          187.6 ps         342.7 and 47.2 ps  353.6 ps          374.3 ps          266.4 ps
-====== ================ ================ ================== ================= ================= =================
+====== ============== ============== ================== ================== ================== ==================
+Corner Setup,         Hold,          Setup and hold,    Clock to output,   Clock to output,   Clock to output,
+       ``in_*`` and   ``in_*`` and   ``ring_in_*``      ``out_*``, early   ``in_ready``,      ``ring_out_*``,
+       ``out_ready``  ``out_ready``                     to late            early to late      early to late
+====== ============== ============== ================== ================== ================== ==================
+SS     95.2 ps        336.6 ps       705.6 and 72.5 ps  473.1 to 654.5 ps  568.2 to 657.7 ps  258.8 to 536.1 ps
+TT     57.3 ps        245.5 ps       481.9 and 60.0 ps  352.6 to 472.8 ps  434.6 to 498.2 ps  192.2 to 376.0 ps
+FF     38.3 ps        203.2 ps       367.4 and 53.6 ps  283.0 to 371.9 ps  357.6 to 410.4 ps  150.8 to 282.0 ps
+====== ============== ============== ================== ================== ================== ==================
 
-Each figure is the worst arc of its group in the raw models of r12v's views, against the edge at the block's
-clock pin and, for outputs, at a load of 10 fF, as ``make model-figures`` printed them at commit d3c26fa. These are
-not the hand-off figures. The calibration moves every arc to the flat slack (Timing models, below), by 9.4 to 430.6
-ps at SS on the release build r13, and gives each output an early and a late clock-to-output. On r13's global
-route (run r13c) the calibrated ``out_*`` clock-to-output at SS spans 519.2 to 706.0 ps. The hold figures are large because the block's registers are clocked the insertion delay after the
-pin: data from the top must stay 312 ps after the edge at ``clk`` at SS, which a top register clocked at about the
-block's register time gives by itself.
+Each figure is the worst arc of its group in the calibrated models of the release build's views (r14), against
+the edge at the block's clock pin and, for outputs, at a load of 10 fF (``make model-figures`` at commit be915ca).
+A clock-to-output is given from the earliest arc of the early model to the latest arc of the late model. The
+calibration moved the raw models' arcs by 9.4 to 430.6 ps at SS (Timing models, below), so the raw figures of
+r12v's views that stood here before (``out_*`` 622.7 ps at SS, a single late value) are withdrawn. The hold
+figures are large because the block's registers are clocked the insertion delay after the pin: data from the top
+must stay 337 ps after the edge at ``clk`` at SS, which a top register clocked at about the block's register time
+gives by itself.
 
-Inside the block, sign-off run r12s measured hold at +16.7, +15.7 and +2.4 ps at SS, TT and FF, and setup at +135.2
-ps at TT and +181.9 ps at FF. Setup at SS misses by 41.3 ps on 32 paths inside the Winograd array, which is open
+Inside the block, sign-off run r14 measured hold at +16.7, +15.7 and +2.4 ps at SS, TT and FF, and setup at +135.2
+ps at TT and +181.9 ps at FF, as r12s did. Setup at SS misses by 41.3 ps on 32 paths inside the Winograd array, which is open
 (README, Targets and results), so the slow model holds those paths as they are. The clock pins were closed with a
 BUFx4 driving them, and the clock slew at the block's pins must be no slower than that.
 
@@ -267,7 +269,7 @@ Test
 ----
 
 Full scan uses 8 chains, stitched by placement. The flops of the two reset synchronizers are the only ones off the
-chains. Chain lengths, from the scan-shift check of r12v's final netlist, whose chains are r10's (the chains of each
+chains. Chain lengths, from the scan-shift check of r14's final netlist, whose chains are r10's (the chains of each
 layout differ):
 
 ====== ============== ============ ============ ========================================
@@ -289,14 +291,14 @@ clocks. The capture mode has no SDC yet, and ATPG patterns have not been made.
 
 In functional operation ``scan_en`` and ``test_mode`` must be held at 0. Each ``scan_out`` leaves through an AND
 gate with ``scan_en`` at its port, so it is 0 while ``scan_en`` is low and shows its chain in shift (the four-state
-run of r12v's final netlist, project checks note, Results).
+run of r14's final netlist, project checks note, Results).
 
 Clock-domain crossings
 ----------------------
 
 All crossings lie inside the ring slave and its core-side bridge, and none passes through a port. Each is listed
-for sign-off (``[[crossing]]`` in its configuration), and its crossings check passed in sign-off runs r12s and
-r13:
+for sign-off (``[[crossing]]`` in its configuration), whose crossings check passed 7 of 7 items in the release
+build's sign-off run (r14):
 
 +------------------------------------------------------+---------------+----------------------------------------------+
 | From                                                 | Scheme        | Into                                         |
@@ -365,14 +367,14 @@ These parts are estimates:
   1.10 late, twice the 5% of the standard cells, so the SRAM arcs at SS and FF are not characterized figures.
 - The platform has one set of extraction rules, so one SPEF serves all three corners and no RC corner is modelled.
 - The models and the SPEF come from an extraction without the RF-bus wires (RF bus over the block, above). With
-  the reserved M7 tracks filled by wires of the track width (``make rf-coupling`` on r10), setup at SS inside the
-  block went from -135.7 to -137.7 ps, 15 endpoints that met setup missed by up to 2.7 ps, the largest loss at one
-  endpoint was 30.4 ps at an SRAM address pin, and hold at FF went from +2.4 to +2.5 ps. The boundary arcs were
-  not compared with and without the bus.
+  the reserved M7 tracks filled by wires of the track width (``make rf-coupling`` in r14's own checks), setup at
+  SS inside the block went from -41.3 to -42.2 ps, 4 endpoints that met setup missed by up to 2.3 ps, the largest
+  loss at one endpoint was 30.4 ps at an SRAM address pin, and hold at FF went from +2.4 to +2.5 ps. The boundary
+  arcs were not compared with and without the bus.
 - The abstract describes the block's metal coarsely: M1 to M6, M8 and M9 are obstructed whole apart from the pin
   cut-outs, and M7 on the block's own tracks. It has no antenna figures.
 - The supply drop is a static analysis with ideal supplies on the M9 stripes, from an activity without cell
   delays and the SRAMs' Liberty power.
 
-The figures of the timing models, the clock insertion and the port timing change with the next clean routed
-layout, whose views then replace those of r10.
+The figures of the timing models, the clock insertion and the port timing change with the next routed layout,
+whose views then replace those of r14.

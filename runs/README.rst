@@ -65,5 +65,7 @@ The records:
 - ``r12-eco-vt.rst``: the ECO's route in a session of its own (r12e), clean for the router but without the
   minimum-area patches, and the Vt step on the routed r10 (r12v), its sign-off run (r12s) and its setup breakdown
   (r12t)
-- ``r13-release.rst``: the release build from a clean checkout of commit 6ad240c, its stage times, stopped in its
-  detailed route
+- ``r13-release.rst``: the release build from a clean checkout of commit 6ad240c, routed clean in a second
+  session, and its ``make signoff``
+- ``r14-release.rst``: the release build again from a clean checkout of commit e48e704 on a new machine, routed
+  to r13's database, its ``make signoff`` and the release run

@@ -13,7 +13,7 @@ register ring slave on its own 200 MHz clock.
 The block is one flat level, so its flat timing is the sign-off timing. The RTL was frozen at commit 2c4f286
 (doc/spec.rst, RTL freeze); the RTL changes since then each have a reason from a report and are listed there.
 
-The layout figures come from run r12v and its whole sign-off run r12s (`runs/r12-eco-vt.rst`): the routed r10
+The release build r14 (`runs/r14-release.rst`, commit be915ca) rebuilt this layout from a clean checkout, and its sign-off run gave r12s's figures, apart from slew, which the ECO stage's slew rule of commit 6ad240c changed. The layout figures come from run r12v and its whole sign-off run r12s (`runs/r12-eco-vt.rst`): the routed r10
 (`runs/r10-route.rst`: synthesis r10, the RTL of commit 768157e with the twiddle index in one serializer register
 a lane, the flow of commit f612e5a with scan flops, the stitch with each `scan_out` gated by `scan_en`, the
 balanced clock tree with one SRAM a leaf and the grid trim, routed clean to GDS in an empty build folder), and its
@@ -37,24 +37,24 @@ placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`)
 | SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r10 (f612e5a) | met |
 | twiddle index registers at most 64 loads each (project check) | 830 on one index bit, 32 registers over 64 (the index copies of s9 met it with at most 48 and were taken back, `runs/r10-route.rst`) | `make check-index-fanout` on synthesis r10 (f612e5a) | open |
 | outline from 47% and 1.3:1, frozen | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um; 47.08% at the floorplan with synthesis r10 | CI (3d25cdb), r10s | met, frozen |
-| setup at SS, 0 ps or better | -41.3 ps, TNS -0.53 ns, 32 of 31,648 endpoints (TT +135.2 ps, FF +181.9 ps); -135.7 ps, TNS -37.47 ns, 1,364 endpoints on r10 before its ECO stage | r12s (bf69af0), r10s (f612e5a) | open, three attempts |
+| setup at SS, 0 ps or better | -41.3 ps, TNS -0.53 ns, 32 of 31,648 endpoints (TT +135.2 ps, FF +181.9 ps); -135.7 ps, TNS -37.47 ns, 1,364 endpoints on r10 before its ECO stage | r14 (be915ca), r12s (bf69af0), r10s (f612e5a) | open, three attempts |
 | setup by cause | on r12v all 32 endpoints in the Winograd array: clock skew 20 (45.8% of the TNS, mean skew -47.2 ps), logic depth 12 (54.2%, about 25 stages); 20 of the 32 would pass with zero skew; on r10 before the ECO clock skew made 65.9% of the TNS | r12t (bf69af0), r10t (f612e5a), `make setup-breakdown` | open |
 | bank read path within 800 ps | buf_a +314.9 ps, buf_b +403.1 ps of slack, longest read 490.3 ps | r12t (bf69af0), r10t (f612e5a) | met |
-| hold at SS, TT and FF | +16.7, +15.7 and +2.4 ps in both modes | r12s (bf69af0), as r10s | met |
-| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r12v: SS setup -41.3 to -42.2 ps, 4 endpoints newly miss (worst -2.3 ps), largest loss 30.4 ps, FF hold +2.4 to +2.5 ps (r10: 15 endpoints, -2.7 ps) | `make rf-coupling` on r12v (d3c26fa), the same in r13's own checks (c9011e6) | open, carried (review case S4) |
-| slew at most 0.32 ns, capacitance | 1 pin over at SS (0.3238 ns) and 26 at FF (0.3276 ns), as on r10; no capacitance violation; 25 over at the two corners after the ECO's slew rule (the stage's own count, not signed off) | r12s (bf69af0); r12w (6ad240c) | open, three attempts |
-| clock port skew at most 50 ps, clock slew at most 60 ps | port skew 21.5 ps at SS, 18.0 ps at TT, 18.3 ps at FF (sign-off's measure, from its reference register), 0 of 321 port registers over; clock slew at most 48.7 ps | r12s (bf69af0) | met |
+| hold at SS, TT and FF | +16.7, +15.7 and +2.4 ps in both modes | r14 (be915ca), r12s (bf69af0), as r10s | met |
+| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r12v: SS setup -41.3 to -42.2 ps, 4 endpoints newly miss (worst -2.3 ps), largest loss 30.4 ps, FF hold +2.4 to +2.5 ps (r10: 15 endpoints, -2.7 ps) | `make rf-coupling` on r12v (d3c26fa), the same in the own checks of r13 (c9011e6) and r14 (be915ca) | open, carried (review case S4) |
+| slew at most 0.32 ns, capacitance | none over at SS and TT, 25 pins at FF in both modes (worst 0.3249 ns) after the ECO's slew rule; before it 1 at SS (0.3238 ns) and 26 at FF (0.3276 ns), as on r10; no capacitance violation | r14 (be915ca); r12s (bf69af0) | open, three attempts |
+| clock port skew at most 50 ps, clock slew at most 60 ps | port skew 21.5 ps at SS, 18.0 ps at TT, 18.3 ps at FF (sign-off's measure, from its reference register), 0 of 321 port registers over; clock slew at most 48.7 ps | r14 (be915ca), r12s (bf69af0) | met |
 | global route overflow | none (27.5% of resources) | r10 (f612e5a) | met |
 | detailed route with no violation | 0 after seven iterations (1 h 58 min at 8 threads, 48.9 GB; r13 the same counts in 4 h 24 min on a slower machine) | r10 (f612e5a), r13 (6ad240c) | met |
-| LVS, power, IR drop, placement, grid, macros, crossings, equivalence, gate-level bench, constraints | passed (IR drop VDD 1.71%, VSS 1.93%, power 87.4 mW) | r12s (bf69af0) | met |
-| routing check: nothing above M7, no open or short | passed, 6 of 6 items (49 min) | r12s (bf69af0) | met |
-| DRC beyond the stock blocks' rules | none (the deck's 258 rules) | r12s (bf69af0) | met |
+| LVS, power, IR drop, placement, grid, macros, crossings, equivalence, gate-level bench, constraints | passed (IR drop VDD 1.71%, VSS 1.93%, power 87.4 mW) | r14 (be915ca), r12s (bf69af0) | met |
+| routing check: nothing above M7, no open or short | passed, 6 of 6 items (49 min in r12s) | r14 (be915ca), r12s (bf69af0) | met |
+| DRC beyond the stock blocks' rules | none (the deck's 258 rules) | r14 (be915ca), r12s (bf69af0) | met |
 | register check (`rtl`) | passed on the routed r12v (579 of 47,542 points on 20,000 random cycles) | r12s (bf69af0) | met |
-| `signoff run` in both modes | SIGNOFF OPEN, 26 checks passed: slack (setup at SS) and electrical (slew) fail, each under its pending row | r12s (bf69af0) | open |
+| `signoff run` in both modes | SIGNOFF OPEN, 25 checks passed: slack (setup at SS) and electrical (slew at FF) fail, each under its pending row (r12s: 26 passed, with the record check) | r14 (be915ca), r12s (bf69af0) | open |
 | GDS of the routed block | 6_final.gds of the ECO stage, with r10's wires | r12v (bf69af0) | made |
 | ECO stage on the routed database | r12v on r10: 8,017 cells one Vt flavour faster on the paths that miss setup, none slower for hold, no net routed again; the stage's timing -135.7 to -41.3 ps. The repair with useful skew and its route (r11e; r12e, whose route in a session of its own ended clean for the router) is left out by default, since that route has no minimum-area patches (172,190 M2 polygons under the minimum area) | r12v, r12e (bf69af0) | made; setup open |
-| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers; VIEWS PASS | `make views` on r12v (bf69af0) | met |
-| timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on the release build's views; the calibration moved the raw models by up to 430.6 ps (r13's routed views, SS, the resets) | r13 release build (c9011e6), r13c (`runs/r13-release.rst`, `runs/v2-model-compare.rst`) | met |
+| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r14 (be915ca); r12v (bf69af0) before the calibration | met |
+| timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on the release builds' views; the calibration moved the raw models by up to 430.6 ps (routed views of r13 and r14, SS, the resets) | r14 (be915ca), r13 (c9011e6), r13c (`runs/r13-release.rst`, `runs/v2-model-compare.rst`) | met |
 | scan shift through all 8 chains | 15,264 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r12v's final netlist (d3c26fa), and in r13's own checks (c9011e6) | met |
 | four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r10 and on r12v's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` on r12v (d3c26fa), and in r13's own checks (c9011e6) | met |
 | core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF at SS, flat arrivals without derates at every sink of `clk`: 368.1 to 524.3 ps, gate group means 412.9 to 445.9 ps against an ungated mean of 432.4 ps (target 420 ps extracted), port skew 27.6 ps (largest distance of a port register from their mean), SRAM clocks up to 74.8 ps after their address registers (target 20 ps); the same on r10 and r12v | `make clock-skew` on r12v (d3c26fa) | open |
@@ -70,13 +70,13 @@ bit-exact model with its exhaustive bank-conflict and ordering proof over all 53
 `LANES` = 4 and 14 `sram_bank` instances, all used; the testbench with its eleven runs; mutants and coverage, both
 in CI; the functional and shift constraints and the listed crossings; the flow from synthesis to GDS with a clean
 detailed route, scan with 8 chains gated at their outputs, the ECO stage by Vt swaps on the routed database, the
-hand-off views and their check; on the ECO's result r12v at sign-off: hold at every corner, clock port skew and
+hand-off views and their check; on the ECO's results r12v and r14 at sign-off: hold at every corner, clock port skew and
 clock slew, LVS, DRC, the routing check, the register check, IR drop and power; the four-state run on the final
 netlist; the RTL freeze with its outline; CI.
 
 Open, with what limits each:
 
-- Setup misses by 41.3 ps at SS on r12v (TNS -0.53 ns, 32 endpoints, run r12s), against -135.7 ps on r10 before
+- Setup misses by 41.3 ps at SS on r12v and r14 (TNS -0.53 ns, 32 endpoints, runs r12s and r14), against -135.7 ps on r10 before
   its ECO stage. All 32 endpoints are in the Winograd array: 20 are clock skew (mean -47.2 ps; -91.5 ps on the
   four of column 1 and -70.6 ps on the four of `u_rotate_11`), and 12 are logic depth of about 25 stages in the
   array's rows, 7 of them in row 2 (run r12t). The stage's Vt rule stalled at -41.3 ps from its fifth round. Three different attempts have missed it, so it stays listed with this figure: the RTL
@@ -89,7 +89,8 @@ Open, with what limits each:
   against none on r10, whose route came from the flow's own route stage with the same arguments and rules. The
   cause is not found; the next attempt is the flow's own route stage on the repaired database.
 - Slew: 1 pin over 0.32 ns at SS and 26 at FF on r12s, as on r10 (worst 0.3276 ns). The ECO's slew rule (commit
-  6ad240c) stepped 3 drivers one flavour faster and left 25 of 27 at the two corners (run r12w). The rest hang on
+  6ad240c) stepped 3 drivers one flavour faster and left 25 of 27 at the two corners (run r12w). At sign-off in
+  r14 that leaves none at SS and 25 pins at FF (worst 0.3249 ns). The rest hang on
   nets of 64 and 78 loads behind placement buffers, whose far pins' slew is the wire's (327.7 ps with an L driver,
   324.9 ps with SL): they need the net split, a change to the routing that the ECO's route cannot yet make with its
   patches. Three attempts have missed the limit (the RTL index changes, the ECO's repair_design in r11e, the Vt rule
@@ -115,22 +116,22 @@ Open, with what limits each:
 - Scan capture has no SDC and no ATPG patterns have been made (integration note, Test). In shift mode OpenSTA times
   no register behind a clock gate whose test enable is held at 1, so a top that times `shift_CORNER.sdc` leaves
   those registers untimed (integration note, Clocks and port timing).
-- The integration note's port-timing figures are those of r12v's raw models, written before the calibration. The
-  release build's calibrated views replace them.
 - Release 1.0 has not been run to its end (Release 1.0, below).
 
 The open sign-off items stand in `signoff/pending`. The figures above are from commit f612e5a (r10), the ECO stage
 of commit bf69af0 on it (r12v) and its sign-off run r12s, the ECO stage of commit 6ad240c on r10 (r12w), the model
-comparisons v2 and r13m and the release build r13, and the runs named in each row, unless a row names another.
+comparisons v2 and r13m and the release builds r13 and r14, and the runs named in each row, unless a row names another.
 
 ## Release 1.0
 
-Not released. `make signoff` ran once from a clean clone (run r13, `runs/r13-release.rst`): `make final` of commit
-6ad240c, routed clean in a second session (detailed route 4 h 24 min, peak 49 GB, the violation counts of r10), then
-the checkout fast-forwarded to commit c9011e6, which changes nothing that the flow to the ECO stage reads, and
-`make signoff` from there. Verdict: SIGNOFF OPEN, 25 passed, open slack and electrical (setup at SS and slew, in
-`signoff/pending`); own checks 10 passed, 2 failed (index fan-out and RF-bus coupling, listed); the calibrated timing
-models passed `make model-compare` at SS, TT and FF. `signoff run --release` has not run on this build.
+Not released: the block is not signed off. The release build is r14 (`runs/r14-release.rst`). The machine that
+held r13's build was replaced, so the build ran again from a clean clone of commit e48e704 and was brought by
+fast-forward to commit be915ca before `make signoff`; nothing that the flow reads changed between them. Its
+synthesis, floorplan and routed database are those of r10 and r13 byte for byte, and its ECO result is r13's.
+`make signoff` gave SIGNOFF OPEN, 25 passed, open slack (setup at SS, -41.3 ps) and electrical (slew at FF, 25
+pins), both in `signoff/pending`; own checks 10 passed, 2 failed (index fan-out and RF-bus coupling, listed);
+the calibrated timing models passed `make model-compare` at SS, TT and FF. `signoff run --release` runs on this
+build next (release record r14).
 
 ## Documents
 
