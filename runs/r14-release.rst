@@ -97,3 +97,23 @@ the raw models by 9.4 to 430.6 ps at SS, 6.9 to 328.9 ps at TT and 4.5 to 270.4 
 model-figures`` on these views gave the tables of the integration note (Clocks and port timing). The other own
 checks (four-state on both netlists, scan shift through 8 chains of 15,264 flops, Vt mix, utilization, clock skew,
 SRAM power, macros, views and the model comparison) passed.
+
+signoff run --release
+---------------------
+
+``signoff run signoff/dft_precoder.toml --release -j 12 --out build/signoff/release`` ran on the same build
+from 08:16 to 09:01, alone on the machine. The clean checkout has no lock beside it, so for this run the lock
+folder of the project's specification was linked beside the checkout, outside the repository, and the lock
+check compared it (2 of 2 items). Under the release bars no pending row may stand, so the two open items fail:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  electrical   11 of 13 items passed, 1085 s
+    FAIL  slack        38 of 39 items passed, 1091 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL dft_precoder (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failures are the listed setup miss at SS (-41.3 ps, 32 endpoints) and the 25 slew pins at FF, with the same
+figures as in ``make signoff``, and every other check passed, the record check against ``runs/signoff.csv``
+included. Release 1.0 therefore stands as run, at commit be915ca, and is not signed off.

@@ -49,3 +49,4 @@ r13,r10 synthesis (clean clone of commit 6ad240c; netlist and floorplan identica
 r13m,r10 synthesis (r13 global route; views with the placement estimate),"timing models against flat timing at SS, TT and FF, with and without derates (MODEL COMPARE FAIL: 1,818 and 606 port slacks; bad-input test fails as it must)",not taken,not taken,not taken,not routed,not taken,not taken,not taken,v2-model-compare.rst
 r13c,r10 synthesis (r13 global route; views of r13m with the placement estimate),"timing models calibrated against flat timing at SS, TT and FF (MODEL CALIBRATE PASS: 1,612 port slacks a corner within 0.001 ps of flat; raw model without derates up to 82.9 ps optimistic outside the resets)",not taken,not taken,not taken,not routed,not taken,not taken,not taken,v2-model-compare.rst
 r14,r10 synthesis (clean clone of commit e48e704 brought to be915ca; netlist floorplan and route identical to r13),"make final (detailed route clean in 2 h 30 min; 0 GRT overflow) then make signoff with the ECO stage: SIGNOFF OPEN, 25 passed, open slack and electrical (pending); own checks 10 of 12",-41.3 extracted,-0.53 extracted,+2.4 extracted,0,0,169595 (synthesis),24677.9,r14-release.rst
+r14r,r14 (commit be915ca),"signoff run --release on the r14 build: SIGNOFF FAIL, 27 passed, failed slack and electrical (the pending setup and slew items), lock and record passed",-41.3 extracted,-0.53 extracted,+2.4 extracted,0,0,169595 (synthesis),24677.9,r14-release.rst

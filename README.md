@@ -116,7 +116,7 @@ Open, with what limits each:
 - Scan capture has no SDC and no ATPG patterns have been made (integration note, Test). In shift mode OpenSTA times
   no register behind a clock gate whose test enable is held at 1, so a top that times `shift_CORNER.sdc` leaves
   those registers untimed (integration note, Clocks and port timing).
-- Release 1.0 has not been run to its end (Release 1.0, below).
+- Release 1.0 ran to its end and is not signed off (Release 1.0, below).
 
 The open sign-off items stand in `signoff/pending`. The figures above are from commit f612e5a (r10), the ECO stage
 of commit bf69af0 on it (r12v) and its sign-off run r12s, the ECO stage of commit 6ad240c on r10 (r12w), the model
@@ -130,8 +130,10 @@ fast-forward to commit be915ca before `make signoff`; nothing that the flow read
 synthesis, floorplan and routed database are those of r10 and r13 byte for byte, and its ECO result is r13's.
 `make signoff` gave SIGNOFF OPEN, 25 passed, open slack (setup at SS, -41.3 ps) and electrical (slew at FF, 25
 pins), both in `signoff/pending`; own checks 10 passed, 2 failed (index fan-out and RF-bus coupling, listed);
-the calibrated timing models passed `make model-compare` at SS, TT and FF. `signoff run --release` runs on this
-build next (release record r14).
+the calibrated timing models passed `make model-compare` at SS, TT and FF. `signoff run --release` on this build
+(09:01, release record r14) gave SIGNOFF FAIL, 27 passed, lock and record included, and failed only slack and
+electrical, the two listed items, since the release bars allow no pending row. Release 1.0 is commit be915ca as
+run, with those two items open.
 
 ## Documents
 
