@@ -15,8 +15,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 # The SRAM has a typical Liberty view only, so its arcs carry twice the margin at every corner.
+# -cell_delay derates its delay arcs, -cell_check its setup (late) and hold (early) checks.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # TEST CONTROLS
 # Shift mode: scan enable and test mode are on for the whole of the shift.

@@ -112,8 +112,14 @@ module ring_slave (
 
   assign config_load = !ring_reset && !config_request && !config_acknowledge_sync && (config_dirty || image_needed_sync);
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_reset)
+  // The requests that cross to the core clear asynchronously from the
+  // synchronizer as well, so that they are low from power-up until ring_reset
+  // holds the rest of the domain: the core acts on them as soon as its own
+  // reset ends, which can come first.
+  always_ff @(posedge ring_clk or negedge ring_rst_n_sync) begin
+    if (!ring_rst_n_sync)
+      config_request <= 1'b0;
+    else if (ring_reset)
       config_request <= 1'b0;
     else if (config_load)
       config_request <= 1'b1;
@@ -142,8 +148,11 @@ module ring_slave (
 
   assign status_copy_enable = status_request && status_acknowledge_sync;
 
-  always_ff @(posedge ring_clk) begin
-    status_request <= !ring_reset && !status_acknowledge_sync;
+  always_ff @(posedge ring_clk or negedge ring_rst_n_sync) begin
+    if (!ring_rst_n_sync)
+      status_request <= 1'b0;
+    else
+      status_request <= !ring_reset && !status_acknowledge_sync;
   end
 
   always_ff @(posedge ring_clk) begin
