@@ -258,8 +258,8 @@ released through the block's own synchronizers, so the top needs no synchronizer
   whole domain. No longer reset is needed.
 - At power-up both resets must be low, since the flops start unknown.
 - The order of release is free. After ``rst_n`` rises the core leaves reset four ``clk`` edges later and holds
-  ``in_ready`` low until the ring slave has sent its register image, within at most 10 ``ring_clk`` cycles once both
-  sides are out of reset. The first symbol needs nothing else: the source waits for ``in_ready``.
+  ``in_ready`` low until the ring slave, out of its own reset, has sent its register image, within at most 10
+  ``ring_clk`` cycles once both sides are out of reset. The first symbol needs nothing else: the source waits for ``in_ready``.
 - CONTROL may be written at any time after the ring side is out of reset. A setting reaches the core within 10
   ``ring_clk`` cycles and applies from the first symbol whose first beat is accepted after it has landed.
 - In test mode the reset pins bypass the synchronizers and reach the logic through its two reset flops. The tester holds both
@@ -268,8 +268,8 @@ released through the block's own synchronizers, so the top needs no synchronizer
 Test
 ----
 
-Full scan uses 8 chains, stitched by placement. The flops of the two reset synchronizers are the only ones off the
-chains. Chain lengths, from the scan-shift check of r14's final netlist, whose chains are r10's (the chains of each
+Full scan uses 8 chains, stitched by placement. The flops of the two reset synchronizers and the ring side's two
+requests to the core, which clear asynchronously, are the only ones off the chains. Chain lengths, from the scan-shift check of r14's final netlist, whose chains are r10's (the chains of each
 layout differ):
 
 ====== ============== ============ ============ ========================================

@@ -40,6 +40,9 @@ scan_in        in    8     see note   scan chain inputs, chains 0 to 6 on clk an
 scan_out       out   8     see note   scan chain outputs, same clocks as scan_in, 0 while scan_en is low
 ============== ===== ===== ========== ==========================================================
 
+``clk`` and ``ring_clk`` may have any phase. The bounds counted in ``ring_clk`` cycles hold with ``clk`` at 1.0 GHz
+and ``ring_clk`` within 10% of 200 MHz.
+
 ``scan_en`` and ``test_mode`` are static: they must be held at 0 in functional operation and change only between
 tests. In functional operation ``scan_out[k]`` is 0, since the stitch gates it with ``scan_en``.
 
@@ -62,8 +65,8 @@ symbol n+1 runs beside the output of symbol n. It is low while both buffers are 
 reset until the register image has reached the core. The wait is not a stall of the block.
 
 The output stage starts a symbol once at most nine beats of earlier symbols remain to be sent (its eight-beat FIFO
-and the output register). With ``out_ready`` low, ``in_ready`` can therefore rise while those beats are still
-held, and the first beat of the symbol follows at most 8 cycles after they have gone.
+and the output register). ``in_ready`` rises no later than the previous symbol's first output beat, and that beat
+follows at most 8 cycles after the rise, or after the earlier beats have gone.
 
 The valid lengths are the 53 values M = 12 x 2^a 3^b 5^c up to 3,240, that is ``in_rb`` in
 {1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36, 40, 45, 48, 50, 54, 60, 64, 72, 75, 80,
@@ -94,6 +97,9 @@ The input stage handles the following cases exactly as stated:
 | ``in_first`` and ``in_last`` on one beat   | the beat is dropped as in the row for an early ``in_last``, since   |
 |                                            | M/4 is at least 3                                                   |
 +--------------------------------------------+---------------------------------------------------------------------+
+| ``in_first`` and ``in_last`` on one beat   | the beat and the rest of the symbol are dropped, and the length     |
+| with an ``in_rb`` outside the list         | error count rises by one (by two while a symbol is open)            |
++--------------------------------------------+---------------------------------------------------------------------+
 | a first beat that is dropped itself        | the open symbol is dropped too, and the length error count rises by |
 | (outside list or ``in_last``) while a      | two                                                                 |
 | symbol is open                             |                                                                     |
@@ -110,8 +116,8 @@ symbol. With X the DFT of the input points x (X[k] is the sum of x[n] exp(-2 pi 
 approximates X[k] / 2^out_exp. ``out_exp`` is a signed 6-bit value and saturates at -32 and +31.
 
 ``out_data`` and the sideband are held while ``out_valid`` is high and ``out_ready`` is low, including on the
-last beat. The block inserts no idle cycle inside a symbol while ``out_ready`` stays high. After ``out_ready``
-has been low, idle cycles may occur. Back-pressure delays the first pass of the next symbol (its buffer is
+last beat. The block inserts no idle cycle inside a symbol while ``out_ready`` has stayed high since the
+symbol's first beat was offered. Otherwise idle cycles may occur. Back-pressure delays the first pass of the next symbol (its buffer is
 still being read) but never loses or reorders points.
 
 Symbols leave in the order they arrived, each with the settings (rounding, renormalization) that held in the
@@ -121,7 +127,10 @@ Timing of a symbol
 ------------------
 
 Latency is counted from the edge that transfers the last input beat of a symbol to the edge that transfers
-its first output beat, with ``out_ready`` high. It is at most 3,400 cycles for every length. For 3,240 points the
+its first output beat, with ``out_ready`` high. It is at most 3,400 cycles for every length. The latency column of
+the pass plan holds for a symbol alone or after one no longer than itself. After a longer symbol the first pass
+also waits for that symbol's output to leave its buffer, and the latency stays within 3,400 cycles. For 3,240
+points the
 specification's budget is 3,362 cycles, and the testbench measured 3,347 (``workload`` and ``lengths`` runs,
 README). In sustained traffic of 3,240-point symbols with ``out_ready`` high, a symbol enters every 4,149 cycles
 in the ``workload`` run, against a budget of 4,164 and a bound of 4,250. A bank conflict would need a stall cycle, and the design has no stall path, so the stall count
@@ -133,7 +142,12 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are independent. Each domain enters reset asynchronously through its reset
 synchronizer, followed by two more flops, and the flops of the domain reset synchronously from the second of
 them. In the core, ``in_ready`` and ``out_valid`` reset from the first of the two, one edge earlier (below). In
-the ring domain the logic resets from the second, and ``ring_out_valid`` is held low from it.
+the ring domain the logic resets from the second, and ``ring_out_valid`` is held low from it. The two ring-side
+requests to the core (CONTROL image and status snapshot) clear asynchronously from the synchronizer as well, so
+that they are low from the moment ``ring_rst_n`` falls.
+
+At power-up both resets are low and may rise in either order. ``in_ready`` stays low until the ring slave, out of
+its own reset, has sent its default image, so the first symbol takes CONTROL = 0.
 
 Core reset alone (``rst_n`` low, ring running):
 
@@ -162,8 +176,8 @@ Ring reset alone (``ring_rst_n`` low, core running):
 Flops without reset
 -------------------
 
-Every flop resets synchronously from its domain's reset except the following, which need no reset because a
-reset value would never be read:
+Every flop resets synchronously from its domain's reset, or asynchronously as given under Resets, except the
+following, which need no reset because a reset value would never be read:
 
 - the data flops of the streams (the input beat register and ``out_data``, ``out_exp``, ``out_rb``, ``out_tag``;
   ``out_first`` and ``out_last`` do reset), the memories' address and data registers, the assembly registers, the
@@ -180,8 +194,8 @@ reset value would never be read:
 Scan
 ----
 
-Every flop except those of the two reset synchronizers is an ASAP7 scan flop, and the flow stitches them into 8
-chains after placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 shift on ``clk`` and
+Every flop except those of the two reset synchronizers and the two ring-side requests, which reset
+asynchronously, is an ASAP7 scan flop, and the flow stitches them into 8 chains after placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``ring_clk``. Each ``scan_out[k]`` is the AND of ``scan_en`` and the last flop of chain k, so the port
 shows the chain only while ``scan_en`` is high.
 
@@ -221,7 +235,9 @@ Status counters
 | (EXPONENT[15:8])                | passes whose last beat has not been sent         |                              |
 +---------------------------------+--------------------------------------------------+------------------------------+
 
-The counters live in the core and are not reset by a ring reset. An illegal ``in_rb`` does not open a symbol, so
+Each counter changes within 4 ``clk`` cycles of its event at the ports, and a symbol counts in flight from at
+most 8 cycles after the transfer of its last input beat. The counters live in the core and are not reset by a
+ring reset. An illegal ``in_rb`` does not open a symbol, so
 the beats that follow it up to the next ``in_first`` are dropped without a further error. A first beat accepted on
 the edge on which a new CONTROL image lands in the core, or later, takes the new settings.
 

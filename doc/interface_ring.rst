@@ -82,7 +82,12 @@ A transfer runs in four steps:
    config_image alone, until it sees the acknowledge low again.
 
 config_image is therefore stable from the moment it is offered until the acknowledge has returned low, and every
-capture in the core sees a settled value. With the nominal clocks a transfer takes about six ``ring_clk`` cycles,
+capture in the core sees a settled value.
+
+config_request and status_request also clear asynchronously from the ring's reset synchronizer. They are low from
+the moment ``ring_rst_n`` falls until the ring logic has left reset, because the core acts on them as soon as its
+own reset has ended, which can be first. At power-up the other ring flops start unknown and keep that state until
+the third ``ring_clk`` edge, so without the clear an image that the ring side never loaded could be taken. With the nominal clocks a transfer takes about six ``ring_clk`` cycles,
 and the value of a CONTROL write is in the core within 10 ``ring_clk`` cycles of the write. A write of the value
 that CONTROL already holds starts no transfer. A write during a transfer is sent in the next one.
 
@@ -98,7 +103,8 @@ The status handshake runs all the time. The ring side raises status_request when
 synchronised acknowledge are both low. The core captures all six counters into status_image on the first cycle
 in which it sees the request, and raises status_acknowledge. When the ring side sees the acknowledge, it copies
 status_image into its readable copy and drops the request. A new snapshot lands about every six ``ring_clk``
-cycles, and a change of a core counter can be read on the ring within 10 ``ring_clk`` cycles.
+cycles, and a change of a core counter can be read on the ring within 10 ``ring_clk`` cycles of the change
+(Status counters gives when a counter changes).
 
 The readable copy changes on one ``ring_clk`` edge, all 78 bits together. A read of a status register during an
 update therefore returns its fields from either the previous or the new snapshot, never a mix. Two status
@@ -109,7 +115,8 @@ Reset of the ring side
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``ring_rst_n`` enters the ring domain through its reset synchroniser and two more flops, as given under Resets
-above. Seen from the ring ports:
+above. config_request and status_request clear as soon as ``ring_rst_n`` falls (see Configuration transfer).
+Seen from the ring ports:
 
 - The messages at the first two rising edges of ``ring_clk`` after ``ring_rst_n`` falls are still served. From
   the third edge on, ``ring_out_valid`` is low and incoming messages are dropped.
@@ -139,4 +146,6 @@ A core reset alone has these effects on the crossings:
 - Ring messages and the ring registers are not affected. The status registers show the reset counters from the
   next snapshot on.
 
-When both resets overlap, each side behaves as above and the image that lands is the default one.
+When both resets overlap, each side behaves as above and the image that lands is the default one. This holds at
+power-up in either order of release: the core keeps ``in_ready`` low until the ring side, out of its own reset,
+has sent the default image, and the first symbol takes CONTROL = 0.
