@@ -84,6 +84,8 @@ ECO_VT_PASSES ?= 20
 ECO_VT_HOLD_KEEP ?= 10
 ECO_VT_HOLD_MARGIN ?= 2
 ECO_VT_SETUP_KEEP ?= 60
+# The specification's SLVT share, as in scripts/check_vt.py
+ECO_VT_SLVT_LIMIT ?= 28
 ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: eco eco-stage
@@ -123,7 +125,7 @@ ECO_VT_INPUT = $(FLOW_RESULTS)/6_final.odb
 endif
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_VT_INPUT) flow/eco_vt.tcl flow/eco_report.tcl
 	rm -f $@ $(ECO_LOGS)/6_1_eco_vt.log
-	$(ECO_ORFS) ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_VT_PASSES=$(ECO_VT_PASSES) ECO_VT_HOLD_KEEP=$(ECO_VT_HOLD_KEEP) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_KEEP=$(ECO_VT_SETUP_KEEP) \
+	$(ECO_ORFS) ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_VT_PASSES=$(ECO_VT_PASSES) ECO_VT_HOLD_KEEP=$(ECO_VT_HOLD_KEEP) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_KEEP=$(ECO_VT_SETUP_KEEP) ECO_VT_SLVT_LIMIT=$(ECO_VT_SLVT_LIMIT) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt run > /dev/null
 	grep '^eco:' $(ECO_LOGS)/6_1_eco_vt.log
 	grep -q '^eco: Vt step written' $(ECO_LOGS)/6_1_eco_vt.log && test -s $@ || { rm -f $@; exit 1; }
@@ -386,7 +388,7 @@ SKEW_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RESULT
 SKEW_SPEF ?= $(if $(filter %/6_final.odb,$(SKEW_DESIGN)),$(wildcard $(patsubst %.odb,%.spef,$(SKEW_DESIGN))))
 POWER_DESIGN ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/placed.odb))
 
-.PHONY: fourstate fourstate-final check-macros-final scan-shift check-vt check-index-fanout check-utilization clock-skew \
+.PHONY: fourstate fourstate-final check-macros-final scan-shift check-vt check-vt-final check-index-fanout check-utilization clock-skew \
 	check-sram-power
 
 fourstate:
@@ -404,6 +406,10 @@ scan-shift:
 
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(CHECK_NETLIST)
+
+# The delivered netlist: the ECO's Vt step and placement repair change flavours
+check-vt-final:
+	$(PYTHON) scripts/check_vt.py $(FINAL_RESULTS)/6_final.v
 
 check-index-fanout:
 	mkdir -p $(CHECKS_BUILD)

@@ -19,7 +19,7 @@ Target                       Script                                     Passes w
 ``make scan-shift``          ``scripts/scan_shift.sh``,                 every scan flop is on one of the 8 chains, each
                              ``scripts/scan_chains.py``,                chain is on its clock, and a pattern shifted
                              ``tests/scan_shift_tb.sv``                 through each chain leaves scan_out unchanged
-``make check-vt``            ``scripts/check_vt.py``                    SLVT cells are at most 28% of the standard cells
+``make check-vt-final``      ``scripts/check_vt.py``                    SLVT cells are at most 28% of the standard cells
 ``make check-index-fanout``  ``scripts/check_index_fanout.py``          every index copy that the twiddle table's parts
                                                                         read is in the netlist, and no index register
                                                                         drives more than 64 loads
@@ -97,7 +97,10 @@ behind the flops quiet: with a new random bit on every edge Icarus needs about h
 Vt mix
 ------
 
-``check_vt.py`` reads the netlist and counts the standard cells by their ``_R``, ``_L`` and ``_SL`` suffix. Taps,
+``check_vt.py`` reads the netlist and counts the standard cells by their ``_R``, ``_L`` and ``_SL`` suffix. The own
+checks run it on the delivered netlist (``make check-vt-final``, the ECO stage's ``6_final.v``), since placement
+repair and the ECO's Vt step change flavours after synthesis. ``make check-vt`` reads ``CHECK_NETLIST``, by default
+the synthesized netlist. Taps,
 fillers and decaps are left out, so after placement the share is not diluted by cells without logic, and macros
 do not count. On the synthesized netlist it gives the same counts as ``scripts/synth_report.py`` gives from the
 Yosys statistics. A cell without a known suffix fails the check.

@@ -106,9 +106,40 @@ proc path_cells {paths} {
   }
   return $cells
 }
+# SLVT SHARE
+# A step to SL is taken only while the SLVT cells stay within the
+# specification's share of the standard cells, counted as scripts/check_vt.py
+# counts them: taps, fillers and decaps left out.
+proc logic_flavour {master} {
+  set vt [flavour $master]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    return ""
+  }
+  return $vt
+}
+proc slvt_count {block} {
+  set logic_cells 0
+  set slvt_cells 0
+  foreach inst [$block getInsts] {
+    set vt [logic_flavour [[$inst getMaster] getName]]
+    if {$vt ne ""} {
+      incr logic_cells
+      if {$vt eq "SL"} {
+        incr slvt_cells
+      }
+    }
+  }
+  return [list $slvt_cells $logic_cells]
+}
+set slvt_limit_pct $::env(ECO_VT_SLVT_LIMIT)
+lassign [slvt_count $block] slvt_cells logic_cells
+set slvt_room [expr {int(floor($logic_cells * $slvt_limit_pct / 100.0)) - $slvt_cells}]
+puts [format "eco: SLVT %d of %d standard cells (%.2f%%) before the Vt step, room for %d more within %s%%" \
+  $slvt_cells $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}] $slvt_room $slvt_limit_pct]
+
 # One flavour step for each cell of the list whose other slack allows it
 proc swap_cells {cells steps other_kind other_keep} {
-  global db
+  global db slvt_room
   set chosen [dict create]
   foreach inst $cells {
     set master [[$inst getMaster] getName]
@@ -116,11 +147,20 @@ proc swap_cells {cells steps other_kind other_keep} {
     if {![dict exists $steps $vt] || [dict exists $chosen [$inst getName]]} {
       continue
     }
-    set target [$db findMaster "[flavourless $master]_ASAP7_75t_[dict get $steps $vt]"]
+    set step [dict get $steps $vt]
+    if {$step eq "SL" && $slvt_room <= 0} {
+      continue
+    }
+    set target [$db findMaster "[flavourless $master]_ASAP7_75t_$step"]
     if {$target eq "NULL" || [cell_slack $inst $other_kind] < $other_keep} {
       continue
     }
     dict set chosen [$inst getName] [list $inst $target]
+    if {$step eq "SL"} {
+      incr slvt_room -1
+    } elseif {$vt eq "SL"} {
+      incr slvt_room
+    }
   }
   dict for {name entry} $chosen {
     lassign $entry inst target
@@ -250,6 +290,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: cells by flavour: [lsort -stride 2 -index 0 $flavours]"
+lassign [slvt_count $block] slvt_cells logic_cells
+set slvt_pct [expr {100.0 * $slvt_cells / $logic_cells}]
+puts [format "eco: SLVT %d of %d standard cells (%.2f%%) after the Vt step, limit %s%%" $slvt_cells $logic_cells $slvt_pct $slvt_limit_pct]
+if {$slvt_pct > $slvt_limit_pct && $slvt_room < 0} {
+  puts "eco: the routed database was over the SLVT limit before the Vt step, which added no SL cell"
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -4,7 +4,7 @@ set -uo pipefail
 
 work=${1:-build/checks}
 shift || true
-targets=${*:-fourstate fourstate-final scan-shift check-vt check-index-fanout check-utilization clock-skew check-sram-power check-macros-final check-views model-compare rf-coupling}
+targets=${*:-fourstate fourstate-final scan-shift check-vt-final check-index-fanout check-utilization clock-skew check-sram-power check-macros-final check-views model-compare rf-coupling}
 mkdir -p "$work" || exit 1
 summary=$work/summary.txt
 : > "$summary"
