@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=special"
+      "+test=special",
+      "+test=power_up"
     ]
   },
   "spec": "doc/spec.rst",

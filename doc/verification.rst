@@ -82,7 +82,8 @@ The ring clock starts 1.3 ns after time zero, so none of its edges meets a core 
 Runs
 ----
 
-Every run gets ``+period_ns`` for ``clk`` (1.0 ns). ``ring_clk`` runs at 5.0 ns in every run. ``scan_en`` and
+Every run gets ``+period_ns`` for ``clk`` (1.0 ns). ``ring_clk`` runs at 5.0 ns in every run, and the
+``power_up`` run also holds it low for 40 ``clk`` cycles at a time. ``scan_en`` and
 ``scan_in`` stay at 0, and ``test_mode`` rises only for the test-mode ring reset. Each run ends with
 ``BENCH PASS``, or prints ``BENCH FAIL`` with the cycle and the signals and stops with ``$fatal``. A watchdog stops a
 run that exceeds its cycle budget, and the ``lengths`` runs have a budget of 50,000 cycles each.
@@ -126,6 +127,13 @@ Plusargs                              What the run does                         
                                       placed largest magnitude, stray beats, ``in_rb`` of 0, 7, 271 and
                                       511, ``in_last`` early, missing and on the first beat, and
                                       ``in_first`` while a symbol is open
+``+test=power_up``                    eight starts in which ``rst_n`` rises while the ring clock is held,
+                                      so that the ring flops keep a state that their reset has not
+                                      cleared, as at power-up: CONTROL written to 1 and then 3, the ring
+                                      clock stopped 0 to 7 ring edges after the second write is served,
+                                      both resets pulsed, a 12-point symbol offered from the core's
+                                      release. ``in_ready`` must stay low until the ring side has left
+                                      reset and sent its image, and the symbol must take CONTROL = 0
 ===================================== =================================================================== ================
 
 R6, R7, R9, R10, S4, S5, V1, V6, V7 and V8 are not matters of the port bench. S5 and the short core reset of S1
@@ -154,7 +162,8 @@ Results
 -------
 
 The figures below are from the sign-off bench check (``signoff run signoff/dft_precoder.toml --only
-lock,design,bench``), which passed all 11 runs in 5.8 s of simulation. The runs are named by their plusargs.
+lock,design,bench,coverage,mutants``, run r15f on the RTL of commit 34ae900), which passed all 12 runs in 2.9 s
+of simulation. The runs are named by their plusargs.
 
 ========================= ============= ============== ============ ========================
 Run                       symbol cycles latency cycles stall cycles worst SQNR
@@ -172,7 +181,8 @@ the specification's budget of 3,362. The symbol period of 4,149 cycles is below 
 Coverage
 --------
 
-``signoff run ... --only coverage`` over all runs reaches 100% of the counted lines (2,498) and branches (1,490).
+``signoff run ... --only coverage`` over all runs reaches 100% of the counted lines (1,921) and branches (850) in
+run r15f.
 On the RTL of the twiddle index copies (run ``s9_function``) it reaches 100% of 2,067 counted lines and 943
 branches, with the same exclusions.
 Without the exclusions below and the stimulus added for coverage, the runs reached 84.0% of lines and 76.1% of
@@ -205,7 +215,10 @@ was not drawn, and ``u_bank_xbar.conflict`` stuck at 0 survives in its place. On
 copies (run ``s9_function``, commit 86a4d4b) it caught 28 of 30 and 17 of 20. That RTL changed expressions in the
 serializer, ``addr_gen`` and the twiddle lane, so part of the draw moved: the capture counter's ``prior_back`` is
 not drawn, and ``accept`` held at 1 as the load enable of ``length`` in ``addr_gen`` survives in its place
-(control). No mutant drawn in the changed logic survived.
+(control). No mutant drawn in the changed logic survived. Run r15f, on the RTL of commit 34ae900 with the
+``power_up`` run, caught 28 of 30 and 17 of 20. Its survivors are five of those listed below: the lost reset of ``current``, the
+EVENTS read decode, ``prior_back``, the assembly slot's clock gate and ``conflict`` stuck at 0. ``power_up`` is
+the first run to catch 18 of the others.
 
 On the frozen RTL of commit 2c4f286, run ``mut2`` caught 27 and 16, and the run before it (``lead_function``) 23
 and 15. Three additions to the bench catch four of the survivors of ``lead_function``, and each addition was seen
@@ -259,6 +272,9 @@ never comes out (watchdog).
 The later checks were seen to fail on altered copies of the RTL: an output FIFO of 32 beats (``in_ready`` high
 with 20 earlier beats left), ``out_valid`` reset one edge late (caught at the third edge after ``rst_n`` falls),
 a length error count that wraps when two errors meet 65,534, and a reset synchronizer without the test-mode bypass.
+``power_up`` was seen to fail on the ring slave of commit 188eb2b, whose requests reset only synchronously:
+``in_ready`` rose before the ring side had left reset, and the symbol left with ``out_exp`` 4 instead of 3, taken
+with CONTROL = 3.
 Built with ``--assert``, every run also checks the RTL's assertions. The serializer's assertions on the twiddle
 base taken a cycle ahead (``base_of_landing``, ``base_of_newest`` and ``base_of_held``) pass in all eleven runs of
 synthesis s9's RTL, and each of the first two was seen to fail in the pass bench on a copy of the RTL that took the
@@ -272,6 +288,9 @@ What is not checked
 - Saturation, since no vector saturates in the model, and the wrap of the 16-bit symbol count.
 - The exact cycle on which a CONTROL write lands in the core. A write to an idle handshake must have landed 2.7
   ring cycles later, and any other write within two transfers.
+- The asynchronous clear of ``status_request`` in ``ring_slave``. Without it a ring side that no reset has
+  cleared can start a status snapshot, which the core answers, but the ring side's copy is reset afterwards, so
+  no port shows it. ``power_up`` passes on a copy of the RTL without that clear.
 - Scan shift in the bench (``scan_en`` stays low). It is checked on the stitched netlist by ``make scan-shift`` (the project checks note).
 
 Planned timing check

@@ -28,6 +28,8 @@ module dft_precoder_tb;
   localparam int STATUS_RING_CYCLES = 10;     // a core counter change is readable on the ring by then
   localparam int START_CYCLES = 9;            // output stage start to its first beat, plus one
   localparam int HELD_BEATS = 9;              // beats of earlier symbols that the output stage may still hold
+  localparam int POWER_UP_STOPS = 8;          // ring edges of a CONTROL transfer at which power_up stops the ring clock
+  localparam int POWER_UP_HELD_CYCLES = 40;   // clk cycles from rst_n rising to the first ring edge in power_up
 
   localparam int RB_COUNT = 53;
   localparam int RB_LIST [RB_COUNT] = '{1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36, 40,
@@ -56,10 +58,13 @@ module dft_precoder_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock starts off the core grid so that its edges never meet a core edge
+  // The ring clock starts off the core grid so that its edges never meet a core edge. While ring_clock_held is
+  // set it stays low, and it rises again on the same grid.
+  bit   ring_clock_held = 1'b0;
+
   initial begin
     #1.3;
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2.0) ring_clk = !ring_clk && !ring_clock_held;
   end
 
   longint cycle = 0;
@@ -1073,6 +1078,17 @@ module dft_precoder_tb;
     background_busy = 1'b0;
   endtask
 
+  // POWER-UP ORDER
+  // in_ready must stay low while ready_barred is set: the core is out of reset and the ring side is not
+  bit ready_barred = 1'b0;
+
+  always @(posedge clk) begin
+    if (ready_barred && in_ready !== 1'b0) begin
+      fail("in_ready high before the ring side has left reset and sent its default image");
+      ready_barred = 1'b0;
+    end
+  end
+
   // RUNS
   task automatic run_workload();
     int     conflicts;
@@ -1518,6 +1534,68 @@ module dft_precoder_tb;
     finish();
   endtask
 
+  // At power-up the ring flops keep the state that they start in until the ring reset acts, at the third ring edge,
+  // and rst_n may rise before the ring clock runs. The run builds such a start from known states: CONTROL is
+  // written to 1 and then to 3 in the next ring slot, so that 3 waits for the transfer of 1, and each pass stops the
+  // ring clock at a later ring edge of that transfer. Whatever the ring side held, in_ready must stay low until it
+  // has left reset, and the first symbol must take CONTROL = 0.
+  task automatic run_power_up();
+    int id;
+    watchdog_cycles = 15000;
+    start_up();
+    id = load_case("rand_0012");
+    for (int stop = 0; stop < POWER_UP_STOPS; stop++) begin
+      ring_idle(IMAGE_RING_CYCLES);
+      #0.5;
+      core_control = -1;
+      void'(ring_post({1'b1, 1'b1, 1'b0, PAGE, REG_CONTROL, 32'd1}));
+      void'(ring_post({1'b1, 1'b1, 1'b0, PAGE, REG_CONTROL, 32'd3}));
+
+      // the third rising ring edge from here serves the write of 3
+      repeat (3 + stop)
+        @(posedge ring_clk);
+
+      // The ring clock stops while both resets fall and rst_n rises, so that the ring flops keep a state that no
+      // reset has cleared, as they do at power-up before the first ring edges.
+      ring_clock_held = 1'b1;
+      @(negedge ring_clk);
+      @(posedge clk);
+      #0.3;
+      ring_rst_n = 1'b0;
+      ring_reset_sequence = 1'b1;
+      ring_released = 1'b0;
+      ring_fall_edges = 0;
+      ring_rise_edges = 0;
+      core_control = 0;
+      ready_deadline = int'(watchdog_cycles);   // set when the ring side leaves reset
+      core_reset_pulse(20.0);
+      ready_barred = 1'b1;
+      fork
+        send_symbol(id, stop % 4);
+        begin
+          repeat (POWER_UP_HELD_CYCLES)
+            @(posedge clk);
+          ring_clock_held = 1'b0;
+
+          // the ring reset acts at the third ring edge, and ring_rst_n rises after the fifth
+          ring_idle(4);
+          ring_reset_rise();
+
+          // the ring logic leaves reset at the fourth rising edge after release, and can load an image at the next
+          repeat (RISE_DROPPED_EDGES + 1)
+            @(posedge ring_clk);
+          ready_barred = 1'b0;
+          ready_deadline = rise_edges + $rtoi($ceil(IMAGE_RING_CYCLES * ring_period_ns / period_ns)) + 4;
+        end
+      join
+      wait_idle();
+    end
+    ring_expect(REG_CONTROL, 32'd0, "CONTROL after the power-up starts");
+    settle_status();
+    check_counters("after the power-up starts");
+    finish();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1535,6 +1613,7 @@ module dft_precoder_tb;
       "ring_reset":   run_ring_reset();
       "registers":    run_registers();
       "special":      run_special();
+      "power_up":     run_power_up();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $fatal(1, "BENCH FAIL");
