@@ -110,7 +110,9 @@ module ring_slave (
   logic config_dirty;
   logic config_load;
 
-  assign config_load = !ring_reset && !config_request && !config_acknowledge_sync && (config_dirty || image_needed_sync);
+  // No load while the request is held clear: a ring reset that cuts a transfer
+  // short leaves the core taking the image for up to two more clk edges.
+  assign config_load = ring_rst_n_sync && !ring_reset && !config_request && !config_acknowledge_sync && (config_dirty || image_needed_sync);
 
   // The requests that cross to the core clear asynchronously from the
   // synchronizer as well, so that they are low from power-up until ring_reset

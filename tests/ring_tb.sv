@@ -322,12 +322,20 @@ module ring_tb;
     image_seen = config_image;
   end
 
+  // A ring reset clears the request at once, while the core's synchroniser
+  // may still pass its last high sample, so a capture may follow the request
+  // by up to two clk edges. The holding register must still be offered.
+  int   request_low_edges = 0;
+
+  always @(posedge clk)
+    request_low_edges = config_request ? 0 : request_low_edges + 1;
+
   always @(negedge clk) begin
     if (monitors_on) begin
       if ({config_renorm_off, config_round_mode} !== config_seen) begin
         if (!(config_acknowledge && !acknowledge_seen))
           fail("configuration changed without a capture");
-        if (!config_request || {config_renorm_off, config_round_mode} !== config_image)
+        if (request_low_edges > 2 || {config_renorm_off, config_round_mode} !== config_image)
           fail("configuration captured while the holding register was not offered");
       end
       if (status_image !== snapshot_seen && !(status_acknowledge && !status_acknowledge_seen))
