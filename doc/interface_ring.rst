@@ -87,7 +87,13 @@ capture in the core sees a settled value.
 config_request and status_request also clear asynchronously from the ring's reset synchronizer. They are low from
 the moment ``ring_rst_n`` falls until the ring logic has left reset, because the core acts on them as soon as its
 own reset has ended, which can be first. At power-up the other ring flops start unknown and keep that state until
-the third ``ring_clk`` edge, so without the clear an image that the ring side never loaded could be taken. With the nominal clocks a transfer takes about six ``ring_clk`` cycles,
+the third ``ring_clk`` edge, so without the clear an image that the ring side never loaded could be taken. For
+the same reason the ring side loads no image while its synchroniser holds the requests clear, so that a ring
+reset that cuts a transfer short leaves config_image as offered while the core may still take it.
+
+The core's flops that cross to the ring need no such clear. At power-up the core logic resets within four ``clk``
+edges, and the ring side acts on its synchronisers only after its own reset, at the fifth ``ring_clk`` edge at the
+earliest, on samples taken two ring periods or more after power-up. With the nominal clocks a transfer takes about six ``ring_clk`` cycles,
 and the value of a CONTROL write is in the core within 10 ``ring_clk`` cycles of the write. A write of the value
 that CONTROL already holds starts no transfer. A write during a transfer is sent in the next one.
 
