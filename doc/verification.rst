@@ -162,7 +162,7 @@ Results
 -------
 
 The figures below are from the sign-off bench check (``signoff run signoff/dft_precoder.toml --only
-lock,design,bench,coverage,mutants``, run r15f on the RTL of commit 34ae900), which passed all 12 runs in 2.9 s
+lock,design,bench,coverage,mutants`` in the CI run r16f of commit 2e37272), which passed all 12 runs in 3.8 s
 of simulation. The runs are named by their plusargs.
 
 ========================= ============= ============== ============ ========================
@@ -182,7 +182,7 @@ Coverage
 --------
 
 ``signoff run ... --only coverage`` over all runs reaches 100% of the counted lines (1,921) and branches (850) in
-run r15f.
+run r16f.
 On the RTL of the twiddle index copies (run ``s9_function``) it reaches 100% of 2,067 counted lines and 943
 branches, with the same exclusions.
 Without the exclusions below and the stimulus added for coverage, the runs reached 84.0% of lines and 76.1% of
@@ -215,10 +215,9 @@ was not drawn, and ``u_bank_xbar.conflict`` stuck at 0 survives in its place. On
 copies (run ``s9_function``, commit 86a4d4b) it caught 28 of 30 and 17 of 20. That RTL changed expressions in the
 serializer, ``addr_gen`` and the twiddle lane, so part of the draw moved: the capture counter's ``prior_back`` is
 not drawn, and ``accept`` held at 1 as the load enable of ``length`` in ``addr_gen`` survives in its place
-(control). No mutant drawn in the changed logic survived. Run r15f, on the RTL of commit 34ae900 with the
-``power_up`` run, caught 28 of 30 and 17 of 20. Its survivors are five of those listed below: the lost reset of ``current``, the
-EVENTS read decode, ``prior_back``, the assembly slot's clock gate and ``conflict`` stuck at 0. ``power_up`` is
-the first run to catch 18 of the others.
+(control). No mutant drawn in the changed logic survived. Run r16f, on the RTL of commit 2e37272 with the
+``power_up`` run, caught 28 of 30 and 17 of 20. Its survivors are five of those listed below: the lost reset of
+``current``, the EVENTS read decode, ``prior_back``, the assembly slot's clock gate and ``conflict`` stuck at 0.
 
 On the frozen RTL of commit 2c4f286, run ``mut2`` caught 27 and 16, and the run before it (``lead_function``) 23
 and 15. Three additions to the bench catch four of the survivors of ``lead_function``, and each addition was seen
