@@ -67,7 +67,7 @@ placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`)
 
 The block is not signed off. Closed: the specification, interface, integration and review documents; the
 bit-exact model with its exhaustive bank-conflict and ordering proof over all 53 lengths; the full RTL with
-`LANES` = 4 and 14 `sram_bank` instances, all used; the testbench with its eleven runs; mutants and coverage, both
+`LANES` = 4 and 14 `sram_bank` instances, all used; the testbench with its twelve runs; mutants and coverage, both
 in CI; the functional and shift constraints and the listed crossings; the flow from synthesis to GDS with a clean
 detailed route, scan with 8 chains gated at their outputs, the ECO stage by Vt swaps on the routed database, the
 hand-off views and their check; on the ECO's results r12v and r14 at sign-off: hold at every corner, clock port skew and
@@ -175,7 +175,7 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 44 min 35 s (commit 7b65ef6, alone on a machine about half as fast as r10's, `runs/r13-release.rst`), 47 min 56 s (commit f6141e0, beside the release build's detailed route), 44 min 36 s (commit 6ad240c, beside the release build's synthesis, floorplan and placement), 23 min 43 s (commit bf69af0, beside a final report and a
+On clean checkouts with an empty HOME the whole run passed in 28 min 7 s (commit 2e37272, beside a layout run's synthesis, placement and clock tree), 44 min 35 s (commit 7b65ef6, alone on a machine about half as fast as r10's, `runs/r13-release.rst`), 47 min 56 s (commit f6141e0, beside the release build's detailed route), 44 min 36 s (commit 6ad240c, beside the release build's synthesis, floorplan and placement), 23 min 43 s (commit bf69af0, beside a final report and a
 sign-off run), 23 min 52 s (commit f77b2fd), 22 min 27 s (commit 2e892bc, beside a sign-off run), 24 min 18 s (commit fa45c44, beside a sign-off run
 and a setup breakdown), 22 min 59 s (commit db870ed, beside a partial sign-off run), 26 min 53 s (commit 3d25cdb, beside a sign-off run), 24 min 26 s (commit 84350e7, beside a detailed route), 35 min 50 s (commit 6560044) and 33 min 19 s (commit
 d14b612), each beside a sign-off run and an ECO route, and earlier in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
