@@ -69,3 +69,5 @@ The records:
   session, and its ``make signoff``
 - ``r14-release.rst``: the release build again from a clean checkout of commit e48e704 on a new machine, routed
   to r13's database, its ``make signoff`` and the release run
+- ``r16-power-up.rst``: the layout after the power-up repair of the ring slave, the SRAM check derates and the SLVT
+  bound of the ECO's Vt step (r15 stopped in detailed routing, r16 routed clean), its ECO stage and sign-off run

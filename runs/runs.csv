@@ -50,3 +50,8 @@ r13m,r10 synthesis (r13 global route; views with the placement estimate),"timing
 r13c,r10 synthesis (r13 global route; views of r13m with the placement estimate),"timing models calibrated against flat timing at SS, TT and FF (MODEL CALIBRATE PASS: 1,612 port slacks a corner within 0.001 ps of flat; raw model without derates up to 82.9 ps optimistic outside the resets)",not taken,not taken,not taken,not routed,not taken,not taken,not taken,v2-model-compare.rst
 r14,r10 synthesis (clean clone of commit e48e704 brought to be915ca; netlist floorplan and route identical to r13),"make final (detailed route clean in 2 h 30 min; 0 GRT overflow) then make signoff with the ECO stage: SIGNOFF OPEN, 25 passed, open slack and electrical (pending); own checks 10 of 12",-41.3 extracted,-0.53 extracted,+2.4 extracted,0,0,169595 (synthesis),24677.9,r14-release.rst
 r14r,r14 (commit be915ca),"signoff run --release on the r14 build: SIGNOFF FAIL, 27 passed, failed slack and electrical (the pending setup and slew items), lock and record passed",-41.3 extracted,-0.53 extracted,+2.4 extracted,0,0,169595 (synthesis),24677.9,r14-release.rst
+r15,RTL of commit 34ae900 (ring-side requests cleared asynchronously; SRAM check derates),"make final stopped in detailed route: the ring unit test showed an image load while the requests were held clear (fixed in 2e37272)",-108.0 (global-route estimate),-42.81 (global-route estimate),+12.5 (global-route estimate),0,not routed,not taken,not taken,r16-power-up.rst
+r16tg,r16 global route (commit 2e37272),"setup breakdown of the global route (make setup-breakdown, global-route estimate): 2,828 endpoints fail, clock skew 71.5% of the TNS",-197.4 (global-route estimate),-137.94 (global-route estimate),not taken,0,not routed,not taken,not taken,r16-power-up.rst
+r16f,RTL of commit 2e37272,"CI's signoff run --only lock,design,bench,coverage,mutants: 12 runs pass, coverage 100%, mutants 28 of 30 and 17 of 20",not taken,not taken,not taken,not routed,not routed,not taken,not taken,r16-power-up.rst
+r16,RTL of commit 2e37272 (ring-side requests cleared from the ring reset synchronizer; SRAM check derates),"make final (detailed route clean in 2 h 26 min; 0 GRT overflow), then the ECO stage of commit 8ddf1a0 (9,748 Vt swaps, SLVT 12.0%)",-84.8 extracted,-3.96 extracted,+4.4 extracted,0,0,169261 (synthesis),24560.1,r16-power-up.rst
+r16s,r16 (make signoff at commit ae0dfcd),"SIGNOFF FAIL, 25 passed: clocks (port skew 90.0 ps, clock slew 82.3 ps) failed, slack open (setup at SS), electrical failed only on the removed slew row; own checks 10 of 12",-84.8 extracted,-3.96 extracted,+4.4 extracted,0,0,169261 (synthesis),24560.1,r16-power-up.rst

@@ -6,60 +6,64 @@ small Winograd modules between two ping-pong buffers, and sends the DFT four poi
 one block exponent. It runs at 1.0 GHz on ASAP7 with 14 fakeram_256x64 SRAMs, seven per buffer, and has a
 register ring slave on its own 200 MHz clock.
 
-![routed design, run r10, registers coloured by unit; its ECO stage r12v changed only Vt flavours](runs/r10-route.png)
+![routed design, run r16, registers coloured by unit; its ECO stage changed only Vt flavours](runs/r16-route.png)
 
 ## Targets and results
 
 The block is one flat level, so its flat timing is the sign-off timing. The RTL was frozen at commit 2c4f286
 (doc/spec.rst, RTL freeze); the RTL changes since then each have a reason from a report and are listed there.
 
-The release build r14 (`runs/r14-release.rst`, commit be915ca) rebuilt this layout from a clean checkout, and its sign-off run gave r12s's figures, apart from slew, which the ECO stage's slew rule of commit 6ad240c changed. The layout figures come from run r12v and its whole sign-off run r12s (`runs/r12-eco-vt.rst`): the routed r10
-(`runs/r10-route.rst`: synthesis r10, the RTL of commit 768157e with the twiddle index in one serializer register
-a lane, the flow of commit f612e5a with scan flops, the stitch with each `scan_out` gated by `scan_en`, the
-balanced clock tree with one SRAM a leaf and the grid trim, routed clean to GDS in an empty build folder), and its
-ECO stage of commit bf69af0, which swapped 8,017 cells to another Vt flavour on the routed database and changed
-nothing else. `signoff run` ran in both modes on that result. The ECO's repair with useful skew and its route
-(runs r11e and r12e) is not the default stage: its route, clean for the router in r12e, has no minimum-area patch
-shapes. The twiddle index copies of synthesis s9 were taken back because they displaced the Winograd array at
-placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`). The earlier layouts r6c
-(sign-off run r6s) and r4 (r4s) are in `runs/r6c-route.rst` and `runs/r4-signoff.rst`.
+The layout figures come from run r16 (`runs/r16-power-up.rst`): the RTL of commit 2e37272, in which the ring
+slave's requests to the core clear asynchronously from its reset synchronizer and no image loads while they are
+held clear, the constraints with the SRAM's check derates, laid out from synthesis with the flow of r10 (the twiddle
+index in one serializer register a lane, scan flops, the stitch with each `scan_out` gated by `scan_en`, the
+balanced clock tree with one SRAM a leaf and the grid trim), routed clean, and its ECO stage of commit 8ddf1a0,
+which swapped 9,748 cells to a faster Vt flavour on the routed database, within the SLVT bound, and changed nothing
+else. `make signoff` ran at commit ae0dfcd (sign-off run r16s; later commits change documents and run records
+only). The earlier layouts are in the run records: r10 and its ECO stage r12v with sign-off run r12s
+(`runs/r10-route.rst`, `runs/r12-eco-vt.rst`), and the release build r14 of the RTL before the power-up repair
+(`runs/r14-release.rst`), whose setup at SS (-41.3 ps) is the best figure so far. The ECO's repair with useful
+skew and its route (`ECO_REPAIR=1`, `flow/eco.tcl` and `flow/eco_route.tcl`, last run at commit 087a2f3 in r12e)
+are not part of the default stage: its route has no minimum-area patch shapes. The twiddle index copies of
+synthesis s9 were taken back because they displaced the Winograd array at placement (runs r7 and r9,
+`runs/r7-regression.rst`, `runs/r8-array-region.rst`).
 
 | Target | Measured | Run (commit) | Status |
 |---|---|---|---|
-| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` (r10s, f612e5a) | met |
-| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` (r10s, f612e5a) | met |
-| bank-conflict stalls: none | 0 | bench `lengths` (r10s, f612e5a) | met |
-| bit-exact with the model, SQNR at least 60 dB (uniform, QPSK, worst gain) | bit-exact in every run; lowest 60.2 dB (3,240-point tone) | bench in r10s (f612e5a); `make model` (e48e704) | met |
-| coverage, 90% of lines and branches | 100% after 6 listed exclusions | r6s (452e719), `s9_function` (86a4d4b); passed in r10s (f612e5a) | met |
-| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r4s, `r5_function`, `s9_function` (86a4d4b); r6s and r10s (f612e5a) passed | met |
-| cells, at most 340,000 (twice the corrected plan of 170,000) | 169,595 in all at synthesis r10 (as r5) | r10 (f612e5a) | met |
-| die area, at most 66,832 um2 (the frozen outline) | 66,831.6 um2 | r10s (f612e5a), `make check-utilization` on r10 | met |
-| SLVT at most 28% of cells | 15.1% | `make check-vt` on synthesis r10 (f612e5a) | met |
-| twiddle index registers at most 64 loads each (project check) | 830 on one index bit, 32 registers over 64 (the index copies of s9 met it with at most 48 and were taken back, `runs/r10-route.rst`) | `make check-index-fanout` on synthesis r10 (f612e5a) | open |
+| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` (r16s and r16f, 2e37272) | met |
+| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` (r16s, r16f) | met |
+| bank-conflict stalls: none | 0 | bench `lengths` (r16s, r16f) | met |
+| bit-exact with the model, SQNR at least 60 dB (uniform, QPSK, worst gain) | bit-exact in every run; lowest 60.2 dB (3,240-point tone) | bench in r16s (2e37272); `make model` (e48e704) | met |
+| coverage, 90% of lines and branches | 100% of 1,921 lines and 850 branches after 6 listed exclusions | r16f (2e37272), r16s | met |
+| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r16f (2e37272), r16s | met |
+| cells, at most 340,000 (twice the corrected plan of 170,000) | 169,261 at synthesis r16, 189,911 placed with the tree, hold buffers and taps | r16s (2e37272) | met |
+| die area, at most 66,832 um2 (the frozen outline) | 66,831.6 um2, core utilization 53.07% | r16s, `make check-utilization` on r16 | met |
+| SLVT at most 28% of cells | 12.0% of 189,911 standard cells in the delivered netlist (16.0% at synthesis); the ECO's Vt step stops at 28% | `make check-vt-final` on r16's ECO result (own checks of r16, 8ddf1a0) | met |
+| twiddle index registers at most 64 loads each (project check) | 810 on one index bit, 32 registers over 64 (the index copies of s9 met it with at most 48 and were taken back, `runs/r10-route.rst`) | `make check-index-fanout` on synthesis r16 (own checks of r16) | open |
 | outline from 47% and 1.3:1, frozen | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um; 47.08% at the floorplan with synthesis r10 | CI (3d25cdb), r10s | met, frozen |
-| setup at SS, 0 ps or better | -41.3 ps, TNS -0.53 ns, 32 of 31,648 endpoints (TT +135.2 ps, FF +181.9 ps); -135.7 ps, TNS -37.47 ns, 1,364 endpoints on r10 before its ECO stage | r14 (be915ca), r12s (bf69af0), r10s (f612e5a) | open, three attempts |
-| setup by cause | on r12v all 32 endpoints in the Winograd array: clock skew 20 (45.8% of the TNS, mean skew -47.2 ps), logic depth 12 (54.2%, about 25 stages); 20 of the 32 would pass with zero skew; on r10 before the ECO clock skew made 65.9% of the TNS | r12t (bf69af0), r10t (f612e5a), `make setup-breakdown` | open |
-| bank read path within 800 ps | buf_a +314.9 ps, buf_b +403.1 ps of slack, longest read 490.3 ps | r12t (bf69af0), r10t (f612e5a) | met |
-| hold at SS, TT and FF | +16.7, +15.7 and +2.4 ps in both modes | r14 (be915ca), r12s (bf69af0), as r10s | met |
-| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r12v: SS setup -41.3 to -42.2 ps, 4 endpoints newly miss (worst -2.3 ps), largest loss 30.4 ps, FF hold +2.4 to +2.5 ps (r10: 15 endpoints, -2.7 ps) | `make rf-coupling` on r12v (d3c26fa), the same in the own checks of r13 (c9011e6) and r14 (be915ca) | open, carried (review case S4) |
-| slew at most 0.32 ns, capacitance | none over at SS and TT, 25 pins at FF in both modes (worst 0.3249 ns) after the ECO's slew rule; before it 1 at SS (0.3238 ns) and 26 at FF (0.3276 ns), as on r10; no capacitance violation | r14 (be915ca); r12s (bf69af0) | open, three attempts |
-| clock port skew at most 50 ps, clock slew at most 60 ps | port skew 21.5 ps at SS, 18.0 ps at TT, 18.3 ps at FF (sign-off's measure, from its reference register), 0 of 321 port registers over; clock slew at most 48.7 ps | r14 (be915ca), r12s (bf69af0) | met |
-| global route overflow | none (27.5% of resources) | r10 (f612e5a) | met |
-| detailed route with no violation | 0 after seven iterations (1 h 58 min at 8 threads, 48.9 GB; r13 the same counts in 4 h 24 min on a slower machine) | r10 (f612e5a), r13 (6ad240c) | met |
-| LVS, power, IR drop, placement, grid, macros, crossings, equivalence, gate-level bench, constraints | passed (IR drop VDD 1.71%, VSS 1.93%, power 87.4 mW) | r14 (be915ca), r12s (bf69af0) | met |
-| routing check: nothing above M7, no open or short | passed, 6 of 6 items (49 min in r12s) | r14 (be915ca), r12s (bf69af0) | met |
-| DRC beyond the stock blocks' rules | none (the deck's 258 rules) | r14 (be915ca), r12s (bf69af0) | met |
-| register check (`rtl`) | passed on the routed r12v (579 of 47,542 points on 20,000 random cycles) | r12s (bf69af0) | met |
-| `signoff run` in both modes | SIGNOFF OPEN, 25 checks passed: slack (setup at SS) and electrical (slew at FF) fail, each under its pending row (r12s: 26 passed, with the record check) | r14 (be915ca), r12s (bf69af0) | open |
-| GDS of the routed block | 6_final.gds of the ECO stage, with r10's wires | r12v (bf69af0) | made |
-| ECO stage on the routed database | r12v on r10: 8,017 cells one Vt flavour faster on the paths that miss setup, none slower for hold, no net routed again; the stage's timing -135.7 to -41.3 ps. The repair with useful skew and its route (r11e; r12e, whose route in a session of its own ended clean for the router) is left out by default, since that route has no minimum-area patches (172,190 M2 polygons under the minimum area) | r12v, r12e (bf69af0) | made; setup open |
-| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r14 (be915ca); r12v (bf69af0) before the calibration | met |
-| timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on the release builds' views; the calibration moved the raw models by up to 430.6 ps (routed views of r13 and r14, SS, the resets) | r14 (be915ca), r13 (c9011e6), r13c (`runs/r13-release.rst`, `runs/v2-model-compare.rst`) | met |
-| scan shift through all 8 chains | 15,264 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r12v's final netlist (d3c26fa), and in r13's own checks (c9011e6) | met |
-| four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r10 and on r12v's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` on r12v (d3c26fa), and in r13's own checks (c9011e6) | met |
-| core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF at SS, flat arrivals without derates at every sink of `clk`: 368.1 to 524.3 ps, gate group means 412.9 to 445.9 ps against an ungated mean of 432.4 ps (target 420 ps extracted), port skew 27.6 ps (largest distance of a port register from their mean), SRAM clocks up to 74.8 ps after their address registers (target 20 ps); the same on r10 and r12v | `make clock-skew` on r12v (d3c26fa) | open |
-| SRAM power at least 2 mW each | lowest 2.837 mW, default activity | `make check-sram-power` on r12v (d3c26fa), and in r13's own checks (c9011e6) | met |
-| no fakeram_256x128 in any netlist | none | `check-macros-final` on r12v (d3c26fa), CI (e48e704) | met |
+| setup at SS, 0 ps or better | -84.8 ps, TNS -3.96 ns, 131 of 31,646 endpoints (TT +104.8 ps, FF +158.4 ps); best so far -41.3 ps on 32 endpoints in r14, on the RTL before the power-up repair | r16s (ae0dfcd), r14 (be915ca) | open, three attempts |
+| setup by cause | at r16's global route 71.5% of the TNS is clock skew (mean -119.9 ps; `u_out_stage`, `u_bank_xbar` and the Winograd array), 27.6% logic depth (about 22 stages); on r12v all 32 endpoints were in the Winograd array, 20 of them by skew | r16tg (2e37272), r12t (bf69af0), `make setup-breakdown` | open |
+| bank read path within 800 ps | buf_a +358.0 ps, buf_b +365.3 ps of slack, longest read 500.8 ps, at r16's global route | r16tg (2e37272), r12t (bf69af0) | met |
+| hold at SS, TT and FF, with the SRAM's check derates | +26.8, +19.0 and +4.4 ps in both modes | r16s (ae0dfcd) | met |
+| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r16: SS setup -84.8 to -84.2 ps, 8 endpoints newly miss (worst -2.1 ps), largest loss 26.8 ps at an SRAM address pin, FF hold +4.4 to +4.6 ps (r12v: 4 endpoints, -2.3 ps) | `make rf-coupling` in the own checks of r16 | open, carried (review case S4) |
+| slew at most 0.32 ns, capacitance | none over at SS, TT and FF in both modes, no capacitance violation (r14: 25 pins at FF) | r16s (ae0dfcd) | met |
+| clock port skew at most 50 ps, clock slew at most 60 ps | port skew 90.0 ps at SS, 76.7 ps at TT, 71.1 ps at FF, 1 of 321 port registers over (`u_out_stage.reserved[3]`); clock slew 82.3 ps at two pins at TT, SS and FF within the limit (r14: 21.5 ps and 48.7 ps) | r16s (ae0dfcd) | open |
+| global route overflow | none (29.2% of resources) | r16 (2e37272) | met |
+| detailed route with no violation | 0 after six iterations (2 h 26 min at 8 threads, 48.9 GB) | r16 (2e37272) | met |
+| LVS, power, IR drop, placement, grid, macros, crossings, equivalence, gate-level bench, constraints | passed (IR drop 2.36%, 16.5 mV, power 88.0 mW) | r16s (ae0dfcd) | met |
+| routing check: nothing above M7, no open or short | passed, 6 of 6 items (59 min) | r16s (ae0dfcd) | met |
+| DRC beyond the stock blocks' rules | none | r16s (ae0dfcd) | met |
+| register check (`rtl`) | passed on the routed r16 (534 of 47,542 points on 20,000 random cycles) | r16s (ae0dfcd) | met |
+| `signoff run` in both modes | SIGNOFF FAIL, 25 checks passed: clocks (port skew and clock slew) fail without a pending row in that run, slack (setup at SS) is open; with the rows added after it, see Closed and open | r16s (ae0dfcd) | open |
+| GDS of the routed block | 6_final.gds of the ECO stage | r16 (8ddf1a0) | made |
+| ECO stage on the routed database | r16: 9,748 cells one Vt flavour faster on the paths that miss setup, none for hold or slew, no net routed again; the stage's timing -133.3 (after its first round) to -84.8 ps; SLVT 10.8% to 12.0% of 28%. The repair with useful skew and its route (r11e; r12e) is left out by default, since that route has no minimum-area patches | r16 (8ddf1a0), r12v, r12e (bf69af0) | made; setup open |
+| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r16 (ae0dfcd) | met |
+| timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on r16's views | r16 (ae0dfcd), r14, r13c | met |
+| scan shift through all 8 chains | 15,262 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r16's final netlist (own checks of r16) | met |
+| four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r16 and on r16's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` (own checks of r16) | met |
+| core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF at SS, arrivals at the sinks of `clk` from 448.4 to 590.7 ps (skew 142.2 ps) and of `ring_clk` from 114.0 to 132.9 ps; the spec's gate-group and SRAM targets were last broken down on r12v | `make clock-skew` (own checks of r16), r12v (d3c26fa) | open |
+| SRAM power at least 2 mW each | lowest 2.837 mW, default activity | `make check-sram-power` (own checks of r16) | met |
+| no fakeram_256x128 in any netlist | none | `check-macros-final` (own checks of r16), CI (2e37272) | met |
 | floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains with their `scan_out` gates) | every item passed in CI (3d25cdb) | CI (3d25cdb), `make check-floorplan` | met |
 | `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure | CI (3d25cdb) | met |
 
@@ -67,64 +71,57 @@ placement (runs r7 and r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`)
 
 The block is not signed off. Closed: the specification, interface, integration and review documents; the
 bit-exact model with its exhaustive bank-conflict and ordering proof over all 53 lengths; the full RTL with
-`LANES` = 4 and 14 `sram_bank` instances, all used; the testbench with its twelve runs; mutants and coverage, both
-in CI; the functional and shift constraints and the listed crossings; the flow from synthesis to GDS with a clean
-detailed route, scan with 8 chains gated at their outputs, the ECO stage by Vt swaps on the routed database, the
-hand-off views and their check; on the ECO's results r12v and r14 at sign-off: hold at every corner, clock port skew and
-clock slew, LVS, DRC, the routing check, the register check, IR drop and power; the four-state run on the final
-netlist; the RTL freeze with its outline; CI.
+`LANES` = 4 and 14 `sram_bank` instances, all used, with the ring-side requests cleared from the ring's reset
+synchronizer so that no power-up state can send an unwritten image; the testbench with its twelve runs, the
+`power_up` run among them; mutants and coverage, both in CI; the functional and shift constraints, with the
+SRAM's check derates, and the listed crossings; the flow from synthesis to GDS with a clean detailed route, scan
+with 8 chains gated at their outputs, the ECO stage by Vt swaps on the routed database within the SLVT bound, the
+hand-off views and their check; on r16 at sign-off (r16s): hold at every corner, slew and capacitance, LVS, DRC,
+the routing check, the register check, IR drop and power; the four-state run on the final netlist; the RTL freeze
+with its outline; CI.
 
 Open, with what limits each:
 
-- Setup misses by 41.3 ps at SS on r12v and r14 (TNS -0.53 ns, 32 endpoints, runs r12s and r14), against -135.7 ps on r10 before
-  its ECO stage. All 32 endpoints are in the Winograd array: 20 are clock skew (mean -47.2 ps; -91.5 ps on the
-  four of column 1 and -70.6 ps on the four of `u_rotate_11`), and 12 are logic depth of about 25 stages in the
-  array's rows, 7 of them in row 2 (run r12t). The stage's Vt rule stalled at -41.3 ps from its fifth round. Three different attempts have missed it, so it stays listed with this figure: the RTL
-  changes after the freeze, the balanced tree, the ECO's repair with useful skew (r11e, -85.9 ps at sign-off on a
-  route that was not clean), and the Vt swaps (r12v). What is left likely needs fewer logic stages in the array's
-  rows, and useful skew on a route that keeps its patches.
-- The ECO's repair path (`ECO_REPAIR=1`) gives no sign-off result. Its route, now a whole route from the guides
-  in a session of its own, ended clean for the router (run r12e), but the router in that session, as in r11e's
-  incremental mode, writes no minimum-area patch shapes: r12e's GDS has 172,190 M2 polygons under the minimum area,
-  against none on r10, whose route came from the flow's own route stage with the same arguments and rules. The
-  cause is not found; the next attempt is the flow's own route stage on the repaired database.
-- Slew: 1 pin over 0.32 ns at SS and 26 at FF on r12s, as on r10 (worst 0.3276 ns). The ECO's slew rule (commit
-  6ad240c) stepped 3 drivers one flavour faster and left 25 of 27 at the two corners (run r12w). At sign-off in
-  r14 that leaves none at SS and 25 pins at FF (worst 0.3249 ns). The rest hang on
-  nets of 64 and 78 loads behind placement buffers, whose far pins' slew is the wire's (327.7 ps with an L driver,
-  324.9 ps with SL): they need the net split, a change to the routing that the ECO's route cannot yet make with its
-  patches. Three attempts have missed the limit (the RTL index changes, the ECO's repair_design in r11e, the Vt rule
-  in r12w), so it stays listed (`runs/r12-eco-vt.rst`).
-- The twiddle index registers drive up to 830 loads against the project's limit of 64. The kept copies of s9 met
-  it but displaced the Winograd array at placement, so they were taken back (`runs/r10-route.rst`).
+- Setup misses by 84.8 ps at SS on r16 (TNS -3.96 ns, 131 endpoints, run r16s). The new RTL moved the placement
+  and the tree: at r16's global route 71.5% of the TNS was clock skew (mean -119.9 ps, run r16tg), against a mean
+  of -47.2 ps on r12v. The best figure, -41.3 ps on 32 endpoints, was r14's on the RTL before the power-up repair.
+  Three different attempts have missed it, so it stays listed: the RTL changes after the freeze, the balanced tree
+  with the ECO's repair and useful skew (r11e), and the Vt swaps (r12v, r16). What is left likely needs a tree
+  that keeps r10's skew, fewer logic stages in the array's rows, and useful skew on a route that keeps its patches.
+- Clock port skew and clock slew, new on r16: `u_out_stage.reserved[3]` is clocked 90.0 ps after the mean of the
+  321 port registers at SS (limit 50 ps), and two clock pins in row 1 of the Winograd array see 82.3 ps at TT
+  (limit 60 ps). r16s gave SIGNOFF FAIL on them; they now stand in `signoff/pending` with these figures. No repair
+  has been tried, since a change to the clock tree on the routed database needs a route that keeps the
+  minimum-area patches.
+- The ECO's repair path (`ECO_REPAIR=1`) gives no sign-off result. Its route, a whole route from the guides in a
+  session of its own, ended clean for the router (run r12e), but the router in that session, as in r11e's
+  incremental mode, writes no minimum-area patch shapes: r12e's GDS has 172,190 M2 polygons under the minimum area.
+  The cause is not found; the next attempt is the flow's own route stage on the repaired database.
+- The twiddle index registers drive up to 810 loads (r16) against the project's limit of 64. The kept copies of s9
+  met it but displaced the Winograd array at placement, so they were taken back (`runs/r10-route.rst`).
 - The hold repair adds about 13,000 buffers in every run, 80% of them on scan links, which sit at the flow's 25 ps
   hold margin (`runs/r7-regression.rst`). They cost about 4% of the cell area.
-- With the RF bus on the reserved M7 tracks 4 endpoints of r12v newly miss setup at SS by up to 2.3 ps (review
-  case S4). Closure must carry the bus. The hand-off timing model is still built without it.
-- The raw timing models of `write_timing_model` are optimistic: `make model-compare` failed at 1,818 port slacks
-  of the three corners (run r13m, on r13's global route), since the command sets the SDC's derates aside, gives
-  each output one, late, clock-to-output delay, and cannot hold the resets' `set_max_delay -ignore_clock_latency`.
-  `make views` now calibrates a late and an early model a corner against the block's flat timing (project checks
-  note, Timing models against flat timing); on r13's global route every one of 1,612 port slacks a corner then
-  agreed with flat timing within 0.001 ps at SS, TT and FF (run r13c). The models carry the block's derates, and the top reads the early one
-  with `-min` and puts no derate on the block (integration note, Timing models). On the release build's routed views
-  `make model-compare` passed at all three corners (run r13).
-- The block's own supply drop (VDD 1.71% and VSS 1.93% in r12s) leaves the top 1.29% (VDD) and 1.07% (VSS) of the
-  specification's 3% (integration note, Power). No analysis of a top with the block's grid has been made.
+- With the RF bus on the reserved M7 tracks 8 endpoints of r16 newly miss setup at SS by up to 2.1 ps (review case
+  S4). Closure must carry the bus. The hand-off timing model is still built without it.
+- The asynchronous clear of `status_request` is not seen by any bench run: a snapshot that an unreset ring side
+  starts leaves no trace at the ports (verification note, What is not checked).
+- The block's own supply drop (2.36%, 16.5 mV, in r16s) leaves the top less than 1% of the specification's 3%
+  (integration note, Power). No analysis of a top with the block's grid has been made.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
 - Scan capture has no SDC and no ATPG patterns have been made (integration note, Test). In shift mode OpenSTA times
   no register behind a clock gate whose test enable is held at 1, so a top that times `shift_CORNER.sdc` leaves
   those registers untimed (integration note, Clocks and port timing).
-- Release 1.0 ran to its end and is not signed off (Release 1.0, below).
+- Release 1.0 (r14) predates the power-up repair and is not signed off (Release 1.0, below). No release run has
+  been made on r16.
 
-The open sign-off items stand in `signoff/pending`. The figures above are from commit f612e5a (r10), the ECO stage
-of commit bf69af0 on it (r12v) and its sign-off run r12s, the ECO stage of commit 6ad240c on r10 (r12w), the model
-comparisons v2 and r13m and the release builds r13 and r14, and the runs named in each row, unless a row names another.
+The open sign-off items stand in `signoff/pending`. The figures above are from layout r16 (RTL of commit 2e37272,
+ECO stage of commit 8ddf1a0), its global-route breakdown r16tg and its sign-off run r16s (`make signoff` at commit
+ae0dfcd), the CI function run r16f, and the runs named in each row, unless a row names another.
 
 ## Release 1.0
 
-Not released: the block is not signed off. The release build is r14 (`runs/r14-release.rst`). The machine that
+Not released: the block is not signed off. Release 1.0 was built before the power-up repair of the ring slave and the SRAM's check derates, so it is not the present design. The release build is r14 (`runs/r14-release.rst`). The machine that
 held r13's build was replaced, so the build ran again from a clean clone of commit e48e704 and was brought by
 fast-forward to commit be915ca before `make signoff`; nothing that the flow reads changed between them. Its
 synthesis, floorplan and routed database are those of r10 and r13 byte for byte, and its ECO result is r13's.
