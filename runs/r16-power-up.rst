@@ -161,3 +161,8 @@ array.
 
 What was not done: no clock-tree repair for the port register and the two clock pins, no second layout with
 another tree, and no ``signoff run --release`` on r16.
+
+With the pending rows of commit b00683f, ``signoff run signoff/dft_precoder.toml --only clocks,electrical,slack -j
+12`` on the same build (run r16p, 02:26 to 02:51) gave electrical PASS (13 of 13), slack OPEN (41 of 42) and
+clocks OPEN (11 of 16): every failure of r16s now stands under a row that names it, and no row is left without a
+failure. The other checks of r16s passed and read nothing that the rows change.

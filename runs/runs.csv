@@ -55,3 +55,4 @@ r16tg,r16 global route (commit 2e37272),"setup breakdown of the global route (ma
 r16f,RTL of commit 2e37272,"CI's signoff run --only lock,design,bench,coverage,mutants: 12 runs pass, coverage 100%, mutants 28 of 30 and 17 of 20",not taken,not taken,not taken,not routed,not routed,not taken,not taken,r16-power-up.rst
 r16,RTL of commit 2e37272 (ring-side requests cleared from the ring reset synchronizer; SRAM check derates),"make final (detailed route clean in 2 h 26 min; 0 GRT overflow), then the ECO stage of commit 8ddf1a0 (9,748 Vt swaps, SLVT 12.0%)",-84.8 extracted,-3.96 extracted,+4.4 extracted,0,0,169261 (synthesis),24560.1,r16-power-up.rst
 r16s,r16 (make signoff at commit ae0dfcd),"SIGNOFF FAIL, 25 passed: clocks (port skew 90.0 ps, clock slew 82.3 ps) failed, slack open (setup at SS), electrical failed only on the removed slew row; own checks 10 of 12",-84.8 extracted,-3.96 extracted,+4.4 extracted,0,0,169261 (synthesis),24560.1,r16-power-up.rst
+r16p,r16 (pending rows of commit b00683f),"signoff run --only clocks,electrical,slack: electrical passed, clocks and slack open under their rows",-84.8 extracted,-3.96 extracted,+4.4 extracted,0,0,169261 (synthesis),24560.1,r16-power-up.rst

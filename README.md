@@ -54,7 +54,7 @@ synthesis s9 were taken back because they displaced the Winograd array at placem
 | routing check: nothing above M7, no open or short | passed, 6 of 6 items (59 min) | r16s (ae0dfcd) | met |
 | DRC beyond the stock blocks' rules | none | r16s (ae0dfcd) | met |
 | register check (`rtl`) | passed on the routed r16 (534 of 47,542 points on 20,000 random cycles) | r16s (ae0dfcd) | met |
-| `signoff run` in both modes | SIGNOFF FAIL, 25 checks passed: clocks (port skew and clock slew) fail without a pending row in that run, slack (setup at SS) is open; with the rows added after it, see Closed and open | r16s (ae0dfcd) | open |
+| `signoff run` in both modes | SIGNOFF FAIL, 25 checks passed, in r16s: clocks (port skew and clock slew) failed with no row yet, slack (setup at SS) open; with the present rows, clocks, electrical and slack again: electrical passes, clocks and slack are open (r16p), so the whole run stands at SIGNOFF OPEN | r16s (ae0dfcd), r16p (b00683f) | open |
 | GDS of the routed block | 6_final.gds of the ECO stage | r16 (8ddf1a0) | made |
 | ECO stage on the routed database | r16: 9,748 cells one Vt flavour faster on the paths that miss setup, none for hold or slew, no net routed again; the stage's timing -133.3 (after its first round) to -84.8 ps; SLVT 10.8% to 12.0% of 28%. The repair with useful skew and its route (r11e; r12e) is left out by default, since that route has no minimum-area patches | r16 (8ddf1a0), r12v, r12e (bf69af0) | made; setup open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r16 (ae0dfcd) | met |
