@@ -21,6 +21,8 @@ namespace eval clock_balance {
   variable delay_buffer BUFx4_ASAP7_75t_L
   variable delay_step 28.0
   variable tolerance 10.0
+  variable tap_slew_limit 50.0
+  variable tap_moves 2
   variable delay_index 0
   variable sram_inputs {}
 
@@ -344,6 +346,29 @@ namespace eval clock_balance {
       set wanted [expr {([mean_arrival $address] + [mean_arrival $read]) / 2.0}]
       lappend branches [list "SRAM $name" $input [list [$inst findITerm clk]] $wanted {}]
     }
+    # A tap's arrival is read once a pass, so each branch moved onto it in
+    # that pass loads its driver unseen, and the registers already on the tap
+    # come later with every move. A tap therefore takes at most tap_moves
+    # branches a pass, none while its driver's slew at the slow corner is
+    # above tap_slew_limit, and none on a delay buffer's net, since that
+    # buffer is sized for one load.
+    variable taps
+    variable tap_slew_limit
+    variable tap_moves
+    set closed [dict create]
+    foreach tap $taps {
+      set net [lindex $tap 0]
+      set source [driver $net]
+      if {[string match clkdelay_* [[$source getInst] getName]]} {
+        dict set closed [$net getName] 1
+        continue
+      }
+      set slew [get_property [get_pins [$source getName]] slew_max]
+      if {$slew eq "" || $slew > $tap_slew_limit} {
+        dict set closed [$net getName] 1
+      }
+    }
+    set moved_in [dict create]
     set delayed 0
     set retapped 0
     set errors {}
@@ -376,7 +401,7 @@ namespace eval clock_balance {
         set excluded $sram_taps
       }
       set reach [expr {[string match "SRAM *" $label] ? 80.0 : 40.0}]
-      set tap [best_tap $x $y [expr {$input_time - $error}] 0 $reach 0.3 $excluded]
+      set tap [best_tap $x $y [expr {$input_time - $error}] 0 $reach 0.3 [dict merge $excluded $closed]]
       if {$tap ne ""} {
         lassign $tap net predicted distance
         set left [expr {$predicted - $input_time + $error}]
@@ -388,6 +413,10 @@ namespace eval clock_balance {
           $input disconnect
           $input connect $net
           incr retapped
+          dict incr moved_in [$net getName]
+          if {[dict get $moved_in [$net getName]] >= $tap_moves} {
+            dict set closed [$net getName] 1
+          }
           puts [format "cts: %s %.1f ps late, on %s (%.1f um), %+.1f ps expected" $label $error [$net getName] $distance $left]
           set error $left
         }
@@ -396,8 +425,8 @@ namespace eval clock_balance {
     }
     set removed [remove_dead]
     set worst [tcl::mathfunc::max {*}[lmap value $errors {expr {abs($value)}}]]
-    puts [format "cts: balance pass %d, target %.1f ps, ungated registers at %.1f ps, %d delay buffers added, %d branches moved to another tap, %d dead clock buffers removed, expected within %.1f ps" \
-      $pass $target [mean_arrival [dict get $sinks ""]] $delayed $retapped $removed $worst]
+    puts [format "cts: balance pass %d, target %.1f ps, ungated registers at %.1f ps, %d delay buffers added, %d branches moved to another tap, %d dead clock buffers removed, expected within %.1f ps, %d of %d taps closed" \
+      $pass $target [mean_arrival [dict get $sinks ""]] $delayed $retapped $removed $worst [dict size $closed] [llength $taps]]
   }
 
   # Registers on the address pins and on the read data of an SRAM
