@@ -7,15 +7,16 @@ third M7 track over the block is left free for the modem's RF interface bus. The
 clocks, ``clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz. This note gives what the top needs to place, connect and
 time it. The ports, protocols and registers are in the interface note (Interface of dft_precoder).
 
-The hand-off database is the ECO stage's result of layout r16 (``runs/r16-power-up.rst``), synthesized and laid
-out from the RTL of commit 2e37272 and brought through ``make signoff`` on the checkout of commit ae0dfcd. It is a
-new layout, not r10's: its netlist, placement, clock tree, wires and scan chains are its own, and its ECO stage
-swapped Vt flavours only, within the bound of 28% SLVT cells (12.05% after the step). The outline, the pins and
-the supply stripes below were measured on r16's final database. The timing, drop, power and M7 wire figures
-inside the block come from r16's sign-off run r16s. ``make views`` wrote the views from that result with
+The hand-off database is the ECO stage's result of layout r17 (``runs/r17-tree-balance.rst``), synthesized and
+placed from the RTL of commit 2e37272 as layout r16, with its clock tree, route and ECO stage of its own, and brought
+through ``make signoff`` on the checkout of commit 0f7dfb0. Its netlist, placement and grid are r16's; its clock
+tree, wires and scan chain ends are its own, and its ECO stage swapped Vt flavours only, within the bound of 28%
+SLVT cells (11.79% after the step). The outline and the pins were measured on r16's final database, whose
+floorplan r17 shares, and the supply stripes below were measured there too. The timing, drop, power and M7 wire
+figures inside the block come from r17's sign-off run r17s. ``make views`` wrote the views from that result with
 calibrated late and early models, and the clock and port tables below are printed from them by ``make
-model-figures``. Setup at SS still misses inside the block, and the clock checks fail at one port register and at
-two register clock pins, so the block is not signed off (README, Closed and open).
+model-figures``. Setup at SS still misses inside the block, and the clock slew check fails at two register clock
+pins, so the block is not signed off (README, Closed and open).
 
 Views
 -----
@@ -112,7 +113,7 @@ No route of a bus over the abstract is kept among the runs. ``make check-views``
 obstructions to the width-dependent spacing from a minimum-width wire on every reserved track.
 
 Every M7 wire of the block has a reserved track one pitch away, so the bus and the block couple. The block holds
-4,627 um of M7 wire (r16s), against 1,346,036 um in all. The timing models and the SPEF come from an extraction of
+4,791 um of M7 wire (r17, from the RF-bus check's wire lengths), against 1,345,628 um in all. The timing models and the SPEF come from an extraction of
 the block without the bus wires, and the effect of the bus on the block's slack is given under Timing models
 below. In the other direction, the abstract has no wires, so an extraction of the bus over the abstract
 misses the block's M7 neighbours: the bus must be extracted over the block's GDS or DEF.
@@ -135,25 +136,25 @@ pins. The abstract obstructs M9 except for 0.08 um around each stripe and leaves
 top's grid meets the block from above: V9 cuts from Pad straps or bumps that cross the stripes. An M9 wire from
 outside cannot reach the stripes, since they end at least 1.040 um inside the outline under the M9 obstruction.
 
-The block's own static drop was measured in sign-off run r16s with its supply held ideal along every M9 stripe
+The block's own static drop was measured in sign-off run r17s with its supply held ideal along every M9 stripe
 (the sign-off configuration names no supply sources, so the tool feeds each net over all of its M9 pins):
 
-- 88.0 mW at TT over the workload run (87.4 mW on r14), each SRAM at its Liberty power from that run: 40.4 mW for
+- 87.9 mW at TT over the workload run (88.0 mW on r16, 87.4 mW on r14), each SRAM at its Liberty power from that run: 40.4 mW for
   the 14, or 2.88 mW a macro on average, above the 2 mW a macro that the plan counts (design review, R10). ``make
-  check-sram-power`` in r16's own checks gives every macro at least 2.837 mW at the default activity, so none is
+  check-sram-power`` in r17's own checks gives every macro at least 2.837 mW at the default activity, so none is
   counted below 2 mW;
-- VSS 16.5 mV (2.36%) at ``clkbuf_sram_4`` (160.812, 1.62 um), by the south edge in the gap between two SRAMs of
-  the south row, and VDD 14.3 mV (2.04%) at ``_269081_`` (69.255, 182.25 um), beside the west end of the north
+- VSS 14.7 mV (2.10%) at ``clkbuf_sram_4`` (160.812, 1.62 um), by the south edge in the gap between two SRAMs of
+  the south row, and VDD 12.7 mV (1.82%) at ``_269081_`` (69.255, 182.25 um), beside the west end of the north
   SRAM row.
 
 The top's drop, from its supply to the block's stripes, adds to the block's own, and the specification's limit of
 3% of VDD (21.0 mV at 0.70 V) holds for the sum. That leaves the top:
 
 ====== ============ =================== =====================
-Net    Limit        Block (r16s)        Left to the top
+Net    Limit        Block (r17s)        Left to the top
 ====== ============ =================== =====================
-VDD    21.0 mV      14.3 mV (2.04%)     6.7 mV (0.96%)
-VSS    21.0 mV      16.5 mV (2.36%)     4.5 mV (0.64%)
+VDD    21.0 mV      12.7 mV (1.82%)     8.3 mV (1.18%)
+VSS    21.0 mV      14.7 mV (2.10%)     6.3 mV (0.90%)
 ====== ============ =================== =====================
 
 Both shares are small, because the block's figures already count every stripe as held at the supply along its
@@ -175,20 +176,20 @@ Clocks and port timing
 ``clk`` and ``ring_clk`` are asynchronous, and the top must not time paths between them through the block. Each
 port belongs to one clock (interface note, Ports). The clock insertion delay of the block, from the clock pin to
 its registers, is given by the timing models and by the register that the SDCs count the port budgets from
-(views of layout r16):
+(views of layout r17):
 
 ====== ======================== =========== ===================== =================== =========== ===================
 Corner ``clk`` at the reference Mean of the ``clk`` in the model, ``ring_clk`` at the Mean of the ``ring_clk`` in the
        register, early to late  registers   min to max            reference register  registers   model, min to max
 ====== ======================== =========== ===================== =================== =========== ===================
-SS     454.0 to 522.0 ps        488.0 ps    411.5 to 547.2 ps     115.1 to 132.1 ps   123.6 ps    93.0 to 111.2 ps
-TT     337.3 to 384.7 ps        361.0 ps    308.7 to 424.8 ps     84.1 to 96.4 ps     90.3 ps     71.5 to 85.5 ps
-FF     271.2 to 309.8 ps        290.5 ps    249.4 to 356.5 ps     67.0 to 76.5 ps     71.9 ps     59.1 to 70.7 ps
+SS     450.5 to 509.7 ps        480.1 ps    402.9 to 526.4 ps     116.0 to 133.6 ps   124.8 ps    94.3 to 111.6 ps
+TT     328.6 to 376.8 ps        352.7 ps    302.6 to 405.5 ps     84.7 to 97.2 ps     91.0 ps     72.2 to 85.6 ps
+FF     263.9 to 300.0 ps        282.0 ps    244.7 to 341.1 ps     67.4 to 77.1 ps     72.3 ps     58.8 to 70.4 ps
 ====== ======================== =========== ===================== =================== =========== ===================
 
 The reference register is the one nearest the mean of all registers of the clock at every corner, as sign-off
 chooses it, and the SDCs hold its late arrival in their ``-max`` delays and its early arrival in their ``-min``
-delays. The means equal those of sign-off run r16s. The models' clock tree paths, for the rising edge, span all
+delays. The means equal those of sign-off run r17s. The models' clock tree paths, for the rising edge, span all
 registers of the clock.
 
 The port budgets are the specification's, each counted from the clock arrival at the block's registers, which
@@ -221,32 +222,31 @@ Corner Setup,         Hold,          Setup and hold,    Clock to output,   Clock
        ``in_*`` and   ``in_*`` and   ``ring_in_*``      ``out_*``, early   ``in_ready``,      ``ring_out_*``,
        ``out_ready``  ``out_ready``                     to late            early to late      early to late
 ====== ============== ============== ================== ================== ================== ==================
-SS     59.1 ps        379.7 ps       663.3 and 45.3 ps  536.4 to 745.8 ps  595.4 to 685.2 ps  257.4 to 545.5 ps
-TT     29.1 ps        280.4 ps       464.7 and 39.5 ps  395.4 to 541.3 ps  452.7 to 517.6 ps  187.3 to 371.4 ps
-FF     15.9 ps        234.1 ps       354.4 and 34.7 ps  314.8 to 424.5 ps  370.4 to 423.0 ps  146.8 to 274.4 ps
+SS     66.3 ps        382.0 ps       644.6 and 46.5 ps  541.2 to 752.8 ps  593.7 to 684.0 ps  258.6 to 506.2 ps
+TT     34.3 ps        280.6 ps       453.9 and 40.0 ps  399.1 to 548.9 ps  448.7 to 512.4 ps  188.5 to 347.4 ps
+FF     19.9 ps        229.0 ps       344.3 and 35.0 ps  317.6 to 432.0 ps  364.3 to 415.9 ps  147.0 to 258.2 ps
 ====== ============== ============== ================== ================== ================== ==================
 
-Each figure is the worst arc of its group in the calibrated models of r16's views, against the edge at the
+Each figure is the worst arc of its group in the calibrated models of r17's views, against the edge at the
 block's clock pin and, for outputs, at a load of 10 fF (``make model-figures`` on the views that ``make signoff``
-wrote at commit ae0dfcd). A clock-to-output is given from the earliest arc of the early model to the latest arc of
-the late model. The calibration moved the raw models' arcs by 8.3 to 498.0 ps at SS (Timing models, below). The
+wrote at commit 0f7dfb0). A clock-to-output is given from the earliest arc of the early model to the latest arc of
+the late model. The calibration moved the raw models' arcs by 8.2 to 457.9 ps at SS (Timing models, below). The
 hold figures are large because the block's registers are clocked the insertion delay after the pin: data from the
-top must stay 380 ps after the edge at ``clk`` at SS, which a top register clocked at about the block's register
+top must stay 382 ps after the edge at ``clk`` at SS, which a top register clocked at about the block's register
 time gives by itself.
 
-Inside the block, sign-off run r16s measured hold at +26.8, +19.0 and +4.4 ps at SS, TT and FF, with the SRAM's
-check derates, and setup at +104.8 ps at TT and +158.4 ps at FF. Setup at SS misses by 84.8 ps on 131 of 31,646
-endpoints (TNS -3.96 ns), the worst in the Winograd array, which is open (README, Targets and results), so the slow
-model holds those paths as they are. The clock checks of r16s fail on r16's tree as well. One port register of
-``clk`` (``u_out_stage.reserved[3]``) is clocked 90.0 ps after the mean of the registers at SS, against a limit of
-50 ps, and two register clock pins see a slew of 82.3 ps at TT, against 60 ps. The models agree with flat timing at
-every port, so the port figures above include that register's late clock. The clock pins were closed with a BUFx4
-driving them, and the clock slew at the block's pins must be no slower than that.
+Inside the block, sign-off run r17s measured hold at +19.3, +18.9 and +5.2 ps at SS, TT and FF, with the SRAM's
+check derates, and setup at +110.7 ps at TT and +162.5 ps at FF. Setup at SS misses by 64.1 ps on 91 of 31,646
+endpoints (TNS -2.07 ns), the worst in row 2 of the Winograd array, which is open (README, Targets and results), so
+the slow model holds those paths as they are. The port registers of ``clk`` are clocked within 36.3 ps of their mean
+at SS (31.0 ps at TT, 27.9 ps at FF; limit 50 ps). Two register clock pins see a slew above the limit of 60 ps at
+TT: ``u_bank_xbar.bank_addr[12]`` with 88.0 ps and one pin in row 1 of the Winograd array. The clock pins were
+closed with a BUFx4 driving them, and the clock slew at the block's pins must be no slower than that.
 
 In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a top that
 times ``shift_CORNER.sdc`` in OpenROAD leaves the registers behind the block's clock gates untimed. For the same
-reason the reference register of the shift SDCs is chosen from the free registers only (mean 501.5 ps at SS,
-against 488.0 ps in sign-off, r16), a difference of 14 ps against the 4,000 ps budget.
+reason the reference register of the shift SDCs is chosen from the free registers only (mean 482.8 ps at SS,
+against 480.1 ps in sign-off, r17), a difference of 3 ps against the 4,000 ps budget.
 
 Resets
 ------
@@ -273,10 +273,10 @@ Test
 
 Full scan uses 8 chains, stitched by placement. The flops of the two reset synchronizers and the ring side's two
 requests to the core, which clear asynchronously, are the only ones off the chains. Chain lengths, from the
-scan-shift check of r16's final netlist (the chains of each layout differ):
+scan-shift check of r17's final netlist (the chains of each layout differ):
 
 ====== ============== ============ ============ ========================================
-Chain  Clock          Flops (r16)  Inverting    Pins
+Chain  Clock          Flops (r17)  Inverting    Pins
 ====== ============== ============ ============ ========================================
 0      ``clk``        2,155        yes          ``scan_in[0]``, ``scan_out[0]``
 1      ``clk``        2,156        no           ``scan_in[1]``, ``scan_out[1]``
@@ -294,14 +294,14 @@ clocks. The capture mode has no SDC yet, and ATPG patterns have not been made.
 
 In functional operation ``scan_en`` and ``test_mode`` must be held at 0. Each ``scan_out`` leaves through an AND
 gate with ``scan_en`` at its port, so it is 0 while ``scan_en`` is low and shows its chain in shift (the four-state
-run of r16's final netlist, project checks note, Results).
+run of r17's final netlist, project checks note, Results).
 
 Clock-domain crossings
 ----------------------
 
 All crossings lie inside the ring slave and its core-side bridge, and none passes through a port. Each is listed
 for sign-off (``[[crossing]]`` in its configuration), whose crossings check passed 7 of 7 items in sign-off run
-r16s:
+r17s:
 
 +------------------------------------------------------+---------------+----------------------------------------------+
 | From                                                 | Scheme        | Into                                         |
@@ -355,14 +355,14 @@ clock latency flat, while the raw recovery arc holds the clock's insertion delay
 (project checks note, Timing models against flat timing): every setup and hold constraint of an input, and every
 clock-to-output delay of an output, late and early, moves by the difference between the raw model's slack and
 the flat slack of that port, check and transition, and the reset inputs get the falling-edge constraint that flat
-timing has. The written models then agree with flat timing at every port slack within 0.1 ps (r16: 1,612 slacks
+timing has. The written models then agree with flat timing at every port slack within 0.1 ps (r17: 1,612 slacks
 a corner within 0.001 ps at SS, TT and FF). The calibration holds at the SDC's context: input delays and transitions as in
 ``func_CORNER.sdc``, 10 fF on each output (other loads follow the raw model's table, moved by the same offset), and
 the resets timed as the SDC times them, without clock latency. A top that times the resets with the clock's
 latency is more pessimistic than this model by the insertion delay, which is safe.
 
 ``make model-compare`` compares the models with flat timing in fresh sessions, and ``make signoff`` runs it among
-the own checks. On r16's views it passed at SS, TT and FF.
+the own checks. On r17's views it passed at SS, TT and FF.
 
 These parts are estimates:
 
@@ -371,9 +371,9 @@ These parts are estimates:
   FF are not characterized figures.
 - The platform has one set of extraction rules, so one SPEF serves all three corners and no RC corner is modelled.
 - The models and the SPEF come from an extraction without the RF-bus wires (RF bus over the block, above). With
-  the reserved M7 tracks filled by wires of the track width (``make rf-coupling`` in r16's own checks), setup at
-  SS inside the block went from -84.8 to -84.2 ps, 8 endpoints that met setup missed by up to 2.1 ps, the largest
-  loss at one endpoint was 26.8 ps at an SRAM address pin, and hold at FF went from +4.4 to +4.6 ps. The boundary
+  the reserved M7 tracks filled by wires of the track width (``make rf-coupling`` in r17's own checks), setup at
+  SS inside the block went from -64.1 to -64.6 ps, 10 endpoints that met setup missed by up to 0.6 ps, the largest
+  loss at one endpoint was 36.8 ps at an SRAM address pin, and hold at FF went from +5.2 to +7.4 ps. The boundary
   arcs were not compared with and without the bus.
 - The abstract describes the block's metal coarsely: M1 to M6, M8 and M9 are obstructed whole apart from the pin
   cut-outs, and M7 on the block's own tracks. It has no antenna figures.
@@ -381,4 +381,4 @@ These parts are estimates:
   delays and the SRAMs' Liberty power.
 
 The figures of the timing models, the clock insertion and the port timing change with the next routed layout,
-whose views then replace those of r16.
+whose views then replace those of r17.

@@ -71,3 +71,5 @@ The records:
   to r13's database, its ``make signoff`` and the release run
 - ``r16-power-up.rst``: the layout after the power-up repair of the ring slave, the SRAM check derates and the SLVT
   bound of the ECO's Vt step (r15 stopped in detailed routing, r16 routed clean), its ECO stage and sign-off run
+- ``r17-tree-balance.rst``: r16's placement with the tap rule of the clock balance (r17), its global-route
+  breakdown (r17tg), detailed route, ECO stage and sign-off run (r17s)

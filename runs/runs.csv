@@ -56,3 +56,6 @@ r16f,RTL of commit 2e37272,"CI's signoff run --only lock,design,bench,coverage,m
 r16,RTL of commit 2e37272 (ring-side requests cleared from the ring reset synchronizer; SRAM check derates),"make final (detailed route clean in 2 h 26 min; 0 GRT overflow), then the ECO stage of commit 8ddf1a0 (9,748 Vt swaps, SLVT 12.0%)",-84.8 extracted,-3.96 extracted,+4.4 extracted,0,0,169261 (synthesis),24560.1,r16-power-up.rst
 r16s,r16 (make signoff at commit ae0dfcd),"SIGNOFF FAIL, 25 passed: clocks (port skew 90.0 ps, clock slew 82.3 ps) failed, slack open (setup at SS), electrical failed only on the removed slew row; own checks 10 of 12",-84.8 extracted,-3.96 extracted,+4.4 extracted,0,0,169261 (synthesis),24560.1,r16-power-up.rst
 r16p,r16 (pending rows of commit b00683f),"signoff run --only clocks,electrical,slack: electrical passed, clocks and slack open under their rows",-84.8 extracted,-3.96 extracted,+4.4 extracted,0,0,169261 (synthesis),24560.1,r16-power-up.rst
+r17tg,r17 global route (commit 419c2ca),"setup breakdown of the global route (make setup-breakdown, global-route estimate): 2,034 endpoints fail, clock skew 58.7% of the TNS",-192.6 (global-route estimate),-70.78 (global-route estimate),not taken,0,not routed,not taken,not taken,r17-tree-balance.rst
+r17,r16's placement (RTL of commit 2e37272) with the tree step of commit 419c2ca (tap rule of the clock balance),"make grt then make final (detailed route clean in 2 h 31 min; 0 GRT overflow), then the ECO stage of commit 8ddf1a0 (6,715 Vt swaps for setup and 2 for hold, SLVT 11.8%)",-64.1 extracted,-2.07 extracted,+5.2 extracted,0,0,169261 (synthesis),24581.5,r17-tree-balance.rst
+r17s,r17 (make signoff at commit 0f7dfb0),"SIGNOFF OPEN, 26 passed: slack (setup at SS) and clocks (clock slew at TT) open under their rows; port skew 36.3 ps passes; own checks 10 of 12",-64.1 extracted,-2.07 extracted,+5.2 extracted,0,0,169261 (synthesis),24581.5,r17-tree-balance.rst

@@ -6,64 +6,69 @@ small Winograd modules between two ping-pong buffers, and sends the DFT four poi
 one block exponent. It runs at 1.0 GHz on ASAP7 with 14 fakeram_256x64 SRAMs, seven per buffer, and has a
 register ring slave on its own 200 MHz clock.
 
-![routed design, run r16, registers coloured by unit; its ECO stage changed only Vt flavours](runs/r16-route.png)
+![routed design, run r17, registers coloured by unit; its ECO stage changed only Vt flavours](runs/r17-route.png)
 
 ## Targets and results
 
 The block is one flat level, so its flat timing is the sign-off timing. The RTL was frozen at commit 2c4f286
 (doc/spec.rst, RTL freeze); the RTL changes since then each have a reason from a report and are listed there.
 
-The layout figures come from run r16 (`runs/r16-power-up.rst`): the RTL of commit 2e37272, in which the ring
+The layout figures come from run r17 (`runs/r17-tree-balance.rst`): the RTL of commit 2e37272, in which the ring
 slave's requests to the core clear asynchronously from its reset synchronizer and no image loads while they are
-held clear, the constraints with the SRAM's check derates, laid out from synthesis with the flow of r10 (the twiddle
-index in one serializer register a lane, scan flops, the stitch with each `scan_out` gated by `scan_en`, the
-balanced clock tree with one SRAM a leaf and the grid trim), routed clean, and its ECO stage of commit 8ddf1a0,
-which swapped 9,748 cells to a faster Vt flavour on the routed database, within the SLVT bound, and changed nothing
-else. `make signoff` ran at commit ae0dfcd (sign-off run r16s; later commits change documents and run records
-only). The earlier layouts are in the run records: r10 and its ECO stage r12v with sign-off run r12s
-(`runs/r10-route.rst`, `runs/r12-eco-vt.rst`), and the release build r14 of the RTL before the power-up repair
-(`runs/r14-release.rst`), whose setup at SS (-41.3 ps) is the best figure so far. The ECO's repair with useful
-skew and its route (`ECO_REPAIR=1`, `flow/eco.tcl` and `flow/eco_route.tcl`, last run at commit 087a2f3 in r12e)
-are not part of the default stage: its route has no minimum-area patch shapes. The twiddle index copies of
-synthesis s9 were taken back because they displaced the Winograd array at placement (runs r7 and r9,
-`runs/r7-regression.rst`, `runs/r8-array-region.rst`).
+held clear, the constraints with the SRAM's check derates, synthesized and placed with the flow of r10 (the twiddle
+index in one serializer register a lane, scan flops, the stitch with each `scan_out` gated by `scan_en`, the grid
+trim) as run r16, then the balanced clock tree with one SRAM a leaf and the tap rule of commit 419c2ca, routed
+clean, and its ECO stage of commit 8ddf1a0, which swapped cells to a faster Vt flavour on the routed database,
+within the SLVT bound, and changed nothing else. r17 starts from a copy of r16's placement, which `make final` at 8
+threads built from synthesis at commit 2e37272 (nothing that the flow reads up to placement has changed since); the
+release builds r13 and r14 reproduced synthesis, floorplan and route byte for byte, but r17 itself has not been
+built again from an empty build folder. `make signoff` ran at commit 0f7dfb0 (sign-off run r17s; later commits change documents, run records
+and `signoff/pending` only). The earlier layouts are in the run records: r10 and its ECO stage r12v with sign-off
+run r12s (`runs/r10-route.rst`, `runs/r12-eco-vt.rst`), the release build r14 of the RTL before the power-up
+repair (`runs/r14-release.rst`), whose setup at SS (-41.3 ps) is the best figure so far, and r16, the first layout
+of the present RTL, whose tree failed the port skew and clock slew items (`runs/r16-power-up.rst`). The ECO's
+repair with useful skew and its route (`ECO_REPAIR=1`, `flow/eco.tcl` and `flow/eco_route.tcl`, last run at
+commit 087a2f3 in r12e) are not part of the default stage: its route has no minimum-area patch shapes. The twiddle
+index copies of synthesis s9 were taken back because they displaced the Winograd array at placement (runs r7 and
+r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`).
 
 | Target | Measured | Run (commit) | Status |
 |---|---|---|---|
-| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` (r16s and r16f, 2e37272) | met |
-| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` (r16s, r16f) | met |
-| bank-conflict stalls: none | 0 | bench `lengths` (r16s, r16f) | met |
-| bit-exact with the model, SQNR at least 60 dB (uniform, QPSK, worst gain) | bit-exact in every run; lowest 60.2 dB (3,240-point tone) | bench in r16s (2e37272); `make model` (e48e704) | met |
-| coverage, 90% of lines and branches | 100% of 1,921 lines and 850 branches after 6 listed exclusions | r16f (2e37272), r16s | met |
-| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r16f (2e37272), r16s | met |
-| cells, at most 340,000 (twice the corrected plan of 170,000) | 169,261 at synthesis r16, 189,911 placed with the tree, hold buffers and taps | r16s (2e37272) | met |
-| die area, at most 66,832 um2 (the frozen outline) | 66,831.6 um2, core utilization 53.07% | r16s, `make check-utilization` on r16 | met |
-| SLVT at most 28% of cells | 12.0% of 189,911 standard cells in the delivered netlist (16.0% at synthesis); the ECO's Vt step stops at 28% | `make check-vt-final` on r16's ECO result (own checks of r16, 8ddf1a0) | met |
-| twiddle index registers at most 64 loads each (project check) | 810 on one index bit, 32 registers over 64 (the index copies of s9 met it with at most 48 and were taken back, `runs/r10-route.rst`) | `make check-index-fanout` on synthesis r16 (own checks of r16) | open |
+| symbol period, sustained 3,240 points, at most 4,250 cycles | 4,149 cycles | bench `workload` (r17s and r16f, 2e37272) | met |
+| latency, last input to first output, at most 3,400 cycles | 3,347 cycles (worst over all 53 lengths) | bench `workload`, `lengths` (r17s, r16f) | met |
+| bank-conflict stalls: none | 0 | bench `lengths` (r17s, r16f) | met |
+| bit-exact with the model, SQNR at least 60 dB (uniform, QPSK, worst gain) | bit-exact in every run; lowest 60.2 dB (3,240-point tone) | bench in r17s (2e37272); `make model` (e48e704) | met |
+| coverage, 90% of lines and branches | 100% of 1,921 lines and 850 branches after 6 listed exclusions | r16f (2e37272), r17s | met |
+| mutants: 26 of 30 overall, 14 of 20 in control | 28 of 30 and 17 of 20 | r16f (2e37272), r17s | met |
+| cells, at most 340,000 (twice the corrected plan of 170,000) | 169,261 at synthesis r16 (r17 shares it), 190,085 placed with the tree, hold buffers and taps | r17s (2e37272, 419c2ca) | met |
+| die area, at most 66,832 um2 (the frozen outline) | 66,831.6 um2, core utilization 53.10% | r17s, `make check-utilization` on r17 | met |
+| SLVT at most 28% of cells | 11.8% of 190,085 standard cells in the delivered netlist (16.0% at synthesis); the ECO's Vt step stops at 28% | `make check-vt-final` on r17's ECO result (own checks of r17, 8ddf1a0) | met |
+| twiddle index registers at most 64 loads each (project check) | 810 on one index bit, 32 registers over 64 (the index copies of s9 met it with at most 48 and were taken back, `runs/r10-route.rst`) | `make check-index-fanout` on synthesis r16 (own checks of r17) | open |
 | outline from 47% and 1.3:1, frozen | core 291.8 x 223.6 um (65,226 um2), die 296.1 x 225.7 um; 47.08% at the floorplan with synthesis r10 | CI (3d25cdb), r10s | met, frozen |
-| setup at SS, 0 ps or better | -84.8 ps, TNS -3.96 ns, 131 of 31,646 endpoints (TT +104.8 ps, FF +158.4 ps); best so far -41.3 ps on 32 endpoints in r14, on the RTL before the power-up repair | r16s (ae0dfcd), r14 (be915ca) | open, three attempts |
-| setup by cause | at r16's global route 71.5% of the TNS is clock skew (mean -119.9 ps; `u_out_stage`, `u_bank_xbar` and the Winograd array), 27.6% logic depth (about 22 stages); on r12v all 32 endpoints were in the Winograd array, 20 of them by skew | r16tg (2e37272), r12t (bf69af0), `make setup-breakdown` | open |
-| bank read path within 800 ps | buf_a +358.0 ps, buf_b +365.3 ps of slack, longest read 500.8 ps, at r16's global route | r16tg (2e37272), r12t (bf69af0) | met |
-| hold at SS, TT and FF, with the SRAM's check derates | +26.8, +19.0 and +4.4 ps in both modes | r16s (ae0dfcd) | met |
-| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r16: SS setup -84.8 to -84.2 ps, 8 endpoints newly miss (worst -2.1 ps), largest loss 26.8 ps at an SRAM address pin, FF hold +4.4 to +4.6 ps (r12v: 4 endpoints, -2.3 ps) | `make rf-coupling` in the own checks of r16 | open, carried (review case S4) |
-| slew at most 0.32 ns, capacitance | none over at SS, TT and FF in both modes, no capacitance violation (r14: 25 pins at FF) | r16s (ae0dfcd) | met |
-| clock port skew at most 50 ps, clock slew at most 60 ps | port skew 90.0 ps at SS, 76.7 ps at TT, 71.1 ps at FF, 1 of 321 port registers over (`u_out_stage.reserved[3]`); clock slew 82.3 ps at two pins at TT, SS and FF within the limit (r14: 21.5 ps and 48.7 ps) | r16s (ae0dfcd) | open |
-| global route overflow | none (29.2% of resources) | r16 (2e37272) | met |
-| detailed route with no violation | 0 after six iterations (2 h 26 min at 8 threads, 48.9 GB) | r16 (2e37272) | met |
-| LVS, power, IR drop, placement, grid, macros, crossings, equivalence, gate-level bench, constraints | passed (IR drop 2.36%, 16.5 mV, power 88.0 mW) | r16s (ae0dfcd) | met |
-| routing check: nothing above M7, no open or short | passed, 6 of 6 items (59 min) | r16s (ae0dfcd) | met |
-| DRC beyond the stock blocks' rules | none | r16s (ae0dfcd) | met |
-| register check (`rtl`) | passed on the routed r16 (534 of 47,542 points on 20,000 random cycles) | r16s (ae0dfcd) | met |
-| `signoff run` in both modes | SIGNOFF FAIL, 25 checks passed, in r16s: clocks (port skew and clock slew) failed with no row yet, slack (setup at SS) open; with the present rows, clocks, electrical and slack again: electrical passes, clocks and slack are open (r16p), so the whole run stands at SIGNOFF OPEN | r16s (ae0dfcd), r16p (b00683f) | open |
-| GDS of the routed block | 6_final.gds of the ECO stage | r16 (8ddf1a0) | made |
-| ECO stage on the routed database | r16: 9,748 cells one Vt flavour faster on the paths that miss setup, none for hold or slew, no net routed again; the stage's timing -133.3 (after its first round) to -84.8 ps; SLVT 10.8% to 12.0% of 28%. The repair with useful skew and its route (r11e; r12e) is left out by default, since that route has no minimum-area patches | r16 (8ddf1a0), r12v, r12e (bf69af0) | made; setup open |
-| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r16 (ae0dfcd) | met |
-| timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on r16's views | r16 (ae0dfcd), r14, r13c | met |
-| scan shift through all 8 chains | 15,262 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r16's final netlist (own checks of r16) | met |
-| four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r16 and on r16's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` (own checks of r16) | met |
-| core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF at SS, arrivals at the sinks of `clk` from 448.4 to 590.7 ps (skew 142.2 ps) and of `ring_clk` from 114.0 to 132.9 ps; the spec's gate-group and SRAM targets were last broken down on r12v | `make clock-skew` (own checks of r16), r12v (d3c26fa) | open |
-| SRAM power at least 2 mW each | lowest 2.837 mW, default activity | `make check-sram-power` (own checks of r16) | met |
-| no fakeram_256x128 in any netlist | none | `check-macros-final` (own checks of r16), CI (2e37272) | met |
+| setup at SS, 0 ps or better | -64.1 ps, TNS -2.07 ns, 91 of 31,646 endpoints (TT +110.7 ps, FF +162.5 ps); r16: -84.8 ps; best so far -41.3 ps on 32 endpoints in r14, on the RTL before the power-up repair | r17s (0f7dfb0), r16s, r14 (be915ca) | open, four attempts |
+| setup by cause | at r17's global route 58.7% of the TNS is clock skew (mean -79.7 ps), 41.3% logic depth (22.7 stages); the worst paths are 23.8 stages in the Winograd array, where the 5% OCV derates on about 500 ps of latency that two gates do not share make most of the skew (r16: 71.5% skew, mean -119.9 ps) | r17tg (419c2ca), r16tg, `make setup-breakdown` | open |
+| bank read path within 800 ps | buf_a +325.8 ps, buf_b +404.5 ps of slack, longest read 510.1 ps, at r17's global route | r17tg (419c2ca), r16tg | met |
+| hold at SS, TT and FF, with the SRAM's check derates | +19.3, +18.9 and +5.2 ps in both modes | r17s (0f7dfb0) | met |
+| RF bus on the reserved M7 tracks: no endpoint that meets setup or hold misses with it | r17: SS setup -64.1 to -64.6 ps, 10 endpoints newly miss (worst -0.6 ps), largest loss 36.8 ps at an SRAM address pin, FF hold +5.2 to +7.4 ps (r16: 8 endpoints, -2.1 ps; r12v: 4 endpoints, -2.3 ps) | `make rf-coupling` in the own checks of r17 | open, carried (review case S4) |
+| slew at most 0.32 ns, capacitance | none over at SS, TT and FF in both modes (worst 0.3144 ns at FF), no capacitance violation (r14: 25 pins at FF) | r17s (0f7dfb0) | met |
+| clock port skew at most 50 ps | 36.3 ps at SS, 31.0 ps at TT, 27.9 ps at FF, none of 321 port registers over (r16: 90.0 ps at SS; r14: 21.5 ps) | r17s (0f7dfb0) | met |
+| clock slew at most 60 ps at TT | 88.0 ps at `u_bank_xbar.bank_addr[12]`, 2 of 15,268 pins over in both modes (r16: 82.3 ps; r14: 48.7 ps) | r17s (0f7dfb0) | open |
+| global route overflow | none (29.2% of resources) | r17 (419c2ca) | met |
+| detailed route with no violation | 0 after six iterations (2 h 31 min at 8 threads, 47.8 GB) | r17 (419c2ca) | met |
+| LVS, power, IR drop, placement, grid, macros, crossings, equivalence, gate-level bench, constraints | passed (IR drop 2.10%, 14.7 mV, power 87.9 mW) | r17s (0f7dfb0) | met |
+| routing check: nothing above M7, no open or short | passed, 6 of 6 items (50 min) | r17s (0f7dfb0) | met |
+| DRC beyond the stock blocks' rules | none | r17s (0f7dfb0) | met |
+| register check (`rtl`) | passed on the routed r17: all 200 outputs, 14,892 of 15,488 register next states, every clock, reset and macro input proved equal to the RTL, no difference in 64 random runs of 20,000 cycles | r17s (0f7dfb0) | met |
+| `signoff run` in both modes | SIGNOFF OPEN, 26 checks passed; open: slack (setup at SS) and clocks (clock slew at TT), both under their rows in `signoff/pending` | r17s (0f7dfb0) | open |
+| GDS of the routed block | 6_final.gds of the ECO stage | r17 (8ddf1a0) | made |
+| ECO stage on the routed database | r17: 6,715 cells one Vt flavour faster on the paths that miss setup and 2 one flavour slower for hold, none for slew, no net routed again; the stage's timing -126.4 (after its first round) to -64.1 ps; SLVT 10.8% to 11.8% of 28%. The repair with useful skew and its route (r11e; r12e) is left out by default, since that route has no minimum-area patches | r17 (8ddf1a0), r12v, r12e (bf69af0) | made; setup open |
+| hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r17 (0f7dfb0) | met |
+| timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on r17's views | r17 (0f7dfb0), r16, r14, r13c | met |
+| scan shift through all 8 chains | 15,262 flops, longest 2,156, with the `scan_out` gates | `make scan-shift` on r17's final netlist (own checks of r17) | met |
+| four-state run: no control output unknown after reset, `scan_out` 0 | passes on synthesis r16 and on r17's final netlist (115 cycles after reset) | `make fourstate`, `fourstate-final` (own checks of r17) | met |
+| core_clk tree against the targets of doc/spec.rst (Clocking) | with the SPEF at SS, arrivals at the sinks of `clk` from 440.0 to 569.3 ps (skew 129.3 ps) and of `ring_clk` from 116.7 to 134.7 ps; the spec's gate-group and SRAM targets were last broken down on r12v | `make clock-skew` (own checks of r17), r12v (d3c26fa) | open |
+| SRAM power at least 2 mW each | lowest 2.837 mW, default activity | `make check-sram-power` (own checks of r17) | met |
+| no fakeram_256x128 in any netlist | none | `check-macros-final` (own checks of r17), CI (419c2ca) | met |
 | floorplan and scan check (outline, utilization, keep-outs, pin sides, orientation, layers, M7 reservation, chains with their `scan_out` gates) | every item passed in CI (3d25cdb) | CI (3d25cdb), `make check-floorplan` | met |
 | `signoff run --early` on the placed database | SIGNOFF PARTIAL, no failure | CI (3d25cdb) | met |
 
@@ -75,49 +80,55 @@ bit-exact model with its exhaustive bank-conflict and ordering proof over all 53
 synchronizer so that no power-up state can send an unwritten image; the testbench with its twelve runs, the
 `power_up` run among them; mutants and coverage, both in CI; the functional and shift constraints, with the
 SRAM's check derates, and the listed crossings; the flow from synthesis to GDS with a clean detailed route, scan
-with 8 chains gated at their outputs, the ECO stage by Vt swaps on the routed database within the SLVT bound, the
-hand-off views and their check; on r16 at sign-off (r16s): hold at every corner, slew and capacitance, LVS, DRC,
-the routing check, the register check, IR drop and power; the four-state run on the final netlist; the RTL freeze
-with its outline; CI.
+with 8 chains gated at their outputs, the clock balance with its tap rule, the ECO stage by Vt swaps on the routed
+database within the SLVT bound, the hand-off views and their check; on r17 at sign-off (r17s): hold at every
+corner, port skew at every corner, slew and capacitance, LVS, DRC, the routing check, the register check, IR drop
+and power; the four-state run on the final netlist; the RTL freeze with its outline; CI.
 
 Open, with what limits each:
 
-- Setup misses by 84.8 ps at SS on r16 (TNS -3.96 ns, 131 endpoints, run r16s). The new RTL moved the placement
-  and the tree: at r16's global route 71.5% of the TNS was clock skew (mean -119.9 ps, run r16tg), against a mean
-  of -47.2 ps on r12v. The best figure, -41.3 ps on 32 endpoints, was r14's on the RTL before the power-up repair.
-  Three different attempts have missed it, so it stays listed: the RTL changes after the freeze, the balanced tree
-  with the ECO's repair and useful skew (r11e), and the Vt swaps (r12v, r16). What is left likely needs a tree
-  that keeps r10's skew, fewer logic stages in the array's rows, and useful skew on a route that keeps its patches.
-- Clock port skew and clock slew, new on r16: `u_out_stage.reserved[3]` is clocked 90.0 ps after the mean of the
-  321 port registers at SS (limit 50 ps), and two clock pins in row 1 of the Winograd array see 82.3 ps at TT
-  (limit 60 ps). r16s gave SIGNOFF FAIL on them; they now stand in `signoff/pending` with these figures. No repair
-  has been tried, since a change to the clock tree on the routed database needs a route that keeps the
-  minimum-area patches.
+- Setup misses by 64.1 ps at SS on r17 (TNS -2.07 ns, 91 endpoints, run r17s; r16: -84.8 ps). r17 mended r16's
+  tree but kept r16's placement, whose repair after placement had left -112.6 ps against r15's -15.1 ps: at r17's
+  global route the worst paths are 23.8 logic stages in the Winograd array, and most of their skew is the 5% OCV
+  derates on about 500 ps of latency that the launching and capturing gates do not share (run r17tg). The best
+  figure, -41.3 ps on 32 endpoints, was r14's on the RTL before the power-up repair, so r17 does not reach it. Four
+  different attempts have missed it, so it stays listed: the RTL changes after the freeze, the balanced tree with
+  the ECO's repair and useful skew (r11e), the Vt swaps (r12v, r16), and the tap rule of the tree balance (r17).
+  What is left likely needs the power-up repair as an ECO on r14's routed database, a placement of the Winograd
+  array like r10's, a common trunk for the array's gates, or useful skew on a route that keeps its patches.
+- Clock slew at TT: `u_bank_xbar.bank_addr[12]` sees 88.0 ps and one pin in row 1 of the Winograd array more than
+  60 ps (r17s). The first register hangs directly on a level-5 net of the register tree at the end of a long wire, so
+  a faster driver does not mend it (`runs/r17-tree-balance.rst`); no repair on the routed database has been tried,
+  since its route would lose the minimum-area patches. The item stands in `signoff/pending`.
 - The ECO's repair path (`ECO_REPAIR=1`) gives no sign-off result. Its route, a whole route from the guides in a
   session of its own, ended clean for the router (run r12e), but the router in that session, as in r11e's
   incremental mode, writes no minimum-area patch shapes: r12e's GDS has 172,190 M2 polygons under the minimum area.
   The cause is not found; the next attempt is the flow's own route stage on the repaired database.
-- The twiddle index registers drive up to 810 loads (r16) against the project's limit of 64. The kept copies of s9
-  met it but displaced the Winograd array at placement, so they were taken back (`runs/r10-route.rst`).
+- The twiddle index registers drive up to 810 loads (synthesis r16, which r17 shares) against the project's limit
+  of 64. The kept copies of s9 met it but displaced the Winograd array at placement, so they were taken back
+  (`runs/r10-route.rst`).
 - The hold repair adds about 13,000 buffers in every run, 80% of them on scan links, which sit at the flow's 25 ps
   hold margin (`runs/r7-regression.rst`). They cost about 4% of the cell area.
-- With the RF bus on the reserved M7 tracks 8 endpoints of r16 newly miss setup at SS by up to 2.1 ps (review case
-  S4). Closure must carry the bus. The hand-off timing model is still built without it.
+- With the RF bus on the reserved M7 tracks 10 endpoints of r17 newly miss setup at SS by up to 0.6 ps (review
+  case S4; r16: 8 endpoints, 2.1 ps). Closure must carry the bus. The hand-off timing model is still built without
+  it.
 - The asynchronous clear of `status_request` is not seen by any bench run: a snapshot that an unreset ring side
   starts leaves no trace at the ports (verification note, What is not checked).
-- The block's own supply drop (2.36%, 16.5 mV, in r16s) leaves the top less than 1% of the specification's 3%
-  (integration note, Power). No analysis of a top with the block's grid has been made.
+- The block's own supply drop (2.10%, 14.7 mV, in r17s) leaves the top 0.90% of the specification's 3% (integration
+  note, Power). No analysis of a top with the block's grid has been made.
 - A structured full-scale QPSK sequence gives less than 60 dB at 22 lengths (54.6 dB at 1,728 points). This is a
   weakness of the 16-bit format, printed by `make model` as a listed miss (doc/spec.rst, Number format).
 - Scan capture has no SDC and no ATPG patterns have been made (integration note, Test). In shift mode OpenSTA times
   no register behind a clock gate whose test enable is held at 1, so a top that times `shift_CORNER.sdc` leaves
   those registers untimed (integration note, Clocks and port timing).
+- r17 has not been built again from an empty build folder: its tree step ran on a copy of r16's placement.
 - Release 1.0 (r14) predates the power-up repair and is not signed off (Release 1.0, below). No release run has
-  been made on r16.
+  been made on r16 or r17.
 
-The open sign-off items stand in `signoff/pending`. The figures above are from layout r16 (RTL of commit 2e37272,
-ECO stage of commit 8ddf1a0), its global-route breakdown r16tg and its sign-off run r16s (`make signoff` at commit
-ae0dfcd), the CI function run r16f, and the runs named in each row, unless a row names another.
+The open sign-off items stand in `signoff/pending`. The figures above are from layout r17 (RTL of commit 2e37272,
+tree step of commit 419c2ca, ECO stage of commit 8ddf1a0), its global-route breakdown r17tg and its sign-off run
+r17s (`make signoff` at commit 0f7dfb0), the CI function run r16f, and the runs named in each row, unless a row
+names another.
 
 ## Release 1.0
 
