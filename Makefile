@@ -64,27 +64,19 @@ final: route
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) finish
 
 # ECO
-# The stage after the flow's route, in three parts, each in a flow variant of
-# its own. ORFS's run target pipes a session into tee, so each part's status
-# is read from its log.
-# 1. In the variant $(ECO_VT_VARIANT): Vt swaps alone on the flow's routed
-#    database, for the last setup and hold misses (flow/eco_vt.tcl), then the
-#    stock final report, whose extraction the next part reads.
-# 2. In the variant $(ECO_VARIANT): buffers in front of single register clock
-#    pins, for the setup misses that remain (useful skew) and for the clock
-#    slew at register pins (flow/eco_clock.tcl). Only the new buffers are
-#    placed, and only the nets whose pins changed lose their wires.
-# 3. In the same variant: the flow's own route stage (the router's
-#    incremental mode), filler cells, fill, the final report and the GDS.
-# The variant $(ECO_VARIANT) holds the delivered database.
+# A stage of its own on the routed database, in the flow variant eco: repair of
+# slew, capacitance and the last setup and hold misses with the final report's
+# extraction, and an incremental global route of the touched nets
+# (flow/eco.tcl); then, in a session of its own, a detailed route of the whole
+# block from its guides, and fill (flow/eco_route.tcl); then Vt swaps alone on
+# the routed database (flow/eco_vt.tcl); then the stock final report and GDS.
+# ORFS's run target pipes the session into tee, so its status is read from the
+# log.
 # ECO_VARIANT names another result folder, so that a second ECO can run
 # beside a result that a sign-off run still reads.
 ECO_VARIANT ?= eco
-ECO_VT_VARIANT ?= $(ECO_VARIANT)_vt
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dft_precoder/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/dft_precoder/$(ECO_VARIANT)
-ECO_VT_RESULTS = $(FLOW_WORK)/results/asap7/dft_precoder/$(ECO_VT_VARIANT)
-ECO_VT_LOGS = $(FLOW_WORK)/logs/asap7/dft_precoder/$(ECO_VT_VARIANT)
 ECO_SETUP_PASSES ?= 20
 ECO_HOLD_MARGIN ?= 5
 ECO_SKEW_BUFFERS ?= 4
@@ -94,10 +86,72 @@ ECO_VT_HOLD_MARGIN ?= 2
 ECO_VT_SETUP_KEEP ?= 60
 # The specification's SLVT share, as in scripts/check_vt.py
 ECO_VT_SLVT_LIMIT ?= 28
-# The clock step (flow/eco_clock.tcl): the setup slack aimed at, what the
-# moved registers' own paths out and their hold keep (ps), buffers a
-# register at most, the slow-corner clock slew above which a register pin
-# gets a buffer of its own (ps), and the buffer.
+ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco eco-stage
+eco: final
+	$(MAKE) --no-print-directory eco-stage
+
+eco-stage: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/eco_report.tcl scripts/clock_groups.tcl
+	rm -f $@ $(ECO_LOGS)/6_0_eco.log
+	$(ECO_ORFS) ECO_SOURCE=base ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SKEW_BUFFERS=$(ECO_SKEW_BUFFERS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
+	grep '^eco:' $(ECO_LOGS)/6_0_eco.log
+	grep -q '^eco: done' $(ECO_LOGS)/6_0_eco.log && test -s $@ || { rm -f $@; exit 1; }
+
+# The route runs in a session of its own from the repaired database, so that
+# a failed route can run again without the repair.
+$(ECO_RESULTS)/6_0_route.odb: $(ECO_RESULTS)/6_0_eco.odb flow/eco_route.tcl flow/eco_report.tcl
+	rm -f $@ $(ECO_LOGS)/6_1_eco_route.log
+	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route run > /dev/null
+	grep '^eco:' $(ECO_LOGS)/6_1_eco_route.log
+	grep -q '^eco: routed database written' $(ECO_LOGS)/6_1_eco_route.log && test -s $@ || { rm -f $@; exit 1; }
+
+# Vt swaps on a routed database with its extraction, for the last setup and
+# hold misses, with nothing routed again (flow/eco_vt.tcl). By default they
+# run on the flow's own route: the route after the repair (ECO_REPAIR = 1)
+# leaves out the router's minimum-area patches (runs r11e and r12e,
+# runs/r12-eco-vt.rst), so its result fails sign-off's routing rules.
+ECO_REPAIR ?= 0
+ifeq ($(ECO_REPAIR),1)
+ECO_VT_SOURCE = 6_0_route
+ECO_VT_INPUT = $(ECO_RESULTS)/6_0_route.odb
+else
+ECO_VT_SOURCE = ../base/6_final
+ECO_VT_INPUT = $(FLOW_RESULTS)/6_final.odb
+endif
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_VT_INPUT) flow/eco_vt.tcl flow/eco_report.tcl
+	rm -f $@ $(ECO_LOGS)/6_1_eco_vt.log
+	$(ECO_ORFS) ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_VT_PASSES=$(ECO_VT_PASSES) ECO_VT_HOLD_KEEP=$(ECO_VT_HOLD_KEEP) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_KEEP=$(ECO_VT_SETUP_KEEP) ECO_VT_SLVT_LIMIT=$(ECO_VT_SLVT_LIMIT) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt run > /dev/null
+	grep '^eco:' $(ECO_LOGS)/6_1_eco_vt.log
+	grep -q '^eco: Vt step written' $(ECO_LOGS)/6_1_eco_vt.log && test -s $@ || { rm -f $@; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
+
+# CLOCK STEP (not part of the stage)
+# On the stage's result and its extraction, in the flow variant eco_clock:
+# buffers in front of single register clock pins, for the setup misses that
+# the Vt step leaves (useful skew) and for the clock slew at register pins,
+# and in front of the scan inputs whose hold the later clock would break
+# (flow/eco_clock.tcl); only the new buffers are placed, and the nets whose
+# pins changed and those of the new buffers' neighbours lose their wires.
+# Then the flow's own stages from the detailed route on, by default from the
+# guides of every net: the route in the router's incremental mode stopped
+# twice on DRT-1231 in its third iteration (run r18, runs/r18-clock-eco.rst).
+# `make eco-clock` has no routed result yet.
+ECO_CLOCK_VARIANT ?= eco_clock
+ECO_CLOCK_RESULTS = $(FLOW_WORK)/results/asap7/dft_precoder/$(ECO_CLOCK_VARIANT)
+ECO_CLOCK_LOGS = $(FLOW_WORK)/logs/asap7/dft_precoder/$(ECO_CLOCK_VARIANT)
+ECO_CLOCK_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=$(ECO_CLOCK_VARIANT)
+# The setup slack aimed at, what the moved registers' own paths out and their
+# hold keep (ps), buffers a register at most, the slow-corner clock slew above
+# which a register pin gets a buffer of its own (ps), the buffer, and the band
+# about the functional port registers' mean (ps).
 ECO_CLOCK_TARGET ?= 5
 ECO_CLOCK_OUT_KEEP ?= 20
 ECO_CLOCK_HOLD_KEEP ?= 10
@@ -107,72 +161,31 @@ ECO_CLOCK_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_CLOCK_PORT_BAND ?= 30
 # What one buffer adds at the slow and at the fast corner in front of a clock
 # pin, and the least it adds in front of a scan input at the fast corner (ps):
-# 27.0 and 13.6 were the means over 170 clock buffers of the first runs of
-# the step on r17, read in new sessions with the extraction of the database
-# before it.
+# 27.0 and 13.6 were the means over 170 clock buffers of the step's first runs
+# on r17, read in new sessions with the extraction of the database before it.
 ECO_CLOCK_STEP ?= 27 14 10
-ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_VT_ORFS = $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(LATE_CORNERS) FLOW_VARIANT=$(ECO_VT_VARIANT)
+# The reach (um) within which a new buffer's neighbours are routed again, and
+# which nets lose their wires: all (the route runs from the guides, as in the
+# flow) or changed (the router's incremental mode)
+ECO_CLOCK_NEIGHBOUR ?= 0.5
+ECO_CLOCK_REROUTE ?= all
 
-.PHONY: eco eco-stage
-eco: final
-	$(MAKE) --no-print-directory eco-stage
+.PHONY: eco-clock
+eco-clock: $(ECO_CLOCK_RESULTS)/6_final.gds
 
-eco-stage: $(ECO_RESULTS)/6_final.gds
-
-# Not part of the stage: the repair of r11e with a route of the whole block
-# from its guides (ECO_REPAIR = 1), whose route lacks the router's
-# minimum-area patches (runs/r12-eco-vt.rst). Its result feeds the Vt step.
-$(ECO_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/eco_report.tcl scripts/clock_groups.tcl
-	rm -f $@ $(ECO_LOGS)/6_0_eco.log
-	$(ECO_ORFS) ECO_SOURCE=base ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_SKEW_BUFFERS=$(ECO_SKEW_BUFFERS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
-	grep '^eco:' $(ECO_LOGS)/6_0_eco.log
-	grep -q '^eco: done' $(ECO_LOGS)/6_0_eco.log && test -s $@ || { rm -f $@; exit 1; }
-
-$(ECO_RESULTS)/6_0_route.odb: $(ECO_RESULTS)/6_0_eco.odb flow/eco_route.tcl flow/eco_report.tcl
-	rm -f $@ $(ECO_LOGS)/6_1_eco_route.log
-	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route run > /dev/null
-	grep '^eco:' $(ECO_LOGS)/6_1_eco_route.log
-	grep -q '^eco: routed database written' $(ECO_LOGS)/6_1_eco_route.log && test -s $@ || { rm -f $@; exit 1; }
-
-# 1. Vt swaps on a routed database with its extraction, with nothing routed
-# again (flow/eco_vt.tcl), by default on the flow's own route.
-ECO_REPAIR ?= 0
-ifeq ($(ECO_REPAIR),1)
-ECO_VT_SOURCE = ../$(ECO_VARIANT)/6_0_route
-ECO_VT_INPUT = $(ECO_RESULTS)/6_0_route.odb
-else
-ECO_VT_SOURCE = ../base/6_final
-ECO_VT_INPUT = $(FLOW_RESULTS)/6_final.odb
-endif
-$(ECO_VT_RESULTS)/6_1_fill.odb: $(ECO_VT_INPUT) flow/eco_vt.tcl flow/eco_report.tcl
-	rm -f $@ $(ECO_VT_LOGS)/6_1_eco_vt.log
-	$(ECO_VT_ORFS) ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_VT_PASSES=$(ECO_VT_PASSES) ECO_VT_HOLD_KEEP=$(ECO_VT_HOLD_KEEP) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_KEEP=$(ECO_VT_SETUP_KEEP) ECO_VT_SLVT_LIMIT=$(ECO_VT_SLVT_LIMIT) \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt run > /dev/null
-	grep '^eco:' $(ECO_VT_LOGS)/6_1_eco_vt.log
-	grep -q '^eco: Vt step written' $(ECO_VT_LOGS)/6_1_eco_vt.log && test -s $@ || { rm -f $@; exit 1; }
-
-$(ECO_VT_RESULTS)/6_final.odb: $(ECO_VT_RESULTS)/6_1_fill.odb
-	$(ECO_VT_ORFS) do-6_report
-	test -s $(ECO_VT_RESULTS)/6_final.spef
-
-# 2. The clock step, on the Vt step's result and its extraction
-$(ECO_RESULTS)/5_1_grt.odb: $(ECO_VT_RESULTS)/6_final.odb flow/eco_clock.tcl flow/eco_report.tcl scripts/clock_groups.tcl
-	rm -f $@ $(ECO_LOGS)/5_0_eco_clock.log
-	mkdir -p $(ECO_RESULTS)
-	$(ECO_ORFS) ECO_CLOCK_SOURCE=../$(ECO_VT_VARIANT)/6_final ECO_CLOCK_TARGET=$(ECO_CLOCK_TARGET) \
+$(ECO_CLOCK_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/6_final.gds flow/eco_clock.tcl flow/eco_report.tcl
+	rm -f $@ $(ECO_CLOCK_LOGS)/5_0_eco_clock.log
+	mkdir -p $(ECO_CLOCK_RESULTS)
+	$(ECO_CLOCK_ORFS) ECO_CLOCK_SOURCE=../$(ECO_VARIANT)/6_final ECO_CLOCK_TARGET=$(ECO_CLOCK_TARGET) \
 		ECO_CLOCK_OUT_KEEP=$(ECO_CLOCK_OUT_KEEP) ECO_CLOCK_HOLD_KEEP=$(ECO_CLOCK_HOLD_KEEP) ECO_CLOCK_DEPTH=$(ECO_CLOCK_DEPTH) \
 		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_PORT_BAND=$(ECO_CLOCK_PORT_BAND) \
-		ECO_CLOCK_STEP="$(ECO_CLOCK_STEP)" \
+		ECO_CLOCK_STEP="$(ECO_CLOCK_STEP)" ECO_CLOCK_NEIGHBOUR=$(ECO_CLOCK_NEIGHBOUR) ECO_CLOCK_REROUTE=$(ECO_CLOCK_REROUTE) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_0_eco_clock run > /dev/null
-	grep '^eco:' $(ECO_LOGS)/5_0_eco_clock.log
-	grep -q '^eco: clock step written' $(ECO_LOGS)/5_0_eco_clock.log && test -s $@ || { rm -f $@; exit 1; }
+	grep '^eco:' $(ECO_CLOCK_LOGS)/5_0_eco_clock.log
+	grep -q '^eco: clock step written' $(ECO_CLOCK_LOGS)/5_0_eco_clock.log && test -s $@ || { rm -f $@; exit 1; }
 
-# 3. The flow's own stages from the detailed route on
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_1_grt.odb
-	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(ECO_CLOCK_RESULTS)/6_final.gds: $(ECO_CLOCK_RESULTS)/5_1_grt.odb
+	$(ECO_CLOCK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Slow-corner setup, hold at both corners, the worst paths by unit, and a
 # global route for congestion, all with the functional constraints

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # CLOCK ECO ON THE ROUTED DATABASE
 # The Vt step's routed database with its final report's extraction, named by
-# the stem ECO_CLOCK_SOURCE from the results folder (../eco_vt/6_final). This
+# the stem ECO_CLOCK_SOURCE from the results folder (../eco/6_final). This
 # step puts buffers in front of single register clock pins, for the last
 # setup misses (useful skew) and for the clock slew at register pins, and in
 # front of scan inputs whose hold the later clock would break. Every other
@@ -391,9 +391,89 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco: $touched nets to route again"
+# A new buffer can take the access points of its neighbours' pins: the first
+# route of this step stopped in its third iteration on DRT-1231 at the scan
+# enable of a register beside a new buffer, a net whose wires it had kept.
+# So every net of a cell that touches a new buffer, or lies within
+# ECO_CLOCK_NEIGHBOUR um of it in its row or the rows next to it, is routed
+# again too.
+set reach [expr {round($::env(ECO_CLOCK_NEIGHBOUR) * [$block getDbUnitsPerMicron])}]
+set bucket_width [expr {10 * [$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $bucket_width}]} {$b <= [$box xMax] / $bucket_width} {incr b} {
+    dict lappend buckets $b $inst
+  }
+}
+set neighbour_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $places_before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - [$box getDY]}]
+  set y1 [expr {[$box yMax] + [$box getDY]}]
+  set seen [dict create]
+  for {set b [expr {$x0 / $bucket_width}]} {$b <= $x1 / $bucket_width} {incr b} {
+    if {![dict exists $buckets $b]} {
+      continue
+    }
+    foreach other [dict get $buckets $b] {
+      if {[dict exists $seen $other]} {
+        continue
+      }
+      dict set seen $other 1
+      set obox [$other getBBox]
+      if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set neighbour_nets [$net getName] $net
+        }
+      }
+    }
+  }
+}
+set neighbours 0
+dict for {name net} $neighbour_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr neighbours
+  }
+}
+puts "eco: $touched nets to route again, and $neighbours nets of the new cells' neighbours"
 global_route -end_incremental -congestion_report_file $report_dir/eco_clock_congestion.rpt
 global_connect
+
+# ALL WIRES
+# With ECO_CLOCK_REROUTE = all, every signal net loses its wires and keeps
+# its guides, so that the flow's route stage routes the whole block from
+# them as it does in the flow. The router's incremental mode, which keeps the
+# other nets' wires (ECO_CLOCK_REROUTE = changed), stopped twice in its third
+# iteration on DRT-1231, a pin without an access point on a net whose wires
+# it had kept (run r18, runs/r18-clock-eco.rst).
+if {$::env(ECO_CLOCK_REROUTE) eq "all"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed more nets destroyed, guides kept for the route"
+} elseif {$::env(ECO_CLOCK_REROUTE) ne "changed"} {
+  error "eco: ECO_CLOCK_REROUTE is $::env(ECO_CLOCK_REROUTE), neither all nor changed"
+}
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc

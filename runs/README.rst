@@ -73,3 +73,6 @@ The records:
   bound of the ECO's Vt step (r15 stopped in detailed routing, r16 routed clean), its ECO stage and sign-off run
 - ``r17-tree-balance.rst``: r16's placement with the tap rule of the clock balance (r17), its global-route
   breakdown (r17tg), detailed route, ECO stage and sign-off run (r17s)
+- ``r18-clock-eco.rst``: the clock step after the ECO stage on r17 (useful skew and clock-slew buffers at single
+  registers), its timing before the route, and its routes in the router's incremental mode (r18a, r18b), which
+  stopped on DRT-1231

@@ -59,3 +59,6 @@ r16p,r16 (pending rows of commit b00683f),"signoff run --only clocks,electrical,
 r17tg,r17 global route (commit 419c2ca),"setup breakdown of the global route (make setup-breakdown, global-route estimate): 2,034 endpoints fail, clock skew 58.7% of the TNS",-192.6 (global-route estimate),-70.78 (global-route estimate),not taken,0,not routed,not taken,not taken,r17-tree-balance.rst
 r17,r16's placement (RTL of commit 2e37272) with the tree step of commit 419c2ca (tap rule of the clock balance),"make grt then make final (detailed route clean in 2 h 31 min; 0 GRT overflow), then the ECO stage of commit 8ddf1a0 (6,715 Vt swaps for setup and 2 for hold, SLVT 11.8%)",-64.1 extracted,-2.07 extracted,+5.2 extracted,0,0,169261 (synthesis),24581.5,r17-tree-balance.rst
 r17s,r17 (make signoff at commit 0f7dfb0),"SIGNOFF OPEN, 26 passed: slack (setup at SS) and clocks (clock slew at TT) open under their rows; port skew 36.3 ps passes; own checks 10 of 12",-64.1 extracted,-2.07 extracted,+5.2 extracted,0,0,169261 (synthesis),24581.5,r17-tree-balance.rst
+r18,r17's ECO result with the clock step of flow/eco_clock.tcl (commit c237dd9),"clock step: 234 clock buffers at 174 registers, 38 before scan inputs; a new session on the edited database before its route, new nets not extracted",-18.0 (r17's extraction),-0.04 (r17's extraction),+5.2 (r17's extraction),not taken,not routed,169261 (synthesis),not taken,r18-clock-eco.rst
+r18a,r18 (ECO route in the router's incremental mode; 396 nets without wires),"do-5_2_route at 8 threads: 1,059 then 548 violations, stopped in iteration 2 on DRT-1231",not taken,not taken,not taken,not taken,548 after iteration 1 (stopped),169261 (synthesis),not taken,r18-clock-eco.rst
+r18b,"r18 with the nets of the new buffers' neighbours too (2,342 nets without wires)","do-5_2_route at 8 threads: 3,996 then 681 violations, stopped in iteration 2 on DRT-1231",not taken,not taken,not taken,not taken,681 after iteration 1 (stopped),169261 (synthesis),not taken,r18-clock-eco.rst

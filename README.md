@@ -30,7 +30,11 @@ of the present RTL, whose tree failed the port skew and clock slew items (`runs/
 repair with useful skew and its route (`ECO_REPAIR=1`, `flow/eco.tcl` and `flow/eco_route.tcl`, last run at
 commit 087a2f3 in r12e) are not part of the default stage: its route has no minimum-area patch shapes. The twiddle
 index copies of synthesis s9 were taken back because they displaced the Winograd array at placement (runs r7 and
-r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`).
+r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`). The clock step (`make eco-clock`, run r18,
+`runs/r18-clock-eco.rst`), useful skew and clock-slew buffers at single registers after the ECO stage, has no
+routed result yet: before its route a new session read setup at SS -18.0 ps and no register clock pin over 56.5 ps
+at TT, but both of its routes in the router's incremental mode stopped on DRT-1231, and its route from the guides
+of every net (r18c) had not ended when these figures were written.
 
 | Target | Measured | Run (commit) | Status |
 |---|---|---|---|
@@ -61,6 +65,7 @@ r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`).
 | register check (`rtl`) | passed on the routed r17: all 200 outputs, 14,892 of 15,488 register next states, every clock, reset and macro input proved equal to the RTL, no difference in 64 random runs of 20,000 cycles | r17s (0f7dfb0) | met |
 | `signoff run` in both modes | SIGNOFF OPEN, 26 checks passed; open: slack (setup at SS) and clocks (clock slew at TT), both under their rows in `signoff/pending` | r17s (0f7dfb0) | open |
 | GDS of the routed block | 6_final.gds of the ECO stage | r17 (8ddf1a0) | made |
+| clock step after the ECO stage (`make eco-clock`) | r18: 234 clock buffers at 174 registers, 38 before scan inputs; before the route a new session read setup at SS -18.0 ps (12 endpoints), hold +19.3 / +18.9 / +5.2 ps, at most 56.5 ps at a register clock pin at TT; routes r18a and r18b (incremental) stopped on DRT-1231 in their third iteration | r18 (c237dd9 and the commit of its record) | open, no routed result |
 | ECO stage on the routed database | r17: 6,715 cells one Vt flavour faster on the paths that miss setup and 2 one flavour slower for hold, none for slew, no net routed again; the stage's timing -126.4 (after its first round) to -64.1 ps; SLVT 10.8% to 11.8% of 28%. The repair with useful skew and its route (r11e; r12e) is left out by default, since that route has no minimum-area patches | r17 (8ddf1a0), r12v, r12e (bf69af0) | made; setup open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r17 (0f7dfb0) | met |
 | timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on r17's views | r17 (0f7dfb0), r16, r14, r13c | met |
@@ -94,16 +99,20 @@ Open, with what limits each:
   figure, -41.3 ps on 32 endpoints, was r14's on the RTL before the power-up repair, so r17 does not reach it. Four
   different attempts have missed it, so it stays listed: the RTL changes after the freeze, the balanced tree with
   the ECO's repair and useful skew (r11e), the Vt swaps (r12v, r16), and the tap rule of the tree balance (r17).
-  What is left likely needs the power-up repair as an ECO on r14's routed database, a placement of the Winograd
-  array like r10's, a common trunk for the array's gates, or useful skew on a route that keeps its patches.
-- Clock slew at TT: `u_bank_xbar.bank_addr[12]` sees 88.0 ps and one pin in row 1 of the Winograd array more than
-  60 ps (r17s). The first register hangs directly on a level-5 net of the register tree at the end of a long wire, so
-  a faster driver does not mend it (`runs/r17-tree-balance.rst`); no repair on the routed database has been tried,
-  since its route would lose the minimum-area patches. The item stands in `signoff/pending`.
+  A fifth, the clock step's useful skew at single registers after the ECO stage (run r18), read -18.0 ps in a new
+  session before its route, but has no routed result: its two routes in the router's incremental mode stopped on
+  DRT-1231, a pin without an access point on a net whose wires they had kept, and its route from the guides of
+  every net (r18c, about 2.5 h, then sign-off) had not ended when this was written.
+- Clock slew at TT: `u_bank_xbar.bank_addr[12]` sees 88.0 ps and `u_wino_array.g_row[1].u_row.out_imag[93]` 67.4 ps
+  (r17s). Both hang at the far end of a long wire, so a faster driver does not mend them (`runs/r17-tree-balance.rst`,
+  `runs/r18-clock-eco.rst`). The clock step gives each a buffer of its own beside it, after which a new session read
+  no register clock pin over 56.5 ps at TT, but that needs the same route as the setup repair. The item stands in
+  `signoff/pending`.
 - The ECO's repair path (`ECO_REPAIR=1`) gives no sign-off result. Its route, a whole route from the guides in a
   session of its own, ended clean for the router (run r12e), but the router in that session, as in r11e's
-  incremental mode, writes no minimum-area patch shapes: r12e's GDS has 172,190 M2 polygons under the minimum area.
-  The cause is not found; the next attempt is the flow's own route stage on the repaired database.
+  incremental mode, wrote no minimum-area patch shapes: r12e's GDS has 172,190 M2 polygons under the minimum area.
+  The cause is not found: on ORFS's `gcd` design a plain session routing from the guides and an incremental route of
+  every 20th net both kept the patches (run r18, Minimum-area patches).
 - The twiddle index registers drive up to 810 loads (synthesis r16, which r17 shares) against the project's limit
   of 64. The kept copies of s9 met it but displaced the Winograd array at placement, so they were taken back
   (`runs/r10-route.rst`).
@@ -122,6 +131,9 @@ Open, with what limits each:
   no register behind a clock gate whose test enable is held at 1, so a top that times `shift_CORNER.sdc` leaves
   those registers untimed (integration note, Clocks and port timing).
 - r17 has not been built again from an empty build folder: its tree step ran on a copy of r16's placement.
+- `flow/eco_clock.tcl` repeats lines of `flow/eco_vt.tcl` and `flow/eco.tcl` (loading the routed database, the
+  nets' pin lists, the wire removal); they were not moved into one shared file, since the Vt step's script is an
+  input of r17's delivered ECO result and a change to it makes that stage run again.
 - Release 1.0 (r14) predates the power-up repair and is not signed off (Release 1.0, below). No release run has
   been made on r16 or r17.
 
@@ -183,7 +195,7 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 28 min 7 s (commit 2e37272, beside a layout run's synthesis, placement and clock tree), 44 min 35 s (commit 7b65ef6, alone on a machine about half as fast as r10's, `runs/r13-release.rst`), 47 min 56 s (commit f6141e0, beside the release build's detailed route), 44 min 36 s (commit 6ad240c, beside the release build's synthesis, floorplan and placement), 23 min 43 s (commit bf69af0, beside a final report and a
+On clean checkouts with an empty HOME the whole run passed in 31 min 39 s (commit c237dd9, beside an ECO route), 28 min 7 s (commit 2e37272, beside a layout run's synthesis, placement and clock tree), 44 min 35 s (commit 7b65ef6, alone on a machine about half as fast as r10's, `runs/r13-release.rst`), 47 min 56 s (commit f6141e0, beside the release build's detailed route), 44 min 36 s (commit 6ad240c, beside the release build's synthesis, floorplan and placement), 23 min 43 s (commit bf69af0, beside a final report and a
 sign-off run), 23 min 52 s (commit f77b2fd), 22 min 27 s (commit 2e892bc, beside a sign-off run), 24 min 18 s (commit fa45c44, beside a sign-off run
 and a setup breakdown), 22 min 59 s (commit db870ed, beside a partial sign-off run), 26 min 53 s (commit 3d25cdb, beside a sign-off run), 24 min 26 s (commit 84350e7, beside a detailed route), 35 min 50 s (commit 6560044) and 33 min 19 s (commit
 d14b612), each beside a sign-off run and an ECO route, and earlier in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
@@ -198,7 +210,8 @@ check-views` and `make check-views-bad` (hand-off views, their check, and the ch
 fourstate`, `make scan-shift`, `make check-vt`, `make check-index-fanout`, `make check-utilization`, `make
 clock-skew`, `make check-sram-power`, `make setup-breakdown` (failing setup endpoints by unit and cause, the skew
 of the worst paths and the bank read path, with `make test-setup-breakdown` for its path reader), `make eco` (the
-ECO stage on the routed database: Vt swaps, or with `ECO_REPAIR=1` the repair and its route first), `make rf-coupling` (timing with the RF bus on the reserved M7 tracks,
+ECO stage on the routed database: Vt swaps, or with `ECO_REPAIR=1` the repair and its route first), `make
+eco-clock` (the clock step on the ECO stage's result and its route, outside `make signoff`), `make rf-coupling` (timing with the RF bus on the reserved M7 tracks,
 Project checks, RF-bus coupling) and `make test-rf-coupling`, `make model-compare`, `make model-compare-raw`, `make model-compare-nominal`, `make test-model-compare` and `make
 test-model-calibrate` (the timing models against flat timing and their calibration, project checks note), and `make own-checks`, which runs each of the project's own checks to its end.
 
