@@ -74,5 +74,5 @@ The records:
 - ``r17-tree-balance.rst``: r16's placement with the tap rule of the clock balance (r17), its global-route
   breakdown (r17tg), detailed route, ECO stage and sign-off run (r17s)
 - ``r18-clock-eco.rst``: the clock step after the ECO stage on r17 (useful skew and clock-slew buffers at single
-  registers), its timing before the route, and its routes in the router's incremental mode (r18a, r18b), which
-  stopped on DRT-1231
+  registers), its timing before the route, its routes in the router's incremental mode (r18a, r18b), which
+  stopped on DRT-1231, and its route from the guides (r18c), clean with the patches

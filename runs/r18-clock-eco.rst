@@ -98,7 +98,37 @@ ones; its stop came at a scan input 30.6 um from the nearest new cell, on a net 
 incremental mode does not serve here: in later iterations it rips up nets that it gave no access points at the
 start. The clock step now takes the wires of every signal net by default (``ECO_CLOCK_REROUTE = all``) and keeps
 their guides, so that the route stage routes the whole block from them, as in the flow; that route took 2 h 31 min
-on r17. Run r18c, ``make eco-clock`` at 8 threads with that default, started at 13:41 at the commit of this record.
+on r17.
+
+Run r18c: the route from the guides
+-----------------------------------
+
+``make eco-clock`` at 8 threads at commit 640a5d8, from 13:41: the clock step (the same 234, 38 and 3 buffers;
+187,830 more nets lost their wires), then the flow's route stage from the guides of every net, fill, the final
+report and the GDS, in 2 h 26 min. The route ended clean after six iterations (55,448 / 8,719 / 6,837 / 231 / 6 /
+0), in 1 h 57 min, at 47.7 GB (r17's route: 55,171 / 8,952 / 6,599 / 217 / 8 / 0 in 2 h 31 min).
+
+``runs/r18-route.png`` is r18c's routed database (``make layout-image``, registers coloured by unit).
+
+Its final DEF holds 339,584 ``RECT`` patch shapes in its nets, against 338,781 in r17's: the flow's own route stage
+writes them on an ECO's database too.
+
+A new session with sign-off's constraints and the final report's extraction (``verify.tcl`` again, the same probe
+as above; not a sign-off run):
+
+=============================  ====================  ====================================
+Corner                         r17 (ECO result)      r18c (routed, final report's SPEF)
+=============================  ====================  ====================================
+setup at SS                    -64.1 ps, 91 endp.    -15.1 ps, TNS -50.5 ps, 16 endpoints
+hold at SS, TT, FF             +19.3, +18.9, +5.2    +18.7, +18.3, +0.5 ps
+setup at TT, FF                +110.7, +162.5        +117.8, +163.1 ps
+register clock pins over 55    4 at TT (88.0 ps)     1 at TT (56.9 ps, ``q_imag_local[9]``)
+=============================  ====================  ====================================
+
+The hold at FF now binds at SRAM address pins (``g_buf_a[3].u_bank.u_ram/addr_in[4]``, +0.5 ps), whose paths the
+whole new route changed: sign-off holds them with the SRAM's check derates, which this probe does not read. So r18c
+is not a sign-off result yet: it needs ``make signoff`` with the clock step in the stage (or ``signoff run -D
+variant=eco_clock``), and the hold at those pins may need the Vt step's hold rule after the route.
 
 Minimum-area patches
 --------------------
@@ -108,12 +138,11 @@ ASAP7 (4 threads, not committed) counted the ``RECT`` patches in the DEF of thre
 the flow's own route stage 507; a new plain session routing from the guides with the same arguments 507; and that
 route with the wires of every 20th signal net removed and routed again in the incremental mode 508. So neither a
 session of its own nor the incremental mode drops patches on that design, and the cause of r11e's and r12e's loss
-is still not found; the clock step's route therefore runs in the flow's own route stage. Whether r18c keeps them is
-to be read from its DEF and sign-off's routing check.
+is still not found; the clock step's route therefore runs in the flow's own route stage, and r18c's route there kept them (below).
 
 Result
 ------
 
-No routed result of the clock step exists yet, so r17 stays the delivered layout and sign-off run r17s its record.
-Setup at SS (-64.1 ps) and the clock slew at TT (88.0 ps) stay open in ``signoff/pending``. The figures above are a
-new session's timing of the edited database before its route, not sign-off figures.
+r18c is routed clean with the minimum-area patches and reads setup at SS -15.1 ps and no register clock pin over
+60 ps at TT in a new session, but it has not been signed off, so r17 stays the delivered layout and sign-off run r17s
+its record. Setup at SS (-64.1 ps) and the clock slew at TT (88.0 ps) stay open in ``signoff/pending``.

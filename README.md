@@ -32,9 +32,10 @@ commit 087a2f3 in r12e) are not part of the default stage: its route has no mini
 index copies of synthesis s9 were taken back because they displaced the Winograd array at placement (runs r7 and
 r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`). The clock step (`make eco-clock`, run r18,
 `runs/r18-clock-eco.rst`), useful skew and clock-slew buffers at single registers after the ECO stage, has no
-routed result yet: before its route a new session read setup at SS -18.0 ps and no register clock pin over 56.5 ps
-at TT, but both of its routes in the router's incremental mode stopped on DRT-1231, and its route from the guides
-of every net (r18c) had not ended when these figures were written.
+signed-off result yet: its two routes in the router's incremental mode stopped on DRT-1231, and its route from the
+guides of every net (r18c) ended clean with the minimum-area patches, and a new session with its final report's
+extraction read setup at SS -15.1 ps, hold at FF +0.5 ps at SRAM address pins and no register clock pin over 56.9 ps
+at TT, but no sign-off run has read it.
 
 | Target | Measured | Run (commit) | Status |
 |---|---|---|---|
@@ -65,7 +66,7 @@ of every net (r18c) had not ended when these figures were written.
 | register check (`rtl`) | passed on the routed r17: all 200 outputs, 14,892 of 15,488 register next states, every clock, reset and macro input proved equal to the RTL, no difference in 64 random runs of 20,000 cycles | r17s (0f7dfb0) | met |
 | `signoff run` in both modes | SIGNOFF OPEN, 26 checks passed; open: slack (setup at SS) and clocks (clock slew at TT), both under their rows in `signoff/pending` | r17s (0f7dfb0) | open |
 | GDS of the routed block | 6_final.gds of the ECO stage | r17 (8ddf1a0) | made |
-| clock step after the ECO stage (`make eco-clock`) | r18: 234 clock buffers at 174 registers, 38 before scan inputs; before the route a new session read setup at SS -18.0 ps (12 endpoints), hold +19.3 / +18.9 / +5.2 ps, at most 56.5 ps at a register clock pin at TT; routes r18a and r18b (incremental) stopped on DRT-1231 in their third iteration | r18 (c237dd9 and the commit of its record) | open, no routed result |
+| clock step after the ECO stage (`make eco-clock`) | r18: 234 clock buffers at 174 registers, 38 before scan inputs; routes r18a and r18b (incremental) stopped on DRT-1231 in their third iteration; r18c, routed from the guides of every net, clean after six iterations (1 h 57 min) with 339,584 patch shapes; a new session with its final report's extraction read setup at SS -15.1 ps (16 endpoints), hold +18.7 / +18.3 / +0.5 ps (SRAM address pins at FF, without the SRAM's check derates), at most 56.9 ps at a register clock pin at TT | r18c (640a5d8) | routed, not signed off |
 | ECO stage on the routed database | r17: 6,715 cells one Vt flavour faster on the paths that miss setup and 2 one flavour slower for hold, none for slew, no net routed again; the stage's timing -126.4 (after its first round) to -64.1 ps; SLVT 10.8% to 11.8% of 28%. The repair with useful skew and its route (r11e; r12e) is left out by default, since that route has no minimum-area patches | r17 (8ddf1a0), r12v, r12e (bf69af0) | made; setup open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r17 (0f7dfb0) | met |
 | timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on r17's views | r17 (0f7dfb0), r16, r14, r13c | met |
@@ -99,20 +100,22 @@ Open, with what limits each:
   figure, -41.3 ps on 32 endpoints, was r14's on the RTL before the power-up repair, so r17 does not reach it. Four
   different attempts have missed it, so it stays listed: the RTL changes after the freeze, the balanced tree with
   the ECO's repair and useful skew (r11e), the Vt swaps (r12v, r16), and the tap rule of the tree balance (r17).
-  A fifth, the clock step's useful skew at single registers after the ECO stage (run r18), read -18.0 ps in a new
-  session before its route, but has no routed result: its two routes in the router's incremental mode stopped on
-  DRT-1231, a pin without an access point on a net whose wires they had kept, and its route from the guides of
-  every net (r18c, about 2.5 h, then sign-off) had not ended when this was written.
+  A fifth, the clock step's useful skew at single registers after the ECO stage (run r18), is routed but not
+  signed off: its two routes in the router's incremental mode stopped on DRT-1231, a pin without an access point
+  on a net whose wires they had kept; its route from the guides of every net (r18c) ended clean, and a new session
+  with its final report's extraction read -15.1 ps at SS and +0.5 ps of hold at FF, at SRAM address pins that
+  sign-off holds with the SRAM's check derates. It needs `make signoff` with the clock step in the stage.
 - Clock slew at TT: `u_bank_xbar.bank_addr[12]` sees 88.0 ps and `u_wino_array.g_row[1].u_row.out_imag[93]` 67.4 ps
   (r17s). Both hang at the far end of a long wire, so a faster driver does not mend them (`runs/r17-tree-balance.rst`,
-  `runs/r18-clock-eco.rst`). The clock step gives each a buffer of its own beside it, after which a new session read
-  no register clock pin over 56.5 ps at TT, but that needs the same route as the setup repair. The item stands in
+  `runs/r18-clock-eco.rst`). The clock step gives each a buffer of its own beside it; on its routed result r18c a
+  new session read no register clock pin over 56.9 ps at TT, but no sign-off run has read it. The item stands in
   `signoff/pending`.
 - The ECO's repair path (`ECO_REPAIR=1`) gives no sign-off result. Its route, a whole route from the guides in a
   session of its own, ended clean for the router (run r12e), but the router in that session, as in r11e's
   incremental mode, wrote no minimum-area patch shapes: r12e's GDS has 172,190 M2 polygons under the minimum area.
   The cause is not found: on ORFS's `gcd` design a plain session routing from the guides and an incremental route of
-  every 20th net both kept the patches (run r18, Minimum-area patches).
+  every 20th net both kept the patches, and the clock step's route in the flow's own route stage kept them on the
+  full block (run r18, Minimum-area patches).
 - The twiddle index registers drive up to 810 loads (synthesis r16, which r17 shares) against the project's limit
   of 64. The kept copies of s9 met it but displaced the Winograd array at placement, so they were taken back
   (`runs/r10-route.rst`).
