@@ -75,4 +75,5 @@ The records:
   breakdown (r17tg), detailed route, ECO stage and sign-off run (r17s)
 - ``r18-clock-eco.rst``: the clock step after the ECO stage on r17 (useful skew and clock-slew buffers at single
   registers), its timing before the route, its routes in the router's incremental mode (r18a, r18b), which
-  stopped on DRT-1231, and its route from the guides (r18c), clean with the patches
+  stopped on DRT-1231, its route from the guides (r18c), clean with the patches, and sign-off's timing items on
+  it (r18cp)

@@ -140,9 +140,37 @@ route with the wires of every 20th signal net removed and routed again in the in
 session of its own nor the incremental mode drops patches on that design, and the cause of r11e's and r12e's loss
 is still not found; the clock step's route therefore runs in the flow's own route stage, and r18c's route there kept them (below).
 
+Run r18cp: sign-off's timing items on r18c
+-------------------------------------------
+
+``signoff run signoff/dft_precoder.toml -D variant=eco_clock --only clocks,slack,electrical -j 10 --out
+build/signoff_r18c`` at commit fa9c9f6, 16:10 to 16:31, beside a CI run. It is no sign-off run (``--only``), and it
+read the present ``signoff/pending``, whose rows name r17's figures:
+
+=============================  ==================================  ==================================
+Item (both modes)              r17s (delivered r17)                r18cp (r18c)
+=============================  ==================================  ==================================
+setup at SS                    -64.1 ps, 91 endpoints, -2.07 ns    -15.1 ps, 16 endpoints, -0.05 ns
+setup at TT, FF                +110.7, +162.5 ps                   +114.5, +164.5 ps
+hold at SS, TT, FF             +19.3, +18.9, +5.2 ps               +18.7, +18.3, +0.5 ps
+clock slew at TT               88.0 ps, 2 pins over (fail)         56.9 ps, none over (pass)
+port skew, functional mode     36.3, 31.0, 27.9 ps                 32.9, 25.4, 22.0 ps
+port skew, shift mode          43.5 ps at SS (limit 500 ps)        83.2 ps at SS (limit 500 ps)
+electrical                     pass                                pass, 13 of 13
+=============================  ==================================  ==================================
+
+The hold at FF (+0.5 ps, with the SRAM's check derates) is at ``g_buf_a[3].u_bank.u_ram/addr_in[4]`` from
+``u_bank_xbar.bank_addr[28]``. The worst setup path runs from ``u_wino_array.route_dft2[2]`` to
+``g_row[2].u_row.base_imag_1[18]``, whose hold allowed two of its three buffers. The shift mode's port skew grew by
+the buffer at ``out_imag[93]``, the end of a scan chain. The clocks group failed only on its pending row, which
+nothing under it fails on r18c. The other checks (routing, DRC, LVS, the register check, power, drop) and the own
+checks have not been run on r18c.
+
 Result
 ------
 
-r18c is routed clean with the minimum-area patches and reads setup at SS -15.1 ps and no register clock pin over
-60 ps at TT in a new session, but it has not been signed off, so r17 stays the delivered layout and sign-off run r17s
-its record. Setup at SS (-64.1 ps) and the clock slew at TT (88.0 ps) stay open in ``signoff/pending``.
+r18c is routed clean with the minimum-area patches, and sign-off's timing items read setup at SS -15.1 ps, hold
+met at every corner and the clock slew and port skew within their limits (r18cp). It has not had a whole sign-off
+run, so r17 stays the delivered layout and sign-off run r17s its record; setup at SS (-64.1 ps) and the clock slew at
+TT (88.0 ps) stay open in ``signoff/pending``. Making r18c the delivered layout takes the clock step into the ECO
+stage's delivered variant and ``make signoff`` with the own checks.

@@ -63,3 +63,4 @@ r18,r17's ECO result with the clock step of flow/eco_clock.tcl (commit c237dd9),
 r18a,r18 (ECO route in the router's incremental mode; 396 nets without wires),"do-5_2_route at 8 threads: 1,059 then 548 violations, stopped in iteration 2 on DRT-1231",not taken,not taken,not taken,not taken,548 after iteration 1 (stopped),169261 (synthesis),not taken,r18-clock-eco.rst
 r18b,"r18 with the nets of the new buffers' neighbours too (2,342 nets without wires)","do-5_2_route at 8 threads: 3,996 then 681 violations, stopped in iteration 2 on DRT-1231",not taken,not taken,not taken,not taken,681 after iteration 1 (stopped),169261 (synthesis),not taken,r18-clock-eco.rst
 r18c,"r18's clock step at commit 640a5d8, routed from the guides of every net","make eco-clock at 8 threads: detailed route clean after six iterations (1 h 57 min, 47.7 GB), fill, final report and GDS; 339,584 patch shapes; a new session with the final report's extraction, not a sign-off run",-15.1 (final report's extraction),-0.05 (final report's extraction),+0.5 (final report's extraction),not taken,0,169261 (synthesis),not taken,r18-clock-eco.rst
+r18cp,r18c (signoff run -D variant=eco_clock --only clocks/slack/electrical at commit fa9c9f6),"sign-off's timing items alone, no sign-off run: electrical pass; clocks pass but for the stale clock-slew pending row (slew 56.9 ps at TT, port skew 32.9 ps); slack open (setup at SS)",-15.1 extracted,-0.05 extracted,+0.5 extracted,0,0,169261 (synthesis),not taken,r18-clock-eco.rst

@@ -33,9 +33,9 @@ index copies of synthesis s9 were taken back because they displaced the Winograd
 r9, `runs/r7-regression.rst`, `runs/r8-array-region.rst`). The clock step (`make eco-clock`, run r18,
 `runs/r18-clock-eco.rst`), useful skew and clock-slew buffers at single registers after the ECO stage, has no
 signed-off result yet: its two routes in the router's incremental mode stopped on DRT-1231, and its route from the
-guides of every net (r18c) ended clean with the minimum-area patches, and a new session with its final report's
-extraction read setup at SS -15.1 ps, hold at FF +0.5 ps at SRAM address pins and no register clock pin over 56.9 ps
-at TT, but no sign-off run has read it.
+guides of every net (r18c) ended clean with the minimum-area patches, and sign-off's timing items alone (r18cp)
+read setup at SS -15.1 ps, hold met at every corner (+0.5 ps at FF) and the clock slew (56.9 ps) and port skew
+(32.9 ps) within their limits, but no whole sign-off run has read it.
 
 | Target | Measured | Run (commit) | Status |
 |---|---|---|---|
@@ -66,7 +66,7 @@ at TT, but no sign-off run has read it.
 | register check (`rtl`) | passed on the routed r17: all 200 outputs, 14,892 of 15,488 register next states, every clock, reset and macro input proved equal to the RTL, no difference in 64 random runs of 20,000 cycles | r17s (0f7dfb0) | met |
 | `signoff run` in both modes | SIGNOFF OPEN, 26 checks passed; open: slack (setup at SS) and clocks (clock slew at TT), both under their rows in `signoff/pending` | r17s (0f7dfb0) | open |
 | GDS of the routed block | 6_final.gds of the ECO stage | r17 (8ddf1a0) | made |
-| clock step after the ECO stage (`make eco-clock`) | r18: 234 clock buffers at 174 registers, 38 before scan inputs; routes r18a and r18b (incremental) stopped on DRT-1231 in their third iteration; r18c, routed from the guides of every net, clean after six iterations (1 h 57 min) with 339,584 patch shapes; a new session with its final report's extraction read setup at SS -15.1 ps (16 endpoints), hold +18.7 / +18.3 / +0.5 ps (SRAM address pins at FF, without the SRAM's check derates), at most 56.9 ps at a register clock pin at TT | r18c (640a5d8) | routed, not signed off |
+| clock step after the ECO stage (`make eco-clock`) | r18: 234 clock buffers at 174 registers, 38 before scan inputs; routes r18a and r18b (incremental) stopped on DRT-1231 in their third iteration; r18c, routed from the guides of every net, clean after six iterations (1 h 57 min) with 339,584 patch shapes; sign-off's timing items alone (r18cp, `--only clocks,slack,electrical`): setup at SS -15.1 ps (16 endpoints, TNS -0.05 ns), hold +18.7 / +18.3 / +0.5 ps in both modes, clock slew 56.9 ps at TT (passes), port skew 32.9 ps (passes), electrical passes | r18c (640a5d8), r18cp (fa9c9f6) | routed; no whole sign-off run |
 | ECO stage on the routed database | r17: 6,715 cells one Vt flavour faster on the paths that miss setup and 2 one flavour slower for hold, none for slew, no net routed again; the stage's timing -126.4 (after its first round) to -64.1 ps; SLVT 10.8% to 11.8% of 28%. The repair with useful skew and its route (r11e; r12e) is left out by default, since that route has no minimum-area patches | r17 (8ddf1a0), r12v, r12e (bf69af0) | made; setup open |
 | hand-off views of the routed block | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (one session each), SDCs for both modes at each corner with port delays as numbers, late and early calibrated models; VIEWS PASS with 16 views | `make views` on r17 (0f7dfb0) | met |
 | timing models within 2 ps of flat timing at every port (project check) | calibrated late and early models: MODEL COMPARE PASS at SS, TT and FF on r17's views | r17 (0f7dfb0), r16, r14, r13c | met |
@@ -102,14 +102,14 @@ Open, with what limits each:
   the ECO's repair and useful skew (r11e), the Vt swaps (r12v, r16), and the tap rule of the tree balance (r17).
   A fifth, the clock step's useful skew at single registers after the ECO stage (run r18), is routed but not
   signed off: its two routes in the router's incremental mode stopped on DRT-1231, a pin without an access point
-  on a net whose wires they had kept; its route from the guides of every net (r18c) ended clean, and a new session
-  with its final report's extraction read -15.1 ps at SS and +0.5 ps of hold at FF, at SRAM address pins that
-  sign-off holds with the SRAM's check derates. It needs `make signoff` with the clock step in the stage.
+  on a net whose wires they had kept; its route from the guides of every net (r18c) ended clean, and sign-off's
+  timing items alone read -15.1 ps at SS (16 endpoints) with hold met at every corner (r18cp). It needs `make
+  signoff` with the clock step in the ECO stage's delivered variant.
 - Clock slew at TT: `u_bank_xbar.bank_addr[12]` sees 88.0 ps and `u_wino_array.g_row[1].u_row.out_imag[93]` 67.4 ps
   (r17s). Both hang at the far end of a long wire, so a faster driver does not mend them (`runs/r17-tree-balance.rst`,
-  `runs/r18-clock-eco.rst`). The clock step gives each a buffer of its own beside it; on its routed result r18c a
-  new session read no register clock pin over 56.9 ps at TT, but no sign-off run has read it. The item stands in
-  `signoff/pending`.
+  `runs/r18-clock-eco.rst`). The clock step gives each a buffer of its own beside it; on its routed result r18c
+  sign-off's clocks items read at most 56.9 ps at TT and passed (r18cp), but r18c is not the delivered layout. The
+  item stands in `signoff/pending`.
 - The ECO's repair path (`ECO_REPAIR=1`) gives no sign-off result. Its route, a whole route from the guides in a
   session of its own, ended clean for the router (run r12e), but the router in that session, as in r11e's
   incremental mode, wrote no minimum-area patch shapes: r12e's GDS has 172,190 M2 polygons under the minimum area.
@@ -198,7 +198,7 @@ view is removed.
    checks, the floorplan and scan check, the withdrawn-macro check and `signoff run --early` on the placed
    database.
 
-On clean checkouts with an empty HOME the whole run passed in 31 min 39 s (commit c237dd9, beside an ECO route), 28 min 7 s (commit 2e37272, beside a layout run's synthesis, placement and clock tree), 44 min 35 s (commit 7b65ef6, alone on a machine about half as fast as r10's, `runs/r13-release.rst`), 47 min 56 s (commit f6141e0, beside the release build's detailed route), 44 min 36 s (commit 6ad240c, beside the release build's synthesis, floorplan and placement), 23 min 43 s (commit bf69af0, beside a final report and a
+On clean checkouts with an empty HOME the whole run passed in 19 min 56 s (commit fa9c9f6, beside a partial sign-off run), 24 min 20 s (commit 640a5d8, beside an ECO route), 31 min 39 s (commit c237dd9, beside an ECO route), 28 min 7 s (commit 2e37272, beside a layout run's synthesis, placement and clock tree), 44 min 35 s (commit 7b65ef6, alone on a machine about half as fast as r10's, `runs/r13-release.rst`), 47 min 56 s (commit f6141e0, beside the release build's detailed route), 44 min 36 s (commit 6ad240c, beside the release build's synthesis, floorplan and placement), 23 min 43 s (commit bf69af0, beside a final report and a
 sign-off run), 23 min 52 s (commit f77b2fd), 22 min 27 s (commit 2e892bc, beside a sign-off run), 24 min 18 s (commit fa45c44, beside a sign-off run
 and a setup breakdown), 22 min 59 s (commit db870ed, beside a partial sign-off run), 26 min 53 s (commit 3d25cdb, beside a sign-off run), 24 min 26 s (commit 84350e7, beside a detailed route), 35 min 50 s (commit 6560044) and 33 min 19 s (commit
 d14b612), each beside a sign-off run and an ECO route, and earlier in 22 min 7 s (commit 120ddcb) and 24 min 24 s (commit
